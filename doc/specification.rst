@@ -1,0 +1,740 @@
+==================================
+Hartberg-TRK tracker specification
+==================================
+
+The tracker taps two USB4 Gen 3x2 ports in both directions. Eight 20 Gbps lanes arrive as 66-bit PHY words,
+each on its own recovered clock. Eight identical lane partitions turn them into aligned, descrambled and
+timestamped 128b/132b blocks on the core clock. The top bonds the lanes in pairs into four streams, pulls
+transport headers out of each stream and runs one header per core cycle through a state pipeline. That
+pipeline matches the header to a tracked path, updates the path's credits and sequence numbers in a register
+file, decides what the reassembly units keep, and raises trigger events. Reassembled tunneled packets leave on
+the capture port. USB 3.2 Gen 2x2 runs the same lanes at half rate, and the extractors then frame USB 3.2
+header packets instead of USB4 transport headers.
+
+The process is ASAP7 at SS, 0.63 V, 100 C, and the core clock is 1.0625 GHz (941.18 ps). Every port, format and
+register seen from outside is given in the interface document (*Hartberg-TRK tracker interface*). This document
+covers how the block works inside, its clocks and resets, the floorplan and the budgets.
+
+Levels
+======
+
+==============  ===========  ==================================  ================  ==============================
+Level           Module       Instances                           Cells (estimate)  Routing
+==============  ===========  ==================================  ================  ==============================
+Lane partition  ``lane``     ``u_lane0`` to ``u_lane7``, all R0  22,000            M1 to M6
+Top             ``tracker``  one                                 18,000            M1 to M7, M8 and M9 for power
+==============  ===========  ==================================  ================  ==============================
+
+The first synthesis of the lane gave 19,126 cells. The lane is hardened once and placed eight times from the
+same abstract. It has no parameters and does not
+know its own index. The top's parameter ``TRACKED_PATHS`` (64, legal 48 to 128) sizes the tag registers and the
+path-state mapping only, so throughput does not depend on it. The top's estimate is for 64 paths.
+
+Data flow
+=========
+
+A block travels north through its lane. The PHY word is registered at the lane's south edge, two words make a
+132-bit block, and block lock picks the alignment. Locked blocks cross into ``core_clk`` through an eight-entry
+FIFO, are descrambled and timestamped, and wait in an eight-block deskew buffer whose head drives the lane bus
+at the lane's north edge.
+
+In the top, bonder *s* reads lanes 2\ *s* and 2\ *s*\ +1 and pops both together, so that each pop gives a
+32-byte stream word. Header extractor *s* walks the stream dword by dword, checks each header, queues it and
+writes the fragment's dwords into reassembly SRAM *s*. The arbiter takes one queued header (or a configuration
+state access) per cycle into the state pipeline. The pipeline's decision for each header tells reassembly *s*
+whether to keep or free the fragment, and complete tunneled packets go to the capture formatter as records.
+Events go to the trigger formatter.
+
+Lane partition
+==============
+
+=======================  =============  ==========================================================================
+Unit                     Clock          Function
+=======================  =============  ==========================================================================
+PHY register             ``lane_rclk``  registers ``phy_data`` at the pin
+Block aligner            ``lane_rclk``  joins the newest word with the two before it into a 197-bit window and
+                                        cuts the block at the locked alignment
+Block lock               ``lane_rclk``  one run counter per alignment (132), lock and loss of lock, fast relock,
+                                        the ``first`` flag
+Lane FIFO                both           eight entries of 130 bits, Gray pointers with two-flop synchronizers,
+                                        storage written through a clock gate per entry, read by a mux
+Restart control          both           the restart handshake, the lane-side copies of the lock settings, the lane
+                                        reset synchronizers
+Clock-present detector   both           a ``lane_rclk`` toggle synchronized into ``core_clk``, 32-cycle timeout
+Descrambler              ``core_clk``   23-bit LFSR advanced 128 steps per data block, seeded after each SYNC
+SYNC detector            ``core_clk``   flags a control block whose 16 payload bytes are all ``8'h4B``
+Timestamp counter        ``core_clk``   48-bit count of core cycles since core reset
+Deskew buffer            ``core_clk``   eight entries of 178 bits (payload, time, control, ordered set)
+Lane bus and status      ``core_clk``   drive every output of the lane straight from a register
+=======================  =============  ==========================================================================
+
+The line format, the scrambler and the SYNC ordered set are defined in the interface document (*Line
+coding*). Here we describe what the units do with them.
+
+Block lock
+----------
+
+The two PHY words that carry one block can start at any of 132 bit positions. The window of three words holds
+66 candidate header positions in each cycle, and alternate cycles stand for the two halves of the 132
+alignments, so every alignment is checked once per block. Each alignment keeps a run counter of consecutive
+good headers (``4'b1100`` or ``4'b0011``) that saturates at 15.
+
+While unlocked, an alignment qualifies when its run reaches the lock count (``ctl_lock_count``, 0 meaning 16).
+The qualifying alignments are registered and the lowest window offset among them is taken one cycle later, so
+the first block written into the FIFO is the one after the block that completed the run. That block carries
+``first``.
+
+While locked, every block at the locked alignment is checked. A bad header adds one to the bad count and 64
+good headers in a row clear it. A bad header that finds the count at the bad limit less one
+(``ctl_bad_limit``, 0 meaning 16) loses lock. A block with a bad header that does not lose lock is still
+written, as a data block, so that the descrambler stays in step when only the header was hit. The block that
+loses lock is not written.
+
+The run counters keep counting while locked. After a loss the lane relocks as soon as any alignment has run the
+lock count, without stepping through the alignments one by one. The receiver in *Design of the optical data
+link and control link for the Phase-I upgrade of the ATLAS liquid argon calorimeter trigger readout system*,
+Abstract, resynchronizes quickly after a loss of frame in the same spirit, from the data itself.
+
+``lane_rclk`` pipeline
+----------------------
+
+Cycles are counted from the edge that registers a PHY word.
+
+=====  =========================================================================================================
+Cycle  Work
+=====  =========================================================================================================
+L0     ``phy_data`` is registered at the pin.
+L1     The window joins this word with the two before it. The 66 header positions of the current phase are
+       checked, their run counters step, and the alignments whose run reaches the lock count are registered.
+       When locked, and the block at the locked alignment ends in this window, its payload and header class
+       are registered in the block register.
+L2     The block register writes the FIFO entry ``{payload, control, first}`` and the write pointer steps,
+       unless the FIFO is full (the block is then dropped and the overflow flag set). While unlocked, the
+       lowest registered alignment is taken as the locked alignment, which holds from L3.
+=====  =========================================================================================================
+
+A block takes two ``lane_rclk`` cycles from the pin register to the FIFO. A new block arrives every second
+cycle (6.6 ns in USB4 Gen 3, 13.2 ns at half rate).
+
+Lane FIFO
+---------
+
+The FIFO absorbs the phase and rate difference between ``lane_rclk`` and ``core_clk``. Its pointers are four
+bits in Gray code, and each is synchronized into the other clock by a plain two-flop ``sync``. The transmitter
+in the same thesis (Abstract) puts a FIFO of this kind between two ADC chips and its encoder, where it absorbs
+3.125 ns of phase uncertainty between the two ADC outputs.
+
+No reset moves a pointer on one side only. The write pointer is cleared to 0 only inside the restart handshake,
+while the read side treats the FIFO as empty whatever the pointers hold. The read side then loads its pointer
+from the synchronized write pointer. The two pointers therefore never disagree by more than the entries really
+written, after any reset and with the lane clock running, stopped or never started.
+
+Restart handshake
+-----------------
+
+The core side of each lane holds a ``restart_pending`` flag. It is set by core reset, by the lane reset seen
+through its ``core_clk`` synchronizer, by a clock-present timeout and by ``ctl_restart`` (a lane settings write
+in the top). A restart then runs as a four-phase handshake:
+
+#. The core side raises ``restart_req``, flushes the deskew buffer, holds ``blk_locked`` low and reads
+   nothing from the FIFO.
+#. ``restart_req`` reaches the lane side through a ``sync``. The lane side clears lock, every run counter, the
+   bad count, the overflow flag and the write pointer, copies ``ctl_lock_count`` and ``ctl_bad_limit`` into its
+   own registers and raises ``restart_ack``.
+#. ``restart_ack`` reaches the core side through a ``sync``. The core side loads its read pointer from the
+   synchronized write pointer and drops ``restart_req``.
+#. The lane side sees the request low, drops ``restart_ack`` and starts hunting for lock. The core side sees
+   the acknowledge low and clears ``restart_pending``.
+
+A cause that arrives while a handshake runs makes it run one more full round. The lane side also clears the
+same state on its own synchronized ``lane_rst_n``. The settings copies are loaded only in step 2, while the
+core-side settings registers are held still, so they need no synchronizer of their own. With ``lane_rclk`` never started the restart simply stays pending. Every output of the lane is then
+known from core reset on, because the core side never reads the FIFO and holds ``blk_locked`` low.
+
+Clock-present detector
+----------------------
+
+A flop toggles on every ``lane_rclk`` edge. Its level is synchronized into ``core_clk`` and an edge detector
+restarts a counter on each change. 32 core cycles without a change mean that the clock is lost, so
+``sts_clock_present`` falls and a restart is set pending. 32 cycles is longer than two half-rate periods (about
+14 core cycles), so a slow lane never times out.
+
+``core_clk`` pipeline
+---------------------
+
+The core side never stalls, except that it stops reading the FIFO while the deskew buffer is full. The FIFO
+then fills and drops blocks at the lane side.
+
+=====  =========================================================================================================
+Cycle  Work
+=====  =========================================================================================================
+C0     The FIFO is not empty by the synchronized write pointer, no restart is pending and the deskew buffer is
+       not full. The entry is read through the read mux into the read register.
+C1     The payload of a data block is XORed with the 128-bit LFSR mask and the LFSR advances 128 steps. A
+       control block passes unchanged and is compared with the SYNC pattern. After a SYNC the LFSR is loaded
+       with ``23'h1DBFBC``.
+C2     The block is written into the deskew buffer with ``blk_time`` set to the timestamp counter.
+=====  =========================================================================================================
+
+A block with ``first`` set (a new lock) flushes the deskew buffer and marks the descrambler unsynced. Until the
+next SYNC block the core side discards data blocks. The SYNC block itself is written. ``blk_locked`` is the
+lock level synchronized into ``core_clk``, and the descrambler synced, and no restart pending.
+
+Every lane counts its own timestamp. All eight counters are cleared by the same reset cycle from the top and
+step every cycle, so they read alike without a common bus.
+
+Deskew buffer and the lane bus
+------------------------------
+
+The deskew buffer holds eight blocks. Its head drives ``blk_data``, ``blk_time``, ``blk_control`` and
+``blk_ordered_set`` through output registers, and ``blk_valid`` is high while it is not empty. ``desk_pop`` is
+registered at the pin. The output registers load the entry behind the head in the cycle after a pop, so the
+pop-to-new-head latency is a fixed two cycles (see *Bonder*).
+
+Top
+===
+
+==================  =====  ==================================================================================
+Unit                Count  Function
+==================  =====  ==================================================================================
+Reset fan-out       1      ``core_rst_n`` two-flop ``sync`` and a registered fan-out of three stages to every
+                           unit and each lane's ``core_rst_n`` pin (the lane's pin register is the third)
+Clock mux           1      ``core_clk`` or ``scan_clk`` by ``scan_mode``, root of the whole core tree
+Bonder              4      aligns the two lane buses of a pair by their SYNC blocks and pops both together
+Header extractor    4      frames headers, checks HEC or CRC-16, queues headers, writes fragments, never
+                           stalls
+Header queue        4      ``HDR_QUEUE_DEPTH`` entries of ``hdr_entry_t`` (93 bits), drop on full
+Arbiter             1      one slot per cycle, a configuration state access first, else round robin
+Tag match           1      stream and key against ``TRACKED_PATHS`` tags in one cycle, lowest index wins
+State pipeline      1      read-modify-write of the credit and sequence words, forwarding, the state clear,
+                           decisions and event requests
+Reassembly          4      one ``sram_256x128`` per stream, one open tunneled packet per stream, aborts,
+                           record readout
+Capture formatter   1      merges the records of the four streams into 256-bit beats on ``cap_``
+Trigger formatter   1      16-entry event queue in front of ``trig_``, drops counted
+Configuration       1      request decode, tags, control, lane settings, counters, read-back, responses
+==================  =====  ==================================================================================
+
+Bonder
+------
+
+A bonder starts UNBONDED. It pops any valid head that is not a SYNC ordered set (both lanes if neither head
+is), and pops both lanes together once both heads are SYNC, which makes it BONDED. When BONDED it waits for
+both heads and pops both. Two data blocks make a stream word (dwords 0 to 3 from lane A, 4 to 7 from lane B,
+time from lane A), two control blocks are consumed, and one of each loses the bond, which is counted. A
+``blk_locked`` low on either lane makes the bonder UNBONDED (counted if it was BONDED), and blocks of a locked
+lane whose partner is not locked are popped and discarded so that nothing backs up.
+
+The deskew buffers hold eight blocks, which absorbs a skew of 0 to 7 blocks between the two lanes. The bonder
+never pops during the state clear after reset. The FIFO and deskew buffer of each lane hold 16 blocks between
+them, and the 64-cycle clear takes about 9 block times, so nothing is lost.
+
+The pop timing at the lane pins runs as follows for a pop in cycle *t*.
+
+=========  ========================================================================================
+Cycle      Bonder and lane bus
+=========  ========================================================================================
+*t*        The bonder drives ``desk_pop`` high on both lanes of the pair.
+*t*\ +1    The lane bus still shows the old heads. The bonder ignores the bus.
+*t*\ +2    The new heads (or ``blk_valid`` low) are on the bus. The bonder may pop again.
+=========  ========================================================================================
+
+The bonder registers both lane buses as its first step, so its decision logic sees each of these cycles one
+cycle later. It can still pop far more often than the one block every 7.01 cycles that a lane delivers.
+
+Header extractor
+----------------
+
+The extractor takes stream words as they arrive, on average one every 7.01 cycles and faster while a backlog
+drains. It finds the next header from the current dword offset (offset + 1 + ceil(Length/4)), checks its HEC
+or CRC-16 in a stage of its own, and queues at most one header per cycle. In USB4 mode a header that fails its
+HEC is counted and dropped, and the next dword is taken as a header. In Gen 2x2 mode the extractor looks for
+the framing dword and checks the CRC-16 of the header packet. Only data fragments and credit grants are queued.
+Other headers are skipped without a count.
+
+For each data fragment the extractor writes the header dword and its payload dwords (HP0 to HP3 in Gen 2x2)
+into reassembly SRAM *s*, four dwords per entry. It first allocates ``ceil(dwords/4)`` entries with
+``frag_alloc`` and writes only if ``ram_free`` covers them. The queue entry records whether the fragment was
+stored. The extractor never waits. A header that finds its queue full is dropped together with its fragment,
+counted, and aborts the open packet of that stream. Any abort cause (HEC or CRC error, header drop, bond loss)
+sets ``abort_before`` on the next header queued on that stream, which carries it to reassembly in stream order.
+
+Header queue depth
+------------------
+
+``HDR_QUEUE_DEPTH`` is 16. We derived it with ``scripts/queue_depth.py``, a cycle model of the four extractors
+and the arbiter. Stream words arrive every 7.0125 core cycles (a block of 132 bits every second ``lane_rclk``
+cycle of 3.3 ns, against 941.18 ps), and one block slot in 64 carries the SYNC ordered set, which is the least
+SYNC traffic the line allows. Packets are back to back and their sizes are drawn uniformly from 8 to 32 bytes
+in 4-byte steps, independently per stream (seeds 1 to 4), for 16,384 cycles. All four streams deliver their
+words in the same cycle, which is the burstiest phase. A header is queued once the word holding its first
+payload dword is in, one per cycle per extractor. The arbiter serves one header per cycle, round robin over
+the queues that held an entry at the start of the cycle, and a header is dropped when its queue was full at
+the start of the cycle. The model leaves out the fixed latency of the HEC stage, which shifts every header
+alike, and the small frequency offsets between lanes, which only move the streams away from the aligned phase. The run ``scripts/queue_depth.py --seed-sweep 20`` at
+depth 16 gives:
+
+======  =======  ==============  =====
+Stream  Headers  Peak occupancy  Drops
+======  =======  ==============  =====
+0       3,668    5               0
+1       3,674    5               0
+2       3,705    6               0
+3       3,665    5               0
+======  =======  ==============  =====
+
+The offered load is 0.898 headers per cycle. Twenty further seed sets give a worst peak of 7. With the word
+arrivals of the four streams spread over a block time the peak is 5. The longest burst that the queues absorb
+was found by replacing the stimulus at 64 points by a run of 8-byte packets on all four streams at once, and
+searching for the longest run without a drop.
+
+=====  =================================  =====================
+Depth  Longest burst, packets per stream  Queue storage (flops)
+=====  =================================  =====================
+8      4                                  2,976
+12     9                                  4,464
+16     16                                 5,952
+=====  =================================  =====================
+
+Depth 8 would hold the random stimulus but absorbs only four 8-byte packets per stream, a single word. At
+depth 16 the queues absorb 16 back-to-back 8-byte packets per stream (128 bytes, about 28 cycles) on all four
+streams together, on top of the random traffic. We keep 16 and accept its 5,952 flops. The testbench measures
+the drops of the same kind of stimulus at the RTL (``+test=line_rate``), with its own seeds.
+
+Arbiter and tag match
+---------------------
+
+The arbiter grants one slot per cycle. A pending configuration state access wins, otherwise the queues are
+served round robin from the one after the last served. A host that sends state accesses back to back takes
+slots from the headers, so it will cause header drops at line rate. Tag match compares the header's stream and
+key (HopID or route key) with every valid tag and takes the lowest matching index. An unmatched header updates
+nothing, is counted, and its fragment is freed.
+
+State pipeline
+--------------
+
+Every header and every configuration state access takes one slot, and slots move through six stages at one
+per cycle. For a slot granted in cycle *a*:
+
+========  ====================  ====================================================================================
+Cycle     Stage                 Work
+========  ====================  ====================================================================================
+*a*\ -1   Header queued         The entry is at the head of its queue.
+*a*       Arbitrate             The arbiter grants the slot and pops the queue. The slot registers load.
+*a*\ +1   Match                 The tags are compared, the lowest hit is chosen, and path, class and flags are
+                                registered. The class mask and ``value + 1`` are prepared.
+*a*\ +2   Read address          Both register files are addressed by the path's word. The path is compared with
+                                the slots in the update and write-back stages and both forward selects are
+                                registered.
+*a*\ +3   Read data, update     Read data passes the three-input forward mux (register file data, the result in
+                                the write-data register, the result written one cycle earlier) and the 12-bit
+                                update into the write-data register. Event flags are registered.
+*a*\ +4   Write-back            The write-data register is written into both register files. The decision, the
+                                event request and any configuration read data leave.
+========  ====================  ====================================================================================
+
+The register files return the old word when one word is read and written at the same edge. The slot just ahead
+is therefore still in the write-data register, and the slot two ahead has just been written. The forward mux
+takes the latest of the three, so the next header on the same path always sees the update of the one before
+it. Because the selects are compared a stage early, the update cycle holds only the mux, the 12-bit subtract or
+increment with its compare and the select into the write-data register.
+
+A configuration state write replaces the word in the update stage, and a read returns the word that the
+forward mux delivers, so both are ordered with the headers around them. The update rules are given in the
+interface document (*Path state and events*). Sequence tracking finds lost packets from a counter carried in
+each header, as the DAQ receiver in *FPGA-based 10-Gbit Ethernet Data Acquisition Interface for the Upgraded
+Electronics of the ATLAS Liquid Argon Calorimeters*, Section 4.4, finds lost fragments from the ID in each
+fragment header.
+
+After core reset both register files are cleared word by word in 64 cycles, while the arbiter grants nothing
+and ``cfg_req_ready`` stays low.
+
+Reassembly
+----------
+
+Each reassembly unit keeps its SRAM as a ring of 256 entries with a write pointer, a read pointer and a free
+count (``ram_free``, registered and already reduced by every allocation). Fragments are written in stream order
+at consecutive entries. The state pipeline's decisions arrive in the same order, one per queued header. A
+decision to keep a fragment hands it to the open-packet rule, and any other decision frees its entries.
+
+One tunneled packet can be open per stream. A kept SOP fragment opens one, a kept fragment on the open packet's
+path joins it, and EOP completes it. A complete packet is read out of the SRAM as a record (three header dwords
+and the stored dwords of every fragment) into a small output buffer for the capture formatter. The SRAM has a
+single port and writes take priority, so the readout waits whenever the extractor writes. The aborts and how
+they are counted are in the interface document (*Reassembly and capture*).
+
+Output stalls never stop the state pipeline. With ``cap_tready`` low the records wait in the SRAM, the free
+count falls, and new fragments are not stored, which aborts their packets.
+
+Capture and trigger formatters
+------------------------------
+
+The capture formatter takes whole records from the four streams round robin and appends up to 12 dwords per
+cycle to a packing register, which sends a beat whenever eight dwords are ready. It flushes a partial beat with
+``cap_tlast`` when nothing was added for eight cycles. Its outputs are driven by registers next to the pins,
+and ``cap_tready`` is registered at its pin behind a skid buffer. The trigger formatter queues up to 16 event
+records. An event that finds the queue full is dropped and counted, and the state pipeline never waits for it.
+
+Configuration
+-------------
+
+Requests are taken one beat at a time, decoded and answered in request order. Register accesses are served in
+the configuration unit, path-state accesses wait for their slot at the arbiter, and tag writes reach the tag
+registers next to the tag match. A write of the lane settings pulses ``ctl_restart`` to all lanes. The ``cfg_``
+ports are registered next to their pins.
+
+Registers and memories
+======================
+
+The programmable registers and counters are listed with their fields in the interface document (*Register
+map*). Most flops of both levels sit in a few storage groups, which also set the area estimate below.
+
+=========================================  ===========  ========================================
+Group                                      Flops        Notes
+=========================================  ===========  ========================================
+Lane FIFO storage, 8 x 130                 1,040        ``lane_rclk``, clock gate per entry
+Lane deskew buffer, 8 x 178                1,424        ``core_clk``
+Lane run counters, 132 x 4                 528          ``lane_rclk``
+Other lane registers                       about 1,000  window, pointers, pipeline, lane bus
+Header queues, 4 x 16 x 93                 5,952        top
+Event queue, 16 x 128                      2,048        top
+Tag registers, 64 x 19                     1,216        top, scales with ``TRACKED_PATHS``
+=========================================  ===========  ========================================
+
+Note that the header queues, the event queue and the tags alone come to about 9,200 flops, so the top's
+estimate of 18,000 cells is likely to be exceeded. Its ceiling in the limits is 36,000.
+
+==========  ============================  =====  ===========  ===============================================
+Use         Cell (wrapper)                Count  Size (um)    Access
+==========  ============================  =====  ===========  ===============================================
+Path state  ``fakeregfile_64x64``         2      8.36 x 28.0  1R1W with ``rclk`` and ``wclk``, read data
+            (``rf_64x64``)                                    registered at ``rclk``, write mask. A read and a
+                                                              write of one word at one edge return the old
+                                                              word.
+Reassembly  ``fakeram_256x128``           4      16.72 x 84   1RW, read data registered, a write replaces the
+            (``sram_256x128``)                                whole word, writes take priority over reads.
+==========  ============================  =====  ===========  ===============================================
+
+The credit state and the sequence state each have a register file. Path state uses one 64-bit word per path up
+to 64 paths (bits 31:0, bits 63:32 written 0). Above 64 paths, path *p* uses word *p* mod 64 and the half
+*p*/64, written through the write mask. The kit's Verilog for these cells does not match their LEF, so the
+project simulates them with its own models written from the LEF and Liberty. Their Liberty views are typical
+only, so each carries a 10% derate and every figure that rests on them is an estimate.
+
+Clocking
+========
+
+=================  ===============================  ===========  =====================================================
+Clock              Root                             Period       Tree
+=================  ===============================  ===========  =====================================================
+``core_clk``       north centre pin, then the       941.18 ps    trunk down the centre and along the band, a tap at
+                   top's ``clock_mux``                           each lane's ``core_clk`` pin and at each leaf cluster
+                                                                 of the band, at most 600 ps insertion and 100 ps skew
+``lane_rclk_k``    south pin of lane *k*, then the  3.3 ns       shallow tree over the south part of the lane, near
+                   lane's ``clock_mux``             (6.6 ns at   200 ps, at most 350 ps insertion and 80 ps skew
+                                                    half rate)
+``scan_clk``       north pin, then each level's     10 ns        shift only
+                   clock muxes
+=================  ===============================  ===========  =====================================================
+
+The lane muxes its own two roots (``lane_rclk`` and ``core_clk``) with ``scan_clk``. Its ``core_clk`` pin is
+driven by the top's muxed clock, so each level's shift mode has one clock. The lane's own ``core_clk`` tree is
+about 200 ps, and the top drives each lane pin that much earlier than its own leaves. The bonders' capture
+registers hang on the same trunk tap as their lane's pin, so the common clock path reaches that tap. Half-rate
+lanes are timed under ``func`` at the full-rate period.
+
+Uncertainty is 30 ps setup and 8 ps hold on ``core_clk``, and 100 ps and 8 ps on ``lane_rclk``. Derates are 5%
+early and late on cells and nets, and 10% on the SRAMs.
+
+Scheduled offsets
+-----------------
+
+Every SRAM clock pin is taken off the tree before clock tree synthesis and hung back through a buffer of its
+own at a tap chosen from arrivals measured with that buffer in place. A register file's two clock pins would
+otherwise add about 50 fF to a tap and move it.
+
+===========================================  ==================  ============================================
+Clock pins                                   Offset at SS        Reason
+===========================================  ==================  ============================================
+``clk`` of the four reassembly SRAMs         80 ps early         covers the 50 ps SRAM input hold and gives
+                                                                 the read data time to reach the readout
+``rclk`` and ``wclk`` of both register       80 ps early         read data comes about 240 ps after ``rclk``
+files                                                            (218 ps and the derate) and must pass the
+                                                                 forward mux and the adder in one cycle
+state pipeline write-data registers          up to 60 ps late,   lends the update cycle time from the
+                                             only if placed      write-back cycle
+                                             timing needs it
+===========================================  ==================  ============================================
+
+No offset exceeds 120 ps, and each must be met within 15 ps of intent at SS. The offsets shrink at FF while the
+SRAM hold stays 50 ps, so hold at the SRAM inputs is budgeted at FF on its own.
+
+Crossings
+---------
+
+Only these signals cross between clocks. Each has a ``set_max_delay -ignore_clock_latency`` of 940 ps and a
+``set_false_path -hold``. No clock groups are declared between ``lane_rclk`` and ``core_clk``, because they
+would remove these bounds.
+
+================================================  ============================  ====================================
+Signal                                            From, to                      Receiver
+================================================  ============================  ====================================
+FIFO write pointer, 4 bits Gray                   ``lane_rclk``, ``core_clk``   ``sync``
+FIFO read pointer, 4 bits Gray                    ``core_clk``, ``lane_rclk``   ``sync``
+FIFO storage, 8 x 130                             ``lane_rclk``, ``core_clk``   read register through the read mux
+clock-present toggle, lock level, overflow flag   ``lane_rclk``, ``core_clk``   ``sync``
+``restart_req``                                   ``core_clk``, ``lane_rclk``   ``sync``
+``restart_ack``                                   ``lane_rclk``, ``core_clk``   ``sync``
+lock settings, 8 bits                             ``core_clk``, ``lane_rclk``   copies loaded during a restart only
+``lane_rst_n``                                    asynchronous                  ``sync`` in each of the lane's clocks
+``core_rst_n`` (top pin)                          asynchronous                  ``sync`` in the top
+================================================  ============================  ====================================
+
+The bound keeps each Gray pointer's bits within one destination period, so a sample sees at most one step. The
+storage path is shorter than the synchronized pointer that announces the entry, which needs two more
+destination edges. The settings are steady for the whole handshake.
+
+Resets
+======
+
+Every reset inside the design is synchronous and acts while its clock runs, because ASAP7 scan flops have no
+asynchronous clear. Reset synchronizers are plain two-flop synchronizers of the reset level. A stopped lane
+clock is handled by the clock-present detector and the restart handshake.
+
+======================  ================================================================================================
+Reset                   What it does alone
+======================  ================================================================================================
+Core reset              Every core register of both levels is reset in the same cycle. Tags, control and counters
+                        clear, lane settings return to ``0x48``, the queues and reassembly empty. Every lane sets a
+                        restart pending and holds ``blk_locked`` low until it has completed the handshake, relocked
+                        and seen a SYNC block. Both register files are cleared, and ``cfg_req_ready`` rises when that
+                        clear ends. The lane clock sides keep running until the handshake clears them.
+Lane reset, lane *k*    The ``lane_rclk`` side of lane *k* clears lock, run counters, bad count, overflow flag and
+                        write pointer on its synchronized reset. The core side sees the reset through its own
+                        ``sync``, sets a restart pending, flushes the deskew buffer and holds ``blk_locked`` low.
+                        Bonder *k*/2 loses its bond (counted once if it was bonded), which aborts the open packet of
+                        that stream. The other lanes, streams and the configuration port are not touched.
+Lane reset, clock       The lane side cannot act, but the core side sees the reset through its ``core_clk``
+stopped                 synchronizer and the restart stays pending. When the clock returns the handshake clears the
+                        lane side, so the lane restarts unlocked.
+``lane_rclk`` stopped   After 32 core cycles without a toggle the core side sets a restart pending, drops
+                        ``sts_clock_present`` and ``blk_locked`` and flushes the deskew buffer. When the clock
+                        returns the handshake runs and the lane relocks.
+======================  ================================================================================================
+
+No valid/ready port accepts or offers a transfer while the logic behind it is in reset. What an access in the
+first cycle after each reset sees is given in the interface document (*Resets seen at the ports*).
+
+Floorplan
+=========
+
+Lane outline
+------------
+
+The outline is the lane's scan-inserted cell area at 58% utilization, with width to height 1:2.5, on the
+0.054 um by 0.27 um site grid. The figures below are measured on the first synthesis of the lane RTL, which had
+3,995 flops among 19,126 cells. The scan swap replaces every flop but the 30 synchronizer flops by ``SDFHx1``,
+which is 0.0729 um2 larger than ``DFFHQNx1``. The core sits ten sites and two rows (0.54 um) inside the outline
+on every side, and the flow's outline script solves for the outline with that margin.
+
+=====================================================================  ====================
+Lane outline (first synthesis)                                         Value
+=====================================================================  ====================
+Synthesized cell area, 19,126 cells                                    2,555.8 um2
+Scan swap, 3,965 flops x 0.0729 um2                                    289.0 um2
+Scan-inserted cell area (0.149 um2 per cell)                           2,844.8 um2
+Core area needed at 58%                                                4,904.9 um2
+Outline, 835 sites by 418 rows (1:2.503)                               45.090 x 112.860 um
+Core, 44.010 x 111.780 um                                              4,919.4 um2
+Core utilization                                                       57.83%
+=====================================================================  ====================
+
+The average of 0.149 um2 per cell is well above what small gates suggest, because about half of the area is
+scan flops (0.3645 um2 each) and the other cells average 0.092 um2 (synthesis picks many ``NAND2x1``,
+``OA211x2`` and ``XNOR2x2`` cells, 0.087 to 0.160 um2). The outline follows the netlist. If the lane grows to its planned 22,000 cells at the same
+average, it becomes about 48.3 x 120.7 um. Tap and end-cap cells (every 25 um in each row) add about 49 um2
+that is not part of the scan-inserted cell area, so placed utilization counted with them is near 58.8%.
+
+The lane domain takes the south third, the FIFO the middle third and the core domain with the deskew buffer
+the north third. The PHY pins (``phy_data``, ``lane_rclk``, ``lane_rst_n``, ``scan_in``, ``scan_out``, 92 in
+all) are on the south edge. The core-side pins (the lane bus, ``desk_pop``, ``ctl_*`` and ``sts_*``, 200) are on
+the north edge, with ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode`` and ``scan_en`` at its centre.
+The north edge has 939 M5 tracks, so its 205 pins fit at one pin every fourth track.
+
+Top die
+-------
+
+The eight lanes stand in one row along the south edge, 5.4 um above the die edge, with 10.044 um channels (186
+sites) between them and at both ends. The band above the row is set by the 84 um reassembly SRAMs, with 8.1 um
+of rows below and above them.
+
+==========================================================  ================================
+Die (follows the lane outline)                              Value
+==========================================================  ================================
+Row width, 8 x 45.090 + 9 x 10.044                          451.116 um
+Lane row, y from 5.4 to 118.26                              112.86 um
+Band, 312 rows of SRAM (84.24 um) and 2 x 8.1 um            100.44 um
+Die                                                         451.116 x 218.70 um (0.0987 mm2)
+Lane *k* origin                                             x = 10.044 + 55.134 *k*, y = 5.4
+==========================================================  ================================
+
+The band holds about 36,500 um2 of rows after the macros and the keep-out, against about 2,700 um2 of top cells
+at 18,000 cells and the lane's average cell area (twice that at the 36,000-cell ceiling). The band's height is
+set by the SRAMs, not by the logic.
+
+The process monitor keep-out is 20 x 20 um with its centre at 42% of the die width (x = 189.47 um) and at
+mid-height of the band (y = 168.48 um). It spans x 179.47 to 199.47 and y 158.48 to 178.48, above lane 3. It has
+a 3 um halo as a placement blockage and a routing blockage on M1 to M4, so signals may cross it on M5 to M7.
+
+Macro placement
+---------------
+
+The macros' pins are all on their left edge on M4, and M1 to M4 are blocked over them. Each SRAM gets a 2 um
+placement halo.
+
+=============================  ===================  ===========  ==============================================
+Macro                          Origin (x, y) um     Orientation  Placement
+=============================  ===================  ===========  ==============================================
+Reassembly SRAM 0              15.444, 126.36       MY           above lane 0, pins east toward the die centre
+Reassembly SRAM 1              125.712, 126.36      MY           above lane 2, pins east, west of the keep-out
+Reassembly SRAM 2              308.664, 126.36      R0           above lane 5, pins west toward the die centre
+Reassembly SRAM 3              418.932, 126.36      R0           above lane 7, pins west
+Credit state register file     204.498, 140.40      MY           east of the keep-out, pins east
+Sequence state register file   204.498, 169.02      R180         stacked on the first and mirrored, pins east
+=============================  ===================  ===========  ==============================================
+
+Each reassembly SRAM stands over the outer lane of its pair, and its bonder and extractor sit on its pin side
+above the pair's centre. The register files stand just east of the keep-out's halo, with their pins facing the
+state pipeline at the die centre, because the keep-out sits where the loop would otherwise go. The tag match
+and the arbiter sit around the pipeline, the capture formatter at the north centre under the ``cap_`` pins,
+the trigger output registers at the east edge and the configuration registers at the west edge. The header and
+event queues sit between their producers and the pipeline.
+
+Pins and power
+--------------
+
+The top's pins are placed by edge. ``cap_``, ``core_clk``, ``scan_clk``, ``scan_mode``, ``scan_en`` and the top's
+own scan pins are on the north edge (clock and test controls at the centre). ``trig_`` is on the east edge,
+``cfg_`` and ``core_rst_n`` are on the west edge, and each lane's ``phy_data_k``, ``lane_rclk_k``,
+``lane_rst_n_k`` and scan bits are on the south edge right under that lane.
+
+Both levels have rails on M1 and M2 and straps on M5 and M6. The lane's M6 straps are its supply pins. The top
+adds M7 straps where it must reach the lanes' M6 and the SRAMs, and a mesh on M8 and M9 over the whole die.
+Supply enters through bumps taken as 50 um apart for each rail, and the drop analysis uses the points on the M9
+straps under them as sources. The 3% static drop limit is split as 1% inside a lane and 2% at the top, because
+the drops of the two levels add. The analysis counts 5 mW for each 256x128 SRAM and 2 mW for each 64x64.
+
+Budgets
+=======
+
+Lane port budgets
+-----------------
+
+Port budgets count from the mean clock arrival at the lane's registers. We derived the lane's ``core_clk``
+budgets from the registers at the top's end of each port and the 10 um channel between them. The path pieces
+below come from OpenSTA on the kit's RVT Liberty with 5% derates, for a scan flop driving a ``BUFx4`` into 40 um
+of wire (6.9 fF) and a ``BUFx4`` in front of the capturing scan flop. No layout was involved.
+
+=======================================  ======  ======
+Path piece (ps)                          SS      FF
+=======================================  ======  ======
+Clock to output of ``SDFHx1``            70      29
+``BUFx4`` into 40 um of channel          52      23
+``BUFx4`` with a light load              42      19
+Setup, hold of ``SDFHx1``                40      -1
+=======================================  ======  ======
+
+The budget at SS is 941 ps less 30 ps of uncertainty, 911 ps. A lane port register sits within 30 ps of the
+lane's mean arrival. The registers at the top's end hang on the same trunk tap as the lane's pin, and we allow
+them 50 ps from the lane's mean.
+
+* Outputs. The lane needs 30 + 70 + 52 = 152 ps to reach its pin and the top needs 42 + 40 + 50 = 132 ps to
+  capture. We share the 627 ps left about evenly, so the output delay is 450 ps and the lane keeps 461 ps.
+* Inputs. The top needs 50 + 70 + 52 = 172 ps, and up to 150 ps more where logic lies in front of the pin
+  (``desk_pop``). The lane needs 42 + 40 + 30 = 112 ps into its pin register. An input delay of 550 ps leaves
+  the top 228 ps spare and the lane 249 ps.
+* Hold. At FF the top's register changes its output no earlier than 29 + 23 - 50 = 2 ps after the lane's mean,
+  so the minimum input delay is 0. The minimum output delay is 0 as well. Any hold left at the top's capture
+  registers is fixed by delay cells in the top, counted in its 10% hold-buffer area.
+
+This holds only if every register at the top's end of a lane port is placed in the band directly above that
+lane. That is natural for the bonder. It also applies to the register that captures ``sts_*``, the register
+that drives ``ctl_*`` (a copy of the configuration registers, one cycle late) and the reset fan-out register
+that drives ``core_rst_n``. A route from the configuration unit at the west edge to lane 7 would take about 585
+ps at SS by itself, with a ``BUFx4`` every 40 um.
+
+=================================================  ====  =============  ===========  =========  =======
+Lane port                                          Dir   Clock          Max (ps)     Min (ps)   Mode
+=================================================  ====  =============  ===========  =========  =======
+``phy_data``                                       in    ``lane_rclk``  1,500        150        func
+                                                         at the pin
+``lane_rst_n``                                     in    asynchronous   940 to the   no hold    func
+                                                                        ``sync``
+``core_rst_n``, ``desk_pop``, ``ctl_lock_count``,  in    ``core_clk``   550          0          func
+``ctl_bad_limit``, ``ctl_restart``
+``blk_*``, ``sts_*``                               out   ``core_clk``   450          0          func
+``scan_in``, ``scan_en``                           in    ``scan_clk``   3,200        0          shift
+``scan_out``                                       out   ``scan_clk``   3,200        0          shift
+every other data port                              both  ``scan_clk``   3,200        0          shift
+=================================================  ====  =============  ===========  =========  =======
+
+``scan_mode`` is held by case analysis, 0 in ``func`` and 1 in ``shift``, and ``scan_en`` is held at 0 in
+``func``. The ``phy_data`` budget is fixed by the PHY. Its input delay is fixed while the ``lane_rclk`` tree
+scales with the corner, so hold at the PHY registers binds at SS, and delay cells at the inputs close it. Setup
+and hold are repaired at SS and FF together. In ``shift`` we assume that the tester changes and samples the
+top's scan pins within 3,000 ps of ``scan_clk``. The lane adds 200 ps for the top's route from the die pin to
+the lane pin.
+
+Top budgets
+-----------
+
+The top's port budgets are those of the requirements: 470 ps in and out on ``cap_``, 330 ps on ``trig_`` and
+420 ps on ``cfg_``, with a minimum of 0, and ``phy_data_k`` at 150 to 1,500 ps against the pin. The top's scan
+pins take 3,000 ps in ``shift``. Hold buffers must stay under 8% of cell area in each lane and under 10% at the
+top. SLVT is at most 35% of cells at each level.
+
+Protocol model results
+======================
+
+**Not yet entered.** The protocol models (``formal/messages.m`` for the message rules of one path and
+``formal/pipeline.m`` for the state pipeline, run by ``make model``) had not reported when this revision was
+written. Their sizes, run times, what they leave out, what they found and the decisions they required go here,
+and each counterexample becomes a directed case in ``tests/cases/``.
+
+Verification
+============
+
+The self-checking testbench ``tb/tracker_tb.sv`` is written from this specification and the interface
+document, against a reference model in ``model/``. Its runs are selected by plusargs.
+
+==========================  ==========================================================================================
+Run                         Stimulus and checks
+==========================  ==========================================================================================
+``+test=workload``          16-byte packets at line rate on four streams, ``FIGURE packets_per_kcycle`` over 8,192
+                            cycles (must be 1000), no FIFO overflow, no HEC errors, drops equal offered less
+                            finished. Also the power workload.
+``+test=line_rate``         8 to 32-byte packets for 16,384 cycles from fixed seeds, ``FIGURE line_rate_drops``
+                            (must be 0), events and records against the model
+``+test=gen2x2``            half-rate lanes, USB 3.2 header packets with CRC-16
+``+test=core_reset``        core reset in mid-traffic, then path 40 written and read back in the first cycle that
+                            ``cfg_req_ready`` allows
+``+test=lane_reset``        lane 2 reset in mid-traffic, also with its clock stopped, and an access right after each
+``+test=stopped_clocks``    lanes 4 to 7 never clocked, lane 1 stopped across a core reset, no unknown control output
+``+test=relock``            lane 0 slipped in mid-packet, recovery at the next SYNC, the open packet aborted
+``+test=skew``              0 to 7 blocks of skew per pair, streams checked byte for byte through capture
+``+test=config_traffic``    tag and path-state writes and reads on busy paths
+``+test=backpressure``      long stalls of ``cap_tready`` and ``trig_ready``, AXI4-Stream rules, drops and aborts
+``+test=capture_rate``      28-byte single-fragment packets at line rate, no reassembly aborts, beats per cycle
+``+test=directed``          protocol model counterexamples and the cases that the other runs do not reach
+==========================  ==========================================================================================
+
+Time fields are checked for order and against the model's arrival time within a tolerance, because the crossing
+latency varies by a cycle or two with the phase of ``lane_rclk``. Every other field is checked exactly.
+
+References
+==========
+
+* *Design of the optical data link and control link for the Phase-I upgrade of the ATLAS liquid argon
+  calorimeter trigger readout system* (doctoral thesis, Central China Normal University, 2016), Abstract.
+* *FPGA-based 10-Gbit Ethernet Data Acquisition Interface for the Upgraded Electronics of the ATLAS Liquid
+  Argon Calorimeters* (Journal of Physics: Conference Series 513, 2014), Section 4.4.
