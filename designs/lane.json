@@ -68,6 +68,7 @@
       "rtl/tracker/state_pipeline.sv",
       "rtl/tracker/stream_front.sv",
       "rtl/tracker/tag_match.sv",
+      "rtl/tracker/tracker.sv",
       "rtl/tracker/trigger_formatter.sv",
       "model/tracker_model_pkg.sv",
       "tb/tracker_tb.sv"
@@ -99,8 +100,7 @@
   "flow": {
     "config": "flow/lane/config.mk",
     "sdc": [
-      "constraints/lane_func.sdc",
-      "constraints/lane_shift.sdc"
+      "constraints/lane_func.sdc"
     ]
   },
   "goal": {

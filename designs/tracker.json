@@ -34,6 +34,7 @@
     "rtl/tracker/state_pipeline.sv",
     "rtl/tracker/stream_front.sv",
     "rtl/tracker/tag_match.sv",
+    "rtl/tracker/tracker.sv",
     "rtl/tracker/trigger_formatter.sv"
   ],
   "inc": [],
@@ -172,8 +173,7 @@
   "flow": {
     "config": "flow/tracker/config.mk",
     "sdc": [
-      "constraints/tracker_func.sdc",
-      "constraints/tracker_shift.sdc"
+      "constraints/tracker_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,49 @@
+# Tracker top sign-off
+include = "signoff/tracker.limits.toml"
+design = "designs/tracker.json"
+patience = 6
+
+[files]
+synth = "build/flow/tracker/results/asap7/tracker/base/1_2_yosys.v"
+odb = "build/flow/tracker/results/asap7/tracker/base/6_final.odb"
+gds = "build/flow/tracker/results/asap7/tracker/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# The hardened lane partition, from its own placed and routed run
+[[macro]]
+name = "lane"
+lef = "build/flow/lane/results/asap7/lane/base/lane.lef"
+gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
+lib = { slow = "build/flow/lane/results/asap7/lane/base/lane_slow.lib", fast = "build/flow/lane/results/asap7/lane/base/lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tracker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tracker_shift.sdc"]
+
+# Test ports of the top, timed against scan_clk in shift mode only
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan controls low"

@@ -1,0 +1,47 @@
+# Test targets: the README's `make test`, run by CI on every landing
+
+SIGNOFF_CI = build/signoff/ci
+CI_LOGS = build/ci
+LANE_BASE = build/flow/lane/results/asap7/lane/base
+TRACKER_BASE = build/flow/tracker/results/asap7/tracker/base
+
+.PHONY: test test-lane-function test-tracker-function test-lane-flow test-tracker-early test-floorplan
+
+# Function checks and the two flows run side by side, each with its own log; a failing part fails the target
+test:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/*.status
+	@for part in test-lane-function test-tracker-function test-lane-flow test-tracker-early; do \
+	  ( $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; echo $$? > $(CI_LOGS)/$$part.status ) & \
+	done; wait
+	@failed=0; passed=0; \
+	for part in test-lane-function test-tracker-function test-lane-flow test-tracker-early; do \
+	  echo "== $$part"; tail -n 25 $(CI_LOGS)/$$part.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$part.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
+
+# Lock, design, bench and mutants at both levels; the lane is tested where it stands, in the top's bench
+test-lane-function:
+	signoff run signoff/lane.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_CI)/lane_function
+
+test-tracker-function:
+	signoff run signoff/tracker.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_CI)/tracker_function
+
+# The lane through global placement, its early constraint check and the floorplan check
+test-lane-flow:
+	$(MAKE) --no-print-directory lane-gpl
+	signoff run signoff/lane.toml --early $(LANE_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/lane_early
+	$(MAKE) --no-print-directory test-floorplan
+
+test-floorplan:
+	LEVEL=lane ODB=$(LANE_BASE)/3_3_place_gp.odb CONFIG=flow/lane/config.mk \
+	  SYNC_LIST=build/flow/lane/reports/asap7/lane/base/scan_excluded.txt \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	sh tests/check_floorplan_fails.sh
+
+# The top on its synthesized netlist
+test-tracker-early:
+	$(MAKE) --no-print-directory tracker-synth
+	signoff run signoff/tracker.toml --early $(TRACKER_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/tracker_early
