@@ -1,0 +1,520 @@
+// Header extractor of one stream. Stream words wait in a short buffer, and a cursor takes one step per cycle on
+// the oldest of them: it jumps over idle dwords, checks and queues a header, or sends the next four dwords of a
+// stored fragment to the reassembly memory. A header is parsed as soon as its own word is in and waits for the
+// next word only when its first payload dword lies there. Nothing waits for the queue or the memory, so a header
+// that finds the queue full is dropped.
+module header_extractor
+  import tracker_pkg::*;
+#(
+  parameter int  INPUT_WORDS = 2,  // 2 or 3
+  parameter int  QUEUE_DEPTH = 8,
+  localparam int LEVEL_BITS  = $clog2(QUEUE_DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  hold,
+  input  logic                  gen2_mode,
+
+  // stream words
+  input  logic                  word_valid,
+  input  stream_word_t          word,
+  input  logic                  word_resync,
+  input  logic                  word_lost,
+  output logic                  word_ready,
+
+  // header queue
+  input  logic [LEVEL_BITS-1:0] queue_level,
+  output logic                  queue_push,
+  output hdr_entry_t            queue_entry,
+
+  // reassembly write port
+  input  logic [8:0]            ram_free,
+  output logic                  frag_alloc,
+  output logic [4:0]            frag_alloc_entries,
+  output logic                  frag_wr_valid,
+  output logic [127:0]          frag_wr_data,
+
+  // counter pulses
+  output logic                  header_drop,
+  output logic                  header_error
+);
+
+  localparam logic [31:0] FRAMING = 32'hF7FBFBFB;
+
+  typedef enum logic [1:0] {
+    HUNT,    // cursor on a dword that may start a header
+    WALK,    // cursor inside a fragment that is written, or a payload that is skipped
+    PACKET   // Gen 2x2 header packet in the window, its CRC is checked in this step
+  } mode_t;
+
+  // word buffer
+  // Slot 0 holds the word under the cursor. All words move down one slot in the cycle after the cursor leaves
+  // slot 0 (advance), and the cursor rests in that cycle. The slot registers are written as and-or terms with
+  // selects that are not complements of each other (an empty slot clears), which maps to one cell per bit.
+  logic [INPUT_WORDS-1:0] filled;
+  logic [255:0]           slot_data [INPUT_WORDS];
+  logic [TIME_BITS-1:0]   slot_time [INPUT_WORDS];
+  logic [INPUT_WORDS-1:0] slot_resync;
+  logic [INPUT_WORDS-1:0] slot_lost;
+  logic                   advance;
+  logic [INPUT_WORDS-1:0] kept;
+  logic [INPUT_WORDS-1:0] shift;
+  logic [INPUT_WORDS-1:0] take;
+  logic [INPUT_WORDS-1:0] stay;
+  logic                   enter;
+  logic                   enter_resync;
+  logic                   enter_lost;
+
+  assign word_ready = !filled[INPUT_WORDS-1];
+
+  always_comb begin
+    for (int s = 0; s < INPUT_WORDS; s++) begin
+      shift[s] = advance && (s < INPUT_WORDS - 1 && filled[s < INPUT_WORDS - 1 ? s + 1 : s]);
+      stay[s] = !advance && filled[s];
+      kept[s] = shift[s] || stay[s];
+      take[s] = word_valid && !kept[s] && (s == 0 || kept[s == 0 ? 0 : s - 1]);
+    end
+  end
+
+  // contents of the slot above, none above the top slot
+  logic [255:0]           above_data [INPUT_WORDS];
+  logic [TIME_BITS-1:0]   above_time [INPUT_WORDS];
+  logic [INPUT_WORDS-1:0] above_resync;
+  logic [INPUT_WORDS-1:0] above_lost;
+
+  for (genvar s = 0; s < INPUT_WORDS; s++) begin : g_above
+    if (s < INPUT_WORDS - 1) begin : g_slot
+      assign above_data[s] = slot_data[s+1];
+      assign above_time[s] = slot_time[s+1];
+      assign above_resync[s] = slot_resync[s+1];
+      assign above_lost[s] = slot_lost[s+1];
+    end else begin : g_top
+      assign above_data[s] = '0;
+      assign above_time[s] = '0;
+      assign above_resync[s] = 1'b0;
+      assign above_lost[s] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < INPUT_WORDS; s++) begin
+      slot_data[s] <= (word.data & {256{take[s]}}) | (above_data[s] & {256{shift[s]}}) |
+                      (slot_data[s] & {256{stay[s]}});
+      slot_time[s] <= (word.time_stamp & {TIME_BITS{take[s]}}) | (above_time[s] & {TIME_BITS{shift[s]}}) |
+                      (slot_time[s] & {TIME_BITS{stay[s]}});
+      slot_resync[s] <= (word_resync && take[s]) || (above_resync[s] && shift[s]) || (slot_resync[s] && stay[s]);
+      slot_lost[s] <= (word_lost && take[s]) || (above_lost[s] && shift[s]) || (slot_lost[s] && stay[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+    end else begin
+      filled <= kept | take;
+    end
+  end
+
+  // A word that moves into slot 0 after a bond restart starts a new segment.
+  assign enter = (advance || !filled[0]) && (kept[0] || take[0]);
+  assign enter_resync = shift[0] ? slot_resync[1] : word_resync;
+  assign enter_lost = shift[0] ? slot_lost[1] : word_lost;
+
+  // cursor state
+  // A data fragment is always walked one beat of four dwords per step, and written only if it was stored, so that
+  // the cursor does not depend on the queue or memory room. Other payloads are skipped a word at a time.
+  mode_t      mode;
+  logic [2:0] position;
+  logic [7:0] cursor;
+  logic [8:0] start;
+  logic [6:0] count;
+  logic       stepping;
+  logic       writing;
+  logic       cut;
+  logic       abort_pending;
+
+  // dwords of the cursor word
+  logic [255:0] current;
+  logic [7:0]   nonzero;
+  logic [7:0]   framing;
+  logic [7:0]   candidate;
+  logic         here;
+  logic [7:0]   later;
+  logic [2:0]   later_position;
+
+  assign current = slot_data[0];
+
+  for (genvar i = 0; i < 8; i++) begin : g_candidate
+    assign nonzero[i] = |current[32*i +: 32];
+    assign framing[i] = current[32*i +: 32] == FRAMING;
+  end
+
+  assign candidate = gen2_mode ? framing : nonzero;
+  assign here = |(candidate & cursor);
+  assign later = candidate & (8'hFE << position);
+
+  always_comb begin
+    later_position = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (later[i]) begin
+        later_position = 3'(i);
+      end
+    end
+  end
+
+  // window
+  // Four dwords from the cursor, or from the dword after the framing in Gen 2x2 mode (start), reaching into the
+  // next word. Dwords of a next word that starts a new segment read as zero.
+  logic [511:0] pair;
+  logic [127:0] window;
+
+  assign pair = {slot_data[INPUT_WORDS > 1 ? 1 : 0], current};
+
+  always_comb begin
+    window = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 9; k++) begin
+        if (start[k] && (k + j < 8 || !slot_resync[1])) begin
+          window[32*j +: 32] = window[32*j +: 32] | pair[32*(k+j) +: 32];
+        end
+      end
+    end
+  end
+
+  // USB4 header under the cursor
+  logic [31:0] header;
+  logic [3:0]  header_pdf;
+  logic [7:0]  header_length;
+  logic        hec_ok;
+  logic        has_value;
+  logic        is_data;
+  logic [6:0]  fragment_end;
+  logic [6:0]  fragment_dwords;
+  logic [4:0]  fragment_entries;
+
+  // The header dword has a mux of its own on the cursor word, so that the HEC does not wait for the window.
+  always_comb begin
+    header = '0;
+    for (int i = 0; i < 8; i++) begin
+      header = header | (current[32*i +: 32] & {32{cursor[i]}});
+    end
+  end
+
+  assign header_pdf = header[31:28];
+  assign header_length = header[15:8];
+  assign has_value = |header_length[7:2];
+  assign is_data = header_pdf[3:2] == 2'b00;
+
+  hec_check u_hec (
+    .header (header),
+    .ok     (hec_ok)
+  );
+
+  // fragment_end = position + 1 + ceil(length/4) is the dword after the payload, counted from this word
+  assign fragment_end = 7'(({5'd0, position, 2'b00} + {2'd0, header_length} + 10'd7) >> 2);
+  assign fragment_dwords = 7'(({1'b0, header_length} + 9'd7) >> 2);
+  assign fragment_entries = 5'(({1'b0, header_length} + 9'd19) >> 4);
+
+  // Gen 2x2 header packet, checked from the window registered in the step that found the framing
+  logic [127:0] beat_data;
+  logic         crc_ok;
+  logic [4:0]   packet_type;
+  logic         packet_data;
+  logic         packet_grant;
+
+  crc16_check u_crc (
+    .hp0      (beat_data[31:0]),
+    .hp1      (beat_data[63:32]),
+    .hp2      (beat_data[95:64]),
+    .expected (beat_data[111:96]),
+    .ok       (crc_ok)
+  );
+
+  assign packet_type = beat_data[15:11];
+  assign packet_data = packet_type == 5'd0;
+  assign packet_grant = packet_type == 5'd1;
+
+  // queue and memory room
+  // The push and the alloc of the previous cycle are not yet seen in queue_level and ram_free, so we count them.
+  logic [4:0] entries;
+  logic       queue_full;
+  logic       room;
+
+  assign entries = gen2_mode ? 5'd1 : fragment_entries;
+  assign queue_full = {1'b0, queue_level} + {{LEVEL_BITS{1'b0}}, queue_push} >= (LEVEL_BITS + 1)'(QUEUE_DEPTH);
+  assign room = ram_free >= {4'd0, entries} + (frag_alloc ? {4'd0, frag_alloc_entries} : 9'd0);
+
+  // cursor step
+  // The step is worked out twice, for a header that passes its HEC and for one that fails, and the HEC result
+  // picks one at the end. The HEC is the longest path of the loop from the cursor back to itself.
+  typedef struct packed {
+    logic       found;
+    logic       error;
+    logic       beat;
+    logic [2:0] fill;
+    mode_t      mode;
+    logic [6:0] count;
+    logic       stepping;
+    logic       cut;
+    logic [2:0] position;
+    logic [7:0] cursor;
+    logic [8:0] start;
+    logic       advance;
+  } step_t;
+
+  logic       step;
+  logic [6:0] walk_end;
+  step_t      trial [2];
+  step_t      chosen;
+
+  assign step = filled[0] && !advance && !hold;
+  assign walk_end = {4'd0, position} + count;
+
+  for (genvar pass = 0; pass < 2; pass++) begin : g_trial
+    step_t      next;
+    logic       moved;
+    logic [3:0] move;
+
+    always_comb begin
+      moved = 1'b0;
+      move = {1'b0, position};
+      next.found = 1'b0;
+      next.error = 1'b0;
+      next.beat = 1'b0;
+      next.fill = 3'd4;
+      next.mode = mode;
+      next.count = count;
+      next.stepping = stepping;
+      next.cut = cut;
+
+      if (step) begin
+        unique case (mode)
+          HUNT: begin
+            if (!here) begin
+              moved = 1'b1;
+              move = |later ? {1'b0, later_position} : 4'd8;
+            end else if (gen2_mode) begin
+              if (position <= 3'd3 || filled[1]) begin
+                next.mode = PACKET;
+              end
+            end else if (pass == 0) begin
+              next.error = 1'b1;
+              moved = 1'b1;
+              move = {1'b0, position} + 4'd1;
+            end else if (position != 3'd7 || !has_value || filled[1]) begin
+              next.found = 1'b1;
+              moved = 1'b1;
+              if (!is_data) begin
+                if (fragment_end <= 7'd8) begin
+                  move = fragment_end[3:0];
+                end else begin
+                  next.mode = WALK;
+                  next.stepping = 1'b0;
+                  move = 4'd8;
+                  next.count = fragment_end - 7'd8;
+                end
+              end else if (header_length <= 8'd12) begin
+                // the first beat goes out with the header unless it reaches into a word not yet here
+                if (fragment_end <= 7'd8 || filled[1]) begin
+                  next.beat = 1'b1;
+                  next.fill = fragment_dwords[2:0];
+                  move = fragment_end[3:0];
+                end else begin
+                  next.mode = WALK;
+                  next.stepping = 1'b1;
+                  next.count = fragment_dwords;
+                  moved = 1'b0;
+                end
+              end else begin
+                next.mode = WALK;
+                next.stepping = 1'b1;
+                if (position <= 3'd4 || filled[1]) begin
+                  next.beat = 1'b1;
+                  move = {1'b0, position} + 4'd4;
+                  next.count = fragment_dwords - 7'd4;
+                end else begin
+                  next.count = fragment_dwords;
+                  moved = 1'b0;
+                end
+              end
+            end
+          end
+
+          WALK: begin
+            if (cut) begin
+              next.beat = 1'b1;
+              next.fill = 3'd0;
+              next.count = count - 7'd4;
+              if (count <= 7'd4) begin
+                next.mode = HUNT;
+                next.cut = 1'b0;
+              end
+            end else if (stepping) begin
+              if (count <= 7'd4) begin
+                if (walk_end <= 7'd8 || filled[1]) begin
+                  next.beat = 1'b1;
+                  next.fill = count[2:0];
+                  moved = 1'b1;
+                  move = walk_end[3:0];
+                  next.mode = HUNT;
+                end
+              end else if (position <= 3'd4 || filled[1]) begin
+                next.beat = 1'b1;
+                moved = 1'b1;
+                move = {1'b0, position} + 4'd4;
+                next.count = count - 7'd4;
+              end
+            end else begin
+              moved = 1'b1;
+              if (walk_end <= 7'd8) begin
+                move = walk_end[3:0];
+                next.mode = HUNT;
+              end else begin
+                move = 4'd8;
+                next.count = walk_end - 7'd8;
+              end
+            end
+          end
+
+          PACKET: begin
+            next.found = 1'b1;
+            next.error = !crc_ok;
+            next.beat = 1'b1;
+            moved = 1'b1;
+            move = {1'b0, position} + 4'd5;
+            next.mode = HUNT;
+          end
+
+          default: begin
+            next.mode = HUNT;
+          end
+        endcase
+      end
+
+      // The rest of a fragment cut by a bond restart is written as zeros to keep its beat count.
+      if (enter && enter_resync) begin
+        move = 4'd0;
+        moved = 1'b1;
+        if (mode == WALK && stepping && writing) begin
+          next.cut = 1'b1;
+        end else begin
+          next.mode = HUNT;
+        end
+      end
+
+      next.position = moved ? move[2:0] : position;
+      next.cursor = moved ? 8'd1 << move[2:0] : cursor;
+      next.start = gen2_mode ? {next.cursor, 1'b0} : {1'b0, next.cursor};
+      next.advance = moved && move[3] && !enter;
+    end
+
+    assign trial[pass] = next;
+  end
+
+  assign chosen = hec_ok ? trial[1] : trial[0];
+
+  // queue and memory decisions
+  logic       tracked;
+  logic       store;
+  logic       push;
+  logic       drop;
+
+  always_comb begin
+    if (mode == PACKET) begin
+      tracked = chosen.found && crc_ok && (packet_data || packet_grant);
+      store = tracked && packet_data && !queue_full && room;
+    end else begin
+      tracked = chosen.found && !header_pdf[3];
+      store = tracked && is_data && !queue_full && room;
+    end
+  end
+
+  assign push = tracked && !queue_full;
+  assign drop = tracked && queue_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= HUNT;
+      position <= '0;
+      cursor <= 8'd1;
+      start <= 9'd1;
+      count <= '0;
+      stepping <= 1'b0;
+      writing <= 1'b0;
+      cut <= 1'b0;
+      advance <= 1'b0;
+      abort_pending <= 1'b0;
+    end else begin
+      mode <= chosen.mode;
+      position <= chosen.position;
+      cursor <= chosen.cursor;
+      start <= chosen.start;
+      count <= chosen.count;
+      stepping <= chosen.stepping;
+      if (chosen.found) begin
+        writing <= store;
+      end
+      cut <= chosen.cut;
+      advance <= chosen.advance;
+      abort_pending <= (abort_pending && !push) || drop || chosen.error || (enter && enter_lost);
+    end
+  end
+
+  // queue entry
+  always_ff @(posedge clk) begin
+    queue_entry.time_stamp <= slot_time[0];
+    if (gen2_mode) begin
+      queue_entry.key <= beat_data[10:0];
+      queue_entry.pdf <= packet_data ? PDF_GEN2_DATA : PDF_GEN2_GRANT;
+      queue_entry.length <= 8'd16;
+      queue_entry.value <= beat_data[43:32];
+      queue_entry.has_value <= 1'b1;
+      queue_entry.dwords <= packet_data ? 7'd4 : 7'd0;
+    end else begin
+      queue_entry.key <= header[26:16];
+      queue_entry.pdf <= header_pdf;
+      queue_entry.length <= header_length;
+      queue_entry.value <= has_value ? window[43:32] : 12'd0;
+      queue_entry.has_value <= has_value;
+      queue_entry.dwords <= is_data ? fragment_dwords : 7'd0;
+    end
+    queue_entry.stored <= store;
+    queue_entry.abort_before <= abort_pending;
+    frag_alloc_entries <= entries;
+  end
+
+  // fragment beats
+  // A beat leaves one cycle after the window, so that it always follows the alloc of its fragment.
+  logic       beat_valid;
+  logic [3:0] beat_mask;
+
+  always_ff @(posedge clk) begin
+    beat_data <= window;
+    for (int j = 0; j < 4; j++) begin
+      frag_wr_data[32*j +: 32] <= beat_data[32*j +: 32] & {32{beat_mask[j]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_push <= 1'b0;
+      frag_alloc <= 1'b0;
+      header_drop <= 1'b0;
+      header_error <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_mask <= '0;
+      frag_wr_valid <= 1'b0;
+    end else begin
+      queue_push <= push;
+      frag_alloc <= store;
+      header_drop <= drop;
+      header_error <= chosen.error;
+      beat_valid <= chosen.beat && (chosen.found ? store : writing);
+      for (int j = 0; j < 4; j++) begin
+        beat_mask[j] <= 3'(j) < chosen.fill;
+      end
+      frag_wr_valid <= beat_valid;
+    end
+  end
+
+endmodule
