@@ -6,8 +6,9 @@ The plan of the tracker was reviewed before any design work by readers who had o
 plan. They worked concrete cases through it and recomputed its budgets, and reported only faults they could
 show. Rows O (ordinary operation), L (limits, errors and mode changes) and B (budgets) come from that review.
 Rows C come from a second review of the plan, which followed lock loss, resets, stopped clocks, dropped packets
-and output stalls through the lane and the reassembly. Every fix below is part of the specification and the
-interface document.
+and output stalls through the lane and the reassembly. Rows M come from the protocol models, whose
+counterexamples changed a rule, and row A from the first synthesis of the top. Every fix below is part of the
+specification and the interface document.
 
 The last column names the testbench run (``+test=...`` of ``tb/tracker_tb.sv``), the flow report or the check
 that must show each fix. Their results are kept with the runs, not in this table.
@@ -17,10 +18,12 @@ ID   Failing case                                  Severity  Fix or reason for n
 ===  ============================================  ========  ============================================  ==============================
 O1   16-byte packets on four streams offer 1.14    high      A full header queue drops the header and its  ``+test=workload``: ``FIGURE
      headers per cycle against one served. A full            fragment and counts it per stream. The        packets_per_kcycle`` 1000, no
-     queue that stalls its extractor backs up                extractor and ``desk_pop`` never stall,       FIFO overflow, no HEC error,
-     into the lane FIFO, which overflows about               except in the 64-cycle state clear, which     drops equal offered less
-     1,800 cycles into the window, so packets are            the FIFO and deskew buffer absorb (9 of 16    finished
-     cut and later headers fail their HEC.                   blocks).
+     queue that stalls its extractor backs up                extractor never waits for its queue or its    FIFO overflow, no HEC error,
+     into the lane FIFO, which overflows about               SRAM. ``desk_pop`` is held back only while    drops equal offered less
+     1,800 cycles into the window, so packets are            the extractor's input buffer is full and      finished
+     cut and later headers fail their HEC.                   during the 64-cycle state clear, which the
+                                                             FIFO and deskew buffer absorb (9 of 16
+                                                             blocks).
 O2   One AXI4-Stream packet per capture record     high      Records are packed back to back across beats  ``+test=capture_rate``: no
      needs two beats for each 28-byte packet,                and ``cap_tlast`` marks a flush, which needs  reassembly abort, beats per
      1.30 beats per cycle at line rate, and the              at most about 26 of 32 bytes per cycle.       cycle printed
@@ -28,9 +31,11 @@ O2   One AXI4-Stream packet per capture record     high      Records are packed 
 O3   A queue depth cannot follow from a mean       medium    The line-rate stimulus is fixed (8 to 32      ``+test=line_rate``: ``FIGURE
      size. 1,000 packets of 12 bytes and then                bytes, independent per stream, fixed seeds,   line_rate_drops`` 0.
      1,000 of 28 bytes average 20 bytes and leave            16,384 cycles). ``scripts/queue_depth.py``    ``scripts/queue_depth.py``. A
-     343 headers waiting.                                    derives depth 16 from it (peak 6) and finds   burst at that bound in
-                                                             the longest burst absorbed, 16 packets of 8   ``+test=directed``
-                                                             bytes per stream on all four streams.
+     343 headers waiting.                                    sizes the queue from it (peak 6, and 7 over   burst at that bound in
+                                                             twenty more seed sets) and finds the longest  ``+test=directed``
+                                                             burst absorbed. The RTL uses depth 8, which
+                                                             absorbs four 8-byte packets per stream on
+                                                             all four streams at once.
 O4   With one lane three blocks ahead, both heads  high      The interface fixes the pop-to-new-head       ``+test=skew``: 0 to 7 blocks
      are popped in cycle *t*. The bonder sees the            latency at two cycles, and the bonder         of skew, streams checked byte
      old heads again in *t*\ +1, pops again and              ignores the lane bus in between.              for byte against the model
@@ -92,12 +97,42 @@ C4   A transport packet dropped at a full queue    high      Every such cause se
      never-ending packet in reassembly.                      aborts the open packet in stream order.       ``+test=directed``
                                                              Aborts free their space and are counted.
 C5   Nothing said what is lost when                medium    Output stalls never stop the state pipeline.  ``+test=backpressure``
-     ``cap_tready`` or ``trig_ready`` stays low.             A stalled capture port leaves fragments
-                                                             unstored, which aborts their packets. A
-                                                             stalled trigger port fills the event queue,
-                                                             and further records are dropped. Both are
-                                                             counted.
+     ``cap_tready`` or ``trig_ready`` stays low.             A stalled capture port fills the record
+                                                             queues, and packets that complete after that
+                                                             are aborted. A stalled trigger port fills
+                                                             the event queue, and further records are
+                                                             dropped. Both are counted.
 C6   The FIFO write pointer had no reset, so it    medium    The restart handshake, which every core       ``+test=stopped_clocks``. The
      stayed unknown in a four-state simulation               reset starts, clears the write pointer        four-state reset simulation
      and the read side copied the unknown.                   before the read side loads it.                (Icarus)
+M1   A credit grant with a Length below 4 carries  medium    The grant changes no state and raises only    ``+test=directed``:
+     no limit, and no rule said what it does                 TRACE. Its trigger record shows C.limit       ``model_grant_without_limit``
+     (protocol model, 2 states).                             unchanged.
+M2   A sequence-state write with bits 31:29 set    low       A path-state write of the sequence word       ``+test=directed``:
+     stored them, although those bits are defined            drops bits 31:29.                             ``model_sequence_reserved_bits``
+     as 0 (protocol model, 3 states).
+M3   A PCIe path retagged as USB reads an SOP      medium    The specification states the window of steps  ``+test=directed``:
+     sent half the range behind as in order,                 (-half to half - 1) within which the          ``model_sequence_window``
+     because the modular rule takes such a step              sequence rule is exact. Tag writes never
+     for one the other way (protocol model, 4                change path state, and the stored expected
+     states).                                                value is compared under the new class's
+                                                             mask.
+M4   Grants that put the limit half the range      medium    The specification states the credit window    ``+test=directed``:
+     ahead of consumed make the next fragment an             (limit minus consumed from -2048 to 2047)     ``model_credit_ahead_window``
+     OVERRUN although credit is left (protocol               within which the credit rule is exact.
+     model, 5 states).
+M5   A credit-state write leaves consumed half     medium    Covered by the credit window of M4.           ``+test=directed``:
+     the range past the limit. One more fragment                                                           ``model_credit_behind_window``
+     is flagged, and the one after it is not
+     (protocol model, 5 states).
+A1   The first synthesis of the top gave about     high      Reassembly queues of 8 fragments and 4        unit syntheses (ASAP7 map,
+     72,000 cells against the 18,000 estimate and            records, a read-ahead of two entry registers  before and after), top
+     the 36,000 ceiling. The estimate counted the            and the SRAM output word, the record header   synthesis against the
+     queues and tags, but each reassembly unit               built in the formatter, the time stored once  36,000-cell limit
+     held 16 fragment and 8 record descriptors               per record, and clock gates in place of load
+     and an eight-slot output buffer, the capture            multiplexers bring these units to 16,301
+     formatter held six beats, and all of it                 cells. The stream front end is being reduced
+     loaded through multiplexers (72,812 cells               in the same way.
+     together). Each stream front end mapped to
+     19,273 cells.
 ===  ============================================  ========  ============================================  ==============================

@@ -85,8 +85,8 @@ Port                    Dir  Width  Clock           Meaning
 ``ctl_lock_count``      in   4      ``core_clk``    good headers needed to lock, default 8, 0 means 16
 ``ctl_bad_limit``       in   4      ``core_clk``    bad headers that lose lock, default 4, 0 means 16
 ``ctl_restart``         in   1      ``core_clk``    one-cycle request to restart the lane side
-``sts_overflow``        out  1      ``core_clk``    sticky, a block was lost at a full FIFO
-``sts_lock_losses``     out  8      ``core_clk``    saturating count of falls of the synchronized lock level
+``sts_overflow``        out  1      ``core_clk``    sticky, a block was lost at a full FIFO (below)
+``sts_lock_losses``     out  8      ``core_clk``    saturating count of lock losses (below)
 ``sts_clock_present``   out  1      ``core_clk``    ``lane_rclk`` is toggling
 ======================  ===  =====  ==============  ===========================================================
 
@@ -121,40 +121,61 @@ The lane bus
 ============
 
 The head of the deskew buffer is on ``blk_data``, ``blk_time``, ``blk_control`` and ``blk_ordered_set`` while
-``blk_valid`` is high. ``blk_data`` is the descrambled payload of a data block, or the payload of a control
-block as received. ``blk_time`` is the time at which the block was written into the deskew buffer. Because the
-block crosses from ``lane_rclk``, that time can be predicted only to within a cycle or two.
+``blk_valid`` is high. With the buffer empty, every one of these fields reads 0. ``blk_data`` is the
+descrambled payload of a data block, or the payload of a control block as received. ``blk_time`` is the time at
+which the block was written into the deskew buffer. Because the block crosses from ``lane_rclk``, that time can
+be predicted only to within a cycle or two.
 
-After each new lock the lane flushes its deskew buffer and presents no data block until the next SYNC block,
-which is presented. ``blk_locked`` is high while the synchronized lock level is high, the descrambler has seen a
-SYNC since the lock, and no restart is pending.
+After each new lock the lane flushes its deskew buffer and presents no data block until the next SYNC block.
+Control blocks, the SYNC block among them, are presented meanwhile. ``blk_locked`` is high while the synchronized
+lock level is high, the descrambler has seen a SYNC since the lock, and no restart is pending.
+
+While locked, a bad header below the bad limit does not stop the lane, and its block is presented as a data
+block. After a bit slip the lane therefore presents blocks cut at the old alignment until the bad count
+reaches ``ctl_bad_limit``. They can add HEC errors, unmatched headers and finished headers on the stream before
+``blk_locked`` falls.
 
 ``desk_pop`` removes the head with a fixed pop-to-new-head latency of two cycles.
 
 * If ``desk_pop`` is high in cycle *t*, the bus shows the old head in cycle *t*\ +1 and the next head (or
   ``blk_valid`` low) from cycle *t*\ +2.
 * A pop counts only if ``blk_valid`` is high in the same cycle. A pop of an empty buffer is ignored.
-* Pops in consecutive cycles remove one block each.
-* A flush (a new lock or a restart) between a pop and its effect cancels the pop.
+* Pops in consecutive cycles remove one block each, also within the two-cycle latency.
+* A flush (a new lock or a restart) between a pop and its effect cancels the pop. A flush drops ``blk_valid``
+  in the next cycle.
 
 ``ctl_restart`` high for one cycle restarts the lane side (*Resets seen at the ports*), and the lane takes
-``ctl_lock_count`` and ``ctl_bad_limit`` into use during that restart. ``sts_overflow`` is set when a block is
-lost at a full FIFO and is cleared by a restart or by core reset. ``sts_lock_losses`` counts every fall of the
-synchronized lock level, saturates at 255 and is cleared by core reset only. ``sts_clock_present`` falls after
-32 cycles without a ``lane_rclk`` toggle.
+``ctl_lock_count`` and ``ctl_bad_limit`` into use during that restart. The status outputs behave as follows.
+
+* ``sts_overflow`` is set when a block is lost at a full FIFO. It reads 0 while a restart is pending, and a
+  restart or core reset clears it.
+* ``sts_lock_losses`` counts the falls of a level that is high while the synchronized lock level is high and
+  no restart is pending. A loss of lock counts one, a restart or a lost clock while the lane is locked counts
+  one, and a core reset counts none. It saturates at 255 and is cleared by core reset only.
+* ``sts_clock_present`` is 0 after core reset until ``lane_rclk`` toggles, and it falls after 32 cycles
+  without a toggle. A lane reset longer than 32 cycles also makes it read 0, because the reset holds the
+  toggle still.
 
 Streams
 =======
 
 Stream *s* bonds lane 2\ *s* (A) and lane 2\ *s*\ +1 (B). A stream word holds eight dwords. Dwords 0 to 3 are
 dwords 0 to 3 of A's block and dwords 4 to 7 are dwords 0 to 3 of B's block. Its time is A's ``blk_time``. The
-stream is the sequence of the dwords of its words in order, dword 0 first.
+stream is the sequence of the dwords of its words in order, dword 0 first. The time of a header is the time of
+the stream word that holds its header dword (in Gen 2x2 mode, its framing dword).
 
 A bond starts when both lanes show a SYNC block at once. From then on the two lanes are paired block for block.
 Two data blocks make a stream word, and two control blocks (SYNC included) are consumed without entering the
 stream. A data block paired with a control block ends the bond, and so does ``blk_locked`` low on either lane.
-Either event counts one bond loss (0x011C+\ *s*) if the stream was bonded, and the stream's open packet is
-aborted. The bond is regained at the next SYNC pair. A skew of 0 to 7 blocks between the two lanes is absorbed.
+Either event counts one bond loss (0x011C+\ *s*) if the stream was bonded. The bond is regained at the next
+SYNC pair. A skew of 0 to 7 blocks between the two lanes is absorbed.
+
+Framing starts afresh at dword 0 of the first stream word of each bond, which is taken as the place of a header
+or an idle dword. Within a bond, framing runs on across the control blocks. Nothing of a packet cut by a bond
+loss is resumed after the next bond. The loss aborts the stream's open packet in stream order, on the first
+header after the stream bonds again. A fragment cut by the loss keeps its length, and its dwords that did not
+arrive read as zeros. A header whose first payload dword did not arrive carries a sequence number or limit of
+0, which is applied. A Gen 2x2 header packet cut this way fails its CRC and is counted.
 
 USB4 transport packets
 ======================
@@ -185,7 +206,8 @@ credit grant on HopID ``0x123`` with a Length of 4 is ``32'h41230460``.
 * A data fragment with SOP and a Length of at least 4 carries the tunneled sequence number in payload dword 0,
   bits [11:0].
 * A credit grant with a Length of at least 4 carries the new cumulative credit limit in payload dword 0, bits
-  [11:0]. A grant with a shorter Length carries no limit and changes no state.
+  [11:0]. A grant with a shorter Length carries no limit and changes no state, but on a path with trace set it
+  still raises a record with TRACE.
 
 A tunneled packet is a run of data fragments on one path, from SOP to EOP.
 
@@ -210,9 +232,10 @@ computed over HP0, HP1 and HP2, bit 31 of HP0 first, with no reflection and no f
 ``16'h57DE``.
 
 Type 0 is a data header. It is treated as a data fragment with SOP and EOP, PDF ``4'b0011``, a Length of 16 and
-the sequence number from HP1. Type 1 is a credit grant, PDF ``4'b0100``, with the limit from HP1. Other types
-are skipped without a count. A header packet whose CRC fails is dropped and counted like an HEC error, and the
-search resumes after HP3. The fragment stored for capture is the four dwords HP0 to HP3.
+the sequence number from HP1. Type 1 is a credit grant, PDF ``4'b0100``, with the limit from HP1. A header
+packet whose CRC fails is dropped and counted like an HEC error, whatever its type. Other types with a good CRC
+are skipped without a count. The search resumes after HP3 in every case. The fragment stored for capture is the
+four dwords HP0 to HP3.
 
 Path state and events
 =====================
@@ -235,7 +258,8 @@ Bits     Field         Meaning
 
 The class sets the sequence width *w*: 12 for PCIe (replays recognized) and DisplayPort, 3 for USB. Below, M =
 2^\ *w* - 1 and half = 2^(*w* - 1). Class none has no sequence check. Every path has a credit word C and a
-sequence word S, both cleared after core reset.
+sequence word S, both cleared after core reset. A tag write never changes them. After a change of class the
+stored S.expected is simply compared under the new class's mask.
 
 =====  ========  ==============================================
 Word   Bits      Field
@@ -247,13 +271,14 @@ S      [11:0]    expected
 S      [12]      started
 S      [20:13]   replays, saturating
 S      [28:21]   gaps, saturating
-S      [31:29]   0
+S      [31:29]   0, dropped on write
 =====  ========  ==============================================
 
 A data fragment on path *p* updates the state as follows.
 
-* C.consumed increases by 1 modulo 4096. With credit check set, avail = (C.limit - consumed before) mod 4096,
-  and avail of 0 or of 2048 and more is an overrun. An overrun adds 1 to C.violations and raises OVERRUN.
+* C.consumed increases by 1 modulo 4096, also with credit check clear. With credit check set, avail =
+  (C.limit - consumed before) mod 4096, and avail of 0 or of 2048 and more is an overrun. An overrun adds 1 to
+  C.violations and raises OVERRUN.
 * With SOP, a Length of at least 4 (always in Gen 2x2) and a class other than none, the sequence is checked
   with *s* = sequence & M.
 
@@ -263,9 +288,13 @@ A data fragment on path *p* updates the state as follows.
     classes count a gap (gaps + 1, event SEQ_ERROR, S.expected = (*s* + 1) & M).
   - With 0 < d < half, gaps + 1, event GAP, S.expected = (*s* + 1) & M.
 
-A credit grant *g* that carries a limit is backward if ((*g* - C.limit) & ``0xFFF``) is 2048 or more. C.violations
-then increases by 1, the event is BACKWARD and the limit is kept. Otherwise C.limit = *g*. A grant never
-touches S.
+A credit grant *g* that carries a limit is backward if ((*g* - C.limit) & ``0xFFF``) is 2048 or more, whatever
+the credit-check bit says. C.violations then increases by 1, the event is BACKWARD and the limit is kept.
+Otherwise C.limit = *g*. A grant never touches S. Every event is raised even when its counter has saturated.
+
+These rules work modulo the field width. They count exactly as signed arithmetic would only while the credit
+balance and the sequence steps stay inside the windows given in the specification (*Protocol model results*).
+A path whose limit is 2048 ahead of consumed, for instance, reports an overrun on its next fragment.
 
 For example, a PCIe path expecting 5 that receives 3 has d = 4094, counts a replay and still expects 5. If it then
 receives 7, d = 2, so it counts a gap and expects 8. A USB path expecting 6 that receives 1 has d = 3 (below half,
@@ -294,7 +323,8 @@ Bits       Field
 [110:100]  HopID or route key
 [99:96]    PDF (Gen 2x2: ``4'b0011`` data header, ``4'b0100`` grant)
 [95:84]    sequence number or grant value as received, 0 if the header carries none
-[83:72]    C.limit after the update for a grant that carries a limit, S.expected after the update otherwise
+[83:72]    C.limit after the update for every grant (unchanged for a grant without a limit or a backward one),
+           S.expected after the update for a data fragment
 [71:64]    Length (Gen 2x2: 16)
 [63:48]    0
 [47:0]     time of the stream word that holds the header
@@ -317,14 +347,21 @@ stream has at most one open tunneled packet.
 A packet is aborted, its space freed, and later fragments ignored until the next SOP, when:
 
 * a fragment that would open or join it was not stored because the SRAM lacked space,
+* a fragment that would open or join it finds no room in the unit's queues (below),
 * a header of its stream was dropped at a full queue, or failed its HEC or CRC,
 * its stream lost the bond,
-* a new SOP is kept while it is open,
-* it would exceed 16 fragments waiting in the unit, or eight complete records already wait for readout.
+* a new SOP is kept while it is open.
 
-Each decision of the state pipeline counts at most one abort (0x0118+\ *s*). It counts one when it ends an open
-packet early, or when a fragment that would open or join a packet cannot be kept. An abort cause that meets no
-open packet and no kept fragment adds nothing to this counter, although it still counts in its own counter.
+Each reassembly unit lists up to 8 fragments and 4 complete records. A kept SOP finds no room when 8 fragments
+of complete records still wait to be read, and a joining fragment finds none when 8 fragments wait in all, so
+a tunneled packet of more than 8 fragments is never captured. An EOP finds no room when 4 complete records
+wait. A record waits from its completion until the capture formatter starts to send it.
+
+Each decision of the state pipeline counts at most one abort (0x0118+\ *s*), and only when something is lost.
+It counts one when it ends an open packet early, or when a fragment that would open or join a packet cannot be
+kept. An abort cause that meets no open packet and no kept fragment adds nothing to this counter, although it
+still counts in its own counter. For example, an HEC error between two packets counts one HEC error and no
+abort.
 
 Capture records
 ---------------
@@ -340,12 +377,14 @@ R1      [31:24] ``8'hA5``, [23:16] number of fragments, [15:0] time[47:32]
 R2      [31:21] 0, [20:14] path, [13:12] stream, [11] 0, [10:0] body dwords
 ======  =================================================================================================
 
-Records are packed back to back into 256-bit beats, and dword *i* of a beat is ``cap_tdata[32i+31:32i]``. A beat
-is sent as soon as eight dwords are ready, with ``cap_tkeep`` all ones and ``cap_tlast`` low. When nothing was
-added for eight cycles and a partial beat is held, it is sent with ``cap_tlast`` high and ``cap_tkeep`` set for
-its whole dwords (from dword 0 up). The next record then starts at dword 0 of a new beat. A record can span
-beats, and ``cap_tlast`` marks a flush, not the end of a record. The records of one stream leave in the order in
-which their packets completed. Records of different streams are interleaved whole, in an order that is free.
+Records are packed back to back into 256-bit beats, and dword *i* of a beat is ``cap_tdata[32i+31:32i]``. A beat is
+sent as soon as eight dwords are ready, with ``cap_tkeep`` all ones and ``cap_tlast`` low. When nothing was added
+for eight cycles and a partial beat is held, it is sent with ``cap_tlast`` high and ``cap_tkeep`` set for its whole
+dwords (from dword 0 up). The dwords outside ``cap_tkeep`` carry stale data. The next dword then starts at dword 0
+of a new beat. A record can span beats, and ``cap_tlast`` marks a flush, not the end of a record. A flush can even
+fall inside a record, for example when its readout from the SRAM waits eight cycles behind the extractor's writes,
+and the record then goes on at dword 0 of the next beat. The records of one stream leave in the order in which
+their packets completed. Records of different streams are interleaved whole, in an order that is free.
 
 For example, a 28-byte packet in one fragment (a header and 24 payload bytes) gives a 10-dword record. Two of
 them fill the first beat with dwords 0 to 7 of the first record, and the second beat with its dwords 8 and 9 and
@@ -355,8 +394,10 @@ Configuration
 =============
 
 A request is one beat on ``cfg_req_data``, accepted at an edge with ``cfg_req_valid`` and ``cfg_req_ready`` high.
-Every request gets exactly one response, in request order. While ``cfg_rsp_ready`` is low, responses wait in
-order and ``cfg_req_ready`` falls once the unit cannot hold one more. No request or response is ever dropped.
+Every request gets exactly one response, in request order. One request is outstanding at a time.
+``cfg_req_ready`` falls in the cycle after a request is accepted and rises again only after its response has
+been taken. No request or response is dropped, except a request accepted as a core reset begins (*Resets seen
+at the ports*).
 
 =========  ========  ==========================================================================================
 Bits       Field     Request
@@ -436,6 +477,12 @@ Configuration during the state clear
    ``cfg_req_ready`` stays low during core reset and the 64-cycle clear, so no request can meet the clear. The
    first request accepted afterwards sees cleared state (see *Resets seen at the ports*).
 
+Configuration and the start of a core reset
+   ``core_rst_n`` takes about five cycles through the synchronizer and the fan-out to reach the configuration
+   unit, and ``cfg_req_ready`` stays high until then. A request accepted in those cycles, and every request not
+   yet answered, is lost without a response. After asserting ``core_rst_n`` a host must wait for
+   ``cfg_req_ready`` to fall, and send nothing that needs an answer until it rises again.
+
 Control and lane settings under traffic
    A change of control bit 0 applies to stream words that reach the extractors after the write's response.
    Packets in flight across the change may be parsed under either mode, so the host should change the mode only
@@ -453,16 +500,16 @@ Reassembly SRAM reads and writes
 
 Full header queue
    A header that finds its queue full is dropped with its whole fragment (nothing is stored) and counted
-   (0x0110+\ *s*). The open packet of that stream is aborted. The extractor never waits, so the lanes never
-   back up. A header that arrives at a full queue in the cycle the arbiter takes the queue's head may be
-   dropped or queued (the order is free), and either way it is counted exactly once, as a drop or as a finished
-   header.
+   (0x0110+\ *s*). The open packet of that stream is aborted. A header that arrives at a full queue in the cycle
+   the arbiter takes the queue's head is dropped as well, because the entry that leaves makes room only in the
+   next cycle. The extractor never waits for its queue, so a full queue never backs up the lanes.
 
 Backpressure on ``cap_`` and ``trig_``
    Output stalls never stop the state pipeline. With ``cap_tready`` low, beats wait with ``cap_tvalid`` high and
-   their data unchanged, complete records wait in the reassembly SRAM, and new fragments that find no room are
-   not stored, which aborts their packets (counted). With ``trig_ready`` low, records wait in the event queue and
-   those that find it full are dropped (counted). Path state is updated exactly as without the stall.
+   their data unchanged, and complete records wait in the reassembly units. Once four records wait on a stream,
+   every packet of that stream that completes is aborted (counted), long before its SRAM is full. With
+   ``trig_ready`` low, records wait in the event queue and those that find it full are dropped (counted). Path
+   state is updated exactly as without the stall.
 
 Resets seen at the ports
 ========================
@@ -476,16 +523,18 @@ Core reset
    register stages, and then the state clear takes 64 cycles, so ``cfg_req_ready`` rises about 70 cycles after
    ``core_rst_n`` rises. The testbench waits for it rather than counting. The first request accepted is served
    normally. For example, a path-state write of path 40 accepted in that first cycle, followed by a read, returns
-   the written value. Every register then reads its reset value, and every path-state word reads 0. Every lane
-   restarts, so ``blk_locked`` is low until the lane has relocked and seen a SYNC block, and the streams bond
-   again at their next SYNC pair.
+   the written value. Every register then reads its reset value (tags, control and counters 0, lane settings
+   0x48), and every path-state word reads 0. Every lane restarts, so ``blk_locked`` is low until the lane has
+   relocked and seen a SYNC block, and the streams bond again at their next SYNC pair. The extractors start
+   framing afresh at each new bond. A core reset counts no lock loss.
 
 Lane reset of lane *k*
    The top's ports stay as they are and ``cfg_req_ready`` stays high, so an access in the first cycle after
    ``lane_rst_n_k`` rises is served normally. A read of 0x0130+\ *k* shows ``blk_locked`` low until the lane has
    relocked and seen a SYNC block. If the lane was locked, ``sts_lock_losses`` has grown by one. Stream *k*/2
    counts one bond loss if it was bonded and aborts its open packet. The other streams are not affected. A lane
-   reset while ``lane_rclk_k`` is stopped is not lost. The lane restarts unlocked when the clock returns.
+   reset longer than 32 cycles also shows ``sts_clock_present`` low. A lane reset while ``lane_rclk_k`` is
+   stopped is not lost. The lane restarts unlocked when the clock returns.
 
 Stopped ``lane_rclk_k``
    32 cycles after the last toggle, ``sts_clock_present`` and ``blk_locked`` of lane *k* fall and the lane
@@ -506,3 +555,6 @@ Figure                          Stimulus                                        
 capture at line rate            28-byte single-fragment packets on capture paths on all four streams (0.65     no abort
                                 records per cycle), ``cap_tready`` high
 ==============================  ===========================================================================  ========
+
+Capture holds line rate for some other packet sizes as well, and misses it for others. They are listed in the
+specification (*Capture and trigger formatters*).

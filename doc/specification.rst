@@ -26,9 +26,10 @@ Top             ``tracker``  one                                 18,000         
 ==============  ===========  ==================================  ================  ==============================
 
 The first synthesis of the lane gave 19,126 cells. The lane is hardened once and placed eight times from the
-same abstract. It has no parameters and does not
-know its own index. The top's parameter ``TRACKED_PATHS`` (64, legal 48 to 128) sizes the tag registers and the
-path-state mapping only, so throughput does not depend on it. The top's estimate is for 64 paths.
+same abstract. It has no parameters and does not know its own index. The top's parameter ``TRACKED_PATHS`` (64,
+legal 48 to 128) sizes the tag registers and the path-state mapping only, so throughput does not depend on it.
+The top's estimate is for 64 paths. Its first synthesis gave about 72,000 cells, four times the estimate, and the
+units that hold most of its storage are being reduced (see *Registers and memories*).
 
 Data flow
 =========
@@ -64,9 +65,14 @@ Clock-present detector   both           a ``lane_rclk`` toggle synchronized into
 Descrambler              ``core_clk``   23-bit LFSR advanced 128 steps per data block, seeded after each SYNC
 SYNC detector            ``core_clk``   flags a control block whose 16 payload bytes are all ``8'h4B``
 Timestamp counter        ``core_clk``   48-bit count of core cycles since core reset
-Deskew buffer            ``core_clk``   eight entries of 178 bits (payload, time, control, ordered set)
+Deskew buffer            ``core_clk``   eight entries of 178 bits (payload, time, control, ordered set),
+                                        written through a clock gate per entry
 Lane bus and status      ``core_clk``   drive every output of the lane straight from a register
 =======================  =============  ==========================================================================
+
+The lane has 16 clock gates (``ICGx1``), one per FIFO entry on ``lane_rclk`` and one per deskew entry on
+``core_clk``, with their test enable on ``scan_en``. Its scan chains are split by clock: ``scan_in[5:0]`` feed the
+``lane_rclk`` chains and ``scan_in[11:6]`` the ``core_clk`` chains.
 
 The line format, the scrambler and the SYNC ordered set are defined in the interface document (*Line
 coding*). Here we describe what the units do with them.
@@ -81,8 +87,9 @@ good headers (``4'b1100`` or ``4'b0011``) that saturates at 15.
 
 While unlocked, an alignment qualifies when its run reaches the lock count (``ctl_lock_count``, 0 meaning 16).
 The qualifying alignments are registered and the lowest window offset among them is taken one cycle later, so
-the first block written into the FIFO is the one after the block that completed the run. That block carries
-``first``.
+the first block written into the FIFO is the one after the block that completed the run. The first block that
+is actually accepted into the FIFO after a lock carries ``first``. If that block is dropped at a full FIFO, the
+next accepted block carries it instead.
 
 While locked, every block at the locked alignment is checked. A bad header adds one to the bad count and 64
 good headers in a row clear it. A bad header that finds the count at the bad limit less one
@@ -132,24 +139,33 @@ written, after any reset and with the lane clock running, stopped or never start
 Restart handshake
 -----------------
 
-The core side of each lane holds a ``restart_pending`` flag. It is set by core reset, by the lane reset seen
-through its ``core_clk`` synchronizer, by a clock-present timeout and by ``ctl_restart`` (a lane settings write
-in the top). A restart then runs as a four-phase handshake:
+The core side of each lane holds a ``restart_pending`` flag. Core reset sets it. After that, three causes set
+it: ``ctl_restart`` (a lane settings write in the top), the lane reset seen low through its ``core_clk``
+synchronizer, and clock-present low. The last two are levels, so a lane held in reset or without a clock keeps
+its restart pending. A restart runs as a four-phase handshake:
 
 #. The core side raises ``restart_req``, flushes the deskew buffer, holds ``blk_locked`` low and reads
    nothing from the FIFO.
 #. ``restart_req`` reaches the lane side through a ``sync``. The lane side clears lock, every run counter, the
-   bad count, the overflow flag and the write pointer, copies ``ctl_lock_count`` and ``ctl_bad_limit`` into its
-   own registers and raises ``restart_ack``.
+   bad count, the overflow flag and the write pointer, and copies ``ctl_lock_count`` and ``ctl_bad_limit`` into
+   its own registers. It raises ``restart_ack`` one lane cycle after the first clearing edge, so the cleared
+   write pointer has settled before the core side samples it.
 #. ``restart_ack`` reaches the core side through a ``sync``. The core side loads its read pointer from the
    synchronized write pointer and drops ``restart_req``.
 #. The lane side sees the request low, drops ``restart_ack`` and starts hunting for lock. The core side sees
    the acknowledge low and clears ``restart_pending``.
 
-A cause that arrives while a handshake runs makes it run one more full round. The lane side also clears the
-same state on its own synchronized ``lane_rst_n``. The settings copies are loaded only in step 2, while the
-core-side settings registers are held still, so they need no synchronizer of their own. With ``lane_rclk`` never started the restart simply stays pending. Every output of the lane is then
-known from core reset on, because the core side never reads the FIFO and holds ``blk_locked`` low.
+A cause seen while a handshake runs makes it run one more full round. Clock-present starts at 0 after core
+reset, so every core reset runs two rounds. With the default lock count the lane locked about 178 core cycles
+after core reset in the lane's smoke simulation.
+
+The lane side's own synchronized ``lane_rst_n`` clears lock, the run counters, the bad count, the alignment
+phase, the handshake flops and the clock-present toggle. It does not move the write pointer or clear the
+overflow flag, because no reset moves one pointer alone. The pointer is cleared only in step 2, which the lane
+reset starts through the core side. The settings copies are loaded only in step 2, while the core-side settings
+registers are held still, so they need no synchronizer of their own. With ``lane_rclk`` never started the
+restart simply stays pending. Every output of the lane is then known from core reset on, because the core side
+never reads the FIFO and holds ``blk_locked`` low.
 
 Clock-present detector
 ----------------------
@@ -157,7 +173,8 @@ Clock-present detector
 A flop toggles on every ``lane_rclk`` edge. Its level is synchronized into ``core_clk`` and an edge detector
 restarts a counter on each change. 32 core cycles without a change mean that the clock is lost, so
 ``sts_clock_present`` falls and a restart is set pending. 32 cycles is longer than two half-rate periods (about
-14 core cycles), so a slow lane never times out.
+14 core cycles), so a slow lane never times out. The lane reset holds the toggle flop still, so a lane reset
+longer than 32 core cycles also reads as a lost clock.
 
 ``core_clk`` pipeline
 ---------------------
@@ -177,8 +194,9 @@ C2     The block is written into the deskew buffer with ``blk_time`` set to the 
 =====  =========================================================================================================
 
 A block with ``first`` set (a new lock) flushes the deskew buffer and marks the descrambler unsynced. Until the
-next SYNC block the core side discards data blocks. The SYNC block itself is written. ``blk_locked`` is the
-lock level synchronized into ``core_clk``, and the descrambler synced, and no restart pending.
+next SYNC block the core side discards data blocks. Control blocks, the SYNC block among them, are still written.
+``blk_locked`` is the lock level synchronized into ``core_clk``, and the descrambler synced, and no restart
+pending.
 
 Every lane counts its own timestamp. All eight counters are cleared by the same reset cycle from the top and
 step every cycle, so they read alike without a common bus.
@@ -187,9 +205,15 @@ Deskew buffer and the lane bus
 ------------------------------
 
 The deskew buffer holds eight blocks. Its head drives ``blk_data``, ``blk_time``, ``blk_control`` and
-``blk_ordered_set`` through output registers, and ``blk_valid`` is high while it is not empty. ``desk_pop`` is
+``blk_ordered_set`` through output registers, and ``blk_valid`` is high while it is not empty. The output
+registers load zeros while the buffer is empty, so every ``blk_*`` field reads 0 then. ``desk_pop`` is
 registered at the pin. The output registers load the entry behind the head in the cycle after a pop, so the
 pop-to-new-head latency is a fixed two cycles (see *Bonder*).
+
+A registered pop is applied only if ``blk_valid`` was high in the cycle in which ``desk_pop`` was high, no flush
+came in between and the buffer is not empty. The buffer does not filter pops by their timing, so a pop in the
+cycle after another removes a second block. A flush (a pending restart or a ``first`` block) empties the buffer
+and drops ``blk_valid`` in the next cycle.
 
 Top
 ===
@@ -202,15 +226,17 @@ Reset fan-out       1      ``core_rst_n`` two-flop ``sync`` and a registered fan
 Clock mux           1      ``core_clk`` or ``scan_clk`` by ``scan_mode``, root of the whole core tree
 Bonder              4      aligns the two lane buses of a pair by their SYNC blocks and pops both together
 Header extractor    4      frames headers, checks HEC or CRC-16, queues headers, writes fragments, never
-                           stalls
-Header queue        4      ``HDR_QUEUE_DEPTH`` entries of ``hdr_entry_t`` (93 bits), drop on full
+                           waits for the queue or the SRAM
+Header queue        4      ``HDR_QUEUE_DEPTH`` entries of ``hdr_entry_t``, drop on full
 Arbiter             1      one slot per cycle, a configuration state access first, else round robin
-Tag match           1      stream and key against ``TRACKED_PATHS`` tags in one cycle, lowest index wins
+Tag match           1      stream and key against ``TRACKED_PATHS`` tags, lowest index wins, picked in groups
+                           of 16
 State pipeline      1      read-modify-write of the credit and sequence words, forwarding, the state clear,
                            decisions and event requests
-Reassembly          4      one ``sram_256x128`` per stream, one open tunneled packet per stream, aborts,
-                           record readout
-Capture formatter   1      merges the records of the four streams into 256-bit beats on ``cap_``
+Reassembly          4      one ``sram_256x128`` per stream, one open tunneled packet per stream, fragment and
+                           record queues, aborts, record readout
+Capture formatter   1      builds record headers and packs the records of the four streams into 256-bit
+                           beats on ``cap_``
 Trigger formatter   1      16-entry event queue in front of ``trig_``, drops counted
 Configuration       1      request decode, tags, control, lane settings, counters, read-back, responses
 ==================  =====  ==================================================================================
@@ -224,6 +250,11 @@ both heads and pops both. Two data blocks make a stream word (dwords 0 to 3 from
 time from lane A), two control blocks are consumed, and one of each loses the bond, which is counted. A
 ``blk_locked`` low on either lane makes the bonder UNBONDED (counted if it was BONDED), and blocks of a locked
 lane whose partner is not locked are popped and discarded so that nothing backs up.
+
+A data pair is popped only when the extractor's input buffer has a free slot, so ``desk_pop`` can be held back
+for a few cycles while the extractor works through a word. Control pairs are popped regardless. The bonder
+marks the first word of each bond, so that the extractor restarts its framing there, and marks it again when
+the bond before it was lost, so that the abort is flagged in stream order.
 
 The deskew buffers hold eight blocks, which absorbs a skew of 0 to 7 blocks between the two lanes. The bonder
 never pops during the state clear after reset. The FIFO and deskew buffer of each lane hold 16 blocks between
@@ -246,33 +277,54 @@ Header extractor
 ----------------
 
 The extractor takes stream words as they arrive, on average one every 7.01 cycles and faster while a backlog
-drains. It finds the next header from the current dword offset (offset + 1 + ceil(Length/4)), checks its HEC
-or CRC-16 in a stage of its own, and queues at most one header per cycle. In USB4 mode a header that fails its
-HEC is counted and dropped, and the next dword is taken as a header. In Gen 2x2 mode the extractor looks for
-the framing dword and checks the CRC-16 of the header packet. Only data fragments and credit grants are queued.
-Other headers are skipped without a count.
+drains. Words wait in an input buffer of ``INPUT_WORDS`` words (2 in the RTL as it stands), and a cursor takes
+one step per cycle on the oldest of them. A step skips idle dwords, checks and queues one header, or sends the
+next four dwords of a stored fragment to reassembly SRAM *s*. A header is parsed as soon as its own word is in,
+and it waits for the next word only when its first payload dword lies there. The next header is found from the
+current dword offset (offset + 1 + ceil(Length/4)). In USB4 mode a header that fails its HEC is counted and
+dropped, and the next dword is taken as a header. Only data fragments and credit grants are queued. Other
+headers are skipped without a count.
 
-For each data fragment the extractor writes the header dword and its payload dwords (HP0 to HP3 in Gen 2x2)
-into reassembly SRAM *s*, four dwords per entry. It first allocates ``ceil(dwords/4)`` entries with
-``frag_alloc`` and writes only if ``ram_free`` covers them. The queue entry records whether the fragment was
-stored. The extractor never waits. A header that finds its queue full is dropped together with its fragment,
-counted, and aborts the open packet of that stream. Any abort cause (HEC or CRC error, header drop, bond loss)
-sets ``abort_before`` on the next header queued on that stream, which carries it to reassembly in stream order.
+Framing restarts at dword 0 of the first word of each bond and then runs on across the control blocks for as
+long as the bond holds. In Gen 2x2 mode the cursor looks for the framing dword, checks the CRC-16 of the header
+packet and resumes its search five dwords after the framing dword, whether the CRC passed or not. A CRC error is
+counted whatever the packet's type, also for types that are skipped.
+
+Each queue entry carries the time of the word that holds its header dword (in Gen 2x2 mode the framing dword).
+Its ``value`` is 0 when ``has_value`` is 0. Its ``dwords`` field is filled for every data fragment, also for one
+that was not stored.
+
+For each data fragment the extractor writes the header dword and its payload dwords (HP0 to HP3 in Gen 2x2) into
+the SRAM, four dwords per entry. It stores a fragment only if ``ram_free``, less the previous cycle's allocation,
+covers its ``ceil(dwords/4)`` entries, and then allocates them with ``frag_alloc``. The cursor walks a data
+fragment a beat at a time whether or not it is stored, so its timing does not depend on the room in the SRAM or the
+queue.
+
+The queue counts as full when its level plus the push still in flight reaches ``HDR_QUEUE_DEPTH``. An entry that
+leaves the queue in the same cycle does not make room, so a header can be dropped in a cycle in which the head
+is taken. A dropped header is counted, its fragment is not stored, and the open packet of that stream is
+aborted. Any abort cause (HEC or CRC error, header drop, bond loss) sets ``abort_before`` on the next header
+queued on that stream, which carries it to reassembly in stream order.
+
+A bond loss is flagged on the first header after the stream bonds again. A stored fragment cut by the loss
+keeps its length, and its remaining beats are written as zeros, so the SRAM entries still match the queue
+entry. A header whose first payload dword would have come after the loss gets ``value`` 0. A Gen 2x2 header
+packet cut this way fails its CRC and is counted.
 
 Header queue depth
 ------------------
 
-``HDR_QUEUE_DEPTH`` is 16. We derived it with ``scripts/queue_depth.py``, a cycle model of the four extractors
-and the arbiter. Stream words arrive every 7.0125 core cycles (a block of 132 bits every second ``lane_rclk``
-cycle of 3.3 ns, against 941.18 ps), and one block slot in 64 carries the SYNC ordered set, which is the least
-SYNC traffic the line allows. Packets are back to back and their sizes are drawn uniformly from 8 to 32 bytes
-in 4-byte steps, independently per stream (seeds 1 to 4), for 16,384 cycles. All four streams deliver their
-words in the same cycle, which is the burstiest phase. A header is queued once the word holding its first
-payload dword is in, one per cycle per extractor. The arbiter serves one header per cycle, round robin over
-the queues that held an entry at the start of the cycle, and a header is dropped when its queue was full at
-the start of the cycle. The model leaves out the fixed latency of the HEC stage, which shifts every header
-alike, and the small frequency offsets between lanes, which only move the streams away from the aligned phase. The run ``scripts/queue_depth.py --seed-sweep 20`` at
-depth 16 gives:
+``HDR_QUEUE_DEPTH`` is 8 in the RTL as it stands. We size it with ``scripts/queue_depth.py``, a cycle model of the
+four extractors and the arbiter. Stream words arrive every 7.0125 core cycles (a block of 132 bits every second
+``lane_rclk`` cycle of 3.3 ns, against 941.18 ps), and one block slot in 64 carries the SYNC ordered set, which is
+the least SYNC traffic the line allows. Packets are back to back and their sizes are drawn uniformly from 8 to 32
+bytes in 4-byte steps, independently per stream (seeds 1 to 4), for 16,384 cycles. All four streams deliver their
+words in the same cycle, which is the burstiest phase. A header is queued once the word holding its first payload
+dword is in, one per cycle per extractor, as in the RTL. The arbiter serves one header per cycle, round robin over
+the queues that held an entry at the start of the cycle, and a header is dropped when its queue was full at the
+start of the cycle. The model leaves out the fixed latency of the extractor, which shifts every header alike, and
+the small frequency offsets between lanes, which only move the streams away from the aligned phase. The run
+``scripts/queue_depth.py --depth 8 --seed-sweep 20`` gives:
 
 ======  =======  ==============  =====
 Stream  Headers  Peak occupancy  Drops
@@ -291,24 +343,31 @@ searching for the longest run without a drop.
 =====  =================================  =====================
 Depth  Longest burst, packets per stream  Queue storage (flops)
 =====  =================================  =====================
-8      4                                  2,976
-12     9                                  4,464
-16     16                                 5,952
+8      4                                  2,752
+12     9                                  4,128
+16     16                                 5,504
 =====  =================================  =====================
 
-Depth 8 would hold the random stimulus but absorbs only four 8-byte packets per stream, a single word. At
-depth 16 the queues absorb 16 back-to-back 8-byte packets per stream (128 bytes, about 28 cycles) on all four
-streams together, on top of the random traffic. We keep 16 and accept its 5,952 flops. The testbench measures
-the drops of the same kind of stimulus at the RTL (``+test=line_rate``), with its own seeds.
+The queue stores 86 bits per entry, because ``has_value`` and ``dwords`` follow from the other fields. Depth 8
+holds the random stimulus with no drop, and with one entry to spare at the worst of the twenty further seed
+sets, at half the storage of depth 16. It absorbs only four 8-byte packets per stream (a single word) on all
+four streams at once, where depth 16 absorbs 16 (128 bytes, about 28 cycles). Longer bursts of short packets
+on every stream drop headers, and each drop is counted. The testbench measures the drops of the same kind of
+stimulus at the RTL (``+test=line_rate``), with its own seeds.
 
 Arbiter and tag match
 ---------------------
 
 The arbiter grants one slot per cycle. A pending configuration state access wins, otherwise the queues are
 served round robin from the one after the last served. A host that sends state accesses back to back takes
-slots from the headers, so it will cause header drops at line rate. Tag match compares the header's stream and
-key (HopID or route key) with every valid tag and takes the lowest matching index. An unmatched header updates
-nothing, is counted, and its fragment is freed.
+slots from the headers, so it will cause header drops at line rate.
+
+Tag match compares the header's stream and key (HopID or route key) with every valid tag and takes the lowest
+matching index. One cycle cannot hold the compare and a 128-way priority, so the tags are picked in groups of
+16. The compare and the pick inside each group are registered in the match cycle, and the pick among the
+groups (at most eight) runs in the read-address cycle, where it drives the register file address. An unmatched
+header still takes its slot and gives a decision, so that its fragment is freed in order, but it reads and
+writes no path state. It is counted.
 
 State pipeline
 --------------
@@ -321,16 +380,17 @@ Cycle     Stage                 Work
 ========  ====================  ====================================================================================
 *a*\ -1   Header queued         The entry is at the head of its queue.
 *a*       Arbitrate             The arbiter grants the slot and pops the queue. The slot registers load.
-*a*\ +1   Match                 The tags are compared, the lowest hit is chosen, and path, class and flags are
-                                registered. The class mask and ``value + 1`` are prepared.
-*a*\ +2   Read address          Both register files are addressed by the path's word. The path is compared with
-                                the slots in the update and write-back stages and both forward selects are
-                                registered.
+*a*\ +1   Match                 The tags are compared and the lowest hit of each group of 16 is registered.
+                                ``value + 1`` is prepared.
+*a*\ +2   Read address          The lowest group hit gives path, class and flags. Both register files are
+                                addressed by the path's word. The path is compared with the slots in the update
+                                and write-back stages, and the forward selects, the class mask and the write
+                                enables are registered.
 *a*\ +3   Read data, update     Read data passes the three-input forward mux (register file data, the result in
                                 the write-data register, the result written one cycle earlier) and the 12-bit
-                                update into the write-data register. Event flags are registered.
-*a*\ +4   Write-back            The write-data register is written into both register files. The decision, the
-                                event request and any configuration read data leave.
+                                update into the write-data register. The decision leaves for reassembly.
+*a*\ +4   Write-back            The write-data register is written into the register files whose enable is set.
+                                The event request and any configuration read data leave.
 ========  ====================  ====================================================================================
 
 The register files return the old word when one word is read and written at the same edge. The slot just ahead
@@ -339,12 +399,19 @@ takes the latest of the three, so the next header on the same path always sees t
 it. Because the selects are compared a stage early, the update cycle holds only the mux, the 12-bit subtract or
 increment with its compare and the select into the write-data register.
 
-A configuration state write replaces the word in the update stage, and a read returns the word that the
-forward mux delivers, so both are ordered with the headers around them. The update rules are given in the
-interface document (*Path state and events*). Sequence tracking finds lost packets from a counter carried in
-each header, as the DAQ receiver in *FPGA-based 10-Gbit Ethernet Data Acquisition Interface for the Upgraded
-Electronics of the ATLAS Liquid Argon Calorimeters*, Section 4.4, finds lost fragments from the ID in each
-fragment header.
+Every slot that names a path carries both of its words through the write-data registers, changed or not, so
+either word can be forwarded from there. The write enables are fixed by the kind of slot. A data fragment
+writes the credit word, and the sequence word as well when its sequence is checked. A grant writes only the
+credit word, a configuration write only its own word, and a configuration read nothing. The forward selects
+compare the full path (word and half), because above 64 paths two paths share a register file word.
+
+The arbiter grants a configuration state access in the first cycle in which the configuration unit asks for a slot,
+ahead of every queued header. A write replaces the word in the update stage, and a read returns the update stage's
+result from the write-data register, so both are ordered with the headers around them. A sequence-state write drops
+bits 31:29. The update rules are given in the interface document (*Path state and events*). Sequence tracking finds
+lost packets from a counter carried in each header, as the DAQ receiver in *FPGA-based 10-Gbit Ethernet Data
+Acquisition Interface for the Upgraded Electronics of the ATLAS Liquid Argon Calorimeters*, Section 4.4, finds lost
+fragments from the ID in each fragment header.
 
 After core reset both register files are cleared word by word in 64 cycles, while the arbiter grants nothing
 and ``cfg_req_ready`` stays low.
@@ -358,30 +425,87 @@ at consecutive entries. The state pipeline's decisions arrive in the same order,
 decision to keep a fragment hands it to the open-packet rule, and any other decision frees its entries.
 
 One tunneled packet can be open per stream. A kept SOP fragment opens one, a kept fragment on the open packet's
-path joins it, and EOP completes it. A complete packet is read out of the SRAM as a record (three header dwords
-and the stored dwords of every fragment) into a small output buffer for the capture formatter. The SRAM has a
-single port and writes take priority, so the readout waits whenever the extractor writes. The aborts and how
-they are counted are in the interface document (*Reassembly and capture*).
+path joins it, and EOP completes it. The kept fragments are listed in a fragment queue of
+``FRAGMENT_DEPTH`` (8) entries, which is rolled back on an abort and committed at EOP together with a record
+descriptor in a record queue of ``RECORD_DEPTH`` (4) entries. Both queues are flops, and each slot loads
+through its own clock gate. The descriptor holds the 48-bit time once per record, with the path, the fragment
+count and the body length.
 
-Output stalls never stop the state pipeline. With ``cap_tready`` low the records wait in the SRAM, the free
-count falls, and new fragments are not stored, which aborts their packets.
+The queues set two limits. A kept SOP aborts if 8 committed fragments are still waiting to be read, and a kept
+fragment that would join the open packet aborts if 8 fragments are waiting in all. A tunneled packet of more
+than 8 fragments is therefore never captured. An EOP aborts if 4 complete records are waiting, and a record
+counts as waiting from its commit until the capture formatter takes its header. Both cases count like a
+fragment that was not stored. The aborts and how they are counted are in the interface document
+(*Reassembly and capture*).
+
+Committed fragments are read back one SRAM entry per free cycle. A record is read only once all its entries
+have been written, so the formatter never waits on a record that is still arriving and no entry is read before
+it is written. The SRAM has a single port and writes take priority, so the readout waits whenever the
+extractor writes. Two entry registers and the word held on the SRAM output act as a three-entry read-ahead.
+The simulation model of the SRAM holds its output during writes and idle cycles, which the Liberty view does
+not specify.
+
+Output stalls never stop the state pipeline. With ``cap_tready`` low the records wait, and once the record
+queue is full every packet that completes is aborted, long before the SRAM is full.
 
 Capture and trigger formatters
 ------------------------------
 
-The capture formatter takes whole records from the four streams round robin and appends up to 12 dwords per
-cycle to a packing register, which sends a beat whenever eight dwords are ready. It flushes a partial beat with
-``cap_tlast`` when nothing was added for eight cycles. Its outputs are driven by registers next to the pins,
-and ``cap_tready`` is registered at its pin behind a skid buffer. The trigger formatter queues up to 16 event
-records. An event that finds the queue full is dropped and counted, and the state pipeline never waits for it.
+The capture formatter takes whole records from the four streams round robin. It builds the three record header
+dwords from the head descriptor and appends them, with up to two SRAM entries, to a 16-dword accumulator, so it
+takes at most 11 dwords per cycle. A beat leaves whenever eight dwords are ready. When nothing was added for 8
+cycles a partial beat is flushed with ``cap_tlast``, and the flush beat reaches the pins 9 cycles after the last
+take. This can also happen inside a record whose entries stall, which then continues in the next beat. The
+dwords of a flush beat outside ``cap_tkeep`` carry stale data. The ``cap_`` outputs come from a register slice
+with a skid register, so ``cap_tready`` reaches only the registers at the pins.
+
+Capture holds line rate on all four streams (single-fragment packets, ``cap_tready`` high) for the packet sizes
+below. Below 20 bytes stores are lost, because the state pipeline decides one header per cycle while the four
+streams offer more, so the SRAM fills before the decisions free it. A 36-byte packet gives a 12-dword record,
+which needs two takes.
+
+===================  ===============  ============
+Packet size (bytes)  Record (dwords)  Line rate
+===================  ===============  ============
+8 to 16              5 to 7           not met
+20 to 32             8 to 11          met
+36                   12               not met
+40 to 48             13 to 15         met
+52 to 60             16 to 18         not met
+64                   19               met
+68 to 92             20 to 26         not met
+96                   27               met
+112 and above        31 and above     not met
+===================  ===============  ============
+
+With 28-byte packets at line rate and ``cap_tready`` low for *N* cycles in every 1,000, aborts begin between
+*N* = 10 and 15.
+
+The trigger formatter queues up to 16 event records in front of its output registers. An event that finds the
+queue full is dropped and counted, and the state pipeline never waits for it.
 
 Configuration
 -------------
 
-Requests are taken one beat at a time, decoded and answered in request order. Register accesses are served in
-the configuration unit, path-state accesses wait for their slot at the arbiter, and tag writes reach the tag
-registers next to the tag match. A write of the lane settings pulses ``ctl_restart`` to all lanes. The ``cfg_``
-ports are registered next to their pins.
+The ``cfg_`` ports are registered next to their pins. The unit serves a request in four steps: wait, decode,
+execute and respond. ``cfg_req_ready`` falls after a request is accepted and rises again once its response has
+been taken, so at most one request is outstanding. Register accesses are served in
+the configuration unit. A path-state access asks the arbiter for a slot after its execute step and waits for
+the state pipeline's result. A tag write reaches the tag registers next to the tag match at the end of its
+execute step, before its response is loaded. A write of the lane settings pulses ``ctl_restart`` to all lanes.
+
+A simulation of the top with requests sent as fast as ``cfg_req_ready`` allows and ``cfg_rsp_ready`` high gave
+the timing below, counted in edges from the transfer of the request to the transfer of its response.
+
+=========================================  ===============  ===========================
+Request                                    Latency          Back to back, one every
+=========================================  ===============  ===========================
+register read                              6 cycles         8 cycles
+path-state read                            11 cycles        13 cycles
+=========================================  ===============  ===========================
+
+In the same simulation ``cfg_req_ready`` rose 70 cycles after ``core_rst_n`` rose and fell 6 cycles after it
+fell.
 
 Registers and memories
 ======================
@@ -393,16 +517,25 @@ map*). Most flops of both levels sit in a few storage groups, which also set the
 Group                                      Flops        Notes
 =========================================  ===========  ========================================
 Lane FIFO storage, 8 x 130                 1,040        ``lane_rclk``, clock gate per entry
-Lane deskew buffer, 8 x 178                1,424        ``core_clk``
+Lane deskew buffer, 8 x 178                1,424        ``core_clk``, clock gate per entry
 Lane run counters, 132 x 4                 528          ``lane_rclk``
 Other lane registers                       about 1,000  window, pointers, pipeline, lane bus
-Header queues, 4 x 16 x 93                 5,952        top
-Event queue, 16 x 128                      2,048        top
+Header queues, 4 x 8 x 86                  2,752        top, ``HDR_QUEUE_DEPTH`` 8
+Event queue, 16 x 110                      1,760        top, the always-zero bits are not stored
 Tag registers, 64 x 19                     1,216        top, scales with ``TRACKED_PATHS``
+Reassembly units, 4 x 932                  3,728        top, fragment and record queues, read-ahead
+Capture formatter                          1,071        top, accumulator and output slice
 =========================================  ===========  ========================================
 
-Note that the header queues, the event queue and the tags alone come to about 9,200 flops, so the top's
-estimate of 18,000 cells is likely to be exceeded. Its ceiling in the limits is 36,000.
+The first synthesis of the top gave about 72,000 cells against the estimate of 18,000, because the units behind the
+lanes held far more storage than the estimate counted. In their first version each reassembly unit held 16 fragment
+and 8 record descriptors and an output buffer of eight 4-dword slots, the capture formatter held six beats, and all
+of it loaded through multiplexers. These units were reworked first, from 72,812 to 16,301 cells in the ASAP7 map
+without buffering. Each reassembly unit now maps to 2,622 cells (932 flops) and the capture formatter to 5,813
+cells (1,071 flops), because the queues shrank to 8 fragments and 4 records, wide registers load through clock
+gates, the record header is built in the formatter, and the time is stored once per record. The stream front end
+mapped to 19,273 cells per stream in its first version and is being reduced in the same way. The top's ceiling in
+the limits is 36,000 cells.
 
 ==========  ============================  =====  ===========  ===============================================
 Use         Cell (wrapper)                Count  Size (um)    Access
@@ -504,16 +637,18 @@ clock is handled by the clock-present detector and the restart handshake.
 ======================  ================================================================================================
 Reset                   What it does alone
 ======================  ================================================================================================
-Core reset              Every core register of both levels is reset in the same cycle. Tags, control and counters
-                        clear, lane settings return to ``0x48``, the queues and reassembly empty. Every lane sets a
-                        restart pending and holds ``blk_locked`` low until it has completed the handshake, relocked
-                        and seen a SYNC block. Both register files are cleared, and ``cfg_req_ready`` rises when that
-                        clear ends. The lane clock sides keep running until the handshake clears them.
-Lane reset, lane *k*    The ``lane_rclk`` side of lane *k* clears lock, run counters, bad count, overflow flag and
-                        write pointer on its synchronized reset. The core side sees the reset through its own
-                        ``sync``, sets a restart pending, flushes the deskew buffer and holds ``blk_locked`` low.
-                        Bonder *k*/2 loses its bond (counted once if it was bonded), which aborts the open packet of
-                        that stream. The other lanes, streams and the configuration port are not touched.
+Core reset              Every core register of both levels is reset in the same cycle, about five cycles after
+                        ``core_rst_n`` falls at the pin. Tags, control and counters clear, lane settings return to
+                        ``0x48``, the queues and reassembly empty. Every lane sets a restart pending, runs two rounds
+                        of the handshake and holds ``blk_locked`` low until it has relocked and seen a SYNC block.
+                        Both register files are cleared, and ``cfg_req_ready`` rises when that clear ends. The lane
+                        clock sides keep running until the handshake clears them.
+Lane reset, lane *k*    The ``lane_rclk`` side of lane *k* clears lock, run counters, bad count, alignment phase and
+                        the clock-present toggle on its synchronized reset. The core side sees the reset through its
+                        own ``sync``, sets a restart pending, flushes the deskew buffer and holds ``blk_locked`` low.
+                        The handshake clears the write pointer and the overflow flag and ends after the reset is
+                        released. Bonder *k*/2 loses its bond (counted once if it was bonded), which aborts the open
+                        packet of that stream. The other lanes, streams and the configuration port are not touched.
 Lane reset, clock       The lane side cannot act, but the core side sees the reset through its ``core_clk``
 stopped                 synchronizer and the restart stays pending. When the clock returns the handshake clears the
                         lane side, so the lane restarts unlocked.
@@ -549,11 +684,12 @@ Core, 44.010 x 111.780 um                                              4,919.4 u
 Core utilization                                                       57.83%
 =====================================================================  ====================
 
-The average of 0.149 um2 per cell is well above what small gates suggest, because about half of the area is
-scan flops (0.3645 um2 each) and the other cells average 0.092 um2 (synthesis picks many ``NAND2x1``,
-``OA211x2`` and ``XNOR2x2`` cells, 0.087 to 0.160 um2). The outline follows the netlist. If the lane grows to its planned 22,000 cells at the same
-average, it becomes about 48.3 x 120.7 um. Tap and end-cap cells (every 25 um in each row) add about 49 um2
-that is not part of the scan-inserted cell area, so placed utilization counted with them is near 58.8%.
+The average of 0.149 um2 per cell is well above what small gates suggest, because about half of the area is scan
+flops (0.3645 um2 each) and the other cells average 0.092 um2 (synthesis picks many ``NAND2x1``, ``OA211x2`` and
+``XNOR2x2`` cells, 0.087 to 0.160 um2). The outline follows the netlist. If the lane grows to its planned 22,000
+cells at the same average, it becomes about 48.3 x 120.7 um. Tap and end-cap cells (every 25 um in each row) add
+about 49 um2 that is not part of the scan-inserted cell area, so placed utilization counted with them is near
+58.8%.
 
 The lane domain takes the south third, the FIFO the middle third and the core domain with the deskew buffer
 the north third. The PHY pins (``phy_data``, ``lane_rclk``, ``lane_rst_n``, ``scan_in``, ``scan_out``, 92 in
@@ -696,10 +832,87 @@ top. SLVT is at most 35% of cells at each level.
 Protocol model results
 ======================
 
-**Not yet entered.** The protocol models (``formal/messages.m`` for the message rules of one path and
-``formal/pipeline.m`` for the state pipeline, run by ``make model``) had not reported when this revision was
-written. Their sizes, run times, what they leave out, what they found and the decisions they required go here,
-and each counterexample becomes a directed case in ``tests/cases/``.
+Two Murphi models check the path-state rules and the state pipeline. ``make model`` compiles them with Rumur
+and runs them with four threads. A run fails when the model reports an error or exceeds its time limit of 300 s.
+
+======================  ==========================================  ==================================  ===========  ========
+Model                   Checks                                      Size (design value)                 States       Run time
+======================  ==========================================  ==================================  ===========  ========
+``formal/messages.m``   The update rules of one path, as written    Credit fields and PCIe and          1,098,240    97 s
+                        for the state pipeline, against a           DisplayPort sequence numbers 3
+                        specification that keeps credits as a       bits (12), USB sequence numbers 2
+                        signed balance and sequence steps as        bits (3), counters 2 bits (8), one
+                        signed distances. Events, counters, path    path, 2 keys, 4 classes
+                        state reads and writes, tag writes.
+``formal/pipeline.m``   The state pipeline cycle by cycle against   3 paths in 2 words (64), path 2 in  3,256,694    101 s
+                        the same requests applied one at a time in  the upper half of word 0 like a
+                        arbitration order. Forwarding, write        path above 64, 2 streams (4),
+                        order, decision order, the state clear,     queues of depth 2 (8), a 2-word
+                        ``cfg_req_ready``, and that every request   clear in 8 cycles (64 in 64), 4
+                        finishes.                                   requests
+======================  ==========================================  ==================================  ===========  ========
+
+The run times were measured on the development machine with other jobs running. Both models leave things out.
+
+* ``messages.m`` leaves out the reassembly and capture decisions, the trigger-record fields other than the
+  flags, a second path, and configuration writes of every possible value.
+* ``pipeline.m`` leaves out sequences of five or more requests, because the state count grows about 17 times per
+  request (0.19 million at three, 3.3 million at four). It also leaves out the extractor and the bonder (headers
+  simply appear at the tail of a queue), register accesses other than three tag writes, a second core reset and
+  starvation under endless traffic. Its tags start out written.
+
+Each counterexample became a directed case in ``tests/cases/`` (a description in ``model_*.txt`` and its
+stimulus in ``model_*.svh``), run by ``+test=directed``. The last two were found with a fault planted in a copy
+of the model (``make -C formal fault``), to show that the model catches a broken forward path.
+
+=================================  ======  ==============================================  ========================================
+Case                               States  Counterexample                                  Decision
+=================================  ======  ==============================================  ========================================
+``model_grant_without_limit``      2       A credit grant with a Length below 4 had no     Such a grant changes no state and raises
+                                           rule.                                           only TRACE.
+``model_sequence_reserved_bits``   3       A sequence-state write with bits 31:29 set      Bits 31:29 are dropped on write and read
+                                           stored them.                                    as 0.
+``model_sequence_window``          4       A PCIe path retagged as USB (2-bit numbers in   Tag writes never change path state, and
+                                           the model) reads an SOP sent 4 behind as in     the stored expected value is compared
+                                           order.                                          under the new class's mask. The sequence
+                                                                                           window below is stated.
+``model_credit_ahead_window``      5       After grants of +2 and +3 (3-bit fields) the    The credit window below is stated.
+                                           limit is half the range ahead, and the next
+                                           fragment is flagged OVERRUN although credit is
+                                           left.
+``model_credit_behind_window``     5       A credit-state write leaves consumed half the   The credit window below is stated.
+                                           range past the limit. After one more fragment
+                                           the next is no longer flagged.
+``model_forward_written``          16      Planted fault, no forward from the word         None, the forward path is required.
+                                           written one cycle earlier. Two non-SOP
+                                           fragments on path 0 two cycles apart after the
+                                           clear, and the second reads the old word.
+``model_forward_half_word``        15      Planted fault, forward selects compared on the  None, the selects compare the full path.
+                                           word address only. Path 0 and then path 2
+                                           (path 64 in the design) back to back.
+=================================  ======  ==============================================  ========================================
+
+The credit and sequence rules work modulo the field width, so they agree with signed arithmetic only inside
+a window. The credit rule is exact while C.limit minus C.consumed, read as a signed 12-bit number, stays in the
+range from -2048 to 2047. That is, the limit must never be 2048 or more credits ahead of consumed, and consumed
+must never be more than 2048 past the limit. A grant that moves the limit forward by 2048 or more reads as
+BACKWARD. The sequence rule is exact while the step from S.expected to each received sequence number, read as a
+signed number of the class width, stays in the range from -half to half - 1 (from -2048 to 2047 for PCIe and
+DisplayPort, from -4 to 3 for USB). Outside these windows the counters and events differ from those of a
+signed count. The reference model applies the same modular rules, so the testbench checks the RTL against them
+inside and outside the windows.
+
+Building the models also settled the following rules.
+
+* A credit grant without a limit changes no state, and its trigger record shows C.limit unchanged.
+* BACKWARD is checked whatever the credit-check bit says. Credits are consumed with the credit check off as well.
+  Events are raised even when their counter has saturated.
+* A header arriving at a full queue is dropped even if the head leaves in that cycle.
+* An unmatched header takes a slot and gives a decision, but reads and writes no path state.
+* A path-state write writes only its own word, and a read writes nothing.
+* One configuration request is outstanding at a time. ``cfg_req_ready`` is low from the acceptance of a
+  request until its response has been taken, so at most one path-state access is in the pipeline.
+* A tag write takes effect before its response is sent.
 
 Verification
 ============
@@ -729,7 +942,14 @@ Run                         Stimulus and checks
 ==========================  ==========================================================================================
 
 Time fields are checked for order and against the model's arrival time within a tolerance, because the crossing
-latency varies by a cycle or two with the phase of ``lane_rclk``. Every other field is checked exactly.
+latency varies by a cycle or two with the phase of ``lane_rclk``. Every other field is checked exactly, with
+three exceptions.
+
+* After a slip, blocks at the old alignment reach the stream until the bad count reaches the limit, and the
+  model does not predict their contents. ``+test=relock`` therefore accepts HEC-error, unmatched and finished
+  counts of at least the model's value.
+* Lane lock-loss counts are not checked right after a core reset.
+* The runs leave a stream idle around a bond loss, so a fragment cut by the loss is not checked.
 
 References
 ==========
