@@ -155,17 +155,18 @@ module capture_formatter (
 
   // accumulator dwords, only the low beat has a second source
   for (genvar d = 0; d < 16; d++) begin : g_dword
+    localparam bit LOW_BEAT = d < 8;
     logic        dword_clk;
     logic [31:0] value;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load_dword[d] || (d < 8 && pop)),
+      .enable      (load_dword[d] || (LOW_BEAT && pop)),
       .test_enable (test_enable),
       .gated_clk   (dword_clk)
     );
 
-    if (d < 8) begin : g_low
+    if (LOW_BEAT) begin : g_low
       always_ff @(posedge dword_clk) begin
         value <= load_dword[d] ? rotated[32*d +: 32] : accumulator[32*d+256 +: 32];
       end
