@@ -11,6 +11,7 @@ module bonder
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 hold,
+  input  logic                 half_rate,
 
   // lane A
   input  logic [127:0]         a_blk_data,
@@ -94,6 +95,23 @@ module bonder
 
   assign settled = quiet == '0 && !hold;
 
+  // lone SYNC wait
+  // The two lanes' blk_locked rise with their first SYNC heads, up to the pair skew apart, so a locked lane
+  // keeps its SYNC head while the partner is not locked, but only for about nine block times (63 cycles, 127
+  // at half rate) so that it cannot back up into its 16 blocks of FIFO and deskew buffer.
+  logic       lone_wait;
+  logic [6:0] lone_cycles;
+  logic       lone_expired;
+
+  assign lone_wait = !bonded && (a_locked != b_locked) && ((a_locked && a_sync) || (b_locked && b_sync));
+  assign lone_expired = lone_cycles == (half_rate ? 7'd127 : 7'd63);
+
+  always_ff @(posedge clk)
+    if (!rst_n || !lone_wait)
+      lone_cycles <= 7'd0;
+    else if (!lone_expired)
+      lone_cycles <= lone_cycles + 7'd1;
+
   always_comb begin
     pop_a = 1'b0;
     pop_b = 1'b0;
@@ -127,9 +145,9 @@ module bonder
           pop_b = b_valid && !b_sync;
         end
       end else if (a_locked) begin
-        pop_a = a_valid;
+        pop_a = a_valid && (!a_sync || lone_expired);
       end else if (b_locked) begin
-        pop_b = b_valid;
+        pop_b = b_valid && (!b_sync || lone_expired);
       end
     end
   end

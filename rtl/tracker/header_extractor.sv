@@ -43,7 +43,7 @@ module header_extractor
 
   typedef enum logic [1:0] {
     HUNT,    // cursor on a dword that may start a header
-    WALK,    // cursor inside a fragment that is written, or a payload that is skipped
+    WALK,    // cursor inside a payload, a data fragment is stepped a beat at a time, others are skipped
     PACKET   // Gen 2x2 header packet in the window, its CRC is checked in this step
   } mode_t;
 
@@ -245,8 +245,9 @@ module header_extractor
   assign room = ram_free >= {4'd0, entries} + (frag_alloc ? {4'd0, frag_alloc_entries} : 9'd0);
 
   // cursor step
-  // The step is worked out twice, for a header that passes its HEC and for one that fails, and the HEC result
-  // picks one at the end. The HEC is the longest path of the loop from the cursor back to itself.
+  // The step is worked out for a header that passes its HEC. A header that fails only moves the cursor on by one
+  // dword, and the HEC result picks between the two at the end, because the HEC is the longest path of the loop
+  // from the cursor back to itself.
   typedef struct packed {
     logic       found;
     logic       error;
@@ -264,154 +265,162 @@ module header_extractor
 
   logic       step;
   logic [6:0] walk_end;
-  step_t      trial [2];
+  logic       checked;
+  logic       failed;
+  step_t      next;
   step_t      chosen;
+  logic       moved;
+  logic [3:0] move;
 
   assign step = filled[0] && !advance && !hold;
   assign walk_end = {4'd0, position} + count;
+  assign checked = step && mode == HUNT && here && !gen2_mode;
+  assign failed = checked && !hec_ok;
 
-  for (genvar pass = 0; pass < 2; pass++) begin : g_trial
-    step_t      next;
-    logic       moved;
-    logic [3:0] move;
+  always_comb begin
+    moved = 1'b0;
+    move = {1'b0, position};
+    next.found = 1'b0;
+    next.error = 1'b0;
+    next.beat = 1'b0;
+    next.fill = 3'd4;
+    next.mode = mode;
+    next.count = count;
+    next.stepping = stepping;
+    next.cut = cut;
 
-    always_comb begin
-      moved = 1'b0;
-      move = {1'b0, position};
-      next.found = 1'b0;
-      next.error = 1'b0;
-      next.beat = 1'b0;
-      next.fill = 3'd4;
-      next.mode = mode;
-      next.count = count;
-      next.stepping = stepping;
-      next.cut = cut;
-
-      if (step) begin
-        unique case (mode)
-          HUNT: begin
-            if (!here) begin
-              moved = 1'b1;
-              move = |later ? {1'b0, later_position} : 4'd8;
-            end else if (gen2_mode) begin
-              if (position <= 3'd3 || filled[1]) begin
-                next.mode = PACKET;
+    if (step) begin
+      unique case (mode)
+        HUNT: begin
+          if (!here) begin
+            moved = 1'b1;
+            move = |later ? {1'b0, later_position} : 4'd8;
+          end else if (gen2_mode) begin
+            if (position <= 3'd3 || filled[1]) begin
+              next.mode = PACKET;
+            end
+          end else if (position != 3'd7 || !has_value || filled[1]) begin
+            next.found = 1'b1;
+            moved = 1'b1;
+            if (!is_data) begin
+              if (fragment_end <= 7'd8) begin
+                move = fragment_end[3:0];
+              end else begin
+                next.mode = WALK;
+                next.stepping = 1'b0;
+                move = 4'd8;
+                next.count = fragment_end - 7'd8;
               end
-            end else if (pass == 0) begin
-              next.error = 1'b1;
-              moved = 1'b1;
-              move = {1'b0, position} + 4'd1;
-            end else if (position != 3'd7 || !has_value || filled[1]) begin
-              next.found = 1'b1;
-              moved = 1'b1;
-              if (!is_data) begin
-                if (fragment_end <= 7'd8) begin
-                  move = fragment_end[3:0];
-                end else begin
-                  next.mode = WALK;
-                  next.stepping = 1'b0;
-                  move = 4'd8;
-                  next.count = fragment_end - 7'd8;
-                end
-              end else if (header_length <= 8'd12) begin
-                // the first beat goes out with the header unless it reaches into a word not yet here
-                if (fragment_end <= 7'd8 || filled[1]) begin
-                  next.beat = 1'b1;
-                  next.fill = fragment_dwords[2:0];
-                  move = fragment_end[3:0];
-                end else begin
-                  next.mode = WALK;
-                  next.stepping = 1'b1;
-                  next.count = fragment_dwords;
-                  moved = 1'b0;
-                end
+            end else if (header_length <= 8'd12) begin
+              // the first beat goes out with the header unless it reaches into a word not yet here
+              if (fragment_end <= 7'd8 || filled[1]) begin
+                next.beat = 1'b1;
+                next.fill = fragment_dwords[2:0];
+                move = fragment_end[3:0];
               end else begin
                 next.mode = WALK;
                 next.stepping = 1'b1;
-                if (position <= 3'd4 || filled[1]) begin
-                  next.beat = 1'b1;
-                  move = {1'b0, position} + 4'd4;
-                  next.count = fragment_dwords - 7'd4;
-                end else begin
-                  next.count = fragment_dwords;
-                  moved = 1'b0;
-                end
-              end
-            end
-          end
-
-          WALK: begin
-            if (cut) begin
-              next.beat = 1'b1;
-              next.fill = 3'd0;
-              next.count = count - 7'd4;
-              if (count <= 7'd4) begin
-                next.mode = HUNT;
-                next.cut = 1'b0;
-              end
-            end else if (stepping) begin
-              if (count <= 7'd4) begin
-                if (walk_end <= 7'd8 || filled[1]) begin
-                  next.beat = 1'b1;
-                  next.fill = count[2:0];
-                  moved = 1'b1;
-                  move = walk_end[3:0];
-                  next.mode = HUNT;
-                end
-              end else if (position <= 3'd4 || filled[1]) begin
-                next.beat = 1'b1;
-                moved = 1'b1;
-                move = {1'b0, position} + 4'd4;
-                next.count = count - 7'd4;
+                next.count = fragment_dwords;
+                moved = 1'b0;
               end
             end else begin
-              moved = 1'b1;
-              if (walk_end <= 7'd8) begin
-                move = walk_end[3:0];
-                next.mode = HUNT;
+              next.mode = WALK;
+              next.stepping = 1'b1;
+              if (position <= 3'd4 || filled[1]) begin
+                next.beat = 1'b1;
+                move = {1'b0, position} + 4'd4;
+                next.count = fragment_dwords - 7'd4;
               end else begin
-                move = 4'd8;
-                next.count = walk_end - 7'd8;
+                next.count = fragment_dwords;
+                moved = 1'b0;
               end
             end
           end
+        end
 
-          PACKET: begin
-            next.found = 1'b1;
-            next.error = !crc_ok;
+        WALK: begin
+          if (cut) begin
             next.beat = 1'b1;
+            next.fill = 3'd0;
+            next.count = count - 7'd4;
+            if (count <= 7'd4) begin
+              next.mode = HUNT;
+              next.cut = 1'b0;
+            end
+          end else if (stepping) begin
+            if (count <= 7'd4) begin
+              if (walk_end <= 7'd8 || filled[1]) begin
+                next.beat = 1'b1;
+                next.fill = count[2:0];
+                moved = 1'b1;
+                move = walk_end[3:0];
+                next.mode = HUNT;
+              end
+            end else if (position <= 3'd4 || filled[1]) begin
+              next.beat = 1'b1;
+              moved = 1'b1;
+              move = {1'b0, position} + 4'd4;
+              next.count = count - 7'd4;
+            end
+          end else begin
             moved = 1'b1;
-            move = {1'b0, position} + 4'd5;
-            next.mode = HUNT;
+            if (walk_end <= 7'd8) begin
+              move = walk_end[3:0];
+              next.mode = HUNT;
+            end else begin
+              move = 4'd8;
+              next.count = walk_end - 7'd8;
+            end
           end
+        end
 
-          default: begin
-            next.mode = HUNT;
-          end
-        endcase
-      end
-
-      // The rest of a fragment cut by a bond restart is written as zeros to keep its beat count.
-      if (enter && enter_resync) begin
-        move = 4'd0;
-        moved = 1'b1;
-        if (mode == WALK && stepping && writing) begin
-          next.cut = 1'b1;
-        end else begin
+        PACKET: begin
+          next.found = 1'b1;
+          next.error = !crc_ok;
+          next.beat = 1'b1;
+          moved = 1'b1;
+          move = {1'b0, position} + 4'd5;
           next.mode = HUNT;
         end
-      end
 
-      next.position = moved ? move[2:0] : position;
-      next.cursor = moved ? 8'd1 << move[2:0] : cursor;
-      next.start = gen2_mode ? {next.cursor, 1'b0} : {1'b0, next.cursor};
-      next.advance = moved && move[3] && !enter;
+        default: begin
+          next.mode = HUNT;
+        end
+      endcase
     end
 
-    assign trial[pass] = next;
+    // The rest of a fragment cut by a bond restart is written as zeros to keep its beat count.
+    if (enter && enter_resync) begin
+      move = 4'd0;
+      moved = 1'b1;
+      if (mode == WALK && stepping && writing) begin
+        next.cut = 1'b1;
+      end else begin
+        next.mode = HUNT;
+      end
+    end
+
+    next.position = moved ? move[2:0] : position;
+    next.cursor = moved ? 8'd1 << move[2:0] : cursor;
+    next.start = gen2_mode ? {next.cursor, 1'b0} : {1'b0, next.cursor};
+    next.advance = moved && move[3] && !enter;
   end
 
-  assign chosen = hec_ok ? trial[1] : trial[0];
+  always_comb begin
+    chosen = next;
+    chosen.found = next.found && !failed;
+    if (failed) begin
+      chosen.error = 1'b1;
+      chosen.beat = 1'b0;
+      chosen.mode = HUNT;
+      chosen.count = count;
+      chosen.stepping = stepping;
+      chosen.position = position + 3'd1;
+      chosen.cursor = {cursor[6:0], cursor[7]};
+      chosen.start = {1'b0, cursor[6:0], cursor[7]};
+      chosen.advance = cursor[7];
+    end
+  end
 
   // queue and memory decisions
   logic       tracked;

@@ -8,7 +8,7 @@ module reassembly #(
   parameter int STREAM = 0,
   // both depths must be powers of two, at least 2
   parameter int FRAGMENT_DEPTH = 8,
-  parameter int RECORD_DEPTH = 4
+  parameter int RECORD_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

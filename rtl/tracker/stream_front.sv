@@ -62,6 +62,7 @@ module stream_front
     .clk               (clk),
     .rst_n             (rst_n),
     .hold              (hold),
+    .half_rate         (gen2_mode),
     .a_blk_data        (a_blk_data),
     .a_blk_time        (a_blk_time),
     .a_blk_valid       (a_blk_valid),

@@ -1,7 +1,6 @@
 // Event queue in front of the trig_ port.
 // An event that finds the queue full is dropped and counted, so the state pipeline never waits.
-// The queue feeds a two-register output stage whose first register drives the pins. Only those
-// registers follow trig_ready, and the queue itself pops on registered state.
+// The queue feeds a register slice at the pins with a skid register behind it, like the capture port.
 module trigger_formatter #(
   parameter int DEPTH = 16
 ) (
@@ -91,38 +90,60 @@ module trigger_formatter #(
     assign entry[index] = value;
   end
 
-  // output stage
-  // trig_ready is used here as it arrives instead of through a pin register. A registered ready
-  // would let a registered valid send only every second cycle without breaking the handshake.
-  // The spare register catches the record popped in a cycle where the pin register is held.
+  // register slice at the pins
+  // trig_ready reaches only the pin registers, through the enable of their clock gate, and the skid
+  // flag. The queue pops on the registered skid flag alone, and a record popped while the pins are
+  // held waits in the skid register, so one record per cycle still leaves while trig_ready is high.
   logic                   output_valid;
   logic [STORED_BITS-1:0] output_record;
-  logic                   spare_valid;
-  logic [STORED_BITS-1:0] spare_record;
-  logic                   take;
+  logic                   skid_valid;
+  logic [STORED_BITS-1:0] skid_record;
+  logic                   output_free;
+  logic                   output_load;
+  logic                   output_clk;
+  logic                   skid_clk;
 
-  assign pop = ~spare_valid & (count != '0);
-  assign take = ~output_valid | trig_ready;
+  assign pop = ~skid_valid & (count != '0);
+  assign output_free = ~output_valid | trig_ready;
+  assign output_load = output_free & (skid_valid | pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
-      output_record <= '0;
-      spare_valid <= 1'b0;
-    end else begin
-      if (take) begin
-        output_valid <= spare_valid | pop;
-        output_record <= spare_valid ? spare_record : head;
-        spare_valid <= 1'b0;
-      end else begin
-        spare_valid <= spare_valid | pop;
-      end
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      output_valid <= skid_valid | pop;
+      skid_valid <= 1'b0;
+    end else if (pop) begin
+      skid_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      spare_record <= head;
+  // The skid register takes every popped record, so its clock enable does not depend on trig_ready.
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_record <= head;
+  end
+
+  // The pin data is cleared in reset, so the port never shows unknown bits.
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      output_record <= '0;
+    end else begin
+      output_record <= skid_valid ? skid_record : head;
     end
   end
 
