@@ -3,7 +3,7 @@
 module tracker_tb;
   import tracker_model_pkg::*;
 
-  localparam int PATHS = 64;
+  localparam int PATHS = 48;
   localparam real PHY_DELAY = 0.6;
   localparam int EXACT = 0;
   localparam int PREFIX = 1;
@@ -779,8 +779,8 @@ module tracker_tb;
     // sixteen paths per stream; every path is seen through capture or trace
     function void standard_plan(int streams, bit all_capture, bit all_trace);
       for (int s = 0; s < streams; s++)
-        for (int i = 0; i < 16; i++)
-          void'(add_path(16 * s + i, s, 11'(16 + 29 * i + 7 * s), 2'(i % 4), all_capture || (i % 2 == 0),
+        for (int i = 0; i < 12; i++)
+          void'(add_path(12 * s + i, s, 11'(16 + 29 * i + 7 * s), 2'(i % 4), all_capture || (i % 2 == 0),
                          all_trace || (i % 2 == 1), (i % 4 == 1), (i % 8 == 1) ? 12'd60 : 12'd1500, 1));
     endfunction
 
@@ -1960,7 +1960,7 @@ module tracker_tb;
         gen2 = 1;
         for (int s = 0; s < STREAMS; s++)
           for (int i = 0; i < 12; i++)
-            void'(add_path(16 * s + i, s, 11'(5 + 151 * i + 41 * s), 2'(i % 4), (i % 3 != 2), (i % 3 != 0),
+            void'(add_path(12 * s + i, s, 11'(5 + 151 * i + 41 * s), 2'(i % 4), (i % 3 != 2), (i % 3 != 0),
                            (i % 4 < 2), 12'd400));
         set_lanes(6.6, 0, 3);
         make_sources();
@@ -2017,7 +2017,7 @@ module tracker_tb;
         void'(add_path(1, 0, 11'h2A5, CLASS_DP, 0, 1, 0, 12'd1000, 2));
         for (int s = 1; s < STREAMS; s++)
           for (int i = 0; i < 4; i++)
-            void'(add_path(16 * s + i, s, 11'(40 + 13 * i + s), 2'(i), 1, (i % 2 == 1), 0, 12'd1500));
+            void'(add_path(12 * s + i, s, 11'(40 + 13 * i + s), 2'(i), 1, (i % 2 == 1), 0, 12'd1500));
         make_sources();
         policy[0].grant_percent = 10;
         policy[0].gap_percent = 3;

@@ -4,7 +4,7 @@
 // of their own and answered when the state pipeline returns the word. cfg_req_ready stays low
 // in reset and until the state clear has finished.
 module config_regs #(
-  parameter int TRACKED_PATHS = 64
+  parameter int TRACKED_PATHS = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -7,7 +7,7 @@
 module state_pipeline
   import tracker_pkg::*;
 #(
-  parameter int TRACKED_PATHS = 64
+  parameter int TRACKED_PATHS = 48
 ) (
   input  logic             clk,
   input  logic             rst_n,

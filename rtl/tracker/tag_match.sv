@@ -4,7 +4,7 @@
 // it feeds the register file address, because one cycle cannot hold the compare and a 128-way
 // priority. The configuration registers write and read the tags through a port of their own.
 module tag_match #(
-  parameter int TRACKED_PATHS = 64
+  parameter int TRACKED_PATHS = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,

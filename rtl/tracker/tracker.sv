@@ -2,7 +2,7 @@
 module tracker
   import tracker_pkg::*;
 #(
-  parameter int TRACKED_PATHS = 64
+  parameter int TRACKED_PATHS = 48
 ) (
   input  logic [65:0]   phy_data_0,
   input  logic          lane_rclk_0,
