@@ -1,0 +1,143 @@
+# Hartberg-TRK: lane partition, then the tracker top on the placed lane's views
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES = 8
+BUILD = build/flow
+STAGE = scripts/flow_stage.sh
+SCRIPTS = flow/scripts
+SIGNOFF_SDC = /opt/signoff/sdc.tcl
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+
+# The platform's list plus DFFHQx4, which has no scan twin. It is given on make's command line because the
+# platform overwrites the variable.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Stage hashes cover the tools and the settings that are not in a file
+TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+SETTINGS = $(TOOLS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE)
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+
+# Synthesis hashes only the part of a level's config.mk ahead of its floorplan section
+synth_settings = mkdir -p $(BUILD)/$(1)/stamps && sed '/^\# Floorplan/,$$d' flow/$(1)/config.mk > $(BUILD)/$(1)/stamps/synth.mk
+
+.PHONY: all lane tracker model
+all: tracker-place
+
+lane: lane-place lane-views
+tracker: tracker-place
+
+model:
+	$(MAKE) -C formal
+
+# Lane partition
+
+LANE_RTL = $(sort $(wildcard rtl/lane/*.sv)) rtl/common/sync.sv rtl/common/clock_mux.sv rtl/common/clock_gate.sv
+LANE_STAMPS = $(BUILD)/lane/stamps
+
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-views
+
+lane-synth:
+	$(call synth_settings,lane)
+	$(STAGE) $(LANE_STAMPS)/synth "$(SETTINGS)" \
+	  "$(LANE_RTL) $(LANE_STAMPS)/synth.mk $(SCRIPTS)/synth_sync_list.tcl" \
+	  $(call orfs,lane) do-yosys-canonicalize do-yosys
+
+lane-floorplan: lane-synth
+	$(STAGE) $(LANE_STAMPS)/floorplan "$(SETTINGS)" \
+	  "$(LANE_STAMPS)/synth flow/lane/config.mk constraints/lane_func.sdc $(SIGNOFF_SDC) \
+	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl lane_outline.tcl scan_cells.tcl lane_pins.tcl post_floorplan.tcl \
+	   scan_swap.tcl constraint_check.tcl lane_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
+	  $(MAKE) --no-print-directory lane-floorplan-steps
+
+# The SDC enters here, not at synthesis, so a constraint change reruns the flow from the netlist on
+.PHONY: lane-floorplan-steps
+lane-floorplan-steps:
+	cp constraints/lane_func.sdc $(BUILD)/lane/results/asap7/lane/base/1_2_yosys.sdc
+	$(call orfs,lane) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+lane-gpl: lane-floorplan
+	$(STAGE) $(LANE_STAMPS)/gpl "$(SETTINGS)" \
+	  "$(LANE_STAMPS)/floorplan flow/lane/config.mk \
+	   $(addprefix $(SCRIPTS)/,post_global_place.tcl supply_nets.tcl macro_check.tcl)" \
+	  $(call orfs,lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+lane-place: lane-gpl
+	$(STAGE) $(LANE_STAMPS)/place "$(SETTINGS)" \
+	  "$(LANE_STAMPS)/gpl flow/lane/config.mk \
+	   $(addprefix $(SCRIPTS)/,scan_enable_buffer.tcl post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
+	   place_image.tcl)" \
+	  $(MAKE) --no-print-directory lane-place-steps
+
+.PHONY: lane-place-steps
+lane-place-steps:
+	$(call orfs,lane) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,lane) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=3_6_image
+
+# The top reads the placed lane through its abstract LEF and one Liberty view a corner, each corner written in a
+# session of its own.
+lane-views: lane-place
+	$(STAGE) $(LANE_STAMPS)/views "$(SETTINGS)" \
+	  "$(LANE_STAMPS)/place constraints/lane_func.sdc $(SCRIPTS)/strict_sdc.tcl $(SCRIPTS)/lane_views.tcl" \
+	  $(MAKE) --no-print-directory lane-view-sessions
+
+.PHONY: lane-view-sessions
+lane-view-sessions:
+	for view in lef slow fast; do \
+	  VIEW=$$view $(call orfs,lane) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=views_$$view; \
+	done
+
+# Tracker top
+
+TRACKER_RTL = $(sort $(wildcard rtl/tracker/*.sv rtl/common/*.sv rtl/lane/*.sv))
+TRACKER_STAMPS = $(BUILD)/tracker/stamps
+
+.PHONY: tracker-synth tracker-floorplan tracker-gpl tracker-place
+
+tracker-synth:
+	$(call synth_settings,tracker)
+	$(STAGE) $(TRACKER_STAMPS)/synth "$(SETTINGS)" \
+	  "$(TRACKER_RTL) $(TRACKER_STAMPS)/synth.mk $(SCRIPTS)/synth_sync_list.tcl" \
+	  $(call orfs,tracker) do-yosys-canonicalize do-yosys
+
+tracker-floorplan: tracker-synth lane-views
+	$(STAGE) $(TRACKER_STAMPS)/floorplan "$(SETTINGS)" \
+	  "$(TRACKER_STAMPS)/synth $(LANE_STAMPS)/views flow/tracker/config.mk constraints/tracker_func.sdc $(SIGNOFF_SDC) \
+	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl tracker_outline.tcl tracker_pins.tcl post_floorplan.tcl scan_cells.tcl \
+	   scan_swap.tcl constraint_check.tcl tracker_macros.tcl macro_check.tcl tracker_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
+	  $(MAKE) --no-print-directory tracker-floorplan-steps
+
+.PHONY: tracker-floorplan-steps
+tracker-floorplan-steps:
+	cp constraints/tracker_func.sdc $(BUILD)/tracker/results/asap7/tracker/base/1_2_yosys.sdc
+	$(call orfs,tracker) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+tracker-gpl: tracker-floorplan
+	$(STAGE) $(TRACKER_STAMPS)/gpl "$(SETTINGS)" \
+	  "$(TRACKER_STAMPS)/floorplan flow/tracker/config.mk \
+	   $(addprefix $(SCRIPTS)/,post_global_place.tcl supply_nets.tcl macro_check.tcl)" \
+	  $(call orfs,tracker) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+tracker-place: tracker-gpl
+	$(STAGE) $(TRACKER_STAMPS)/place "$(SETTINGS)" \
+	  "$(TRACKER_STAMPS)/gpl flow/tracker/config.mk \
+	   $(addprefix $(SCRIPTS)/,scan_enable_buffer.tcl post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
+	   place_image.tcl)" \
+	  $(MAKE) --no-print-directory tracker-place-steps
+
+.PHONY: tracker-place-steps
+tracker-place-steps:
+	$(call orfs,tracker) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=3_6_image
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------------------------------------------
+# Test, CI and sign-off targets

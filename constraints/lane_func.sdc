@@ -1,0 +1,79 @@
+# Lane partition, functional mode (ps, fF)
+
+# Clocks
+create_clock -name core_clk -period 941.18 [get_ports core_clk]
+create_clock -name lane_rclk -period 3300 [get_ports lane_rclk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_clock_uncertainty -setup 100 [get_clocks lane_rclk]
+set_clock_uncertainty -hold 8 [get_clocks lane_rclk]
+
+# Test controls
+# Functional mode: both root muxes pass the functional clocks.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: the scan flops and clock gates take their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk lane_rclk scan_clk}]
+set_load 4 [all_outputs]
+
+# PHY word, timed against lane_rclk at the pin
+set_input_delay -clock lane_rclk -max 1500 [get_ports phy_data*]
+set_input_delay -clock lane_rclk -min 150 [get_ports phy_data*]
+
+# Core side, against the mean core_clk arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+set core_inputs [get_ports {core_rst_n desk_pop ctl_lock_count* ctl_bad_limit* ctl_restart}]
+set core_outputs [get_ports {blk_* sts_*}]
+set_input_delay {*}$core_arrival -max 550 $core_inputs
+set_input_delay {*}$core_arrival -min 0 $core_inputs
+set_output_delay {*}$core_arrival -max 450 $core_outputs
+set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# Lane reset
+# lane_rst_n is asynchronous to both clocks. Its input delay only gives the paths a start.
+set_input_delay -clock lane_rclk 0 [get_ports lane_rst_n]
+# Asynchronous reset into one two-flop synchronizer in each domain, bounded below one core period.
+set_max_delay -ignore_clock_latency 940 -from [get_ports lane_rst_n] \
+  -to [get_pins {u_lane_reset_sync.stage1*/D u_lane_reset_core_sync.stage1*/D}]
+# Synchronizer input, no hold relation to any clock.
+set_false_path -hold -from [get_ports lane_rst_n] \
+  -to [get_pins {u_lane_reset_sync.stage1*/D u_lane_reset_core_sync.stage1*/D}]
+
+# Crossings from lane_rclk to core_clk
+# Every crossing is bounded below one core period, shorter than the two-flop synchronizer latency, and has no
+# hold relation. No clock groups are declared between the two clocks because they would remove these bounds.
+set rclk_to_core [get_pins {u_fifo.u_write_pointer_sync.stage1*/D u_clock_detector.u_toggle_sync.stage1*/D
+  u_restart.u_acknowledge_sync.stage1*/D u_status.u_status_sync.stage1*/D}]
+# Gray write pointer, clock-present toggle, restart acknowledge, lock and overflow levels into their synchronizers.
+set_max_delay -ignore_clock_latency 940 -from [get_clocks lane_rclk] -to $rclk_to_core
+# Synchronizer inputs, no hold relation between the clocks.
+set_false_path -hold -from [get_clocks lane_rclk] -to $rclk_to_core
+# FIFO storage into the core-side read register. An entry is written at least two lane cycles before the
+# synchronized write pointer lets the read side select it, so only the bound matters.
+set_max_delay -ignore_clock_latency 940 -from [get_clocks lane_rclk] -to [get_pins u_fifo.read_data*/D]
+# FIFO storage is stable while it is read, no hold relation.
+set_false_path -hold -from [get_clocks lane_rclk] -to [get_pins u_fifo.read_data*/D]
+
+# Crossings from core_clk to lane_rclk
+set core_to_rclk [get_pins {u_fifo.u_read_pointer_sync.stage1*/D u_restart.u_request_sync.stage1*/D}]
+# Gray read pointer and restart request into their synchronizers.
+set_max_delay -ignore_clock_latency 940 -from [get_clocks core_clk] -to $core_to_rclk
+# Synchronizer inputs, no hold relation between the clocks.
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_rclk
+# Static lane settings. The lane side copies them only while the restart request holds it, long after the
+# core side last changed them.
+set_max_delay -ignore_clock_latency 940 -from [get_clocks core_clk] \
+  -to [get_pins {u_lock.lock_count_copy*/D u_lock.bad_limit_copy*/D}]
+# Settings are static during the copy, no hold relation.
+set_false_path -hold -from [get_clocks core_clk] \
+  -to [get_pins {u_lock.lock_count_copy*/D u_lock.bad_limit_copy*/D}]

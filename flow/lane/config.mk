@@ -1,0 +1,61 @@
+# Lane partition
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = lane
+export DESIGN_NICKNAME = lane
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv)) \
+                       $(PROJECT_ROOT)/rtl/common/sync.sv \
+                       $(PROJECT_ROOT)/rtl/common/clock_mux.sv \
+                       $(PROJECT_ROOT)/rtl/common/clock_gate.sv
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/lane_func.sdc
+export SDC_FILE = $(FLOW_SDC_FILE)
+
+# Corners
+# Synthesis maps at SS. Every later stage times and repairs at SS and FF together.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Unmatched names in the SDC stop every stage
+override PLATFORM_TCL = $(FLOW_SCRIPTS)/strict_sdc.tcl
+export PLATFORM_TCL
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_sync_list.tcl
+
+# Floorplan
+export LANE_UTILIZATION = 0.58
+export LANE_ASPECT = 2.5
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lane_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/lane_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_buffer.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export SKIP_LAST_GASP = 1

@@ -1,0 +1,3 @@
+# After global placement: supplies of the new buffers, and legal macros
+source [file join [file dirname [info script]] supply_nets.tcl]
+source [file join [file dirname [info script]] macro_check.tcl]
