@@ -4,36 +4,41 @@ SIGNOFF_CI = build/signoff/ci
 CI_LOGS = build/ci
 LANE_BASE = build/flow/lane/results/asap7/lane/base
 TRACKER_BASE = build/flow/tracker/results/asap7/tracker/base
+TEST_PARTS = test-lane-function test-tracker-function test-flow
 
-.PHONY: test test-lane-function test-tracker-function test-lane-flow test-tracker-early test-floorplan
+.PHONY: test test-lane-function test-tracker-function test-flow test-floorplan test-xcheck lane-typical-view
 
-# Function checks and the two flows run side by side, each with its own log; a failing part fails the target
+# Function checks and the flow run side by side, each with its own log; a failing part fails the target
 test:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/*.status
-	@for part in test-lane-function test-tracker-function test-lane-flow test-tracker-early; do \
+	@for part in $(TEST_PARTS); do \
 	  ( $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; echo $$? > $(CI_LOGS)/$$part.status ) & \
 	done; wait
 	@failed=0; passed=0; \
-	for part in test-lane-function test-tracker-function test-lane-flow test-tracker-early; do \
-	  echo "== $$part"; tail -n 25 $(CI_LOGS)/$$part.log; \
+	for part in $(TEST_PARTS); do \
+	  echo "== $$part"; tail -n 30 $(CI_LOGS)/$$part.log; \
 	  if [ "$$(cat $(CI_LOGS)/$$part.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed = 0
 
-# Lock, design, bench and mutants at both levels; the lane is tested where it stands, in the top's bench
+# Lock, design, bench and mutants at both levels; the lane is tested where it stands in the top's bench and by its own
 test-lane-function:
 	signoff run signoff/lane.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_CI)/lane_function
 
 test-tracker-function:
 	signoff run signoff/tracker.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_CI)/tracker_function
 
-# The lane through global placement, its early constraint check and the floorplan check
-test-lane-flow:
+# The lane through global placement with its early check and the floorplan check, the four-state reset check, then
+# the lane's views and the top's early check on its synthesized netlist
+test-flow:
 	$(MAKE) --no-print-directory lane-gpl
 	signoff run signoff/lane.toml --early $(LANE_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/lane_early
 	$(MAKE) --no-print-directory test-floorplan
+	$(MAKE) --no-print-directory test-xcheck
+	$(MAKE) --no-print-directory lane-views lane-typical-view tracker-synth
+	signoff run signoff/tracker.toml --early $(TRACKER_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/tracker_early
 
 test-floorplan:
 	LEVEL=lane ODB=$(LANE_BASE)/3_3_place_gp.odb CONFIG=flow/lane/config.mk \
@@ -41,7 +46,13 @@ test-floorplan:
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 	sh tests/check_floorplan_fails.sh
 
-# The top on its synthesized netlist
-test-tracker-early:
-	$(MAKE) --no-print-directory tracker-synth
-	signoff run signoff/tracker.toml --early $(TRACKER_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/tracker_early
+test-xcheck:
+	sh scripts/xcheck.sh
+	sh tests/xcheck_fails.sh
+
+# A typical-corner view of the placed lane, for sign-off's typical corner only; the top's flow reads the slow and fast views
+lane-typical-view: lane-views
+	$(STAGE) $(LANE_STAMPS)/typical_view "$(SETTINGS)" \
+	  "$(LANE_STAMPS)/place constraints/lane_func.sdc $(SCRIPTS)/lane_views.tcl" \
+	  env VIEW=typical $(call orfs,lane) run 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
+	  RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=views_typical

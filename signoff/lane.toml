@@ -50,3 +50,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan controls low"
+
+# Lane-level bench: block lock at every alignment, settings, clock-present, timestamps and the lane bus
+[[extra_bench]]
+top = "lane_tb"
+files = ["tb/lane_tb.sv"]
+plusargs = ["+test=sweep", "+test=settings", "+test=clock", "+test=fifo", "+test=losses"]

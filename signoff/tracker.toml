@@ -21,7 +21,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "lane"
 lef = "build/flow/lane/results/asap7/lane/base/lane.lef"
 gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
-lib = { slow = "build/flow/lane/results/asap7/lane/base/lane_slow.lib", fast = "build/flow/lane/results/asap7/lane/base/lane_fast.lib" }
+lib = { slow = "build/flow/lane/results/asap7/lane/base/lane_slow.lib", typical = "build/flow/lane/results/asap7/lane/base/lane_typical.lib", fast = "build/flow/lane/results/asap7/lane/base/lane_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -31,15 +31,17 @@ sdc = ["constraints/tracker_func.sdc"]
 name = "shift"
 sdc = ["constraints/tracker_shift.sdc"]
 
-# Test ports of the top, timed against scan_clk in shift mode only
+# Scan inputs in functional mode, where they reach only the scan flops' unselected inputs
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+# Shift mode: every port against scan_clk, with the tester's 3 ns at the top's pins
+[[timing.port]]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
 output_ns = [0.0, 3.0]
 
 [[inserted]]
