@@ -66,6 +66,13 @@ set_input_delay {*}$core_arrival -min 0 [get_ports {cfg_req_data* cfg_req_valid 
 set_output_delay {*}$core_arrival -max 420 [get_ports {cfg_req_ready cfg_rsp_data* cfg_rsp_valid}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {cfg_req_ready cfg_rsp_data* cfg_rsp_valid}]
 
+# Scan ports in functional mode
+# The lane chains' inputs pass straight to the lanes, where they reach only the unselected scan inputs of the flops.
+set_input_delay {*}$core_arrival -max 470 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max 470 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+
 # PHY words, timed against their lane_rclk at the pin
 for {set lane 0} {$lane < 8} {incr lane} {
   set_input_delay -clock lane_rclk_$lane -max 1500 [get_ports phy_data_$lane*]

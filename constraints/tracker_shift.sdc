@@ -33,6 +33,12 @@ set_input_delay {*}$scan_arrival -min 0 $scan_inputs
 set_output_delay {*}$scan_arrival -max 3000 [all_outputs]
 set_output_delay {*}$scan_arrival -min 0 [all_outputs]
 
+# Lane clocks and resets
+# In shift mode the lane clocks reach only the lanes' root muxes, which pass scan_clk, and the lane resets their
+# synchronizers, so both are timed as plain inputs against scan_clk.
+set_input_delay {*}$scan_arrival -max 3000 [get_ports {lane_rclk_* lane_rst_n_*}]
+set_input_delay {*}$scan_arrival -min 0 [get_ports {lane_rclk_* lane_rst_n_*}]
+
 # Core reset
 # core_rst_n stays asynchronous in shift mode. Its input delay only gives the path a start.
 set_input_delay -clock scan_clk 0 [get_ports core_rst_n]

@@ -102,9 +102,13 @@ C5   Nothing said what is lost when                medium    Output stalls never
                                                              are aborted. A stalled trigger port fills
                                                              the event queue, and further records are
                                                              dropped. Both are counted.
-C6   The FIFO write pointer had no reset, so it    medium    The restart handshake, which every core       ``+test=stopped_clocks``. The
-     stayed unknown in a four-state simulation               reset starts, clears the write pointer        four-state reset simulation
-     and the read side copied the unknown.                   before the read side loads it.                (Icarus)
+C6   The FIFO write pointer had no reset, so it    medium    The restart handshake, which every core       ``+test=stopped_clocks`` and
+     stayed unknown in a four-state simulation               reset starts, clears the write pointer        the four-state reset check
+     and the read side copied the unknown.                   before the read side loads it.                ``scripts/xcheck.sh`` (Icarus,
+                                                                                                           lanes 4 to 7 never clocked).
+                                                                                                           It fails without the
+                                                                                                           ``cap_tlast`` reset
+                                                                                                           (``tests/xcheck_fails.sh``).
 M1   A credit grant with a Length below 4 carries  medium    The grant changes no state and raises only    ``+test=directed``:
      no limit, and no rule said what it does                 TRACE. Its trigger record shows C.limit       ``model_grant_without_limit``
      (protocol model, 2 states).                             unchanged.
@@ -125,14 +129,19 @@ M5   A credit-state write leaves consumed half     medium    Covered by the cred
      the range past the limit. One more fragment                                                           ``model_credit_behind_window``
      is flagged, and the one after it is not
      (protocol model, 5 states).
-A1   The first synthesis of the top gave about     high      Reassembly queues of 8 fragments and 4        unit syntheses (ASAP7 map,
-     72,000 cells against the 18,000 estimate and            records, a read-ahead of two entry registers  before and after), top
-     the 36,000 ceiling. The estimate counted the            and the SRAM output word, the record header   synthesis against the
-     queues and tags, but each reassembly unit               built in the formatter, the time stored once  36,000-cell limit
-     held 16 fragment and 8 record descriptors               per record, and clock gates in place of load
-     and an eight-slot output buffer, the capture            multiplexers bring these units to 16,301
-     formatter held six beats, and all of it                 cells. The stream front end is being reduced
-     loaded through multiplexers (72,812 cells               in the same way.
-     together). Each stream front end mapped to
-     19,273 cells.
+A1   The first synthesis of the top gave about     high      Reassembly queues of 8 fragments and 8        unit syntheses (ASAP7 map,
+     72,000 cells against the 18,000 estimate and            records, a read-ahead of two entry registers  before and after), the flow's
+     the 36,000 ceiling. The estimate counted the            and the SRAM output word, the record header   top synthesis against the
+     queues and tags, but each reassembly unit               built in the formatter, the time stored once  36,000-cell limit,
+     held 16 fragment and 8 record descriptors               per record, and clock gates in place of load  ``runs/tracker_area.rst``
+     and an eight-slot output buffer, the capture            multiplexers. The stream front end holds two
+     formatter held six beats, and all of it                 input words and a header queue of 8 and
+     loaded through multiplexers (72,812 cells               parses each header from its own word. Unit
+     together). Each stream front end mapped to              syntheses give stream front 5,940 cells,
+     19,273 cells.                                           reassembly 2,622 (record queue of 4, more
+                                                             with 8) and formatter 5,813. The flow's
+                                                             synthesis of the top gives 75,127 cells at
+                                                             48 paths, the setting nearest the estimate.
+                                                             The top stays above the ceiling, which
+                                                             remains open.
 ===  ============================================  ========  ============================================  ==============================

@@ -17,7 +17,7 @@ cycles since core reset.
 Top ports
 =========
 
-The top has the parameter ``TRACKED_PATHS`` (64, legal 48 to 128). Below, *k* is a lane (0 to 7) and *s* a
+The top has the parameter ``TRACKED_PATHS`` (48, legal 48 to 128). Below, *k* is a lane (0 to 7) and *s* a
 stream (0 to 3).
 
 =================  ===  =====  ===============  ==========================================================
@@ -153,7 +153,7 @@ reaches ``ctl_bad_limit``. They can add HEC errors, unmatched headers and finish
   no restart is pending. A loss of lock counts one, a restart or a lost clock while the lane is locked counts
   one, and a core reset counts none. It saturates at 255 and is cleared by core reset only.
 * ``sts_clock_present`` is 0 after core reset until ``lane_rclk`` toggles, and it falls after 32 cycles
-  without a toggle. A lane reset longer than 32 cycles also makes it read 0, because the reset holds the
+  without a toggle (the exact thresholds are in the specification, *Clock-present detector*). A lane reset longer than 32 cycles also makes it read 0, because the reset holds the
   toggle still.
 
 Streams
@@ -168,7 +168,9 @@ A bond starts when both lanes show a SYNC block at once. From then on the two la
 Two data blocks make a stream word, and two control blocks (SYNC included) are consumed without entering the
 stream. A data block paired with a control block ends the bond, and so does ``blk_locked`` low on either lane.
 Either event counts one bond loss (0x011C+\ *s*) if the stream was bonded. The bond is regained at the next
-SYNC pair. A skew of 0 to 7 blocks between the two lanes is absorbed.
+SYNC pair. A skew of 0 to 7 blocks between the two lanes is absorbed. A lane's ``blk_locked`` rises with its
+first SYNC block, so while only one lane of the pair is locked, the top keeps a SYNC block at that lane's head
+for up to 63 cycles (127 in Gen 2x2 mode) and pops its other blocks.
 
 Framing starts afresh at dword 0 of the first stream word of each bond, which is taken as the place of a header
 or an idle dword. Within a bond, framing runs on across the control blocks. Nothing of a packet cut by a bond
@@ -330,8 +332,9 @@ Bits       Field
 [47:0]     time of the stream word that holds the header
 =========  =================================================================================================
 
-Records leave in the order of the state pipeline. The event queue holds 16 records. A record that finds it full
-is dropped and counted (0x0120), and the tracking state is not affected.
+Records leave in the order of the state pipeline, at most one per cycle. The event queue holds 16 records, and
+a skid register and the pin registers hold one more each. A record that finds the queue full is dropped and
+counted (0x0120), and the tracking state is not affected.
 
 Reassembly and capture
 ======================
@@ -352,9 +355,9 @@ A packet is aborted, its space freed, and later fragments ignored until the next
 * its stream lost the bond,
 * a new SOP is kept while it is open.
 
-Each reassembly unit lists up to 8 fragments and 4 complete records. A kept SOP finds no room when 8 fragments
+Each reassembly unit lists up to 8 fragments and 8 complete records. A kept SOP finds no room when 8 fragments
 of complete records still wait to be read, and a joining fragment finds none when 8 fragments wait in all, so
-a tunneled packet of more than 8 fragments is never captured. An EOP finds no room when 4 complete records
+a tunneled packet of more than 8 fragments is never captured. An EOP finds no room when 8 complete records
 wait. A record waits from its completion until the capture formatter starts to send it.
 
 Each decision of the state pipeline counts at most one abort (0x0118+\ *s*), and only when something is lost.
@@ -394,10 +397,11 @@ Configuration
 =============
 
 A request is one beat on ``cfg_req_data``, accepted at an edge with ``cfg_req_valid`` and ``cfg_req_ready`` high.
-Every request gets exactly one response, in request order. One request is outstanding at a time.
-``cfg_req_ready`` falls in the cycle after a request is accepted and rises again only after its response has
-been taken. No request or response is dropped, except a request accepted as a core reset begins (*Resets seen
-at the ports*).
+Every request gets exactly one response, in request order. Requests are served one at a time, but the port
+buffers two of them. From idle, ``cfg_req_ready`` stays high for two requests in consecutive cycles, then falls,
+and rises again each time the oldest request's response is loaded at the pins. With ``cfg_rsp_ready`` held low,
+at most three requests are outstanding (one response waiting and two requests buffered). No request or response
+is dropped, except a request accepted as a core reset begins (*Resets seen at the ports*).
 
 =========  ========  ==========================================================================================
 Bits       Field     Request
@@ -506,9 +510,10 @@ Full header queue
 
 Backpressure on ``cap_`` and ``trig_``
    Output stalls never stop the state pipeline. With ``cap_tready`` low, beats wait with ``cap_tvalid`` high and
-   their data unchanged, and complete records wait in the reassembly units. Once four records wait on a stream,
-   every packet of that stream that completes is aborted (counted), long before its SRAM is full. With
-   ``trig_ready`` low, records wait in the event queue and those that find it full are dropped (counted). Path
+   their data unchanged, and complete records wait in the reassembly units. Once eight records wait on a
+   stream, every packet of that stream that completes is aborted (counted), long before its SRAM is full. With
+   ``trig_ready`` low, up to 18 records wait (16 in the event queue, one in a skid register and one at the
+   pins), and those that find the queue full are dropped (counted). Path
    state is updated exactly as without the stall.
 
 Resets seen at the ports

@@ -26,10 +26,11 @@ Top             ``tracker``  one                                 18,000         
 ==============  ===========  ==================================  ================  ==============================
 
 The first synthesis of the lane gave 19,126 cells. The lane is hardened once and placed eight times from the
-same abstract. It has no parameters and does not know its own index. The top's parameter ``TRACKED_PATHS`` (64,
+same abstract. It has no parameters and does not know its own index. The top's parameter ``TRACKED_PATHS`` (48,
 legal 48 to 128) sizes the tag registers and the path-state mapping only, so throughput does not depend on it.
-The top's estimate is for 64 paths. Its first synthesis gave about 72,000 cells, four times the estimate, and the
-units that hold most of its storage are being reduced (see *Registers and memories*).
+The top's estimate was made for 64 paths. The flow's synthesis gives 75,127 cells at 48 paths, and every legal
+setting leaves the top far above the estimate, so the default is 48, the setting nearest it (see *Registers and
+memories*).
 
 Data flow
 =========
@@ -98,7 +99,10 @@ written, as a data block, so that the descrambler stays in step when only the he
 loses lock is not written.
 
 The run counters keep counting while locked. After a loss the lane relocks as soon as any alignment has run the
-lock count, without stepping through the alignments one by one. The receiver in *Design of the optical data
+lock count, without stepping through the alignments one by one. A header is checked in the lane cycle in which
+its word is the oldest of the window. After a bit slip the first block written is the one after the first header
+at the new alignment that completes the lock count of good headers and is checked no earlier than the lane cycle
+of the header that loses lock. The receiver in *Design of the optical data
 link and control link for the Phase-I upgrade of the ATLAS liquid argon calorimeter trigger readout system*,
 Abstract, resynchronizes quickly after a loss of frame in the same spirit, from the data itself.
 
@@ -159,6 +163,13 @@ A cause seen while a handshake runs makes it run one more full round. Clock-pres
 reset, so every core reset runs two rounds. With the default lock count the lane locked about 178 core cycles
 after core reset in the lane's smoke simulation.
 
+A restart also clears the run counters, so the lane must see the lock count of good headers again. Take block
+*n* as the block whose first word reached the pin at least 2.35 ns before the ``ctl_restart`` pulse. The pulse
+needs two core registers to raise the request, and the lane side needs its request synchronizer, the
+acknowledge and two more lane edges before the clear ends, so no header before block *n* + 2 is counted. No
+block before block *n* + 2 + lock count can therefore be written. The latest first block depends on the phase
+of the two clocks and is not bounded as tightly.
+
 The lane side's own synchronized ``lane_rst_n`` clears lock, the run counters, the bad count, the alignment
 phase, the handshake flops and the clock-present toggle. It does not move the write pointer or clear the
 overflow flag, because no reset moves one pointer alone. The pointer is cleared only in step 2, which the lane
@@ -172,7 +183,9 @@ Clock-present detector
 
 A flop toggles on every ``lane_rclk`` edge. Its level is synchronized into ``core_clk`` and an edge detector
 restarts a counter on each change. 32 core cycles without a change mean that the clock is lost, so
-``sts_clock_present`` falls and a restart is set pending. 32 cycles is longer than two half-rate periods (about
+``sts_clock_present`` falls and a restart is set pending. Counted in core cycles, rises of ``lane_rclk`` up to
+32 cycles apart keep the lane running. If the next rise is 33 or more cycles away, ``sts_clock_present`` falls
+exactly 35 core edges after the last rise (two edges for the synchronizer, then 33), and the lane restarts. 32 cycles is longer than two half-rate periods (about
 14 core cycles), so a slow lane never times out. The lane reset holds the toggle flop still, so a lane reset
 longer than 32 core cycles also reads as a lost clock.
 
@@ -192,6 +205,10 @@ C1     The payload of a data block is XORed with the 128-bit LFSR mask and the L
        with ``23'h1DBFBC``.
 C2     The block is written into the deskew buffer with ``blk_time`` set to the timestamp counter.
 =====  =========================================================================================================
+
+``blk_time`` is the lane's count of core edges since its ``core_rst_n`` pin register first sampled the reset
+released, taken in the cycle in which the block is written. A block that enters an empty buffer is on the bus
+two cycles later, so it shows ``blk_time`` equal to the current count less 2.
 
 A block with ``first`` set (a new lock) flushes the deskew buffer and marks the descrambler unsynced. Until the
 next SYNC block the core side discards data blocks. Control blocks, the SYNC block among them, are still written.
@@ -215,6 +232,9 @@ came in between and the buffer is not empty. The buffer does not filter pops by 
 cycle after another removes a second block. A flush (a pending restart or a ``first`` block) empties the buffer
 and drops ``blk_valid`` in the next cycle.
 
+The fastest pop rate at which every block is read and none is skipped is one pop every second cycle, which the
+bonder stays below. Back-to-back pops from a full buffer each remove one block, the second one unseen.
+
 Top
 ===
 
@@ -237,7 +257,8 @@ Reassembly          4      one ``sram_256x128`` per stream, one open tunneled pa
                            record queues, aborts, record readout
 Capture formatter   1      builds record headers and packs the records of the four streams into 256-bit
                            beats on ``cap_``
-Trigger formatter   1      16-entry event queue in front of ``trig_``, drops counted
+Trigger formatter   1      16-entry event queue and a register slice with a skid register in front of
+                           ``trig_``, drops counted
 Configuration       1      request decode, tags, control, lane settings, counters, read-back, responses
 ==================  =====  ==================================================================================
 
@@ -251,8 +272,15 @@ time from lane A), two control blocks are consumed, and one of each loses the bo
 ``blk_locked`` low on either lane makes the bonder UNBONDED (counted if it was BONDED), and blocks of a locked
 lane whose partner is not locked are popped and discarded so that nothing backs up.
 
-A data pair is popped only when the extractor's input buffer has a free slot, so ``desk_pop`` can be held back
-for a few cycles while the extractor works through a word. Control pairs are popped regardless. The bonder
+A lane's ``blk_locked`` rises in the cycle in which its first SYNC block reaches the head, so the two lanes of a
+pair can rise up to the pair's skew apart. While UNBONDED with exactly one lane locked, the bonder therefore
+keeps a SYNC block at that lane's head and pops only its other blocks. It holds the SYNC for at most 63 core
+cycles (127 at half rate), about nine block times, and then discards it as before. Without the hold the first
+SYNC of the earlier lane would be discarded before its partner locks, and the pair could bond only at a later
+SYNC. Nine block times stay within the 16 blocks that the lane's FIFO and deskew buffer hold.
+
+A data pair is popped only when the extractor's input buffer has a free slot, so ``desk_pop`` is held back
+while both of its two slots are full. Control pairs are popped regardless. The bonder
 marks the first word of each bond, so that the extractor restarts its framing there, and marks it again when
 the bond before it was lost, so that the abort is flagged in stream order.
 
@@ -277,10 +305,14 @@ Header extractor
 ----------------
 
 The extractor takes stream words as they arrive, on average one every 7.01 cycles and faster while a backlog
-drains. Words wait in an input buffer of ``INPUT_WORDS`` words (2 in the RTL as it stands), and a cursor takes
-one step per cycle on the oldest of them. A step skips idle dwords, checks and queues one header, or sends the
-next four dwords of a stored fragment to reassembly SRAM *s*. A header is parsed as soon as its own word is in,
-and it waits for the next word only when its first payload dword lies there. The next header is found from the
+drains. Words wait in an input buffer of ``INPUT_WORDS`` (2) words, and a cursor takes one step per cycle on
+the oldest of them. A step skips idle dwords, checks and queues one header, or sends the next four dwords of a
+stored fragment to reassembly SRAM *s*. A header is parsed and queued from its own word. It waits for the next
+word only when it sits at dword 7 with a Length of at least 4, because its value dword is then in the next word.
+Its ``frag_alloc`` goes with it, and its beats follow later in stream order, always after the allocation. A data
+fragment that is not stored (queue full or no room) is walked at four dwords per cycle without writes, and grants
+and other payloads are skipped a word at a time. A Gen 2x2 header packet takes two cycles, one for the framing
+and one for the CRC-16, which is computed from a registered window. The next header is found from the
 current dword offset (offset + 1 + ceil(Length/4)). In USB4 mode a header that fails its HEC is counted and
 dropped, and the next dword is taken as a header. Only data fragments and credit grants are queued. Other
 headers are skipped without a count.
@@ -296,9 +328,7 @@ that was not stored.
 
 For each data fragment the extractor writes the header dword and its payload dwords (HP0 to HP3 in Gen 2x2) into
 the SRAM, four dwords per entry. It stores a fragment only if ``ram_free``, less the previous cycle's allocation,
-covers its ``ceil(dwords/4)`` entries, and then allocates them with ``frag_alloc``. The cursor walks a data
-fragment a beat at a time whether or not it is stored, so its timing does not depend on the room in the SRAM or the
-queue.
+covers its ``ceil(dwords/4)`` entries, and then allocates them with ``frag_alloc``.
 
 The queue counts as full when its level plus the push still in flight reaches ``HDR_QUEUE_DEPTH``. An entry that
 leaves the queue in the same cycle does not make room, so a header can be dropped in a cycle in which the head
@@ -314,13 +344,13 @@ packet cut this way fails its CRC and is counted.
 Header queue depth
 ------------------
 
-``HDR_QUEUE_DEPTH`` is 8 in the RTL as it stands. We size it with ``scripts/queue_depth.py``, a cycle model of the
+``HDR_QUEUE_DEPTH`` is 8. We size it with ``scripts/queue_depth.py``, a cycle model of the
 four extractors and the arbiter. Stream words arrive every 7.0125 core cycles (a block of 132 bits every second
 ``lane_rclk`` cycle of 3.3 ns, against 941.18 ps), and one block slot in 64 carries the SYNC ordered set, which is
 the least SYNC traffic the line allows. Packets are back to back and their sizes are drawn uniformly from 8 to 32
 bytes in 4-byte steps, independently per stream (seeds 1 to 4), for 16,384 cycles. All four streams deliver their
 words in the same cycle, which is the burstiest phase. A header is queued once the word holding its first payload
-dword is in, one per cycle per extractor, as in the RTL. The arbiter serves one header per cycle, round robin over
+dword is in (its own word unless it sits at dword 7), one per cycle per extractor, as in the RTL. The arbiter serves one header per cycle, round robin over
 the queues that held an entry at the start of the cycle, and a header is dropped when its queue was full at the
 start of the cycle. The model leaves out the fixed latency of the extractor, which shifts every header alike, and
 the small frequency offsets between lanes, which only move the streams away from the aligned phase. The run
@@ -354,6 +384,14 @@ sets, at half the storage of depth 16. It absorbs only four 8-byte packets per s
 four streams at once, where depth 16 absorbs 16 (128 bytes, about 28 cycles). Longer bursts of short packets
 on every stream drop headers, and each drop is counted. The testbench measures the drops of the same kind of
 stimulus at the RTL (``+test=line_rate``), with its own seeds.
+
+The stream front end at depth 8 was also run alone on the line-rate stimulus (16,384 cycles, seeds 1 to 8,
+starting after the state clear). No header was dropped, the queue peaked at 3 to 5 entries per stream, and
+``desk_pop`` was never held. A saturating run of 16-byte packets dropped about 167 headers per stream, again
+without holding ``desk_pop``. If the lanes deliver blocks during reset and the clear, a nine-block backlog
+reaches all four streams at once, and depth 8 then drops 2 to 9 headers per stream between cycles 96 and 147.
+In the top this backlog does not arise, because the lanes relock after a core reset and wait for a SYNC block,
+and the top-level ``+test=line_rate`` gives no drop at depth 8.
 
 Arbiter and tag match
 ---------------------
@@ -427,14 +465,17 @@ decision to keep a fragment hands it to the open-packet rule, and any other deci
 One tunneled packet can be open per stream. A kept SOP fragment opens one, a kept fragment on the open packet's
 path joins it, and EOP completes it. The kept fragments are listed in a fragment queue of
 ``FRAGMENT_DEPTH`` (8) entries, which is rolled back on an abort and committed at EOP together with a record
-descriptor in a record queue of ``RECORD_DEPTH`` (4) entries. Both queues are flops, and each slot loads
+descriptor in a record queue of ``RECORD_DEPTH`` (8) entries. Both queues are flops, and each slot loads
 through its own clock gate. The descriptor holds the 48-bit time once per record, with the path, the fragment
 count and the body length.
 
 The queues set two limits. A kept SOP aborts if 8 committed fragments are still waiting to be read, and a kept
 fragment that would join the open packet aborts if 8 fragments are waiting in all. A tunneled packet of more
-than 8 fragments is therefore never captured. An EOP aborts if 4 complete records are waiting, and a record
-counts as waiting from its commit until the capture formatter takes its header. Both cases count like a
+than 8 fragments is therefore never captured. An EOP aborts if 8 complete records are waiting, and a record
+counts as waiting from its commit until the capture formatter takes its header. The record queue was first
+built with 4 entries. At integration that depth aborted records with ``cap_tready`` high, in a burst of
+short packets on several streams while the round-robin formatter served the other streams, so it was raised
+to 8. Both cases count like a
 fragment that was not stored. The aborts and how they are counted are in the interface document
 (*Reassembly and capture*).
 
@@ -478,31 +519,47 @@ Packet size (bytes)  Record (dwords)  Line rate
 112 and above        31 and above     not met
 ===================  ===============  ============
 
-With 28-byte packets at line rate and ``cap_tready`` low for *N* cycles in every 1,000, aborts begin between
-*N* = 10 and 15.
+With 28-byte packets at line rate and ``cap_tready`` low for *N* cycles in every 1,000, the unit bench found
+that aborts begin between *N* = 10 and 15 with a record queue of 4. With 8 records it estimated about *N* = 37
+before the queue was raised in the top. That figure has not been measured again in the top bench.
 
 The trigger formatter queues up to 16 event records in front of its output registers. An event that finds the
-queue full is dropped and counted, and the state pipeline never waits for it.
+queue full is dropped and counted, and the state pipeline never waits for it. The ``trig_`` outputs come from a
+register slice with a skid register, like ``cap_``. ``trig_ready`` reaches only the pin registers, through the
+enable of their clock gate, and the skid flag. The queue pops whenever the skid register is empty, and a record
+popped while the pins are held waits in the skid register. One record per cycle still leaves while
+``trig_ready`` is high, and a stalled port holds up to 18 records, 16 in the queue, one in the skid register
+and one at the pins.
 
 Configuration
 -------------
 
-The ``cfg_`` ports are registered next to their pins. The unit serves a request in four steps: wait, decode,
-execute and respond. ``cfg_req_ready`` falls after a request is accepted and rises again once its response has
-been taken, so at most one request is outstanding. Register accesses are served in
-the configuration unit. A path-state access asks the arbiter for a slot after its execute step and waits for
+The ``cfg_`` inputs are registered next to their pins, and each accepted request is written into a two-entry
+request buffer. One sequencer serves the buffer in order, in four steps for a register access: wait, decode,
+execute and respond. A request stays at the head of the buffer until its response is loaded into the response
+register at the pins, and a response is loaded only while that register is empty. Register accesses are served
+in the configuration unit. A path-state access asks the arbiter for a slot after its execute step and waits for
 the state pipeline's result. A tag write reaches the tag registers next to the tag match at the end of its
 execute step, before its response is loaded. A write of the lane settings pulses ``ctl_restart`` to all lanes.
 
-A simulation of the top with requests sent as fast as ``cfg_req_ready`` allows and ``cfg_rsp_ready`` high gave
-the timing below, counted in edges from the transfer of the request to the transfer of its response.
+``cfg_req_ready`` is a register, and the unit sees ``cfg_req_valid`` one cycle late, so ready is raised only
+while the buffer has room for a request that may still be in flight and one more. From idle the port takes two
+requests in consecutive cycles. It then takes one more each time a request leaves the buffer. With
+``cfg_rsp_ready`` low at most three requests are outstanding: one whose response waits at the pins and two in
+the buffer. Responses leave in request order, because one buffer is read in order by one sequencer that loads
+one response register. The sequencer also keeps at most one path-state access in the state pipeline at a time.
 
-=========================================  ===============  ===========================
-Request                                    Latency          Back to back, one every
-=========================================  ===============  ===========================
-register read                              6 cycles         8 cycles
-path-state read                            11 cycles        13 cycles
-=========================================  ===============  ===========================
+A simulation of the top with requests sent as fast as ``cfg_req_ready`` allows (driven at the falling edge) and
+``cfg_rsp_ready`` high gave the timing below, counted in edges from the transfer of the request to the transfer
+of its response. Back to back, each request waits behind the one before it, so its latency grows to 8 and 18
+cycles.
+
+=========================================  =====================  ===========================
+Request                                    Latency, port idle     Back to back, one every
+=========================================  =====================  ===========================
+register read                              6 cycles               4 cycles
+path-state read                            11 cycles              9 cycles
+=========================================  =====================  ===========================
 
 In the same simulation ``cfg_req_ready`` rose 70 cycles after ``core_rst_n`` rose and fell 6 cycles after it
 fell.
@@ -522,20 +579,35 @@ Lane run counters, 132 x 4                 528          ``lane_rclk``
 Other lane registers                       about 1,000  window, pointers, pipeline, lane bus
 Header queues, 4 x 8 x 86                  2,752        top, ``HDR_QUEUE_DEPTH`` 8
 Event queue, 16 x 110                      1,760        top, the always-zero bits are not stored
-Tag registers, 64 x 19                     1,216        top, scales with ``TRACKED_PATHS``
-Reassembly units, 4 x 932                  3,728        top, fragment and record queues, read-ahead
+Tag registers, 48 x 19                     912          top, scales with ``TRACKED_PATHS``
+Reassembly units, 4 x 932                  3,728        top, with a record queue of 4, more with 8
 Capture formatter                          1,071        top, accumulator and output slice
 =========================================  ===========  ========================================
 
 The first synthesis of the top gave about 72,000 cells against the estimate of 18,000, because the units behind the
 lanes held far more storage than the estimate counted. In their first version each reassembly unit held 16 fragment
-and 8 record descriptors and an output buffer of eight 4-dword slots, the capture formatter held six beats, and all
-of it loaded through multiplexers. These units were reworked first, from 72,812 to 16,301 cells in the ASAP7 map
-without buffering. Each reassembly unit now maps to 2,622 cells (932 flops) and the capture formatter to 5,813
-cells (1,071 flops), because the queues shrank to 8 fragments and 4 records, wide registers load through clock
-gates, the record header is built in the formatter, and the time is stored once per record. The stream front end
-mapped to 19,273 cells per stream in its first version and is being reduced in the same way. The top's ceiling in
-the limits is 36,000 cells.
+and 8 record descriptors and an output buffer of eight 4-dword slots, the capture formatter held six beats, the
+stream front end had 16-entry header queues and a four-word input buffer, and all of it loaded through
+multiplexers. These units were reworked. Wide registers now load through clock gates, the record header is built
+in the formatter, the time is stored once per record, and the extractor parses each header from its own word.
+Unit syntheses (ASAP7 map, no buffering) give the figures below.
+
+=======================  =======================  ==========================================
+Unit                     First version (cells)    After rework
+=======================  =======================  ==========================================
+Stream front, each of 4  19,273 (4,345 flops)     5,940 cells, 2,027 flops (bonder 361,
+                                                  extractor 3,755, header queue 1,512 cells)
+Reassembly, each of 4    14,141                   2,622 cells, 932 flops, record queue of 4
+Capture formatter        16,248                   5,813 cells, 1,071 flops
+=======================  =======================  ==========================================
+
+The unit figures do not add up to the flow's count, which maps and buffers the whole top at once. The record
+queue of 8, the skid register on ``trig_ready`` and the bonder's SYNC hold came after these unit syntheses and
+add flops. With every change in, the flow's synthesis gives 75,127 cells at 48 tracked paths. Every legal
+setting of ``TRACKED_PATHS`` leaves the top far above the estimate, so the default is 48, the setting nearest it,
+which saves about 1,200 cells of tags and match logic against 64 paths. The top is still above the ceiling of
+36,000 cells in the limits. The header queues, the record descriptors, the event queue and the lane bus capture
+registers hold one flop per bit of what the function needs, so this remains open.
 
 ==========  ============================  =====  ===========  ===============================================
 Use         Cell (wrapper)                Count  Size (um)    Access
@@ -715,8 +787,8 @@ Lane *k* origin                                             x = 10.044 + 55.134 
 ==========================================================  ================================
 
 The band holds about 36,500 um2 of rows after the macros and the keep-out, against about 2,700 um2 of top cells
-at 18,000 cells and the lane's average cell area (twice that at the 36,000-cell ceiling). The band's height is
-set by the SRAMs, not by the logic.
+at 18,000 cells and the lane's average cell area (twice that at the 36,000-cell ceiling, and about 11,300 um2
+at the 75,127 cells of the flow's synthesis). The band's height is set by the SRAMs, not by the logic.
 
 The process monitor keep-out is 20 x 20 um with its centre at 42% of the die width (x = 189.47 um) and at
 mid-height of the band (y = 168.48 um). It spans x 179.47 to 199.47 and y 158.48 to 178.48, above lane 3. It has
@@ -910,8 +982,11 @@ Building the models also settled the following rules.
 * A header arriving at a full queue is dropped even if the head leaves in that cycle.
 * An unmatched header takes a slot and gives a decision, but reads and writes no path state.
 * A path-state write writes only its own word, and a read writes nothing.
-* One configuration request is outstanding at a time. ``cfg_req_ready`` is low from the acceptance of a
-  request until its response has been taken, so at most one path-state access is in the pipeline.
+* The model takes one configuration request at a time, with ``cfg_req_ready`` low from the acceptance of a
+  request until its response has been taken. The RTL buffers up to two requests ahead of its sequencer
+  (*Configuration*) but serves them one at a time, so the state pipeline still sees at most one path-state
+  access at a time, as in the model. The model does not cover the RTL's request buffer or its
+  ``cfg_req_ready`` timing. The testbench checks that responses come back in request order.
 * A tag write takes effect before its response is sent.
 
 Verification
@@ -941,7 +1016,31 @@ Run                         Stimulus and checks
 ``+test=directed``          protocol model counterexamples and the cases that the other runs do not reach
 ==========================  ==========================================================================================
 
-Time fields are checked for order and against the model's arrival time within a tolerance, because the crossing
+The lane has its own bench, ``tb/lane_tb.sv``, which drives one lane from a line-level transmitter model and
+checks every block on the lane bus, its order, ``blk_time`` and the status outputs. Its runs are also selected
+by ``+test=``.
+
+==========================  ==========================================================================================
+Run                         Stimulus and checks
+==========================  ==========================================================================================
+``+test=sweep``             every alignment with the default settings, each followed by a relock after a bit slip
+                            and by restarts
+``+test=settings``          other lock counts and bad limits, each taken into use by ``ctl_restart``
+``+test=clock``             ``lane_rclk`` gaps of 30 to 34 core cycles, on both sides of the 32-cycle timeout
+``+test=fifo``              pops at the fastest rate, with pauses and with pops in consecutive cycles
+``+test=losses``            repeated restarts while locked, ``sts_lock_losses`` saturating at 255
+==========================  ==========================================================================================
+
+The lane bench checks the timing rules given above for relock after a bit slip, the first block after
+``ctl_restart``, the clock-present thresholds, ``blk_time`` and the pop rate. The lane's mutants are run both in
+this bench and in the top bench at ``dut.u_lane0`` to ``dut.u_lane7``.
+
+The four-state reset check, ``scripts/xcheck.sh``, simulates the top in Icarus Verilog with lanes 4 to 7 never
+clocked and fails if any control output is unknown from 100 to 600 cycles after reset. ``tests/xcheck_fails.sh``
+shows it failing on a copy of the RTL with the reset of ``cap_tlast`` removed.
+
+Time fields in ``tb/tracker_tb.sv`` are checked for order and against the model's arrival time within a
+tolerance, because the crossing
 latency varies by a cycle or two with the phase of ``lane_rclk``. Every other field is checked exactly, with
 three exceptions.
 

@@ -31,11 +31,16 @@ sdc = ["constraints/tracker_func.sdc"]
 name = "shift"
 sdc = ["constraints/tracker_shift.sdc"]
 
-# Scan inputs in functional mode, where they reach only the scan flops' unselected inputs
+# Scan ports in functional mode, where the inputs reach only the scan flops' unselected inputs
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
 
 # Shift mode: every port against scan_clk, with the tester's 3 ns at the top's pins
 [[timing.port]]

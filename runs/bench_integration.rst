@@ -1,0 +1,36 @@
+Top-level bench against the integrated RTL
+==========================================
+
+The first build of the top-level bench against the integrated RTL passed only ``+test=stopped_clocks``. Ten of the
+eleven failures had one signature, for example in ``+test=workload``::
+
+    BENCH FAIL 3 final reads differ: address 0117 (op 1) reads 000000bc, expected 00000000;
+    address 011f (op 1) reads 00000001, expected 00000000; lane 7 status 00000007, expected 00000005
+
+so stream 3 counted 188 HEC errors and a bond loss, and lane 7 overflowed its FIFO.
+
+A lane's ``blk_locked`` rises in the cycle its first SYNC reaches the deskew head, so the two lanes of a pair rise up
+to the pair skew apart (here lane 6 at cycle 477 and lane 7 at 478). The bonder popped a locked lane whose partner
+was not yet locked, which threw away lane 6's first SYNC. Lane 7 then waited with its SYNC at the head, its deskew
+buffer filled and its FIFO overflowed, and lane 6's next SYNC bonded with lane 7's old one 16 blocks apart. The fix
+keeps a lone locked lane's SYNC at its head for up to nine block times (63 core cycles, 127 at half rate) before it
+is discarded, so nothing backs up when the partner never locks.
+
+With that fix only ``+test=skew`` failed: a complete single-fragment packet was aborted with ``cap_tready`` high,
+because four records were already waiting for the round-robin formatter. The record queue went from 4 to 8 entries.
+The trigger port was also changed so that ``trig_ready`` is registered at its pin, with a skid register that keeps one
+event per cycle.
+
+================================  ========  ========
+Run                               Before    After
+================================  ========  ========
+runs passing (of 12)              1         12
+``packets_per_kcycle``            (fail)    1000
+``line_rate_drops``               (fail)    0
+``capture_beats_per_kcycle``      (fail)    802
+================================  ========  ========
+
+The twelve runs take about 12 s together after a build of about 70 s. Other seeds than the defaults were tried by
+hand: ``+test=config_traffic`` with seeds 2, 4, 5 and 7 fails because the bench's search for the order of the live
+configuration accesses gives up after 200,000 steps. This is a limit of the bench, traced on seed 2 to a tag write
+whose effect the RTL applied as the interface states; it is listed as a weakness of the bench.
