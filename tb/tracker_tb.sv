@@ -14,6 +14,11 @@ module tracker_tb;
   localparam int PHASE_UNCHECKED = 3;
   localparam longint SETTLE_CYCLES = 300;
   localparam longint EPOCH_GUARD = 12;
+  localparam int RELOCK_SLIPS = 4;
+
+  // After a fast relock blk_locked can read high again for a few cycles, until the first block of the new lock
+  // reaches the relock filter, so a lock is judged only after this wait.
+  localparam int RELOCK_SETTLE = 100;
 
   // Pseudo-random numbers of our own, so the stimulus does not move when a simulator reseeds $urandom
   class prng;
@@ -350,9 +355,11 @@ module tracker_tb;
     int next_slot;
     int pending_index[$];
     int pending_end[$];
+    int lookalikes;
 
     function new(int lane, traffic_source source, int lag, int offset, longint unsigned seed);
       this.lane = lane;
+      lookalikes = 0;
       this.source = source;
       this.lag = lag;
       half = lane % 2;
@@ -381,6 +388,10 @@ module tracker_tb;
       logic [65:0] word;
       while (fill < 66) begin
         slot = source.get(next_slot, cycle);
+        if (lookalikes > 0 && slot.kind == SLOT_DATA && next_slot >= 0 && sync_placeholder(slot)) begin
+          make_lookalike(slot);
+          lookalikes--;
+        end
         buffer = buffer | ({132'd0, encoder.encode(slot, half)} << fill);
         if (next_slot >= 0) begin
           pending_index.push_back(next_slot);
@@ -400,6 +411,25 @@ module tracker_tb;
         void'(pending_end.pop_front());
       end
       return word;
+    endfunction
+
+    // Our half of the slot holds four 8'h4B4B4B4B dwords
+    function bit sync_placeholder(stream_slot slot);
+      for (int n = 0; n < 4; n++)
+        if (slot.dwords[4*half + n] != 32'h4B4B_4B4B)
+          return 0;
+      return 1;
+    endfunction
+
+    // Our half of the slot is rewritten so that the scrambled data block on the line reads sixteen 8'h4B bytes,
+    // the payload of a SYNC ordered set. The model sees the rewritten dwords as sent.
+    function void make_lookalike(stream_slot slot);
+      scrambler probe;
+      logic [127:0] key;
+      probe = new(encoder.scramble.state);
+      key = probe.apply(128'd0);
+      for (int n = 0; n < 4; n++)
+        slot.dwords[4*half + n] = 32'h4B4B_4B4B ^ key[32*n +: 32];
     endfunction
 
     // A clock that comes back lands where the transmitter is now, at a new bit offset
@@ -700,9 +730,12 @@ module tracker_tb;
     config_op op_queue[$];
     config_op op_log[$];
     int first_open;
+    int offset [LANES];
 
     function new();
       first_open = 0;
+      foreach (offset[k])
+        offset[k] = 5 + 17 * k + 3 * (k % 2);
     endfunction
 
     function config_op cfg_post(logic [1:0] op, logic [15:0] address, logic [31:0] data, int phase, int stream);
@@ -750,8 +783,7 @@ module tracker_tb;
         lag[0] = (skew[s] < 0) ? -skew[s] : 0;
         lag[1] = (skew[s] > 0) ? skew[s] : 0;
         for (int h = 0; h < 2; h++)
-          transmitter[2*s+h] = new(2*s+h, source[s], lag[h], 5 + 17 * (2*s+h) + 3 * h,
-                                   seed * 16 + longint'(2*s+h) + 201);
+          transmitter[2*s+h] = new(2*s+h, source[s], lag[h], offset[2*s+h], seed * 16 + longint'(2*s+h) + 201);
         transmitter[2*s].partner = transmitter[2*s+1];
         transmitter[2*s+1].partner = transmitter[2*s];
       end
@@ -1339,11 +1371,15 @@ module tracker_tb;
   real lane_phase [LANES];
   bit lane_enable [LANES];
   bit lane_started [LANES];
+  int lane_gap [LANES];
+  real core_edge;
+  real core_tick;
   traffic_policy policy [STREAMS];
   traffic_source source [STREAMS];
   lane_transmitter transmitter [LANES];
   int skew [STREAMS];
   bit gen2 = 0;
+  logic [31:0] lane_settings = 32'h0000_0048;
   bench_stimulus stim;
   config_op outstanding[$];
   config_op driving;
@@ -1409,15 +1445,20 @@ module tracker_tb;
     end
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    core_tick = $realtime - core_edge;
+    core_edge = $realtime;
+  end
 
   // PHY drivers, one per lane
   for (genvar k = 0; k < LANES; k++) begin : phy
     initial begin
+      real rise;
       lane_rclk[k] = 1'b0;
       phy_data[k] = '0;
       lane_started[k] = 0;
+      lane_gap[k] = 0;
       wait (lanes_ready);
       #(lane_phase[k]);
       forever begin
@@ -1429,13 +1470,22 @@ module tracker_tb;
         end
         lane_started[k] = 1;
         lane_rclk[k] = 1'b1;
+        rise = $realtime;
         #(PHY_DELAY);
         phy_data[k] = transmitter[k].next_word(cycle);
         if (decode_lanes)
           decoder[k].push_word(phy_data[k]);
         #(lane_period[k] / 2.0 - PHY_DELAY);
         lane_rclk[k] = 1'b0;
-        #(lane_period[k] / 2.0);
+
+        // A gap puts the next rising edge a whole number of core cycles after this one, so the clock
+        // detector sees exactly that many cycles between toggles. No bit is lost, and the lane stays aligned.
+        if (lane_gap[k] > 0) begin
+          #(rise + real'(lane_gap[k]) * core_tick - $realtime);
+          lane_gap[k] = 0;
+        end else begin
+          #(lane_period[k] / 2.0);
+        end
       end
     end
   end
@@ -1621,6 +1671,8 @@ module tracker_tb;
 
   task automatic read_lane_status(int lane, output logic [31:0] status);
     cfg_access(OP_READ, REG_LANE_STATUS + 16'(lane), 32'd0, PHASE_UNCHECKED, -1, status);
+    if ($test$plusargs("trace_status"))
+      note($sformatf("lane %0d status %08h", lane, status));
   endtask
 
   task automatic expect_lane_status(int lane, logic [31:0] value, logic [31:0] mask, string when);
@@ -1635,7 +1687,7 @@ module tracker_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic wait_locked(int first, int last, int limit = 6000);
+  task automatic wait_locked(int first, int last, int limit = 6000, int poll = 40);
     logic [31:0] status;
     longint start;
     bit all_locked;
@@ -1654,7 +1706,7 @@ module tracker_tb;
         return;
       if (cycle - start > limit)
         fail_now($sformatf("lanes %0d to %0d not locked after %0d cycles, status%s", first, last, limit, seen));
-      wait_cycles(40);
+      wait_cycles(poll);
     end
   endtask
 
@@ -1773,6 +1825,8 @@ module tracker_tb;
     core_reset_active = 0;
     if (gen2)
       void'(cfg_post(OP_WRITE, REG_CONTROL, 32'd1, PHASE_SETUP));
+    if (lane_settings != 32'h0000_0048)
+      void'(cfg_post(OP_WRITE, REG_LANE_SETTINGS, lane_settings, PHASE_SETUP));
     write_plan(PHASE_SETUP);
     check_ready_rise();
     cfg_wait_all();
@@ -1912,6 +1966,8 @@ module tracker_tb;
 `include "tests/cases/fragments.svh"
 `include "tests/cases/hec_hunt.svh"
 `include "tests/cases/tag_priority.svh"
+`include "tests/cases/stream_isolation.svh"
+`include "tests/cases/sync_lookalike.svh"
 `include "tests/cases/config_errors.svh"
 `include "tests/cases/bond_control.svh"
 `include "tests/cases/lane_settings.svh"
@@ -1929,6 +1985,8 @@ module tracker_tb;
     case_fragments();
     case_hec_hunt();
     case_tag_priority();
+    case_stream_isolation();
+    case_sync_lookalike();
     case_config_errors();
     case_model_credit_ahead_window();
     case_model_credit_behind_window();
@@ -1978,13 +2036,23 @@ module tracker_tb;
       end
       "core_reset", "lane_reset", "relock": begin
         standard_plan(4, 0, 1);
+
+        // Lane 0 sits above alignment 44 and lane 4 at 19, and a lock count of 5 lets a wrongly reached
+        // lower alignment win the lock.
+        if (test_name == "relock") begin
+          stim.offset = '{48, 98, 17, 127, 85, 36, 111, 64};
+          lane_settings = 32'h0000_0045;
+        end
         make_sources();
         if (test_name == "core_reset")
           expect_lanes(0, 7, 1, 0);
         if (test_name == "lane_reset")
-          lane_expect[2][15:8] = 8'd2;
-        if (test_name == "relock")
-          lane_expect[0][15:8] = 8'd1;
+          lane_expect[2][15:8] = 8'd3;
+        if (test_name == "relock") begin
+          for (int k = 0; k < LANES; k++)
+            lane_expect[k][15:8] = 8'd1;
+          lane_expect[0][15:8] = 8'(RELOCK_SLIPS);
+        end
       end
       "stopped_clocks": begin
         standard_plan(4, 0, 1);
@@ -2145,6 +2213,50 @@ module tracker_tb;
     wait_slots(2 * source[1].sync_interval + 10, 1);
     source[1].active = 1;
     wait_cycles(1500);
+
+    // A 1.2 ns lane reset between two lane_rclk edges is seen on the core side alone, and that must restart
+    // the lane all the same.
+    source[1].active = 0;
+    wait_slots(20, 1);
+    expect_lane_status(2, 32'h0000_0205, 32'h0000_FF07, "before a short lane reset");
+    @(posedge lane_rclk[2]);
+    #(0.8);
+    lane_rst_n[2] = 1'b0;
+    source[1].mark_next = 1;
+    expected_bond_losses[1]++;
+    #(1.2);
+    lane_rst_n[2] = 1'b1;
+    expect_lane_status(2, 32'h0000_0304, 32'h0000_FF07, "just after a short lane reset");
+    wait_locked(2, 3);
+    expect_lane_status(2, 32'h0000_0305, 32'h0000_FF07, "relocked after a short lane reset");
+    wait_slots(2 * source[1].sync_interval + 10, 1);
+    source[1].active = 1;
+    wait_cycles(1000);
+  endtask
+
+  // Clock gaps on both lanes of stream 0, so the pair stays aligned. Rising edges 32 core cycles apart leave
+  // 31 quiet cycles, one short of the timeout, and the lane must not notice. At 33 cycles the clock counts
+  // as lost for a cycle and the lane restarts.
+  task automatic clock_gaps();
+    source[0].active = 0;
+    wait_slots(20, 0);
+    lane_gap[0] = 32;
+    lane_gap[1] = 32;
+    wait_cycles(200);
+    for (int k = 0; k < 2; k++)
+      expect_lane_status(k, 32'h0000_0005, 32'hFFFF_FFFF, "after a 32-cycle clock gap");
+    wait_slots(20, 0);
+    lane_gap[0] = 33;
+    lane_gap[1] = 33;
+    source[0].mark_next = 1;
+    expected_bond_losses[0]++;
+    wait_unlocked(0);
+    wait_locked(0, 1);
+    for (int k = 0; k < 2; k++)
+      expect_lane_status(k, 32'h0000_0105, 32'hFFFF_FFFF, "after a 33-cycle clock gap");
+    wait_slots(2 * source[0].sync_interval + 10, 0);
+    source[0].active = 1;
+    wait_cycles(800);
   endtask
 
   task automatic exercise_stopped_clocks();
@@ -2154,6 +2266,7 @@ module tracker_tb;
     for (int k = 4; k < LANES; k++)
       expect_lane_status(k, 32'h0, 32'hFFFF_FFFF, "never clocked");
     wait_cycles(1500);
+    clock_gaps();
 
     // lane 1 stops, then a 1 ns core reset while it is stopped
     foreach (source[s])
@@ -2181,6 +2294,33 @@ module tracker_tb;
     source[0].active = 1;
     source[1].active = 1;
     wait_cycles(1500);
+    lone_lanes();
+  endtask
+
+  // Lane 5 runs while lane 4 stays in reset without a clock, and lane 7 runs alone for 400 cycles, far more
+  // than the nine block times that a lone SYNC head is held, before lane 6 starts. Neither locked lane may
+  // back up, and stream 3 must bond at the first SYNC pair after lane 6 locks.
+  task automatic lone_lanes();
+    lane_rst_n[5] = 1'b1;
+    lane_enable[5] = 1;
+    lane_enable[7] = 1;
+    wait_locked(5, 5);
+    wait_locked(7, 7);
+    wait_cycles(400);
+    expect_lane_status(5, 32'h0000_0005, 32'hFFFF_FFFF, "running beside a lane in reset");
+    expect_lane_status(7, 32'h0000_0005, 32'hFFFF_FFFF, "running alone");
+    transmitter[6].resume();
+    lane_enable[6] = 1;
+    wait_locked(6, 6, 6000, 4);
+    send_fragment(3, 4'b0011, stim.plan[36].key, 8, 32'h3636_0001);
+    send_fragment(3, 4'b0011, stim.plan[37].key, 12, 32'h3636_0002);
+    wait_slots(2 * source[3].sync_interval + 10, 3);
+    source[3].active = 1;
+    wait_cycles(800);
+    for (int k = 5; k < LANES; k++) begin
+      lane_expect[k] = 32'h0000_0005;
+      lane_mask[k] = 32'hFFFF_FFFF;
+    end
   endtask
 
   task automatic exercise_relock();
@@ -2204,7 +2344,43 @@ module tracker_tb;
     wait_slots(2 * source[0].sync_interval + 10, 0);
     send_fragment(0, 4'b0001, stim.plan[0].key, 8, 32'h0BAD_F00D);
     source[0].active = 1;
-    wait_cycles(1500);
+    wait_cycles(1000);
+
+    // every lane slips once, the even lanes of all streams first, then the odd ones
+    foreach (source[s]) begin
+      source[s].active = 0;
+      relaxed[s] = 1;
+    end
+    wait_slots(16);
+    for (int h = 0; h < 2; h++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        transmitter[2*s+h].insert(3 + 2 * s + h);
+        source[s].mark_next = 1;
+        expected_bond_losses[s]++;
+        wait_unlocked(2*s+h);
+      end
+      wait_cycles(RELOCK_SETTLE);
+      wait_locked(0, 7);
+      for (int k = 0; k < LANES; k++)
+        expect_lane_status(k, {16'd0, 8'(((k % 2 <= h) ? 1 : 0) + ((k == 0) ? 1 : 0)), 8'h05}, 32'hFFFF_FFFF,
+                           $sformatf("after slip %0d", h));
+      wait_slots(2 * source[0].sync_interval + 10);
+    end
+
+    // more relocks of lane 0 above alignment 44
+    for (int n = 2; n < RELOCK_SLIPS; n++) begin
+      transmitter[0].insert(3);
+      source[0].mark_next = 1;
+      expected_bond_losses[0]++;
+      wait_unlocked(0);
+      wait_cycles(RELOCK_SETTLE);
+      wait_locked(0, 1);
+      expect_lane_status(0, {16'd0, 8'(n + 1), 8'h05}, 32'hFFFF_FFFF, "after another slip");
+      wait_slots(2 * source[0].sync_interval + 10, 0);
+    end
+    foreach (source[s])
+      source[s].active = 1;
+    wait_cycles(1000);
   endtask
 
   task automatic exercise_config_traffic();
