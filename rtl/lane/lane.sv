@@ -76,6 +76,7 @@ module lane (
   logic         advance;
   logic         reseed;
   logic         synced;
+  logic         lock_lost;
   logic [127:0] descrambled;
   logic [127:0] block_data;
   logic [47:0]  timestamp;
@@ -227,6 +228,7 @@ module lane (
     .block_control (read_control),
     .block_first   (read_first),
     .block_sync    (read_sync),
+    .lock_lost     (lock_lost),
     .flush         (deskew_flush),
     .write         (deskew_write),
     .advance       (advance),
@@ -278,6 +280,7 @@ module lane (
     .lane_locked     (locked),
     .lane_overflow   (overflow),
     .blk_locked      (blk_locked),
+    .lock_lost       (lock_lost),
     .sts_overflow    (sts_overflow),
     .sts_lock_losses (sts_lock_losses)
   );

@@ -7,6 +7,7 @@ module lane_status (
   input  logic       lane_locked,
   input  logic       lane_overflow,
   output logic       blk_locked,
+  output logic       lock_lost,
   output logic       sts_overflow,
   output logic [7:0] sts_lock_losses
 );
@@ -24,6 +25,7 @@ module lane_status (
 
   // A pending restart masks the lane side, which may be frozen or cleared behind it
   assign lock_level = locked_synced && !pending;
+  assign lock_lost = lock_level_last && !lock_level;
 
   always_ff @(posedge core_clock)
     if (!core_reset_n) begin
@@ -41,7 +43,7 @@ module lane_status (
       else if (overflow_synced)
         sts_overflow <= 1'b1;
 
-      if (lock_level_last && !lock_level && (sts_lock_losses != 8'hFF))
+      if (lock_lost && (sts_lock_losses != 8'hFF))
         sts_lock_losses <= sts_lock_losses + 8'd1;
     end
 

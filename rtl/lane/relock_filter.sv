@@ -7,6 +7,7 @@ module relock_filter (
   input  logic block_control,
   input  logic block_first,
   input  logic block_sync,
+  input  logic lock_lost,
   output logic flush,
   output logic write,
   output logic advance,
@@ -22,8 +23,10 @@ module relock_filter (
   assign advance = taken && !block_control;
   assign reseed  = taken && block_sync;
 
+  // A fall of the lock level ends the descrambler's sync at once, so blk_locked stays low through a fast relock
+  // until the next SYNC block instead of showing the old sync between the relock and the first block.
   always_ff @(posedge clock)
-    if (!reset_n || pending)
+    if (!reset_n || pending || lock_lost)
       synced <= 1'b0;
     else if (taken) begin
       if (block_sync)
