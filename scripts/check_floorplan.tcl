@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
-  if {[$master isSequential]} {
+  if {[$master isSequential] && ![$master isBlock]} {
     lappend flops $inst
   }
 }
@@ -252,7 +252,7 @@ if {$level eq "tracker"} {
   set found_place 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    set width [um [$box dx]]
+    set width [um [expr {[$box xMax] - [$box xMin]}]]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     if {abs($width - 26.0) < 0.6 && abs($x - $keepout_x) < 1.0} { set found_place 1 }
   }
@@ -261,7 +261,7 @@ if {$level eq "tracker"} {
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {abs([um [$box dx]] - 20.0) < 0.6 && abs($x - $keepout_x) < 1.0} {
+    if {abs([um [expr {[$box xMax] - [$box xMin]}]] - 20.0) < 0.6 && abs($x - $keepout_x) < 1.0} {
       lappend layers [[$box getTechLayer] getName]
     }
   }
