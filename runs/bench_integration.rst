@@ -34,3 +34,10 @@ The twelve runs take about 12 s together after a build of about 70 s. Other seed
 hand: ``+test=config_traffic`` with seeds 2, 4, 5 and 7 fails because the bench's search for the order of the live
 configuration accesses gives up after 200,000 steps. This is a limit of the bench, traced on seed 2 to a tag write
 whose effect the RTL applied as the interface states; it is listed as a weakness of the bench.
+
+A later probe of the relock run, made while tests were added for the surviving mutants, showed ``blk_locked`` rising
+again for about ten cycles after a fast relock and before any SYNC block: the descrambler's sync flag of the old lock
+was kept until the first block of the new lock cleared it. The interface requires a SYNC since the lock. The lane now
+clears the flag in the cycle its lock level falls (commit 8a32991), and both benches pass with the change. The top
+bench still waits 100 cycles after a relock before it judges the lane status, so it does not yet check that window
+cycle by cycle.

@@ -1,0 +1,25 @@
+Runs
+====
+
+Physical runs. WNS and TNS are setup at SS after placement with ideal clocks, 5% derates and the clock uncertainty;
+hold is at FF before hold repair, with ideal clocks. Overflow and DRC are given once global and detailed routing run.
+Area is standard cells and macros over the core.
+
+=======  =======  ======================  ========  =========  ========  ==========  ======  ==============================  ============================
+Run      Level    Stage reached           WNS (ps)  TNS (ps)   Hold (ps) Overflow    DRC     Area                            Record
+=======  =======  ======================  ========  =========  ========  ==========  ======  ==============================  ============================
+L1       lane     detailed placement      0.0       0.0        -0.1      not routed  n/a     2,830 of 4,943 um2 (57.3%)      `lane_trial.rst`
+T1       tracker  detailed placement      0.0       0.0        -0.2      not routed  n/a     59,077 of 98,247 um2 (60.1%)    `tracker_area.rst` (64 paths)
+T2       tracker  detailed placement      0.0       0.0        -0.3      not routed  n/a     59,763 of 98,247 um2 (60.8%)    `tracker_place.rst`
+=======  =======  ======================  ========  =========  ========  ==========  ======  ==============================  ============================
+
+L1 and T2 ran on the tree of commit 99c99f7. T1 ran at 64 tracked paths on a working tree between commits d28aa2d
+and 80b6a76 that was never committed as such, and is kept only to compare the cell count.
+
+Other records:
+
+- `tracker_area.rst`: the top's cell count at first synthesis, the rework of the front end, reassembly and
+  capture, and the choice of TRACKED_PATHS.
+- `bench_integration.rst`: the first runs of the top-level bench against the integrated RTL, the bonding fault
+  and the record queue depth.
+- `mutants.rst`: the sign-off tool's mutant runs at both levels and the tests added for the survivors.

@@ -1,0 +1,45 @@
+Mutants at both levels
+======================
+
+The sign-off tool draws 30 mutants over all modules and 20 more in control logic, each one bit of one operator,
+condition, constant or register in one instance of the RTL. The bars are 26 of 30 and 14 of 20.
+
+The first runs, with the top-level bench alone, caught 22 of 30 at each level (the control draws passed). Most
+survivors sat in one lane instance whose logic the bench never reached: a run counter of an alignment no lane used,
+the lock logic of a lane that never lost lock, the clock-present timeout of a lane whose clock never paused. Since
+each mutant changes one instance, a test must reach that instance.
+
+Tests added for them:
+
+- a lane-level bench (``tb/lane_tb.sv``) that sweeps all 132 alignments with exact loss and relock timing, sets
+  the lock count and bad limit through ``ctl_*``, pauses ``lane_rclk`` for 30 to 34 core cycles around the
+  clock-present threshold, reads the FIFO at the fastest pop rate and with long pauses, and saturates the
+  lock-loss counter;
+- in the top bench, a slip of every lane in the relock run, lane bit offsets spread so that lanes lock at high
+  alignments, clock gaps just under and over the threshold, a pair with one lane never locking and one whose partner
+  starts 400 cycles late, a header of one stream's tracked HopID sent on the other streams, and a data block whose
+  payload reads sixteen 0x4B bytes.
+
+=========  ================  ===============  ===============
+Level      Bench             All (bar 26/30)  Control (bar 14/20)
+=========  ================  ===============  ===============
+lane       top bench alone   22 of 30         passed
+lane       with lane bench   29 of 30         19 of 20
+tracker    top bench, first  22 of 30         passed
+tracker    top bench, now    29 of 30         18 of 20
+=========  ================  ===============  ===============
+
+The last two rows come from the CI run of ``make test`` on commit 11d3f0c (517 s for the lane's mutants, 969 s for
+the top's, beside the flow). Earlier runs on 99c99f7 (lane bench) and 04d7cfc (top bench) gave 29 of 30 and 18 of 20
+at both levels. At a release only the design's own bench counts: the top bench alone catches 83.3% of the lane's
+first draw and 80% of its control draw, so the lane bench's share would then be missing.
+
+Survivors that remain, and why no short test reaches them:
+
+- the scan clock input of a lane's core clock mux, inverted: functional mode never selects it;
+- a FIFO write during a restart: the entry is rewritten before the core side can read it;
+- the FIFO read register loaded every cycle: its value is used only in the cycle after a real read;
+- the timestamp's middle carry without reset: it shows only if a reset hits when the count is 2^32 - 2;
+- the restart's second round when a cause arrives inside a lane's release window of about ten cycles (a test with
+  two settings writes that close together was not written);
+- the arbiter's stream register loaded without a grant: no effect at the ports was found.
