@@ -87,7 +87,7 @@ var
   spec_replays: count_t;
   spec_gaps: count_t;
 
--- helpers
+-- functions
 
 function Saturate(count: count_t): count_t;
 begin

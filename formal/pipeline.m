@@ -127,7 +127,7 @@ type
 var
   system: system_t;
 
--- helpers
+-- functions
 
 function Word(path: path_t): word_t;
 begin

@@ -1,4 +1,4 @@
-// Types shared between the stream front end and the state pipeline
+// Types used by both the stream front end and the state pipeline
 package tracker_pkg;
 
   localparam int STREAMS = 4;
