@@ -94,6 +94,8 @@ lane-view-sessions:
 # Tracker top
 
 TRACKER_RTL = $(sort $(wildcard rtl/tracker/*.sv rtl/common/*.sv rtl/lane/*.sv))
+# The top follows the content of the lane's views, so a lane rerun that writes the same views leaves it alone
+LANE_VIEWS = $(addprefix $(BUILD)/lane/results/asap7/lane/base/,lane.lef lane_slow.lib lane_fast.lib)
 TRACKER_STAMPS = $(BUILD)/tracker/stamps
 
 .PHONY: tracker-synth tracker-floorplan tracker-gpl tracker-place
@@ -106,7 +108,7 @@ tracker-synth:
 
 tracker-floorplan: tracker-synth lane-views
 	$(STAGE) $(TRACKER_STAMPS)/floorplan "$(SETTINGS)" \
-	  "$(TRACKER_STAMPS)/synth $(LANE_STAMPS)/views flow/tracker/config.mk constraints/tracker_func.sdc $(SIGNOFF_SDC) \
+	  "$(TRACKER_STAMPS)/synth $(LANE_VIEWS) flow/tracker/config.mk constraints/tracker_func.sdc $(SIGNOFF_SDC) \
 	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl tracker_outline.tcl tracker_pins.tcl post_floorplan.tcl scan_cells.tcl \
 	   scan_swap.tcl constraint_check.tcl tracker_macros.tcl macro_check.tcl tracker_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
 	  $(MAKE) --no-print-directory tracker-floorplan-steps

@@ -81,9 +81,9 @@ foreach end [find_timing_paths -scenes slow -path_delay max -group_path_count 60
 close $summary
 
 # Full reports of the worst paths
-report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/place_worst_setup.txt
-report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/place_worst_hold.txt
 
 puts [exec cat $::env(REPORTS_DIR)/place_summary.txt]

@@ -37,7 +37,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No FSM recoding, so every register keeps its RTL name
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_sync_list.tcl
