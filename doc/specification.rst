@@ -739,24 +739,24 @@ Lane outline
 ------------
 
 The outline is the lane's scan-inserted cell area at 58% utilization, with width to height 1:2.5, on the
-0.054 um by 0.27 um site grid. The figures below are measured on the first synthesis of the lane RTL, which had
-3,995 flops among 19,126 cells. The scan swap replaces every flop but the 30 synchronizer flops by ``SDFHx1``,
+0.054 um by 0.27 um site grid. The figures below are those of the flow's outline script on the first synthesis of
+the lane RTL, which had 3,995 flops among 19,365 cells. The scan swap replaces every flop but the 30 synchronizer flops by ``SDFHx1``,
 which is 0.0729 um2 larger than ``DFFHQNx1``. The core sits ten sites and two rows (0.54 um) inside the outline
 on every side, and the flow's outline script solves for the outline with that margin.
 
 =====================================================================  ====================
 Lane outline (first synthesis)                                         Value
 =====================================================================  ====================
-Synthesized cell area, 19,126 cells                                    2,555.8 um2
+Synthesized cell area, 19,365 cells                                    2,578.0 um2
 Scan swap, 3,965 flops x 0.0729 um2                                    289.0 um2
-Scan-inserted cell area (0.149 um2 per cell)                           2,844.8 um2
-Core area needed at 58%                                                4,904.9 um2
-Outline, 835 sites by 418 rows (1:2.503)                               45.090 x 112.860 um
-Core, 44.010 x 111.780 um                                              4,919.4 um2
-Core utilization                                                       57.83%
+Scan-inserted cell area (0.148 um2 per cell)                           2,867.0 um2
+Core area needed at 58%                                                4,943.2 um2
+Outline, 837 sites by 419 rows (1:2.503)                               45.198 x 113.130 um
+Core, 44.118 x 112.050 um                                              4,943.4 um2
+Core utilization                                                       58.0%
 =====================================================================  ====================
 
-The average of 0.149 um2 per cell is well above what small gates suggest, because about half of the area is scan
+The average of 0.148 um2 per cell is well above what small gates suggest, because about half of the area is scan
 flops (0.3645 um2 each) and the other cells average 0.092 um2 (synthesis picks many ``NAND2x1``, ``OA211x2`` and
 ``XNOR2x2`` cells, 0.087 to 0.160 um2). The outline follows the netlist. If the lane grows to its planned 22,000
 cells at the same average, it becomes about 48.3 x 120.7 um. Tap and end-cap cells (every 25 um in each row) add
@@ -779,19 +779,19 @@ of rows below and above them.
 ==========================================================  ================================
 Die (follows the lane outline)                              Value
 ==========================================================  ================================
-Row width, 8 x 45.090 + 9 x 10.044                          451.116 um
-Lane row, y from 5.4 to 118.26                              112.86 um
+Row width, 8 x 45.198 + 9 x 10.044                          451.980 um
+Lane row, y from 5.4 to 118.53                              113.13 um
 Band, 312 rows of SRAM (84.24 um) and 2 x 8.1 um            100.44 um
-Die                                                         451.116 x 218.70 um (0.0987 mm2)
-Lane *k* origin                                             x = 10.044 + 55.134 *k*, y = 5.4
+Die                                                         451.980 x 218.970 um (0.0990 mm2)
+Lane *k* origin                                             x = 10.044 + 55.242 *k*, y = 5.4
 ==========================================================  ================================
 
 The band holds about 36,500 um2 of rows after the macros and the keep-out, against about 2,700 um2 of top cells
-at 18,000 cells and the lane's average cell area (twice that at the 36,000-cell ceiling, and about 11,300 um2
-at the 75,127 cells of the flow's synthesis). The band's height is set by the SRAMs, not by the logic.
+at 18,000 cells and the lane's average cell area (twice that at the 36,000-cell ceiling). The placed top of
+commit 7ba8513 holds about 12,800 um2 of standard cells. The band's height is set by the SRAMs, not by the logic.
 
-The process monitor keep-out is 20 x 20 um with its centre at 42% of the die width (x = 189.47 um) and at
-mid-height of the band (y = 168.48 um). It spans x 179.47 to 199.47 and y 158.48 to 178.48, above lane 3. It has
+The process monitor keep-out is 20 x 20 um with its centre at 42% of the die width (x = 189.83 um) and at
+mid-height of the band (y = 168.75 um). It spans x 179.83 to 199.83 and y 158.75 to 178.75, above lane 3. It has
 a 3 um halo as a placement blockage and a routing blockage on M1 to M4, so signals may cross it on M5 to M7.
 
 Macro placement
@@ -801,14 +801,14 @@ The macros' pins are all on their left edge on M4, and M1 to M4 are blocked over
 placement halo.
 
 =============================  ===================  ===========  ==============================================
-Macro                          Origin (x, y) um     Orientation  Placement
+Macro                          Origin (x, y) um     Orientation  Placement (as placed by the flow)
 =============================  ===================  ===========  ==============================================
-Reassembly SRAM 0              15.444, 126.36       MY           above lane 0, pins east toward the die centre
-Reassembly SRAM 1              125.712, 126.36      MY           above lane 2, pins east, west of the keep-out
-Reassembly SRAM 2              308.664, 126.36      R0           above lane 5, pins west toward the die centre
-Reassembly SRAM 3              418.932, 126.36      R0           above lane 7, pins west
-Credit state register file     204.498, 140.40      MY           east of the keep-out, pins east
-Sequence state register file   204.498, 169.02      R180         stacked on the first and mirrored, pins east
+Reassembly SRAM 0              15.444, 126.63       MY           above lane 0, pins east toward the die centre
+Reassembly SRAM 1              125.928, 126.63      MY           above lane 2, pins east, west of the keep-out
+Reassembly SRAM 2              309.312, 126.63      R0           above lane 5, pins west toward the die centre
+Reassembly SRAM 3              419.796, 126.63      R0           above lane 7, pins west
+Credit state register file     204.876, 140.67      MY           east of the keep-out, pins east
+Sequence state register file   204.876, 169.29      R180         stacked on the first and mirrored, pins east
 =============================  ===================  ===========  ==============================================
 
 Each reassembly SRAM stands over the outer lane of its pair, and its bonder and extractor sit on its pin side

@@ -11,9 +11,12 @@ Run      Level    Stage reached           WNS (ps)  TNS (ps)   Hold (ps) Overflo
 L1       lane     detailed placement      0.0       0.0        -0.1      not routed  n/a     2,830 of 4,943 um2 (57.3%)      `lane_trial.rst`
 T1       tracker  detailed placement      0.0       0.0        -0.2      not routed  n/a     59,077 of 98,247 um2 (60.1%)    `tracker_area.rst` (64 paths)
 T2       tracker  detailed placement      0.0       0.0        -0.3      not routed  n/a     59,763 of 98,247 um2 (60.8%)    `tracker_place.rst`
+L2       lane     detailed placement      0.0       0.0        -0.2      not routed  n/a     2,830 of 4,943 um2 (57.2%)      `lane_trial.rst`
+T3       tracker  detailed placement      0.0       0.0        -0.2      not routed  n/a     59,766 of 98,247 um2 (60.8%)    `tracker_place.rst`
 =======  =======  ======================  ========  =========  ========  ==========  ======  ==============================  ============================
 
-L1 and T2 ran on the tree of commit 99c99f7. T1 ran at 64 tracked paths on a working tree between commits d28aa2d
+L1 and T2 ran on the tree of commit 99c99f7, L2 and T3 on the tree of commit 7ba8513 (the lane's relock flag fix,
+synthesis without FSM recoding, and the scan-port budgets of the top). T1 ran at 64 tracked paths on a working tree between commits d28aa2d
 and 80b6a76 that was never committed as such, and is kept only to compare the cell count.
 
 Other records:

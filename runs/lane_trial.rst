@@ -40,3 +40,17 @@ placement            144 to 226 s      WNS 0.0 ps
 Not judged here: hold with a built clock tree (the two FF misses above are before repair and ideal), routing,
 parasitics. The placed lane's views (abstract LEF and a Liberty model for each corner, each written in a session
 of its own from an SDC without set_driving_cell) feed the top.
+
+Repeat on commit 7ba8513
+------------------------
+
+With the relock flag fix and synthesis without FSM recoding the lane gave 19,374 cells at synthesis and::
+
+    setup at SS    WNS      0.0 ps  TNS        0.0 ps  0 violating endpoints
+    hold at FF     WNS     -0.2 ps  TNS       -0.3 ps  2 violating endpoints (ideal clocks, before repair)
+    cells          18310 (3965 scan flops, 30 plain flops, 16 clock gates, 710 buffers, 0 macros)
+    threshold      LVT 5191  RVT 10334  SLVT 2785 (SLVT 15.2% of standard cells)
+    area           2829.9 um2 of cells and macros in 4943.4 um2 of core (57.2%)
+
+The worst register path keeps 210 ps (FIFO read valid into the deskew head registers, eight levels and three
+buffers). The lane's shift SDC, read on this database, leaves nothing untimed.

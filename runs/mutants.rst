@@ -30,7 +30,7 @@ tracker    top bench, now    29 of 30         18 of 20
 =========  ================  ===============  ===============
 
 The last two rows come from the CI run of ``make test`` on commit 11d3f0c (517 s for the lane's mutants, 969 s for
-the top's, beside the flow). Earlier runs on 99c99f7 (lane bench) and 04d7cfc (top bench) gave 29 of 30 and 18 of 20
+the top's, beside the flow), and a second clean-clone run on commit 7ba8513 gave the same counts. Earlier runs on 99c99f7 (lane bench) and 04d7cfc (top bench) gave 29 of 30 and 18 of 20
 at both levels. At a release only the design's own bench counts: the top bench alone catches 83.3% of the lane's
 first draw and 80% of its control draw, so the lane bench's share would then be missing.
 

@@ -43,3 +43,24 @@ placement           1081 s     WNS 0.0 ps, 74,695 cells
 The lane's views used here come from its placed database with ideal clocks, so the lane's clock insertion is not in
 them. The timing of paths inside the lanes is judged at the lane level only. Flat timing across the hierarchy, the
 clock trees with the scheduled offsets, and hold with a built tree are later work.
+
+Repeat on commit 7ba8513
+------------------------
+
+The same flow on the tree of commit 7ba8513 (the lane with its relock flag fix, synthesis without FSM recoding, the
+scan-port budgets) gave 75,050 cells at synthesis and::
+
+    setup at SS    WNS      0.0 ps  TNS        0.0 ps  0 violating endpoints
+    hold at FF     WNS     -0.2 ps  TNS       -0.3 ps  2 violating endpoints (ideal clocks, before repair)
+    cells          74812 (18905 scan flops, 2 plain flops, 160 clock gates, 5715 buffers, 14 macros)
+    threshold      LVT 24496  RVT 46404  SLVT 3898 (SLVT 5.2% of standard cells)
+    area           59765.9 um2 of cells and macros in 98246.6 um2 of core (60.8%)
+
+The worst endpoint keeps 18.3 ps (a register across the die into the configuration read-back, seven logic levels
+and eight buffers, one of them a 165 ps cross-die buffer), the next 20.8 ps (the per-stream Gen 2x2 mode copy into
+the extractor, ten levels). Registering the lane status next to each lane, as the specification's port budgets
+assume, would shorten the first. Global placement took 908 s and placement 967 s.
+
+Shift mode is not timed by the flow. Read on the placed database, the top's shift SDC leaves 632 endpoints untimed
+(each lane's PHY pins and lane_rst_n, and scan_out[95:0]) because the lane's timing views are written in functional
+mode only. A shift-mode view of the lane is needed.

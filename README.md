@@ -14,24 +14,24 @@ SS, 0.63 V, 100 C.
 
 The design is **not signed off**: it is placed at both levels, with clock trees, routing and a whole `signoff run`
 still to come. Figures below come from the runs named in the last column. Each record in `runs/` names the commit whose
-tree it ran on: the placements ran on 99c99f7, and the bench, mutant, early and reset checks on 11d3f0c in a
-run of `make test` from a clean clone, which CI repeats on every landing (it took about 20 minutes).
+tree it ran on: the placements ran on 7ba8513 (and earlier on 99c99f7), and the bench, mutant, early and reset checks on
+7ba8513 in a run of `.ci/run` from a clean clone, which CI repeats on every landing (it took about 20 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed, lane | 941.18 ps, WNS of -47 ps or better | WNS 0.0 ps (ideal clocks, 5% derates, uncertainty, scan flops) | `runs/lane_trial.rst` |
-| Core clock at SS, placed, top | 941.18 ps, WNS of -47 ps or better | WNS 0.0 ps, worst endpoint +12.0 ps (ideal clocks, 5% derates, uncertainty, scan flops) | `runs/tracker_place.rst` |
-| Lane cells | 22,000 planned, 44,000 ceiling | 19,365 at first synthesis, 18,309 placed | `runs/lane_trial.rst` |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 75,127 at 48 paths (over the ceiling) | `runs/tracker_area.rst` |
+| Core clock at SS, placed, lane | 941.18 ps, WNS of -47 ps or better | WNS 0.0 ps, worst endpoint +210 ps (ideal clocks, 5% derates, uncertainty, scan flops) | `runs/lane_trial.rst` |
+| Core clock at SS, placed, top | 941.18 ps, WNS of -47 ps or better | WNS 0.0 ps, worst endpoint +18.3 ps (ideal clocks, 5% derates, uncertainty, scan flops) | `runs/tracker_place.rst` |
+| Lane cells | 22,000 planned, 44,000 ceiling | 19,365 at first synthesis (19,374 on 7ba8513), 18,310 placed | `runs/lane_trial.rst` |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 75,050 at 48 paths (over the ceiling), 74,812 placed | `runs/tracker_area.rst`, `runs/tracker_place.rst` |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
 | Capture at line rate, 28-byte packets | no reassembly abort | 0 aborts, 802 beats per 1,000 cycles | bench `+test=capture_rate` |
-| Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 57.3% placed | `runs/lane_trial.rst` |
+| Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 57.2% placed | `runs/lane_trial.rst` |
 | Lane row channels | at most 12 um | 10.044 um | `runs/tracker_place.rst` |
-| SLVT share | at most 35% per level | lane 17.8%, top 6.5% | `runs/lane_trial.rst`, `runs/tracker_place.rst` |
-| Mutants caught, lane | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | CI on 11d3f0c, `runs/mutants.rst` |
-| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | CI on 11d3f0c, `runs/mutants.rst` |
+| SLVT share | at most 35% per level | lane 15.2%, top 5.2% | `runs/lane_trial.rst`, `runs/tracker_place.rst` |
+| Mutants caught, lane | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | CI on 7ba8513, `runs/mutants.rst` |
+| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | CI on 7ba8513, `runs/mutants.rst` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh` |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
@@ -52,8 +52,9 @@ Closed:
   each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` where the sign-off command judges it):
-- the top is over its cell ceiling (75,127 cells against 54,000 in the synthesized netlist);
-- scan chains are not stitched yet (flops are replaced, synchronizers are left out and listed);
+- the top is over its cell ceiling (75,050 cells against 54,000 in the synthesized netlist);
+- scan chains are not stitched yet (flops are replaced, synchronizers are left out and listed), and the top's shift
+  mode leaves 632 endpoints untimed until the lane has a shift-mode timing view;
 - clock trees, routing, GDS, the whole sign-off run in both modes, flat timing across the hierarchy, coverage, the
   offset and hold-buffer reports and static IR drop;
 - capture runs below line rate for some single-fragment packet sizes above 32 bytes (36, 52 to 60, 68 to 92 and from
