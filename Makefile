@@ -48,7 +48,7 @@ lane-synth:
 
 lane-floorplan: lane-synth
 	$(STAGE) $(LANE_STAMPS)/floorplan "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/synth flow/lane/config.mk constraints/lane_func.sdc $(SIGNOFF_SDC) \
+	  "$(LANE_STAMPS)/synth flow/lane/config.mk constraints/lane_func.sdc constraints/flow_scan_enable.sdc $(SIGNOFF_SDC) \
 	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl lane_outline.tcl scan_cells.tcl lane_pins.tcl post_floorplan.tcl \
 	   scan_swap.tcl constraint_check.tcl lane_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
 	  $(MAKE) --no-print-directory lane-floorplan-steps
@@ -56,20 +56,20 @@ lane-floorplan: lane-synth
 # The SDC enters here, not at synthesis, so a constraint change reruns the flow from the netlist on
 .PHONY: lane-floorplan-steps
 lane-floorplan-steps:
-	cp constraints/lane_func.sdc $(BUILD)/lane/results/asap7/lane/base/1_2_yosys.sdc
+	cat constraints/lane_func.sdc constraints/flow_scan_enable.sdc > $(BUILD)/lane/results/asap7/lane/base/1_2_yosys.sdc
 	$(call orfs,lane) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 lane-gpl: lane-floorplan
 	$(STAGE) $(LANE_STAMPS)/gpl "$(SETTINGS)" \
 	  "$(LANE_STAMPS)/floorplan flow/lane/config.mk \
-	   $(addprefix $(SCRIPTS)/,post_global_place.tcl supply_nets.tcl macro_check.tcl)" \
+	   $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl supply_nets.tcl macro_check.tcl)" \
 	  $(call orfs,lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 lane-place: lane-gpl
 	$(STAGE) $(LANE_STAMPS)/place "$(SETTINGS)" \
 	  "$(LANE_STAMPS)/gpl flow/lane/config.mk \
-	   $(addprefix $(SCRIPTS)/,scan_enable_buffer.tcl post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
+	   $(addprefix $(SCRIPTS)/,post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
 	   place_image.tcl)" \
 	  $(MAKE) --no-print-directory lane-place-steps
 
@@ -78,11 +78,11 @@ lane-place-steps:
 	$(call orfs,lane) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call orfs,lane) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=3_6_image
 
-# The top reads the placed lane through its abstract LEF and one Liberty view a corner, each corner written in a
+# The top reads the routed lane through its abstract LEF and one Liberty view a corner, each corner written in a
 # session of its own.
-lane-views: lane-place
+lane-views: lane-final
 	$(STAGE) $(LANE_STAMPS)/views "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/place constraints/lane_func.sdc $(SCRIPTS)/strict_sdc.tcl $(SCRIPTS)/lane_views.tcl" \
+	  "$(LANE_STAMPS)/final constraints/lane_func.sdc $(SCRIPTS)/strict_sdc.tcl $(SCRIPTS)/lane_views.tcl" \
 	  $(MAKE) --no-print-directory lane-view-sessions
 
 .PHONY: lane-view-sessions
@@ -106,29 +106,31 @@ tracker-synth:
 	  "$(TRACKER_RTL) $(TRACKER_STAMPS)/synth.mk $(SCRIPTS)/synth_sync_list.tcl" \
 	  $(call orfs,tracker) do-yosys-canonicalize do-yosys
 
-tracker-floorplan: tracker-synth lane-views
+# LANE_VIEWS_TARGET= on make's command line starts the top on lane views already in place, without the lane's flow
+LANE_VIEWS_TARGET = lane-views
+tracker-floorplan: tracker-synth $(LANE_VIEWS_TARGET)
 	$(STAGE) $(TRACKER_STAMPS)/floorplan "$(SETTINGS)" \
-	  "$(TRACKER_STAMPS)/synth $(LANE_VIEWS) flow/tracker/config.mk constraints/tracker_func.sdc $(SIGNOFF_SDC) \
+	  "$(TRACKER_STAMPS)/synth $(LANE_VIEWS) flow/tracker/config.mk constraints/tracker_func.sdc constraints/flow_scan_enable.sdc $(SIGNOFF_SDC) \
 	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl tracker_outline.tcl tracker_pins.tcl post_floorplan.tcl scan_cells.tcl \
 	   scan_swap.tcl constraint_check.tcl tracker_macros.tcl macro_check.tcl tracker_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
 	  $(MAKE) --no-print-directory tracker-floorplan-steps
 
 .PHONY: tracker-floorplan-steps
 tracker-floorplan-steps:
-	cp constraints/tracker_func.sdc $(BUILD)/tracker/results/asap7/tracker/base/1_2_yosys.sdc
+	cat constraints/tracker_func.sdc constraints/flow_scan_enable.sdc > $(BUILD)/tracker/results/asap7/tracker/base/1_2_yosys.sdc
 	$(call orfs,tracker) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 tracker-gpl: tracker-floorplan
 	$(STAGE) $(TRACKER_STAMPS)/gpl "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/floorplan flow/tracker/config.mk \
-	   $(addprefix $(SCRIPTS)/,post_global_place.tcl supply_nets.tcl macro_check.tcl)" \
+	   $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl supply_nets.tcl macro_check.tcl)" \
 	  $(call orfs,tracker) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 tracker-place: tracker-gpl
 	$(STAGE) $(TRACKER_STAMPS)/place "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/gpl flow/tracker/config.mk \
-	   $(addprefix $(SCRIPTS)/,scan_enable_buffer.tcl post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
+	   $(addprefix $(SCRIPTS)/,post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
 	   place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-place-steps
 
@@ -136,6 +138,43 @@ tracker-place: tracker-gpl
 tracker-place-steps:
 	$(call orfs,tracker) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=3_6_image
+
+# ---------------------------------------------------------------------------------------------------------------
+# Back end of a level, from the placed database: clock trees, global routing, detailed routing, the final report
+# with extraction, and the GDS. $(1) is the level; $(2) the extra inputs of its clock tree stage.
+
+BACK_END_SCRIPTS = $(addprefix $(SCRIPTS)/,supply_nets.tcl clock_report.tcl place_report.tcl)
+
+define back_end
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: $(1)-place
+	$$(STAGE) $$(BUILD)/$(1)/stamps/cts "$$(SETTINGS)" \
+	  "$$(BUILD)/$(1)/stamps/place flow/$(1)/config.mk $$(BACK_END_SCRIPTS) $$(addprefix $$(SCRIPTS)/,pre_cts.tcl post_cts.tcl scan_reorder.tcl clock_arrival.tcl) $(2)" \
+	  $$(call orfs,$(1)) do-4_1_cts do-4_cts
+
+$(1)-grt: $(1)-cts
+	$$(STAGE) $$(BUILD)/$(1)/stamps/grt "$$(SETTINGS)" \
+	  "$$(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $$(BACK_END_SCRIPTS) $$(SCRIPTS)/post_global_route.tcl" \
+	  $$(call orfs,$(1)) do-5_1_grt
+
+$(1)-route: $(1)-grt
+	$$(STAGE) $$(BUILD)/$(1)/stamps/route "$$(SETTINGS)" \
+	  "$$(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk" \
+	  $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-final: $(1)-route
+	$$(STAGE) $$(BUILD)/$(1)/stamps/final "$$(SETTINGS)" \
+	  "$$(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $$(BACK_END_SCRIPTS) $$(addprefix $$(SCRIPTS)/,post_final_report.tcl place_image.tcl) $(3)" \
+	  $$(MAKE) --no-print-directory $(1)-final-steps
+
+.PHONY: $(1)-final-steps
+$(1)-final-steps:
+	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	IMAGE_STAGE=routed $$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/$$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=6_image
+endef
+
+$(eval $(call back_end,lane,,))
+$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,macro_clock_detach.tcl macro_clock_attach.tcl),$(SCRIPTS)/final_top.tcl))
 
 .PHONY: clean-flow
 clean-flow:

@@ -30,14 +30,15 @@ test-lane-function:
 test-tracker-function:
 	signoff run signoff/tracker.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_CI)/tracker_function
 
-# The lane through global placement with its early check and the floorplan check, the four-state reset check, then
-# the lane's views and the top's early check on its synthesized netlist
+# The lane through global placement with its early check and the floorplan and scan check, the four-state reset
+# check, then the top's early check on its synthesized netlist (the lane's views come from the routed lane, which
+# CI does not build, so paths through the lanes are left to the whole sign-off run)
 test-flow:
 	$(MAKE) --no-print-directory lane-gpl
 	signoff run signoff/lane.toml --early $(LANE_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/lane_early
 	$(MAKE) --no-print-directory test-floorplan
 	$(MAKE) --no-print-directory test-xcheck
-	$(MAKE) --no-print-directory lane-views lane-typical-view tracker-synth
+	$(MAKE) --no-print-directory tracker-synth
 	signoff run signoff/tracker.toml --early $(TRACKER_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/tracker_early
 
 test-floorplan:
@@ -50,9 +51,9 @@ test-xcheck:
 	sh scripts/xcheck.sh
 	sh tests/xcheck_fails.sh
 
-# A typical-corner view of the placed lane, for sign-off's typical corner only; the top's flow reads the slow and fast views
+# A typical-corner view of the routed lane, for sign-off's typical corner only; the top's flow reads the slow and fast views
 lane-typical-view: lane-views
 	$(STAGE) $(LANE_STAMPS)/typical_view "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/place constraints/lane_func.sdc $(SCRIPTS)/lane_views.tcl" \
+	  "$(LANE_STAMPS)/final constraints/lane_func.sdc $(SCRIPTS)/lane_views.tcl" \
 	  env VIEW=typical $(call orfs,lane) run 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
 	  RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=views_typical

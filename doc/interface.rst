@@ -32,10 +32,11 @@ Port               Dir  Width  Clock            Meaning
 ``scan_clk``       in   1                       100 MHz, shift only
 ``scan_mode``      in   1                       1 selects ``scan_clk`` for every clock root
 ``scan_en``        in   1      ``scan_clk``     shift enable
-``scan_in``        in   128    ``scan_clk``     [12\ *k*\ +5:12\ *k*] the ``lane_rclk`` chains of lane *k*,
-                                                [12\ *k*\ +11:12\ *k*\ +6] its ``core_clk`` chains, [127:96] the
-                                                top's 32 chains
-``scan_out``       out  128    ``scan_clk``     same split, low until the chains are stitched
+``scan_in``        in   136    ``scan_clk``     [12\ *k*\ +5:12\ *k*] the ``lane_rclk`` chains of lane *k*,
+                                                [12\ *k*\ +11:12\ *k*\ +6] its ``core_clk`` chains, [135:96] the
+                                                top's 40 chains
+``scan_out``       out  136    ``scan_clk``     same split; the chains are stitched in layout, and the RTL
+                                                ties these outputs low
 ``cap_tdata``      out  256    ``core_clk``     capture beat, 470 ps budget on every ``cap_`` port
 ``cap_tkeep``      out  32     ``core_clk``     byte enables, whole dwords
 ``cap_tlast``      out  1      ``core_clk``     last beat of a flush
@@ -74,7 +75,7 @@ Port                    Dir  Width  Clock           Meaning
 ``scan_mode``           in   1                      1 selects ``scan_clk`` for both roots
 ``scan_en``             in   1      ``scan_clk``    shift enable
 ``scan_in``             in   12     ``scan_clk``    [5:0] ``lane_rclk`` chains, [11:6] ``core_clk`` chains
-``scan_out``            out  12     ``scan_clk``    same split, low until the chains are stitched
+``scan_out``            out  12     ``scan_clk``    same split; stitched in layout, tied low in the RTL
 ``blk_data``            out  128    ``core_clk``    payload of the head block, descrambled
 ``blk_time``            out  48     ``core_clk``    time the head block was written into the deskew buffer
 ``blk_valid``           out  1      ``core_clk``    deskew buffer not empty

@@ -732,6 +732,33 @@ stopped                 synchronizer and the restart stays pending. When the clo
 No valid/ready port accepts or offers a transfer while the logic behind it is in reset. What an access in the
 first cycle after each reset sees is given in the interface document (*Resets seen at the ports*).
 
+Scan
+====
+
+Every functional flop becomes an ``SDFHx`` scan flop after the floorplan (``flow/scripts/scan_swap.tcl``); the
+synchronizer flops stay plain and are listed in the flow's ``scan_excluded.txt``. After global placement
+``flow/scripts/scan_stitch.tcl`` stitches the chains by placement: each chain holds the flops of one functional
+clock domain, at most 500 of them. A domain's flops are cut into vertical strips of equal count, one strip a chain,
+from west to east in the order of the chain's port bits, and each chain runs away from the edge with the scan pins
+along its strip's west half and back along its east half. ``SDFHx`` has only ``QN``, so each hop inverts; a buffer
+of its own drives each ``scan_out`` bit.
+
+=====  =============  =========================================  ======  ==================
+Level  Domain         Ports                                      Chains  Pins
+=====  =============  =========================================  ======  ==================
+Lane   ``lane_rclk``  ``scan_in[5:0]``, ``scan_out[5:0]``        6       south edge
+Lane   ``core_clk``   ``scan_in[11:6]``, ``scan_out[11:6]``      6       south edge
+Top    ``core_clk``   ``scan_in[135:96]``, ``scan_out[135:96]``  40      north edge, centre
+=====  =============  =========================================  ======  ==================
+
+The top's ``scan_in[95:0]`` and ``scan_out[95:0]`` pass straight to the lanes' chains, twelve bits a lane, on
+pins right under each lane. The top's 40 chains hold its 18,905 scan flops (TRACKED_PATHS = 48), at most 473 a
+chain; 32 chains would have needed 591. The flow times the functional mode with ``scan_en`` free
+(``constraints/flow_scan_enable.sdc``), so that it repairs hold on the chain hops too; in shift, ``scan_clk``
+reaches the flops through the same root muxes and trees. The floorplan and scan check traces every chain from its
+``scan_in`` bit to the ``scan_out`` bit of the same index and holds it to one domain and 500 flops, and a shift
+simulation of each level's final netlist passes a pattern through every chain.
+
 Floorplan
 =========
 

@@ -202,6 +202,166 @@ if {[info exists ::env(SYNC_LIST)]} {
     "[llength $listed] synchronizer flops in the exclusion list, [llength $plain] in the layout"
 }
 
+# Scan chains, traced from each scan_in port through buffers and inverters, from each flop's QN to the next SI, to
+# the scan_out port of the same index: one functional clock domain a chain, at most SCAN_MAX_LENGTH flops, every scan
+# flop in one chain, as many chains as SCAN_CHAINS gives ports.
+proc clock_ports {net} {
+  global clock_port_cache
+  set key [$net getName]
+  if {[info exists clock_port_cache($key)]} {
+    return $clock_port_cache($key)
+  }
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    # A clock gate passes its clock input only; the root mux passes all of its inputs
+    set inputs [expr {[string match ICG* [[$inst getMaster] getName]] ? [list [$inst findITerm CLK]] : [$inst getITerms]}]
+    foreach input $inputs {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend ports {*}[clock_ports [$input getNet]]
+      }
+    }
+  }
+  set ports [lsort -unique $ports]
+  set clock_port_cache($key) $ports
+  return $ports
+}
+
+# Next stops of a scan net: {flop INST} for an SI pin, {port NAME} for a scan_out port; through buffers and inverters
+proc scan_stops {net} {
+  set stops {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
+      lappend stops [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "SI"} {
+      lappend stops [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend stops {*}[scan_stops [$output getNet]]
+        }
+      }
+    }
+  }
+  return $stops
+}
+
+# Port behind a net, back through buffers (an inverter counts as a fault: the enable must not flip)
+proc enable_port {net} {
+  global enable_cache
+  set key [$net getName]
+  if {[info exists enable_cache($key)]} {
+    return $enable_cache($key)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set port [enable_port [[$inst findITerm A] getNet]]
+    }
+  }
+  set enable_cache($key) $port
+  return $port
+}
+
+if {[dict exists $settings SCAN_CHAINS] && [dict exists $settings SCAN_MAX_LENGTH]} {
+  set max_length [dict get $settings SCAN_MAX_LENGTH]
+  set domains {}
+  set ports {}
+  foreach word [dict get $settings SCAN_CHAINS] {
+    if {![regexp {^(\w+):(\d+)-(\d+)$} $word -> domain first last]} {
+      item scan/chain_settings 0 "SCAN_CHAINS word '$word' is not DOMAIN:FIRST-LAST"
+      continue
+    }
+    lappend domains $domain
+    for {set k $first} {$k <= $last} {incr k} {
+      lappend ports [list $k $domain]
+    }
+  }
+  array unset clock_port_cache
+  array set chained {}
+  set faults {}
+  set longest 0
+  set chains 0
+  foreach entry $ports {
+    lassign $entry k domain
+    set bterm [$block findBTerm "scan_in\[$k\]"]
+    if {$bterm eq "NULL"} {
+      lappend faults "no port scan_in\[$k\]"
+      continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set end ""
+    while {$end eq ""} {
+      set stops [scan_stops $net]
+      if {[llength $stops] != 1} {
+        lappend faults "chain $k: [llength $stops] next stops after $length flops"
+        break
+      }
+      lassign [lindex $stops 0] kind object
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      set name [$object getName]
+      if {[info exists chained($name)]} {
+        lappend faults "chain $k: $name is in two chains or a loop"
+        break
+      }
+      set chained($name) $k
+      incr length
+      set roots [lsearch -all -inline -exact -not [clock_ports [[$object findITerm CLK] getNet]] scan_clk]
+      set roots [lsearch -all -inline -not -regexp $roots {^scan_mode$}]
+      if {$roots ne [list $domain]} {
+        lappend faults "chain $k: $name is clocked from '$roots', not $domain"
+      }
+      set net [[$object findITerm QN] getNet]
+    }
+    if {$end ne "" && $end ne "scan_out\[$k\]"} {
+      lappend faults "chain $k ends at $end"
+    }
+    set longest [expr {max($longest, $length)}]
+    incr chains
+  }
+  set unchained 0
+  foreach inst $flops {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![info exists chained([$inst getName])]} {
+      incr unchained
+    }
+  }
+  item scan/chains [expr {[llength $faults] == 0 && $unchained == 0 && $chains == [llength $ports]}] \
+    "$chains chains over [llength $domains] domains, [array size chained] flops chained, $unchained scan flops in no chain[expr {[llength $faults] ? "; [join [lrange $faults 0 3] {; }]" : ""}]"
+  item scan/chain_length [expr {$longest > 0 && $longest <= $max_length}] "longest chain $longest flops, at most $max_length"
+  array unset enable_cache
+  set off_enable 0
+  foreach inst $flops {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [enable_port $net] ne "scan_en"} {
+      incr off_enable
+    }
+  }
+  item scan/enable [expr {$off_enable == 0}] "$off_enable scan flops whose SE is not driven from scan_en through buffers"
+} else {
+  item scan/chains 0 "SCAN_CHAINS or SCAN_MAX_LENGTH is not set in $::env(CONFIG)"
+}
+
 # Top: lane row, SRAM orientation, keep-out
 if {$level eq "tracker"} {
   set lanes {}

@@ -1,5 +1,5 @@
 # Lane partition sign-off
-include = "signoff/lane.limits.toml"
+include = ["signoff/lane.limits.toml", "signoff/lane_coverage.toml"]
 design = "designs/lane.json"
 patience = 3
 

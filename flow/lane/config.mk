@@ -54,9 +54,27 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 # Placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_buffer.tcl
+# Scan chains, stitched by placement after global placement: each functional clock domain with its scan port bits
+export SCAN_CHAINS = lane_rclk:0-5 core_clk:6-11
+export SCAN_MAX_LENGTH = 500
+# After the tree, each chain is put in order of falling clock arrival, in bins of this width
+export SCAN_ORDER_BIN_PS = 8
+export SCAN_PIN_EDGE = south
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
+
+# Clock tree
+# LVT BUFx12 buffers on M4 and above. The port budgets follow the built tree, so timing repair after the tree runs
+# in POST_CTS_TCL, after the constraints are read again.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Routing and final report
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl

@@ -1,8 +1,8 @@
-# Views of the placed lane for the top: the abstract LEF, or the Liberty model of one corner
+# Views of the routed lane for the top: the abstract LEF, or the Liberty model of one corner
 # Each corner has its own session, because with several corners loaded every model gets the slow clock-to-output.
 
 set view $::env(VIEW)
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/lane.lef
@@ -25,24 +25,12 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $constraints
-read_sdc $::env(OBJECTS_DIR)/lane_view.sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Arcs count from the clock pins through the built tree, on the extracted parasitics. The model keeps the tree's
+# insertion delay (min and max clock tree path), which the top's tree builder and timer add at each lane's pin.
+set ::clock_tree_built 1
+read_sdc $::env(OBJECTS_DIR)/lane_view.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set library $::env(RESULTS_DIR)/lane_$view.lib
 write_timing_model -library_name lane_$view -cell_name lane $library
-
-# The model's arcs count from an ideal clock, as the placed lane is timed, but write_timing_model also records
-# the delay of the still unbuffered clock nets (0.6 to 1.7 ns) as the lane's insertion delay, which the top then
-# applies on top of those arcs. The insertion entries are removed, so that both levels meet with ideal clocks
-# at placement. Views written from a built tree would keep them.
-set file [open $library]
-set text [read $file]
-close $file
-regsub -all {\n\s*timing\(\) \{\s+timing_sense : \w+;\s+timing_type : (min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("[^"]*"\);\s+\}\s+cell_fall\(scalar\) \{\s+values\("[^"]*"\);\s+\}\s+\}} $text {} text
-if {[string first clock_tree_path $text] >= 0} {
-  utl::error FLW 916 "insertion delay left in $library"
-}
-set file [open $library w]
-puts -nonewline $file $text
-close $file

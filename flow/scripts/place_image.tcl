@@ -1,7 +1,11 @@
-# Picture of the placed level: cells, macros, pins and blockages, supply nets hidden
+# Picture of a level: cells, macros, pins and blockages, supply nets hidden. IMAGE_STAGE is placed (3_place.odb,
+# the default) or routed (6_final.odb, signal wires shown).
 
-read_db $::env(RESULTS_DIR)/3_place.odb
-set ::image $::env(WORK_HOME)/$::env(DESIGN_NAME)_placed.png
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "placed"}]
+set database [dict get {placed 3_place.odb routed 6_final.odb} $stage]
+read_db $::env(RESULTS_DIR)/$database
+set ::image $::env(WORK_HOME)/$::env(DESIGN_NAME)_$stage.png
+set ::show_wires [expr {$stage eq "routed"}]
 
 gui::show {
   gui::fit
@@ -9,6 +13,10 @@ gui::show {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Nets/*" visible false
+  if {$::show_wires} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

@@ -1,8 +1,14 @@
-# Placed timing and placement figures: SS setup with OCV and uncertainty, FF hold, the worst paths by endpoint
+# Timing and placement figures of a stage: SS setup with OCV and uncertainty, FF hold, the worst paths by endpoint.
+# ::report_stage names the stage (place, cts, grt, final); the files are STAGE_summary.txt, STAGE_worst_setup.txt and
+# STAGE_worst_hold.txt in the reports folder.
+if {![info exists ::report_stage]} {
+  set ::report_stage place
+}
+set clock_state [expr {$::report_stage eq "place" ? "ideal clocks, before repair" : "propagated clocks"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set summary [open $::env(REPORTS_DIR)/place_summary.txt w]
+set summary [open $::env(REPORTS_DIR)/$::report_stage\_summary.txt w]
 
 # Worst and total negative slack of one scene, from its violating endpoints
 proc scene_slack {scene delay} {
@@ -21,7 +27,9 @@ proc scene_slack {scene delay} {
 lassign [scene_slack slow max] wns tns violations
 lassign [scene_slack fast min] hold_wns hold_tns hold_violations
 puts $summary [format "setup at SS    WNS %8.1f ps  TNS %10.1f ps  %d violating endpoints" $wns $tns $violations]
-puts $summary [format "hold at FF     WNS %8.1f ps  TNS %10.1f ps  %d violating endpoints (ideal clocks, before repair)" $hold_wns $hold_tns $hold_violations]
+puts $summary [format "hold at FF     WNS %8.1f ps  TNS %10.1f ps  %d violating endpoints (%s)" $hold_wns $hold_tns $hold_violations $clock_state]
+lassign [scene_slack slow min] ss_hold_wns ss_hold_tns ss_hold_violations
+puts $summary [format "hold at SS     WNS %8.1f ps  TNS %10.1f ps  %d violating endpoints (%s)" $ss_hold_wns $ss_hold_tns $ss_hold_violations $clock_state]
 
 # Cells by kind and threshold voltage, taps and fill aside
 set cells 0
@@ -82,8 +90,8 @@ close $summary
 
 # Full reports of the worst paths
 report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/place_worst_setup.txt
+  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/$::report_stage\_worst_setup.txt
 report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/place_worst_hold.txt
+  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/$::report_stage\_worst_hold.txt
 
-puts [exec cat $::env(REPORTS_DIR)/place_summary.txt]
+puts [exec cat $::env(REPORTS_DIR)/$::report_stage\_summary.txt]

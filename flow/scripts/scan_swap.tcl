@@ -27,7 +27,8 @@ foreach inst $swap {
 # its whole clock. The exceptions are removed and the SDC is read again, so they bind to the new flops.
 sta::unset_path_exceptions -from [all_clocks]
 sta::unset_path_exceptions -from [all_inputs]
-read_sdc $::env(FLOW_SDC_FILE)
+# The flow's own constraints: the functional file with the scan enable free
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 
 # Report of what stays out of the chains
 set report [open $::env(REPORTS_DIR)/scan_excluded.txt w]

@@ -49,14 +49,14 @@ for {set k 0} {$k < 8} {incr k} {
 
 # North edge: clock and test controls with the top's own scan chains at the centre, capture stream around them
 set middle [expr {$die_width / 2}]
-set centre [concat [bus_bits $block {scan_in\[9[6-9]\]}] [bus_bits $block {scan_in\[1[0-2][0-9]\]}] \
+set centre [concat [bus_bits $block {scan_in\[9[6-9]\]}] [bus_bits $block {scan_in\[1[0-3][0-9]\]}] \
                    scan_clk scan_mode core_clk scan_en \
-                   [bus_bits $block {scan_out\[9[6-9]\]}] [bus_bits $block {scan_out\[1[0-2][0-9]\]}]]
+                   [bus_bits $block {scan_out\[9[6-9]\]}] [bus_bits $block {scan_out\[1[0-3][0-9]\]}]]
 set capture [concat [bus_bits $block {cap_tdata\[*}] [bus_bits $block {cap_tkeep\[*}] cap_tlast cap_tvalid cap_tready]
 set half [expr {[llength $capture] / 2}]
-place_row [lrange $capture 0 [expr {$half - 1}]] 5.0 [expr {$middle - 20.0}] $die_height
-place_row $centre [expr {$middle - 20.0}] [expr {$middle + 20.0}] $die_height
-place_row [lrange $capture $half end] [expr {$middle + 20.0}] [expr {$die_width - 5.0}] $die_height
+place_row [lrange $capture 0 [expr {$half - 1}]] 5.0 [expr {$middle - 25.0}] $die_height
+place_row $centre [expr {$middle - 25.0}] [expr {$middle + 25.0}] $die_height
+place_row [lrange $capture $half end] [expr {$middle + 25.0}] [expr {$die_width - 5.0}] $die_height
 
 # East and west edges, along the band
 set band_bottom [expr {$::env(LANE_ROW_BASE) + $lane_height + 5.0}]

@@ -67,9 +67,37 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_buffer.tcl
+# Scan chains, stitched by placement after global placement: each functional clock domain with its scan port bits
+export SCAN_CHAINS = core_clk:96-135
+export SCAN_MAX_LENGTH = 500
+# After the tree, each chain is put in order of falling clock arrival, in bins of this width
+export SCAN_ORDER_BIN_PS = 8
+export SCAN_PIN_EDGE = north
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
+
+# Clock tree
+# LVT BUFx12 buffers on M4 and above. The lanes' views carry their insertion delay, so the builder drives each
+# lane's core_clk pin that much ahead of the top's flops. The memories' clock pins leave the tree before it is
+# built and go back on buffers of their own at the taps that give the scheduled offset (macro_clock_attach.tcl).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
+export MACRO_CLOCK_NAME = core_clk
+export MACRO_CLOCK_OFFSET_PS = -80
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MACRO_CLOCK_TAPS = memories
+
+# Routing, final report and GDS
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
+export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
+# The memories' GDS are empty stubs in the platform
+export GDS_ALLOW_EMPTY = fake.*

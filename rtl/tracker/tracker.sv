@@ -35,9 +35,9 @@ module tracker
   input  logic          scan_en,
   input  logic          core_rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0]  scan_in,
+  input  logic [135:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [127:0]  scan_out,
+  output logic [135:0]  scan_out,
 
   output logic [255:0]  cap_tdata,
   output logic [31:0]   cap_tkeep,
@@ -90,7 +90,7 @@ module tracker
   );
 
   // the top's own scan chains, tied off until insertion
-  assign scan_out[127:96] = '0;
+  assign scan_out[135:96] = '0;
 
   // lane partitions
   logic [127:0]         blk_data [LANES];
