@@ -23,12 +23,12 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed = 0
 
-# Lock, design, bench and mutants at both levels; the lane is tested where it stands in the top's bench and by its own
+# Lock, design, bench, coverage and mutants at both levels; the lane is tested where it stands in the top's bench and by its own
 test-lane-function:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_CI)/lane_function
+	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 3 --out $(SIGNOFF_CI)/lane_function
 
 test-tracker-function:
-	signoff run signoff/tracker.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_CI)/tracker_function
+	signoff run signoff/tracker.toml --only lock,design,bench,coverage,mutants -j 3 --out $(SIGNOFF_CI)/tracker_function
 
 # The lane through global placement with its early check and the floorplan and scan check, the four-state reset
 # check, then the top's early check on its synthesized netlist (the lane's views come from the routed lane, which
@@ -57,3 +57,66 @@ lane-typical-view: lane-views
 	  "$(LANE_STAMPS)/final constraints/lane_func.sdc $(SCRIPTS)/lane_views.tcl" \
 	  env VIEW=typical $(call orfs,lane) run 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
 	  RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=views_typical
+
+# ---------------------------------------------------------------------------------------------------------------
+# Release: `make signoff` builds both levels to GDS from this checkout, then runs the sign-off command on the lane
+# and on the top (each in its own folder) and the project's own scripts. Each part has its log and status under
+# build/signoff/release; the target fails when a part fails or cannot run. A sign-off verdict of SIGNOFF OPEN
+# (every failure listed in signoff/pending) counts as run; SIGNOFF FAIL does not.
+
+RELEASE = build/signoff/release
+RELEASE_PARTS = release-lane-signoff release-lane-figures release-lane-scan release-floorplan \
+  release-tracker-signoff release-tracker-figures release-tracker-scan release-flat-timing release-xcheck
+
+.PHONY: signoff release-build $(RELEASE_PARTS)
+signoff: release-build
+	@mkdir -p $(RELEASE)
+	@rm -f $(RELEASE)/*.status
+	@start=$$(date +%s); \
+	for part in $(RELEASE_PARTS); do \
+	  ( $(MAKE) --no-print-directory $$part > $(RELEASE)/$$part.log 2>&1; echo $$? > $(RELEASE)/$$part.status ); \
+	done; \
+	failed=0; \
+	for part in $(RELEASE_PARTS); do \
+	  status=$$(cat $(RELEASE)/$$part.status); \
+	  echo "== $$part: exit $$status"; tail -n 12 $(RELEASE)/$$part.log; \
+	  if [ "$$status" != 0 ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	echo "sign-off parts: $$failed of $(words $(RELEASE_PARTS)) failed, $$(( $$(date +%s) - start )) s"; \
+	test $$failed = 0
+
+release-build:
+	$(MAKE) --no-print-directory lane-views lane-typical-view
+	$(MAKE) --no-print-directory tracker-final
+
+release-lane-signoff:
+	signoff run signoff/lane.toml -j 4 --out $(RELEASE)/lane
+
+release-tracker-signoff:
+	signoff run signoff/tracker.toml -j 4 --out $(RELEASE)/tracker
+
+release-lane-figures:
+	LEVEL=lane ODB=$(LANE_BASE)/6_final.odb openroad -exit -no_init scripts/level_figures.tcl
+
+release-tracker-figures:
+	LEVEL=tracker ODB=$(TRACKER_BASE)/6_final.odb openroad -exit -no_init scripts/level_figures.tcl
+
+release-lane-scan:
+	sh scripts/scan_shift.sh lane
+
+release-tracker-scan:
+	sh scripts/scan_shift.sh tracker
+
+release-flat-timing:
+	bash scripts/flat_timing.sh
+
+release-floorplan:
+	LEVEL=lane ODB=$(LANE_BASE)/6_final.odb CONFIG=flow/lane/config.mk \
+	  SYNC_LIST=build/flow/lane/reports/asap7/lane/base/scan_excluded.txt \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	LEVEL=tracker ODB=$(TRACKER_BASE)/6_final.odb CONFIG=flow/tracker/config.mk \
+	  SYNC_LIST=build/flow/tracker/reports/asap7/tracker/base/scan_excluded.txt \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+release-xcheck:
+	sh scripts/xcheck.sh

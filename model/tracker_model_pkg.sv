@@ -361,6 +361,26 @@ package tracker_model_pkg;
       headers.push_back(record);
     endfunction
 
+    // A bond loss cuts the stream. A fragment whose payload was still arriving keeps its length, and its dwords
+    // that did not arrive read as zeros (so a lost first payload dword gives a value of 0). A Gen 2x2 header
+    // packet cut this way is completed with zeros and fails its CRC. Framing then starts afresh with the next bond.
+    function void cut();
+      if (gen2) begin
+        while (state == 2)
+          push_gen2(32'd0, gen2_slot, gen2_word);
+        return;
+      end
+      if (state == 1) begin
+        if (!skip_current)
+          repeat (remaining)
+            current.body.push_back(32'd0);
+        state = 0;
+        remaining = 0;
+        if (!skip_current)
+          finish(current);
+      end
+    endfunction
+
     function void push_slot(stream_slot slot);
       for (int n = 0; n < 8; n++)
         push_dword(slot.dwords[n], slot.index, slot.word);

@@ -27,9 +27,11 @@ lane       top bench alone   22 of 30         passed
 lane       with lane bench   29 of 30         19 of 20
 tracker    top bench, first  22 of 30         passed
 tracker    top bench, now    29 of 30         18 of 20
+lane       coverage tests    29 of 30         19 of 20
+tracker    coverage tests    29 of 30         19 of 20
 =========  ================  ===============  ===============
 
-The last two rows come from the CI run of ``make test`` on commit 11d3f0c (517 s for the lane's mutants, 969 s for
+The rows before the last two come from the CI run of ``make test`` on commit 11d3f0c (517 s for the lane's mutants, 969 s for
 the top's, beside the flow), and a second clean-clone run on commit 7ba8513 gave the same counts. Earlier runs on 99c99f7 (lane bench) and 04d7cfc (top bench) gave 29 of 30 and 18 of 20
 at both levels. At a release only the design's own bench counts: the top bench alone catches 83.3% of the lane's
 first draw and 80% of its control draw, so the lane bench's share would then be missing.
@@ -40,6 +42,23 @@ Survivors that remain, and why no short test reaches them:
 - a FIFO write during a restart: the entry is rewritten before the core side can read it;
 - the FIFO read register loaded every cycle: its value is used only in the cycle after a real read;
 - the timestamp's middle carry without reset: it shows only if a reset hits when the count is 2^32 - 2;
-- the restart's second round when a cause arrives inside a lane's release window of about ten cycles (a test with
-  two settings writes that close together was not written);
 - the arbiter's stream register loaded without a grant: no effect at the ports was found.
+
+The restart's second round, when a cause arrives inside a lane's release window of about ten cycles, was a
+survivor without a test. The lane bench's ``+test=settings`` now ends with two ``ctl_restart`` pulses 1 to 40
+cycles apart, the first with a lock count of 1 and the second with 16, and fails if a block reaches the bus
+within 110 cycles of the second pulse, which only the second lock count allows. Two hand-made copies of
+``restart_handshake`` were run against it: one that drops a cause seen in the release phase, and one that does not
+start the second round. Both fail ``+test=settings`` (a block 22 cycles after the second pulse), and both pass
+``+test=sweep``.
+
+The last two rows come from ``signoff run signoff/<level>.toml --only design,bench,mutants -j 3`` on a working tree
+on commit 8cb2537 with the coverage tests of ``coverage.rst`` (lane 436 s and top 862 s for the mutants). At the
+top the survivor left is the scan clock input of a lane's clock mux, and in the control draw the arbiter's stream
+register. The control draw's survivor in lane 7's restart handshake (its second round lost in the release phase)
+is now caught by ``tests/cases/restart_rounds.svh`` in the top bench. By the lane's own bench alone, the counts
+stay at 83.3% and 80%.
+
+An earlier run on the same tree, before the CRC errors of ``+test=gen2x2`` flipped each CRC bit in turn, caught 28
+of 30 at the top: bit 3 of the CRC-16 syndrome in stream 1, stuck at 0, survived, because the random error bits
+of that stream no longer included bit 3 after the header packets were allowed to straddle two words.

@@ -497,7 +497,7 @@ module lane_tb;
   always @(negedge core_clk) begin
     if (timing_started && present_must_hold && !sts_clock_present)
       fail_now($sformatf("sts_clock_present fell in a %0d-cycle lane_rclk gap", gap_length));
-    if (timing_started && sts_overflow)
+    if (timing_started && sts_overflow && !overflow_allowed)
       fail_now($sformatf("sts_overflow set, pace %0d entry %0d pause %0d", pace, entry_index, pause));
   end
 
@@ -505,6 +505,7 @@ module lane_tb;
   // drops sts_clock_present at the 33rd edge after that without a change, so rises 32 cycles apart keep the lane
   // running, rises 33 cycles apart drop it at edge n + 35 and restart the lane.
   int present_falls;
+  bit overflow_allowed;
   always @(negedge core_clk) begin
     if (timing_started && gap_length >= 33 && gap_rise_cycle > 0) begin
       if (cycle == gap_rise_cycle + 34 && !sts_clock_present)
@@ -691,6 +692,80 @@ module lane_tb;
     restart(action, gap, lock_setting, bad_setting, early_blocks, late_blocks);
   endfunction
 
+  // Overflow: the FIFO and the deskew buffer hold 16 blocks between them, so with no pops nothing is lost for 12
+  // block times, and after 32 a block has been lost at the full FIFO and sts_overflow is set. It stays set when
+  // pops resume, reads 0 once a restart is pending, and stays 0 after the restart while every block is popped.
+  task automatic overflow_check();
+    steady(400);
+    loose = 1;
+    repeat (300) @(negedge core_clk);
+    if (!blk_locked)
+      fail_now("lane not locked before the overflow check");
+    overflow_allowed = 1;
+    loose = 0;
+    repeat (84) @(negedge core_clk);
+    if (sts_overflow)
+      fail_now("sts_overflow set within 12 block times of the last pop");
+    repeat (140) @(negedge core_clk);
+    if (!sts_overflow)
+      fail_now("sts_overflow still clear 32 block times after the last pop");
+    loose = 1;
+    repeat (200) @(negedge core_clk);
+    if (!sts_overflow)
+      fail_now("sts_overflow fell without a restart");
+    restart_now = 1;
+    repeat (30) @(negedge core_clk);
+    if (sts_overflow)
+      fail_now("sts_overflow still set 30 cycles after ctl_restart");
+    overflow_allowed = 0;
+    repeat (600) @(negedge core_clk);
+    if (!blk_locked)
+      fail_now("lane not locked again after the restart that cleared the overflow");
+  endtask
+
+  // Two ctl_restart pulses close together, the first with a lock count of 1 and the second with 0 (16), the
+  // second from 1 to 40 cycles after the first, so that it falls into every phase of the first handshake. A cause
+  // seen while a handshake runs makes it run one more full round, which takes the second lock count into use.
+  // On a line of control blocks the first block on the bus then comes no earlier than 18 blocks after the
+  // second pulse less one block and 2.35 ns (block n + 2 + lock count), about 120 cycles: we allow 110. Had the
+  // lane kept a lock count of 1, it would show a block about 60 cycles after the pulse.
+  task automatic second_round_check();
+    longint pulse_cycle;
+    longint start;
+    for (int j = 0; j < 3000; j++)
+      void'(emit(KIND_CONTROL));
+    loose = 1;
+    repeat (300) @(negedge core_clk);
+    for (int delay = 1; delay <= 40; delay++) begin
+      restart_lock = 4'd1;
+      restart_bad = 4'd4;
+      restart_now = 1;
+      @(posedge ctl_restart);
+      repeat (delay) @(negedge core_clk);
+      restart_lock = 4'd0;
+      restart_now = 1;
+      @(posedge ctl_restart);
+      pulse_cycle = cycle;
+      repeat (6) @(negedge core_clk);
+      while (cycle < pulse_cycle + 110) begin
+        if (blk_valid)
+          fail_now($sformatf("block on the bus %0d cycles after a second ctl_restart %0d cycles behind the first",
+                             cycle - pulse_cycle, delay));
+        @(negedge core_clk);
+      end
+      start = cycle;
+      while (!blk_valid) begin
+        if (cycle - start > 1000)
+          fail_now($sformatf("no block on the bus after two restarts %0d cycles apart", delay));
+        @(negedge core_clk);
+      end
+      if (trace)
+        $display("[%0d] restarts %0d cycles apart: first block %0d cycles after the second", cycle, delay,
+                 cycle - pulse_cycle);
+      repeat (20) @(negedge core_clk);
+    end
+  endtask
+
   task automatic run_plan();
     entry_end = expected.size();
     wait (entry_index >= entry_end);
@@ -758,7 +833,7 @@ module lane_tb;
         steady(10);
       end
 
-      // Pops at the fastest rate, with pauses and with consecutive pops
+      // Pops at the fastest rate, with pauses and with consecutive pops, then no pops until the FIFO overflows
       "fifo": begin
         plan_start(4'd8, 4'd4);
         steady(1200);
@@ -788,6 +863,7 @@ module lane_tb;
         end
       join_none
       run_plan();
+      overflow_check();
     end
     else if (test_name == "losses") begin
       run_plan();
@@ -798,6 +874,10 @@ module lane_tb;
         if (sts_lock_losses != 8'((n > 255) ? 255 : n))
           fail_now($sformatf("sts_lock_losses %0d after %0d restarts while locked", sts_lock_losses, n));
       end
+    end
+    else if (test_name == "settings") begin
+      run_plan();
+      second_round_check();
     end
     else
       run_plan();

@@ -70,6 +70,8 @@ module tracker_tb;
     int error_percent;
     int odd_percent;
     int filler_max;
+    int straddle_percent;
+    int crc_flips;
     logic [31:0] out[$];
 
     function new(int stream, bit gen2, longint unsigned seed);
@@ -91,6 +93,8 @@ module tracker_tb;
       error_percent = 0;
       odd_percent = 0;
       filler_max = 4;
+      straddle_percent = 0;
+      crc_flips = 0;
     endfunction
 
     function void add_key(logic [10:0] key, int weight, logic [11:0] first_limit);
@@ -216,7 +220,8 @@ module tracker_tb;
       fragments(keys[index], take_sequence(index), random.chance(multi_percent) ? random.range(2, 4) : 1);
     endfunction
 
-    // A header packet never straddles two stream words, so its time is that of one word
+    // A header packet starts in the first half of a stream word, unless the mix lets it straddle two words. Its
+    // time is that of the word that holds its framing dword.
     function void gen2_packet(longint position);
       int index;
       logic [4:0] packet_type;
@@ -226,8 +231,9 @@ module tracker_tb;
       logic [31:0] hp1;
       logic [31:0] hp2;
       logic [15:0] crc;
-      while (((position + longint'(out.size())) % 8) > 3)
-        out.push_back(filler());
+      if (straddle_percent == 0 || !random.chance(straddle_percent))
+        while (((position + longint'(out.size())) % 8) > 3)
+          out.push_back(filler());
       if (random.chance(other_percent)) begin
         packet_type = 5'(random.range(2, 31));
         key = 11'(random.next());
@@ -251,8 +257,11 @@ module tracker_tb;
       hp1 = {20'(random.next()), value};
       hp2 = random.next();
       crc = crc16(hp0, hp1, hp2);
-      if (random.chance(error_percent))
-        crc ^= 16'(1 << random.range(0, 15));
+      // a CRC error flips one bit of the CRC field, each bit in turn
+      if (random.chance(error_percent)) begin
+        crc ^= 16'(1 << (crc_flips % 16));
+        crc_flips++;
+      end
       out.push_back(GEN2_FRAMING);
       out.push_back(hp0);
       out.push_back(hp1);
@@ -356,10 +365,12 @@ module tracker_tb;
     int pending_index[$];
     int pending_end[$];
     int lookalikes;
+    bit corrupt_next;
 
     function new(int lane, traffic_source source, int lag, int offset, longint unsigned seed);
       this.lane = lane;
       lookalikes = 0;
+      corrupt_next = 0;
       this.source = source;
       this.lag = lag;
       half = lane % 2;
@@ -386,13 +397,20 @@ module tracker_tb;
     function logic [65:0] next_word(longint cycle);
       stream_slot slot;
       logic [65:0] word;
+      logic [131:0] block;
       while (fill < 66) begin
         slot = source.get(next_slot, cycle);
         if (lookalikes > 0 && slot.kind == SLOT_DATA && next_slot >= 0 && sync_placeholder(slot)) begin
           make_lookalike(slot);
           lookalikes--;
         end
-        buffer = buffer | ({132'd0, encoder.encode(slot, half)} << fill);
+        block = encoder.encode(slot, half);
+        // one data block with a bad sync header (line bits 0 to 3 read 0, 1, 1, 1)
+        if (corrupt_next && slot.kind == SLOT_DATA && next_slot >= 0) begin
+          block[1] = ~block[1];
+          corrupt_next = 0;
+        end
+        buffer = buffer | ({132'd0, block} << fill);
         if (next_slot >= 0) begin
           pending_index.push_back(next_slot);
           pending_end.push_back(fill + 132);
@@ -856,6 +874,7 @@ module tracker_tb;
     longint release_cycle [int];
     int expected_bond_losses [STREAMS];
     bit relaxed [STREAMS];
+    bit bond_floor [STREAMS];
     logic [31:0] lane_expect [LANES];
     logic [31:0] lane_mask [LANES];
     int trig_mode;
@@ -1082,6 +1101,8 @@ module tracker_tb;
         return relaxed[address[1:0]];
       if (address == REG_UNMATCHED || address == REG_FINISHED)
         return relaxed[0] | relaxed[1] | relaxed[2] | relaxed[3];
+      if (address >= REG_BOND_LOSSES && address < REG_TRIGGER_DROPS)
+        return bond_floor[address[1:0]];
       return 0;
     endfunction
 
@@ -1099,6 +1120,7 @@ module tracker_tb;
       logic [63:0] expected;
       logic [15:0] address;
       int hec [STREAMS];
+      bit cut_off;
       int drops;
       int lane;
       string mismatches[$];
@@ -1123,10 +1145,19 @@ module tracker_tb;
       for (int s = 0; s < STREAMS; s++) begin
         parser[s] = new(s, gen2);
         hec[s] = 0;
+        // A control block on one lane of the pair alone ends the bond, and the bonder discards every slot up to
+        // the next SYNC pair. A fragment cut there is completed before the abort that the loss carries.
+        cut_off = 0;
         foreach (source[s].slots[i]) begin
+          if (source[s].slots[i].kind == SLOT_CONTROL && source[s].slots[i].control_mask != 2'b11 && !cut_off) begin
+            parser[s].cut();
+            cut_off = 1;
+          end
+          if (source[s].slots[i].kind == SLOT_SYNC)
+            cut_off = 0;
           if (source[s].slots[i].bond_loss_before)
             parser[s].abort_cause();
-          if (source[s].slots[i].kind == SLOT_DATA)
+          if (source[s].slots[i].kind == SLOT_DATA && !cut_off)
             parser[s].push_slot(source[s].slots[i]);
         end
         foreach (parser[s].headers[i]) begin
@@ -1293,8 +1324,8 @@ module tracker_tb;
   logic core_rst_n = 1'b0;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [127:0] scan_in = '0;
-  wire [127:0] scan_out;
+  logic [135:0] scan_in = '0;
+  wire [135:0] scan_out;
   logic [65:0] phy_data [LANES];
   logic lane_rclk [LANES];
   logic lane_rst_n [LANES];
@@ -1397,6 +1428,8 @@ module tracker_tb;
   longint capture_beats = 0;
   int expected_bond_losses [STREAMS];
   bit relaxed [STREAMS];
+  // the bond losses of a stream are checked as at least the expected count
+  bit bond_floor [STREAMS];
   logic [31:0] lane_expect [LANES];
   logic [31:0] lane_mask [LANES];
   int first_stream = 0;
@@ -1902,6 +1935,7 @@ module tracker_tb;
     scorer.release_cycle = release_cycle;
     scorer.expected_bond_losses = expected_bond_losses;
     scorer.relaxed = relaxed;
+    scorer.bond_floor = bond_floor;
     scorer.lane_expect = lane_expect;
     scorer.lane_mask = lane_mask;
     scorer.trig_mode = trig_mode;
@@ -1971,6 +2005,10 @@ module tracker_tb;
 `include "tests/cases/config_errors.svh"
 `include "tests/cases/bond_control.svh"
 `include "tests/cases/lane_settings.svh"
+`include "tests/cases/stream_cuts.svh"
+`include "tests/cases/long_payloads.svh"
+`include "tests/cases/lane_overflow.svh"
+`include "tests/cases/restart_rounds.svh"
 `include "tests/cases/model_credit_ahead_window.svh"
 `include "tests/cases/model_credit_behind_window.svh"
 `include "tests/cases/model_forward_half_word.svh"
@@ -1996,6 +2034,9 @@ module tracker_tb;
     case_model_sequence_reserved_bits();
     case_model_sequence_window();
     case_bond_control();
+    case_stream_cuts();
+    case_long_payloads();
+    case_restart_rounds();
     case_lane_settings();
   endtask
 
@@ -2026,10 +2067,11 @@ module tracker_tb;
           policy[s].grant_percent = 15;
           policy[s].backward_percent = 5;
           policy[s].other_percent = 4;
-          policy[s].error_percent = 2;
+          policy[s].error_percent = 6;
           policy[s].unmatched_percent = 5;
           policy[s].gap_percent = 3;
           policy[s].replay_percent = 3;
+          policy[s].straddle_percent = 30;
         end
         scoreboard.time_min = 10;
         scoreboard.time_max = 48;
@@ -2148,7 +2190,10 @@ module tracker_tb;
     foreach (source[s])
       source[s].active = 0;
     wait_slots(3);
-    assert_core_reset(25.0);
+    // 150 ns is longer than the 16 blocks that a lane's FIFO and deskew buffer hold, with every lane clock running.
+    // The restart that core reset starts holds the lane side from the reset on, so no lane may read an overflow
+    // once it has relocked.
+    assert_core_reset(150.0);
     first = cfg_post(OP_STATE_WRITE, STATE_CREDIT + 16'd40, 32'h5A_3C7_123, PHASE_SETUP);
     void'(cfg_post(OP_STATE_READ, STATE_CREDIT + 16'd40, 32'd0, PHASE_SETUP));
     void'(cfg_post(OP_STATE_WRITE, STATE_SEQUENCE + 16'd40, 32'h0024_1ABC, PHASE_SETUP));
@@ -2378,6 +2423,9 @@ module tracker_tb;
       expect_lane_status(0, {16'd0, 8'(n + 1), 8'h05}, 32'hFFFF_FFFF, "after another slip");
       wait_slots(2 * source[0].sync_interval + 10, 0);
     end
+
+    // lanes 2 and 3 overflow behind a burst of one-dword packets (tests/cases/lane_overflow.svh)
+    lane_overflow();
     foreach (source[s])
       source[s].active = 1;
     wait_cycles(1000);
@@ -2620,6 +2668,7 @@ module tracker_tb;
       skew[s] = 0;
       expected_bond_losses[s] = 0;
       relaxed[s] = 0;
+      bond_floor[s] = 0;
     end
     for (int k = 0; k < LANES; k++)
       lane_rst_n[k] = 1'b0;
