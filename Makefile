@@ -164,7 +164,7 @@ $(1)-route: $(1)-grt
 
 $(1)-final: $(1)-route
 	$$(STAGE) $$(BUILD)/$(1)/stamps/final "$$(SETTINGS)" \
-	  "$$(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $$(BACK_END_SCRIPTS) $$(addprefix $$(SCRIPTS)/,post_final_report.tcl place_image.tcl) $(3)" \
+	  "$$(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $$(BACK_END_SCRIPTS) $$(addprefix $$(SCRIPTS)/,post_final_report.tcl review_paths.tcl place_image.tcl) $(3)" \
 	  $$(MAKE) --no-print-directory $(1)-final-steps
 
 .PHONY: $(1)-final-steps

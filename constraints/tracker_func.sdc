@@ -67,11 +67,29 @@ set_output_delay {*}$core_arrival -max 420 [get_ports {cfg_req_ready cfg_rsp_dat
 set_output_delay {*}$core_arrival -min 0 [get_ports {cfg_req_ready cfg_rsp_data* cfg_rsp_valid}]
 
 # Scan ports in functional mode
-# The lane chains' inputs pass straight to the lanes, where they reach only the unselected scan inputs of the flops.
-set_input_delay {*}$core_arrival -max 470 [get_ports scan_in*]
-set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 470 [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+# Each scan port is timed against the clock of its chain: bits 12k to 12k+5 belong to lane k's lane_rclk chains,
+# bits 12k+6 to 12k+11 to its core_clk chains, and bits 96 to 135 to the top's own core_clk chains. In functional
+# mode a scan input reaches only the unselected scan inputs of the flops, and a scan output shows the functional
+# state of its chain's last flop.
+set core_scan_in {}
+set core_scan_out {}
+for {set index 0} {$index < 136} {incr index} {
+  set lane [expr {$index / 12}]
+  if {$index < 96 && $index % 12 < 6} {
+    set lane_arrival [at_mean_arrival lane_rclk_$lane]
+    set_input_delay {*}$lane_arrival -max 470 [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$lane_arrival -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$lane_arrival -max 470 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$lane_arrival -min 0 [get_ports "scan_out\[$index\]"]
+  } else {
+    lappend core_scan_in {*}[get_ports "scan_in\[$index\]"]
+    lappend core_scan_out {*}[get_ports "scan_out\[$index\]"]
+  }
+}
+set_input_delay {*}$core_arrival -max 470 $core_scan_in
+set_input_delay {*}$core_arrival -min 0 $core_scan_in
+set_output_delay {*}$core_arrival -max 470 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
 
 # PHY words, timed against their lane_rclk at the pin
 for {set lane 0} {$lane < 8} {incr lane} {

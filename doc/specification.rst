@@ -393,6 +393,13 @@ reaches all four streams at once, and depth 8 then drops 2 to 9 headers per stre
 In the top this backlog does not arise, because the lanes relock after a core reset and wait for a SYNC block,
 and the top-level ``+test=line_rate`` gives no drop at depth 8.
 
+The extractor takes one step per header and one more per stream word. A stream of one-dword packets (eight
+headers in every word) therefore needs nine steps a word against about seven cycles between words, so it falls
+behind and the bonder holds ``desk_pop``. The lanes' FIFOs and deskew buffers absorb a burst of 24 such words
+(the directed case ``long_payloads``). A longer run of packets under 8 bytes overflows the lane FIFOs: the lost
+blocks leave the lane's descrambler out of step until its next SYNC, the stream carries blocks that fail their
+HEC, and the bond may be lost. ``sts_overflow`` reports the loss. Packets of 8 bytes and more keep up.
+
 Arbiter and tag match
 ---------------------
 
@@ -1030,17 +1037,22 @@ Run                         Stimulus and checks
                             finished. Also the power workload.
 ``+test=line_rate``         8 to 32-byte packets for 16,384 cycles from fixed seeds, ``FIGURE line_rate_drops``
                             (must be 0), events and records against the model
-``+test=gen2x2``            half-rate lanes, USB 3.2 header packets with CRC-16
-``+test=core_reset``        core reset in mid-traffic, then path 40 written and read back in the first cycle that
-                            ``cfg_req_ready`` allows
+``+test=gen2x2``            half-rate lanes, USB 3.2 header packets with CRC-16, 30% of them straddling two stream
+                            words, and CRC errors that flip each CRC bit in turn
+``+test=core_reset``        core reset of 150 ns in mid-traffic, then path 40 written and read back in the first
+                            cycle that ``cfg_req_ready`` allows; the relocked lanes show no overflow
 ``+test=lane_reset``        lane 2 reset in mid-traffic, also with its clock stopped, and an access right after each
 ``+test=stopped_clocks``    lanes 4 to 7 never clocked, lane 1 stopped across a core reset, no unknown control output
-``+test=relock``            lane 0 slipped in mid-packet, recovery at the next SYNC, the open packet aborted
+``+test=relock``            lane 0 slipped in mid-packet, recovery at the next SYNC, the open packet aborted; then a
+                            160-word burst that overflows lanes 2 and 3, seen in the status and cleared by a lane
+                            reset
 ``+test=skew``              0 to 7 blocks of skew per pair, streams checked byte for byte through capture
 ``+test=config_traffic``    tag and path-state writes and reads on busy paths
 ``+test=backpressure``      long stalls of ``cap_tready`` and ``trig_ready``, AXI4-Stream rules, drops and aborts
 ``+test=capture_rate``      28-byte single-fragment packets at line rate, no reassembly aborts, beats per cycle
-``+test=directed``          protocol model counterexamples and the cases that the other runs do not reach
+``+test=directed``          protocol model counterexamples and the cases that the other runs do not reach: bond
+                            losses that cut a stored fragment, payloads long enough to be skipped over several
+                            stream words, bursts of one-dword packets, and two lane-settings writes close together
 ==========================  ==========================================================================================
 
 The lane has its own bench, ``tb/lane_tb.sv``, which drives one lane from a line-level transmitter model and
@@ -1052,9 +1064,11 @@ Run                         Stimulus and checks
 ==========================  ==========================================================================================
 ``+test=sweep``             every alignment with the default settings, each followed by a relock after a bit slip
                             and by restarts
-``+test=settings``          other lock counts and bad limits, each taken into use by ``ctl_restart``
+``+test=settings``          other lock counts and bad limits, each taken into use by ``ctl_restart``, and two
+                            restart requests 1 to 40 cycles apart, where the second one's settings must be used
 ``+test=clock``             ``lane_rclk`` gaps of 30 to 34 core cycles, on both sides of the 32-cycle timeout
-``+test=fifo``              pops at the fastest rate, with pauses and with pops in consecutive cycles
+``+test=fifo``              pops at the fastest rate, with pauses and with pops in consecutive cycles, and an
+                            overflow with no pops, whose flag stays set until a restart
 ``+test=losses``            repeated restarts while locked, ``sts_lock_losses`` saturating at 255
 ==========================  ==========================================================================================
 

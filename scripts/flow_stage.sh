@@ -10,6 +10,16 @@ settings=$2
 inputs=$3
 shift 3
 
+# Under `make -n` the command only prints, so the stage is neither run nor stamped
+flags=$(echo "${MAKEFLAGS:-}" | cut -d' ' -f1)
+case "$flags" in
+  -*) ;;
+  *n*)
+    echo "$(basename "$stamp"): dry run, not stamped"
+    exit 0
+    ;;
+esac
+
 for file in $inputs; do
   if [ ! -f "$file" ]; then
     echo "$(basename "$stamp"): input $file is missing" >&2

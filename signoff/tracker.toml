@@ -1,5 +1,5 @@
 # Tracker top sign-off
-include = ["signoff/tracker.limits.toml", "signoff/tracker_coverage.toml"]
+include = ["signoff/tracker.limits.toml", "signoff/tracker_coverage.toml", "signoff/tracker_power.toml"]
 design = "designs/tracker.json"
 patience = 6
 

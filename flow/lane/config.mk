@@ -62,7 +62,9 @@ export SCAN_ORDER_BIN_PS = 8
 export SCAN_PIN_EDGE = south
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 6 ps, which covers the few ps by which flat timing reads hold inside a block worse than the
+# block alone. The scan hops sit at 4 to 10 ps after the chain reorder, so a larger margin buys a buffer on most.
+export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
 

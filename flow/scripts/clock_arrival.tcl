@@ -26,6 +26,12 @@ proc clock_arrival_ps {pin clock scene side} {
 proc required_clock_arrival_ps {pin clock scene side} {
   set arrival [clock_arrival_ps $pin $clock $scene $side]
   if {$arrival eq ""} {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      puts "  tag at [get_full_name $pin]: [string range [[$paths next] tag] 0 80]"
+    }
+    $paths finish
     utl::error FLW 922 "no propagated $clock arrival at [get_full_name $pin] in scene $scene"
   }
   return $arrival

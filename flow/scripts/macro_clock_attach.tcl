@@ -4,8 +4,10 @@
 # 80 ps early, to cover the memories' input hold and give their read paths time).
 #
 # Taps are the outputs of the tree's buffers that no clock gate lies ahead of. A tap is chosen by its arrival plus
-# the own buffer's delay, with a small weight on the distance, so that the buffer's input wire stays short. The
-# buffer's delay is taken from the first memory hung back and then measured for each.
+# the own buffer's delay, with a weight of 0.5 ps a micron on the distance to the memory's pin edge. The buffer
+# stands beside the tap's driver and drives the wire to the memory, so that the tap's own net stays as the tree
+# built it. Its delay with that wire is measured at each tap tried, and the choice is made again with that delay
+# until the offset is within MACRO_CLOCK_TOLERANCE_PS of the intent.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set block [ord::get_db_block]
@@ -72,7 +74,8 @@ foreach entry $::macro_clock_pins {
   dict lappend memories $name $pin
 }
 
-set buffer_delay 25.0
+# A first guess of the own buffer's delay with its output wire
+set buffer_delay 50.0
 set report [open $::env(REPORTS_DIR)/macro_clocks.txt w]
 puts $report "# Memory clock taps at SS: mean flip-flop arrival [format %.1f $mean] ps, intent $intent ps"
 puts $report [format "%-44s %-40s %9s %9s %9s" memory tap tap_ps pin_ps offset_ps]
@@ -89,33 +92,50 @@ dict for {name pins} $memories {
   } else {
     set bx [expr {[$box xMax] + 1 * $dbu}]
   }
-  set best {}
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap net x y arrival
-    set distance [expr {(abs($x - $bx) + abs($y - $py)) / double($dbu)}]
-    set cost [expr {abs($arrival + $buffer_delay - $target) + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
-  }
-  lassign $best tap_net x y tap_arrival
   regsub -all {[^A-Za-z0-9_]} $name _ plain
   set net [odb::dbNet_create $block ${plain}_clock]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master ${plain}_clock_buffer]
-  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     [$inst findITerm $pin] connect $net
+    # The constraints' ideal latency for the pins before the tree would keep them ideal
+    unset_clock_latency [sta::find_pin $name/$pin]
   }
-  $buffer setLocation $bx $py
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-  clock_arrival_search
-  set achieved [required_clock_arrival_ps [sta::find_pin $name/[lindex $pins 0]] $clock slow max]
-  set buffer_delay [expr {$achieved - $tap_arrival}]
+  # The buffer's delay with its input wire depends on the tap, so the choice is repeated with the delay measured
+  # at the last tap until the offset is within MACRO_CLOCK_TOLERANCE_PS of the intent, at most four times.
+  set last_tap ""
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set best {}
+    set best_cost 1e9
+    foreach tap $taps {
+      lassign $tap tap_net x y arrival
+      set distance [expr {(abs($x - $bx) + abs($y - $py)) / double($dbu)}]
+      set cost [expr {abs($arrival + $buffer_delay - $target) + 0.5 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $tap
+      }
+    }
+    lassign $best tap_net x y tap_arrival
+    if {$tap_net eq $last_tap} break
+    set last_tap $tap_net
+    # The buffer stands beside the tap's driver and drives the wire to the memory
+    $buffer setLocation $x $y
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tap_net
+    estimate_parasitics -placement
+    clock_arrival_search
+    set achieved [required_clock_arrival_ps [sta::find_pin $name/[lindex $pins 0]] $clock slow max]
+    set buffer_delay [expr {$achieved - $tap_arrival}]
+    puts [format "Macro clocks: %s attempt %d on %s, tap %.1f ps, pin %.1f ps, offset %.1f ps" $name $attempt \
+      [$tap_net getName] $tap_arrival $achieved [expr {$achieved - $mean}]]
+    if {abs($achieved - $target) <= $::env(MACRO_CLOCK_TOLERANCE_PS)} break
+  }
   puts $report [format "%-44s %-40s %9.1f %9.1f %9.1f" $name [$tap_net getName] $tap_arrival $achieved \
     [expr {$achieved - $mean}]]
 }

@@ -6,3 +6,4 @@ foreach corner {slow fast} {
 set ::report_stage final
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] place_report.tcl]
+source [file join [file dirname [info script]] review_paths.tcl]

@@ -91,7 +91,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
 export MACRO_CLOCK_NAME = core_clk
 export MACRO_CLOCK_OFFSET_PS = -80
-export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MACRO_CLOCK_TOLERANCE_PS = 5
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_TAPS = memories
 
 # Routing, final report and GDS
