@@ -298,8 +298,13 @@ Cycle      Bonder and lane bus
 *t*\ +2    The new heads (or ``blk_valid`` low) are on the bus. The bonder may pop again.
 =========  ========================================================================================
 
-The bonder registers both lane buses as its first step, so its decision logic sees each of these cycles one
-cycle later. It can still pop far more often than the one block every 7.01 cycles that a lane delivers.
+The bonder registers the valid, control, SYNC and lock bits of both lane buses as its first step, so its decision
+logic sees each of these cycles one cycle later. It can still pop far more often than the one block every 7.01
+cycles that a lane delivers. The data and time are not copied. The lane holds its head in its output registers
+until a pop, and a word is emitted at least three cycles after the last pop, when the bus still shows the heads
+that the registered bits describe, so the extractor's input buffer takes the word from the lane bus itself. A
+lane that flushes (*Deskew buffer and the lane bus*) in the cycle of an emit shows zeros there, so that word
+reads as zeros, like the rest of a fragment cut by the bond loss that follows.
 
 Header extractor
 ----------------
@@ -307,9 +312,11 @@ Header extractor
 The extractor takes stream words as they arrive, on average one every 7.01 cycles and faster while a backlog
 drains. Words wait in an input buffer of ``INPUT_WORDS`` (2) words, and a cursor takes one step per cycle on
 the oldest of them. A step skips idle dwords, checks and queues one header, or sends the next four dwords of a
-stored fragment to reassembly SRAM *s*. A header is parsed and queued from its own word. It waits for the next
+stored fragment to reassembly SRAM *s*. Each slot of the input buffer loads through a clock gate, and an empty
+slot keeps stale data that no step reads. A header is parsed and queued from its own word. It waits for the next
 word only when it sits at dword 7 with a Length of at least 4, because its value dword is then in the next word.
-Its ``frag_alloc`` goes with it, and its beats follow later in stream order, always after the allocation. A data
+Its ``frag_alloc`` goes with it, and its beats follow in stream order, the first in the cycle of the allocation
+and never before it. A data
 fragment that is not stored (queue full or no room) is walked at four dwords per cycle without writes, and grants
 and other payloads are skipped a word at a time. A Gen 2x2 header packet takes two cycles, one for the framing
 and one for the CRC-16, which is computed from a registered window. The next header is found from the
@@ -645,7 +652,8 @@ Clock              Root                             Period       Tree
 The lane muxes its own two roots (``lane_rclk`` and ``core_clk``) with ``scan_clk``. Its ``core_clk`` pin is
 driven by the top's muxed clock, so each level's shift mode has one clock. The lane's own ``core_clk`` tree is
 about 200 ps, and the top drives each lane pin that much earlier than its own leaves. The bonders' capture
-registers hang on the same trunk tap as their lane's pin, so the common clock path reaches that tap. Half-rate
+registers and the extractors' input buffers hang on the same trunk tap as their lane's pin, so the common clock
+path reaches that tap. Half-rate
 lanes are timed under ``func`` at the full-rate period.
 
 Uncertainty is 30 ps setup and 8 ps hold on ``core_clk``, and 100 ps and 8 ps on ``lane_rclk``. Derates are 5%
@@ -866,7 +874,9 @@ them 50 ps from the lane's mean.
   registers is fixed by delay cells in the top, counted in its 10% hold-buffer area.
 
 This holds only if every register at the top's end of a lane port is placed in the band directly above that
-lane. That is natural for the bonder. It also applies to the register that captures ``sts_*``, the register
+lane. That is natural for the bonder and for the extractor's input buffer, which takes ``blk_data`` and
+``blk_time`` through a two-input select (about 30 ps of the 318 ps that the output delay leaves the top). It
+also applies to the register that captures ``sts_*``, the register
 that drives ``ctl_*`` (a copy of the configuration registers, one cycle late) and the reset fan-out register
 that drives ``core_rst_n``. A route from the configuration unit at the west edge to lane 7 would take about 585
 ps at SS by itself, with a ``BUFx4`` every 40 um.

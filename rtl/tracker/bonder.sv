@@ -2,7 +2,9 @@
 // Unbonded, we pop whichever lane has not yet reached a SYNC ordered set, and when both heads are SYNC we pop
 // them together and the pair is bonded. Bonded, both heads are popped together: two data blocks make a word,
 // two control blocks are dropped, and a mix of the two loses the bond. After every pop the bus is ignored
-// until the new head has come through the lane and our capture registers.
+// until the new head has come through the lane and our capture registers. Only the control bits of the lane
+// bus are captured. The lane holds its head in its output registers until a pop, so the word is taken from the
+// bus itself in the cycle that emits it.
 module bonder
   import tracker_pkg::*;
 #(
@@ -42,24 +44,18 @@ module bonder
 
   localparam int QUIET_BITS = $clog2(POP_LATENCY + 1);
 
-  // lane bus capture
-  logic [127:0]         a_data;
-  logic [TIME_BITS-1:0] a_time;
+  // lane bus capture, control bits only
   logic                 a_valid;
   logic                 a_control;
   logic                 a_sync;
   logic                 a_locked;
-  logic [127:0]         b_data;
   logic                 b_valid;
   logic                 b_control;
   logic                 b_sync;
   logic                 b_locked;
 
   always_ff @(posedge clk) begin
-    a_data <= a_blk_data;
-    a_time <= a_blk_time;
     a_control <= a_blk_control;
-    b_data <= b_blk_data;
     b_control <= b_blk_control;
   end
 
@@ -192,8 +188,10 @@ module bonder
   assign a_desk_pop = pop_a;
   assign b_desk_pop = pop_b;
   assign word_valid = emit;
-  assign word.data = {b_data, a_data};
-  assign word.time_stamp = a_time;
+  // A word is emitted at least three cycles after the last pop, when the captured bits show the heads that are
+  // still on the bus. A lane that flushes in the cycle of the emit shows zeros here.
+  assign word.data = {b_blk_data, a_blk_data};
+  assign word.time_stamp = a_blk_time;
   assign word_resync = resync_pending;
   assign word_lost = lost_pending;
 

@@ -12,6 +12,7 @@ module header_extractor
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  hold,
   input  logic                  gen2_mode,
 
@@ -49,8 +50,10 @@ module header_extractor
 
   // word buffer
   // Slot 0 holds the word under the cursor. All words move down one slot in the cycle after the cursor leaves
-  // slot 0 (advance), and the cursor rests in that cycle. The slot registers are written as and-or terms with
-  // selects that are not complements of each other (an empty slot clears), which maps to one cell per bit.
+  // slot 0 (advance), and the cursor rests in that cycle. The data and time of each slot load through a clock
+  // gate, so only a slot below another needs a select. An empty slot keeps stale data, which no step reads: the
+  // cursor works on slot 0 only while it is filled, and it reaches into slot 1 only when slot 1 is filled. The
+  // flags are written as and-or terms, so an empty slot clears them.
   logic [INPUT_WORDS-1:0] filled;
   logic [255:0]           slot_data [INPUT_WORDS];
   logic [TIME_BITS-1:0]   slot_time [INPUT_WORDS];
@@ -96,12 +99,37 @@ module header_extractor
     end
   end
 
+  for (genvar s = 0; s < INPUT_WORDS; s++) begin : g_slot_data
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take[s] || shift[s]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [255:0]         data;
+    logic [TIME_BITS-1:0] time_stamp;
+
+    if (s < INPUT_WORDS - 1) begin : g_lower
+      always_ff @(posedge slot_clk) begin
+        data <= shift[s] ? above_data[s] : word.data;
+        time_stamp <= shift[s] ? above_time[s] : word.time_stamp;
+      end
+    end else begin : g_top
+      always_ff @(posedge slot_clk) begin
+        data <= word.data;
+        time_stamp <= word.time_stamp;
+      end
+    end
+
+    assign slot_data[s] = data;
+    assign slot_time[s] = time_stamp;
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < INPUT_WORDS; s++) begin
-      slot_data[s] <= (word.data & {256{take[s]}}) | (above_data[s] & {256{shift[s]}}) |
-                      (slot_data[s] & {256{stay[s]}});
-      slot_time[s] <= (word.time_stamp & {TIME_BITS{take[s]}}) | (above_time[s] & {TIME_BITS{shift[s]}}) |
-                      (slot_time[s] & {TIME_BITS{stay[s]}});
       slot_resync[s] <= (word_resync && take[s]) || (above_resync[s] && shift[s]) || (slot_resync[s] && stay[s]);
       slot_lost[s] <= (word_lost && take[s]) || (above_lost[s] && shift[s]) || (slot_lost[s] && stay[s]);
     end
@@ -493,16 +521,20 @@ module header_extractor
   end
 
   // fragment beats
-  // A beat leaves one cycle after the window, so that it always follows the alloc of its fragment.
+  // A beat leaves from the window register one cycle after its step, in the cycle of the alloc of its
+  // fragment, never before it. The dwords past the fragment's end are masked on the way to the memory pins.
   logic       beat_valid;
   logic [3:0] beat_mask;
 
   always_ff @(posedge clk) begin
     beat_data <= window;
-    for (int j = 0; j < 4; j++) begin
-      frag_wr_data[32*j +: 32] <= beat_data[32*j +: 32] & {32{beat_mask[j]}};
-    end
   end
+
+  for (genvar j = 0; j < 4; j++) begin : g_beat
+    assign frag_wr_data[32*j +: 32] = beat_data[32*j +: 32] & {32{beat_mask[j]}};
+  end
+
+  assign frag_wr_valid = beat_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -512,7 +544,6 @@ module header_extractor
       header_error <= 1'b0;
       beat_valid <= 1'b0;
       beat_mask <= '0;
-      frag_wr_valid <= 1'b0;
     end else begin
       queue_push <= push;
       frag_alloc <= store;
@@ -522,7 +553,6 @@ module header_extractor
       for (int j = 0; j < 4; j++) begin
         beat_mask[j] <= 3'(j) < chosen.fill;
       end
-      frag_wr_valid <= beat_valid;
     end
   end
 

@@ -9,6 +9,7 @@ module stream_front
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  hold,
   input  logic                  gen2_mode,
 
@@ -90,6 +91,7 @@ module stream_front
   ) u_extractor (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .hold               (hold),
     .gen2_mode          (gen2_mode),
     .word_valid         (word_valid),
@@ -112,14 +114,14 @@ module stream_front
   header_queue #(
     .DEPTH (HDR_QUEUE_DEPTH)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (queue_push),
-    .push_entry (queue_entry),
-    .pop        (queue_pop),
-    .head       (queue_head),
-    .empty      (queue_empty),
-    .level      (queue_level)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (queue_push),
+    .push_entry  (queue_entry),
+    .pop         (queue_pop),
+    .head        (queue_head),
+    .empty       (queue_empty),
+    .level       (queue_level)
   );
 
 endmodule

@@ -362,6 +362,7 @@ module tracker
     stream_front u_front (
       .clk                (clk),
       .rst_n              (unit_rst_n[UNIT_FRONT + stream]),
+      .test_enable        (scan_en),
       .hold               (clearing),
       .gen2_mode          (ctl_gen2x2[stream]),
       .a_blk_data         (blk_data[2*stream]),
