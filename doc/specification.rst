@@ -385,7 +385,9 @@ Depth  Longest burst, packets per stream  Queue storage (flops)
 16     16                                 5,504
 =====  =================================  =====================
 
-The queue stores 86 bits per entry, because ``has_value`` and ``dwords`` follow from the other fields. Depth 8
+The queue stores 86 bits per entry, because ``has_value`` and ``dwords`` follow from the other fields. It is a
+ring of slots with one-hot write and read pointers: each slot loads through its own clock gate, and the head is
+read through an and-or multiplexer on the read pointer. Depth 8
 holds the random stimulus with no drop, and with one entry to spare at the worst of the twenty further seed
 sets, at half the storage of depth 16. It absorbs only four 8-byte packets per stream (a single word) on all
 four streams at once, where depth 16 absorbs 16 (128 bytes, about 28 cycles). Longer bursts of short packets

@@ -1,5 +1,5 @@
-// Header queue of one stream. Entries shift towards slot 0, which is the head, so the head comes straight from
-// registers. The extractor never pushes into a full queue.
+// Header queue of one stream, a ring of slots with one-hot pointers. The extractor never pushes into a full
+// queue.
 module header_queue
   import tracker_pkg::*;
 #(
@@ -8,6 +8,7 @@ module header_queue
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  push,
   /* verilator lint_off UNUSEDSIGNAL */
   input  hdr_entry_t            push_entry,  // has_value is not stored
@@ -34,11 +35,8 @@ module header_queue
 
   slot_t              slots [DEPTH];
   slot_t              incoming;
-  logic [DEPTH-1:0]   filled;
-  logic [DEPTH-1:0]   kept;
-  logic [DEPTH-1:0]   take;
-  logic [DEPTH-1:0]   shift;
-  logic [DEPTH-1:0]   stay;
+  logic [DEPTH-1:0]   write_pointer;
+  logic [DEPTH-1:0]   read_pointer;
   logic               remove;
 
   assign incoming.time_stamp = push_entry.time_stamp;
@@ -50,45 +48,57 @@ module header_queue
   assign incoming.stored = push_entry.stored;
   assign incoming.abort_before = push_entry.abort_before;
 
-  assign remove = pop && filled[0];
+  assign remove = pop && !empty;
 
-  // The selects are written as and-or terms that are not complements of each other, which maps to one cell
-  // per bit. Slots above the tail are don't-care.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      kept[i] = remove ? (i < DEPTH - 1 && filled[i < DEPTH - 1 ? i + 1 : i]) : filled[i];
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      take[i] = push && !kept[i] && (i == 0 || kept[i == 0 ? 0 : i - 1]);
-      shift[i] = remove && i < DEPTH - 1 && !take[i];
-      stay[i] = !remove && !take[i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      slots[i] <= (incoming & {$bits(slot_t){take[i]}}) |
-                  (slots[i < DEPTH - 1 ? i + 1 : i] & {$bits(slot_t){shift[i]}}) |
-                  (slots[i] & {$bits(slot_t){stay[i]}});
-    end
-  end
-
+  // The slots form a ring with one-hot pointers. Each slot loads through its own clock gate, so the storage
+  // needs no load multiplexers, and the head is read through an and-or multiplexer on the read pointer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      filled <= '0;
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
       level <= '0;
     end else begin
-      filled <= kept | take;
-      level <= level + LEVEL_BITS'(|take) - LEVEL_BITS'(remove);
+      if (push) begin
+        write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
+      end
+      if (remove) begin
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+      end
+      level <= level + LEVEL_BITS'(push) - LEVEL_BITS'(remove);
     end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer[i]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    slot_t value;
+
+    always_ff @(posedge slot_clk) begin
+      value <= incoming;
+    end
+
+    assign slots[i] = value;
   end
 
   // head
   slot_t      first;
   logic [6:0] usb4_dwords;
 
-  assign first = slots[0];
-  assign empty = !filled[0];
+  always_comb begin
+    first = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      first = first | (slots[i] & {$bits(slot_t){read_pointer[i]}});
+    end
+  end
+
+  assign empty = level == '0;
   assign usb4_dwords = 7'd1 + {1'b0, first.length[7:2]} + {6'd0, |first.length[1:0]};
 
   assign head.time_stamp = first.time_stamp;

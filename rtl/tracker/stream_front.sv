@@ -116,6 +116,7 @@ module stream_front
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .push        (queue_push),
     .push_entry  (queue_entry),
     .pop         (queue_pop),
