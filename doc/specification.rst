@@ -337,7 +337,9 @@ For each data fragment the extractor writes the header dword and its payload dwo
 the SRAM, four dwords per entry. It stores a fragment only if ``ram_free``, less the previous cycle's allocation,
 covers its ``ceil(dwords/4)`` entries, and then allocates them with ``frag_alloc``.
 
-The queue counts as full when its level plus the push still in flight reaches ``HDR_QUEUE_DEPTH``. An entry that
+A header goes into its queue in the cycle of its step: the queue loads the offered entry into its free slot in
+every cycle in which it is not full, and a push moves the write pointer past that slot. The queue counts as full
+when its level, which counts a push from the next edge on, reaches ``HDR_QUEUE_DEPTH``. An entry that
 leaves the queue in the same cycle does not make room, so a header can be dropped in a cycle in which the head
 is taken. A dropped header is counted, its fragment is not stored, and the open packet of that stream is
 aborted. Any abort cause (HEC or CRC error, header drop, bond loss) sets ``abort_before`` on the next header

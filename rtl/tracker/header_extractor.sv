@@ -263,13 +263,14 @@ module header_extractor
   assign packet_grant = packet_type == 5'd1;
 
   // queue and memory room
-  // The push and the alloc of the previous cycle are not yet seen in queue_level and ram_free, so we count them.
+  // A push is seen in queue_level at the next edge. The alloc of the previous cycle is not yet seen in ram_free,
+  // so we count it.
   logic [4:0] entries;
   logic       queue_full;
   logic       room;
 
   assign entries = gen2_mode ? 5'd1 : fragment_entries;
-  assign queue_full = {1'b0, queue_level} + {{LEVEL_BITS{1'b0}}, queue_push} >= (LEVEL_BITS + 1)'(QUEUE_DEPTH);
+  assign queue_full = queue_level >= LEVEL_BITS'(QUEUE_DEPTH);
   assign room = ram_free >= {4'd0, entries} + (frag_alloc ? {4'd0, frag_alloc_entries} : 9'd0);
 
   // cursor step
@@ -498,25 +499,32 @@ module header_extractor
   end
 
   // queue entry
-  always_ff @(posedge clk) begin
-    queue_entry.time_stamp <= slot_time[0];
+  // The entry goes to the queue in the cycle of its step. The queue loads it into its free slot in every cycle,
+  // and the push only moves the queue's write pointer, so the late push decision reaches no clock enable.
+  always_comb begin
+    queue_entry.time_stamp = slot_time[0];
     if (gen2_mode) begin
-      queue_entry.key <= beat_data[10:0];
-      queue_entry.pdf <= packet_data ? PDF_GEN2_DATA : PDF_GEN2_GRANT;
-      queue_entry.length <= 8'd16;
-      queue_entry.value <= beat_data[43:32];
-      queue_entry.has_value <= 1'b1;
-      queue_entry.dwords <= packet_data ? 7'd4 : 7'd0;
+      queue_entry.key = beat_data[10:0];
+      queue_entry.pdf = packet_data ? PDF_GEN2_DATA : PDF_GEN2_GRANT;
+      queue_entry.length = 8'd16;
+      queue_entry.value = beat_data[43:32];
+      queue_entry.has_value = 1'b1;
+      queue_entry.dwords = packet_data ? 7'd4 : 7'd0;
     end else begin
-      queue_entry.key <= header[26:16];
-      queue_entry.pdf <= header_pdf;
-      queue_entry.length <= header_length;
-      queue_entry.value <= has_value ? window[43:32] : 12'd0;
-      queue_entry.has_value <= has_value;
-      queue_entry.dwords <= is_data ? fragment_dwords : 7'd0;
+      queue_entry.key = header[26:16];
+      queue_entry.pdf = header_pdf;
+      queue_entry.length = header_length;
+      queue_entry.value = has_value ? window[43:32] : 12'd0;
+      queue_entry.has_value = has_value;
+      queue_entry.dwords = is_data ? fragment_dwords : 7'd0;
     end
-    queue_entry.stored <= store;
-    queue_entry.abort_before <= abort_pending;
+    queue_entry.stored = store;
+    queue_entry.abort_before = abort_pending;
+  end
+
+  assign queue_push = push;
+
+  always_ff @(posedge clk) begin
     frag_alloc_entries <= entries;
   end
 
@@ -538,14 +546,12 @@ module header_extractor
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_push <= 1'b0;
       frag_alloc <= 1'b0;
       header_drop <= 1'b0;
       header_error <= 1'b0;
       beat_valid <= 1'b0;
       beat_mask <= '0;
     end else begin
-      queue_push <= push;
       frag_alloc <= store;
       header_drop <= drop;
       header_error <= chosen.error;

@@ -1,5 +1,6 @@
 // Header queue of one stream, a ring of slots with one-hot pointers. The extractor never pushes into a full
-// queue.
+// queue. The entry offered by the extractor is loaded into the free slot at the write pointer in every cycle
+// in which the queue is not full, and a push moves the write pointer past it.
 module header_queue
   import tracker_pkg::*;
 #(
@@ -38,6 +39,7 @@ module header_queue
   logic [DEPTH-1:0]   write_pointer;
   logic [DEPTH-1:0]   read_pointer;
   logic               remove;
+  logic               full;
 
   assign incoming.time_stamp = push_entry.time_stamp;
   assign incoming.key = push_entry.key;
@@ -49,9 +51,11 @@ module header_queue
   assign incoming.abort_before = push_entry.abort_before;
 
   assign remove = pop && !empty;
+  assign full = level == LEVEL_BITS'(DEPTH);
 
   // The slots form a ring with one-hot pointers. Each slot loads through its own clock gate, so the storage
-  // needs no load multiplexers, and the head is read through an and-or multiplexer on the read pointer.
+  // needs no load multiplexers, and the head is read through an and-or multiplexer on the read pointer. The
+  // gate enables come from registers only. The slot at the write pointer is free unless the queue is full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= DEPTH'(1);
@@ -73,7 +77,7 @@ module header_queue
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer[i]),
+      .enable      (write_pointer[i] && !full),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
