@@ -977,8 +977,11 @@ module tracker_tb;
       board.timed = 0;
       while (1) begin
         tries++;
-        if (tries > 200000) begin
-          deepest_reason = {deepest_reason, " (search stopped after 200000 steps)"};
+        // The steps needed grow with the latency from a header's arrival to its slot, which moves the fitting place
+        // of each access further from the first one tried: stream 0 of +test=config_traffic needs about 217,000
+        // steps with the extractor's next word left on the lane bus. The cap only bounds the run time of a mismatch.
+        if (tries > 2000000) begin
+          deepest_reason = {deepest_reason, " (search stopped after 2000000 steps)"};
           return 0;
         end
         frame = frames[level];
