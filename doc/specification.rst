@@ -279,8 +279,8 @@ cycles (127 at half rate), about nine block times, and then discards it as befor
 SYNC of the earlier lane would be discarded before its partner locks, and the pair could bond only at a later
 SYNC. Nine block times stay within the 16 blocks that the lane's FIFO and deskew buffer hold.
 
-A data pair is popped only when the extractor's input buffer has a free slot, so ``desk_pop`` is held back
-while both of its two slots are full. Control pairs are popped regardless. The bonder
+A data pair is popped only in the cycle in which the extractor takes it into its word register, so ``desk_pop``
+is held back while the extractor still works on the word before it. Control pairs are popped regardless. The bonder
 marks the first word of each bond, so that the extractor restarts its framing there, and marks it again when
 the bond before it was lost, so that the abort is flagged in stream order.
 
@@ -302,18 +302,22 @@ The bonder registers the valid, control, SYNC and lock bits of both lane buses a
 logic sees each of these cycles one cycle later. It can still pop far more often than the one block every 7.01
 cycles that a lane delivers. The data and time are not copied. The lane holds its head in its output registers
 until a pop, and a word is emitted at least three cycles after the last pop, when the bus still shows the heads
-that the registered bits describe, so the extractor's input buffer takes the word from the lane bus itself. A
-lane that flushes (*Deskew buffer and the lane bus*) in the cycle of an emit shows zeros there, so that word
+that the registered bits describe. The bonder tells the extractor when the bus shows a data pair of the bond
+(``next_valid``), and the extractor reads that next word on the bus and takes it into its word register from
+there. A lane that flushes (*Deskew buffer and the lane bus*) in the cycle of an emit shows zeros there, so that word
 reads as zeros, like the rest of a fragment cut by the bond loss that follows.
 
 Header extractor
 ----------------
 
 The extractor takes stream words as they arrive, on average one every 7.01 cycles and faster while a backlog
-drains. Words wait in an input buffer of ``INPUT_WORDS`` (2) words, and a cursor takes one step per cycle on
-the oldest of them. A step skips idle dwords, checks and queues one header, or sends the next four dwords of a
-stored fragment to reassembly SRAM *s*. Each slot of the input buffer loads through a clock gate, and an empty
-slot keeps stale data that no step reads. A header is parsed and queued from its own word. It waits for the next
+drains. It holds the word under its cursor in a word register, and the next word waits on the lane bus until it
+is taken, so the extractor reads two words without copying the second. A cursor takes one step per cycle on the
+held word. A step skips idle dwords, checks and queues one header, or sends the next four dwords of a stored
+fragment to reassembly SRAM *s*. The cursor rests for one cycle when it leaves a word, and the next word is taken
+in that cycle if the bus shows it. A pop shows the word after it on the bus three cycles later, so a backlog
+drains at no more than one word every three cycles. The word register loads through a clock gate and keeps stale
+data while empty, which no step reads. A header is parsed and queued from its own word. It waits for the next
 word only when it sits at dword 7 with a Length of at least 4, because its value dword is then in the next word.
 Its ``frag_alloc`` goes with it, and its beats follow in stream order, the first in the cycle of the allocation
 and never before it. A data
@@ -656,7 +660,7 @@ Clock              Root                             Period       Tree
 The lane muxes its own two roots (``lane_rclk`` and ``core_clk``) with ``scan_clk``. Its ``core_clk`` pin is
 driven by the top's muxed clock, so each level's shift mode has one clock. The lane's own ``core_clk`` tree is
 about 200 ps, and the top drives each lane pin that much earlier than its own leaves. The bonders' capture
-registers and the extractors' input buffers hang on the same trunk tap as their lane's pin, so the common clock
+registers and the extractors' word registers hang on the same trunk tap as their lane's pin, so the common clock
 path reaches that tap. Half-rate
 lanes are timed under ``func`` at the full-rate period.
 
@@ -878,8 +882,10 @@ them 50 ps from the lane's mean.
   registers is fixed by delay cells in the top, counted in its 10% hold-buffer area.
 
 This holds only if every register at the top's end of a lane port is placed in the band directly above that
-lane. That is natural for the bonder and for the extractor's input buffer, which takes ``blk_data`` and
-``blk_time`` through a two-input select (about 30 ps of the 318 ps that the output delay leaves the top). It
+lane. That is natural for the bonder and for the extractor's word register, which loads ``blk_data`` and
+``blk_time`` with no logic in front. The extractor also reads the next word on the bus through its four-dword
+window multiplexer into its beat register and its queue entry, a path of the same kind as the one from its word
+register, within the 318 ps that the output delay leaves the top beyond a plain capture. It
 also applies to the register that captures ``sts_*``, the register
 that drives ``ctl_*`` (a copy of the configuration registers, one cycle late) and the reset fan-out register
 that drives ``core_rst_n``. A route from the configuration unit at the west edge to lane 7 would take about 585

@@ -3,8 +3,8 @@
 // them together and the pair is bonded. Bonded, both heads are popped together: two data blocks make a word,
 // two control blocks are dropped, and a mix of the two loses the bond. After every pop the bus is ignored
 // until the new head has come through the lane and our capture registers. Only the control bits of the lane
-// bus are captured. The lane holds its head in its output registers until a pop, so the word is taken from the
-// bus itself in the cycle that emits it.
+// bus are captured. The lane holds its head in its output registers until a pop, so the extractor reads the word
+// from the bus itself while it waits there (next_valid) and takes it in the cycle that emits it.
 module bonder
   import tracker_pkg::*;
 #(
@@ -34,6 +34,7 @@ module bonder
 
   // stream words
   input  logic                 word_ready,
+  output logic                 next_valid,
   output logic                 word_valid,
   output stream_word_t         word,
   output logic                 word_resync,
@@ -90,6 +91,9 @@ module bonder
   logic                  leave;
 
   assign settled = quiet == '0 && !hold;
+
+  // The bus shows a data word of the bond, which is emitted when the extractor is ready for it.
+  assign next_valid = bonded && a_locked && b_locked && settled && a_valid && b_valid && !a_control && !b_control;
 
   // lone SYNC wait
   // The two lanes' blk_locked rise with their first SYNC heads, up to the pair skew apart, so a locked lane

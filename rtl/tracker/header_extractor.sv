@@ -1,12 +1,11 @@
-// Header extractor of one stream. Stream words wait in a short buffer, and a cursor takes one step per cycle on
-// the oldest of them: it jumps over idle dwords, checks and queues a header, or sends the next four dwords of a
-// stored fragment to the reassembly memory. A header is parsed as soon as its own word is in and waits for the
-// next word only when its first payload dword lies there. Nothing waits for the queue or the memory, so a header
+// Header extractor of one stream. A stream word is held in a word register while the next one waits on the lane
+// bus, and a cursor takes one step per cycle on the held word: it jumps over idle dwords, checks and queues a
+// header, or sends the next four dwords of a stored fragment to the reassembly memory. A header is parsed as soon
+// as its own word is held and waits for the next word only when its first payload dword lies there. Nothing waits for the queue or the memory, so a header
 // that finds the queue full is dropped.
 module header_extractor
   import tracker_pkg::*;
 #(
-  parameter int  INPUT_WORDS = 2,  // 2 or 3
   parameter int  QUEUE_DEPTH = 8,
   localparam int LEVEL_BITS  = $clog2(QUEUE_DEPTH + 1)
 ) (
@@ -16,11 +15,12 @@ module header_extractor
   input  logic                  hold,
   input  logic                  gen2_mode,
 
-  // stream words
+  // stream words, the word on the lane bus
   input  logic                  word_valid,
   input  stream_word_t          word,
   input  logic                  word_resync,
   input  logic                  word_lost,
+  input  logic                  next_valid,
   output logic                  word_ready,
 
   // header queue
@@ -48,105 +48,47 @@ module header_extractor
     PACKET   // Gen 2x2 header packet in the window, its CRC is checked in this step
   } mode_t;
 
-  // word buffer
-  // Slot 0 holds the word under the cursor. All words move down one slot in the cycle after the cursor leaves
-  // slot 0 (advance), and the cursor rests in that cycle. The data and time of each slot load through a clock
-  // gate, so only a slot below another needs a select. An empty slot keeps stale data, which no step reads: the
-  // cursor works on slot 0 only while it is filled, and it reaches into slot 1 only when slot 1 is filled. The
-  // flags are written as and-or terms, so an empty slot clears them.
-  logic [INPUT_WORDS-1:0] filled;
-  logic [255:0]           slot_data [INPUT_WORDS];
-  logic [TIME_BITS-1:0]   slot_time [INPUT_WORDS];
-  logic [INPUT_WORDS-1:0] slot_resync;
-  logic [INPUT_WORDS-1:0] slot_lost;
-  logic                   advance;
-  logic [INPUT_WORDS-1:0] kept;
-  logic [INPUT_WORDS-1:0] shift;
-  logic [INPUT_WORDS-1:0] take;
-  logic [INPUT_WORDS-1:0] stay;
-  logic                   enter;
-  logic                   enter_resync;
-  logic                   enter_lost;
+  // word register and the next word
+  // The word under the cursor is held in the word register. The next word is not copied: it stays on the lane
+  // bus until the bonder pops it, and next_valid says that the bus shows it (it is emitted into the word register
+  // in the cycle after the cursor leaves the held word (advance), and the cursor rests in that cycle). The word
+  // register loads through a clock gate and keeps stale data while empty, which no step reads: the cursor works
+  // only while the register is held, and it reaches into the next word only while next_valid is high.
+  logic                 held;
+  logic [255:0]         held_data;
+  logic [TIME_BITS-1:0] held_time;
+  logic                 held_clk;
+  logic                 advance;
+  logic                 enter;
+  logic                 enter_resync;
+  logic                 enter_lost;
 
-  assign word_ready = !filled[INPUT_WORDS-1];
+  assign word_ready = !held || advance;
 
-  always_comb begin
-    for (int s = 0; s < INPUT_WORDS; s++) begin
-      shift[s] = advance && (s < INPUT_WORDS - 1 && filled[s < INPUT_WORDS - 1 ? s + 1 : s]);
-      stay[s] = !advance && filled[s];
-      kept[s] = shift[s] || stay[s];
-      take[s] = word_valid && !kept[s] && (s == 0 || kept[s == 0 ? 0 : s - 1]);
-    end
-  end
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
 
-  // contents of the slot above, none above the top slot
-  logic [255:0]           above_data [INPUT_WORDS];
-  logic [TIME_BITS-1:0]   above_time [INPUT_WORDS];
-  logic [INPUT_WORDS-1:0] above_resync;
-  logic [INPUT_WORDS-1:0] above_lost;
-
-  for (genvar s = 0; s < INPUT_WORDS; s++) begin : g_above
-    if (s < INPUT_WORDS - 1) begin : g_slot
-      assign above_data[s] = slot_data[s+1];
-      assign above_time[s] = slot_time[s+1];
-      assign above_resync[s] = slot_resync[s+1];
-      assign above_lost[s] = slot_lost[s+1];
-    end else begin : g_top
-      assign above_data[s] = '0;
-      assign above_time[s] = '0;
-      assign above_resync[s] = 1'b0;
-      assign above_lost[s] = 1'b0;
-    end
-  end
-
-  for (genvar s = 0; s < INPUT_WORDS; s++) begin : g_slot_data
-    logic slot_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (take[s] || shift[s]),
-      .test_enable (test_enable),
-      .gated_clk   (slot_clk)
-    );
-
-    logic [255:0]         data;
-    logic [TIME_BITS-1:0] time_stamp;
-
-    if (s < INPUT_WORDS - 1) begin : g_lower
-      always_ff @(posedge slot_clk) begin
-        data <= shift[s] ? above_data[s] : word.data;
-        time_stamp <= shift[s] ? above_time[s] : word.time_stamp;
-      end
-    end else begin : g_top
-      always_ff @(posedge slot_clk) begin
-        data <= word.data;
-        time_stamp <= word.time_stamp;
-      end
-    end
-
-    assign slot_data[s] = data;
-    assign slot_time[s] = time_stamp;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < INPUT_WORDS; s++) begin
-      slot_resync[s] <= (word_resync && take[s]) || (above_resync[s] && shift[s]) || (slot_resync[s] && stay[s]);
-      slot_lost[s] <= (word_lost && take[s]) || (above_lost[s] && shift[s]) || (slot_lost[s] && stay[s]);
-    end
+  always_ff @(posedge held_clk) begin
+    held_data <= word.data;
+    held_time <= word.time_stamp;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      filled <= '0;
+      held <= 1'b0;
     end else begin
-      filled <= kept | take;
+      held <= word_valid || (held && !advance);
     end
   end
 
-  // A word that moves into slot 0 after a bond restart starts a new segment.
-  assign enter = (advance || !filled[0]) && (kept[0] || take[0]);
-  assign enter_resync = shift[0] ? slot_resync[1] : word_resync;
-  assign enter_lost = shift[0] ? slot_lost[1] : word_lost;
+  // A word that enters the register after a bond restart starts a new segment.
+  assign enter = word_valid;
+  assign enter_resync = word_resync;
+  assign enter_lost = word_lost;
 
   // cursor state
   // A data fragment is always walked one beat of four dwords per step, and written only if it was stored, so that
@@ -170,7 +112,7 @@ module header_extractor
   logic [7:0]   later;
   logic [2:0]   later_position;
 
-  assign current = slot_data[0];
+  assign current = held_data;
 
   for (genvar i = 0; i < 8; i++) begin : g_candidate
     assign nonzero[i] = |current[32*i +: 32];
@@ -196,13 +138,13 @@ module header_extractor
   logic [511:0] pair;
   logic [127:0] window;
 
-  assign pair = {slot_data[INPUT_WORDS > 1 ? 1 : 0], current};
+  assign pair = {word.data, current};
 
   always_comb begin
     window = '0;
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < 9; k++) begin
-        if (start[k] && (k + j < 8 || !slot_resync[1])) begin
+        if (start[k] && (k + j < 8 || !word_resync)) begin
           window[32*j +: 32] = window[32*j +: 32] | pair[32*(k+j) +: 32];
         end
       end
@@ -301,7 +243,7 @@ module header_extractor
   logic       moved;
   logic [3:0] move;
 
-  assign step = filled[0] && !advance && !hold;
+  assign step = held && !advance && !hold;
   assign walk_end = {4'd0, position} + count;
   assign checked = step && mode == HUNT && here && !gen2_mode;
   assign failed = checked && !hec_ok;
@@ -325,10 +267,10 @@ module header_extractor
             moved = 1'b1;
             move = |later ? {1'b0, later_position} : 4'd8;
           end else if (gen2_mode) begin
-            if (position <= 3'd3 || filled[1]) begin
+            if (position <= 3'd3 || next_valid) begin
               next.mode = PACKET;
             end
-          end else if (position != 3'd7 || !has_value || filled[1]) begin
+          end else if (position != 3'd7 || !has_value || next_valid) begin
             next.found = 1'b1;
             moved = 1'b1;
             if (!is_data) begin
@@ -342,7 +284,7 @@ module header_extractor
               end
             end else if (header_length <= 8'd12) begin
               // the first beat goes out with the header unless it reaches into a word not yet here
-              if (fragment_end <= 7'd8 || filled[1]) begin
+              if (fragment_end <= 7'd8 || next_valid) begin
                 next.beat = 1'b1;
                 next.fill = fragment_dwords[2:0];
                 move = fragment_end[3:0];
@@ -355,7 +297,7 @@ module header_extractor
             end else begin
               next.mode = WALK;
               next.stepping = 1'b1;
-              if (position <= 3'd4 || filled[1]) begin
+              if (position <= 3'd4 || next_valid) begin
                 next.beat = 1'b1;
                 move = {1'b0, position} + 4'd4;
                 next.count = fragment_dwords - 7'd4;
@@ -378,14 +320,14 @@ module header_extractor
             end
           end else if (stepping) begin
             if (count <= 7'd4) begin
-              if (walk_end <= 7'd8 || filled[1]) begin
+              if (walk_end <= 7'd8 || next_valid) begin
                 next.beat = 1'b1;
                 next.fill = count[2:0];
                 moved = 1'b1;
                 move = walk_end[3:0];
                 next.mode = HUNT;
               end
-            end else if (position <= 3'd4 || filled[1]) begin
+            end else if (position <= 3'd4 || next_valid) begin
               next.beat = 1'b1;
               moved = 1'b1;
               move = {1'b0, position} + 4'd4;
@@ -502,7 +444,7 @@ module header_extractor
   // The entry goes to the queue in the cycle of its step. The queue loads it into its free slot in every cycle,
   // and the push only moves the queue's write pointer, so the late push decision reaches no clock enable.
   always_comb begin
-    queue_entry.time_stamp = slot_time[0];
+    queue_entry.time_stamp = held_time;
     if (gen2_mode) begin
       queue_entry.key = beat_data[10:0];
       queue_entry.pdf = packet_data ? PDF_GEN2_DATA : PDF_GEN2_GRANT;

@@ -3,7 +3,6 @@ module stream_front
   import tracker_pkg::*;
 #(
   parameter int  HDR_QUEUE_DEPTH = 8,
-  parameter int  INPUT_WORDS     = 2,
   parameter int  POP_LATENCY     = 2,
   localparam int LEVEL_BITS      = $clog2(HDR_QUEUE_DEPTH + 1)
 ) (
@@ -50,6 +49,7 @@ module stream_front
 );
 
   logic         word_valid;
+  logic         next_valid;
   logic         word_ready;
   stream_word_t word;
   logic         word_resync;
@@ -78,6 +78,7 @@ module stream_front
     .b_blk_locked      (b_blk_locked),
     .b_desk_pop        (b_desk_pop),
     .word_ready        (word_ready),
+    .next_valid        (next_valid),
     .word_valid        (word_valid),
     .word              (word),
     .word_resync       (word_resync),
@@ -86,7 +87,6 @@ module stream_front
   );
 
   header_extractor #(
-    .INPUT_WORDS (INPUT_WORDS),
     .QUEUE_DEPTH (HDR_QUEUE_DEPTH)
   ) u_extractor (
     .clk                (clk),
@@ -98,6 +98,7 @@ module stream_front
     .word               (word),
     .word_resync        (word_resync),
     .word_lost          (word_lost),
+    .next_valid         (next_valid),
     .word_ready         (word_ready),
     .queue_level        (queue_level),
     .queue_push         (queue_push),
