@@ -28,9 +28,10 @@ Top             ``tracker``  one                                 18,000         
 The first synthesis of the lane gave 19,126 cells. The lane is hardened once and placed eight times from the
 same abstract. It has no parameters and does not know its own index. The top's parameter ``TRACKED_PATHS`` (48,
 legal 48 to 128) sizes the tag registers and the path-state mapping only, so throughput does not depend on it.
-The top's estimate was made for 64 paths. The flow's synthesis gives 75,127 cells at 48 paths, and every legal
+The top's estimate was made for 64 paths. The flow's synthesis gave 75,127 cells at 48 paths, and every legal
 setting leaves the top far above the estimate, so the default is 48, the setting nearest it (see *Registers and
-memories*).
+memories*). After an area pass the flow's synthesis gives 57,612 cells at 48 paths on commit bb0a3b2, 52,803 of
+them without buffers and ties.
 
 Data flow
 =========
@@ -593,9 +594,10 @@ Lane deskew buffer, 8 x 178                1,424        ``core_clk``, clock gate
 Lane run counters, 132 x 4                 528          ``lane_rclk``
 Other lane registers                       about 1,000  window, pointers, pipeline, lane bus
 Header queues, 4 x 8 x 86                  2,752        top, ``HDR_QUEUE_DEPTH`` 8
+Extractor word registers, 4 x 304          1,216        top, the next word is read on the lane bus
 Event queue, 16 x 110                      1,760        top, the always-zero bits are not stored
 Tag registers, 48 x 19                     912          top, scales with ``TRACKED_PATHS``
-Reassembly units, 4 x 932                  3,728        top, with a record queue of 4, more with 8
+Reassembly units, 4 x 1,267                5,068        top, record queue of 8
 Capture formatter                          1,071        top, accumulator and output slice
 =========================================  ===========  ========================================
 
@@ -618,11 +620,18 @@ Capture formatter        16,248                   5,813 cells, 1,071 flops
 
 The unit figures do not add up to the flow's count, which maps and buffers the whole top at once. The record
 queue of 8, the skid register on ``trig_ready`` and the bonder's SYNC hold came after these unit syntheses and
-add flops. With every change in, the flow's synthesis gives 75,127 cells at 48 tracked paths. Every legal
+add flops. With every change in, the flow's synthesis gave 75,127 cells at 48 tracked paths. Every legal
 setting of ``TRACKED_PATHS`` leaves the top far above the estimate, so the default is 48, the setting nearest it,
-which saves about 1,200 cells of tags and match logic against 64 paths. The top is still above the ceiling of
-36,000 cells in the limits. The header queues, the record descriptors, the event queue and the lane bus capture
-registers hold one flop per bit of what the function needs, so this remains open.
+which saves about 1,200 cells of tags and match logic against 64 paths.
+
+An area pass then removed registers that copied other registers and the load multiplexers of wide storage
+(``runs/tracker_area.rst``). The bonder no longer copies the lane bus's data and time, the extractor holds one word
+and reads the next one on the lane bus, its beat goes to the SRAM from the window register, its queue entry goes
+into the queue's free slot in the cycle of its step, and the header queues are rings of clock-gated slots instead
+of shifting slots. On commit bb0a3b2 the flow's synthesis gives 57,612 cells with 15,607 flops, 52,803 cells without
+buffers and ties, within the 54,000 that the synthesized netlist may hold against the ceiling of 36,000. It was
+75,050 cells with 18,907 flops on commit 8d48c53. The header queues, the record descriptors and the event queue
+still hold one flop per bit of what the function needs.
 
 ==========  ============================  =====  ===========  ===============================================
 Use         Cell (wrapper)                Count  Size (um)    Access
