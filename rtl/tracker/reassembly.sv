@@ -318,7 +318,16 @@ module reassembly #(
   logic       fetch_valid;
   logic       fetch_moves;
 
-  assign fragment_head = fragment_queue[fragment_read[FRAGMENT_BITS-1:0]];
+  // The queues are read through and-or multiplexers on one-hot copies of the read indices, which step with
+  // the binary indices that the level arithmetic uses.
+  logic [FRAGMENT_DEPTH-1:0] fragment_read_slot;
+
+  always_comb begin
+    fragment_head = '0;
+    for (int slot = 0; slot < FRAGMENT_DEPTH; slot++) begin
+      fragment_head = fragment_head | (fragment_queue[slot] & {$bits(fragment_t){fragment_read_slot[slot]}});
+    end
+  end
   assign fragment_ready = fragment_read != fragment_commit;
   assign fragment_pending = fragment_read != fragment_write;
 
@@ -338,20 +347,33 @@ module reassembly #(
   logic                 reading_advanced;
   logic                 record_written;
 
+  logic [RECORD_DEPTH-1:0] reading_slot;
+  logic [RECORD_DEPTH-1:0] following_slot;
+
   assign record_following = record_reading + 1'b1;
-  assign reading_stop = record_stop[record_reading[RECORD_BITS-1:0]];
-  assign following_stop = record_stop[record_following[RECORD_BITS-1:0]];
+  assign following_slot = {reading_slot[RECORD_DEPTH-2:0], reading_slot[RECORD_DEPTH-1]};
+
+  always_comb begin
+    reading_stop = '0;
+    following_stop = '0;
+    for (int slot = 0; slot < RECORD_DEPTH; slot++) begin
+      reading_stop = reading_stop | (record_stop[slot] & {9{reading_slot[slot]}});
+      following_stop = following_stop | (record_stop[slot] & {9{following_slot[slot]}});
+    end
+  end
   assign record_written = reading_advanced ? following_written : reading_written;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_reading <= '0;
+      reading_slot <= RECORD_DEPTH'(1);
       reading_advanced <= 1'b0;
       reading_written <= 1'b0;
       following_written <= 1'b0;
     end else begin
       if (fire && entry_last) begin
         record_reading <= record_following;
+        reading_slot <= following_slot;
       end
       reading_advanced <= fire && entry_last;
       reading_written <= 9'(write_pointer - reading_stop) < 9'd256;
@@ -371,9 +393,11 @@ module reassembly #(
     if (!rst_n) begin
       read_valid <= 1'b0;
       fragment_read <= '0;
+      fragment_read_slot <= FRAGMENT_DEPTH'(1);
     end else if (load) begin
       read_valid <= 1'b1;
       fragment_read <= fragment_read + 1'b1;
+      fragment_read_slot <= {fragment_read_slot[FRAGMENT_DEPTH-2:0], fragment_read_slot[FRAGMENT_DEPTH-1]};
     end else if (fire && read_final) begin
       read_valid <= 1'b0;
     end
@@ -505,7 +529,14 @@ module reassembly #(
   // head record
   // The formatter takes the header with the first entry of a record, which frees the
   // descriptor.
-  assign record_head = record_queue[record_read[RECORD_BITS-1:0]];
+  logic [RECORD_DEPTH-1:0] record_read_slot;
+
+  always_comb begin
+    record_head = '0;
+    for (int slot = 0; slot < RECORD_DEPTH; slot++) begin
+      record_head = record_head | (record_queue[slot] & {$bits(record_t){record_read_slot[slot]}});
+    end
+  end
   assign head_time = record_head.time_stamp;
   assign head_path = record_head.path;
   assign head_fragments = record_head.fragments;
@@ -514,8 +545,10 @@ module reassembly #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_read <= '0;
+      record_read_slot <= RECORD_DEPTH'(1);
     end else if (entry_take[0] && front.record_first) begin
       record_read <= record_read + 1'b1;
+      record_read_slot <= {record_read_slot[RECORD_DEPTH-2:0], record_read_slot[RECORD_DEPTH-1]};
     end
   end
 
