@@ -30,7 +30,7 @@ same abstract. It has no parameters and does not know its own index. The top's p
 legal 48 to 128) sizes the tag registers and the path-state mapping only, so throughput does not depend on it.
 The top's estimate was made for 64 paths. The flow's synthesis gave 75,127 cells at 48 paths, and every legal
 setting leaves the top far above the estimate, so the default is 48, the setting nearest it (see *Registers and
-memories*). After an area pass the flow's synthesis gives 57,612 cells at 48 paths on commit bb0a3b2, 52,803 of
+memories*). After an area pass the flow's synthesis gives 54,282 cells at 48 paths on commit 76d31f4, 49,568 of
 them without buffers and ties.
 
 Data flow
@@ -481,8 +481,9 @@ decision to keep a fragment hands it to the open-packet rule, and any other deci
 One tunneled packet can be open per stream. A kept SOP fragment opens one, a kept fragment on the open packet's
 path joins it, and EOP completes it. The kept fragments are listed in a fragment queue of
 ``FRAGMENT_DEPTH`` (8) entries, which is rolled back on an abort and committed at EOP together with a record
-descriptor in a record queue of ``RECORD_DEPTH`` (8) entries. Both queues are flops, and each slot loads
-through its own clock gate. The descriptor holds the 48-bit time once per record, with the path, the fragment
+descriptor in a record queue of ``RECORD_DEPTH`` (8) entries. Both queues are flops, each slot loads
+through its own clock gate, and each queue is read through an and-or multiplexer on a one-hot copy of its read
+index. The descriptor holds the 48-bit time once per record, with the path, the fragment
 count and the body length.
 
 The queues set two limits. A kept SOP aborts if 8 committed fragments are still waiting to be read, and a kept
@@ -597,7 +598,7 @@ Header queues, 4 x 8 x 86                  2,752        top, ``HDR_QUEUE_DEPTH``
 Extractor word registers, 4 x 304          1,216        top, the next word is read on the lane bus
 Event queue, 16 x 110                      1,760        top, the always-zero bits are not stored
 Tag registers, 48 x 19                     912          top, scales with ``TRACKED_PATHS``
-Reassembly units, 4 x 1,267                5,068        top, record queue of 8
+Reassembly units, 4 x 1,288                5,152        top, record queue of 8
 Capture formatter                          1,071        top, accumulator and output slice
 =========================================  ===========  ========================================
 
@@ -627,10 +628,11 @@ which saves about 1,200 cells of tags and match logic against 64 paths.
 An area pass then removed registers that copied other registers and the load multiplexers of wide storage
 (``runs/tracker_area.rst``). The bonder no longer copies the lane bus's data and time, the extractor holds one word
 and reads the next one on the lane bus, its beat goes to the SRAM from the window register, its queue entry goes
-into the queue's free slot in the cycle of its step, and the header queues are rings of clock-gated slots instead
-of shifting slots. On commit bb0a3b2 the flow's synthesis gives 57,612 cells with 15,607 flops, 52,803 cells without
-buffers and ties, within the 54,000 that the synthesized netlist may hold against the ceiling of 36,000. It was
-75,050 cells with 18,907 flops on commit 8d48c53. The header queues, the record descriptors and the event queue
+into the queue's free slot in the cycle of its step, the header queues are rings of clock-gated slots instead
+of shifting slots, and the reassembly queues are read on one-hot copies of their read indices. On commit 76d31f4
+the flow's synthesis gives 54,282 cells with 15,691 flops, 49,568 cells without buffers and ties, within the 54,000
+that the synthesized netlist may hold against the ceiling of 36,000. It was 75,050 cells with 18,907 flops on
+commit 8d48c53. The header queues, the record descriptors and the event queue
 still hold one flop per bit of what the function needs.
 
 ==========  ============================  =====  ===========  ===============================================

@@ -58,11 +58,17 @@ ecfc895   extractor offers its queue entry in the cycle of its step,  61,095  56
           the queue loads it into its free slot
 bb0a3b2   extractor holds one word and reads the next one on the      57,612  52,803       15,607
           lane bus
+76d31f4   reassembly queues read on one-hot copies of their read      54,282  49,568       15,691
+          indices instead of by binary index
 ========  ==========================================================  ======  ===========  ======
 
 The biggest single step is the header queue. Its shifting slots needed a three-input select in front of every
 flop, whose selects fan out to 688 flops per queue, and the flow's mapping for speed duplicated and buffered that
-logic: the ring saved 9,173 cells where a unit synthesis had promised about 1,000 per queue.
+logic: the ring saved 9,173 cells where a unit synthesis had promised about 1,000 per queue. The reassembly's
+binary-indexed reads behaved alike: one-hot copies of four read indices, 84 flops in all, saved 3,330 cells where
+the unit synthesis showed 339 per unit. The same step is not a rule, though: a tree that differed from 76d31f4 by
+a one-hot copy of the capture formatter's fill offset (driving its rotation) and of the counter read index gave
+54,921 cells, 639 more, and was not taken.
 
 The places of the remaining cells were taken from one synthesis of the tree of 5a182fa with the flow's script and
 settings, the hierarchy kept (``SYNTH_HIERARCHICAL=1``, ``SYNTH_MINIMUM_KEEP_SIZE=0``, outside the repository's
@@ -99,9 +105,13 @@ moves headers a few cycles later against the accesses. Its cap was raised from 2
 718fd85), a run that reaches the cap still fails, and the search's step count stays a weakness of the bench.
 ``signoff run signoff/tracker.toml --only design,bench,mutants -j 3`` passed its design and bench groups on 5a182fa
 and on bb0a3b2 (with the bench of 718fd85), and its mutants caught 29 of 30 and 18 of 20 on both, as before the
-pass, with the same survivors.
+pass, with the same survivors. On 76d31f4 every bench run and the four-state reset check passed again, and the
+same sign-off groups passed with 29 of 30 and 18 of 20 mutants caught and the same survivors (a
+``clock_mux`` select inversion in the lanes, the restart handshake's ``again`` flag and the arbiter's
+``header_grant`` held high).
 
-With 52,803 logic cells the synthesized top is within the 54,000 that it may hold, but not below 50,000, which
-would leave room for the flow's growth. Placement and its timing have not been run on these commits. The word
+With 49,568 logic cells on 76d31f4 the synthesized top is within the 54,000 that it may hold and just below
+50,000, which leaves some room for the flow's growth. Placement and its timing have not been run on these
+commits. The word
 registers and window of the extractor now take the lane bus's data and time directly (see the specification,
 *Lane port budgets*), so the next placement should confirm the lane input paths at SS.
