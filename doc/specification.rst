@@ -28,9 +28,10 @@ Top             ``tracker``  one                                 18,000         
 The first synthesis of the lane gave 19,126 cells. The lane is hardened once and placed eight times from the
 same abstract. It has no parameters and does not know its own index. The top's parameter ``TRACKED_PATHS`` (48,
 legal 48 to 128) sizes the tag registers and the path-state mapping only, so throughput does not depend on it.
-The top's estimate was made for 64 paths. The flow's synthesis gives 75,127 cells at 48 paths, and every legal
+The top's estimate was made for 64 paths. The flow's synthesis gave 75,127 cells at 48 paths, and every legal
 setting leaves the top far above the estimate, so the default is 48, the setting nearest it (see *Registers and
-memories*).
+memories*). After an area pass the flow's synthesis gives 54,282 cells at 48 paths on commit 76d31f4, 49,568 of
+them without buffers and ties.
 
 Data flow
 =========
@@ -279,8 +280,8 @@ cycles (127 at half rate), about nine block times, and then discards it as befor
 SYNC of the earlier lane would be discarded before its partner locks, and the pair could bond only at a later
 SYNC. Nine block times stay within the 16 blocks that the lane's FIFO and deskew buffer hold.
 
-A data pair is popped only when the extractor's input buffer has a free slot, so ``desk_pop`` is held back
-while both of its two slots are full. Control pairs are popped regardless. The bonder
+A data pair is popped only in the cycle in which the extractor takes it into its word register, so ``desk_pop``
+is held back while the extractor still works on the word before it. Control pairs are popped regardless. The bonder
 marks the first word of each bond, so that the extractor restarts its framing there, and marks it again when
 the bond before it was lost, so that the abort is flagged in stream order.
 
@@ -298,18 +299,29 @@ Cycle      Bonder and lane bus
 *t*\ +2    The new heads (or ``blk_valid`` low) are on the bus. The bonder may pop again.
 =========  ========================================================================================
 
-The bonder registers both lane buses as its first step, so its decision logic sees each of these cycles one
-cycle later. It can still pop far more often than the one block every 7.01 cycles that a lane delivers.
+The bonder registers the valid, control, SYNC and lock bits of both lane buses as its first step, so its decision
+logic sees each of these cycles one cycle later. It can still pop far more often than the one block every 7.01
+cycles that a lane delivers. The data and time are not copied. The lane holds its head in its output registers
+until a pop, and a word is emitted at least three cycles after the last pop, when the bus still shows the heads
+that the registered bits describe. The bonder tells the extractor when the bus shows a data pair of the bond
+(``next_valid``), and the extractor reads that next word on the bus and takes it into its word register from
+there. A lane that flushes (*Deskew buffer and the lane bus*) in the cycle of an emit shows zeros there, so that word
+reads as zeros, like the rest of a fragment cut by the bond loss that follows.
 
 Header extractor
 ----------------
 
 The extractor takes stream words as they arrive, on average one every 7.01 cycles and faster while a backlog
-drains. Words wait in an input buffer of ``INPUT_WORDS`` (2) words, and a cursor takes one step per cycle on
-the oldest of them. A step skips idle dwords, checks and queues one header, or sends the next four dwords of a
-stored fragment to reassembly SRAM *s*. A header is parsed and queued from its own word. It waits for the next
+drains. It holds the word under its cursor in a word register, and the next word waits on the lane bus until it
+is taken, so the extractor reads two words without copying the second. A cursor takes one step per cycle on the
+held word. A step skips idle dwords, checks and queues one header, or sends the next four dwords of a stored
+fragment to reassembly SRAM *s*. The cursor rests for one cycle when it leaves a word, and the next word is taken
+in that cycle if the bus shows it. A pop shows the word after it on the bus three cycles later, so a backlog
+drains at no more than one word every three cycles. The word register loads through a clock gate and keeps stale
+data while empty, which no step reads. A header is parsed and queued from its own word. It waits for the next
 word only when it sits at dword 7 with a Length of at least 4, because its value dword is then in the next word.
-Its ``frag_alloc`` goes with it, and its beats follow later in stream order, always after the allocation. A data
+Its ``frag_alloc`` goes with it, and its beats follow in stream order, the first in the cycle of the allocation
+and never before it. A data
 fragment that is not stored (queue full or no room) is walked at four dwords per cycle without writes, and grants
 and other payloads are skipped a word at a time. A Gen 2x2 header packet takes two cycles, one for the framing
 and one for the CRC-16, which is computed from a registered window. The next header is found from the
@@ -330,7 +342,9 @@ For each data fragment the extractor writes the header dword and its payload dwo
 the SRAM, four dwords per entry. It stores a fragment only if ``ram_free``, less the previous cycle's allocation,
 covers its ``ceil(dwords/4)`` entries, and then allocates them with ``frag_alloc``.
 
-The queue counts as full when its level plus the push still in flight reaches ``HDR_QUEUE_DEPTH``. An entry that
+A header goes into its queue in the cycle of its step: the queue loads the offered entry into its free slot in
+every cycle in which it is not full, and a push moves the write pointer past that slot. The queue counts as full
+when its level, which counts a push from the next edge on, reaches ``HDR_QUEUE_DEPTH``. An entry that
 leaves the queue in the same cycle does not make room, so a header can be dropped in a cycle in which the head
 is taken. A dropped header is counted, its fragment is not stored, and the open packet of that stream is
 aborted. Any abort cause (HEC or CRC error, header drop, bond loss) sets ``abort_before`` on the next header
@@ -378,7 +392,9 @@ Depth  Longest burst, packets per stream  Queue storage (flops)
 16     16                                 5,504
 =====  =================================  =====================
 
-The queue stores 86 bits per entry, because ``has_value`` and ``dwords`` follow from the other fields. Depth 8
+The queue stores 86 bits per entry, because ``has_value`` and ``dwords`` follow from the other fields. It is a
+ring of slots with one-hot write and read pointers: each slot loads through its own clock gate, and the head is
+read through an and-or multiplexer on the read pointer. Depth 8
 holds the random stimulus with no drop, and with one entry to spare at the worst of the twenty further seed
 sets, at half the storage of depth 16. It absorbs only four 8-byte packets per stream (a single word) on all
 four streams at once, where depth 16 absorbs 16 (128 bytes, about 28 cycles). Longer bursts of short packets
@@ -472,8 +488,9 @@ decision to keep a fragment hands it to the open-packet rule, and any other deci
 One tunneled packet can be open per stream. A kept SOP fragment opens one, a kept fragment on the open packet's
 path joins it, and EOP completes it. The kept fragments are listed in a fragment queue of
 ``FRAGMENT_DEPTH`` (8) entries, which is rolled back on an abort and committed at EOP together with a record
-descriptor in a record queue of ``RECORD_DEPTH`` (8) entries. Both queues are flops, and each slot loads
-through its own clock gate. The descriptor holds the 48-bit time once per record, with the path, the fragment
+descriptor in a record queue of ``RECORD_DEPTH`` (8) entries. Both queues are flops, each slot loads
+through its own clock gate, and each queue is read through an and-or multiplexer on a one-hot copy of its read
+index. The descriptor holds the 48-bit time once per record, with the path, the fragment
 count and the body length.
 
 The queues set two limits. A kept SOP aborts if 8 committed fragments are still waiting to be read, and a kept
@@ -585,9 +602,10 @@ Lane deskew buffer, 8 x 178                1,424        ``core_clk``, clock gate
 Lane run counters, 132 x 4                 528          ``lane_rclk``
 Other lane registers                       about 1,000  window, pointers, pipeline, lane bus
 Header queues, 4 x 8 x 86                  2,752        top, ``HDR_QUEUE_DEPTH`` 8
+Extractor word registers, 4 x 304          1,216        top, the next word is read on the lane bus
 Event queue, 16 x 110                      1,760        top, the always-zero bits are not stored
 Tag registers, 48 x 19                     912          top, scales with ``TRACKED_PATHS``
-Reassembly units, 4 x 932                  3,728        top, with a record queue of 4, more with 8
+Reassembly units, 4 x 1,288                5,152        top, record queue of 8
 Capture formatter                          1,071        top, accumulator and output slice
 =========================================  ===========  ========================================
 
@@ -610,11 +628,19 @@ Capture formatter        16,248                   5,813 cells, 1,071 flops
 
 The unit figures do not add up to the flow's count, which maps and buffers the whole top at once. The record
 queue of 8, the skid register on ``trig_ready`` and the bonder's SYNC hold came after these unit syntheses and
-add flops. With every change in, the flow's synthesis gives 75,127 cells at 48 tracked paths. Every legal
+add flops. With every change in, the flow's synthesis gave 75,127 cells at 48 tracked paths. Every legal
 setting of ``TRACKED_PATHS`` leaves the top far above the estimate, so the default is 48, the setting nearest it,
-which saves about 1,200 cells of tags and match logic against 64 paths. The top is still above the ceiling of
-36,000 cells in the limits. The header queues, the record descriptors, the event queue and the lane bus capture
-registers hold one flop per bit of what the function needs, so this remains open.
+which saves about 1,200 cells of tags and match logic against 64 paths.
+
+An area pass then removed registers that copied other registers and the load multiplexers of wide storage
+(``runs/tracker_area.rst``). The bonder no longer copies the lane bus's data and time, the extractor holds one word
+and reads the next one on the lane bus, its beat goes to the SRAM from the window register, its queue entry goes
+into the queue's free slot in the cycle of its step, the header queues are rings of clock-gated slots instead
+of shifting slots, and the reassembly queues are read on one-hot copies of their read indices. On commit 76d31f4
+the flow's synthesis gives 54,282 cells with 15,691 flops, 49,568 cells without buffers and ties, within the 54,000
+that the synthesized netlist may hold against the ceiling of 36,000. It was 75,050 cells with 18,907 flops on
+commit 8d48c53. The header queues, the record descriptors and the event queue
+still hold one flop per bit of what the function needs.
 
 ==========  ============================  =====  ===========  ===============================================
 Use         Cell (wrapper)                Count  Size (um)    Access
@@ -652,7 +678,8 @@ Clock              Root                             Period       Tree
 The lane muxes its own two roots (``lane_rclk`` and ``core_clk``) with ``scan_clk``. Its ``core_clk`` pin is
 driven by the top's muxed clock, so each level's shift mode has one clock. The lane's own ``core_clk`` tree is
 about 200 ps, and the top drives each lane pin that much earlier than its own leaves. The bonders' capture
-registers hang on the same trunk tap as their lane's pin, so the common clock path reaches that tap. Half-rate
+registers and the extractors' word registers hang on the same trunk tap as their lane's pin, so the common clock
+path reaches that tap. Half-rate
 lanes are timed under ``func`` at the full-rate period.
 
 Uncertainty is 30 ps setup and 8 ps hold on ``core_clk``, and 100 ps and 8 ps on ``lane_rclk``. Derates are 5%
@@ -900,7 +927,11 @@ them 50 ps from the lane's mean.
   registers is fixed by delay cells in the top, counted in its 10% hold-buffer area.
 
 This holds only if every register at the top's end of a lane port is placed in the band directly above that
-lane. That is natural for the bonder. It also applies to the register that captures ``sts_*``, the register
+lane. That is natural for the bonder and for the extractor's word register, which loads ``blk_data`` and
+``blk_time`` with no logic in front. The extractor also reads the next word on the bus through its four-dword
+window multiplexer into its beat register and its queue entry, a path of the same kind as the one from its word
+register, within the 318 ps that the output delay leaves the top beyond a plain capture. It
+also applies to the register that captures ``sts_*``, the register
 that drives ``ctl_*`` (a copy of the configuration registers, one cycle late) and the reset fan-out register
 that drives ``core_rst_n``. A route from the configuration unit at the west edge to lane 7 would take about 585
 ps at SS by itself, with a ``BUFx4`` every 40 um.

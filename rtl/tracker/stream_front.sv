@@ -3,12 +3,12 @@ module stream_front
   import tracker_pkg::*;
 #(
   parameter int  HDR_QUEUE_DEPTH = 8,
-  parameter int  INPUT_WORDS     = 2,
   parameter int  POP_LATENCY     = 2,
   localparam int LEVEL_BITS      = $clog2(HDR_QUEUE_DEPTH + 1)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  hold,
   input  logic                  gen2_mode,
 
@@ -49,6 +49,7 @@ module stream_front
 );
 
   logic         word_valid;
+  logic         next_valid;
   logic         word_ready;
   stream_word_t word;
   logic         word_resync;
@@ -77,6 +78,7 @@ module stream_front
     .b_blk_locked      (b_blk_locked),
     .b_desk_pop        (b_desk_pop),
     .word_ready        (word_ready),
+    .next_valid        (next_valid),
     .word_valid        (word_valid),
     .word              (word),
     .word_resync       (word_resync),
@@ -85,17 +87,18 @@ module stream_front
   );
 
   header_extractor #(
-    .INPUT_WORDS (INPUT_WORDS),
     .QUEUE_DEPTH (HDR_QUEUE_DEPTH)
   ) u_extractor (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .hold               (hold),
     .gen2_mode          (gen2_mode),
     .word_valid         (word_valid),
     .word               (word),
     .word_resync        (word_resync),
     .word_lost          (word_lost),
+    .next_valid         (next_valid),
     .word_ready         (word_ready),
     .queue_level        (queue_level),
     .queue_push         (queue_push),
@@ -112,14 +115,15 @@ module stream_front
   header_queue #(
     .DEPTH (HDR_QUEUE_DEPTH)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (queue_push),
-    .push_entry (queue_entry),
-    .pop        (queue_pop),
-    .head       (queue_head),
-    .empty      (queue_empty),
-    .level      (queue_level)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (queue_push),
+    .push_entry  (queue_entry),
+    .pop         (queue_pop),
+    .head        (queue_head),
+    .empty       (queue_empty),
+    .level       (queue_level)
   );
 
 endmodule
