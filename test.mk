@@ -31,13 +31,15 @@ test-tracker-function:
 	signoff run signoff/tracker.toml --only lock,design,bench,coverage,mutants -j 3 --out $(SIGNOFF_CI)/tracker_function
 
 # The lane through global placement with its early check and the floorplan and scan check, the four-state reset
-# check, then the top's early check on its synthesized netlist (the lane's views come from the routed lane, which
+# check, the failing cases of the figure and flat timing scripts, then the top's early check on its synthesized netlist (the lane's views come from the routed lane, which
 # CI does not build, so paths through the lanes are left to the whole sign-off run)
 test-flow:
 	$(MAKE) --no-print-directory lane-gpl
 	signoff run signoff/lane.toml --early $(LANE_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/lane_early
 	$(MAKE) --no-print-directory test-floorplan
 	$(MAKE) --no-print-directory test-xcheck
+	sh tests/level_figures_fails.sh
+	sh tests/flat_timing_fails.sh
 	$(MAKE) --no-print-directory tracker-synth
 	signoff run signoff/tracker.toml --early $(TRACKER_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/tracker_early
 
@@ -103,6 +105,7 @@ release-tracker-figures:
 
 release-lane-scan:
 	sh scripts/scan_shift.sh lane
+	sh tests/scan_shift_fails.sh
 
 release-tracker-scan:
 	sh scripts/scan_shift.sh tracker

@@ -73,14 +73,16 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {cfg_req_ready cfg_rsp_data*
 # state of its chain's last flop.
 set core_scan_in {}
 set core_scan_out {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_arrival($lane) [at_mean_arrival lane_rclk_$lane]
+}
 for {set index 0} {$index < 136} {incr index} {
   set lane [expr {$index / 12}]
   if {$index < 96 && $index % 12 < 6} {
-    set lane_arrival [at_mean_arrival lane_rclk_$lane]
-    set_input_delay {*}$lane_arrival -max 470 [get_ports "scan_in\[$index\]"]
-    set_input_delay {*}$lane_arrival -min 0 [get_ports "scan_in\[$index\]"]
-    set_output_delay {*}$lane_arrival -max 470 [get_ports "scan_out\[$index\]"]
-    set_output_delay {*}$lane_arrival -min 0 [get_ports "scan_out\[$index\]"]
+    set_input_delay {*}$lane_arrival($lane) -max 470 [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$lane_arrival($lane) -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$lane_arrival($lane) -max 470 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$lane_arrival($lane) -min 0 [get_ports "scan_out\[$index\]"]
   } else {
     lappend core_scan_in {*}[get_ports "scan_in\[$index\]"]
     lappend core_scan_out {*}[get_ports "scan_out\[$index\]"]

@@ -20,6 +20,8 @@ if {$buffer_master eq "NULL"} {
 }
 
 set_propagated_clock [all_clocks]
+# Clock wires at M5's resistance, as in the tree builder
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set mean [mean_register_arrival_ps $clock slow]
 set target [expr {$mean + $intent}]
@@ -74,8 +76,6 @@ foreach entry $::macro_clock_pins {
   dict lappend memories $name $pin
 }
 
-# A first guess of the own buffer's delay with its output wire
-set buffer_delay 50.0
 set report [open $::env(REPORTS_DIR)/macro_clocks.txt w]
 puts $report "# Memory clock taps at SS: mean flip-flop arrival [format %.1f $mean] ps, intent $intent ps"
 puts $report [format "%-44s %-40s %9s %9s %9s" memory tap tap_ps pin_ps offset_ps]
@@ -105,6 +105,8 @@ dict for {name pins} $memories {
   $buffer setPlacementStatus PLACED
   # The buffer's delay with its input wire depends on the tap, so the choice is repeated with the delay measured
   # at the last tap until the offset is within MACRO_CLOCK_TOLERANCE_PS of the intent, at most four times.
+  # A first guess of the own buffer's delay with its output wire
+  set buffer_delay 50.0
   set last_tap ""
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set best {}

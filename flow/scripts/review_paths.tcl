@@ -1,14 +1,13 @@
 # Paths that the review findings name, from the final database with extracted parasitics, written to
 # review_paths.txt: at the lane the PHY inputs' hold at SS and FF (B1) and the FIFO storage read across the
 # crossing (L2); at the top the hold at the memories' inputs at FF (B2).
-set review_file $::env(REPORTS_DIR)/review_paths.txt
-file delete -force $review_file
+set ::review_file $::env(REPORTS_DIR)/review_paths.txt
+file delete -force $::review_file
 proc review_checks {title args} {
-  global review_file
-  set stream [open $review_file a]
+  set stream [open $::review_file a]
   puts $stream "\n# $title"
   close $stream
-  report_checks {*}$args -group_path_count 3 -format full_clock_expanded -digits 1 >> $review_file
+  report_checks {*}$args -group_path_count 3 -format full_clock_expanded -digits 1 >> $::review_file
 }
 if {$::env(DESIGN_NAME) eq "lane"} {
   foreach scene {slow fast} {
