@@ -78,11 +78,29 @@ lane-place-steps:
 	$(call orfs,lane) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call orfs,lane) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=3_6_image
 
+# ECO on the routed lane: slew on extracted parasitics, and hold in shift mode at the scan inputs, which the flow's
+# functional constraints leave untimed; then the final report and the GDS again. do-6_1_fill first restores the
+# router's database, so the stage gives the same result each time it runs.
+.PHONY: lane-eco lane-eco-steps
+lane-eco: lane-final
+	$(STAGE) $(LANE_STAMPS)/eco "$(SETTINGS)" \
+	  "$(LANE_STAMPS)/final flow/lane/config.mk constraints/lane_shift.sdc $(SIGNOFF_SDC) $(BACK_END_SCRIPTS) \
+	   $(addprefix $(SCRIPTS)/,routed_eco.tcl post_final_report.tcl review_paths.tcl place_image.tcl)" \
+	  $(MAKE) --no-print-directory lane-eco-steps
+
+lane-eco-steps:
+	cp constraints/lane_shift.sdc $(BUILD)/lane/results/asap7/lane/base/eco_shift.sdc
+	$(call orfs,lane) do-6_1_fill
+	ECO_SDC=eco_shift.sdc $(call orfs,lane) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/routed_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_routed_eco
+	$(call orfs,lane) do-6_report do-gds
+	IMAGE_STAGE=routed $(call orfs,lane) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=6_image
+
 # The top reads the routed lane through its abstract LEF and one Liberty view a corner, each corner written in a
 # session of its own.
-lane-views: lane-final
+lane-views: lane-eco
 	$(STAGE) $(LANE_STAMPS)/views "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/final constraints/lane_func.sdc $(SCRIPTS)/strict_sdc.tcl $(SCRIPTS)/lane_views.tcl" \
+	  "$(LANE_STAMPS)/eco constraints/lane_func.sdc $(SCRIPTS)/strict_sdc.tcl $(SCRIPTS)/lane_views.tcl" \
 	  $(MAKE) --no-print-directory lane-view-sessions
 
 .PHONY: lane-view-sessions

@@ -39,6 +39,24 @@ set_input_delay {*}$core_arrival -min 0 $core_inputs
 set_output_delay {*}$core_arrival -max 450 $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
 
+# Scan ports in functional mode, each against the clock of its chain: scan_in[5:0] and scan_out[5:0] belong to the
+# lane_rclk chains, scan_in[11:6] and scan_out[11:6] to the core_clk chains. In functional mode a scan input reaches
+# only the unselected scan inputs of the flops, and a scan output shows the functional state of its chain's last
+# flop. The budgets are those of the lane's other core-side ports.
+set rclk_arrival [at_mean_arrival lane_rclk]
+set rclk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set rclk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set core_scan_in [get_ports {scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set core_scan_out [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_input_delay {*}$rclk_arrival -max 550 $rclk_scan_in
+set_input_delay {*}$rclk_arrival -min 0 $rclk_scan_in
+set_output_delay {*}$rclk_arrival -max 450 $rclk_scan_out
+set_output_delay {*}$rclk_arrival -min 0 $rclk_scan_out
+set_input_delay {*}$core_arrival -max 550 $core_scan_in
+set_input_delay {*}$core_arrival -min 0 $core_scan_in
+set_output_delay {*}$core_arrival -max 450 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+
 # Lane reset
 # lane_rst_n is asynchronous to both clocks. Its input delay only gives the paths a start.
 set_input_delay -clock lane_rclk 0 [get_ports lane_rst_n]

@@ -39,3 +39,12 @@ set_max_delay -ignore_clock_latency 940 -from [get_ports lane_rst_n] \
 # Synchronizer input, no hold relation to scan_clk.
 set_false_path -hold -from [get_ports lane_rst_n] \
   -to [get_pins {u_lane_reset_sync.stage1*/D u_lane_reset_core_sync.stage1*/D}]
+
+# Synchronizers between the lane's two clock domains
+# In shift both sides of every crossing run on scan_clk. The synchronizer flops are in no chain, and while scan_en
+# is 1 every scan flop takes its scan input and every clock gate passes its clock, so what a synchronizer captures
+# in shift reaches no chain; scripts/scan_shift.sh shifts every chain from random starts with the synchronizers
+# free. Their first stages therefore have no hold relation in shift.
+set_false_path -hold -to [get_pins {u_fifo.u_write_pointer_sync.stage1*/D u_fifo.u_read_pointer_sync.stage1*/D
+  u_clock_detector.u_toggle_sync.stage1*/D u_restart.u_acknowledge_sync.stage1*/D u_restart.u_request_sync.stage1*/D
+  u_status.u_status_sync.stage1*/D}]

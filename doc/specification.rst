@@ -676,11 +676,16 @@ Clock              Root                             Period       Tree
 =================  ===============================  ===========  =====================================================
 
 The lane muxes its own two roots (``lane_rclk`` and ``core_clk``) with ``scan_clk``. Its ``core_clk`` pin is
-driven by the top's muxed clock, so each level's shift mode has one clock. The lane's own ``core_clk`` tree is
-about 200 ps, and the top drives each lane pin that much earlier than its own leaves. The bonders' capture
-registers and the extractors' word registers hang on the same trunk tap as their lane's pin, so the common clock
-path reaches that tap. Half-rate
-lanes are timed under ``func`` at the full-rate period.
+driven by the top's muxed clock, so each level's shift mode has one clock. Half-rate lanes are timed under
+``func`` at the full-rate period.
+
+The trees are built by OpenROAD's tree builder from each root mux, with ``BUFx12`` LVT buffers on M4 and above and
+clock wires estimated at M5's resistance (``flow/scripts/pre_cts.tcl``). In the lane it gives ``core_clk`` 181 to
+241 ps and ``lane_rclk`` 203 to 269 ps at SS (run L3). The lane's timing views carry that insertion as clock tree
+paths, and the top's tree builder drives each lane's ``core_clk`` pin that much ahead of the top's own flops. The
+plan's hand-built trunk, with the bonders' capture registers and the extractors' word registers on the same tap
+as their lane's pin, is not built: the builder's tree stands in its place, and flat timing across the hierarchy
+judges the lane buses.
 
 Uncertainty is 30 ps setup and 8 ps hold on ``core_clk``, and 100 ps and 8 ps on ``lane_rclk``. Derates are 5%
 early and late on cells and nets, and 10% on the SRAMs.
@@ -690,7 +695,12 @@ Scheduled offsets
 
 Every SRAM clock pin is taken off the tree before clock tree synthesis and hung back through a buffer of its
 own at a tap chosen from arrivals measured with that buffer in place. A register file's two clock pins would
-otherwise add about 50 fF to a tap and move it.
+otherwise add about 50 fF to a tap and move it. ``flow/scripts/macro_clock_detach.tcl`` and
+``macro_clock_attach.tcl`` do this at the top: the tap is the output of a tree buffer with no clock gate ahead of
+it, the own ``BUFx12`` stands beside the tap's driver and drives the wire to the memory, and the choice is made
+again with the measured delay until the pin's SS arrival is within 5 ps of the mean flip-flop arrival less 80 ps,
+at most four times. ``macro_clocks.txt`` in the top's reports gives the tap and the offset reached for each
+memory.
 
 ===========================================  ==================  ============================================
 Clock pins                                   Offset at SS        Reason

@@ -56,3 +56,27 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 top = "lane_tb"
 files = ["tb/lane_tb.sv"]
 plusargs = ["+test=sweep", "+test=settings", "+test=clock", "+test=fifo", "+test=losses"]
+
+# Crossings between lane_rclk and core_clk (specification, Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_detector.toggle", "u_fifo.overflow", "u_fifo.read_gray", "u_fifo.write_gray", "u_lock.locked", "u_restart.acknowledge", "u_restart.request"]
+reason = "clock-present toggle, FIFO overflow and lock levels, Gray FIFO pointers and the restart handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset_core_sync.stage1", "u_lane_reset_sync.stage1"]
+reason = "the PHY's lane reset, asynchronous, into one reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lock_count", "bad_limit"]
+to = ["u_lock.lock_count_copy", "u_lock.bad_limit_copy"]
+reason = "static lane settings, copied into lane_rclk registers only while the restart request, synchronized into lane_rclk, is up; the core side holds them still for the whole handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].entry"]
+to = ["u_fifo.read_data"]
+reason = "FIFO words, read by core_clk only at entries that the synchronized Gray write pointer shows written"

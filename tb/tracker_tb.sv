@@ -1602,9 +1602,10 @@ module tracker_tb;
       fail_now("cap_tvalid dropped or the beat changed while cap_tready was low");
     if (rsp_stalled && (!cfg_rsp_valid || cfg_rsp_data != rsp_held))
       fail_now("cfg_rsp_valid dropped or cfg_rsp_data changed while cfg_rsp_ready was low");
-    trig_stalled = trig_valid && !trig_ready;
-    cap_stalled = cap_tvalid && !cap_tready;
-    rsp_stalled = cfg_rsp_valid && !cfg_rsp_ready;
+    // The outputs are judged only once the first reset has acted: a netlist starts from any state.
+    trig_stalled = trig_valid && !trig_ready && cycle >= reset_assert_cycle + 8;
+    cap_stalled = cap_tvalid && !cap_tready && cycle >= reset_assert_cycle + 8;
+    rsp_stalled = cfg_rsp_valid && !cfg_rsp_ready && cycle >= reset_assert_cycle + 8;
     trig_held = trig_data;
     cap_held = cap_tdata;
     cap_keep_held = cap_tkeep;

@@ -1,0 +1,87 @@
+# ECO on a routed level: slew and capacitance on extracted parasitics, and hold in shift mode
+#
+# Sign-off's shift mode times the scan inputs against the mean scan_clk arrival with a minimum delay of 0 ps. The
+# flow times the functional mode, where a level's scan inputs carry no delay, so the hops from the scan input pins
+# to the first flops are never repaired; in the lane they missed hold by up to 83 ps at SS (the first sign-off run
+# of run L3). This stage loads the routed and filled database with the level's shift constraints, repairs hold at
+# SS and FF with every existing cell held in place, and routes the changed nets again. Before that, with the
+# final report's extracted parasitics read at both corners, it repairs the slew limits that the routed wires break
+# (59 pins at SS in that sign-off run, up to 368 ps against the cells' 320 ps). It writes the database back as
+# 6_1_fill.odb, from which the final report and the GDS are made again; the stage starts from the router's
+# database each time, so it gives the same result when it runs again.
+#
+# ECO_SDC is the shift constraints' copy in the results folder.
+source $::env(SCRIPTS_DIR)/load.tcl
+# The tree is built: port delays count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+load_design 6_1_fill.odb $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+remove_fillers
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_check_types -max_slew -max_capacitance -violators -digits 3
+report_worst_slack -min -digits 1
+
+# Only new and resized cells may move
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed lose their wires, so that the router lays them again
+set added {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  lappend added [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "ECO: [llength $added] cells added, [dict size $touched] nets routed again"
+if {![llength $added]} {
+  utl::warn FLW 940 "the ECO added no cell"
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators -digits 3
+report_worst_slack -min -digits 1
+
+set report [open $::env(REPORTS_DIR)/routed_eco.txt w]
+puts $report "# Cells added by flow/scripts/routed_eco.tcl: [llength $added]"
+puts $report [join $added "\n"]
+close $report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
