@@ -35,6 +35,17 @@ name = ["blk_*", "sts_*"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
 
+# Scan ports in functional mode, against their chain's clock, with the budgets of the other core-side ports
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
 [[timing.port]]
 name = ["scan_in*", "scan_en", "phy_data*", "core_rst_n", "desk_pop", "ctl_*", "lane_rst_n"]
 modes = ["shift"]

@@ -1537,6 +1537,13 @@ module tracker_tb;
     cfg_req_data <= (driving != null) ? driving.request : 64'd0;
   end
 
+  // A netlist starts from any state, and the bench judges no output before the first reset has acted: core_rst_n
+  // is low from time 0, and the outputs fall within 8 cycles of it.
+  bit outputs_judged = 0;
+  always @(posedge core_clk)
+    if (cycle >= 8)
+      outputs_judged <= 1;
+
   // configuration port
   always @(posedge core_clk) begin
     config_op op;
@@ -1546,7 +1553,7 @@ module tracker_tb;
       outstanding.push_back(driving);
       driving = null;
     end
-    if (cfg_rsp_valid && cfg_rsp_ready) begin
+    if (cfg_rsp_valid && cfg_rsp_ready && outputs_judged) begin
       if (outstanding.size() == 0)
         fail_now($sformatf("configuration response %016h with no request outstanding", cfg_rsp_data));
       op = outstanding.pop_front();
@@ -1603,16 +1610,16 @@ module tracker_tb;
     if (rsp_stalled && (!cfg_rsp_valid || cfg_rsp_data != rsp_held))
       fail_now("cfg_rsp_valid dropped or cfg_rsp_data changed while cfg_rsp_ready was low");
     // The outputs are judged only once the first reset has acted: a netlist starts from any state.
-    trig_stalled = trig_valid && !trig_ready && cycle >= reset_assert_cycle + 8;
-    cap_stalled = cap_tvalid && !cap_tready && cycle >= reset_assert_cycle + 8;
-    rsp_stalled = cfg_rsp_valid && !cfg_rsp_ready && cycle >= reset_assert_cycle + 8;
+    trig_stalled = trig_valid && !trig_ready && outputs_judged;
+    cap_stalled = cap_tvalid && !cap_tready && outputs_judged;
+    rsp_stalled = cfg_rsp_valid && !cfg_rsp_ready && outputs_judged;
     trig_held = trig_data;
     cap_held = cap_tdata;
     cap_keep_held = cap_tkeep;
     cap_last_held = cap_tlast;
     rsp_held = cfg_rsp_data;
 
-    if (trig_valid && trig_ready) begin
+    if (trig_valid && trig_ready && outputs_judged) begin
       if (trig_data[127:126] != 2'b00 || trig_data[125:120] == 6'd0 || trig_data[63:48] != 16'd0)
         fail_now($sformatf("malformed trigger record %s", trigger_text(trig_data)));
       trigger_seen = new;
@@ -1625,7 +1632,7 @@ module tracker_tb;
       last_output_cycle = cycle;
     end
 
-    if (cap_tvalid && cap_tready) begin
+    if (cap_tvalid && cap_tready && outputs_judged) begin
       take_beat();
       last_output_cycle = cycle;
     end
