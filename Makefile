@@ -130,7 +130,7 @@ tracker-floorplan: tracker-synth $(LANE_VIEWS_TARGET)
 	$(STAGE) $(TRACKER_STAMPS)/floorplan "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/synth $(LANE_VIEWS) flow/tracker/config.mk constraints/tracker_func.sdc constraints/flow_scan_enable.sdc $(SIGNOFF_SDC) \
 	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl tracker_outline.tcl tracker_pins.tcl post_floorplan.tcl scan_cells.tcl \
-	   scan_swap.tcl constraint_check.tcl tracker_macros.tcl macro_check.tcl tracker_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
+	   scan_swap.tcl constraint_check.tcl tracker_macros.tcl macro_snap.tcl macro_check.tcl tracker_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
 	  $(MAKE) --no-print-directory tracker-floorplan-steps
 
 .PHONY: tracker-floorplan-steps

@@ -11,7 +11,8 @@ counterexamples changed a rule, and row A from the first synthesis of the top. E
 specification and the interface document.
 
 The last column names the testbench run (``+test=...`` of ``tb/tracker_tb.sv``), the flow report or the check
-that must show each fix. Their results are kept with the runs, not in this table.
+that must show each fix. The bench runs pass in CI on every landing; the results of the physical findings and of
+A1 follow the table, each with its run.
 
 ===  ============================================  ========  ============================================  ==============================
 ID   Failing case                                  Severity  Fix or reason for none                        Covered by
@@ -142,6 +143,23 @@ A1   The first synthesis of the top gave about     high      Reassembly queues o
                                                              with 8) and formatter 5,813. The flow's
                                                              synthesis of the top gives 75,127 cells at
                                                              48 paths, the setting nearest the estimate.
-                                                             The top stays above the ceiling, which
-                                                             remains open.
+                                                             The top stayed above the ceiling until a
+                                                             second area pass (results below).
 ===  ============================================  ========  ============================================  ==============================
+
+Results of the physical findings
+================================
+
+* B1 (run L3, ``runs/lane_route.rst``): hold from ``phy_data`` into the PHY register after repair at SS and FF
+  together is +35.3 ps at SS and +65.2 ps at FF on the worst bit (``phy_data[61]``), from the final stage's
+  ``review_paths.txt``. The finding's -33 ps at SS was before repair.
+* L2 (run L3): FIFO storage to the core-side read register on extracted parasitics has setup +598.7 ps at SS
+  and +765.9 ps at FF against the 940 ps bound, and no hold check, as the exception states. Sign-off's crossings
+  check takes the storage as qualified FIFO words (``signoff/lane.toml``).
+* B3 (run L3, the lane's first whole sign-off run): the clocks check, which holds port registers to the kit's
+  window around the mean ``core_clk`` arrival, passed 13 of 13 items.
+* B2 (run T4, ``runs/tracker_route.rst``): the memories' clock pins leave the tree and hang on their own buffers
+  at chosen taps; the offsets reached and the hold at their inputs are recorded there.
+* A1 (``runs/tracker_area.rst``): a second area pass (ring header queues read through and-or multiplexers,
+  one-hot reassembly read indices, the extractor reading its next word off the lane bus, no copies of lane data
+  in the bonder) brought the top's synthesized netlist to 54,276 cells, which sign-off's size check passes.

@@ -108,6 +108,7 @@ dict for {name pins} $memories {
   # A first guess of the own buffer's delay with its output wire
   set buffer_delay 50.0
   set last_tap ""
+  set kept {}
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set best {}
     set best_cost 1e9
@@ -136,7 +137,20 @@ dict for {name pins} $memories {
     set buffer_delay [expr {$achieved - $tap_arrival}]
     puts [format "Macro clocks: %s attempt %d on %s, tap %.1f ps, pin %.1f ps, offset %.1f ps" $name $attempt \
       [$tap_net getName] $tap_arrival $achieved [expr {$achieved - $mean}]]
+    if {$kept eq "" || abs($achieved - $target) < abs([lindex $kept 3] - $target)} {
+      set kept [list $tap_net $x $y $achieved $tap_arrival]
+    }
     if {abs($achieved - $target) <= $::env(MACRO_CLOCK_TOLERANCE_PS)} break
+  }
+  # The tap that came nearest the intent is kept
+  lassign $kept tap_net x y achieved tap_arrival
+  if {[[$buffer findITerm A] getNet] ne $tap_net} {
+    $buffer setLocation $x $y
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap_net
+    estimate_parasitics -placement
+    clock_arrival_search
+    set achieved [required_clock_arrival_ps [sta::find_pin $name/[lindex $pins 0]] $clock slow max]
   }
   puts $report [format "%-44s %-40s %9.1f %9.1f %9.1f" $name [$tap_net getName] $tap_arrival $achieved \
     [expr {$achieved - $mean}]]

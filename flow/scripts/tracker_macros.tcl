@@ -83,6 +83,9 @@ for {set stream 0} {$stream < 4} {incr stream} {
     -location [list [expr {round($x / 0.054) * 0.054}] [expr {$band_bottom + 30 * 0.27}]]
 }
 
+# Every macro's narrow signal pins on the routing tracks, before the power grid is built
+source [file join [file dirname [info script]] macro_snap.tcl]
+
 set report [open $::env(REPORTS_DIR)/tracker_macros.txt w]
 puts $report [format "keep-out  %.2f %.2f %.2f %.2f, placement blockage %.2f %.2f %.2f %.2f" {*}$keepout {*}$halo]
 foreach inst [$block getInsts] {
