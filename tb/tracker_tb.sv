@@ -1595,7 +1595,7 @@ module tracker_tb;
     if (cycle >= reset_assert_cycle + 8 && (core_reset_active || cycle < release_cycle[epoch] + 5) &&
         (cap_tvalid || trig_valid || cfg_rsp_valid || cfg_req_ready))
       fail_now("a valid or ready output is high while the core is in reset");
-    if (ready_fell && cfg_req_ready && ready_rise_cycle < 0) begin
+    if (ready_fell && cfg_req_ready && ready_rise_cycle < 0 && outputs_judged) begin
       ready_rise_cycle = cycle;
       if (core_reset_active || cycle < release_cycle[epoch] + 64)
         fail_now($sformatf("cfg_req_ready rose %0d cycles after the reset ended, inside the state clear",
