@@ -113,11 +113,12 @@ release-tracker-scan:
 release-flat-timing:
 	bash scripts/flat_timing.sh
 
+# The floorplan targets are those of the placed design; the final netlist's chains are shifted by release-*-scan
 release-floorplan:
-	LEVEL=lane ODB=$(LANE_BASE)/6_final.odb CONFIG=flow/lane/config.mk \
+	LEVEL=lane ODB=$(LANE_BASE)/3_place.odb CONFIG=flow/lane/config.mk \
 	  SYNC_LIST=build/flow/lane/reports/asap7/lane/base/scan_excluded.txt \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
-	LEVEL=tracker ODB=$(TRACKER_BASE)/6_final.odb CONFIG=flow/tracker/config.mk \
+	LEVEL=tracker ODB=$(TRACKER_BASE)/3_place.odb CONFIG=flow/tracker/config.mk \
 	  SYNC_LIST=build/flow/tracker/reports/asap7/tracker/base/scan_excluded.txt \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 

@@ -1,9 +1,11 @@
-Lane: scan chains, clock trees, routing and GDS (run L3)
-=======================================================
+Lane: scan chains, clock trees, routing, ECO, GDS and sign-off (run L3)
+=======================================================================
 
 Run L3 took the lane from synthesis to GDS on the tree of commit 8cb2537 with the working changes that commit
 3512fc1 holds for the lane (the hold margin of 6 ps and the review-path report); the review-path file's fix of
-commit 03a333d came in at the final stage. Eight threads, on a machine that ran the top's placement beside it.
+commit 03a333d came in at the final stage. The routed ECO of commit d31e79b then ran on it (below), and the views
+for the top were written from the ECO's result. Eight threads, on a machine that ran the top's flow beside it.
+``signoff run signoff/lane.toml`` on this layout and the tree of commit fab2c53 gave SIGNOFF PASS (see the end).
 
 Stages
 ------
@@ -78,11 +80,60 @@ From ``review_paths.txt`` of the final stage:
 * L2, FIFO storage to the core-side read register: setup +598.7 ps at SS and +765.9 ps at FF against the
   940 ps bound of ``set_max_delay -ignore_clock_latency``; no hold check, as ``set_false_path -hold`` states.
 
+Sign-off and the routed ECO
+---------------------------
+
+The first whole ``signoff run`` on this layout failed six checks (21 passed):
+
+* slack: hold in ``shift`` at SS, TT and FF, worst -82.8 ps from ``scan_in[0]`` to its chain's first flop, 16 of
+  11,955 endpoints. The flow times the functional mode, where the lane's scan inputs had no delay, so the hops from
+  the scan pins were never repaired; four more were the crossings' synchronizer inputs, which in shift run on
+  ``scan_clk`` on both sides.
+* electrical: 59 pins over the cells' 320 ps slew limit on extracted parasitics (worst 368 ps).
+* crossings: no ``[[crossing]]`` entry yet; constrained: no functional delay on the scan ports; gatesim: the top
+  bench judged the valid/ready rules before the first reset had acted; record: no row yet.
+
+Fixes: ``constraints/lane_shift.sdc`` drops hold on the synchronizer inputs in shift, with its reason;
+``constraints/lane_func.sdc`` gives the scan ports delays against their chain's clock; ``signoff/lane.toml`` lists
+the crossings and the scan ports' budgets; the bench judges no output before cycle 8. The slew and the shift-mode
+hold at the scan inputs were repaired on the routed database by ``flow/scripts/routed_eco.tcl`` (``make
+lane-eco``): it loads the router's database with the shift constraints and the final report's SPEF at both
+corners, repairs slew and hold with every placed cell held, destroys the wires of the 230 nets whose pins
+changed, and routes again::
+
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0046] Found 111 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 117 hold buffers.
+    ECO: 118 cells added, 230 nets routed again
+
+The ECO of this run did not yet apply the flow's dont-use list, so its 117 hold buffers are ``HB4xp67`` delay
+cells, which the flow's list bars; ``routed_eco.tcl`` now applies the list. The slew repair worked on estimated
+parasitics and found one net; the sign-off run after the ECO found no pin over the limit.
+
+After the ECO the final report gives setup and hold clean at SS and FF, 21,161 cells and 62.4%;
+``scripts/level_figures.tcl``::
+
+    PASS hold_buffers: 2131 cells, 158.76 um2, 5.15% of standard-cell area (target under 8%)
+    PASS slvt: 2959 of 21161 standard cells, 13.98% (target at most 35%)
+    REPORT utilization: 62.37% (3083.2 um2 of standard cells over 4943.4 um2 of core), plan 58.0%
+
+B1 after the ECO: +35.1 ps at SS and +65.2 ps at FF.
+
+The next whole run failed only gatesim (cfg_req_ready judged in cycle 2 of one random start) and the functional
+budgets of the scan ports in the configuration; after those bench and configuration fixes a gatesim run passed 24
+of 24, and the last whole run (24 minutes, four jobs) ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with setup slack +73.9 ps and hold slack +5.0 ps over both modes and all corners, 3.88 mW, 90.0 mm of wire.
+``runs/signoff.csv`` holds its figures.
+
 Scan shift
 ----------
 
-``scripts/scan_shift.sh lane`` on ``6_final.v`` and the reordered chain file: 12 chains pass, 3,965 scan flops,
-414 clocks, two Verilator runs and one Icarus run (60 s).
+``scripts/scan_shift.sh lane`` on the ECO's ``6_final.v`` and the reordered chain file: 12 chains pass, 3,965 scan
+flops, 414 clocks, two Verilator runs and one Icarus run (75 s).
 
 Picture
 -------

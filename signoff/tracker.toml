@@ -54,3 +54,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan controls low"
+
+# Crossings at the top (specification, Crossings). The lanes' own crossings are judged by the lane's sign-off.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_fanout.u_sync.stage1"]
+reason = "the core reset, asynchronous at the pin, into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n_*"]
+reason = "each PHY lane reset passes straight to its lane partition's lane_rst_n pin, where the lane synchronizes it into both of its domains; the lane's own sign-off judges those synchronizers"

@@ -16,6 +16,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 6_1_fill.odb $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 set before [dict create]
