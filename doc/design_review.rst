@@ -159,7 +159,9 @@ Results of the physical findings
 * B3 (run L3, the lane's first whole sign-off run): the clocks check, which holds port registers to the kit's
   window around the mean ``core_clk`` arrival, passed 13 of 13 items.
 * B2 (run T4, ``runs/tracker_route.rst``): the memories' clock pins leave the tree and hang on their own buffers
-  at chosen taps; the offsets reached and the hold at their inputs are recorded there.
+  at chosen taps. After the tree the SRAMs' offsets are -96.6, -81.1, -84.7 and -76.1 ps and the register files'
+  -53.5 and -55.9 ps against -80 ps (SS, placement parasitics, estimates on the typical-only views). The hold at
+  their inputs at FF on extracted parasitics is not measured yet: the top is not routed.
 * A1 (``runs/tracker_area.rst``): a second area pass (ring header queues read through and-or multiplexers,
   one-hot reassembly read indices, the extractor reading its next word off the lane bus, no copies of lane data
   in the bonder) brought the top's synthesized netlist to 54,276 cells, which sign-off's size check passes.

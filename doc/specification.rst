@@ -796,8 +796,11 @@ Top    ``core_clk``   ``scan_in[135:96]``, ``scan_out[135:96]``  40      north e
 =====  =============  =========================================  ======  ==================
 
 The top's ``scan_in[95:0]`` and ``scan_out[95:0]`` pass straight to the lanes' chains, twelve bits a lane, on
-pins right under each lane. The top's 40 chains hold its 18,905 scan flops (TRACKED_PATHS = 48), at most 473 a
-chain; 32 chains would have needed 591. The flow times the functional mode with ``scan_en`` free
+pins right under each lane. The top's 40 chains hold its 15,689 scan flops (TRACKED_PATHS = 48), 392 or 393 a
+chain (run T4). The ports were widened to 40 chains when the top held 18,905 flops, 591 a chain at 32; after the
+area pass 32 chains would hold 491 each, nine short of the limit. After the clock tree each chain is put in order
+of falling clock arrival (``flow/scripts/scan_reorder.tcl``), so that a hop launches from a flop clocked no earlier
+than the next one, less at most 8 ps, and the shift paths need few hold buffers. The flow times the functional mode with ``scan_en`` free
 (``constraints/flow_scan_enable.sdc``), so that it repairs hold on the chain hops too; in shift, ``scan_clk``
 reaches the flops through the same root muxes and trees. The floorplan and scan check traces every chain from its
 ``scan_in`` bit to the ``scan_out`` bit of the same index and holds it to one domain and 500 flops, and a shift

@@ -1,21 +1,25 @@
 Runs
 ====
 
-Physical runs. WNS and TNS are setup at SS after placement with ideal clocks, 5% derates and the clock uncertainty;
-hold is at FF before hold repair, with ideal clocks. Overflow and DRC are given once global and detailed routing run.
-Area is standard cells and macros over the core.
+Physical runs. For runs that stop at placement, WNS and TNS are setup at SS with ideal clocks, 5% derates and the
+clock uncertainty, and hold is at FF before hold repair. For routed runs they are the last sign-off run's figures
+over both modes and all corners where one ran, else the flow's final report on extracted parasitics. DRC is the
+router's count at the end of detailed routing. Area is standard cells and macros over the core.
 
-=======  =======  ======================  ========  =========  ========  ==========  ======  ==============================  ============================
-Run      Level    Stage reached           WNS (ps)  TNS (ps)   Hold (ps) Overflow    DRC     Area                            Record
-=======  =======  ======================  ========  =========  ========  ==========  ======  ==============================  ============================
-L1       lane     detailed placement      0.0       0.0        -0.1      not routed  n/a     2,830 of 4,943 um2 (57.3%)      `lane_trial.rst`
-T1       tracker  detailed placement      0.0       0.0        -0.2      not routed  n/a     59,077 of 98,247 um2 (60.1%)    `tracker_area.rst` (64 paths)
-T2       tracker  detailed placement      0.0       0.0        -0.3      not routed  n/a     59,763 of 98,247 um2 (60.8%)    `tracker_place.rst`
-L2       lane     detailed placement      0.0       0.0        -0.2      not routed  n/a     2,830 of 4,943 um2 (57.2%)      `lane_trial.rst`
-T3       tracker  detailed placement      0.0       0.0        -0.2      not routed  n/a     59,766 of 98,247 um2 (60.8%)    `tracker_place.rst`
-=======  =======  ======================  ========  =========  ========  ==========  ======  ==============================  ============================
+===  =======  ======================  ========  ========  =========  ==========  =======  ============================  =============================
+Run  Level    Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC      Area                          Record
+===  =======  ======================  ========  ========  =========  ==========  =======  ============================  =============================
+L1   lane     detailed placement      0.0       0.0       -0.1       not routed  n/a      2,830 of 4,943 um2 (57.3%)    `lane_trial.rst`
+T1   tracker  detailed placement      0.0       0.0       -0.2       not routed  n/a      59,077 of 98,247 um2 (60.1%)  `tracker_area.rst` (64 paths)
+T2   tracker  detailed placement      0.0       0.0       -0.3       not routed  n/a      59,763 of 98,247 um2 (60.8%)  `tracker_place.rst`
+L2   lane     detailed placement      0.0       0.0       -0.2       not routed  n/a      2,830 of 4,943 um2 (57.2%)    `lane_trial.rst`
+T3   tracker  detailed placement      0.0       0.0       -0.2       not routed  n/a      59,766 of 98,247 um2 (60.8%)  `tracker_place.rst`
+L3   lane     GDS, ECO, SIGNOFF PASS  +73.9     0.0       +5.0       0           0        3,083 of 4,943 um2 (62.4%)    `lane_route.rst`
+T4   tracker  global route            -88.9     -9,020    -88.2      0           routing  58,302 of 98,247 um2 (59.3%)  `tracker_route.rst`
+===  =======  ======================  ========  ========  =========  ==========  =======  ============================  =============================
 
-L1 and T2 ran on the tree of commit 99c99f7, L2 and T3 on the tree of commit 7ba8513 (the lane's relock flag fix,
+L3 ran on the trees that `lane_route.rst` names (8cb2537 to fab2c53), T4 on the tree of commit 7a676ac with the
+departures that `tracker_route.rst` gives. L1 and T2 ran on the tree of commit 99c99f7, L2 and T3 on the tree of commit 7ba8513 (the lane's relock flag fix,
 synthesis without FSM recoding, and the scan-port budgets of the top). T1 ran at 64 tracked paths on a working tree between commits d28aa2d
 and 80b6a76 that was never committed as such, and is kept only to compare the cell count.
 
@@ -26,3 +30,7 @@ Other records:
 - `bench_integration.rst`: the first runs of the top-level bench against the integrated RTL, the bonding fault
   and the record queue depth.
 - `mutants.rst`: the sign-off tool's mutant runs at both levels and the tests added for the survivors.
+- `coverage.rst`: line and branch coverage at both levels and the tests added for it.
+- `scan_shift.rst`: the scan shift simulation's runs on the lane's netlists and its failing cases.
+- `figures.rst`: the hold-buffer, SLVT, utilization and flat timing scripts, their development runs and cases.
+- `signoff.csv`: the figures of the lane's sign-off run that the record check compares.

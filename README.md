@@ -8,72 +8,96 @@ reassembles tunneled packets for the 256-bit capture port and sends event record
 Gen 2x2 runs on the same lanes at half rate. The process is ASAP7 and the core clock is 1.0625 GHz (941.18 ps) at
 SS, 0.63 V, 100 C.
 
-![Top placed at 48 paths: eight lanes along the south edge, reassembly SRAMs and register files in the band above](runs/tracker_placed.png)
+![Top placed (run T4): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above, the process monitor keep-out beside the register files](runs/tracker_placed.png)
 
 ## Targets and results
 
-The design is **not signed off**: it is placed at both levels, with clock trees, routing and a whole `signoff run`
-still to come. Figures below come from the runs named in the last column. Each record in `runs/` names the commit whose
-tree it ran on: the placements ran on 7ba8513 (and earlier on 99c99f7), and the bench, mutant, early and reset checks on
-7ba8513 in a run of `.ci/run` from a clean clone, which CI repeats on every landing (it took about 20 minutes).
+The lane partition is **signed off**: `signoff run signoff/lane.toml` gave SIGNOFF PASS on run L3's routed layout
+(tree of commit fab2c53). The top is **not signed off**: run T4 took it through placement, the clock tree and global routing; its detailed routing had not finished when this was written, so the top has no routed database, GDS or whole sign-off run yet. Figures below come from the runs named in the
+last column; each record in `runs/` names the commit whose tree it ran on. The RTL is frozen at commit 7a676ac
+(below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed, lane | 941.18 ps, WNS of -47 ps or better | WNS 0.0 ps, worst endpoint +210 ps (ideal clocks, 5% derates, uncertainty, scan flops) | `runs/lane_trial.rst` |
-| Core clock at SS, placed, top | 941.18 ps, WNS of -47 ps or better | WNS 0.0 ps, worst endpoint +18.3 ps (ideal clocks, 5% derates, uncertainty, scan flops) | `runs/tracker_place.rst` |
-| Lane cells | 22,000 planned, 44,000 ceiling | 19,365 at first synthesis (19,374 on 7ba8513), 18,310 placed | `runs/lane_trial.rst` |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 75,050 at 48 paths (over the ceiling), 74,812 placed | `runs/tracker_area.rst`, `runs/tracker_place.rst` |
+| Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +73.9 ps, hold +5.0 ps over func and shift, SS, TT and FF (sign-off, extracted) | L3, `runs/lane_route.rst` |
+| Core clock at SS, top | 941.18 ps, slack not negative | after global routing, whose repairs were left out: setup WNS -88.9 ps (212 endpoints), hold -57.0 ps at FF (1,747) and -88.2 ps at SS (316), flow report on global-route parasitics | T4, `runs/tracker_route.rst` |
+| Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,161 routed | L3 |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,276 synthesized (sign-off's size check passes), 54,569 placed | `runs/tracker_area.rst`, T4 |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
-| Capture at line rate, 28-byte packets | no reassembly abort | 0 aborts, 802 beats per 1,000 cycles | bench `+test=capture_rate` |
-| Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 57.2% placed | `runs/lane_trial.rst` |
-| Lane row channels | at most 12 um | 10.044 um | `runs/tracker_place.rst` |
-| SLVT share | at most 35% per level | lane 15.2%, top 5.2% | `runs/lane_trial.rst`, `runs/tracker_place.rst` |
-| Mutants caught, lane | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | CI on 7ba8513, `runs/mutants.rst` |
-| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | CI on 7ba8513, `runs/mutants.rst` |
+| Capture at line rate, 28-byte packets | no reassembly abort | 0 aborts, 803 beats per 1,000 cycles | bench `+test=capture_rate` |
+| Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 56.3% placed, 62.4% routed (tree, hold buffers, repairs) | L3 |
+| Lane row channels | at most 12 um | 10.044 um | T4 |
+| `lane_rclk` tree | skew 80 ps, insertion 350 ps | 203.0 to 269.0 ps at SS (66.0 ps apart) | L3 |
+| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 181.2 to 241.3 ps; top: 296.5 ps (lane pins) to 727.1 ps at SS after the tree, mean 644.8 ps at the top's flops: insertion and skew missed | L3, T4 |
+| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | -96.6, -81.1, -84.7 and -76.1 ps at the SRAMs, -53.5 and -55.9 ps at the register files (SS after the tree, placement parasitics; estimates): four of six within 15 ps | T4 |
+| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.15%; top 7.29% after the tree | L3, T4 |
+| SLVT share | at most 35% per level | lane 14.0%; top 7.3% | L3, T4 |
+| Static IR drop | 1% in a lane, 2% at the top | lane 0.23% (sign-off, fed over its M6 pins, at 3.88 mW); top not measured yet (feed points under the bumps in `signoff/tracker_power.toml`) | L3, T4 |
+| Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L3, T4 |
+| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on the final netlist; top: running on the global-route netlist when this was written | L3, T4, `runs/scan_shift.rst` |
+| Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on d456189, `runs/coverage.rst` |
+| Mutants caught, lane | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on d456189, `runs/mutants.rst` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on d456189, `runs/mutants.rst` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh` |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
-Not yet measured, because the clock trees are not built: skew and insertion delay, the scheduled offsets, hold at FF
-with a built tree, hold-buffer area, routing, static IR drop, DRC, LVS, power. Coverage is measured from the RTL freeze
-on.
+Not measured yet: the top's routed timing, DRC, LVS, power and drop, flat timing across the hierarchy (`scripts/flat_timing.sh` has run only on development sets), and `make signoff` from a clean checkout. Figures of the top rest in part on the memories' typical-only views and are estimates.
 
 ## Closed and open
 
 Closed:
-- the specification, interface and review table (`doc/`), with the protocol models (`formal/`) run before the state
-  pipeline RTL and their counterexamples kept as cases (`tests/cases/model_*`);
-- the RTL of both levels at full size, the reference model, the top-level bench (twelve runs, about 12 s) and the lane
-  bench (five runs, under 1 s);
-- constraints for `func` and `shift` at both levels, the flow through placement of both levels with scan replacement,
-  floorplan, keep-out, power grid, and the lane's abstract and timing views for the top;
-- the floorplan and scan check (`scripts/check_floorplan.tcl`) and the four-state reset check (`scripts/xcheck.sh`),
-  each seen to fail on a bad input.
+- the specification, interface and review table (`doc/`), with the protocol models (`formal/`) and their
+  counterexamples kept as cases (`tests/cases/model_*`);
+- the RTL of both levels at full size, frozen at commit 7a676ac: every later RTL change must carry its reason from a
+  report, a review or a failing test. The last changes were the top's area pass (ring header queues, one-hot
+  reassembly reads, the extractor reading its next word off the lane bus; `runs/tracker_area.rst`) and the top's
+  scan ports widened to 136 bits for 40 chains of its own;
+- the reference model, the top-level bench (twelve runs, about 15 s) and the lane bench (five runs), with coverage
+  in CI;
+- constraints for `func` and `shift` at both levels, and the flow from RTL to GDS at both levels: scan swap,
+  chains stitched by placement and reordered by clock arrival after the tree, clock trees with the memory clocks on
+  their own buffers, routing, a scripted ECO on the routed lane, final report and GDS;
+- the lane partition: routed, ECO'd and signed off (SIGNOFF PASS, run L3);
+- the project's own checks, each seen to fail on a bad input: the floorplan and scan check, the four-state reset
+  check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing.
 
-Open (each with its figure in `signoff/pending` where the sign-off command judges it):
-- the top is over its cell ceiling (75,050 cells against 54,000 in the synthesized netlist);
-- scan chains are not stitched yet (flops are replaced, synchronizers are left out and listed), and the top's shift
-  mode leaves 632 endpoints untimed until the lane has a shift-mode timing view;
-- clock trees, routing, GDS, the whole sign-off run in both modes, flat timing across the hierarchy, coverage, the
-  offset and hold-buffer reports and static IR drop;
-- capture runs below line rate for some single-fragment packet sizes above 32 bytes (36, 52 to 60, 68 to 92 and from
-  112 bytes), and a tunneled packet of more than eight fragments is never captured (see the specification).
+Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
+- the top: detailed routing, GDS and a whole `signoff run` in both modes; its setup and hold misses after global
+  routing (above), which need the flow's repairs at global routing to converge or an ECO on the routed top;
+- the top's clock tree: 727 ps of insertion against 600, and the top's flops spread over about 400 ps, because the
+  builder delays the top's branches by the lanes' insertion; the plan's trunk with the bonders on their lane's tap
+  is not built;
+- the memory clock offsets of the register files (-54 and -56 ps against -80 ps);
+- `cap_tready` drives the capture output's clock gate enable straight from the pin, which missed setup by 63 ps
+  after the tree;
+- flat timing on the routed design, and a run of `make signoff` from a clean checkout (the target exists);
+- the top's macros were moved onto the routing tracks on the tree's database in run T4; the flow now does it at the
+  floorplan;
+- capture runs below line rate for some single-fragment packet sizes above 32 bytes, a tunneled packet of more
+  than eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see
+  the specification).
 
 ## Building and testing
 
 The project needs the installed sign-off command `signoff` (its checks are the project's sign-off), OpenROAD-flow-scripts
-in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog and, for `make model` only, Rumur (Debian
-package `rumur`). `build/` holds every product; it may be a link to a cache folder.
+in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and, for `make
+model` only, Rumur (Debian package `rumur`). `build/` holds every product; it may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command run by CI: `signoff run --only lock,design,bench,mutants` at both levels, the lane flow through global placement with `signoff run --early`, the floorplan and scan check, the four-state reset check, the lane's views, the top's synthesis and `signoff run --early` on its netlist |
+| `make test` | the test command run by CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with `signoff run --early`, the floorplan and scan check, the four-state reset check, the failing cases of the figure and flat timing scripts, the top's synthesis and `signoff run --early` on its netlist |
+| `make lane-synth` ... `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages to GDS, the routed ECO and the views for the top |
+| `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final` | the top's stages to GDS, on the lane's views |
+| `make signoff` | both levels to GDS, then `signoff run` at both levels, the figure scripts, the scan shift simulations, flat timing, the floorplan check and the four-state check, each with its log under `build/signoff/release` |
 | `make model` | both Murphi models (outside CI) |
-| `make lane-synth`, `lane-floorplan`, `lane-gpl`, `lane-place`, `lane-views` | the lane's stages |
-| `make tracker-synth`, `tracker-floorplan`, `tracker-gpl`, `tracker-place` | the top's stages, on the lane's views |
 
-Each stage keeps a hash of its inputs' contents and reruns only when they change.
+Each stage keeps a hash of its inputs' contents and reruns only when they change. The project's own scripts:
+`scripts/check_floorplan.tcl` (floorplan and scan targets), `scripts/xcheck.sh` (four-state reset check),
+`scripts/scan_shift.sh` (scan shift simulation), `scripts/level_figures.tcl` (hold buffers, SLVT, utilization),
+`scripts/flat_timing.sh` (flat timing, clock skew and insertion, memory clock offsets), `scripts/bump_sources.tcl`
+(the supply feed points under the bumps, generating `signoff/tracker_power.toml`).
 
 ## Layout
 
