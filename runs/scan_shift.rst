@@ -83,12 +83,32 @@ Case                    Broken input                                        Verd
 ``scan_stopped_clock``  CLK of chain 10's flop 50 tied low                  x on scan_out[10] in the four-state run
 ======================  ==================================================  ========================================
 
+Runs on the lane's final netlist and the top's global-route netlist
+--------------------------------------------------------------------
+
+On the lane's ``6_final.v`` after the routed ECO of run L3 (``runs/lane_route.rst``) with its reordered chain
+file, all 12 chains pass (3,965 flops, 414 clocks, 75 s).
+
+At the top, run T4 has no routed netlist yet. The netlist was written from its global-route database
+(``write_verilog`` of ``5_1_grt.odb``, fill, tap and decap cells left out) and run with
+``SCAN_SHIFT_NETLIST`` pointing at it and the lane's final netlist in each lane instance, 136 chains and 15,689 of
+the top's own scan flops (14 minutes)::
+
+    FAIL chain 105 scan_in[105] -> scan_out[105] core_clk: length 392 (chain file 392, netlist path 392 flops),
+         polarity true (inversions 392, inverters 0, buffers 202); runs disagree: [[(392, 0)], [(392, 0)], [(391, 0)]]
+    135 passed, 1 failed
+
+The two Verilator runs shift chain 105 in 392 clocks, as the chain file says; the four-state Icarus run shifts it
+in 391, so one flop of that chain takes its neighbour's new value in the same edge there. The cause is not
+diagnosed yet; a zero-delay race between two flops of the chain whose clock edges reach them through different
+numbers of cells in the platform's models is the first thing to test. It stands as a miss of the top.
+
 Limits
 ------
 
 - The simulation is zero-delay: it checks the connection, order and polarity of the chains and the shift-mode
   clocking, not shift timing, which the shift-mode constraints leave to static timing.
-- The routed lane netlist (``6_final.v``) and the placed top netlist did not exist yet for these runs; the
-  script's defaults point at the final netlists.
+- The first runs above were made before the routed lane netlist existed; the later runs are on the lane's final
+  netlist and on the top's global-route netlist. The script's defaults point at the final netlists.
 - The lane's own flop coverage (scan flops on a chain, plain flops listed) is checked by the lane's run only; the
   top's run checks the top's own flops and follows the lane chains through the lane netlist.

@@ -36,7 +36,7 @@ last column; each record in `runs/` names the commit whose tree it ran on. The R
 | SLVT share | at most 35% per level | lane 14.0%; top 7.3% | L3, T4 |
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.23% (sign-off, fed over its M6 pins, at 3.88 mW); top not measured yet (feed points under the bumps in `signoff/tracker_power.toml`) | L3, T4 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L3, T4 |
-| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on the final netlist; top: running on the global-route netlist when this was written | L3, T4, `runs/scan_shift.rst` |
+| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on the final netlist; top (global-route netlist of T4, lanes as their final netlist): 135 of 136 pass, chain 105 shifts one clock short in the four-state run only | L3, T4, `runs/scan_shift.rst` |
 | Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on d456189, `runs/coverage.rst` |
 | Mutants caught, lane | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on d456189, `runs/mutants.rst` |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on d456189, `runs/mutants.rst` |
@@ -70,6 +70,8 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   builder delays the top's branches by the lanes' insertion; the plan's trunk with the bonders on their lane's tap
   is not built;
 - the memory clock offsets of the register files (-54 and -56 ps against -80 ps);
+- the top's scan chain 105, which the four-state shift simulation shifts in 391 clocks instead of 392 (the
+  two-state runs agree with the chain file); not diagnosed;
 - `cap_tready` drives the capture output's clock gate enable straight from the pin, which missed setup by 63 ps
   after the tree;
 - flat timing on the routed design, and a run of `make signoff` from a clean checkout (the target exists);
