@@ -56,9 +56,10 @@ Closed:
   scan ports widened to 136 bits for 40 chains of its own;
 - the reference model, the top-level bench (twelve runs, about 15 s) and the lane bench (five runs), with coverage
   in CI;
-- constraints for `func` and `shift` at both levels, and the flow from RTL to GDS at both levels: scan swap,
-  chains stitched by placement and reordered by clock arrival after the tree, clock trees with the memory clocks on
-  their own buffers, routing, a scripted ECO on the routed lane, final report and GDS;
+- constraints for `func` and `shift` at both levels, and the flow from RTL to GDS (scan swap, chains stitched by
+  placement and reordered by clock arrival after the tree, clock trees with the memory clocks on their own buffers,
+  routing, a scripted ECO on the routed lane, final report and GDS), run to GDS at the lane and, so far, to global
+  routing at the top;
 - the lane partition: routed, ECO'd and signed off (SIGNOFF PASS, run L3);
 - the project's own checks, each seen to fail on a bad input: the floorplan and scan check, the four-state reset
   check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing.
@@ -66,9 +67,9 @@ Closed:
 Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
 - the top: detailed routing, GDS and a whole `signoff run` in both modes; its setup and hold misses after global
   routing (above), which need the flow's repairs at global routing to converge or an ECO on the routed top;
-- the top's clock tree: 727 ps of insertion against 600, and the top's flops spread over about 400 ps, because the
-  builder delays the top's branches by the lanes' insertion; the plan's trunk with the bonders on their lane's tap
-  is not built;
+- the top's clock tree: 727 ps of insertion against 600, with the sinks from 296.5 ps (the lane pins) to 727.1 ps,
+  because the builder delays the top's branches by the lanes' insertion; the plan's trunk with the bonders on their
+  lane's tap is not built;
 - the memory clock offsets of the register files (-54 and -56 ps against -80 ps);
 - the top's scan chain 105, which the four-state shift simulation shifts in 391 clocks instead of 392 (the
   two-state runs agree with the chain file); not diagnosed;
@@ -80,6 +81,13 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
 - capture runs below line rate for some single-fragment packet sizes above 32 bytes, a tunneled packet of more
   than eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see
   the specification).
+
+Known weaknesses of the checks: the top bench judges no output in the first 8 cycles, so that gate-level runs from
+random states pass, and it waits 100 cycles after a relock before judging lane status; `config_traffic` fails with
+seeds other than the default because the bench's order search gives up (`runs/bench_integration.rst`); the scan
+shift simulation is zero-delay; the flat timing script joins boundary parasitics by its own SPEF step, tried only on
+estimated parasitics (`runs/figures.rst`). The top's hold margin of 10 ps put hold buffers on most scan hops
+(8,362 of its 11,306 hold buffers feed scan inputs), where the lane's 6 ps put them on fewer.
 
 ## Building and testing
 
