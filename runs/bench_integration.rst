@@ -41,3 +41,16 @@ was kept until the first block of the new lock cleared it. The interface require
 clears the flag in the cycle its lock level falls (commit 8a32991), and both benches pass with the change. The top
 bench still waits 100 cycles after a relock before it judges the lane status, so it does not yet check that window
 cycle by cycle.
+
+After the top's area pass (RTL of commit 7a676ac, bench of commit fab2c53 with the order search capped at 2,000,000
+steps) the same seeds were run again by hand::
+
+    +test=config_traffic +seed=2   BENCH FAIL 1 final reads differ: address 0200 (op 3) reads b99c7d75, expected b99c7d76
+    +test=config_traffic +seed=4   BENCH FAIL 1 final reads differ: address 0200 (op 3) reads 9b546317, expected 9b546318
+    +test=config_traffic +seed=5   BENCH FAIL 1 final reads differ: address 0200 (op 3) reads 1651edb8, expected 1651edb9
+    +test=config_traffic +seed=7   BENCH FAIL ... no order of the 80 live accesses fits the outputs (search stopped after 2000000 steps)
+
+Seeds 2, 4 and 5 now end in a concrete mismatch: the final read-back of path 0's credit word is one below the
+model's. Whether the design loses one update on a path-state access that meets a packet on the same path, or the
+bench's model counts one too many, is not diagnosed. It stands as an open miss: the default seed, which the
+sign-off runs use, passes.

@@ -84,7 +84,9 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
 
 Known weaknesses of the checks: the top bench judges no output in the first 8 cycles, so that gate-level runs from
 random states pass, and it waits 100 cycles after a relock before judging lane status; `config_traffic` fails with
-seeds other than the default because the bench's order search gives up (`runs/bench_integration.rst`); the scan
+seeds 2, 4 and 5, each with path 0's credit word read back one below the model's at the end, and with seed 7 where
+the bench's order search gives up; the design or the model is at fault there, not yet diagnosed
+(`runs/bench_integration.rst`); the scan
 shift simulation is zero-delay; the flat timing script joins boundary parasitics by its own SPEF step, tried only on
 estimated parasitics (`runs/figures.rst`). The top's hold margin of 10 ps put hold buffers on most scan hops
 (8,362 of its 11,306 hold buffers feed scan inputs), where the lane's 6 ps put them on fewer.
