@@ -54,3 +54,6 @@ Seeds 2, 4 and 5 now end in a concrete mismatch: the final read-back of path 0's
 model's. Whether the design loses one update on a path-state access that meets a packet on the same path, or the
 bench's model counts one too many, is not diagnosed. It stands as an open miss: the default seed, which the
 sign-off runs use, passes.
+
+The same bench on the RTL from before the area pass (commit 3512fc1) gives the same credit-word mismatch for seeds
+2 and 4 (seed 1 passes; seeds 5 and 7 stop in the order search), so the area pass did not bring it in.
