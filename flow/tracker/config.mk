@@ -75,7 +75,9 @@ export SCAN_ORDER_BIN_PS = 8
 export SCAN_PIN_EDGE = north
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# As in the lane: with 10 ps, run T4's tree stage put a hold buffer on most scan hops (4 to 10 ps after the chain
+# reorder), 11,306 buffers in all
+export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
 
@@ -96,6 +98,9 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_TAPS = memories
 
 # Routing, final report and GDS
+# In run T4 the repairs after global routing did not converge and were stopped; the tree stage's repairs stand,
+# and the routed result is judged by sign-off
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
