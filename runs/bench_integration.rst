@@ -57,3 +57,87 @@ sign-off runs use, passes.
 
 The same bench on the RTL from before the area pass (commit 3512fc1) gives the same credit-word mismatch for seeds
 2 and 4 (seed 1 passes; seeds 5 and 7 stop in the order search), so the area pass did not bring it in.
+
+The credit-word mismatch of ``config_traffic``: the bench's order search
+------------------------------------------------------------------------
+
+Diagnosis of the mismatch above on the RTL of commit 7a676ac (unchanged at commit aa8e71d), built with Verilator
+5.046 as the bench group builds it (``--binary --timing``). Path 0's credit word was traced in the state
+pipeline's update cycle (``credit_old`` and ``credit_new`` of ``u_state_pipeline`` for every slot on path 0) and,
+next to it, in the bench's replay of the order that its search chose. The trace was a copy of the bench kept out
+of the tree. Cycles are the bench's ``cycle`` count. The grant cycle is three cycles before the update cycle
+(arbiter, slot register, match cycle).
+
+Seed 2. Path 0 has credit check clear at that point (tag ``0x00028123``), so no record carries C.consumed.
+
+=====  ===========================================================  ============  ============
+Cycle  State pipeline, update cycle of path 0                       C (design)    C (model)
+=====  ===========================================================  ============  ============
+2089   data fragment, sequence ``0xCB4`` (stream 0 header 241)      ``B7AF65D9``  ``B7AF65D9``
+2103   path-state write ``0x0200`` of ``B29C7D3B`` (tag ``0x6F``)
+       accepted at the pins; data fragment ``0xCB5`` (header 244)
+       granted in the same cycle
+2106   data fragment ``0xCB5``: consumed ``0x5D9`` to ``0x5DA``     ``B7AF65DA``
+2111   the write (granted in cycle 2108)                            ``B29C7D3B``
+2114   response of the write
+2120   data fragment ``0xCB7`` (header 246)                         ``B29C7D3C``  ``B29C7D3D``
+2123   data fragment ``0xCB8`` (header 247)                         ``B29C7D3D``  ``B29C7D3E``
+=====  ===========================================================  ============  ============
+
+The search placed the write before header 243, ahead of fragment ``0xCB5``, so the model applied ``B29C7D3B``
+and then counted ``0xCB5`` on top of it (``B29C7D3C``). The design granted ``0xCB5`` five cycles before the write
+and the write overwrote its increment. From there the two stay one apart in C.consumed to the final read,
+``B99C7D75`` against ``B99C7D76``. The next access to path 0's credit word after the write is the final
+read-back; no trigger record, capture record or live response between them depends on which side of the
+write ``0xCB5`` fell, so the search took the first place that fits, and that place is not the design's.
+
+Seeds 4 and 5 have the same cause. Seed 4: the write of ``9B44B2EC`` (accepted at the pins in cycle 2228,
+granted in 2233) follows fragment ``0x3AA`` (granted in 2226); the search put it before that fragment and placed
+the later live read of ``9B5202F0`` one fragment early to match, so that read did not tell the two orders apart
+either. Seed 5: the write of ``163E1D84`` (accepted in 2128, granted in 2133) follows the grant of ``0x4E9``
+(granted in 2128) and fragment ``0x42B`` (granted in 2130); the search put it before both, and the grant's
+record reads limit ``0x4E9`` in both orders.
+
+Which side is wrong. *Hartberg-TRK tracker interface*, *Where requests meet*, *Path-state access and packets on
+one path*: a path-state write takes one slot, granted ahead of any queued header; it is seen by every header
+granted after it; the order is free among the headers that arrive around the time of the request; and the
+result equals the state after some prefix of the packets on the path. In all three runs the headers at issue
+were granted between two cycles before and two cycles after the request was accepted at the pins, and all
+before the write's own slot. The design's final word is the state after the prefix that ends with them, so it
+meets that paragraph. The bench's model broke it: it accepted an order that the outputs seen during the run
+allow and never checked that order against the final read-back. The RTL is not changed.
+
+The paragraph decides this case. It does not bound "around the time of the request", nor say at which port a
+header "arrives". The bench reads it as the headers whose stream word reached the PHY from 300 cycles before the
+request was accepted (``SETTLE_CYCLES``) to the cycle of its response.
+
+Bench change (``tb/tracker_tb.sv``, ``run_scorer``): an order of a stream's live accesses fits only if, after
+the stream's last header, the model also gives the final read-back of the credit and sequence words of the
+paths whose tag names that stream both when the stream's scoring starts and after its last header
+(``final_state_fits``). A miss there sends the search back to the earlier accesses, like any other miss, and the
+reason is given when no order fits. Live tag writes keep a path on its stream in every run, so no later
+stream changes those words.
+
+Runs on the RTL of commit 7a676ac, ``+test=config_traffic`` with the seeds named, before and after the change:
+
+========================  ====================================================  ===============================
+Seeds                     Before (bench of commit aa8e71d)                      After (this change)
+========================  ====================================================  ===============================
+1, 3, 6, 8, 11, 12        pass                                                  pass
+2, 4, 5                   path 0's credit word read back one below the model    pass (6.2, 7.5 and 46.1 s)
+7, 9, 10                  the order search stops after 2,000,000 steps          the same
+========================  ====================================================  ===============================
+
+The twelve default runs with the change all pass in 17.8 s together (runs only, after a build of about 90 s),
+with ``packets_per_kcycle`` 1000, ``line_rate_drops`` 0 and ``capture_beats_per_kcycle`` 803.
+
+That the change does not hide a lost update was tried on one design fault made for the purpose in a copy of
+``state_pipeline.sv`` outside the tree: ``forward_recent`` cleared for configuration slots, so a path-state read
+right behind a header on the same path takes the word from before that header and the next header loses one
+update. With both benches, ``config_traffic`` seeds 1, 4 and 5 fail (no order of the live accesses fits the
+outputs); seeds 2, 3 and 6 give outputs identical to those of the unchanged RTL, so the fault is not reached
+there. The fault is not kept as a case: the top bench has no way to swap a design file.
+
+Still open: seeds 7, 9 and 10 stop in the order search at its 2,000,000-step cap, before and after the change,
+so whether an order fits them is not known. A run of the same search capped at 40,000,000 steps was killed by
+signal 9 after 240 to 285 s on each of the three seeds, with no result.

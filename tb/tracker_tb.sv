@@ -886,6 +886,8 @@ module tracker_tb;
     longint offered_total;
     int deepest;
     string deepest_reason;
+    // path-state reads of the final read-back, which also fix the order of the last live accesses
+    config_op final_state_reads[$];
     string error;
     string notes[$];
 
@@ -970,6 +972,30 @@ module tracker_tb;
       return model.access(entry.request) == entry.response;
     endfunction
 
+    // The interface leaves free the order of a path-state access among the headers that arrive around its
+    // request, and often no output before the final read-back tells the orders apart (a credit write followed
+    // by data fragments on a path without credit check changes only C.consumed, which no record carries). So
+    // an order fits only if it also gives the final read-back of the path-state words of this stream's paths:
+    // those whose tag names the stream when its scoring starts and after its last header. Live tag writes
+    // keep a path on its stream in every run, so no later stream changes these words.
+    function bit final_state_fits(int s, tracker_model start, tracker_model model);
+      int path;
+      logic [63:0] expected;
+      foreach (final_state_reads[i]) begin
+        path = int'(final_state_reads[i].request[39:32]);
+        if (start.tag[path][12:11] != 2'(s) || model.tag[path][12:11] != 2'(s))
+          continue;
+        expected = model.access(final_state_reads[i].request);
+        if (expected != final_state_reads[i].response) begin
+          board.fail($sformatf("final read of address %04h gives %08h, the model %08h after this order",
+                               final_state_reads[i].request[47:32], final_state_reads[i].response[31:0],
+                               expected[31:0]));
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     // Places each live request of one stream among that stream's headers so that every output matches
     function bit search(int s, tracker_model start, header_record headers[$], config_op ops[$],
                                   output int chosen[$]);
@@ -1007,8 +1033,13 @@ module tracker_tb;
         if (level == ops.size()) begin
           trial = frame.state.copy();
           board.failed = 0;
-          if (advance(trial, headers, frame.cursor, headers.size()) && board.stream_complete(s, trial))
+          if (advance(trial, headers, frame.cursor, headers.size()) && board.stream_complete(s, trial) &&
+              final_state_fits(s, start, trial))
             return 1;
+          if (level >= deepest) begin
+            deepest = level;
+            deepest_reason = $sformatf("after the last live access: %s", board.reason);
+          end
           void'(frames.pop_back());
           level--;
           continue;
@@ -1224,6 +1255,11 @@ module tracker_tb;
             final_ops.push_back(entry);
         endcase
       end
+
+      final_state_reads.delete();
+      foreach (final_ops[i])
+        if (final_ops[i].request[63:62] == OP_STATE_READ)
+          final_state_reads.push_back(final_ops[i]);
 
       // each stream against the model
       for (int s = 0; s < STREAMS; s++) begin
