@@ -1,16 +1,18 @@
-# ECO on a routed level: slew and capacitance on extracted parasitics, and hold in shift mode
+# ECO on a routed level: slew and capacitance on extracted parasitics, and hold at SS and FF
 #
-# Sign-off's shift mode times the scan inputs against the mean scan_clk arrival with a minimum delay of 0 ps. The
-# flow times the functional mode, where a level's scan inputs carry no delay, so the hops from the scan input pins
-# to the first flops are never repaired; in the lane they missed hold by up to 83 ps at SS (the first sign-off run
-# of run L3). This stage loads the routed and filled database with the level's shift constraints, repairs hold at
-# SS and FF with every existing cell held in place, and routes the changed nets again. Before that, with the
-# final report's extracted parasitics read at both corners, it repairs the slew limits that the routed wires break
-# (59 pins at SS in that sign-off run, up to 368 ps against the cells' 320 ps). It writes the database back as
-# 6_1_fill.odb, from which the final report and the GDS are made again; the stage starts from the router's
-# database each time, so it gives the same result when it runs again.
+# The stage loads the routed and filled database with the constraints that ECO_SDC names (a file in the results
+# folder), reads the final report's extracted parasitics at both corners, repairs the slew and capacitance limits that
+# the routed wires break, then hold at SS and FF with every existing cell held in place, and routes the changed nets
+# again. It writes the database back as 6_1_fill.odb, from which the final report and the GDS are made again; the
+# stage starts from the router's database each time, so it gives the same result when it runs again.
 #
-# ECO_SDC is the shift constraints' copy in the results folder.
+# Lane (make lane-eco): ECO_SDC is the shift constraints. Sign-off's shift mode times the scan inputs against the mean
+# scan_clk arrival with a minimum delay of 0 ps, while the flow times the functional mode; in the lane these hops
+# missed hold by up to 83 ps at SS in the first sign-off run of run L3, and 59 pins broke the cells' 320 ps slew on
+# extracted parasitics (up to 368 ps).
+# Top (make tracker-eco): ECO_SDC is the flow's constraints of the routed database (functional, with scan_en free and
+# the scan ports at their chain's clock). The top repairs nothing after global routing, so hold on routed wires is
+# repaired here.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The tree is built: port delays count from the mean clock arrival at the registers
 set ::clock_tree_built 1
