@@ -17,7 +17,8 @@ names made from the RVT file), ``scripts/scan_shift_cells.sv`` for the flops and
 platform's own models of every cell in Icarus, and ``rtl/macros`` for the memories. The platform's flop models are
 built on sequential UDP tables, and under Verilator 5.046 a bit written into ``SI`` of a chain of three SDFHx1 flops
 on one clock came out of the last ``QN`` on the same edge, so the Verilator runs use the project's models, written
-from the cells' Liberty functions. The Icarus run, with the platform's models, gives the same verdicts.
+from the cells' Liberty functions. The Icarus run, with the platform's models, gave the same verdicts on these netlists; at the top it
+later met a zero-delay race between two flops' clock paths, which the last section traces.
 
 Runs
 ----
@@ -101,7 +102,8 @@ the top's own scan flops (14 minutes)::
 The two Verilator runs shift chain 105 in 392 clocks, as the chain file says; the four-state Icarus run shifts it
 in 391, so one flop of that chain takes its neighbour's new value in the same edge there. The cause is not
 diagnosed yet; a zero-delay race between two flops of the chain whose clock edges reach them through different
-numbers of cells in the platform's models is the first thing to test. It stands as a miss of the top.
+numbers of cells in the platform's models is the first thing to test. The last section gives the cause, a zero-delay race of the simulation and not a fault of the netlist, and the
+change that removed it.
 
 Limits
 ------
@@ -112,3 +114,58 @@ Limits
   netlist and on the top's global-route netlist. The script's defaults point at the final netlists.
 - The lane's own flop coverage (scan flops on a chain, plain flops listed) is checked by the lane's run only; the
   top's run checks the top's own flops and follows the lane chains through the lane netlist.
+
+Chain 105 at the top: a race of the zero-delay models, and the clock-to-output delay
+------------------------------------------------------------------------------------
+
+Working tree over commit aa8e71d for the runs of the top and the lane, over db64ba5 for the failure cases (the
+commits between touch no file of the scan check), Verilator 5.046 (``-j 3``), Icarus Verilog 13.0, OpenROAD 26Q2; the top's
+netlist written from run T4's ``5_1_grt.odb`` as above, the lane's ``6_final.v`` of run L3.
+
+Cause. The Icarus run was repeated with each flop of chain 105 sampled beside ``scan_out``. The flops at positions
+0 to 285 from ``scan_in`` shift one position a clock; flop 286, ``g_stream[0].u_reassembly.fragment_queue[50]$_DFF_P_``, shows the same bit as
+flop 285, ``g_stream[0].u_front.u_extractor.held_time[38]$_DFF_P_``, on the same clock: it takes its neighbour's
+new value on the edge that writes it. The samples of ``scan_out`` in that run were the same as in the failing run.
+Flop 285's ``QN`` drives flop 286's ``SI`` with no cell between. From the root multiplexer ``_88274_`` (AO21x1) the
+clock reaches flop 285 through 12 cells (``clkbuf_0_clk``, ``clkbuf_1_0_0_clk``, ``clkbuf_2_0_0_clk``,
+``delaybuf_60_core_clk``, ``clkbuf_leaf_49_clk``, ``delaybuf_49_core_clk``, ``delaybuf_50_core_clk``, the clock
+gate ``g_stream[0].u_front.u_extractor.u_word_gate.u_icg`` and three ``held_clk`` buffers) and flop 286 through
+18 (``clkbuf_0_clk``, ``clkbuf_1_0_0_clk``, ``delaybuf_61`` to ``delaybuf_67_core_clk``, ``clkbuf_2_1_0_clk``,
+``delaybuf_41`` to ``delaybuf_39_core_clk``, ``clkbuf_leaf_12_clk``, the clock gate
+``g_stream[0].u_reassembly.g_fragment_slot[2].u_gate.u_icg`` and two ``slot_clk`` buffers). Every cell model is
+zero-delay, so in Icarus the edge reaches flop 286 six cells later in the same time step, after flop 285's ``QN``
+has changed. The Verilator models write their state with nonblocking assignments and have no such race.
+
+Static timing does not see the hop as hold-critical. In OpenROAD on the same database (placement-estimated
+parasitics, FF corner, hold check with the shift and the function constraints) the clock reaches flop 285 at
+416.7 ps (shift; 383.4 ps function) and flop 286 at 410.7 ps (372.4 ps), the data reaches ``SI`` 80.7 ps after
+flop 285's clock, and the hold slack is 99.0 ps in both modes. The chain order (falling clock arrival after the
+tree) puts the later-clocked flop first, as it should: flop 286's path has more cells, each with a shorter delay.
+This is a simulation artefact, not a netlist fault.
+
+Change. In the Icarus run the copies of the platform's sequential models drive ``Q`` and ``QN`` of every flop and
+latch 10 ps after the clock edge (``SCAN_SHIFT_CLOCK_TO_Q_PS``, default 10; clock gate outputs stay zero-delay),
+so every edge has reached every flop before any flop output moves. The script fails if the number of changed
+outputs differs from the number of flop and latch models. The same models serve both levels.
+
+=========================================  ===========================  ======================================
+Run                                        Result                       Time (Verilator build, Icarus all)
+=========================================  ===========================  ======================================
+top, ``5_1_grt.odb`` netlist, 136 chains   136 pass, chain 105 in 392   332 s, 491 s
+lane, ``6_final.v``, 12 chains             12 pass                      39 s, 29 s
+=========================================  ===========================  ======================================
+
+Two new cases of ``tests/scan_shift_fails.sh`` put chain 8's flop 98 of the lane behind six more zero-delay
+``BUFx2`` cells than flop 97, which drives its ``SI`` directly, the shape of the chain 105 hop.
+``scan_deep_clock`` must pass with the 10 ps clock-to-output delay; ``scan_deep_clock_race`` runs the same copy
+with the delay at 0 and must fail with the four-state run one clock short. The test now also accepts cases that
+must pass (``outcome pass``) and cases that set the check's environment (``clock-to-q``). On the lane's
+``6_final.v`` all seven cases gave the expected verdict (7 passed, 0 failed, 8 minutes): ``scan_deep_clock`` 12 of
+12 chains pass; ``scan_deep_clock_race`` fails chain 8 with ``runs disagree: [[(327, 1)], [(327, 1)], [(326, 1)]]``;
+the five earlier cases fail as in the table above, ``scan_stopped_clock`` still with an unknown value on
+``scan_out[10]`` in the four-state run.
+
+The delay changes only the order of events within a time step: a flop whose clock does not toggle still shows x
+(``scan_stopped_clock``), and a wrong connection or order still changes the length or the polarity. What it
+removes, a flop that samples after its neighbour has changed, is a hold question, left to the hold checks of the
+shift mode as before.

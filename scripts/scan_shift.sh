@@ -19,6 +19,7 @@
 #   SCAN_SHIFT_LANE_NETLIST  at the top, the lane's netlist (build/flow/lane/results/asap7/lane/base/6_final.v)
 #   SCAN_SHIFT_LANE_CHAINS   at the top, the lane's chains  (build/flow/lane/reports/asap7/lane/base/scan_chains.txt)
 #   SCAN_SHIFT_WORK          work folder                    (build/scan_shift/LEVEL)
+#   SCAN_SHIFT_CLOCK_TO_Q_PS in the Icarus run, the delay from a flop's or latch's clock edge to its output (10 ps)
 #
 # Runs: two Verilator runs (two-state, random initial state from two seeds) and one Icarus run (four-state, so an
 # unknown value shows as x); SCAN_SHIFT_FOUR_STATE=0 leaves the Icarus run out.
@@ -26,6 +27,16 @@
 # Cell models: the platform's Verilog for the combinational cells (copied under the work folder, with the LVT and
 # SLVT names made from the RVT files); for the flops and clock gates, scripts/scan_shift_cells.sv in Verilator and
 # the platform's own models in Icarus; rtl/macros for the memories.
+#
+# Race-free shifting: every cell model is zero-delay, so the clock edge reaches each flop after as many simulation
+# steps as the clock path has cells (buffers, clock gates, the root multiplexer). In the platform's models a flop
+# whose clock path holds several cells more than its neighbour's on the chain samples its SI after the neighbour's
+# QN has already changed on the same edge, and the chain shifts one clock short (the top's chain 105 in run T4:
+# 12 cells to the launching flop's CLK, 18 to the capturing flop's, with no cell between QN and SI). Real clock skew
+# between neighbours is judged by static timing (the hold checks of the shift mode), not here. The Verilator models
+# write their state with nonblocking assignments and have no such race; in the Icarus run the copies of the
+# platform's sequential models drive Q and QN SCAN_SHIFT_CLOCK_TO_Q_PS after the edge, so that every clock edge has
+# reached every flop before any flop output moves. 0 gives the platform's zero-delay outputs.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -54,8 +65,15 @@ excluded=${SCAN_SHIFT_EXCLUDED:-$reports/scan_excluded.txt}
 lane_netlist=${SCAN_SHIFT_LANE_NETLIST:-$lane_base/6_final.v}
 lane_chains=${SCAN_SHIFT_LANE_CHAINS:-$lane_reports/scan_chains.txt}
 work=${SCAN_SHIFT_WORK:-build/scan_shift/$level}
+clock_to_q=${SCAN_SHIFT_CLOCK_TO_Q_PS:-10}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 stdcell=$flow_home/platforms/asap7/verilog/stdcell
+
+# The platform's models count time in 1 ns with a precision of 10 ps; the bench samples scan_out 1 ns before each edge
+case "$clock_to_q" in
+  0|[1-9]0|[1-9][0-9]0) ;;
+  *) fail "SCAN_SHIFT_CLOCK_TO_Q_PS is '$clock_to_q', not a multiple of 10 from 0 to 990" ;;
+esac
 
 for tool in verilator python3; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
@@ -137,10 +155,26 @@ if [ "${SCAN_SHIFT_FOUR_STATE:-1}" = 1 ]; then
   command -v iverilog >/dev/null || fail "iverilog is not installed (SCAN_SHIFT_FOUR_STATE=0 leaves the run out)"
   source=$(ls "$stdcell"/asap7sc7p5t_SEQ_RVT_*.v 2>/dev/null | head -n 1)
   [ -n "$source" ] || fail "no platform model for the sequential cells in $stdcell"
+  # The copies drive each flop's and latch's output through a buffer with the clock-to-output delay; the clock
+  # gates' GCLK stays zero-delay. Every storage cell (DFF*, SDF*, DHL*, DLL*) must have had its output buffer changed.
+  delay_ns=$(printf '%d.%03d' $((clock_to_q / 1000)) $((clock_to_q % 1000)))
+  output_buffer='^\([[:space:]]*\)buf (\(QN\{0,1\}\), \(int_fwire_IQN\{0,1\}\));'
+  delayed_buffer="^[[:space:]]*buf #($delay_ns) (QN\{0,1\}, int_fwire_IQN\{0,1\});"
+  storage=$(grep -c '^module \(DFF\|SDF\|DHL\|DLL\)' "$source" || true)
   sequential=""
   for vt in R L SL; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$source" > "$work/cells/SEQ_$vt.v"
-    sequential="$sequential $work/cells/SEQ_$vt.v"
+    copy=$work/cells/SEQ_$vt.v
+    if [ "$clock_to_q" -eq 0 ]; then
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$source" > "$copy"
+    else
+      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" -e "s/$output_buffer/\1buf #($delay_ns) (\2, \3);/" \
+        "$source" > "$copy"
+      delayed=$(grep -c "$delayed_buffer" "$copy" || true)
+      if [ "$storage" -eq 0 ] || [ "$delayed" -ne "$storage" ]; then
+        fail "$copy: $delayed delayed outputs for $storage flop and latch models"
+      fi
+    fi
+    sequential="$sequential $copy"
   done
   # Icarus warns that it cannot model the edge arcs under ifnone of some cells' specify blocks: timing only, all zero
   # shellcheck disable=SC2086
@@ -162,5 +196,5 @@ status=0
 python3 scripts/scan_shift.py judge --plan "$work/plan.json" \
   --samples "$work/samples_1.txt" "$work/samples_2.txt" --four-state-samples $four_state_samples || status=$?
 echo "scan shift: $level: Verilator build $((built - start)) s, two-state runs $((two_state - built)) s," \
-  "four-state build and run $((end - two_state)) s"
+  "four-state build and run $((end - two_state)) s (clock-to-output $clock_to_q ps)"
 exit $status
