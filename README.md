@@ -36,7 +36,7 @@ last column; each record in `runs/` names the commit whose tree it ran on. The R
 | SLVT share | at most 35% per level | lane 14.0%; top 7.3% | L3, T4 |
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.23% (sign-off, fed over its M6 pins, at 3.88 mW); top not measured yet (feed points under the bumps in `signoff/tracker_power.toml`) | L3, T4 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L3, T4 |
-| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on the final netlist; top (global-route netlist of T4, lanes as their final netlist): 135 of 136 pass, chain 105 shifts one clock short in the four-state run only | L3, T4, `runs/scan_shift.rst` |
+| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on the final netlist; top (global-route netlist of T4, lanes as their final netlist): 136 of 136 pass, since the four-state run's flops change 10 ps after the edge (chain 105 had met a zero-delay race there) | L3, T4, `runs/scan_shift.rst` |
 | Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on d456189, `runs/coverage.rst` |
 | Mutants caught, lane | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on d456189, `runs/mutants.rst` |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on d456189, `runs/mutants.rst` |
@@ -71,8 +71,6 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   because the builder delays the top's branches by the lanes' insertion; the plan's trunk with the bonders on their
   lane's tap is not built;
 - the memory clock offsets of the register files (-54 and -56 ps against -80 ps);
-- the top's scan chain 105, which the four-state shift simulation shifts in 391 clocks instead of 392 (the
-  two-state runs agree with the chain file); not diagnosed;
 - `cap_tready` drives the capture output's clock gate enable straight from the pin, which missed setup by 63 ps
   after the tree;
 - flat timing on the routed design, and a run of `make signoff` from a clean checkout (the target exists);
@@ -83,11 +81,11 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   the specification).
 
 Known weaknesses of the checks: the top bench judges no output in the first 8 cycles, so that gate-level runs from
-random states pass, and it waits 100 cycles after a relock before judging lane status; `config_traffic` fails with
-seeds 2, 4 and 5, each with path 0's credit word read back one below the model's at the end, and with seed 7 where
-the bench's order search gives up; the design or the model is at fault there, not yet diagnosed
-(`runs/bench_integration.rst`); the scan
-shift simulation is zero-delay; the flat timing script joins boundary parasitics by its own SPEF step, tried only on
+random states pass, and it waits 100 cycles after a relock before judging lane status; with seeds 7, 9 and 10,
+`config_traffic` stops in the bench's order search at its 2,000,000-step cap, so whether an order of the live
+configuration accesses fits those runs is not known (seeds 2, 4 and 5 failed on the bench's own order choice, now
+fixed; `runs/bench_integration.rst`); the scan shift simulation is zero-delay, with flops changing 10 ps after
+the clock edge in the four-state run (`runs/scan_shift.rst`); the flat timing script joins boundary parasitics by its own SPEF step, tried only on
 estimated parasitics (`runs/figures.rst`). The top's hold margin of 10 ps put hold buffers on most scan hops
 (8,362 of its 11,306 hold buffers feed scan inputs), where the lane's 6 ps put them on fewer.
 
