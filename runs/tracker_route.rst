@@ -104,9 +104,48 @@ Figures after the tree (``scripts/level_figures.tcl`` on the global-route databa
     PASS slvt: 5017 of 68953 standard cells, 7.28% (target at most 35%)
     REPORT utilization: 59.34% (11309.9 um2 of standard cells and 46992.1 um2 of macros over 98246.6 um2 of core)
 
+Setup misses after global routing, by module
+--------------------------------------------
+
+The violating setup endpoints of the global-route database (SS, global-route parasitics, one path an endpoint),
+grouped by the startpoint's and the endpoint's module (a scratch OpenROAD session on ``5_1_grt.odb``)::
+
+    endpoints   worst (ps)  startpoint -> endpoint
+           87      -88.9    u_config -> u_arbiter                      state_request fanning out to the slot entries
+            1      -70.2    cap_tready -> u_capture.u_output_gate      the capture output's clock gate enable
+           23      -70.2    u_state_pipeline.u_sequence_state -> u_state_pipeline   register file read
+            1      -54.3    scan_en -> ...u_extractor.u_word_gate      flow constraints only (scan_en free)
+           36      -45.3    u_capture -> u_capture.g_dword[*]
+            7      -44.4    ...u_extractor -> ...u_extractor
+           10      -39.0    g_stream[*].u_reassembly -> u_capture.g_dword[*]
+            6      -38.5    scan_in[*] -> u_laneK/scan_in[*]          the lanes' scan_in setup arcs, scan port budget
+           ...                                                        (eleven smaller groups, -38.8 to -0.4 ps)
+
+The worst group is the clock tree's doing more than the logic's: on the worst path
+``u_config.state_request`` is clocked at 715.2 ps and the capturing ``u_arbiter.slot_entry[21]`` at 611.5 ps, so
+the path loses 104 ps to skew (59 ps of pessimism removal returned); its data path of 937 ps would meet the
+period with the flops clocked together. The top's register tree hangs behind a chain of ten ``BUFx12`` delay
+buffers (``delaybuf_70`` to ``delaybuf_79_core_clk``, 240 ps at SS) that the builder added to put the lanes' flops
+with the top's, and behind the clock root multiplexer that synthesis made of one ``AO21x1`` (96 ps, 159 ps of
+slew). A scratch trial on the tree's database took three of the ten delay buffers off the head of the chain: the
+top's mean flop arrival moved from 645.2 to 629.1 ps only, against 565 ps for the lanes' flops (pin arrival plus
+the middle of the view's clock tree paths), since the chain also carries the clock across the band. The trial
+was not kept.
+
+Detailed routing of the global-route database
+---------------------------------------------
+
+A later session ran the router on this run's ``5_1_grt.odb`` (seven threads, beside the lane's rebuild). The first
+pass ended with 29,412 violations after 45 minutes at a peak of 25.4 GB; the second pass stood at 21,776
+violations at 30% after 17 minutes. The router was stopped there, so that the next top run's router has the
+memory: the lane's router, by comparison, left 7,448 violations after its first pass and 869 after its second.
+Run T4 has no routed database.
+
 What is left
 ------------
 
-Detailed routing, the final report and GDS, the whole ``signoff run`` of the top in both modes, flat timing on
-the routed design, and the repairs of the setup and hold misses above, either by letting the global-route repairs
-converge with a smaller hold margin on the scan hops or by an ECO on the routed top as in the lane.
+Detailed routing, the final report and GDS, the whole ``signoff run`` of the top in both modes and flat timing
+on the routed design come from the next top run (the flow of commit aa8e71d: the macros on the tracks at the
+floorplan, a hold margin of 6 ps, no repairs after global routing, and ``make tracker-eco`` for hold on the
+routed top). The setup misses above call for a better balanced top tree; the register file's read path and the
+``cap_tready`` gate enable for changes of their own.
