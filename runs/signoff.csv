@@ -2,16 +2,16 @@ name,figure,value
 lane,bench_capture_beats_per_kcycle,803
 lane,bench_line_rate_drops,0
 lane,bench_packets_per_kcycle,1000
-lane,cell_area_um2,3083.23
+lane,cell_area_um2,3092
 lane,core_area_um2,4943.42
 lane,die_area_um2,5113.25
 lane,excepted_endpoints,323
 lane,exceptions,16
-lane,hold_slack_ns,0.004955
+lane,hold_slack_ns,0.003512
 lane,max_delays_ns,0.94
 lane,period_ns,0.94118
-lane,power_mw,3.88485
-lane,setup_slack_ns,0.073935
+lane,power_mw,3.88248
+lane,setup_slack_ns,0.13961
 lane,synth_cells,19374
 lane,timed_endpoints,20337
-lane,wire_length_um,89983
+lane,wire_length_um,89751.5
