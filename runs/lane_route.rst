@@ -138,4 +138,38 @@ flops, 414 clocks, two Verilator runs and one Icarus run (75 s).
 Picture
 -------
 
-``runs/lane_routed.png``.
+``runs/lane_routed.png``, of run L4 (it showed run L3 before).
+
+Run L4: the lane rebuilt from a clean checkout
+---------------------------------------------
+
+``make signoff`` on a clean clone of commit aa8e71d, in an empty build folder, eight threads, started at 15:55 UTC
+beside other runs, rebuilt the lane from synthesis with the committed flow: the functional constraints with the scan
+port budgets from the floorplan on (run L3 took them only at the final stage), and the routed ECO with the flow's
+dont-use list. Stage times from ``stamps/runtimes.txt``: synthesis 41 s, floorplan to placement 8 minutes, tree
+141 s, global route 267 s, detailed route 2,394 s, final report 161 s, ECO 1,304 s, views 47 s, typical view 23 s;
+1 hour 20 minutes in all.
+
+The flow's final report before the ECO gave setup and hold clean at SS and FF with 21,198 cells, SLVT 14.0% and
+62.3%. The ECO (``routed_eco.txt``) added 141 cells (the hold repair in shift mode found 131 endpoints and put in
+141 ``BUFx2``) and routed 282 nets again.
+
+``signoff run signoff/lane.toml -j 4 --record`` on that build, from a second clone of the same commit, 25 minutes::
+
+    SIGNOFF PASS lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+with setup slack +139.6 ps and hold slack +3.5 ps over both modes and all corners, 3.88 mW, 89.8 mm of wire, IR drop
+0.225%, no DRC marker outside the 14 rules that stock blocks break (36 of 60 windows), LVS clean. ``runs/signoff.csv``
+now holds these figures. An earlier whole run on the same build without ``--record`` failed only the record check,
+on the setup slack that the committed figures of run L3 gave (+73.9 ps).
+
+Figures (``scripts/level_figures.tcl`` on ``6_final.odb``)::
+
+    PASS hold_buffers: 2324 cells, 169.42 um2, 5.48% of standard-cell area (target under 8%)
+    PASS slvt: 2966 of 21339 standard cells, 13.90% (target at most 35%)
+    REPORT utilization: 62.55% (3092.0 um2 of standard cells over 4943.4 um2 of core), plan 58.0%
+
+Clock latency at SS after routing (final report): ``core_clk`` 180.3 to 240.3 ps, ``lane_rclk`` 205.5 to
+266.7 ps. Review paths (``review_paths.txt``): B1, hold from ``phy_data`` into the PHY register, +31.5 ps at SS and
++64.8 ps at FF; L2, setup from FIFO storage to the core-side read register, +603.1 ps at SS and +770.0 ps at FF
+(the L2 hold report finds no path, as the storage is written on ``lane_rclk`` and read on ``core_clk``).
