@@ -62,3 +62,43 @@ stay at 83.3% and 80%.
 An earlier run on the same tree, before the CRC errors of ``+test=gen2x2`` flipped each CRC bit in turn, caught 28
 of 30 at the top: bit 3 of the CRC-16 syndrome in stream 1, stuck at 0, survived, because the random error bits
 of that stream no longer included bit 3 after the header packets were allowed to straddle two words.
+
+The lane's mutants by the top bench alone
+------------------------------------------
+
+Nine of the lane's mutants were caught only by the lane bench or survived: a run counter of alignment 26 whose
+good header is inverted or whose run bit 1 is inverted, the run counter of alignment 117 that never counts up, the
+lock threshold one above the lock count, a control header not counted as good at window offset 20, the deskew
+buffer not flushed at a new lock, the lock-loss counter wrapping at 255, a FIFO write during a restart, and the
+timestamp's middle carry without reset. ``tests/cases/lock_sweep.svh`` now runs at the end of ``+test=relock``,
+through the top's ports and the lane settings register alone. It sets a lock count of 8 and a bad limit of 1,
+sends control blocks on stream 0, and gives lane 0 a bad sync header at regular intervals with a one-bit slip at
+each, so that each run of good headers sits at the next of the 132 alignments. Runs of 7 good headers at every
+alignment must add no lock loss, runs of 8 must add exactly one loss each (132 in all), and runs of 9 at one
+alignment must take the lock-loss count to 255 and hold it there, with ``sts_overflow`` clear at each check. The
+nine mutants, and the same build with none, were each run once in ``+test=relock`` before the sign-off run, on
+the lane netlist that the mutant run builds. The case takes ``+test=relock`` from 11,054 to 38,699 cycles (0.9 s
+to 3.1 s), and the twelve runs of the top bench take 20.3 s together.
+
+=========  ================  ===============  ===============
+Level      Bench             All (bar 26/30)  Control (bar 14/20)
+=========  ================  ===============  ===============
+lane       top bench alone   29 of 30         19 of 20
+=========  ================  ===============  ===============
+
+From ``signoff run signoff/lane.toml --only design,bench,mutants -j 3`` on a working tree on commit 7dd2d6b with
+this case (``rtl/``, ``tb/`` and ``tests/`` are the same at 6734674; bench 248 s, mutants 482 s, 8 min 5 s in
+all): the notes give 96.7% and 95.0% by the design's own bench alone, and no mutant in ``mutants.csv`` is caught
+by ``lane_tb``. All seven of the mutants above that the case reaches are caught by ``test=relock``. ``signoff
+run signoff/tracker.toml --only design,bench -j 3`` on the same tree passes its 24 items (bench 120 s).
+
+Two survivors remain, and no test through the top's ports reaches them:
+
+- the FIFO write during a restart (``'!write_restart'`` stuck at 1): the extra write lands in the entry at the
+  write pointer in the first cycle of the restart, which holds no unread block. The restart then clears the write
+  pointer, and the read side loads its pointer from the cleared write pointer. Every entry is written again
+  before the read side can reach it, so the written block never reaches an output;
+- the timestamp's middle carry without reset: the carry register is still computed during reset from the segments
+  that the reset clears, so after a reset of two or more cycles it reads 0 as before. It differs only after a
+  one-cycle reset at the lane in the cycle in which the low and middle segments read 0xFFFE and 0xFFFF, 2^32 - 2
+  cycles (about 4 s) after the last reset. No short run gets there, and the count cannot be loaded from the ports.

@@ -286,6 +286,8 @@ module tracker_tb;
     bit mark_next;
     bit control_next;
     bit [1:0] control_mask;
+    // every slot but the SYNC slots is a control block on both lanes
+    bit control_all;
 
     function new(int stream, traffic_policy policy, longint unsigned seed);
       this.stream = stream;
@@ -297,6 +299,7 @@ module tracker_tb;
       words = 0;
       mark_next = 0;
       control_next = 0;
+      control_all = 0;
     endfunction
 
     function stream_slot get(int index, longint cycle);
@@ -320,10 +323,17 @@ module tracker_tb;
       mark_next = 0;
       if (slot.index % sync_interval == 0) begin
         slot.kind = SLOT_SYNC;
-      end else if (control_next) begin
+      end else if (control_next || control_all) begin
         slot.kind = SLOT_CONTROL;
-        slot.control_mask = control_mask;
+        slot.control_mask = control_all ? 2'b11 : control_mask;
         slot.control_payload[0] = {4{random.next()}};
+        // Under control_all the payload's first and last bits are fixed, so that no four line bits within three
+        // bits of a sync header, good or with line bit 0 inverted, read as another good header.
+        if (control_all) begin
+          slot.control_payload[0] = {random.next(), random.next(), random.next(), random.next()};
+          slot.control_payload[0][2:0] = 3'b101;
+          slot.control_payload[0][127:125] = 3'b010;
+        end
         slot.control_payload[1] = slot.control_payload[0];
         control_next = 0;
       end else begin
@@ -366,11 +376,24 @@ module tracker_tb;
     int pending_end[$];
     int lookalikes;
     bit corrupt_next;
+    // Sync header errors on a line of any block kind: every bad_period-th block has a bad sync header, its line
+    // bit 0 inverted. At each bad header the period becomes next_period (0 ends the errors), and while slips_left
+    // is above 0 the line also slips by one bit there, so that the bad block and the run of good headers after it
+    // sit at the next of the 132 alignments. The four line bits that start one bit before the slipped bad header
+    // then read x, ~h[0], h[1], h[2], which is no good header either, so no run spans a slip.
+    int bad_period;
+    int next_period;
+    int bad_phase;
+    int slips_left;
 
     function new(int lane, traffic_source source, int lag, int offset, longint unsigned seed);
       this.lane = lane;
       lookalikes = 0;
       corrupt_next = 0;
+      bad_period = 0;
+      next_period = 0;
+      bad_phase = 0;
+      slips_left = 0;
       this.source = source;
       this.lag = lag;
       half = lane % 2;
@@ -398,6 +421,7 @@ module tracker_tb;
       stream_slot slot;
       logic [65:0] word;
       logic [131:0] block;
+      bit slip;
       while (fill < 66) begin
         slot = source.get(next_slot, cycle);
         if (lookalikes > 0 && slot.kind == SLOT_DATA && next_slot >= 0 && sync_placeholder(slot)) begin
@@ -410,6 +434,16 @@ module tracker_tb;
           block[1] = ~block[1];
           corrupt_next = 0;
         end
+        slip = 0;
+        if (bad_period > 0 && next_slot >= 0) begin
+          bad_phase++;
+          if (bad_phase >= bad_period) begin
+            block[0] = ~block[0];
+            bad_phase = 0;
+            bad_period = next_period;
+            slip = (slips_left > 0);
+          end
+        end
         buffer = buffer | ({132'd0, block} << fill);
         if (next_slot >= 0) begin
           pending_index.push_back(next_slot);
@@ -417,6 +451,10 @@ module tracker_tb;
         end
         fill += 132;
         next_slot++;
+        if (slip) begin
+          insert(1);
+          slips_left--;
+        end
       end
       word = buffer[65:0];
       buffer = buffer >> 66;
@@ -2056,6 +2094,7 @@ module tracker_tb;
 `include "tests/cases/long_payloads.svh"
 `include "tests/cases/lane_overflow.svh"
 `include "tests/cases/restart_rounds.svh"
+`include "tests/cases/lock_sweep.svh"
 `include "tests/cases/model_credit_ahead_window.svh"
 `include "tests/cases/model_credit_behind_window.svh"
 `include "tests/cases/model_forward_half_word.svh"
@@ -2473,6 +2512,10 @@ module tracker_tb;
 
     // lanes 2 and 3 overflow behind a burst of one-dword packets (tests/cases/lane_overflow.svh)
     lane_overflow();
+
+    // lane 0 through all 132 alignments with runs of good headers one short of the lock count and then exactly
+    // at it, and its lock-loss counter to saturation (tests/cases/lock_sweep.svh)
+    lock_sweep();
     foreach (source[s])
       source[s].active = 1;
     wait_cycles(1000);
