@@ -1,7 +1,11 @@
 # Tracker top, scan shift mode (ps, fF)
 
 # Clock
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# In shift mode each lane's root muxes pass its scan_clk pin, and lane_rclk clocks nothing inside the lane. The
+# lanes' timing views are written in func mode, so their arcs at the PHY-side pins count from the lane_rclk pin,
+# which must carry a clock; scan_clk is therefore also put on the lane_rclk ports, as if the tester drove them
+# with the shift clock, and those arcs are timed against it.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk lane_rclk_*}]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
@@ -33,11 +37,10 @@ set_input_delay {*}$scan_arrival -min 0 $scan_inputs
 set_output_delay {*}$scan_arrival -max 3000 [all_outputs]
 set_output_delay {*}$scan_arrival -min 0 [all_outputs]
 
-# Lane clocks and resets
-# In shift mode the lane clocks reach only the lanes' root muxes, which pass scan_clk, and the lane resets their
-# synchronizers, so both are timed as plain inputs against scan_clk.
-set_input_delay {*}$scan_arrival -max 3000 [get_ports {lane_rclk_* lane_rst_n_*}]
-set_input_delay {*}$scan_arrival -min 0 [get_ports {lane_rclk_* lane_rst_n_*}]
+# Lane resets
+# In shift mode the lane resets reach only their synchronizers, so they are timed as plain inputs against scan_clk.
+set_input_delay {*}$scan_arrival -max 3000 [get_ports {lane_rst_n_*}]
+set_input_delay {*}$scan_arrival -min 0 [get_ports {lane_rst_n_*}]
 
 # Core reset
 # core_rst_n stays asynchronous in shift mode. Its input delay only gives the path a start.
