@@ -55,6 +55,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan controls low"
 
+# Reserved fields at the ports (Hartberg-TRK tracker interface, Configuration and Trigger records)
+[[allow]]
+what = "constant_output"
+names = ["cfg_rsp_data[56]", "cfg_rsp_data[57]", "cfg_rsp_data[58]", "cfg_rsp_data[59]", "cfg_rsp_data[60]"]
+reason = "response bits [60:56] are specified as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["trig_data[48]", "trig_data[49]", "trig_data[50]", "trig_data[51]", "trig_data[52]", "trig_data[53]",
+         "trig_data[54]", "trig_data[55]", "trig_data[56]", "trig_data[57]", "trig_data[58]", "trig_data[59]",
+         "trig_data[60]", "trig_data[61]", "trig_data[62]", "trig_data[63]", "trig_data[126]", "trig_data[127]"]
+reason = "trigger record bits [63:48] and [127:126] are specified as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_data[56]", "cfg_req_data[57]", "cfg_req_data[58]", "cfg_req_data[59]", "cfg_req_data[60]",
+         "cfg_req_data[61]"]
+reason = "request bits [61:56] are specified as ignored"
+
 # Crossings at the top (specification, Crossings). The lanes' own crossings are judged by the lane's sign-off.
 [[crossing]]
 scheme = "reset"
