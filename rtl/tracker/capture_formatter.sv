@@ -277,7 +277,6 @@ module capture_formatter (
   assign output_load = output_free && (skid_valid || push);
 
   logic skid_clk;
-  logic output_clk;
 
   clock_gate u_skid_gate (
     .clk         (clk),
@@ -325,15 +324,22 @@ module capture_formatter (
     end
   end
 
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (test_enable),
-    .gated_clk   (output_clk)
-  );
+  // The data register at the pins loads through one gate a dword. cap_tready reaches the gates' enables from the
+  // pin, and a gate that clocks 32 registers sits later in the tree than one that clocks all 256: with a single
+  // gate, its clock pin came 268 ps ahead of the mean arrival and the enable missed setup by 67 ps after the tree.
+  for (genvar d = 0; d < 8; d++) begin : g_output
+    logic output_clk;
 
-  always_ff @(posedge output_clk) begin
-    cap_tdata <= skid_valid ? skid_data : accumulator[255:0];
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (test_enable),
+      .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      cap_tdata[32*d +: 32] <= skid_valid ? skid_data[32*d +: 32] : accumulator[32*d +: 32];
+    end
   end
 
   always_ff @(posedge clk) begin
