@@ -91,7 +91,7 @@ as they are.
 Placement picture
 -----------------
 
-``runs/tracker_placed.png`` (placement of this run). The standard cells gather in the middle of the band, between
+``runs/tracker_placed.png`` showed this run's placement until run T5's took its place; the two look alike. The standard cells gather in the middle of the band, between
 the second reassembly SRAM and the third, around the register files; the west and east thirds of the band hold
 little beyond the logic near the outer SRAMs. The bonders and extractors were planned above their lane pairs, but
 the placer pulls them towards the state pipeline and the capture formatter at the centre, so the lane buses of the

@@ -1,0 +1,51 @@
+make signoff from a clean checkout (runs L4 and T5)
+===================================================
+
+``make signoff`` ran on a clean clone of commit aa8e71d, in an empty build folder on the project's cache disk, with
+eight threads a stage as the Makefile pins them, started at 15:55 UTC. The target builds the lane to its views
+(run L4), then the top to GDS (run T5), then runs the sign-off command at both levels and the project's scripts.
+Other runs shared the machine: a detailed-routing trial of run T4's database until 17:35 (seven threads), the lane
+sign-off runs below (four jobs), the benches' mutant runs (three) and one CI run (three).
+
+Lane (run L4)
+-------------
+
+========================  ==========  =====================================================================
+Stage                     Time        Result
+========================  ==========  =====================================================================
+synthesis to placement    9 min       19,374 cells synthesized
+clock tree                141 s
+global route              267 s
+detailed route            2,394 s     no violation left
+final report              161 s       setup and hold clean at SS and FF, 21,198 cells, 62.3%
+routed ECO                1,304 s     141 hold buffers on the shift-mode scan hops, 282 nets routed again
+views                     70 s        LEF, slow, fast and typical Liberty, one session each
+========================  ==========  =====================================================================
+
+``signoff run signoff/lane.toml`` on this build gave SIGNOFF PASS (``runs/lane_route.rst``, run L4).
+
+Top (run T5)
+------------
+
+========================  ==========  =====================================================================
+Stage                     Time        Result
+========================  ==========  =====================================================================
+synthesis                 122 s       54,290 cells (the flow's count, as in run T4)
+floorplan                 179 s       the macros on the routing tracks (lanes by -24 to +18 nm in x, memories
+                                      by -6 to +18 nm in y) before the power grid
+global placement          661 s       ``Scan stitch: 15689 flops in 40 chains``
+placement                 767 s       54,617 cells, 57.9%; setup WNS -93.4 ps at SS with ideal clocks (29
+                                      endpoints, the tag-match read-back), hold at FF -37.5 ps before repair
+clock tree                1,713 s     8,381 hold buffers (11,306 in run T4 at a margin of 10 ps); 66,080 cells,
+                                      59.1%; setup WNS -67.1 ps (``cap_tready`` to the capture output's clock
+                                      gate, the one endpoint below -0.3 ps); hold clean at SS and FF on
+                                      placement parasitics
+global route              853 s       no overflow, 796 mm; no repair (config.mk); setup WNS -88.5 ps (122
+                                      endpoints), hold -29.5 ps at FF (488) and -36.9 ps at SS (33) on
+                                      global-route parasitics
+========================  ==========  =====================================================================
+
+The tree: latency at SS from 282.7 ps (the lane pins) to 699.2 ps after the tree, against the plan's 600 ps of
+insertion (727.1 ps in run T4). Memory clock offsets at SS on placement parasitics, intent -80 ps (estimates, on
+the memories' typical-only views): -84.3, -79.3, -77.6 and -86.3 ps at the four SRAMs, -97.7 ps at the credit
+register file and -66.4 ps at the sequence register file, so five of six within 15 ps of the intent.

@@ -8,74 +8,88 @@ reassembles tunneled packets for the 256-bit capture port and sends event record
 Gen 2x2 runs on the same lanes at half rate. The process is ASAP7 and the core clock is 1.0625 GHz (941.18 ps) at
 SS, 0.63 V, 100 C.
 
-![Top placed (run T4): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above, the process monitor keep-out beside the register files](runs/tracker_placed.png)
+![Top placed (run T5): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above, the process monitor keep-out beside the register files](runs/tracker_placed.png)
 
 ## Targets and results
 
-The lane partition is **signed off**: `signoff run signoff/lane.toml` gave SIGNOFF PASS on run L3's routed layout
-(tree of commit fab2c53). The top is **not signed off**: run T4 took it through placement, the clock tree and global routing; its detailed routing had not finished when this was written, so the top has no routed database, GDS or whole sign-off run yet. Figures below come from the runs named in the
-last column; each record in `runs/` names the commit whose tree it ran on. The RTL is frozen at commit 7a676ac
-(below).
+The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
+and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared. The top is **not
+signed off**: in the same `make signoff` run the top (run T5) reached detailed routing, which had not finished when
+this was written, so the top has no routed database, GDS or whole sign-off run yet. Figures below come from the runs
+named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
+7a676ac; one change since carries its reason (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +73.9 ps, hold +5.0 ps over func and shift, SS, TT and FF (sign-off, extracted) | L3, `runs/lane_route.rst` |
-| Core clock at SS, top | 941.18 ps, slack not negative | after global routing, whose repairs were left out: setup WNS -88.9 ps (212 endpoints), hold -57.0 ps at FF (1,747) and -88.2 ps at SS (316), flow report on global-route parasitics | T4, `runs/tracker_route.rst` |
-| Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,161 routed | L3 |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,276 synthesized (sign-off's size check passes), 54,569 placed | `runs/tracker_area.rst`, T4 |
+| Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +139.6 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L4, `runs/lane_route.rst` |
+| Core clock at SS, top | 941.18 ps, slack not negative | after global routing, whose repairs are left out: setup WNS -88.5 ps (122 endpoints), hold -29.5 ps at FF (488) and -36.9 ps at SS (33), flow report on global-route parasitics | T5, `runs/release.rst` |
+| Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,339 placed after routing (sign-off's count) | L4 |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,290 synthesized (sign-off's size check passes), 54,617 placed, 66,080 after the tree | `runs/tracker_area.rst`, T5 |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
 | Capture at line rate, 28-byte packets | no reassembly abort | 0 aborts, 803 beats per 1,000 cycles | bench `+test=capture_rate` |
-| Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 56.3% placed, 62.4% routed (tree, hold buffers, repairs) | L3 |
-| Lane row channels | at most 12 um | 10.044 um | T4 |
-| `lane_rclk` tree | skew 80 ps, insertion 350 ps | 203.0 to 269.0 ps at SS (66.0 ps apart) | L3 |
-| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 181.2 to 241.3 ps; top: 296.5 ps (lane pins) to 727.1 ps at SS after the tree, mean 644.8 ps at the top's flops: insertion and skew missed | L3, T4 |
-| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | -96.6, -81.1, -84.7 and -76.1 ps at the SRAMs, -53.5 and -55.9 ps at the register files (SS after the tree, placement parasitics; estimates): four of six within 15 ps | T4 |
-| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.15%; top 7.29% after the tree | L3, T4 |
-| SLVT share | at most 35% per level | lane 14.0%; top 7.3% | L3, T4 |
-| Static IR drop | 1% in a lane, 2% at the top | lane 0.23% (sign-off, fed over its M6 pins, at 3.88 mW); top not measured yet (feed points under the bumps in `signoff/tracker_power.toml`) | L3, T4 |
-| Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L3, T4 |
-| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on the final netlist; top (global-route netlist of T4, lanes as their final netlist): 136 of 136 pass, since the four-state run's flops change 10 ps after the edge (chain 105 had met a zero-delay race there) | L3, T4, `runs/scan_shift.rst` |
-| Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on d456189, `runs/coverage.rst` |
-| Mutants caught, lane | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on d456189, `runs/mutants.rst` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on d456189, `runs/mutants.rst` |
+| Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.6% after routing (tree, hold buffers, repairs) | L4 |
+| Lane row channels | at most 12 um | 10.044 um | T5 |
+| `lane_rclk` tree | skew 80 ps, insertion 350 ps | 205.5 to 266.7 ps at SS (61.2 ps apart) | L4 |
+| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top: 282.7 ps (lane pins) to 699.2 ps at SS after the tree, mean 637.7 ps at the top's flops: insertion and skew missed | L4, T5 |
+| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | -84.3, -79.3, -77.6 and -86.3 ps at the SRAMs, -97.7 ps at the credit and -66.4 ps at the sequence register file (SS after the tree, placement parasitics; estimates): five of six within 15 ps | T5 |
+| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top: 8,381 hold buffers after the tree (area share not yet measured on T5) | L4, T5 |
+| SLVT share | at most 35% per level | lane 13.9%; top 7.5% after the tree | L4, T5 |
+| Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top not measured yet (feed points under the bumps in `signoff/tracker_power.toml`) | L4 |
+| Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L4, T5 |
+| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on run L3's final netlist; top (global-route netlist of T4, lanes as L3's final netlist): 136 of 136 pass, with the four-state run's flops changing 10 ps after the edge (chain 105 had met a zero-delay race there) | L3, T4, `runs/scan_shift.rst` |
+| Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on 871f1fd, `runs/coverage.rst` |
+| Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, the same by the top bench alone | CI on 871f1fd, `runs/mutants.rst` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on 871f1fd, `runs/mutants.rst` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh` |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
-Not measured yet: the top's routed timing, DRC, LVS, power and drop, flat timing across the hierarchy (`scripts/flat_timing.sh` has run only on development sets), and `make signoff` from a clean checkout. Figures of the top rest in part on the memories' typical-only views and are estimates.
+Not measured yet: the top's routed timing, DRC, LVS, power and drop, flat timing across the hierarchy
+(`scripts/flat_timing.sh` has run only on development sets), and a complete `make signoff` (run L4 and T5 are its
+first run, which had not ended). Figures of the top rest in part on the memories' typical-only views and are
+estimates.
+
+Sign-off checks already run on parts of the top: an early run on T5's global-route database passes lock, placement,
+sdc, constrained and exceptions in both modes (after the shift constraints put `scan_clk` on the lane clock
+ports), and `structure`, `size`, `equiv`, `crossings`, `grid`, `macros` and `gatesim` pass with that database as
+the final netlist (`runs/release.rst`).
 
 ## Closed and open
 
 Closed:
 - the specification, interface and review table (`doc/`), with the protocol models (`formal/`) and their
   counterexamples kept as cases (`tests/cases/model_*`);
-- the RTL of both levels at full size, frozen at commit 7a676ac: every later RTL change must carry its reason from a
-  report, a review or a failing test. The last changes were the top's area pass (ring header queues, one-hot
-  reassembly reads, the extractor reading its next word off the lane bus; `runs/tracker_area.rst`) and the top's
-  scan ports widened to 136 bits for 40 chains of its own;
-- the reference model, the top-level bench (twelve runs, about 15 s) and the lane bench (five runs), with coverage
+- the RTL of both levels at full size, frozen at commit 7a676ac: every later RTL change carries its reason from a
+  report, a review or a failing test. The last changes before the freeze were the top's area pass
+  (`runs/tracker_area.rst`) and the top's scan ports widened to 136 bits for 40 chains of its own. Since the
+  freeze: the capture data register at the pins loads through eight clock gates of one dword each instead of one
+  gate (reason: run T5's tree-stage report, `cap_tready` to the single gate's enable -67.1 ps at SS);
+- the reference model, the top-level bench (twelve runs, about 20 s) and the lane bench (five runs), with coverage
   in CI;
 - constraints for `func` and `shift` at both levels, and the flow from RTL to GDS (scan swap, chains stitched by
   placement and reordered by clock arrival after the tree, clock trees with the memory clocks on their own buffers,
-  routing, a scripted ECO on the routed lane, final report and GDS), run to GDS at the lane and, so far, to global
-  routing at the top;
-- the lane partition: routed, ECO'd and signed off (SIGNOFF PASS, run L3);
+  routing, a scripted ECO on the routed lane, final report and GDS);
+- the lane partition: rebuilt from a clean checkout, routed, ECO'd and signed off (SIGNOFF PASS, run L4);
 - the project's own checks, each seen to fail on a bad input: the floorplan and scan check, the four-state reset
   check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing.
 
 Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
-- the top: detailed routing, GDS and a whole `signoff run` in both modes; its setup and hold misses after global
-  routing (above), which need the flow's repairs at global routing to converge or an ECO on the routed top;
-- the top's clock tree: 727 ps of insertion against 600, with the sinks from 296.5 ps (the lane pins) to 727.1 ps,
-  because the builder delays the top's branches by the lanes' insertion; the plan's trunk with the bonders on their
-  lane's tap is not built;
-- the memory clock offsets of the register files (-54 and -56 ps against -80 ps);
-- `cap_tready` drives the capture output's clock gate enable straight from the pin, which missed setup by 63 ps
-  after the tree;
-- flat timing on the routed design, and a run of `make signoff` from a clean checkout (the target exists);
-- the top's macros were moved onto the routing tracks on the tree's database in run T4; the flow now does it at the
-  floorplan;
+- the top: detailed routing, GDS and a whole `signoff run` in both modes, flat timing and the scan shift on its
+  final netlist. The top's router is the longest stage: in runs T4 and T5 its first pass left about 29,000
+  violations after 41 to 45 minutes on eight threads, and each later pass took about as long at first
+  (`runs/release.rst`);
+- `make signoff` from a clean checkout has run only as far as the top's detailed routing (about 7 hours in all at
+  eight threads, more than a session allows);
+- the top's setup and hold misses after global routing (above); `make tracker-eco`, the routed ECO for hold at SS
+  and FF, is written but has not run on a routed top yet;
+- the top's clock tree: 699 ps of insertion against 600, with the sinks from 282.7 ps (the lane pins) to 699.2 ps,
+  because the builder delays the top's register tree behind a chain of delay buffers to meet the lanes' insertion,
+  and the tree's root is a clock multiplexer synthesized as one `AO21x1` (90 ps at SS); the plan's trunk with the
+  bonders on their lane's tap is not built;
+- the credit register file's clock offset (-97.7 ps against -80 ± 15 ps);
+- the worst setup group after global routing: `u_config.state_request` to the arbiter's slot entries, where the
+  tree's skew costs about 100 ps (run T4, `runs/tracker_route.rst`);
 - capture runs below line rate for some single-fragment packet sizes above 32 bytes, a tunneled packet of more
   than eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see
   the specification).
@@ -84,10 +98,12 @@ Known weaknesses of the checks: the top bench judges no output in the first 8 cy
 random states pass, and it waits 100 cycles after a relock before judging lane status; with seeds 7, 9 and 10,
 `config_traffic` stops in the bench's order search at its 2,000,000-step cap, so whether an order of the live
 configuration accesses fits those runs is not known (seeds 2, 4 and 5 failed on the bench's own order choice, now
-fixed; `runs/bench_integration.rst`); the scan shift simulation is zero-delay, with flops changing 10 ps after
-the clock edge in the four-state run (`runs/scan_shift.rst`); the flat timing script joins boundary parasitics by its own SPEF step, tried only on
-estimated parasitics (`runs/figures.rst`). The top's hold margin of 10 ps put hold buffers on most scan hops
-(8,362 of its 11,306 hold buffers feed scan inputs), where the lane's 6 ps put them on fewer.
+fixed; `runs/bench_integration.rst`); the lock sweep of `+test=relock` rests on the bench's fixed stimulus and
+could see a false lock at a wrong alignment (`runs/mutants.rst`); two lane mutants have no test through the top's
+ports (a FIFO write during a restart, and the timestamp's middle carry without reset); the scan shift simulation
+is zero-delay, with flops changing 10 ps after the clock edge in the four-state run (`runs/scan_shift.rst`); the
+flat timing script joins boundary parasitics by its own SPEF step, tried only on estimated parasitics
+(`runs/figures.rst`).
 
 ## Building and testing
 
@@ -99,7 +115,7 @@ model` only, Rumur (Debian package `rumur`). `build/` holds every product; it ma
 |---|---|
 | `make test` | the test command run by CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with `signoff run --early`, the floorplan and scan check, the four-state reset check, the failing cases of the figure and flat timing scripts, the top's synthesis and `signoff run --early` on its netlist |
 | `make lane-synth` ... `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages to GDS, the routed ECO and the views for the top |
-| `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final` | the top's stages to GDS, on the lane's views |
+| `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final`, `tracker-eco` | the top's stages to GDS on the lane's views, and the routed ECO (not yet part of `make signoff`) |
 | `make signoff` | both levels to GDS, then `signoff run` at both levels, the figure scripts, the scan shift simulations, flat timing, the floorplan check and the four-state check, each with its log under `build/signoff/release` |
 | `make model` | both Murphi models (outside CI) |
 
