@@ -49,3 +49,42 @@ The tree: latency at SS from 282.7 ps (the lane pins) to 699.2 ps after the tree
 insertion (727.1 ps in run T4). Memory clock offsets at SS on placement parasitics, intent -80 ps (estimates, on
 the memories' typical-only views): -84.3, -79.3, -77.6 and -86.3 ps at the four SRAMs, -97.7 ps at the credit
 register file and -66.4 ps at the sequence register file, so five of six within 15 ps of the intent.
+
+Detailed routing of the top began at 18:27 on eight threads. Its pin access took 9 minutes; its first pass ended
+with 28,838 violations after 41 minutes at a peak of 25.4 GB (run T4's database: 29,412), and its second pass
+stood at 15,576 violations at 60% after 31 minutes.
+
+Sign-off checks on the top before routing
+-----------------------------------------
+
+While the router ran, the sign-off command was run on T5's global-route database, on commit aa8e71d's
+configuration where not said otherwise:
+
+- ``signoff run signoff/tracker.toml --early .../5_1_grt.odb``: lock, placement (taps), exceptions and sdc passed;
+  constrained failed in shift mode with ``8 register clock pins have no clock: u_lane0/lane_rclk, ...``. The lanes'
+  views are written in func mode, so their PHY-side arcs count from the ``lane_rclk`` pin, which the shift
+  constraints left without a clock. ``constraints/tracker_shift.sdc`` now puts ``scan_clk`` on the ``lane_rclk``
+  ports as well, and the same early run (on run T4's global-route database, which has the same ports and
+  instances) passes all five checks.
+- A copy of ``signoff/tracker.toml`` with ``files.odb`` pointed at the global-route database (kept out of the
+  repository), ``--only structure,crossings,size,equiv``: size, equiv and crossings passed; structure failed on 23
+  constant outputs and 6 unread inputs, all of them reserved bits of the interface (response bits [60:56] and
+  trigger record bits [63:48] and [127:126] at 0, request bits [61:56] ignored). ``signoff/tracker.toml`` now lists
+  them under ``[[allow]]`` with that reason, and structure passes (7 of 7).
+- The same copy, ``--only macros,grid,rtl,gatesim``: all four passed (gatesim 24 of 24 in 405 s, rtl 7 of 7 in
+  946 s).
+
+These are not the whole sign-off run: slack, clocks, electrical, power, drop, routing, DRC and LVS need the routed
+top.
+
+Time of a release
+-----------------
+
+At eight threads a stage, the lane takes 1 hour 20 minutes to its views and the top about 1 hour 15 minutes to global
+routing. The top's detailed routing then needs several passes of 30 to 60 minutes each, and the whole sign-off run
+of the top and the project's scripts follow. ``make signoff`` from a clean checkout therefore takes well over six
+hours as it stands, so this run could not end within the session that started it; the stop ends it, and its
+stages that had finished keep their stamps. The top's router is what sets the time: T5's placement picture
+(``runs/tracker_placed.png``) shows the standard cells packed at the placement density of 0.60 into the middle
+of the band, between the second and third SRAM, while the west and east ends of the band stay nearly empty (about
+11,100 um2 of standard cells after the tree, in about 51,300 um2 of core free of macros).
