@@ -88,3 +88,27 @@ stages that had finished keep their stamps. The top's router is what sets the ti
 (``runs/tracker_placed.png``) shows the standard cells packed at the placement density of 0.60 into the middle
 of the band, between the second and third SRAM, while the west and east ends of the band stay nearly empty (about
 11,100 um2 of standard cells after the tree, in about 51,300 um2 of core free of macros).
+
+Trial T6: placement density 0.45
+--------------------------------
+
+A trial from the top's floorplan to global routing in a scratch work folder, with ``PLACE_DENSITY=0.45`` on
+make's command line and seven threads, beside T5's router. It ran on the tree of commit 7f8398c, whose RTL has the capture
+gate change (eight gates at the capture data register, the one RTL change after the freeze), and on the lane views
+of run L3 (the working build's), so it differs from T5 in three things, and its figures compare only roughly:
+
+==========================  ===========================================  ===========================================
+After                       T5 (0.60)                                    T6 (0.45)
+==========================  ===========================================  ===========================================
+global placement            HPWL 481 mm                                  HPWL 511 mm
+placement                   setup -93.4 ps (29 endpoints), SLVT 8.0%     setup 0.0 ps, SLVT 11.4%
+clock tree                  setup -67.1 ps (3), 66,080 cells             setup -38.7 ps (5), 65,989 cells
+global route                setup -88.5 ps (122), hold -29.5 ps at FF    setup -34.5 ps (39), hold -19.2 ps at FF
+                            (488) and -36.9 ps at SS (33), 796 mm        (263) and -40.9 ps at SS (23), 846 mm
+==========================  ===========================================  ===========================================
+
+``runs/tracker_placed_t6.png`` is T6's placement: the middle of the band is less dense, and the cells reach further
+west and east of the register files. Global routing had no overflow in either run; M2 usage rose from 19.7% to
+22.9%. The flow's placement density is now 0.45. Whether the router leaves fewer violations at 0.45 is for the
+next top run to show. The memory clock taps of T6 came out at -85.7, -76.7, -99.3, -45.6, -88.7 and -84.5 ps
+(SRAMs 0 to 3, credit and sequence register files; estimates): the attach script's search varies from run to run.

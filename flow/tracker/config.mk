@@ -65,7 +65,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/tracker_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Run T5 at 0.60 packed the standard cells into the middle of the band (about 11,100 um2 of cells in 51,300 um2
+# free of macros), and its router left 28,838 violations after its first pass. Trial T6 at 0.45 spread them wider
+# for 6% more global-route wire; its router has not run yet (runs/release.rst).
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 # Scan chains, stitched by placement after global placement: each functional clock domain with its scan port bits
 export SCAN_CHAINS = core_clk:96-135
