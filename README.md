@@ -77,8 +77,10 @@ Closed:
 Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
 - the top: detailed routing, GDS and a whole `signoff run` in both modes, flat timing and the scan shift on its
   final netlist. The top's router is the longest stage: in runs T4 and T5 its first pass left about 29,000
-  violations after 41 to 45 minutes on eight threads, and each later pass took about as long at first
-  (`runs/release.rst`);
+  violations after 41 to 45 minutes on eight threads, and its second pass took about as long
+  (`runs/release.rst`). T5 packed the cells at a placement density of 0.60 into the middle of the band; the flow
+  now places at 0.45, which trial T6 showed to spread them for 6% more wire and better setup after global
+  routing (-34.5 ps against -88.5 ps), but its effect on the router is not measured yet;
 - `make signoff` from a clean checkout has run only as far as the top's detailed routing (about 7 hours in all at
   eight threads, more than a session allows);
 - the top's setup and hold misses after global routing (above); `make tracker-eco`, the routed ECO for hold at SS
