@@ -17,7 +17,7 @@ T3   tracker  detailed placement      0.0       0.0       -0.2       not routed 
 L3   lane     GDS, ECO, SIGNOFF PASS  +73.9     0.0       +5.0       0           0        3,083 of 4,943 um2 (62.4%)    `lane_route.rst`
 T4   tracker  global route            -88.9     -9,020    -88.2      0           routing  58,302 of 98,247 um2 (59.3%)  `tracker_route.rst`
 L4   lane     GDS, ECO, SIGNOFF PASS  +139.6    0.0       +3.5       0           0        3,092 of 4,943 um2 (62.6%)    `lane_route.rst`
-T5   tracker  detailed route          -88.5     -2,268    -36.9      0           routing  58,101 of 98,247 um2 (59.1%)  `release.rst`
+T5   tracker  detailed route (0 DRC) -88.5     -2,268    -36.9      0           0        58,101 of 98,247 um2 (59.1%)  `release.rst`
 T6   tracker  global route (trial)    -34.5     -399      -40.9      0           n/a      58,099 of 98,247 um2 (59.1%)  `release.rst`
 ===  =======  ======================  ========  ========  =========  ==========  =======  ============================  =============================
 

@@ -51,8 +51,9 @@ the memories' typical-only views): -84.3, -79.3, -77.6 and -86.3 ps at the four 
 register file and -66.4 ps at the sequence register file, so five of six within 15 ps of the intent.
 
 Detailed routing of the top began at 18:27 on eight threads. Its pin access took 9 minutes; its first pass ended
-with 28,838 violations after 41 minutes at a peak of 25.4 GB (run T4's database: 29,412), and its second pass
-stood at 15,576 violations at 60% after 31 minutes.
+with 28,838 violations after 41 minutes at a peak of 25.4 GB (run T4's database: 29,412). The passes then left
+4,275, 2,994, 92, 20, 9, 9 and 0 violations; the router ended at 21:13 with none left, after 2 hours 40 minutes
+of passes at a peak of 27.0 GB. The first three passes took most of the time (41, 53 and 38 minutes).
 
 Sign-off checks on the top before routing
 -----------------------------------------

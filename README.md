@@ -14,8 +14,9 @@ SS, 0.63 V, 100 C.
 
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
 and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared. The top is **not
-signed off**: in the same `make signoff` run the top (run T5) reached detailed routing, which had not finished when
-this was written, so the top has no routed database, GDS or whole sign-off run yet. Figures below come from the runs
+signed off**: in the same `make signoff` run the top (run T5) was routed with no violation left, but its final
+report and GDS had not been written when this was written, so the top has no final database, GDS or whole sign-off
+run yet. Figures below come from the runs
 named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
 7a676ac; one change since carries its reason (below).
 
@@ -75,14 +76,13 @@ Closed:
   check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing.
 
 Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
-- the top: detailed routing, GDS and a whole `signoff run` in both modes, flat timing and the scan shift on its
-  final netlist. The top's router is the longest stage: in runs T4 and T5 its first pass left about 29,000
-  violations after 41 to 45 minutes on eight threads, and its second pass took about as long
-  (`runs/release.rst`). T5 packed the cells at a placement density of 0.60 into the middle of the band; the flow
+- the top: the final report and GDS, the routed ECO, a whole `signoff run` in both modes, flat timing and the scan
+  shift on its final netlist. The top's router is the longest stage: in run T5 it took 2 hours 40 minutes on
+  eight threads to reach no violation, its first pass leaving 28,838 (`runs/release.rst`). T5 packed the cells at a placement density of 0.60 into the middle of the band; the flow
   now places at 0.45, which trial T6 showed to spread them for 6% more wire and better setup after global
   routing (-34.5 ps against -88.5 ps), but its effect on the router is not measured yet;
-- `make signoff` from a clean checkout has run only as far as the top's detailed routing (about 7 hours in all at
-  eight threads, more than a session allows);
+- `make signoff` from a clean checkout has run only as far as the top's detailed routing (over six hours in all
+  at eight threads, more than a session allows);
 - the top's setup and hold misses after global routing (above); `make tracker-eco`, the routed ECO for hold at SS
   and FF, is written but has not run on a routed top yet;
 - the top's clock tree: 699 ps of insertion against 600, with the sinks from 282.7 ps (the lane pins) to 699.2 ps,
