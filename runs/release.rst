@@ -113,3 +113,22 @@ west and east of the register files. Global routing had no overflow in either ru
 22.9%. The flow's placement density is now 0.45. Whether the router leaves fewer violations at 0.45 is for the
 next top run to show. The memory clock taps of T6 came out at -85.7, -76.7, -99.3, -45.6, -88.7 and -84.5 ps
 (SRAMs 0 to 3, credit and sequence register files; estimates): the attach script's search varies from run to run.
+
+After routing
+-------------
+
+The route stage (detailed routing and fill) took 10,092 s. The final report's summary on extracted parasitics, one
+SPEF read for each corner (``final_summary.txt``, written at 21:28)::
+
+    setup at SS    WNS    -54.9 ps  TNS    -1686.2 ps  93 violating endpoints
+    hold at FF     WNS    -29.2 ps  TNS    -3236.8 ps  637 violating endpoints (propagated clocks)
+    hold at SS     WNS    -38.7 ps  TNS     -279.1 ps  42 violating endpoints (propagated clocks)
+
+``scripts/level_figures.tcl`` on the routed ``6_final.odb``::
+
+    PASS hold_buffers: 8381 cells, 610.97 um2, 5.50% of standard-cell area (target under 10%)
+    PASS slvt: 4979 of 66066 standard cells, 7.54% (target at most 35%)
+    REPORT utilization: 59.14% (11108.9 um2 of standard cells and 46992.1 um2 of macros over 98246.6 um2 of core)
+
+The GDS, the image and the sign-off parts of ``make signoff`` were still to run when this was written; the stop of
+the session ends the run there.

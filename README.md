@@ -14,16 +14,16 @@ SS, 0.63 V, 100 C.
 
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
 and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared. The top is **not
-signed off**: in the same `make signoff` run the top (run T5) was routed with no violation left, but its final
-report and GDS had not been written when this was written, so the top has no final database, GDS or whole sign-off
-run yet. Figures below come from the runs
+signed off**: in the same `make signoff` run the top (run T5) was routed with no violation left and its final
+report written (setup and hold missed, below), but its GDS and its whole sign-off run had not been made when this
+was written. Figures below come from the runs
 named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
 7a676ac; one change since carries its reason (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +139.6 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L4, `runs/lane_route.rst` |
-| Core clock at SS, top | 941.18 ps, slack not negative | after global routing, whose repairs are left out: setup WNS -88.5 ps (122 endpoints), hold -29.5 ps at FF (488) and -36.9 ps at SS (33), flow report on global-route parasitics | T5, `runs/release.rst` |
+| Core clock at SS, top | 941.18 ps, slack not negative | routed, before any routed ECO: setup WNS -54.9 ps (93 endpoints), hold -29.2 ps at FF (637) and -38.7 ps at SS (42), the flow's final report on extracted parasitics (not sign-off) | T5, `runs/release.rst` |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,339 placed after routing (sign-off's count) | L4 |
 | Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,290 synthesized (sign-off's size check passes), 54,617 placed, 66,080 after the tree | `runs/tracker_area.rst`, T5 |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
@@ -35,8 +35,8 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | 205.5 to 266.7 ps at SS (61.2 ps apart) | L4 |
 | `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top: 282.7 ps (lane pins) to 699.2 ps at SS after the tree, mean 637.7 ps at the top's flops: insertion and skew missed | L4, T5 |
 | Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | -84.3, -79.3, -77.6 and -86.3 ps at the SRAMs, -97.7 ps at the credit and -66.4 ps at the sequence register file (SS after the tree, placement parasitics; estimates): five of six within 15 ps | T5 |
-| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top: 8,381 hold buffers after the tree (area share not yet measured on T5) | L4, T5 |
-| SLVT share | at most 35% per level | lane 13.9%; top 7.5% after the tree | L4, T5 |
+| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (8,381 cells, routed) | L4, T5 |
+| SLVT share | at most 35% per level | lane 13.9%; top 7.54% (routed) | L4, T5 |
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top not measured yet (feed points under the bumps in `signoff/tracker_power.toml`) | L4 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L4, T5 |
 | Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on run L3's final netlist; top (global-route netlist of T4, lanes as L3's final netlist): 136 of 136 pass, with the four-state run's flops changing 10 ps after the edge (chain 105 had met a zero-delay race there) | L3, T4, `runs/scan_shift.rst` |
@@ -76,8 +76,8 @@ Closed:
   check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing.
 
 Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
-- the top: the final report and GDS, the routed ECO, a whole `signoff run` in both modes, flat timing and the scan
-  shift on its final netlist. The top's router is the longest stage: in run T5 it took 2 hours 40 minutes on
+- the top: the GDS, the routed ECO, a whole `signoff run` in both modes, flat timing and the scan shift on its
+  final netlist. The top's router is the longest stage: in run T5 it took 2 hours 40 minutes on
   eight threads to reach no violation, its first pass leaving 28,838 (`runs/release.rst`). T5 packed the cells at a placement density of 0.60 into the middle of the band; the flow
   now places at 0.45, which trial T6 showed to spread them for 6% more wire and better setup after global
   routing (-34.5 ps against -88.5 ps), but its effect on the router is not measured yet;
