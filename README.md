@@ -83,7 +83,7 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   routing (-34.5 ps against -88.5 ps), but its effect on the router is not measured yet;
 - `make signoff` from a clean checkout has run only as far as the top's detailed routing (over six hours in all
   at eight threads, more than a session allows);
-- the top's setup and hold misses after global routing (above); `make tracker-eco`, the routed ECO for hold at SS
+- the top's setup and hold misses after routing (above); `make tracker-eco`, the routed ECO for hold at SS
   and FF, is written but has not run on a routed top yet;
 - the top's clock tree: 699 ps of insertion against 600, with the sinks from 282.7 ps (the lane pins) to 699.2 ps,
   because the builder delays the top's register tree behind a chain of delay buffers to meet the lanes' insertion,
