@@ -21,8 +21,14 @@ SETTINGS = $(TOOLS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE)
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
-# Synthesis hashes only the part of a level's config.mk ahead of its floorplan section
-synth_settings = mkdir -p $(BUILD)/$(1)/stamps && sed '/^\# Floorplan/,$$d' flow/$(1)/config.mk > $(BUILD)/$(1)/stamps/synth.mk
+# A stage hashes the part of its level's config.mk that its settings come from: synthesis the part ahead of the
+# floorplan section, the floorplan and placement stages the part ahead of the clock tree section, the clock tree
+# stage the part ahead of the routing section, and the later stages the whole file. config_part writes the part
+# ahead of section $(3) as stamps/$(2).mk.
+config_part = mkdir -p $(BUILD)/$(1)/stamps && sed '/^\# $(3)/,$$d' flow/$(1)/config.mk > $(BUILD)/$(1)/stamps/$(2).mk
+synth_settings = $(call config_part,$(1),synth,Floorplan)
+place_settings = $(call config_part,$(1),place,Clock tree)
+cts_settings = $(call config_part,$(1),cts,Routing)
 
 .PHONY: all lane tracker model
 all: tracker-place
@@ -47,8 +53,9 @@ lane-synth:
 	  $(call orfs,lane) do-yosys-canonicalize do-yosys
 
 lane-floorplan: lane-synth
+	$(call place_settings,lane)
 	$(STAGE) $(LANE_STAMPS)/floorplan "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/synth flow/lane/config.mk constraints/lane_func.sdc constraints/flow_scan_enable.sdc $(SIGNOFF_SDC) \
+	  "$(LANE_STAMPS)/synth $(LANE_STAMPS)/place.mk constraints/lane_func.sdc constraints/flow_scan_enable.sdc $(SIGNOFF_SDC) \
 	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl lane_outline.tcl scan_cells.tcl lane_pins.tcl post_floorplan.tcl \
 	   scan_swap.tcl constraint_check.tcl lane_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
 	  $(MAKE) --no-print-directory lane-floorplan-steps
@@ -61,14 +68,16 @@ lane-floorplan-steps:
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 lane-gpl: lane-floorplan
+	$(call place_settings,lane)
 	$(STAGE) $(LANE_STAMPS)/gpl "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/floorplan flow/lane/config.mk \
+	  "$(LANE_STAMPS)/floorplan $(LANE_STAMPS)/place.mk \
 	   $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl supply_nets.tcl macro_check.tcl)" \
 	  $(call orfs,lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 lane-place: lane-gpl
+	$(call place_settings,lane)
 	$(STAGE) $(LANE_STAMPS)/place "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/gpl flow/lane/config.mk \
+	  "$(LANE_STAMPS)/gpl $(LANE_STAMPS)/place.mk \
 	   $(addprefix $(SCRIPTS)/,post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
 	   place_image.tcl)" \
 	  $(MAKE) --no-print-directory lane-place-steps
@@ -127,8 +136,9 @@ tracker-synth:
 # LANE_VIEWS_TARGET= on make's command line starts the top on lane views already in place, without the lane's flow
 LANE_VIEWS_TARGET = lane-views
 tracker-floorplan: tracker-synth $(LANE_VIEWS_TARGET)
+	$(call place_settings,tracker)
 	$(STAGE) $(TRACKER_STAMPS)/floorplan "$(SETTINGS)" \
-	  "$(TRACKER_STAMPS)/synth $(LANE_VIEWS) flow/tracker/config.mk constraints/tracker_func.sdc constraints/flow_scan_enable.sdc $(SIGNOFF_SDC) \
+	  "$(TRACKER_STAMPS)/synth $(LANE_VIEWS) $(TRACKER_STAMPS)/place.mk constraints/tracker_func.sdc constraints/flow_scan_enable.sdc $(SIGNOFF_SDC) \
 	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl tracker_outline.tcl tracker_pins.tcl post_floorplan.tcl scan_cells.tcl \
 	   scan_swap.tcl constraint_check.tcl tracker_macros.tcl macro_snap.tcl macro_check.tcl tracker_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
 	  $(MAKE) --no-print-directory tracker-floorplan-steps
@@ -140,14 +150,16 @@ tracker-floorplan-steps:
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 tracker-gpl: tracker-floorplan
+	$(call place_settings,tracker)
 	$(STAGE) $(TRACKER_STAMPS)/gpl "$(SETTINGS)" \
-	  "$(TRACKER_STAMPS)/floorplan flow/tracker/config.mk \
+	  "$(TRACKER_STAMPS)/floorplan $(TRACKER_STAMPS)/place.mk \
 	   $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl supply_nets.tcl macro_check.tcl)" \
 	  $(call orfs,tracker) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 tracker-place: tracker-gpl
+	$(call place_settings,tracker)
 	$(STAGE) $(TRACKER_STAMPS)/place "$(SETTINGS)" \
-	  "$(TRACKER_STAMPS)/gpl flow/tracker/config.mk \
+	  "$(TRACKER_STAMPS)/gpl $(TRACKER_STAMPS)/place.mk \
 	   $(addprefix $(SCRIPTS)/,post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
 	   place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-place-steps
@@ -166,8 +178,9 @@ BACK_END_SCRIPTS = $(addprefix $(SCRIPTS)/,supply_nets.tcl clock_report.tcl plac
 define back_end
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-cts: $(1)-place
+	$$(call cts_settings,$(1))
 	$$(STAGE) $$(BUILD)/$(1)/stamps/cts "$$(SETTINGS)" \
-	  "$$(BUILD)/$(1)/stamps/place flow/$(1)/config.mk $$(BACK_END_SCRIPTS) $$(addprefix $$(SCRIPTS)/,pre_cts.tcl post_cts.tcl scan_reorder.tcl clock_arrival.tcl) $(2)" \
+	  "$$(BUILD)/$(1)/stamps/place $$(BUILD)/$(1)/stamps/cts.mk $$(BACK_END_SCRIPTS) $$(addprefix $$(SCRIPTS)/,pre_cts.tcl post_cts.tcl scan_reorder.tcl clock_arrival.tcl) $(2)" \
 	  $$(call orfs,$(1)) do-4_1_cts do-4_cts
 
 $(1)-grt: $(1)-cts
@@ -192,7 +205,7 @@ $(1)-final-steps:
 endef
 
 $(eval $(call back_end,lane,,))
-$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,macro_clock_detach.tcl macro_clock_attach.tcl),$(SCRIPTS)/final_top.tcl))
+$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl),$(SCRIPTS)/final_top.tcl))
 
 # ECO on the routed top: hold at SS and FF and the slew limits, on the final report's extracted parasitics, with the
 # flow's constraints of the routed database (functional, with scan_en free and the scan ports at their chain's clock,

@@ -62,34 +62,55 @@ lane-typical-view: lane-views
 
 # ---------------------------------------------------------------------------------------------------------------
 # Release: `make signoff` builds both levels to GDS from this checkout, then runs the sign-off command on the lane
-# and on the top (each in its own folder) and the project's own scripts. Each part has its log and status under
-# build/signoff/release; the target fails when a part fails or cannot run. A sign-off verdict of SIGNOFF OPEN
-# (every failure listed in signoff/pending) counts as run; SIGNOFF FAIL does not.
+# and on the top (each in its own folder) and the project's own scripts. The lane's parts run beside the top's build
+# once the lane's views are written; the top's parts run side by side once the top's routed ECO has written its GDS.
+# Each part has its log and status under build/signoff/release, and the build's two steps theirs; the target fails
+# when a step or a part fails or cannot run. A sign-off verdict of SIGNOFF OPEN (every failure listed in
+# signoff/pending) counts as run; SIGNOFF FAIL does not. NUM_CORES on make's command line sets the threads of each
+# flow stage for the whole run.
 
 RELEASE = build/signoff/release
-RELEASE_PARTS = release-lane-signoff release-lane-figures release-lane-scan release-floorplan \
-  release-tracker-signoff release-tracker-figures release-tracker-scan release-flat-timing release-xcheck
+LANE_RELEASE_PARTS = release-lane-signoff release-lane-figures release-lane-scan
+TRACKER_RELEASE_PARTS = release-tracker-signoff release-tracker-figures release-tracker-scan release-flat-timing \
+  release-floorplan release-xcheck
+RELEASE_STEPS = release-lane-build release-tracker-build
+RELEASE_PARTS = $(LANE_RELEASE_PARTS) $(TRACKER_RELEASE_PARTS)
 
-.PHONY: signoff release-build $(RELEASE_PARTS)
-signoff: release-build
+# One part or step: its log and exit status in $(RELEASE), with its time in seconds
+release_part = part_start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(RELEASE)/$(1).log 2>&1; \
+  echo $$? > $(RELEASE)/$(1).status; echo "$(1) $$(( $$(date +%s) - part_start )) s" >> $(RELEASE)/times.txt
+
+.PHONY: signoff release-lane-build release-tracker-build $(RELEASE_PARTS)
+signoff:
 	@mkdir -p $(RELEASE)
-	@rm -f $(RELEASE)/*.status
+	@rm -f $(RELEASE)/*.status $(RELEASE)/times.txt
 	@start=$$(date +%s); \
-	for part in $(RELEASE_PARTS); do \
-	  ( $(MAKE) --no-print-directory $$part > $(RELEASE)/$$part.log 2>&1; echo $$? > $(RELEASE)/$$part.status ); \
-	done; \
+	$(call release_part,release-lane-build); \
+	if [ "$$(cat $(RELEASE)/release-lane-build.status)" = 0 ]; then \
+	  ( for part in $(LANE_RELEASE_PARTS); do $(call release_part,$$part); done ) & \
+	  $(call release_part,release-tracker-build); \
+	  if [ "$$(cat $(RELEASE)/release-tracker-build.status)" = 0 ]; then \
+	    for part in $(TRACKER_RELEASE_PARTS); do ( $(call release_part,$$part) ) & done; \
+	  fi; \
+	  wait; \
+	fi; \
 	failed=0; \
-	for part in $(RELEASE_PARTS); do \
+	for part in $(RELEASE_STEPS) $(RELEASE_PARTS); do \
+	  if [ ! -f $(RELEASE)/$$part.status ]; then echo "== $$part: not run"; failed=$$((failed + 1)); continue; fi; \
 	  status=$$(cat $(RELEASE)/$$part.status); \
 	  echo "== $$part: exit $$status"; tail -n 12 $(RELEASE)/$$part.log; \
 	  if [ "$$status" != 0 ]; then failed=$$((failed + 1)); fi; \
 	done; \
-	echo "sign-off parts: $$failed of $(words $(RELEASE_PARTS)) failed, $$(( $$(date +%s) - start )) s"; \
+	cat $(RELEASE)/times.txt; \
+	echo "release: $$failed of $(words $(RELEASE_STEPS) $(RELEASE_PARTS)) steps and parts failed or not run, $$(( $$(date +%s) - start )) s, NUM_CORES=$(NUM_CORES)"; \
 	test $$failed = 0
 
-release-build:
+release-lane-build:
 	$(MAKE) --no-print-directory lane-views lane-typical-view
-	$(MAKE) --no-print-directory tracker-final
+
+# The lane's views are in place by now, so the top's stages do not revisit the lane's
+release-tracker-build:
+	$(MAKE) --no-print-directory tracker-eco LANE_VIEWS_TARGET=
 
 release-lane-signoff:
 	signoff run signoff/lane.toml -j 4 --out $(RELEASE)/lane

@@ -91,7 +91,14 @@ export SKIP_LAST_GASP = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tracker_pre_cts.tcl
+# The root multiplexer of core_clk as a stronger cell (tracker_pre_cts.tcl)
+export CLOCK_ROOT_CELL = AO21x2_ASAP7_75t_L
+# The stock arguments, and macro-tree clusters of at most 60 um. The builder gathers the lanes' clock pins and the
+# clock gates into the macro tree; with its default clusters, reruns of T5's tree step gave 85 delay buffers ahead
+# of the register tree and lane pins 63 ps apart, and with 60 um 68 and 24 ps, for 46 ps less mean arrival at the
+# registers (30 um gave 23 ps).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_max_diameter 60
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
 export MACRO_CLOCK_NAME = core_clk
