@@ -12,7 +12,8 @@
 # extracted parasitics (up to 368 ps).
 # Top (make tracker-eco): ECO_SDC is the flow's constraints of the routed database (functional, with scan_en free and
 # the scan ports at their chain's clock). The top repairs nothing after global routing, so hold on routed wires is
-# repaired here.
+# repaired here; before that, the memories' clock buffers move to other taps where their offsets on the extracted
+# wires miss the intent (macro_clock_retap.tcl, with MACRO_CLOCK_RETAP_UM set).
 source $::env(SCRIPTS_DIR)/load.tcl
 # The tree is built: port delays count from the mean clock arrival at the registers
 set ::clock_tree_built 1
@@ -43,6 +44,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# At the top, the memories' clock buffers move to the taps that give their offsets on the extracted wires
+set ::retap_nets {}
+if {[info exists ::env(MACRO_CLOCK_RETAP_UM)]} {
+  source [file join [file dirname [info script]] macro_clock_retap.tcl]
+}
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
@@ -62,6 +68,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::retap_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

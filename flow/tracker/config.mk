@@ -114,6 +114,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
+# The routed ECO moves each memory's clock buffer to a tap within this distance where the memory's offset on the
+# extracted wires misses the intent by more than MACRO_CLOCK_TOLERANCE_PS (macro_clock_retap.tcl): run T5's routed
+# offsets were -124.4 to -50.9 ps against the placement estimate's -97.8 to -67.4 ps
+export MACRO_CLOCK_RETAP_UM = 60
 export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
 # The memories' GDS are empty stubs in the platform
 export GDS_ALLOW_EMPTY = fake.*
