@@ -1,4 +1,22 @@
 # After global routing and its repairs: timing on global-route parasitics and the clock figures
+#
+# With GRT_HOLD_REPAIR = 1 (the top), hold is repaired here first, at SS and FF together on global-route parasitics,
+# so that the detailed router lays the hold buffers with the rest of the design. The top's other repairs after
+# global routing stay off (SKIP_INCREMENTAL_REPAIR): in run T4 they did not converge. Without this step, run T5's
+# routed ECO put 1,727 hold buffers into the routed top, and its detailed routing of the changed nets ran over
+# 40 minutes before its first pass ended.
+if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR) == 1} {
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 1
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 1
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
 source [file join [file dirname [info script]] supply_nets.tcl]
 set ::report_stage grt
 source [file join [file dirname [info script]] clock_report.tcl]

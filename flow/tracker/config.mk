@@ -111,6 +111,8 @@ export MACRO_CLOCK_TAPS = memories
 # In run T4 the repairs after global routing did not converge and were stopped; the tree stage's repairs stand,
 # and the routed result is judged by sign-off
 export SKIP_INCREMENTAL_REPAIR = 1
+# Hold alone is repaired after global routing (post_global_route.tcl)
+export GRT_HOLD_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
