@@ -72,6 +72,39 @@ foreach inst [$block getInsts] {
 foreach net $::retap_nets {
   dict set touched [$net getName] $net
 }
+# So do the nets of every cell that a new cell stands beside (within ECO_NEIGHBOUR_UM in its row). Run T5's routed
+# ECO stopped after 40 minutes of detailed routing with DRT-1231 (no access point) on the scan-enable pin of a flop
+# beside a new hold buffer, on a net the ECO had not touched: the net's old wire ended where the new cell now
+# stands. Routed again from its guide, such a net reaches the pin where the router can.
+set reach [expr {int(round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron]))}]
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+array unset eco_rows
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} continue
+  set box [$inst getBBox]
+  lappend eco_rows([$box yMin],[expr {[$box xMin] / $bin}]) $inst
+}
+set neighbours 0
+foreach name $added {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+    if {![info exists eco_rows([$box yMin],$column)]} continue
+    foreach other $eco_rows([$box yMin],$column) {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+      incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+}
+puts "ECO: $neighbours cells beside new cells"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

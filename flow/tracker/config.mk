@@ -120,6 +120,8 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
 # extracted wires misses the intent by more than MACRO_CLOCK_TOLERANCE_PS (macro_clock_retap.tcl): run T5's routed
 # offsets were -124.4 to -50.9 ps against the placement estimate's -97.8 to -67.4 ps
 export MACRO_CLOCK_RETAP_UM = 60
+# The routed ECO routes again the nets of the cells within this distance of a new cell in its row (routed_eco.tcl)
+export ECO_NEIGHBOUR_UM = 1.0
 export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
 # The memories' GDS are empty stubs in the platform
 export GDS_ALLOW_EMPTY = fake.*
