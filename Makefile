@@ -23,12 +23,14 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 # A stage hashes the part of its level's config.mk that its settings come from: synthesis the part ahead of the
 # floorplan section, the floorplan and placement stages the part ahead of the clock tree section, the clock tree
-# stage the part ahead of the routing section, and the later stages the whole file. config_part writes the part
-# ahead of section $(3) as stamps/$(2).mk.
+# stage the part ahead of the routing section, the routing, final report and GDS stages the part ahead of the routed
+# ECO's section, and the routed ECO the whole file. config_part writes the part ahead of section $(3) as
+# stamps/$(2).mk.
 config_part = mkdir -p $(BUILD)/$(1)/stamps && sed '/^\# $(3)/,$$d' flow/$(1)/config.mk > $(BUILD)/$(1)/stamps/$(2).mk
 synth_settings = $(call config_part,$(1),synth,Floorplan)
 place_settings = $(call config_part,$(1),place,Clock tree)
 cts_settings = $(call config_part,$(1),cts,Routing)
+route_settings = $(call config_part,$(1),route,Routed ECO)
 
 .PHONY: all lane tracker model
 all: tracker-place
@@ -184,18 +186,21 @@ $(1)-cts: $(1)-place
 	  $$(call orfs,$(1)) do-4_1_cts do-4_cts
 
 $(1)-grt: $(1)-cts
+	$$(call route_settings,$(1))
 	$$(STAGE) $$(BUILD)/$(1)/stamps/grt "$$(SETTINGS)" \
-	  "$$(BUILD)/$(1)/stamps/cts flow/$(1)/config.mk $$(BACK_END_SCRIPTS) $$(SCRIPTS)/post_global_route.tcl" \
+	  "$$(BUILD)/$(1)/stamps/cts $$(BUILD)/$(1)/stamps/route.mk $$(BACK_END_SCRIPTS) $$(SCRIPTS)/post_global_route.tcl" \
 	  $$(call orfs,$(1)) do-5_1_grt
 
 $(1)-route: $(1)-grt
+	$$(call route_settings,$(1))
 	$$(STAGE) $$(BUILD)/$(1)/stamps/route "$$(SETTINGS)" \
-	  "$$(BUILD)/$(1)/stamps/grt flow/$(1)/config.mk" \
+	  "$$(BUILD)/$(1)/stamps/grt $$(BUILD)/$(1)/stamps/route.mk" \
 	  $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(1)-final: $(1)-route
+	$$(call route_settings,$(1))
 	$$(STAGE) $$(BUILD)/$(1)/stamps/final "$$(SETTINGS)" \
-	  "$$(BUILD)/$(1)/stamps/route flow/$(1)/config.mk $$(BACK_END_SCRIPTS) $$(addprefix $$(SCRIPTS)/,post_final_report.tcl review_paths.tcl place_image.tcl) $(3)" \
+	  "$$(BUILD)/$(1)/stamps/route $$(BUILD)/$(1)/stamps/route.mk $$(BACK_END_SCRIPTS) $$(addprefix $$(SCRIPTS)/,post_final_report.tcl review_paths.tcl place_image.tcl) $(3)" \
 	  $$(MAKE) --no-print-directory $(1)-final-steps
 
 .PHONY: $(1)-final-steps

@@ -80,5 +80,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Routing and final report
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
+
+# Routed ECO (make lane-eco)
 # The routed ECO routes again the nets of the cells within this distance of a new cell in its row (routed_eco.tcl)
 export ECO_NEIGHBOUR_UM = 1.0

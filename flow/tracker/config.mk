@@ -116,12 +116,14 @@ export GRT_HOLD_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
+export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
+# The memories' GDS are empty stubs in the platform
+export GDS_ALLOW_EMPTY = fake.*
+
+# Routed ECO (make tracker-eco)
 # The routed ECO moves each memory's clock buffer to a tap within this distance where the memory's offset on the
 # extracted wires misses the intent by more than MACRO_CLOCK_TOLERANCE_PS (macro_clock_retap.tcl): run T5's routed
 # offsets were -124.4 to -50.9 ps against the placement estimate's -97.8 to -67.4 ps
 export MACRO_CLOCK_RETAP_UM = 60
 # The routed ECO routes again the nets of the cells within this distance of a new cell in its row (routed_eco.tcl)
 export ECO_NEIGHBOUR_UM = 1.0
-export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
-# The memories' GDS are empty stubs in the platform
-export GDS_ALLOW_EMPTY = fake.*
