@@ -49,6 +49,10 @@ set ::retap_nets {}
 if {[info exists ::env(MACRO_CLOCK_RETAP_UM)]} {
   source [file join [file dirname [info script]] macro_clock_retap.tcl]
 }
+# A buffer at each input port that meets logic directly (port_buffers.tcl, with PORT_BUFFER_CELL set)
+if {[info exists ::env(PORT_BUFFER_CELL)]} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

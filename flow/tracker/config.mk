@@ -127,3 +127,5 @@ export GDS_ALLOW_EMPTY = fake.*
 export MACRO_CLOCK_RETAP_UM = 60
 # The routed ECO routes again the nets of the cells within this distance of a new cell in its row (routed_eco.tcl)
 export ECO_NEIGHBOUR_UM = 1.0
+# The routed ECO puts a buffer of this cell between each input port and the logic it meets (port_buffers.tcl)
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
