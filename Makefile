@@ -220,7 +220,7 @@ $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro
 tracker-eco: tracker-final
 	$(STAGE) $(TRACKER_STAMPS)/eco "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk $(BACK_END_SCRIPTS) \
-	   $(addprefix $(SCRIPTS)/,routed_eco.tcl macro_clock_retap.tcl clock_arrival.tcl port_buffers.tcl final_top.tcl \
+	   $(addprefix $(SCRIPTS)/,routed_eco.tcl macro_clock_retap.tcl clock_arrival.tcl port_buffers.tcl vt_swap.tcl final_top.tcl \
 	   post_final_report.tcl review_paths.tcl place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-eco-steps
 

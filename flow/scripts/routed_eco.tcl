@@ -53,6 +53,10 @@ if {[info exists ::env(MACRO_CLOCK_RETAP_UM)]} {
 if {[info exists ::env(PORT_BUFFER_CELL)]} {
   source [file join [file dirname [info script]] port_buffers.tcl]
 }
+# Setup at SS by threshold swaps, which leave the routed wires as they are (vt_swap.tcl, with ECO_VT_ROUNDS set)
+if {[info exists ::env(ECO_VT_ROUNDS)]} {
+  source [file join [file dirname [info script]] vt_swap.tcl]
+}
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

@@ -129,3 +129,6 @@ export MACRO_CLOCK_RETAP_UM = 60
 export ECO_NEIGHBOUR_UM = 1.0
 # The routed ECO puts a buffer of this cell between each input port and the logic it meets (port_buffers.tcl)
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+# Rounds of setup repair at SS by threshold swaps in the routed ECO (vt_swap.tcl). On run T5's routed top, three
+# rounds took setup from -54.9 ps (93 endpoints) to -29.7 ps (9), with 595 cells to SLVT.
+export ECO_VT_ROUNDS = 5
