@@ -212,22 +212,24 @@ endef
 $(eval $(call back_end,lane,,))
 $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl),$(SCRIPTS)/final_top.tcl))
 
-# ECO on the routed top: hold at SS and FF and the slew limits, on the final report's extracted parasitics, with the
-# flow's constraints of the routed database (functional, with scan_en free and the scan ports at their chain's clock,
-# so that shift hops are timed as well). The global-route repairs are off at the top (config.mk), so this stage is
-# where hold is repaired on routed wires.
+# ECO on the routed top, on the final report's extracted parasitics, in two rounds (flow/scripts/routed_eco.tcl): with
+# the flow's constraints of the routed database, the memory clock taps, port buffers, setup by threshold swaps, slew
+# and hold at SS and FF; then with the shift constraints, slew and hold alone.
 .PHONY: tracker-eco tracker-eco-steps
 tracker-eco: tracker-final
 	$(STAGE) $(TRACKER_STAMPS)/eco "$(SETTINGS)" \
-	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk $(BACK_END_SCRIPTS) \
+	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk constraints/tracker_shift.sdc $(BACK_END_SCRIPTS) \
 	   $(addprefix $(SCRIPTS)/,routed_eco.tcl macro_clock_retap.tcl clock_arrival.tcl port_buffers.tcl vt_swap.tcl final_top.tcl \
 	   post_final_report.tcl review_paths.tcl place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-eco-steps
 
 tracker-eco-steps:
+	cp constraints/tracker_shift.sdc $(BUILD)/tracker/results/asap7/tracker/base/eco_shift.sdc
 	$(call orfs,tracker) do-6_1_fill do-6_1_fill.sdc
 	ECO_SDC=6_1_fill.sdc $(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/routed_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_routed_eco
+	ECO_SDC=eco_shift.sdc ECO_HOLD_ONLY=1 $(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/routed_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_routed_eco_shift
 	$(call orfs,tracker) do-6_report do-gds
 	IMAGE_STAGE=routed $(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=6_image
 

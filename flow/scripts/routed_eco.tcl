@@ -10,10 +10,13 @@
 # scan_clk arrival with a minimum delay of 0 ps, while the flow times the functional mode; in the lane these hops
 # missed hold by up to 83 ps at SS in the first sign-off run of run L3, and 59 pins broke the cells' 320 ps slew on
 # extracted parasitics (up to 368 ps).
-# Top (make tracker-eco): ECO_SDC is the flow's constraints of the routed database (functional, with scan_en free and
-# the scan ports at their chain's clock). The top repairs nothing after global routing, so hold on routed wires is
-# repaired here; before that, the memories' clock buffers move to other taps where their offsets on the extracted
-# wires miss the intent (macro_clock_retap.tcl, with MACRO_CLOCK_RETAP_UM set).
+# Top (make tracker-eco), two rounds. First, ECO_SDC is the flow's constraints of the routed database (functional,
+# with scan_en free and the scan ports at their chain's clock): the memories' clock buffers move to other taps where
+# their offsets on the extracted wires miss the intent (macro_clock_retap.tcl), each input port that meets logic gets
+# a buffer (port_buffers.tcl), setup is repaired by threshold swaps (vt_swap.tcl), then slew and hold. Second, with
+# ECO_HOLD_ONLY = 1, ECO_SDC is the shift constraints and only slew and hold are repaired: the flow leaves the lanes'
+# scan outputs at the top's scan_out pins untimed, and run T5's sign-off found shift-mode output hold missed there by
+# up to 241 ps at SS (48 pins) and hold at the configuration inputs by up to 42 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The tree is built: port delays count from the mean clock arrival at the registers
 set ::clock_tree_built 1
@@ -45,16 +48,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 # At the top, the memories' clock buffers move to the taps that give their offsets on the extracted wires
+# ECO_HOLD_ONLY = 1 leaves these and the setup swaps out: the top's second round, in shift mode, repairs hold alone
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY) == 1}]
 set ::retap_nets {}
-if {[info exists ::env(MACRO_CLOCK_RETAP_UM)]} {
+if {!$hold_only && [info exists ::env(MACRO_CLOCK_RETAP_UM)]} {
   source [file join [file dirname [info script]] macro_clock_retap.tcl]
 }
 # A buffer at each input port that meets logic directly (port_buffers.tcl, with PORT_BUFFER_CELL set)
-if {[info exists ::env(PORT_BUFFER_CELL)]} {
+if {!$hold_only && [info exists ::env(PORT_BUFFER_CELL)]} {
   source [file join [file dirname [info script]] port_buffers.tcl]
 }
 # Setup at SS by threshold swaps, which leave the routed wires as they are (vt_swap.tcl, with ECO_VT_ROUNDS set)
-if {[info exists ::env(ECO_VT_ROUNDS)]} {
+if {!$hold_only && [info exists ::env(ECO_VT_ROUNDS)]} {
   source [file join [file dirname [info script]] vt_swap.tcl]
 }
 repair_design -verbose
