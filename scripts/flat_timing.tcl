@@ -201,7 +201,16 @@ proc summary {} {
     }
     set stream [open $log]
     set warnings {}
+    set lost 0
+    set first_lost ""
     foreach line [split [read $stream] "\n"] {
+      # A SPEF node that OpenSTA cannot place on its net loses its parasitics, so the figures cannot stand
+      if {[regexp {^Warning \d+: (.*\.spef line \d+, .*(not connected to net|not found).*)$} $line -> text]} {
+        if {!$lost} {
+          set first_lost $text
+        }
+        incr lost
+      }
       if {[regexp {^Warning (\d+): (.*)$} $line -> number text]} {
         if {![dict exists $warnings $number]} {
           dict set warnings $number [list 0 $text]
@@ -211,6 +220,9 @@ proc summary {} {
       }
     }
     close $stream
+    if {$lost} {
+      stop "$mode at $corner: $lost SPEF nodes are not on their nets, the first: $first_lost"
+    }
     if {![dict size $warnings]} {
       lappend lines [format "%-6s %-6s none" $mode $corner]
     }
@@ -391,9 +403,13 @@ proc join_spef {top_file lane_file lanes out_file} {
         lappend conns [list [lindex $conn 0] $node [lindex $conn 2]]
       }
     }
-    set own [list $name]
+    # The net's own pin nodes, lane pins among them, decide which end of a coupling capacitance is this net's
+    set top_nodes {}
+    foreach conn $top_conns {
+      lappend top_nodes [spef_name $top_names [lindex $conn 1]]
+    }
     foreach line $top_caps {
-      lappend caps [spef_cap_line $top_names $rename $line $name $conns]
+      lappend caps [spef_cap_line $top_names $rename $line $name $top_nodes]
     }
     foreach line $top_ress {
       lappend ress [list [spef_node $top_names $rename [lindex $line 1]] [spef_node $top_names $rename [lindex $line 2]] \
