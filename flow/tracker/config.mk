@@ -85,9 +85,9 @@ export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
 
 # Clock tree
-# LVT BUFx12 buffers on M4 and above. The lanes' views carry their insertion delay, so the builder drives each
-# lane's core_clk pin that much ahead of the top's flops. The memories' clock pins leave the tree before it is
-# built and go back on buffers of their own at the taps that give the scheduled offset (macro_clock_attach.tcl).
+# LVT BUFx12 buffers on M4 and above. The builder balances the top's own registers and clock gates only: the
+# memories' clock pins and the lanes' core_clk pins leave the tree before it is built and go back on buffers of
+# their own at the taps that give their scheduled offsets (macro_clock_detach.tcl, macro_clock_attach.tcl).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -97,7 +97,8 @@ export CLOCK_ROOT_CELL = AO21x2_ASAP7_75t_L
 # The stock arguments, and macro-tree clusters of at most 60 um. The builder gathers the lanes' clock pins and the
 # clock gates into the macro tree; with its default clusters, reruns of T5's tree step gave 85 delay buffers ahead
 # of the register tree and lane pins 63 ps apart, and with 60 um 68 and 24 ps, for 46 ps less mean arrival at the
-# registers (30 um gave 23 ps).
+# registers (30 um gave 23 ps). Those reruns had the lane pins on the tree; without them the macro tree holds the
+# clock gates alone.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_max_diameter 60
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
@@ -106,6 +107,18 @@ export MACRO_CLOCK_OFFSET_PS = -80
 export MACRO_CLOCK_TOLERANCE_PS = 5
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_TAPS = memories
+# The lanes' core_clk pins go back at the taps that put each lane's registers at the mean arrival of the top's
+# registers: the lane pin at that mean less the lane's insertion delay, the max_clock_tree_path figure of the
+# core_clk pin in the lane's slow view. On the builder's net, the lane pins made the builder delay the whole
+# register tree to the latest of them plus that figure; taken off, a rerun of run T5's tree step gave the top's
+# registers 83 ps less mean and 72 ps less maximum arrival.
+export LANE_CLOCK_MASTER = lane
+export LANE_CLOCK_PIN = core_clk
+export LANE_CLOCK_VIEW = $(LANE_RESULTS)/lane_slow.lib
+# The lanes' pins lie up to 260 um from the taps early enough for them, so each lane hangs on a chain with a
+# buffer for every LANE_CLOCK_STAGE_UM of that path, of the faster BUFx12 (BUFx12f)
+export LANE_CLOCK_STAGE_UM = 80
+export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Routing, final report and GDS
 # In run T4 the repairs after global routing did not converge and were stopped; the tree stage's repairs stand,
