@@ -17,12 +17,12 @@ T3   tracker  detailed placement      0.0       0.0       -0.2       not routed 
 L3   lane     GDS, ECO, SIGNOFF PASS  +73.9     0.0       +5.0       0           0        3,083 of 4,943 um2 (62.4%)    `lane_route.rst`
 T4   tracker  global route            -88.9     -9,020    -88.2      0           routing  58,302 of 98,247 um2 (59.3%)  `tracker_route.rst`
 L4   lane     GDS, ECO, SIGNOFF PASS  +139.6    0.0       +3.5       0           0        3,092 of 4,943 um2 (62.6%)    `lane_route.rst`
-T5   tracker  final report, no GDS   -54.9     -1,686    -38.7      0           0        58,101 of 98,247 um2 (59.1%)  `release.rst`
+T5   tracker  GDS, SIGNOFF FAIL       -54.9     -1,669    -241.4     0           0        58,101 of 98,247 um2 (59.1%)  `release.rst`
 T6   tracker  global route (trial)    -34.5     -399      -40.9      0           n/a      58,099 of 98,247 um2 (59.1%)  `release.rst`
 ===  =======  ======================  ========  ========  =========  ==========  =======  ============================  =============================
 
 L3 ran on the trees that `lane_route.rst` names (8cb2537 to fab2c53), L4 and T5 on a clean clone of commit aa8e71d within
-`make signoff` (T5's figures are the flow's final report), T6 on the tree of commit 7f8398c at a placement density
+`make signoff`, T5 taken on to its GDS and a whole sign-off run in the following session (its figures are that run's, shift-mode output hold included), T6 on the tree of commit 7f8398c at a placement density
 of 0.45 on run L3's lane views, T4 on the tree of commit 7a676ac with the
 departures that `tracker_route.rst` gives. L1 and T2 ran on the tree of commit 99c99f7, L2 and T3 on the tree of commit 7ba8513 (the lane's relock flag fix,
 synthesis without FSM recoding, and the scan-port budgets of the top). T1 ran at 64 tracked paths on a working tree between commits d28aa2d

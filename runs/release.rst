@@ -130,5 +130,109 @@ SPEF read for each corner (``final_summary.txt``, written at 21:28)::
     PASS slvt: 4979 of 66066 standard cells, 7.54% (target at most 35%)
     REPORT utilization: 59.14% (11108.9 um2 of standard cells and 46992.1 um2 of macros over 98246.6 um2 of core)
 
-The GDS, the image and the sign-off parts of ``make signoff`` were still to run when this was written; the stop of
-the session ends the run there.
+The GDS, the image and the sign-off parts of ``make signoff`` had not run when the session stopped; the stop ended
+the run during the final report's pictures.
+
+T5 after the stop: GDS, routed ECO, whole sign-off run
+------------------------------------------------------
+
+The following session took T5 on from the stamps that the stop had left, so this part is not one clean run. In the
+same build folder (commit aa8e71d), ``make tracker-final LANE_VIEWS_TARGET=`` kept every stage up to routing and ran
+the final stage again: 774 s, the final report as above and ``6_final.gds`` (145 MB, the lane's GDS merged).
+
+The sign-off command and the routed ECO then ran on a copy of that build, in a work tree of commit aa8e71d with four
+later commits applied that change no design file: the shift constraints with ``scan_clk`` on the lane clock ports,
+the reserved port bits under ``[[allow]]``, the routed ECO stage (``make tracker-eco``), and the scan shift
+simulation's 10 ps clock-to-output.
+
+Routed ECO (stopped)
+~~~~~~~~~~~~~~~~~~~~
+
+On the final report's SPEF at both corners the ECO found 8 nets over the slew limit (up to 343.0 ps against 320 ps)
+and repaired them with 10 buffers; hold repair at SS and FF then found 1,957 endpoints and inserted 1,727 hold
+buffers, after which its own timer read hold +6.0 ps. 3,383 nets lost their wires for the router. Detailed routing
+of the changed nets took 40 minutes to the end of its first pass (3,851 violations, 29 GB) and then stopped::
+
+    [ERROR DRT-1231] Pin u_trigger.g_entry\[15\].value\[24\]$_DFF_P_/SE does not have access point
+
+That scan-enable pin's net was not one the ECO had touched; a new hold buffer stood beside the flop. The ECO now
+routes again the nets of every cell beside a new cell (``ECO_NEIGHBOUR_UM``), and the top repairs hold after global
+routing as well, so that most hold buffers are laid by the router (run T7, ``runs/tracker_t7.rst``). No GDS of an
+ECO'd T5 exists; everything below is T5 as routed.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tracker.toml -j 4`` on T5 as routed, both modes, with the lock compared, from 23:21 to
+01:03 (drc 5,989 s on 203 of the die's 1,012 windows), beside T7's router::
+
+    SIGNOFF FAIL tracker (not signed off): 23 passed; failed: rtl, ir, clocks, electrical, levels, record; open: slack
+
+Passed: lock, size, placement, design, structure, grid, equiv, crossings, lvs (metal and vias traced to the cells'
+pins; the kit has no LVS deck), parasitics, corners, power (67.9 mW, an estimate on the memories' and lanes' stated
+power), macros, bench (24 of 24), coverage, routing, exceptions, constrained, sdc, gatesim (24 of 24 on the
+synthesized and final netlists), mutants, drc and goals. The failures:
+
+============  =========================================================================================================
+Check         What failed (T5 as routed)
+============  =========================================================================================================
+slack         func: setup -54.9 ps at SS (93 endpoints), hold -38.7 ps at SS (43), -33.0 ps at TT (140), -29.2 ps at FF
+              (632), output hold -1.6 ps at FF (4 ``scan_out`` pins). shift: output hold -241.4 ps at SS at the top's
+              ``scan_out`` pins behind the lanes' chains (48 pins), hold -42.1 ps at SS from ``cfg_req_data`` to its
+              input registers (51 endpoints)
+electrical    slew over 320 ps at 36 pins at SS (worst 462.3 ps at a bonder's scan input), 2 at TT, 1 at FF; five
+              ``scan_in`` ports (130 to 134) meet their chain's first flop with no buffer between
+clocks        port skew at SS 86.9 ps against 47.1 ps (315 of 574 port registers), 65.2 ps at TT, 53.2 ps at FF
+ir            static drop 5.70% on VDD and 4.50% on VSS against 2%, at the sequence register file; the credit
+              register file 5.29%, the cells beside them about 4.3%
+rtl           24 outputs, 5,553 registers and 64 lane inputs unmatched; see below
+levels        no sign-off run of the lane in this build folder (the lane's GDS is run L4's, signed off in its own folder)
+record        ``runs/signoff.csv`` has no row for the top yet
+============  =========================================================================================================
+
+The ``rtl`` check took 3,978 s here against 946 s on T5's global-route database in the earlier session, where it
+passed, and this time it went on to read an optimised copy of the RTL whose merged registers (``cap_tkeep`` among
+them) it could not pair. The equivalence with the synthesized netlist and both gate-level bench runs passed, so the
+failure is not taken as a functional difference; a run of the check alone follows below.
+
+The drop sits where the two register files draw 2 mW each (the limits' figure) through their M4 supply pins, which
+only the core grid's M5 straps cross, at a 5.4 um pitch over a macro 8.36 um wide. A denser grid over the memories is
+the change this calls for; it is not built yet.
+
+Project scripts on T5
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``scripts/scan_shift.sh tracker`` on T5's final netlist (lanes as L4's final netlist): 136 chains passed, 0
+  failed; Verilator build 359 s, four-state build and run 457 s.
+- ``scripts/level_figures.tcl`` on ``6_final.odb``: hold buffers 8,381 cells, 5.50% of standard-cell area; SLVT
+  7.54%; utilization 59.14%.
+- ``scripts/flat_timing.sh`` (both routed netlists, the lane's SPEF under each lane, func and shift, SS and FF). Its
+  first run printed 1,526 and 1,990 warnings a session of joined-SPEF nodes "not connected" to their nets: the join
+  gave a coupling capacitance at a lane pin to the other net's node. The script now joins such a capacitance onto
+  the lane pin's node, and stops on any SPEF node that OpenSTA cannot place (two new cases). Run again with the
+  fixed script, no such warning was left, and it gave:
+
+  ======  ======  ==========  ===========  ==========  ==========
+  Mode    Corner  Setup WNS   Setup count  Hold WNS    Hold count
+  ======  ======  ==========  ===========  ==========  ==========
+  func    SS      -54.9 ps    93           -58.7 ps    60
+  func    FF      +187.9 ps   0            -42.6 ps    684
+  shift   SS      -2,842.8    16           -80.4 ps    433
+  shift   FF      -2,524.9    16           -29.2 ps    889
+  ======  ======  ==========  ===========  ==========  ==========
+
+  ``core_clk`` over both levels' 31,539 flip-flops: insertion 716.2 ps at SS (409.4 at FF) against 600 ps, skew
+  200.6 ps against 100 ps. The ``lane_rclk`` trees pass (268.5 ps, 25.2 ps). Memory clock offsets at SS against the
+  -80 ps intent: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2/-84.1 ps at the credit register file and
+  -50.9/-51.7 ps at the sequence register file, so four of eight pins miss by more than 15 ps (estimates: the
+  memories' views are typical only). The tree stage's estimate had been -85.0 to -67.4 ps; the routed wires from
+  each memory's buffer to its pin moved them. The routed ECO now moves each memory's buffer to the tap that puts
+  the extracted offset nearest the intent (``macro_clock_retap.tcl``); a dry run on T5's SPEF gave -87.9 to -69.9 ps.
+
+  The shift-mode setup misses of 2.8 ns are on ``lane_rst_n_5`` to the first stage of lane 5's core-side reset
+  synchronizer (16 endpoints, the lanes' reset synchronizers). The lane's shift constraints bound that asynchronous
+  path at 940 ps with ``-ignore_clock_latency``, and the top's give the lane reset ports 3 ns of input delay against
+  ``scan_clk``; read flat, the two add up. Sign-off's own run, which times the lanes by their views, has no such
+  miss. The two levels' shift budgets for this asynchronous input are not made consistent yet; the figure is listed
+  as a miss of the constraints across levels.
+

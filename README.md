@@ -14,16 +14,16 @@ SS, 0.63 V, 100 C.
 
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
 and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared. The top is **not
-signed off**: in the same `make signoff` run the top (run T5) was routed with no violation left and its final
-report written (setup and hold missed, below), but its GDS and its whole sign-off run had not been made when this
-was written. Figures below come from the runs
+signed off**: run T5 (commit aa8e71d) is routed with no router violation, streamed to GDS, and its whole
+`signoff run` in both modes gave SIGNOFF FAIL, with slack, electrical, clocks, drop and the RTL comparison among the
+failures (below and `runs/release.rst`); every failure stands in `signoff/pending`. Figures below come from the runs
 named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
 7a676ac; one change since carries its reason (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +139.6 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L4, `runs/lane_route.rst` |
-| Core clock at SS, top | 941.18 ps, slack not negative | routed, before any routed ECO: setup WNS -54.9 ps (93 endpoints), hold -29.2 ps at FF (637) and -38.7 ps at SS (42), the flow's final report on extracted parasitics (not sign-off) | T5, `runs/release.rst` |
+| Core clock at SS, top | 941.18 ps, slack not negative | T5 as routed, sign-off: func setup -54.9 ps (93 endpoints), hold -38.7 ps at SS, -29.2 ps at FF (632); shift output hold -241.4 ps at the `scan_out` pins behind the lanes (48), hold -42.1 ps at SS (51). Its routed ECO stopped in detailed routing (DRT-1231), so no ECO is in these figures | T5, `runs/release.rst` |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,339 placed after routing (sign-off's count) | L4 |
 | Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,290 synthesized (sign-off's size check passes), 54,617 placed, 66,080 after the tree | `runs/tracker_area.rst`, T5 |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
@@ -33,28 +33,24 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.6% after routing (tree, hold buffers, repairs) | L4 |
 | Lane row channels | at most 12 um | 10.044 um | T5 |
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | 205.5 to 266.7 ps at SS (61.2 ps apart) | L4 |
-| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top: 282.7 ps (lane pins) to 699.2 ps at SS after the tree, mean 637.7 ps at the top's flops: insertion and skew missed | L4, T5 |
-| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | -84.3, -79.3, -77.6 and -86.3 ps at the SRAMs, -97.7 ps at the credit and -66.4 ps at the sequence register file (SS after the tree, placement parasitics; estimates): five of six within 15 ps | T5 |
+| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top, flat over both levels' 31,539 flip-flops: insertion 716.2 ps at SS, skew 200.6 ps (missed); sign-off's port skew 86.9 ps at SS against 47.1 ps | L4, T5 flat timing |
+| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | T5 routed, flat: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2 and -50.9 ps at the two register files: four of eight clock pins miss (estimates on the memories' typical-only views) | T5 flat timing |
 | Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (8,381 cells, routed) | L4, T5 |
 | SLVT share | at most 35% per level | lane 13.9%; top 7.54% (routed) | L4, T5 |
-| Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top not measured yet (feed points under the bumps in `signoff/tracker_power.toml`) | L4 |
+| Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top 5.70% on VDD and 4.50% on VSS at the register files, fed at the bumps' 36 points (sign-off; estimates on the memories' stated power) | L4, T5 |
+| DRC and LVS, top | clean | sign-off drc passes on 203 of the die's 1,012 windows; lvs passes (metal and vias traced to the cells' pins, no device deck for the kit); the router left no violation | T5 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L4, T5 |
-| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on run L3's final netlist; top (global-route netlist of T4, lanes as L3's final netlist): 136 of 136 pass, with the four-state run's flops changing 10 ps after the edge (chain 105 had met a zero-delay race there) | L3, T4, `runs/scan_shift.rst` |
+| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on run L3's final netlist; top: 136 of 136 pass on T5's final netlist with L4's lanes, the four-state run's flops changing 10 ps after the edge | L3, T5, `runs/scan_shift.rst` |
 | Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on 871f1fd, `runs/coverage.rst` |
 | Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, the same by the top bench alone | CI on 871f1fd, `runs/mutants.rst` |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on 871f1fd, `runs/mutants.rst` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh` |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
-Not measured yet: the top's routed timing, DRC, LVS, power and drop, flat timing across the hierarchy
-(`scripts/flat_timing.sh` has run only on development sets), and a complete `make signoff` (run L4 and T5 are its
-first run, which had not ended). Figures of the top rest in part on the memories' typical-only views and are
-estimates.
-
-Sign-off checks already run on parts of the top: an early run on T5's global-route database passes lock, placement,
-sdc, constrained and exceptions in both modes (after the shift constraints put `scan_clk` on the lane clock
-ports), and `structure`, `size`, `equiv`, `crossings`, `grid`, `macros` and `gatesim` pass with that database as
-the final netlist (`runs/release.rst`).
+Figures of the top rest in part on the memories' typical-only views and are estimates. Flat timing of T5 across
+the hierarchy (`scripts/flat_timing.sh`, both routed netlists and SPEF) gave func setup -54.9 ps at SS and hold -58.7 ps
+at SS and -42.6 ps at FF; its shift-mode figures include 2.8 ns misses on the lanes' reset inputs where the two
+levels' shift budgets for that asynchronous input add up (`runs/release.rst`).
 
 ## Closed and open
 
