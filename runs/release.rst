@@ -193,7 +193,10 @@ record        ``runs/signoff.csv`` has no row for the top yet
 The ``rtl`` check took 3,978 s here against 946 s on T5's global-route database in the earlier session, where it
 passed, and this time it went on to read an optimised copy of the RTL whose merged registers (``cap_tkeep`` among
 them) it could not pair. The equivalence with the synthesized netlist and both gate-level bench runs passed, so the
-failure is not taken as a functional difference; a run of the check alone follows below.
+failure is not taken as a functional difference. Run alone afterwards on the same build and configuration
+(``signoff run signoff/tracker.toml --only rtl``, with the router still running beside it), the check passed 7 of 7
+in 809 s, with 111 of 49,279 compare points resting on 20,000 random cycles, as on the global-route database. The
+check's verdict thus changed with the load on the machine; ``signoff/pending`` lists it as a tool item.
 
 The drop sits where the two register files draw 2 mW each (the limits' figure) through their M4 supply pins, which
 only the core grid's M5 straps cross, at a 5.4 um pitch over a macro 8.36 um wide. A denser grid over the memories is
