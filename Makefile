@@ -173,7 +173,8 @@ tracker-place-steps:
 
 # ---------------------------------------------------------------------------------------------------------------
 # Back end of a level, from the placed database: clock trees, global routing, detailed routing, the final report
-# with extraction, and the GDS. $(1) is the level; $(2) the extra inputs of its clock tree stage.
+# with extraction, and the GDS. $(1) is the level; $(2), $(3) and $(4) the extra inputs of its clock tree, final
+# report and global route stages.
 
 BACK_END_SCRIPTS = $(addprefix $(SCRIPTS)/,supply_nets.tcl clock_report.tcl place_report.tcl)
 
@@ -188,7 +189,7 @@ $(1)-cts: $(1)-place
 $(1)-grt: $(1)-cts
 	$$(call route_settings,$(1))
 	$$(STAGE) $$(BUILD)/$(1)/stamps/grt "$$(SETTINGS)" \
-	  "$$(BUILD)/$(1)/stamps/cts $$(BUILD)/$(1)/stamps/route.mk $$(BACK_END_SCRIPTS) $$(SCRIPTS)/post_global_route.tcl" \
+	  "$$(BUILD)/$(1)/stamps/cts $$(BUILD)/$(1)/stamps/route.mk $$(BACK_END_SCRIPTS) $$(SCRIPTS)/post_global_route.tcl $(4)" \
 	  $$(call orfs,$(1)) do-5_1_grt
 
 $(1)-route: $(1)-grt
@@ -210,7 +211,7 @@ $(1)-final-steps:
 endef
 
 $(eval $(call back_end,lane,,))
-$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl),$(SCRIPTS)/final_top.tcl))
+$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl),$(SCRIPTS)/final_top.tcl,$(SCRIPTS)/tracker_pre_grt.tcl))
 
 # ECO on the routed top, on the final report's extracted parasitics, in two rounds (flow/scripts/routed_eco.tcl): with
 # the flow's constraints of the routed database, the memory clock taps, port buffers, setup by threshold swaps, slew

@@ -126,6 +126,13 @@ export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_INCREMENTAL_REPAIR = 1
 # Hold alone is repaired after global routing (post_global_route.tcl)
 export GRT_HOLD_REPAIR = 1
+# Global-route layer adjustments for M2, M3 and M4 to M7 in place of the platform's flat 0.25 (tracker_pre_grt.tcl).
+# On run T7's tree, these took M2's global-route demand from 320,597 to 212,665 and M3's from 362,140 to 309,462,
+# with no overflow and the same wire length (845 against 846 mm).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tracker_pre_grt.tcl
+export GRT_ADJUST_M2 = 0.55
+export GRT_ADJUST_M3 = 0.45
+export GRT_ADJUST_UPPER = 0.15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
