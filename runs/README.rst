@@ -19,11 +19,12 @@ T4   tracker  global route            -88.9     -9,020    -88.2      0          
 L4   lane     GDS, ECO, SIGNOFF PASS  +139.6    0.0       +3.5       0           0        3,092 of 4,943 um2 (62.6%)    `lane_route.rst`
 T5   tracker  GDS, SIGNOFF FAIL       -54.9     -1,669    -241.4     0           0        58,101 of 98,247 um2 (59.1%)  `release.rst`
 T6   tracker  global route (trial)    -34.5     -399      -40.9      0           n/a      58,099 of 98,247 um2 (59.1%)  `release.rst`
+T7   tracker  final report (routed)   -52.4     -837      -10.2      0           0        58,325 of 98,247 um2 (59.4%)  `tracker_t7.rst`
 ===  =======  ======================  ========  ========  =========  ==========  =======  ============================  =============================
 
 L3 ran on the trees that `lane_route.rst` names (8cb2537 to fab2c53), L4 and T5 on a clean clone of commit aa8e71d within
 `make signoff`, T5 taken on to its GDS and a whole sign-off run in the following session (its figures are that run's, shift-mode output hold included), T6 on the tree of commit 7f8398c at a placement density
-of 0.45 on run L3's lane views, T4 on the tree of commit 7a676ac with the
+of 0.45 on run L3's lane views, T7 on the trees of commits ac96f2a to 8b9361f that `tracker_t7.rst` gives, T4 on the tree of commit 7a676ac with the
 departures that `tracker_route.rst` gives. L1 and T2 ran on the tree of commit 99c99f7, L2 and T3 on the tree of commit 7ba8513 (the lane's relock flag fix,
 synthesis without FSM recoding, and the scan-port budgets of the top). T1 ran at 64 tracked paths on a working tree between commits d28aa2d
 and 80b6a76 that was never committed as such, and is kept only to compare the cell count.
@@ -38,6 +39,8 @@ Other records:
 - `coverage.rst`: line and branch coverage at both levels and the tests added for it.
 - `scan_shift.rst`: the scan shift simulation's runs on the lane's netlists and its failing cases.
 - `figures.rst`: the hold-buffer, SLVT, utilization and flat timing scripts, their development runs and cases.
+- `tracker_t7.rst`: run T7, with the stronger clock root, hold repaired after global routing and the routed ECO,
+  and the trial of the lanes hung on their own clock taps.
 - `release.rst`: the first run of `make signoff` from a clean checkout (runs L4 and T5), and the sign-off checks
   run on the top before routing.
 - `signoff.csv`: the figures of the lane's sign-off run that the record check compares.

@@ -1,0 +1,122 @@
+Top: run T7, the clock tree's root and clusters, hold after global routing, the routed ECO
+=============================================================================================
+
+Run T7 took the top from synthesis through detailed routing on the RTL with the capture gate change (eight clock
+gates at the capture data register, commit 7f8398c) at a placement density of 0.45, on run L4's lane views, in a
+work folder of its own with eight threads. The flow changed under it between stages, each change committed before
+the stage that read it, so the stages ran on these trees:
+
+======================  ===========  ===================================================================================
+Stages                  Commit       What the stage read that earlier stages had not
+======================  ===========  ===================================================================================
+synthesis to placement  ac96f2a      placement density 0.45, the capture gate change
+clock tree              e790772      the root multiplexer of ``core_clk`` as ``AO21x2_ASAP7_75t_L``
+                                     (``tracker_pre_cts.tcl``) and ``-macro_clustering_max_diameter 60``
+global route            352755f      hold repair after global routing (``GRT_HOLD_REPAIR``)
+detailed route onward   3e8aff9      none for routing; the final report and ECO read the scripts at 8b9361f
+======================  ===========  ===================================================================================
+
+The stamp of a stage hashes the part of ``config.mk`` that the stage reads. When that scheme came in (e790772) the
+stages up to placement were stamped again without running, since their part of ``config.mk`` was unchanged, and
+global routing likewise when the routed ECO's settings moved to a section of their own (3e8aff9); ``runtimes.txt``
+shows these as stages of 0 s. The first global route (at e790772, without hold repair) is kept below for
+comparison.
+
+Stages
+------
+
+==========================  ==========  ==============================================================================
+Stage                       Time        Result
+==========================  ==========  ==============================================================================
+synthesis                   127 s
+floorplan                   138 s
+global placement            536 s       ``Scan stitch: 15689 flops in 40 chains``
+placement                   746 s       54,300 cells; setup WNS -4.4 ps at SS with ideal clocks (2 endpoints), hold
+                                        -37.3 ps at FF before repair
+clock tree                  1,717 s     root cell ``AO21x1_ASAP7_75t_R`` replaced by ``AO21x2_ASAP7_75t_L``; 10,110
+                                        hold buffers; 67,642 cells, 59.3%; setup WNS -75.7 ps (8 endpoints, all
+                                        ``cap_tready`` to the capture output gates' enables); hold clean at SS and FF
+                                        on placement parasitics; SLVT 9.9%
+global route, first         841 s       no overflow, 846 mm; setup WNS -56.8 ps (115 endpoints), hold -36.5 ps at FF
+                                        (450) and -56.0 ps at SS (6) on global-route parasitics
+global route with hold      1,641 s     ``Found 1444 endpoints with hold violations``, ``Inserted 1413 hold
+repair                                  buffers``; hold clean at SS and FF, setup unchanged (-56.8 ps, 115)
+==========================  ==========  ==============================================================================
+
+Clock tree
+----------
+
+With the stronger root cell and 60 um macro clusters, the mean arrival at the top's flip-flops came to 537.8 ps at SS
+against 637.7 ps in run T5, and ``report_clock_latency`` gives 402.4 ps (the first SRAM's clock pin) to 607.6 ps
+(T5: 282.7 to 699.2 ps). The tree still holds 81 delay buffers ahead of the register tree, since the builder still
+balances the registers against the lanes' pins plus the insertion that the lane's view declares. The memory clock
+taps (``macro_clocks.txt``, SS, placement parasitics, intent -80 ps, estimates): -86.3, -74.4, -71.7 and -61.1 ps at
+the SRAMs, -67.9 and -63.8 ps at the credit and sequence register files.
+
+The setup misses after the tree are the enables of the eight capture output gates: ``cap_tready`` arrives with the
+port's 470 ps budget and reaches each gate through five cells and a 68 ps wire, and the gate's clock pin sits
+147 ps ahead of the mean register arrival, with the RVT gate's 76.4 ps enable setup time. As SLVT the gate's setup
+time is 43.3 ps (-52.8 ps on that path at the tree stage). The flow's repairs may not touch clock gates (the
+platform's don't-use list); the routed ECO now swaps a gate at the end of a missing path to SLVT.
+
+Trial: the lanes hung on taps (tree step only)
+----------------------------------------------
+
+A rerun of the clock tree step alone on T7's placed database, in a scratch work folder with four threads, with the
+lanes' ``core_clk`` pins taken off the tree before it is built and hung back on chains of ``BUFx12f`` buffers (one
+for every 80 um of path) at the taps that put each lane's registers at the top's mean register arrival, that is the
+lane pin at the mean less the lane's insertion, read from the ``core_clk`` pin of the lane's slow view (221.8 ps,
+``max_clock_tree_path`` rise). Figures at SS on placement parasitics, against T7's own tree step on the same
+database:
+
+==============================  ==========================  ==========================
+Figure                          T7's tree step              lanes on taps
+==============================  ==========================  ==========================
+top registers min / mean / max  471.7 / 538.1 / 607.6 ps    395.7 / 453.1 / 518.6 ps
+lane pins                       255.5 to 288.7 ps           224.4 to 238.9 ps
+lanes' registers (pin + 221.8)  27.5 to 60.7 ps early       6.8 ps early to 7.7 ps late
+delay buffers                   81                          50
+hold buffers                    10,110                      7,915
+setup WNS at SS                 -75.7 ps (8 endpoints)      -55.7 ps (6 endpoints)
+memory offsets                  -85.9 to -60.9 ps           -95.7 to -60.3 ps
+==============================  ==========================  ==========================
+
+The maximum sits 81 ps under the 600 ps of insertion at the tree stage (T5's routed maximum was 17 ps above its tree
+stage). Skew among the top's own registers stays at 122.9 ps against 100 ps; which register groups set that spread is
+not examined yet. The lanes' registers are estimates (pin plus the view's figure); the lane view carries no driver
+on its clock port, so the 32 to 69 ps slew at the lane pins adds delay inside the lane that the timer does not see,
+and the chains' wires are judged on placement estimates only. The attach step took about 23 minutes of the stage.
+The flow now builds the tree this way (commit c2fa5b4); no routed run has used it yet.
+
+Detailed routing and the final report
+-------------------------------------
+
+The route stage (detailed routing and fill) took 8,770 s on eight threads, against 10,092 s in run T5. The router's
+passes left 26,537, 3,583, 2,304, 55, 3, 2, 2 and 0 violations (T5: 28,838, 4,275, 2,994, 92, 20, 9, 9, 0) after 38,
+50, 30, 14 and 6 minutes and then seconds; it peaked at 26.5 GB. The first pass's violations lay mostly on M2
+(7,767 end-of-line keep-out, 4,346 rechecks, 2,825 shorts, 1,395 end-of-line) and M3, while M7 carried 481 um of
+wire; the placement density of 0.45 made little difference to the router. The global route now leaves M2 and M3 a
+smaller share (``tracker_pre_grt.tcl``): rerun on T7's tree, it put a third less demand on M2 with no overflow
+(``grt`` setup -52.7 ps); the router has not run on it.
+
+The final report on extracted parasitics, one SPEF read for each corner (``final_summary.txt``, 02:20)::
+
+    setup at SS    WNS    -52.4 ps  TNS     -837.1 ps  54 violating endpoints
+    hold at FF     WNS    -10.2 ps  TNS      -47.0 ps  20 violating endpoints (propagated clocks)
+    hold at SS     WNS     -7.3 ps  TNS       -7.3 ps  1 violating endpoints (propagated clocks)
+
+Against T5 (-54.9 ps over 93 endpoints, hold -29.2 ps at FF over 637 and -38.7 ps at SS) the hold repair after
+global routing left 20 endpoints instead of 637. The setup misses are three groups: the arbiter's slot entries to
+the tag match's group attributes (-52.4 ps, nine levels), the capture formatter's ``pick`` to the capture words
+(-47.9 ps), and ``cap_tready`` to the capture output gates (-48.2 ps).
+
+``scripts/level_figures.tcl`` on the routed ``6_final.odb``::
+
+    PASS hold_buffers: 11523 cells, 840.03 um2, 7.41% of standard-cell area (target under 10%)
+    PASS slvt: 6724 of 69041 standard cells, 9.74% (target at most 35%)
+    REPORT utilization: 59.37% (11332.6 um2 of standard cells and 46992.1 um2 of macros over 98246.6 um2 of core)
+
+The memories' clock offsets on the extracted wires at SS (``macro_clocks_retap.txt``, mean register arrival
+524.3 ps, estimates): -136.1, -76.9, -74.7 and -98.9 ps at the SRAMs, -48.4 and -44.7 ps at the register files,
+against -86.3 to -61.1 ps estimated at the tree stage. As in T5 the routed wire from each memory's own buffer to its
+pin moved them, by up to 50 ps.

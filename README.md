@@ -72,22 +72,29 @@ Closed:
   check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing.
 
 Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
-- the top: the GDS, the routed ECO, a whole `signoff run` in both modes, flat timing and the scan shift on its
-  final netlist. The top's router is the longest stage: in run T5 it took 2 hours 40 minutes on
-  eight threads to reach no violation, its first pass leaving 28,838 (`runs/release.rst`). T5 packed the cells at a placement density of 0.60 into the middle of the band; the flow
-  now places at 0.45, which trial T6 showed to spread them for 6% more wire and better setup after global
-  routing (-34.5 ps against -88.5 ps), but its effect on the router is not measured yet;
-- `make signoff` from a clean checkout has run only as far as the top's detailed routing (over six hours in all
-  at eight threads, more than a session allows);
-- the top's setup and hold misses after routing (above); `make tracker-eco`, the routed ECO for hold at SS
-  and FF, is written but has not run on a routed top yet;
-- the top's clock tree: 699 ps of insertion against 600, with the sinks from 282.7 ps (the lane pins) to 699.2 ps,
-  because the builder delays the top's register tree behind a chain of delay buffers to meet the lanes' insertion,
-  and the tree's root is a clock multiplexer synthesized as one `AO21x1` (90 ps at SS); the plan's trunk with the
-  bonders on their lane's tap is not built;
-- the credit register file's clock offset (-97.7 ps against -80 ± 15 ps);
-- the worst setup group after global routing: `u_config.state_request` to the arbiter's slot entries, where the
-  tree's skew costs about 100 ps (run T4, `runs/tracker_route.rst`);
+- the top is not signed off. Run T5 (commit aa8e71d), routed and streamed to GDS, failed its whole sign-off run in
+  slack, electrical, clocks, ir, rtl, levels and record (`runs/release.rst`); its routed ECO stopped in detailed
+  routing with DRT-1231. The `rtl` failure is a tool item: the same check passed 7 of 7 when run alone on the same
+  build (`signoff run --only rtl`), which stands in for it, and equiv and gatesim pass on that netlist;
+- run T7 (`runs/tracker_t7.rst`), on the flow's newer tree, is routed with no router violation and its final
+  report gives setup -52.4 ps (54 endpoints) and hold -10.2 ps at FF (20); its routed ECO, GDS and sign-off run are
+  below or still to come;
+- flow changes that no routed run has used yet: the lanes hung on their own clock taps (a rerun of T7's tree step:
+  the top's registers 395.7 to 518.6 ps against 600 ps of insertion, but 122.9 ps apart against 100 ps of skew), the
+  global-route layer adjustments for M2 and M3, the supply grid lined up with the bumps (drop 1.55% and 1.21% in an
+  experiment on T5's placement against 5.70% and 4.50%), and the routed ECO's second round in shift mode;
+- `make signoff` from a clean checkout has not run to its end: at eight threads the lane takes 1 h 20 min and the
+  top's router alone over 2 h, and the top's whole sign-off run took 1 h 40 min beside other runs, so it must start
+  at the beginning of a session and may need more threads (`NUM_CORES`);
+- setup at the top: the capture output gates' enables from `cap_tready` (the gates' clock pins sit about 150 ps
+  ahead of the registers, and the flow may not resize clock gates), the arbiter's slot entries to the tag match, and
+  the capture formatter's word selection;
+- clock skew: the top's registers spread 186.6 ps in T5 after routing and 122.9 ps in the tree trial; sign-off's
+  port skew 86.9 ps against 47.1 ps (T5);
+- the memory clock offsets after routing (T5 and T7 both moved by up to 50 ps from the tree stage's estimate); the
+  routed ECO now moves each memory's buffer to another tap on the extracted wires;
+- flat timing's shift-mode misses on the lanes' reset inputs, where the two levels' shift budgets for that
+  asynchronous input add up;
 - capture runs below line rate for some single-fragment packet sizes above 32 bytes, a tunneled packet of more
   than eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see
   the specification).
@@ -100,8 +107,9 @@ fixed; `runs/bench_integration.rst`); the lock sweep of `+test=relock` rests on 
 could see a false lock at a wrong alignment (`runs/mutants.rst`); two lane mutants have no test through the top's
 ports (a FIFO write during a restart, and the timestamp's middle carry without reset); the scan shift simulation
 is zero-delay, with flops changing 10 ps after the clock edge in the four-state run (`runs/scan_shift.rst`); the
-flat timing script joins boundary parasitics by its own SPEF step, tried only on estimated parasitics
-(`runs/figures.rst`).
+flat timing script joins boundary parasitics by its own SPEF step: on T5's routed SPEF its first run gave
+coupling capacitances at lane pins to the wrong net (about 3,500 dropped nodes a session, with only a warning)
+until it was fixed, and it now stops on any SPEF node that OpenSTA cannot place (`runs/release.rst`).
 
 ## Building and testing
 
@@ -113,8 +121,8 @@ model` only, Rumur (Debian package `rumur`). `build/` holds every product; it ma
 |---|---|
 | `make test` | the test command run by CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with `signoff run --early`, the floorplan and scan check, the four-state reset check, the failing cases of the figure and flat timing scripts, the top's synthesis and `signoff run --early` on its netlist |
 | `make lane-synth` ... `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages to GDS, the routed ECO and the views for the top |
-| `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final`, `tracker-eco` | the top's stages to GDS on the lane's views, and the routed ECO (not yet part of `make signoff`) |
-| `make signoff` | both levels to GDS, then `signoff run` at both levels, the figure scripts, the scan shift simulations, flat timing, the floorplan check and the four-state check, each with its log under `build/signoff/release` |
+| `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final`, `tracker-eco` | the top's stages to GDS on the lane's views, and the routed ECO in two rounds (func, then shift), which writes the GDS again |
+| `make signoff` | both levels to GDS (the top through its routed ECO), `signoff run` at both levels, the figure scripts, the scan shift simulations, flat timing, the floorplan check and the four-state check, each with its log and time under `build/signoff/release`; the lane's parts run beside the top's build. `NUM_CORES=N` on the command line sets every stage's threads |
 | `make model` | both Murphi models (outside CI) |
 
 Each stage keeps a hash of its inputs' contents and reruns only when they change. The project's own scripts:
