@@ -90,6 +90,12 @@ stages that had finished keep their stamps. The top's router is what sets the ti
 of the band, between the second and third SRAM, while the west and east ends of the band stay nearly empty (about
 11,100 um2 of standard cells after the tree, in about 51,300 um2 of core free of macros).
 
+Measured since: run T7 at a density of 0.45 routed in 2 h 26 min (8,770 s) against T5's 2 h 48 min, its global
+route took 27 minutes with the hold repair, and a tree step that hangs the lanes on their own taps takes about 23
+minutes more; T5's whole sign-off run took 1 h 40 min at four jobs beside a router. ``make signoff`` now runs the
+lane's sign-off parts beside the top's build and the top's parts side by side, and takes the threads of every stage
+from ``NUM_CORES`` on its command line; it must start at the beginning of a session.
+
 Trial T6: placement density 0.45
 --------------------------------
 

@@ -120,3 +120,24 @@ The memories' clock offsets on the extracted wires at SS (``macro_clocks_retap.t
 524.3 ps, estimates): -136.1, -76.9, -74.7 and -98.9 ps at the SRAMs, -48.4 and -44.7 ps at the register files,
 against -86.3 to -61.1 ps estimated at the tree stage. As in T5 the routed wire from each memory's own buffer to its
 pin moved them, by up to 50 ps.
+
+Sign-off checks before the routed ECO
+-------------------------------------
+
+A copy of ``signoff/tracker.toml`` with its files pointed at a copy of T7's final report database, GDS and netlist
+(kept out of the repository), ``--only slack,clocks,electrical -j 2``, while the routed ECO ran:
+
+============  =========================================================================================================
+Check         T7 as routed (T5 as routed in brackets)
+============  =========================================================================================================
+slack         func: setup -52.4 ps at SS (54 endpoints; -54.9 ps, 93), hold -0.1 ps at SS (1; -38.7 ps, 43), -6.6 ps
+              at FF (14; -29.2 ps, 632). shift: output hold -156.1 ps at SS at the ``scan_out`` pins behind the lanes'
+              chains (48; -241.4 ps), hold -10.7 ps at SS (1) and -10.6 ps at FF (21)
+electrical    slew over 320 ps at 14 pins at SS (worst 378.1 ps, at the clock root's neighbours ``_87879_`` and
+              ``_87878_``; 36 pins, 462.3 ps), 8 at TT, 17 at FF; ``scan_in[132]`` and ``scan_in[133]`` meet a flop
+              with no buffer
+============  =========================================================================================================
+
+The shift-mode output hold at the lanes' ``scan_out`` pins is the one large miss left; the flow's functional
+constraints leave those outputs untimed, and the routed ECO's second round in shift mode (commit ea6f2f4, after
+this run's ECO had started from commit 8b9361f) is what repairs them.
