@@ -23,7 +23,7 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +139.6 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L4, `runs/lane_route.rst` |
-| Core clock at SS, top | 941.18 ps, slack not negative | T5 as routed, sign-off: func setup -54.9 ps (93 endpoints), hold -38.7 ps at SS, -29.2 ps at FF (632); shift output hold -241.4 ps at the `scan_out` pins behind the lanes (48), hold -42.1 ps at SS (51). Its routed ECO stopped in detailed routing (DRT-1231), so no ECO is in these figures | T5, `runs/release.rst` |
+| Core clock at SS, top | 941.18 ps, slack not negative | T5 as routed, sign-off: func setup -54.9 ps (93 endpoints), hold -38.7 ps at SS, -29.2 ps at FF (632); shift output hold -241.4 ps at the `scan_out` pins behind the lanes (48), hold -42.1 ps at SS (51). Its routed ECO stopped in detailed routing (DRT-1231), so no ECO is in these figures; T7 as routed, before its ECO (sign-off's slack check alone): setup -52.4 ps (54), hold -6.6 ps at FF (14), shift output hold -156.1 ps (48) | T5, `runs/release.rst`; T7, `runs/tracker_t7.rst` |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,339 placed after routing (sign-off's count) | L4 |
 | Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,290 synthesized (sign-off's size check passes), 54,617 placed, 66,080 after the tree | `runs/tracker_area.rst`, T5 |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
@@ -33,10 +33,10 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.6% after routing (tree, hold buffers, repairs) | L4 |
 | Lane row channels | at most 12 um | 10.044 um | T5 |
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | 205.5 to 266.7 ps at SS (61.2 ps apart) | L4 |
-| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top, flat over both levels' 31,539 flip-flops: insertion 716.2 ps at SS, skew 200.6 ps (missed); sign-off's port skew 86.9 ps at SS against 47.1 ps | L4, T5 flat timing |
+| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top, flat over both levels' 31,539 flip-flops: insertion 716.2 ps at SS, skew 200.6 ps (missed); sign-off's port skew 86.9 ps at SS against 47.1 ps; T7 after the tree 402.4 to 607.6 ps at SS (placement parasitics); a tree trial with the lanes on their own taps 395.7 to 518.6 ps at the top's registers, 122.9 ps apart | L4, T5 flat timing, T7 |
 | Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | T5 routed, flat: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2 and -50.9 ps at the two register files: four of eight clock pins miss (estimates on the memories' typical-only views) | T5 flat timing |
-| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (8,381 cells, routed) | L4, T5 |
-| SLVT share | at most 35% per level | lane 13.9%; top 7.54% (routed) | L4, T5 |
+| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (T5, 8,381 cells), 7.41% (T7 before its ECO, 11,523 cells) | L4, T5, T7 |
+| SLVT share | at most 35% per level | lane 13.9%; top 7.54% (T5), 9.74% (T7 before its ECO) | L4, T5, T7 |
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top 5.70% on VDD and 4.50% on VSS at the register files, fed at the bumps' 36 points (sign-off; estimates on the memories' stated power) | L4, T5 |
 | DRC and LVS, top | clean | sign-off drc passes on 203 of the die's 1,012 windows; lvs passes (metal and vias traced to the cells' pins, no device deck for the kit); the router left no violation | T5 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L4, T5 |
