@@ -141,3 +141,25 @@ electrical    slew over 320 ps at 14 pins at SS (worst 378.1 ps, at the clock ro
 The shift-mode output hold at the lanes' ``scan_out`` pins is the one large miss left; the flow's functional
 constraints leave those outputs untimed, and the routed ECO's second round in shift mode (commit ea6f2f4, after
 this run's ECO had started from commit 8b9361f) is what repairs them.
+
+Routed ECO
+----------
+
+The routed ECO (``make tracker-eco``, one round with the flow's functional constraints, scripts at commit 8b9361f)
+ran on the final report's SPEF at both corners:
+
+- memory clock taps (``macro_clocks_retap.txt``): four of six buffers moved, the SRAMs from -136.1 and -98.9 ps to
+  a predicted -78.2 and -72.9 ps, the register files from -48.4 and -44.7 ps to -79.8 and -77.6 ps (predicted with
+  the routed delay from the old tap to the pin; estimates on the memories' typical-only views);
+- ``Port buffers: 3 inserted`` (``scan_in[132]``, ``scan_in[133]`` and ``scan_mode``);
+- threshold swaps: 330 cells to SLVT in the first round for 53 endpoints missing setup at SS (worst -52.4 ps); the
+  second round found 6 endpoints at worst -47.9 ps with no cell left to swap on their worst paths (the capture
+  formatter's word selection), which need sizing or buffering;
+- slew: 2 buffers on 4 nets; hold: ``Found 436 endpoints with hold violations``, ``Inserted 435 hold buffers``;
+- ``ECO: 1379 cells beside new cells``, ``ECO: 440 cells added, 3185 nets routed again``.
+
+Its detailed routing of the changed nets took 38 min 44 s to the end of the first pass and left 12,458 violations
+(mostly M2 and M3 shorts, spacing and end-of-line), at a peak of 29.0 GB; the second pass was running when this
+record was written and stops with it, so T7 has no ECO'd database or GDS. Routing again the nets of every
+cell beside a new cell avoids DRT-1231 but makes the router's first pass nearly as long as a full route; with hold
+repaired before detailed routing, a routed ECO of a few hundred cells still costs more than an hour at the top.

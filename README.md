@@ -77,8 +77,9 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   routing with DRT-1231. The `rtl` failure is a tool item: the same check passed 7 of 7 when run alone on the same
   build (`signoff run --only rtl`), which stands in for it, and equiv and gatesim pass on that netlist;
 - run T7 (`runs/tracker_t7.rst`), on the flow's newer tree, is routed with no router violation and its final
-  report gives setup -52.4 ps (54 endpoints) and hold -10.2 ps at FF (20); its routed ECO, GDS and sign-off run are
-  below or still to come;
+  report gives setup -52.4 ps (54 endpoints) and hold -10.2 ps at FF (20); its routed ECO (330 SLVT swaps, 435 hold
+  buffers, four memory taps moved) had not finished detailed routing when the run was stopped (12,458 violations
+  after the first pass of 39 minutes), so T7 has no ECO'd GDS and no whole sign-off run;
 - flow changes that no routed run has used yet: the lanes hung on their own clock taps (a rerun of T7's tree step:
   the top's registers 395.7 to 518.6 ps against 600 ps of insertion, but 122.9 ps apart against 100 ps of skew), the
   global-route layer adjustments for M2 and M3, the supply grid lined up with the bumps (drop 1.55% and 1.21% in an
