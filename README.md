@@ -84,6 +84,9 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   the top's registers 395.7 to 518.6 ps against 600 ps of insertion, but 122.9 ps apart against 100 ps of skew), the
   global-route layer adjustments for M2 and M3, the supply grid lined up with the bumps (drop 1.55% and 1.21% in an
   experiment on T5's placement against 5.70% and 4.50%), and the routed ECO's second round in shift mode;
+- the routed ECO at the top: its detailed routing of a few hundred new cells and their neighbours' nets took longer
+  than an hour in T7 and T5 alike, and `make signoff` runs it in two rounds; a narrower rip-up or fewer hold
+  buffers left for it is needed before a release fits a session;
 - `make signoff` from a clean checkout has not run to its end: at eight threads the lane takes 1 h 20 min and the
   top's router alone over 2 h, and the top's whole sign-off run took 1 h 40 min beside other runs, so it must start
   at the beginning of a session and may need more threads (`NUM_CORES`);
