@@ -125,7 +125,7 @@ Sign-off checks before the routed ECO
 -------------------------------------
 
 A copy of ``signoff/tracker.toml`` with its files pointed at a copy of T7's final report database, GDS and netlist
-(kept out of the repository), ``--only slack,clocks,electrical -j 2``, while the routed ECO ran:
+(kept out of the repository), ``--only slack,clocks,electrical -j 2``, while the routed ECO ran (the clocks check took 2,933 s):
 
 ============  =========================================================================================================
 Check         T7 as routed (T5 as routed in brackets)
@@ -136,6 +136,8 @@ slack         func: setup -52.4 ps at SS (54 endpoints; -54.9 ps, 93), hold -0.1
 electrical    slew over 320 ps at 14 pins at SS (worst 378.1 ps, at the clock root's neighbours ``_87879_`` and
               ``_87878_``; 36 pins, 462.3 ps), 8 at TT, 17 at FF; ``scan_in[132]`` and ``scan_in[133]`` meet a flop
               with no buffer
+clocks        port skew 58.3 ps at SS against 47.1 ps (59 of 583 port registers; 86.9 ps, 315), 52.9 ps at TT, 51.9 ps
+              at FF; clock slew 61.9 ps at one flip-flop at TT against 60 ps
 ============  =========================================================================================================
 
 The shift-mode output hold at the lanes' ``scan_out`` pins is the one large miss left; the flow's functional

@@ -94,7 +94,7 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   ahead of the registers, and the flow may not resize clock gates), the arbiter's slot entries to the tag match, and
   the capture formatter's word selection;
 - clock skew: the top's registers spread 186.6 ps in T5 after routing and 122.9 ps in the tree trial; sign-off's
-  port skew 86.9 ps against 47.1 ps (T5);
+  port skew 86.9 ps (T5) and 58.3 ps (T7) against 47.1 ps;
 - the memory clock offsets after routing (T5 and T7 both moved by up to 50 ps from the tree stage's estimate); the
   routed ECO now moves each memory's buffer to another tap on the extracted wires;
 - flat timing's shift-mode misses on the lanes' reset inputs, where the two levels' shift budgets for that
