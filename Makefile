@@ -140,14 +140,16 @@ LANE_VIEWS_TARGET = lane-views
 tracker-floorplan: tracker-synth $(LANE_VIEWS_TARGET)
 	$(call place_settings,tracker)
 	$(STAGE) $(TRACKER_STAMPS)/floorplan "$(SETTINGS)" \
-	  "$(TRACKER_STAMPS)/synth $(LANE_VIEWS) $(TRACKER_STAMPS)/place.mk constraints/tracker_func.sdc constraints/flow_scan_enable.sdc $(SIGNOFF_SDC) \
+	  "$(TRACKER_STAMPS)/synth $(LANE_VIEWS) $(TRACKER_STAMPS)/place.mk constraints/tracker_func.sdc constraints/flow_scan_enable.sdc \
+	   constraints/tracker_flow.sdc $(SIGNOFF_SDC) \
 	   $(addprefix $(SCRIPTS)/,strict_sdc.tcl tracker_outline.tcl tracker_pins.tcl post_floorplan.tcl scan_cells.tcl \
 	   scan_swap.tcl constraint_check.tcl tracker_macros.tcl macro_snap.tcl macro_check.tcl tracker_pdn.tcl supply_check.tcl supply_nets.tcl pin_rows.tcl)" \
 	  $(MAKE) --no-print-directory tracker-floorplan-steps
 
 .PHONY: tracker-floorplan-steps
 tracker-floorplan-steps:
-	cat constraints/tracker_func.sdc constraints/flow_scan_enable.sdc > $(BUILD)/tracker/results/asap7/tracker/base/1_2_yosys.sdc
+	cat constraints/tracker_func.sdc constraints/flow_scan_enable.sdc constraints/tracker_flow.sdc \
+	  > $(BUILD)/tracker/results/asap7/tracker/base/1_2_yosys.sdc
 	$(call orfs,tracker) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
@@ -155,7 +157,8 @@ tracker-gpl: tracker-floorplan
 	$(call place_settings,tracker)
 	$(STAGE) $(TRACKER_STAMPS)/gpl "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/floorplan $(TRACKER_STAMPS)/place.mk \
-	   $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl supply_nets.tcl macro_check.tcl)" \
+	   $(addprefix $(SCRIPTS)/,tracker_post_global_place.tcl post_global_place.tcl scan_stitch.tcl supply_nets.tcl \
+	   macro_check.tcl port_buffers.tcl)" \
 	  $(call orfs,tracker) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 tracker-place: tracker-gpl
@@ -213,24 +216,23 @@ endef
 $(eval $(call back_end,lane,,))
 $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl),$(SCRIPTS)/final_top.tcl,$(SCRIPTS)/tracker_pre_grt.tcl))
 
-# ECO on the routed top, on the final report's extracted parasitics, in two rounds (flow/scripts/routed_eco.tcl): with
-# the flow's constraints of the routed database, the memory clock taps, port buffers, setup by threshold swaps, slew
-# and hold at SS and FF; then with the shift constraints, slew and hold alone.
+# ECO on the routed top, on the final report's extracted parasitics (flow/scripts/routed_eco.tcl with ECO_REROUTE = 0):
+# threshold swaps alone, so no wire is routed again. With the flow's constraints of the routed database, setup by
+# swaps to SLVT and then hold by swaps to slower flavours. There is no round in shift mode: a swap judged there
+# would see shift's 10 ns of setup slack and could slow the functional paths, and the flow's constraints carry the
+# shift-mode hold of the lanes' scan outputs (constraints/tracker_flow.sdc).
 .PHONY: tracker-eco tracker-eco-steps
 tracker-eco: tracker-final
 	$(STAGE) $(TRACKER_STAMPS)/eco "$(SETTINGS)" \
-	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk constraints/tracker_shift.sdc $(BACK_END_SCRIPTS) \
-	   $(addprefix $(SCRIPTS)/,routed_eco.tcl macro_clock_retap.tcl clock_arrival.tcl port_buffers.tcl vt_swap.tcl final_top.tcl \
+	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk $(BACK_END_SCRIPTS) \
+	   $(addprefix $(SCRIPTS)/,routed_eco.tcl vt_swap.tcl vt_hold.tcl final_top.tcl \
 	   post_final_report.tcl review_paths.tcl place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-eco-steps
 
 tracker-eco-steps:
-	cp constraints/tracker_shift.sdc $(BUILD)/tracker/results/asap7/tracker/base/eco_shift.sdc
 	$(call orfs,tracker) do-6_1_fill do-6_1_fill.sdc
 	ECO_SDC=6_1_fill.sdc $(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/routed_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_routed_eco
-	ECO_SDC=eco_shift.sdc ECO_HOLD_ONLY=1 $(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/routed_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_routed_eco_shift
 	$(call orfs,tracker) do-6_report do-gds
 	IMAGE_STAGE=routed $(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=6_image
 

@@ -1,16 +1,21 @@
-# Routed ECO: a buffer between every input port and the logic it reaches
+# A buffer between every input port and the logic it reaches
 #
-# The flow's port buffering (global placement) leaves out the scan inputs, whose nets reach the first flop of each
-# chain, and where no hold buffer landed on that hop the port meets the flop directly: sign-off's port_buffers check
-# failed on scan_in[130] to scan_in[134] in run T5. Each input port whose net reaches a standard cell other than a
-# buffer gets a buffer of PORT_BUFFER_CELL beside that cell; clock ports and ports that reach only macro pins are
-# left as they are.
+# Each input port whose net reaches a standard cell other than a buffer gets a buffer of PORT_BUFFER_CELL beside that
+# cell; clock ports and ports that reach only macro pins are left as they are. The top sources this after its scan
+# chains are stitched (tracker_post_global_place.tcl).
 set block [ord::get_db_block]
 set port_buffers 0
+# Ports that carry a clock of the constraints, whatever the net's type at this stage
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $clock_ports [$bterm getName]]} continue
   set loads {}
   set logic 0
   foreach iterm [$net getITerms] {

@@ -4,12 +4,18 @@
 # so that the detailed router lays the hold buffers with the rest of the design. The top's other repairs after
 # global routing stay off (SKIP_INCREMENTAL_REPAIR): in run T4 they did not converge. Without this step, run T5's
 # routed ECO put 1,727 hold buffers into the routed top, and its detailed routing of the changed nets ran over
-# 40 minutes before its first pass ended.
+# 40 minutes before its first pass ended. The margin here is GRT_HOLD_MARGIN, above the tree stage's
+# HOLD_SLACK_MARGIN: run T7, repaired here to 6 ps, missed hold by 6.6 ps at FF on the extracted wires in sign-off
+# (14 endpoints), and the top's routed ECO mends only small misses, by threshold swaps.
 if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR) == 1} {
   estimate_parasitics -global_routing
   report_worst_slack -min -digits 1
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # Slew and capacitance first, on the same parasitics, with the flow's SLEW_MARGIN: run T7 as routed broke the
+  # cells' 320 ps slew at 14 pins at SS in sign-off (worst 378 ps), where the placement's repair had met it on
+  # estimated wires
+  repair_design_helper
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
   estimate_parasitics -global_routing

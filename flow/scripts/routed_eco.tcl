@@ -10,13 +10,11 @@
 # scan_clk arrival with a minimum delay of 0 ps, while the flow times the functional mode; in the lane these hops
 # missed hold by up to 83 ps at SS in the first sign-off run of run L3, and 59 pins broke the cells' 320 ps slew on
 # extracted parasitics (up to 368 ps).
-# Top (make tracker-eco), two rounds. First, ECO_SDC is the flow's constraints of the routed database (functional,
-# with scan_en free and the scan ports at their chain's clock): the memories' clock buffers move to other taps where
-# their offsets on the extracted wires miss the intent (macro_clock_retap.tcl), each input port that meets logic gets
-# a buffer (port_buffers.tcl), setup is repaired by threshold swaps (vt_swap.tcl), then slew and hold. Second, with
-# ECO_HOLD_ONLY = 1, ECO_SDC is the shift constraints and only slew and hold are repaired: the flow leaves the lanes'
-# scan outputs at the top's scan_out pins untimed, and run T5's sign-off found shift-mode output hold missed there by
-# up to 241 ps at SS (48 pins) and hold at the configuration inputs by up to 42 ps.
+# Top (make tracker-eco), with ECO_REROUTE = 0, by threshold swaps alone (below): ECO_SDC is the flow's constraints
+# of the routed database (functional, with scan_en free and the scan ports at their chain's clock); setup by swaps to
+# SLVT (vt_swap.tcl), then hold by swaps to slower flavours (vt_hold.tcl). The memory clock retap
+# (macro_clock_retap.tcl, MACRO_CLOCK_RETAP_UM) and the port buffers (port_buffers.tcl, PORT_BUFFER_CELL) need the
+# router, and serve only with ECO_REROUTE = 1; the top now places its port buffers after global placement.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The tree is built: port delays count from the mean clock arrival at the registers
 set ::clock_tree_built 1
@@ -30,12 +28,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-remove_fillers
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 report_check_types -max_slew -max_capacitance -violators -digits 3
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY) == 1}]
+
+# ECO_REROUTE = 0 (the top): threshold swaps alone, setup first (vt_swap.tcl) and then hold (vt_hold.tcl). No cell
+# moves and every routed wire stays, so the stage needs no router. At the top, the detailed router takes up the whole
+# die again whatever the ECO changed: in run T7 the routed ECO's first pass took 38 minutes against 38 for the first
+# pass of the full route, at the same memory (27 GB), so an ECO with new cells costs as much as routing the top.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == 0} {
+  set vt_swaps 0
+  if {!$hold_only && [info exists ::env(ECO_VT_ROUNDS)]} {
+    source [file join [file dirname [info script]] vt_swap.tcl]
+  }
+  source [file join [file dirname [info script]] vt_hold.tcl]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set report [open $::env(REPORTS_DIR)/routed_eco[expr {$hold_only ? "_shift" : ""}].txt w]
+  puts $report "# Threshold swaps by flow/scripts/routed_eco.tcl: $vt_swaps to SLVT for setup, $hold_swaps to a slower flavour for hold"
+  close $report
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
+remove_fillers
 
 # Only new and resized cells may move
 set held {}
@@ -48,8 +68,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 # At the top, the memories' clock buffers move to the taps that give their offsets on the extracted wires
-# ECO_HOLD_ONLY = 1 leaves these and the setup swaps out: the top's second round, in shift mode, repairs hold alone
-set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY) == 1}]
+# ECO_HOLD_ONLY = 1 leaves these and the setup swaps out: a round that repairs hold alone
 set ::retap_nets {}
 if {!$hold_only && [info exists ::env(MACRO_CLOCK_RETAP_UM)]} {
   source [file join [file dirname [info script]] macro_clock_retap.tcl]

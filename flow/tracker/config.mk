@@ -69,7 +69,10 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 # free of macros), and its router left 28,838 violations after its first pass. Trial T6 at 0.45 spread them wider
 # for 6% more global-route wire; its router has not run yet (runs/release.rst).
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/tracker_post_global_place.tcl
+# After the chains are stitched, a buffer of this cell between each input port and the logic it meets
+# (tracker_post_global_place.tcl, port_buffers.tcl)
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 # Scan chains, stitched by placement after global placement: each functional clock domain with its scan port bits
 export SCAN_CHAINS = core_clk:96-135
 export SCAN_MAX_LENGTH = 500
@@ -78,6 +81,9 @@ export SCAN_ORDER_BIN_PS = 8
 export SCAN_PIN_EDGE = north
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0
+# Slew repair (placement, and after global routing) aims this many percent under the cells' limits, since routed
+# wires came out longer than the estimates (run T7: 14 pins over 320 ps at SS in sign-off)
+export SLEW_MARGIN = 20
 # As in the lane: with 10 ps, run T4's tree stage put a hold buffer on most scan hops (4 to 10 ps after the chain
 # reorder), 11,306 buffers in all
 export HOLD_SLACK_MARGIN = 6
@@ -124,8 +130,9 @@ export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # In run T4 the repairs after global routing did not converge and were stopped; the tree stage's repairs stand,
 # and the routed result is judged by sign-off
 export SKIP_INCREMENTAL_REPAIR = 1
-# Hold alone is repaired after global routing (post_global_route.tcl)
+# Hold alone is repaired after global routing (post_global_route.tcl), to this margin in ps
 export GRT_HOLD_REPAIR = 1
+export GRT_HOLD_MARGIN = 12
 # Global-route layer adjustments for M2, M3 and M4 to M7 in place of the platform's flat 0.25 (tracker_pre_grt.tcl).
 # On run T7's tree, these took M2's global-route demand from 320,597 to 212,665 and M3's from 362,140 to 309,462,
 # with no overflow and the same wire length (845 against 846 mm).
@@ -141,14 +148,13 @@ export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Routed ECO (make tracker-eco)
-# The routed ECO moves each memory's clock buffer to a tap within this distance where the memory's offset on the
-# extracted wires misses the intent by more than MACRO_CLOCK_TOLERANCE_PS (macro_clock_retap.tcl): run T5's routed
-# offsets were -124.4 to -50.9 ps against the placement estimate's -97.8 to -67.4 ps
-export MACRO_CLOCK_RETAP_UM = 60
-# The routed ECO routes again the nets of the cells within this distance of a new cell in its row (routed_eco.tcl)
-export ECO_NEIGHBOUR_UM = 1.0
-# The routed ECO puts a buffer of this cell between each input port and the logic it meets (port_buffers.tcl)
-export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
-# Rounds of setup repair at SS by threshold swaps in the routed ECO (vt_swap.tcl). On run T5's routed top, three
-# rounds took setup from -54.9 ps (93 endpoints) to -29.7 ps (9), with 595 cells to SLVT.
+# Threshold swaps alone, so that no wire is routed again (routed_eco.tcl with ECO_REROUTE = 0): at the top the
+# detailed router takes up the whole die again for any new cell, and run T7's routed ECO spent 38 minutes on its
+# first pass, as long as the full route's.
+export ECO_REROUTE = 0
+# Rounds of setup repair at SS by swaps to SLVT (vt_swap.tcl). On run T5's routed top, three rounds took setup from
+# -54.9 ps (93 endpoints) to -29.7 ps (9), with 595 cells to SLVT.
 export ECO_VT_ROUNDS = 5
+# Rounds of hold repair by swaps to slower flavours (vt_hold.tcl), each cell keeping this much setup slack in ps
+export ECO_HOLD_VT_ROUNDS = 5
+export ECO_HOLD_VT_SETUP_PS = 30
