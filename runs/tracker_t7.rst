@@ -165,3 +165,31 @@ Its detailed routing of the changed nets took 38 min 44 s to the end of the firs
 record was written and stops with it, so T7 has no ECO'd database or GDS. Routing again the nets of every
 cell beside a new cell avoids DRT-1231 but makes the router's first pass nearly as long as a full route; with hold
 repaired before detailed routing, a routed ECO of a few hundred cells still costs more than an hour at the top.
+
+The detailed router takes up the whole die again for any such ECO: its first pass took 38 min 44 s against 37 min
+56 s for the first pass of T7's full route, at the same memory. The ECO then ran again on T7's routed database in
+its new form (commit 051482b, ``ECO_REROUTE = 0``): threshold swaps alone, which keep every footprint and wire.
+
+Threshold-swap ECO
+------------------
+
+``routed_eco.tcl`` with ``ECO_REROUTE = 0`` on a copy of T7's ``6_1_fill.odb`` and ``6_final.spef`` (both corners),
+flow's functional constraints, two threads, about 5 minutes:
+
+============================  ===========================================================================
+Step                          Result (the flow's own timing, before and after)
+============================  ===========================================================================
+setup swaps (``vt_swap.tcl``)  round 1: 54 endpoints miss setup at SS, worst -52.4 ps, 334 cells to SLVT;
+                              round 2: 6 endpoints, worst -48.2 ps, no cell left to swap
+hold swaps (``vt_hold.tcl``)   round 1: 23 endpoints miss hold, worst -10.2 ps, 23 cells to a slower
+                              flavour; round 2: 10 endpoints, worst -7.3 ps, no cell left to swap
+worst slack                   setup -52.4 to -48.2 ps; hold -10.2 to -7.3 ps
+============================  ===========================================================================
+
+The first version of ``vt_hold.tcl`` read setup slack between swaps, which updated the timer under the hold paths
+still being read, and OpenROAD stopped on an assertion in its vertex table; the script now gathers the cells first
+and swaps them after. The ASAP7 LEF views of each cell's three flavours differ only in their implant layer names,
+so a swap leaves the routed wires and pin shapes as they are; this database was not streamed or checked by
+sign-off. The six setup endpoints left are the capture formatter's word selection: ``pick[2]``, a scan flop with a
+weak output, drives three levels of placement buffers (fan-outs 26, 20 and 24) ahead of the word multiplexers, and
+its capture registers sit behind the dword clock gates, whose clock arrives 93 ps before the launch flop's.
