@@ -22,7 +22,7 @@
 # again before the memories, since the lanes' buffers load their taps.
 #
 # Taps are the outputs of the tree's buffers that no clock gate lies ahead of, and the root cell's output; the
-# buffers made here are no taps. A tap is chosen by its arrival plus the chain's delay, taken as a delay per buffer,
+# buffers made here and by clock_balance.tcl are no taps. A tap is chosen by its arrival plus the chain's delay, taken as a delay per buffer,
 # and for the memories a weight of 0.5 ps a micron on the distance to the clock pin. The chain's first buffer
 # stands beside the tap's driver, so that the tap's own net stays as the tree built it. The delay per buffer is
 # measured at each tap tried, and the choice is made again with it until the arrival is within
@@ -109,7 +109,7 @@ proc clock_taps {block clock} {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       if {![string match BUF* [[$inst getMaster] getName]] && [$inst getName] ni $roots} continue
-      if {[string match *_clock_buffer [$inst getName]]} continue
+      if {[string match *_clock_buffer [$inst getName]] || [string match *_balance_* [$inst getName]]} continue
       if {[behind_gate $net]} continue
       set output [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       set arrival [clock_arrival_ps $output $clock slow max]

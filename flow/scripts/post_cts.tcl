@@ -1,7 +1,11 @@
 # After clock tree synthesis (SKIP_CTS_REPAIR_TIMING = 1): the port budgets follow the built tree, then timing
 # repair at SS and FF together and legal placement.
 
-# At the top, the SRAM clock pins go back on their own buffers at the scheduled taps
+# At the top, the register groups brought to one arrival first (clock_balance.tcl), then the lanes' and SRAMs' clock
+# pins back on their own buffers at the scheduled taps, against the balanced mean
+if {[info exists ::env(CLOCK_BALANCE_PERCENTILE)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
 if {[info exists ::env(MACRO_CLOCK_TAPS)]} {
   source [file join [file dirname [info script]] macro_clock_attach.tcl]
 }
@@ -17,6 +21,9 @@ estimate_parasitics -placement
 # Scan chains in order of falling clock arrival, before hold repair
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_GATE_SLVT)] && $::env(CLOCK_GATE_SLVT) == 1} {
+  source [file join [file dirname [info script]] gate_vt.tcl]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/cts_violations.txt

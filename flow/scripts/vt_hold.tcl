@@ -23,9 +23,11 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   set candidates {}
   set seen [dict create]
   foreach end $ends {
-    set pins [[$end path] pins]
-    set capture [get_full_name [[lindex $pins end] instance]]
-    foreach pin $pins {
+    # The endpoint's pin is the vertex's; the path's pin list runs from the endpoint back to the startpoint, which
+    # may be a port with no instance
+    set end_pin [[$end vertex] pin]
+    set capture [expr {[$end_pin is_top_level_port] ? "" : [get_full_name [$end_pin instance]]}]
+    foreach pin [[$end path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL" || $inst eq ""} continue
       set name [get_full_name $inst]

@@ -107,6 +107,13 @@ export CLOCK_ROOT_CELL = AO21x2_ASAP7_75t_L
 # clock gates alone.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_max_diameter 60
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# After the tree, each clock gate's flip-flops and each leaf buffer's free flip-flops are delayed by buffers ahead of
+# their driver to the arrival that this percentile of the flip-flops reach (clock_balance.tcl)
+export CLOCK_BALANCE_PERCENTILE = 90
+export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_BALANCE_ROUNDS = 2
+# Clock gates whose enable misses setup at SS take their SLVT flavour ahead of the tree stage's repair (gate_vt.tcl)
+export CLOCK_GATE_SLVT = 1
 export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
 export MACRO_CLOCK_NAME = core_clk
 export MACRO_CLOCK_OFFSET_PS = -80

@@ -1,0 +1,155 @@
+# After the tree: the top's register groups brought to one arrival by buffers ahead of each group's clock driver
+#
+# The tree builder balances each clock gate's subtree and the free registers' tree on their own, and the clock gates
+# as sinks of the root tree, without their subtrees' delay. On run T7's placement with the lanes on their own taps
+# (the tree step of the committed flow), the flip-flops' latest arrivals at SS ran from 395.7 to 518.6 ps: within
+# the flip-flops behind one clock gate they spread 5 ps on average, but the gates' outputs arrived from 271.9 to
+# 436.8 ps and their subtrees added 57 to 137 ps, while the 3,348 free flip-flops behind one tree spread 70 ps over
+# its 291 leaf buffers. The capture words' gates and the capture output gates were among the earliest, which put
+# two of the three failing setup groups of T7 behind clocks 90 to 150 ps early.
+#
+# A group is the flip-flops behind one clock gate, or the free flip-flops behind one leaf buffer. Each group whose
+# mean arrival lies more than half a buffer's delay before the target gets a chain of CLOCK_BALANCE_BUFFER ahead of
+# its driver's clock input (the gate's CLK, the leaf buffer's A), as many as that difference holds. The target is
+# the CLOCK_BALANCE_PERCENTILE percentile of the flip-flops' arrivals, so groups can only be delayed: later groups
+# stay as they are. The delay per buffer is measured after each round, and CLOCK_BALANCE_ROUNDS rounds are made.
+# The lanes and memories are hung after this step (macro_clock_attach.tcl), against the new mean.
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+set block [ord::get_db_block]
+set clock $::env(MACRO_CLOCK_NAME)
+set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+if {$balance_master eq "NULL"} {
+  utl::error FLW 941 "no master $::env(CLOCK_BALANCE_BUFFER)"
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The flip-flops' groups: {driver instance, its clock input, arrivals}. The walk from a flip-flop's clock pin goes up
+# through buffers and inverters to the first clock gate; a flip-flop with no gate on the way belongs to its leaf
+# buffer.
+proc clock_balance_groups {block clock} {
+  clock_arrival_search
+  set groups [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![string match "*DF*" [[[$pin instance] cell] name]]} continue
+    set arrival [clock_arrival_ps $pin $clock slow max]
+    if {$arrival eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set leaf ""
+    set gate ""
+    for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate $inst
+        break
+      }
+      if {![string match BUF* $master] && ![string match INV* $master]} break
+      if {$leaf eq ""} {
+        set leaf $inst
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$gate ne ""} {
+      set key [list [$gate getName] CLK]
+    } elseif {$leaf ne ""} {
+      set key [list [$leaf getName] A]
+    } else {
+      continue
+    }
+    dict lappend groups $key $arrival
+  }
+  return $groups
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $fraction))}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+# COUNT buffers of MASTER ahead of PIN of instance NAME, beside it
+proc balance_chain {block name pin count master} {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  set input [$iterm getNet]
+  regsub -all {[^A-Za-z0-9_]} $name _ plain
+  lassign [$inst getLocation] x y
+  set serial 0
+  while {[$block findInst ${plain}_balance_$serial] ne "NULL"} {
+    incr serial
+  }
+  $iterm disconnect
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set label ${plain}_balance_[expr {$serial + $stage}]
+    set net [odb::dbNet_create $block ${label}_clock]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master $label]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $net
+  }
+  $iterm connect $input
+}
+
+set fraction [expr {$::env(CLOCK_BALANCE_PERCENTILE) / 100.0}]
+set stage_delay 21.0
+set added 0
+set groups [clock_balance_groups $block $clock]
+set all {}
+dict for {key arrivals} $groups {
+  lappend all {*}$arrivals
+}
+set target [percentile $all $fraction]
+puts [format "Clock balance: %d groups, %d flip-flops, arrivals %.1f to %.1f ps at SS, mean %.1f ps, target %.1f ps" \
+  [dict size $groups] [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all] $target]
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set before [dict create]
+  set round_added 0
+  dict for {key arrivals} $groups {
+    set shortfall [expr {$target - [mean $arrivals]}]
+    set count [expr {int(round($shortfall / $stage_delay))}]
+    if {$count < 1} continue
+    balance_chain $block {*}$key $count $balance_master
+    dict set before $key [list [mean $arrivals] $count]
+    incr round_added $count
+  }
+  incr added $round_added
+  estimate_parasitics -placement
+  set groups [clock_balance_groups $block $clock]
+  # The delay that each added buffer gave, over the groups that got buffers this round
+  set gained 0.0
+  set count_sum 0
+  dict for {key entry} $before {
+    lassign $entry old count
+    if {![dict exists $groups $key]} continue
+    set gained [expr {$gained + [mean [dict get $groups $key]] - $old}]
+    incr count_sum $count
+  }
+  if {$count_sum} {
+    set stage_delay [expr {max(5.0, $gained / $count_sum)}]
+  }
+  set all {}
+  dict for {key arrivals} $groups {
+    lappend all {*}$arrivals
+  }
+  puts [format "Clock balance: round %d, %d buffers on %d groups, %.1f ps a buffer, arrivals %.1f to %.1f ps, mean %.1f ps" \
+    $round $round_added [dict size $before] $stage_delay [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all]]
+  if {!$round_added} break
+}
+puts "Clock balance: $added buffers"
