@@ -41,6 +41,8 @@ Other records:
 - `figures.rst`: the hold-buffer, SLVT, utilization and flat timing scripts, their development runs and cases.
 - `tracker_t7.rst`: run T7, with the stronger clock root, hold repaired after global routing and the routed ECO,
   and the trial of the lanes hung on their own clock taps.
+- `tracker_clock_balance.rst`: why the top's registers spread after the tree, and the clock balance step and the
+  clock gates' SLVT swap, tried on run T7's placement.
 - `release.rst`: the first run of `make signoff` from a clean checkout (runs L4 and T5), and the sign-off checks
   run on the top before routing.
 - `signoff.csv`: the figures of the lane's sign-off run that the record check compares.
