@@ -77,26 +77,31 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   routing with DRT-1231. The `rtl` failure is a tool item: the same check passed 7 of 7 when run alone on the same
   build (`signoff run --only rtl`), which stands in for it, and equiv and gatesim pass on that netlist;
 - run T7 (`runs/tracker_t7.rst`), on the flow's newer tree, is routed with no router violation and its final
-  report gives setup -52.4 ps (54 endpoints) and hold -10.2 ps at FF (20); its routed ECO (330 SLVT swaps, 435 hold
-  buffers, four memory taps moved) had not finished detailed routing when the run was stopped (12,458 violations
-  after the first pass of 39 minutes), so T7 has no ECO'd GDS and no whole sign-off run;
-- flow changes that no routed run has used yet: the lanes hung on their own clock taps (a rerun of T7's tree step:
-  the top's registers 395.7 to 518.6 ps against 600 ps of insertion, but 122.9 ps apart against 100 ps of skew), the
-  global-route layer adjustments for M2 and M3, the supply grid lined up with the bumps (drop 1.55% and 1.21% in an
-  experiment on T5's placement against 5.70% and 4.50%), and the routed ECO's second round in shift mode;
-- the routed ECO at the top: its detailed routing of a few hundred new cells and their neighbours' nets took longer
-  than an hour in T7 and T5 alike, and `make signoff` runs it in two rounds; a narrower rip-up or fewer hold
-  buffers left for it is needed before a release fits a session;
-- `make signoff` from a clean checkout has not run to its end: at eight threads the lane takes 1 h 20 min and the
-  top's router alone over 2 h, and the top's whole sign-off run took 1 h 40 min beside other runs, so it must start
-  at the beginning of a session and may need more threads (`NUM_CORES`);
-- setup at the top: the capture output gates' enables from `cap_tready` (the gates' clock pins sit about 150 ps
-  ahead of the registers, and the flow may not resize clock gates), the arbiter's slot entries to the tag match, and
-  the capture formatter's word selection;
-- clock skew: the top's registers spread 186.6 ps in T5 after routing and 122.9 ps in the tree trial; sign-off's
-  port skew 86.9 ps (T5) and 58.3 ps (T7) against 47.1 ps;
+  report gives setup -52.4 ps (54 endpoints) and hold -10.2 ps at FF (20); its routed ECO with new cells had not
+  finished detailed routing when it was stopped, since the detailed router takes up the whole die again for any
+  new cell (first pass 38 min 44 s, as long as the full route's). The routed ECO at the top is now threshold swaps
+  alone, with no router: on T7's routed database it gave setup -48.2 ps and hold -7.3 ps in about 5 minutes;
+- flow changes that no routed run has used yet: the lanes hung on their own clock taps, the global-route layer
+  adjustments for M2 and M3, the supply grid lined up with the bumps (drop 1.55% and 1.21% in an experiment on T5's
+  placement against 5.70% and 4.50%), the clock balance after the tree and the clock gates' SLVT swap (on T7's
+  placement: registers 475.5 to 526.4 ps against 395.7 to 518.6 ps, setup at the tree stage +1.6 ps;
+  `runs/tracker_clock_balance.rst`), port buffers after the chains are stitched, slew repair with a 20% margin and
+  hold to 12 ps after global routing, and the shift-mode hold of the lanes' scan outputs in the flow's
+  constraints;
+- `make signoff` from a clean checkout has not run to its end. On commit 051482b it rebuilt the lane (67 min at
+  twelve threads beside other runs; the lane's sign-off gave SIGNOFF PASS again) and stopped in the top's global
+  placement (EST-0104 at the port buffers, fixed in 13218d0). A whole run takes longer than a session on this
+  machine (lane about 1 h, the top's tree and routes about 4 h, the top's sign-off about 1 h 40 min), so it runs
+  over two sittings, resumed by the stage hashes;
+- setup at the top: the capture output gates' enables from `cap_tready` (the gates' clock pins sit a subtree
+  ahead of their registers, and the flow's repairs may not touch clock gates), the arbiter's slot entries to the tag
+  match, and the capture formatter's word selection; with the clock balance and the gates' SLVT swap the tree
+  stage on T7's placement had none of them, which a routed run has still to show;
+- clock skew: the top's registers spread 186.6 ps in T5 after routing and 122.9 ps in the tree trial, 50.9 ps with
+  the clock balance at the tree stage (not yet routed); sign-off's port skew 86.9 ps (T5) and 58.3 ps (T7) against
+  47.1 ps;
 - the memory clock offsets after routing (T5 and T7 both moved by up to 50 ps from the tree stage's estimate); the
-  routed ECO now moves each memory's buffer to another tap on the extracted wires;
+  routed ECO no longer moves memory clock buffers, since that needs the router;
 - flat timing's shift-mode misses on the lanes' reset inputs, where the two levels' shift budgets for that
   asynchronous input add up;
 - capture runs below line rate for some single-fragment packet sizes above 32 bytes, a tunneled packet of more
@@ -125,7 +130,7 @@ model` only, Rumur (Debian package `rumur`). `build/` holds every product; it ma
 |---|---|
 | `make test` | the test command run by CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with `signoff run --early`, the floorplan and scan check, the four-state reset check, the failing cases of the figure and flat timing scripts, the top's synthesis and `signoff run --early` on its netlist |
 | `make lane-synth` ... `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages to GDS, the routed ECO and the views for the top |
-| `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final`, `tracker-eco` | the top's stages to GDS on the lane's views, and the routed ECO in two rounds (func, then shift), which writes the GDS again |
+| `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final`, `tracker-eco` | the top's stages to GDS on the lane's views, and the routed ECO by threshold swaps (setup, then hold), which writes the final report and the GDS again |
 | `make signoff` | both levels to GDS (the top through its routed ECO), `signoff run` at both levels, the figure scripts, the scan shift simulations, flat timing, the floorplan check and the four-state check, each with its log and time under `build/signoff/release`; the lane's parts run beside the top's build. `NUM_CORES=N` on the command line sets every stage's threads |
 | `make model` | both Murphi models (outside CI) |
 
