@@ -72,5 +72,28 @@ Clock gates to SLVT
 the tree stage's repair, which may not touch clock gates. Run alone on the balanced database (one session, before
 the repair): ``Clock gates: 7 to SLVT for their enables' setup``, worst setup -51.5 ps before and +1.6 ps after.
 
-Global routing of the balanced tree, detailed routing and sign-off have not run on this flow; ``make signoff`` on
-commit 13218d0 is the first run that routes it.
+Global routing of the balanced tree
+-----------------------------------
+
+The global-route stage of commit 13218d0 ran on the balanced tree above (without the clock gates' swap, which came
+after that tree step), four threads:
+
+- ``repair_design -verbose -slew_margin 20``: ``Found 35 slew violations``, ``Inserted 40 buffers in 30 nets``;
+- hold to the 12 ps margin: ``Found 5283 endpoints with hold violations``, ``Inserted 5354 hold buffers`` (worst
+  hold -26.2 ps before, +10.5 ps after); the stage's hook took 3,766 s, nearly all of it this repair, against about
+  13 minutes for T7's 1,413 buffers at 6 ps;
+- setup at SS on global-route parasitics: -43.0 ps (69 endpoints); 73,092 cells, 59.8%.
+
+A session of its own read that database, routed it globally again and took the flip-flops' arrivals on global-route
+parasitics: 488.3 to 542.8 ps (mean 512.6 ps), each flip-flop 6.4 to 25.2 ps later than at the tree stage, 2.6 ps
+standard deviation, so the balance holds there.
+
+The worst setup path, ``pick[2]`` to ``g_dword[7].value[13]`` (-43.0 ps), is not a skew of the late arrivals: its
+launch clock arrives at 515.6 ps and the capture flip-flop's latest arrival is 507.1 ps, but setup takes the
+capture clock's early arrival, 441.3 ps with the 5% early derate on cells and wires. The two clock paths part at
+the root cell, the free flip-flops' tree on one side and the clock gates' tree on the other, so the common-path
+credit is 7.6 ps and the derates cost about 50 ps on every path between the two trees. Less insertion on the parted
+branches, or a longer common trunk, is what would shorten that; neither has been tried.
+
+Detailed routing and sign-off have not run on this flow; ``make signoff`` on commit 13218d0 is the first run that
+routes it.
