@@ -245,3 +245,45 @@ Project scripts on T5
   miss. The two levels' shift budgets for this asynchronous input are not made consistent yet; the figure is listed
   as a miss of the constraints across levels.
 
+
+make signoff on commits 051482b and 13218d0
+-------------------------------------------
+
+Two more runs of ``make signoff NUM_CORES=12``, each on a clean clone of main in an empty build folder under the
+cache disk, with a copy of the specification's lock beside it. Other runs shared the machine: the trials of
+``runs/tracker_clock_balance.rst`` (one to four threads) and one CI run.
+
+Commit 051482b, started 03:53 UTC:
+
+- the lane rebuilt to its views in 4,020 s, and its sign-off gave SIGNOFF PASS (27 passed; the record check holds
+  its figures within 2% of run L4's: setup +144.5 ps against L4's +139.6 ps at eight threads, hold +3.5 ps, 21,339
+  cells); hold buffers 5.48%, SLVT 13.90%; the lane's scan shift simulation passed;
+- the top stopped in global placement at 05:14, after 8 min 25 s of its stage: ``[ERROR EST-0104] inconsistent
+  parasitics state`` as the new port buffers went in after the chains were stitched, on parasitics estimated before
+  the stitch. The step reproduced the error on this run's database, and passed with a fresh estimate ahead of it
+  (``Port buffers: 41 inserted``); commit 13218d0 has the fix.
+
+Commit 13218d0, started 06:03:33 UTC:
+
+========================  ==========  =====================================================================
+Step                      Time        Result
+========================  ==========  =====================================================================
+lane to its views         3,849 s     detailed route 27 min 47 s at twelve threads
+lane sign-off             1,568 s     SIGNOFF PASS, 27 passed, the same figures as on 051482b (beside the
+                                      top's build)
+lane scan shift           584 s       the shift simulation and its failing cases pass
+top synthesis             127 s
+top floorplan             172 s
+top global placement      632 s       ``Scan stitch: 15689 flops in 40 chains``, ``Port buffers: 41 inserted``
+top placement             807 s
+========================  ==========  =====================================================================
+
+The top's tree stage stopped at 08:05 after 28 min: the clock balance (749 buffers, arrivals 391.3 to 516.2 ps made
+467.1 to 531.1 ps), the lanes and memories hung, the chains reordered, then ``Clock gates: 28 to SLVT for their
+enables' setup`` and ``[ERROR EST-0104] inconsistent parasitics state`` at the repair that follows. The swaps had
+changed cells under the last estimate. On the balanced tree of ``runs/tracker_clock_balance.rst`` the same sequence
+gave the same error, and passed with an estimate after the swaps (``gate_vt.tcl`` now ends with one; commit
+below). The first session's single test of the swap had run no repair after it.
+
+The run was then taken on in the same build folder on the fixed commit: the stage hashes keep every stage whose
+inputs are unchanged (the lane, and the top to its placement), so the top's tree stage is the first to run again.

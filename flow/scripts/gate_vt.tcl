@@ -20,3 +20,6 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
   incr gate_swaps
 }
 puts "Clock gates: $gate_swaps to SLVT for their enables' setup"
+# The swaps changed cells under the last estimate, and the repair that follows refuses parasitics that no longer
+# match the netlist (EST-0104, which stopped the tree stage of the make signoff run on commit 13218d0)
+estimate_parasitics -placement
