@@ -13,7 +13,8 @@ SS, 0.63 V, 100 C.
 ## Targets and results
 
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
-and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared. The top is **not
+and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared; `make signoff` on clean
+clones of commits 051482b and 13218d0 rebuilt it again, and both gave SIGNOFF PASS. The top is **not
 signed off**: run T5 (commit aa8e71d) is routed with no router violation, streamed to GDS, and its whole
 `signoff run` in both modes gave SIGNOFF FAIL, with slack, electrical, clocks, drop and the RTL comparison among the
 failures (below and `runs/release.rst`); every failure stands in `signoff/pending`. Figures below come from the runs
@@ -88,11 +89,14 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   `runs/tracker_clock_balance.rst`), port buffers after the chains are stitched, slew repair with a 20% margin and
   hold to 12 ps after global routing, and the shift-mode hold of the lanes' scan outputs in the flow's
   constraints;
-- `make signoff` from a clean checkout has not run to its end. On commit 051482b it rebuilt the lane (67 min at
-  twelve threads beside other runs; the lane's sign-off gave SIGNOFF PASS again) and stopped in the top's global
-  placement (EST-0104 at the port buffers, fixed in 13218d0). A whole run takes longer than a session on this
-  machine (lane about 1 h, the top's tree and routes about 4 h, the top's sign-off about 1 h 40 min), so it runs
-  over two sittings, resumed by the stage hashes;
+- `make signoff` from a clean checkout has not run to its end (`runs/release.rst`). On commit 051482b it rebuilt
+  the lane (67 min at twelve threads beside other runs; the lane's sign-off gave SIGNOFF PASS again) and stopped in
+  the top's global placement (EST-0104 at the port buffers). On commit 13218d0 it rebuilt the lane in 64 min
+  (SIGNOFF PASS) and the top to its placement, and stopped in the top's tree stage (EST-0104 after the clock gates'
+  swap); it was taken on in the same build on commit 01bd869, with the stages whose inputs were unchanged kept,
+  and the session ended during its top stages. A whole run takes longer than a session on this machine (lane about
+  1 h, the top's tree and global route about 2 h with the hold repair at 12 ps, its detailed route about 2 h, the
+  top's sign-off about 1 h 40 min), so it runs over two sittings, resumed by the stage hashes;
 - setup at the top: the capture output gates' enables from `cap_tready` (the gates' clock pins sit a subtree
   ahead of their registers, and the flow's repairs may not touch clock gates), the arbiter's slot entries to the tag
   match, and the capture formatter's word selection; with the clock balance and the gates' SLVT swap the tree
