@@ -287,3 +287,23 @@ below). The first session's single test of the swap had run no repair after it.
 
 The run was then taken on in the same build folder on the fixed commit: the stage hashes keep every stage whose
 inputs are unchanged (the lane, and the top to its placement), so the top's tree stage is the first to run again.
+
+Taken on at 08:17:57 on commit 01bd869 (``make signoff NUM_CORES=12`` again in the same folder): ``inputs unchanged,
+stage kept`` for every lane stage and the top's synthesis, floorplan, global placement and placement; the lane's
+sign-off ran again (1,491 s, SIGNOFF PASS, 27 passed) and its scan shift simulation (556 s) beside the top.
+
+========================  ==========  =====================================================================
+Step                      Time        Result
+========================  ==========  =====================================================================
+top clock tree            2,126 s     ``Clock balance: 749 buffers``, arrivals 391.3 to 516.2 ps made 467.1
+                                      to 531.1 ps before the lanes and memories; ``Clock gates: 28 to SLVT``;
+                                      10,059 hold buffers; 68,236 cells, 59.4%, SLVT 9.9%; setup at SS -29.4
+                                      ps (6 endpoints, all ``cap_tready`` to the capture output gates'
+                                      enables), hold clean at SS and FF on placement parasitics
+========================  ==========  =====================================================================
+
+The lanes' registers came within -5.8 to +7.4 ps of the mean (497.4 ps). The memory offsets at SS (intent -80 ps,
+estimates on the memories' typical-only views): -67.0, -80.8, -78.9 and -77.5 ps at the SRAMs, but -39.8 and
+-46.8 ps at the credit and sequence register files, whose taps (``clknet_leaf_24_clk`` for both) were the nearest
+of the four tried; those two miss the 15 ps tolerance. The global-route stage began at 09:00 and was still
+running when the session ended; the stop ends it, and the run is taken on from that stage.
