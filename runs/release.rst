@@ -305,5 +305,5 @@ top clock tree            2,126 s     ``Clock balance: 749 buffers``, arrivals 3
 The lanes' registers came within -5.8 to +7.4 ps of the mean (497.4 ps). The memory offsets at SS (intent -80 ps,
 estimates on the memories' typical-only views): -67.0, -80.8, -78.9 and -77.5 ps at the SRAMs, but -39.8 and
 -46.8 ps at the credit and sequence register files, whose taps (``clknet_leaf_24_clk`` for both) were the nearest
-of the four tried; those two miss the 15 ps tolerance. The global-route stage began at 09:00 and was still
-running when the session ended; the stop ends it, and the run is taken on from that stage.
+of the four tried; those two miss the 15 ps tolerance. The global-route stage began at 09:00 and is running as
+this record is written; the session's stop ends it, and the run is taken on from that stage.
