@@ -38,9 +38,15 @@ set_output_delay {*}$scan_arrival -max 3000 [all_outputs]
 set_output_delay {*}$scan_arrival -min 0 [all_outputs]
 
 # Lane resets
-# In shift mode the lane resets reach only their synchronizers, so they are timed as plain inputs against scan_clk.
-set_input_delay {*}$scan_arrival -max 3000 [get_ports {lane_rst_n_*}]
-set_input_delay {*}$scan_arrival -min 0 [get_ports {lane_rst_n_*}]
+# Each lane_rst_n_k stays asynchronous in shift mode, as in func mode and in the lane's own shift constraints: it
+# passes straight to its lane, which synchronizes it. Its input delay only gives the paths a start.
+set_input_delay -clock scan_clk 0 [get_ports {lane_rst_n_*}]
+# The lane pins are bounded like the synchronizer inputs behind them. Read flat, the lane's own bound from its pin
+# to its synchronizers then counts from the top's pin; a 3 ns tester budget on this input would add to the lane's
+# 940 ps bound.
+set_max_delay -ignore_clock_latency 940 -to [get_pins u_lane*/lane_rst_n]
+# Synchronizer inputs inside the lanes, no hold relation to scan_clk.
+set_false_path -hold -to [get_pins u_lane*/lane_rst_n]
 
 # Core reset
 # core_rst_n stays asynchronous in shift mode. Its input delay only gives the path a start.
