@@ -214,7 +214,7 @@ $(1)-final-steps:
 endef
 
 $(eval $(call back_end,lane,,))
-$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl clock_balance.tcl gate_vt.tcl),$(SCRIPTS)/final_top.tcl,$(addprefix $(SCRIPTS)/,tracker_pre_grt.tcl tracker_post_grt.tcl)))
+$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl clock_balance.tcl gate_vt.tcl),$(SCRIPTS)/final_top.tcl,$(SCRIPTS)/tracker_pre_grt.tcl))
 
 # ECO on the routed top, on the final report's extracted parasitics (flow/scripts/routed_eco.tcl with ECO_REROUTE = 0):
 # threshold swaps alone, so no wire is routed again. With the flow's constraints of the routed database, setup by

@@ -137,10 +137,9 @@ export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # In run T4 the repairs after global routing did not converge and were stopped; the tree stage's repairs stand,
 # and the routed result is judged by sign-off
 export SKIP_INCREMENTAL_REPAIR = 1
-# Slew and hold are repaired after global routing (tracker_post_grt.tcl), hold to this margin in ps and in at most
-# this many iterations: on one endpoint the repair can add a buffer an iteration without moving its slack
+# Hold alone is repaired after global routing (post_global_route.tcl), to this margin in ps
+export GRT_HOLD_REPAIR = 1
 export GRT_HOLD_MARGIN = 12
-export GRT_HOLD_MAX_ITERATIONS = 1000
 # Global-route layer adjustments for M2, M3 and M4 to M7 in place of the platform's flat 0.25 (tracker_pre_grt.tcl).
 # On run T7's tree, these took M2's global-route demand from 320,597 to 212,665 and M3's from 362,140 to 309,462,
 # with no overflow and the same wire length (845 against 846 mm).
@@ -148,7 +147,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tracker_pre_grt.tcl
 export GRT_ADJUST_M2 = 0.55
 export GRT_ADJUST_M3 = 0.45
 export GRT_ADJUST_UPPER = 0.15
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tracker_post_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
 export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
