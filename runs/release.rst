@@ -305,5 +305,53 @@ top clock tree            2,126 s     ``Clock balance: 749 buffers``, arrivals 3
 The lanes' registers came within -5.8 to +7.4 ps of the mean (497.4 ps). The memory offsets at SS (intent -80 ps,
 estimates on the memories' typical-only views): -67.0, -80.8, -78.9 and -77.5 ps at the SRAMs, but -39.8 and
 -46.8 ps at the credit and sequence register files, whose taps (``clknet_leaf_24_clk`` for both) were the nearest
-of the four tried; those two miss the 15 ps tolerance. The global-route stage began at 09:00 and is running as
-this record is written; the session's stop ends it, and the run is taken on from that stage.
+of the four tried; those two miss the 15 ps tolerance. The global-route stage began at 09:00; the session's stop
+ended it, and the run was taken on from that stage.
+
+Taken on at 09:38:14 on commit c0a6bb9 (README, record and pending rows only since 01bd869): every stage up to the
+top's tree kept; the lane's sign-off ran again beside the top (1,379 s, SIGNOFF PASS, 27 passed). The top's hold
+repair after global routing was then read as stalled: from iteration 380 its table showed one endpoint,
+``u_state_pipeline.update_value[11]/SI``, at -3.742 ps, with the total equal to it, while the repair went on adding
+a buffer an iteration. The run was stopped at 10:01 and restarted on commit cfb99ec, which capped the repair at
+1,000 iterations; that run went past iteration 1,800, and was stopped at 10:30. The reading was wrong: the table
+shows real slack, not slack against the 12 ps margin, and the repair walks every endpoint below the margin once,
+with about one buffer each (on the trial tree 5,354 buffers for 5,283 endpoints; on a lane's tree with a 40 ps
+margin, 4,080 buffers in 5,720 iterations for 5,723 endpoints). ``-max_iterations`` does not bound it. Commit 793bc79
+puts the repair back as on c0a6bb9. Commit cfb99ec's other change stands: the lane resets are asynchronous in the
+top's shift-mode constraints (below), which only sign-off and flat timing read.
+
+Taken on again at 10:34:14 on commit 950ec71 (the top's sign-off at eight jobs), with every stage up to the top's
+tree kept: the lane's sign-off gave SIGNOFF PASS again (1,263 s), and its figures (1 s) and scan shift simulation
+(318 s) passed. The top's hold repair after global routing had reached iteration 4,950 of about 5,777 endpoints
+below the margin at 11:10. The sitting ended at about 11:19 with the machine it ran on, and its build folder went
+with it, so this run has no result past the top's tree stage.
+
+Lane resets in the top's shift-mode constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of T5 missed shift-mode setup by 2.8 ns on ``lane_rst_n_k`` to the first stage of each lane's reset
+synchronizers, where the top's 3 ns tester budget for that input added to the lane's own 940 ps bound. Commit
+cfb99ec makes the lane resets asynchronous in the top's shift-mode constraints, as they are in its func-mode
+constraints and in the lane's shift-mode constraints: input delay 0 against ``scan_clk``, a 940 ps bound with
+``-ignore_clock_latency`` to the lane pins, and no hold relation there. Two runs on T7's routed databases (not the
+release's):
+
+- ``scripts/flat_timing.sh`` with ``MODES=shift`` on T7's and its lane's routed netlists and SPEF: setup +838.6 ps
+  at SS and +886.6 ps at FF (no endpoint below zero), the worst path through a lane pin being ``lane_rst_n_0`` to
+  the first stage of lane 0's core-side reset synchronizer, against -2,842.8 ps in T5's flat run. The top's bound
+  to the lane pins is not a valid endpoint in the flat netlist (16 warnings, STA-1551), so flat timing bounds the
+  path by the lane's own exception alone.
+- ``signoff run signoff/tracker.toml --only sdc,constrained,exceptions`` on T7's build with the new constraints:
+  3 passed; the sdc check notes that ``core_rst_n`` and the eight lane resets are timed by ``set_max_delay`` alone,
+  with no port budget.
+
+The same flat run shows shift-mode hold misses at FF of up to -38.9 ps (407 endpoints, T7) from the top's
+``scan_in`` and ``phy_data_k`` ports to the lanes' first registers. In shift mode each lane's root multiplexers
+pass its ``scan_clk`` pin, and the top drives the eight lanes' ``scan_clk`` pins from the port through one
+placement buffer (BUFx5, 90 fF of wire) with no tree: the worst path's capture clock reaches lane 0's register at
+431.6 ps, 230.5 ps of it on that wire into the lane's input buffer, against the 350.5 ps of the reference
+register from which the ports' budgets count. The lane's timing views are written in func mode, where those
+registers are clocked from the ``core_clk`` and ``lane_rclk`` pins, so sign-off at the top, which reads the views,
+does not time the ``scan_clk`` pins' wire; only flat timing does. A balanced drive of the lanes' ``scan_clk``
+pins is not built yet. Whether the D-pin checks from ``phy_data_k`` stand in shift at all (``scan_en`` is 1, so
+each scan flop takes its scan input) is not settled; the ``scan_in`` misses stand.

@@ -3,7 +3,8 @@
 // to 11 dwords is rotated to the fill of a two-beat accumulator. A full low beat leaves through a
 // register slice with a skid register, so cap_tready reaches only the registers at the pins, and
 // a partial beat is flushed with cap_tlast after 8 cycles in which nothing was added. Wide
-// registers load through clock gates instead of load multiplexers.
+// registers load through clock gates instead of load multiplexers, but for the data register at
+// the pins, which loads through multiplexers.
 module capture_formatter (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -324,21 +325,14 @@ module capture_formatter (
     end
   end
 
-  // The data register at the pins loads through one gate a dword. cap_tready reaches the gates' enables from the
-  // pin, and a gate that clocks 32 registers sits later in the tree than one that clocks all 256: with a single
-  // gate, its clock pin came 268 ps ahead of the mean arrival and the enable missed setup by 67 ps after the tree.
-  for (genvar d = 0; d < 8; d++) begin : g_output
-    logic output_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (output_load),
-      .test_enable (test_enable),
-      .gated_clk   (output_clk)
-    );
-
-    always_ff @(posedge output_clk) begin
-      cap_tdata[32*d +: 32] <= skid_valid ? skid_data[32*d +: 32] : accumulator[32*d +: 32];
+  // The data register at the pins loads through multiplexers, not clock gates. cap_tready reaches the load enable
+  // from the pin, and a clock gate's clock pin sits a subtree ahead of the registers it clocks, so the gate's
+  // enable check takes that much off the pin's budget: with one gate a dword, six of the eight enables missed
+  // setup after the top's clock tree, by up to 29.4 ps, and were the design's only setup misses at that stage. A
+  // multiplexer's select is checked at the register's own clock.
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      cap_tdata <= skid_valid ? skid_data : accumulator[255:0];
     end
   end
 

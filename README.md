@@ -19,7 +19,7 @@ signed off**: run T5 (commit aa8e71d) is routed with no router violation, stream
 `signoff run` in both modes gave SIGNOFF FAIL, with slack, electrical, clocks, drop and the RTL comparison among the
 failures (below and `runs/release.rst`); every failure stands in `signoff/pending`. Figures below come from the runs
 named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
-7a676ac; one change since carries its reason (below).
+7a676ac; two changes since carry their reasons (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,7 +62,10 @@ Closed:
   report, a review or a failing test. The last changes before the freeze were the top's area pass
   (`runs/tracker_area.rst`) and the top's scan ports widened to 136 bits for 40 chains of its own. Since the
   freeze: the capture data register at the pins loads through eight clock gates of one dword each instead of one
-  gate (reason: run T5's tree-stage report, `cap_tready` to the single gate's enable -67.1 ps at SS);
+  gate (reason: run T5's tree-stage report, `cap_tready` to the single gate's enable -67.1 ps at SS); then it loads
+  through multiplexers with no clock gate (reason: the tree stage of `make signoff` on commit 01bd869, whose only
+  setup misses were `cap_tready` to six of the eight gates' enables, worst -29.4 ps at SS, since a gate's clock pin
+  sits a subtree ahead of its registers; `runs/release.rst`);
 - the reference model, the top-level bench (twelve runs, about 20 s) and the lane bench (five runs), with coverage
   in CI;
 - constraints for `func` and `shift` at both levels, and the flow from RTL to GDS (scan swap, chains stitched by
