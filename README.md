@@ -100,17 +100,24 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   and the session ended during its top stages. A whole run takes longer than a session on this machine (lane about
   1 h, the top's tree and global route about 2 h with the hold repair at 12 ps, its detailed route about 2 h, the
   top's sign-off about 1 h 40 min), so it runs over two sittings, resumed by the stage hashes;
-- setup at the top: the capture output gates' enables from `cap_tready` (the gates' clock pins sit a subtree
-  ahead of their registers, and the flow's repairs may not touch clock gates), the arbiter's slot entries to the tag
-  match, and the capture formatter's word selection; with the clock balance and the gates' SLVT swap the tree
-  stage on T7's placement had none of them, which a routed run has still to show;
+- setup at the top: the capture output gates' enables from `cap_tready` were the only misses of the tree stage
+  of `make signoff` on commit 01bd869 (-29.4 ps at SS), since the gates' clock pins sit a subtree ahead of their
+  registers and the flow's repairs may not touch clock gates; since commit 9664b17 that register loads through
+  multiplexers, which no tree stage has run on yet. The arbiter's slot entries to the tag match and the capture
+  formatter's word selection missed in earlier routed runs, and a routed run has still to show them on the
+  balanced tree;
 - clock skew: the top's registers spread 186.6 ps in T5 after routing and 122.9 ps in the tree trial, 50.9 ps with
   the clock balance at the tree stage (not yet routed); sign-off's port skew 86.9 ps (T5) and 58.3 ps (T7) against
   47.1 ps;
 - the memory clock offsets after routing (T5 and T7 both moved by up to 50 ps from the tree stage's estimate); the
   routed ECO no longer moves memory clock buffers, since that needs the router;
-- flat timing's shift-mode misses on the lanes' reset inputs, where the two levels' shift budgets for that
-  asynchronous input add up;
+- flat timing's shift-mode hold at the lanes: in shift each lane's root multiplexers pass its `scan_clk` pin,
+  which the top drives from the port through one placement buffer with no tree, so the lanes' registers are
+  clocked about 80 ps after the top's and inputs from `scan_in` and `phy_data_k` miss hold by up to 38.9 ps at FF
+  (407 endpoints, T7's routed netlists). Sign-off reads the lanes' func-mode views and does not time that wire.
+  The lanes' reset inputs no longer miss: since commit cfb99ec they are asynchronous in the top's shift-mode
+  constraints as in func mode, and flat timing of T7 in shift gave setup +838.6 ps at SS against -2,842.8 ps in
+  T5 (`runs/release.rst`);
 - capture runs below line rate for some single-fragment packet sizes above 32 bytes, a tunneled packet of more
   than eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see
   the specification).
