@@ -116,7 +116,7 @@ release-lane-signoff:
 	signoff run signoff/lane.toml -j 4 --out $(RELEASE)/lane
 
 release-tracker-signoff:
-	signoff run signoff/tracker.toml -j 8 --out $(RELEASE)/tracker
+	signoff run signoff/tracker.toml -j 12 --out $(RELEASE)/tracker
 
 release-lane-figures:
 	LEVEL=lane ODB=$(LANE_BASE)/6_final.odb openroad -exit -no_init scripts/level_figures.tcl
