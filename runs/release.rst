@@ -355,3 +355,54 @@ registers are clocked from the ``core_clk`` and ``lane_rclk`` pins, so sign-off 
 does not time the ``scan_clk`` pins' wire; only flat timing does. A balanced drive of the lanes' ``scan_clk``
 pins is not built yet. Whether the D-pin checks from ``phy_data_k`` stand in shift at all (``scan_en`` is 1, so
 each scan flop takes its scan input) is not settled; the ``scan_in`` misses stand.
+
+make signoff on a new machine (runs L5 and T8)
+----------------------------------------------
+
+The cache disk that held the earlier runs' build folders did not survive a change of machine, so ``make signoff
+NUM_CORES=12`` started again from an empty build folder, on a clean clone of commit 950ec71, at 11:18:02 UTC. The
+clone took commit 9664b17 (the capture data register on load multiplexers) at 11:20:38, while the lane was in
+global placement and before any of the top's stages, and commit 8b61ece (the top's sign-off at twelve jobs) at
+11:51; the lane's stages hash only the lane's sources, so the whole run stands on 8b61ece's tree. The lane's
+sign-off ran before a copy of the specification's lock was put beside the clone, so its lock check is not
+applicable there; ``signoff run signoff/lane.toml --only lock`` on the same build then passed (2 of 2). A CI run
+shared the machine for 19 minutes at the start of the top's build.
+
+========================  ==========  =====================================================================
+Step                      Time        Result
+========================  ==========  =====================================================================
+lane synthesis to place   371 s       19,374 cells synthesized
+lane clock tree           115 s
+lane global route         182 s
+lane detailed route       1,570 s
+lane final report         140 s
+lane routed ECO           1,158 s     141 hold buffers, 1,274 nets routed again; setup +144.49 ps at SS
+lane views                76 s        LEF, slow, fast and typical Liberty, one session each
+lane to its views         3,613 s     (the make step, all of the above)
+lane sign-off             1,514 s     SIGNOFF PASS, 26 passed, lock not applicable (above); the record check
+                                      holds its figures within 2% of run L4's
+lane figures              2 s         hold buffers 5.48%, SLVT 13.90%, utilization 62.55%
+lane scan shift           620 s       12 chains shift, and the script's failing cases fail
+top synthesis             129 s       54,427 cells (sign-off's size check on this netlist: 54,413, passes)
+top floorplan             164 s
+top global placement      688 s       ``Scan stitch: 15689 flops in 40 chains``, ``Port buffers: 41 inserted``
+top placement             805 s       setup -66.1 ps at SS (270 endpoints, ideal clocks), 54,828 cells, 58.0%
+top clock tree            2,540 s     ``Clock balance: 601 buffers``, 10 clock gates to SLVT, 10,699 hold
+                                      buffers; 69,225 cells, 59.5%, SLVT 7.5%; setup at SS -37.8 ps (226
+                                      endpoints), hold clean at SS and FF on placement parasitics
+========================  ==========  =====================================================================
+
+The lanes' registers came within -8.7 to +11.0 ps of the top's mean arrival (497.0 ps at SS). The memory offsets
+(intent -80 ps, estimates on the memories' typical-only views) were -67.8, -87.5, -70.3 and -90.2 ps at the SRAMs
+and -107.5 and -107.4 ps at the two register files, which both hung on ``clknet_leaf_12_clk``: the register files
+now miss early, where on 01bd869 they missed late (-39.8 and -46.8 ps), and the SRAM of stream 3 misses by 10.2 ps
+against a 15 ps tolerance only narrowly. The tap choice in ``macro_clock_attach.tcl`` moves by tens of picoseconds
+with small changes of the tree, and is the next thing to fix there.
+
+The capture data register on load multiplexers brought ``cap_tready`` to 256 selects through a buffer tree, and
+the tree stage's setup repair started at -128.1 ps on that path (332 endpoints below zero) and stopped at -54.9 ps
+(``RSZ-0062``). After the stage's hold repair and legalization it read -29.9 ps on it, against -29.4 ps at the
+eight gates' enables on 01bd869, so the change gained nothing at this stage, and spread the miss from six
+endpoints to about fifty; unlike the gates, those cells can be resized and swapped by later repairs. The worst
+path of the stage is elsewhere, stream 0's front-end queue slots from its extractor's cursor (-37.8 ps, 13 levels),
+which 01bd869's tree stage did not show.
