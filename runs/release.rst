@@ -362,8 +362,8 @@ make signoff on a new machine (runs L5 and T8)
 The cache disk that held the earlier runs' build folders did not survive a change of machine, so ``make signoff
 NUM_CORES=12`` started again from an empty build folder, on a clean clone of commit 950ec71, at 11:18:02 UTC. The
 clone took commit 9664b17 (the capture data register on load multiplexers) at 11:20:38, while the lane was in
-global placement and before any of the top's stages, and commit 8b61ece (the top's sign-off at twelve jobs) at
-11:51; the lane's stages hash only the lane's sources, so the whole run stands on 8b61ece's tree. The lane's
+global placement and before any of the top's stages, and commit 8b61ece (the top's sign-off at twelve jobs) at about
+11:52; the lane's stages hash only the lane's sources, so the whole run stands on 8b61ece's tree. The lane's
 sign-off ran before a copy of the specification's lock was put beside the clone, so its lock check is not
 applicable there; ``signoff run signoff/lane.toml --only lock`` on the same build then passed (2 of 2). A CI run
 shared the machine for 19 minutes at the start of the top's build.
