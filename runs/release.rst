@@ -390,6 +390,10 @@ top placement             805 s       setup -66.1 ps at SS (270 endpoints, ideal
 top clock tree            2,540 s     ``Clock balance: 601 buffers``, 10 clock gates to SLVT, 10,699 hold
                                       buffers; 69,225 cells, 59.5%, SLVT 7.5%; setup at SS -37.8 ps (226
                                       endpoints), hold clean at SS and FF on placement parasitics
+top global route          4,179 s     no overflow (16.5% of the tracks); 20 slew repairs; 5,132 hold
+                                      buffers for 5,981 endpoints below the 12 ps margin; 74,377 cells, 59.9%;
+                                      setup at SS -85.7 ps (303 endpoints), hold clean, on global-route
+                                      parasitics
 ========================  ==========  =====================================================================
 
 The lanes' registers came within -8.7 to +11.0 ps of the top's mean arrival (497.0 ps at SS). The memory offsets
@@ -406,3 +410,9 @@ eight gates' enables on 01bd869, so the change gained nothing at this stage, and
 endpoints to about fifty; unlike the gates, those cells can be resized and swapped by later repairs. The worst
 path of the stage is elsewhere, stream 0's front-end queue slots from its extractor's cursor (-37.8 ps, 13 levels),
 which 01bd869's tree stage did not show.
+
+After global routing the worst setup path is the arbiter's slot entries from the state pipeline's clear count
+(-85.7 ps, 9 levels), then stream 0's front-end queue (-72.2 ps) and stream 1's extractor (-58.3 ps); the capture
+data register has seven of the 60 worst endpoints. The stage repairs slew and hold only, so setup there reads the
+global router's parasitics and the hold buffers. Detailed routing began at 14:40.
+
