@@ -43,6 +43,8 @@ Other records:
   and the trial of the lanes hung on their own clock taps.
 - `tracker_clock_balance.rst`: why the top's registers spread after the tree, and the clock balance step and the
   clock gates' SLVT swap, tried on run T7's placement.
+- `memory_clock_buffers.rst`: why the register files' clock pins missed their offset, and the memories' buffers
+  moved to their pin edges, tried on the release's tree stage.
 - `release.rst`: the first run of `make signoff` from a clean checkout (runs L4 and T5), and the sign-off checks
   run on the top before routing.
 - `signoff.csv`: the figures of the lane's sign-off run that the record check compares.

@@ -18,15 +18,23 @@
 # With one buffer at the tap, the wire to the far lanes alone took more than the whole budget.
 #
 # Memories: MACRO_CLOCK_OFFSET_PS is the intent (the plan: 80 ps early, to cover the memories' input hold and give
-# their read paths time). Each hangs on one MACRO_CLOCK_BUFFER. The lanes are hung first, and the mean is measured
-# again before the memories, since the lanes' buffers load their taps.
+# their read paths time). Each hangs on one MACRO_CLOCK_BUFFER that stands just outside the memory's pin edge, so
+# that the wire from the tap carries only the buffer's input (1.2 fF) and the buffer drives the clock pins (25 fF
+# each, two on a register file) over a few microns. With the buffer beside the tap, that load at the far end of the
+# wire cost about 1 ps a micron at SS, so the delay measured at one tap did not hold at the next one tried. On the
+# tree stage of commit 8b61ece the register files' buffers took 59 ps to the pins from a tap 6 um away and 100 ps
+# from one 45 um away, and both files were left 28 ps ahead of the target. That wire's delay also does not shrink at
+# FF as the tree's cells do, and its slew at an SRAM 144 um from its tap was 309 ps. The lanes are hung first, and
+# the mean is measured again before the memories, since the lanes' buffers load their taps.
 #
 # Taps are the outputs of the tree's buffers that no clock gate lies ahead of, and the root cell's output; the
-# buffers made here and by clock_balance.tcl are no taps. A tap is chosen by its arrival plus the chain's delay, taken as a delay per buffer,
-# and for the memories a weight of 0.5 ps a micron on the distance to the clock pin. The chain's first buffer
-# stands beside the tap's driver, so that the tap's own net stays as the tree built it. The delay per buffer is
-# measured at each tap tried, and the choice is made again with it until the arrival is within
-# MACRO_CLOCK_TOLERANCE_PS of the target, at most four times; the tap that came nearest is kept.
+# buffers made here and by clock_balance.tcl are no taps. A tap is chosen by its arrival plus the chain's delay,
+# taken as a delay per buffer, and for the memories a weight of 0.2 ps a micron on the distance to the clock pin,
+# which keeps the wire added to the tap's net short. With the buffer at the memory a far tap costs little delay,
+# and at 0.5 ps a micron the search left an SRAM 15 ps early on a tap 25 um away when one 41 um away fitted. A
+# lane's first buffer stands beside the tap's driver, so that the tap's own net stays as the tree built it. The
+# delay per buffer is measured at each tap tried, and the choice is made again with it until the arrival is within
+# MACRO_CLOCK_TOLERANCE_PS of the target, at most four times. The tap that came nearest is kept.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set block [ord::get_db_block]
@@ -124,10 +132,11 @@ proc clock_taps {block clock} {
   return $taps
 }
 
-# Builds a chain of COUNT buffers from TAP_NET at (TX, TY) to the PINS of instance NAME at (PX, PY): the first
-# buffer stands beside the tap's driver, the others at even steps along the path that runs down to the pins' row
-# and then along it, so that each buffer drives an even share of the wire. Returns the chain's buffers.
-proc build_chain {block name pins tap_net tx ty px py count master} {
+# Builds a chain of COUNT buffers from TAP_NET at (TX, TY) to the PINS of instance NAME at (PX, PY), at even steps
+# along the path that runs down to the pins' row and then along it, so that each buffer drives an even share of the
+# wire. With AT_PINS 0 the first buffer stands beside the tap's driver, with 1 the last one stands at the pins.
+# Returns the chain's buffers.
+proc build_chain {block name pins tap_net tx ty px py count master at_pins} {
   set inst [$block findInst $name]
   regsub -all {[^A-Za-z0-9_]} $name _ plain
   set down [expr {abs($ty - $py)}]
@@ -142,7 +151,7 @@ proc build_chain {block name pins tap_net tx ty px py count master} {
     set buffer [odb::dbInst_create $block $master ${label}_clock_buffer]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
-    set step [expr {($stage - 1) * $length / double($count)}]
+    set step [expr {($stage - 1 + $at_pins) * $length / double($count)}]
     if {$step <= $down} {
       set x $tx
       set y [expr {$ty + ($py > $ty ? $step : -$step)}]
@@ -179,8 +188,9 @@ proc remove_chain {block name pins buffers} {
 # nearest TARGET (ps at SS). (PX, PY) is where the distance to the pins is measured from. With STAGE_UM 0 the chain
 # is one buffer; otherwise it has a buffer for every STAGE_UM of path from the tap to the pins, or part of it. A tap
 # is chosen by its arrival plus the chain's delay, taken as a delay per buffer, with a weight of WEIGHT ps a micron
-# on the distance; the delay per buffer is measured at each tap tried. Returns {tap_net tap_ps pin_ps buffers}.
-proc hang_on_tap {block name pins target px py taps master stage_um weight} {
+# on the distance; the delay per buffer is measured at each tap tried. AT_PINS places the chain as build_chain
+# does. Returns {tap_net tap_ps pin_ps buffers}.
+proc hang_on_tap {block name pins target px py taps master stage_um weight at_pins} {
   set clock $::env(MACRO_CLOCK_NAME)
   set dbu [$block getDbUnitsPerMicron]
   set sta_pin [sta::find_pin $name/[lindex $pins 0]]
@@ -206,7 +216,7 @@ proc hang_on_tap {block name pins target px py taps master stage_um weight} {
     if {[list $tap_net $count] in $tried} break
     lappend tried [list $tap_net $count]
     remove_chain $block $name $pins $buffers
-    set buffers [build_chain $block $name $pins $tap_net $x $y $px $py $count $master]
+    set buffers [build_chain $block $name $pins $tap_net $x $y $px $py $count $master $at_pins]
     estimate_parasitics -placement
     clock_arrival_search
     set achieved [required_clock_arrival_ps $sta_pin $clock slow max]
@@ -222,7 +232,7 @@ proc hang_on_tap {block name pins target px py taps master stage_um weight} {
   lassign $kept tap_net x y count tap_arrival achieved
   if {[[[lindex $buffers 0] findITerm A] getNet] ne $tap_net || [llength $buffers] != $count} {
     remove_chain $block $name $pins $buffers
-    set buffers [build_chain $block $name $pins $tap_net $x $y $px $py $count $master]
+    set buffers [build_chain $block $name $pins $tap_net $x $y $px $py $count $master $at_pins]
     estimate_parasitics -placement
     clock_arrival_search
     set achieved [required_clock_arrival_ps $sta_pin $clock slow max]
@@ -266,7 +276,7 @@ if {[info exists ::lane_clock_pins] && [llength $::lane_clock_pins]} {
       set px [expr {([$box xMin] + [$box xMax]) / 2}]
       set py [expr {([$box yMin] + [$box yMax]) / 2}]
       dict set lanes $name [list $pin {*}[hang_on_tap $block $name [list $pin] $target $px $py $taps $lane_master \
-        $::env(LANE_CLOCK_STAGE_UM) 0.0]]
+        $::env(LANE_CLOCK_STAGE_UM) 0.0 0]]
     }
   }
 }
@@ -293,7 +303,7 @@ dict for {name pins} $memories {
     set bx [expr {[$box xMax] + 1 * $dbu}]
   }
   dict set memories $name [list $pins {*}[hang_on_tap $block $name $pins $target $bx $py $taps $buffer_master \
-    0 0.5]]
+    0 0.2 1]]
 }
 
 # The report, against the mean once every buffer is in

@@ -110,7 +110,10 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   the clock balance at the tree stage (not yet routed); sign-off's port skew 86.9 ps (T5) and 58.3 ps (T7) against
   47.1 ps;
 - the memory clock offsets after routing (T5 and T7 both moved by up to 50 ps from the tree stage's estimate); the
-  routed ECO no longer moves memory clock buffers, since that needs the router;
+  routed ECO no longer moves memory clock buffers, since that needs the router. Since the memories' buffers stand
+  at their pin edges, a rehang on the release's tree stage of commit 8b61ece put all six within 15 ps of the
+  intent at SS (-67.0 to -74.0 ps, against -108.1 ps at the register files as built), before any repair and not
+  yet routed (`runs/memory_clock_buffers.rst`);
 - flat timing's shift-mode hold at the lanes: in shift each lane's root multiplexers pass its `scan_clk` pin,
   which the top drives from the port through one placement buffer with no tree, so the lanes' registers are
   clocked about 80 ps after the top's and inputs from `scan_in` and `phy_data_k` miss hold by up to 38.9 ps at FF
