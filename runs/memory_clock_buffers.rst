@@ -85,14 +85,17 @@ The last two columns are after legalizing. With the change the worst setup path 
 legalizing, its hold misses at FF were SRAM 1's write data (``wd_in[118]``, -3.7 ps), whose clock now comes 15 ps
 later, and scan hops (-3.4 ps). We take the scan hops to be the wires added to the taps' nets moving their clocks by
 a few ps, which was not checked path by path. In the flow the attach step runs ahead of the tree stage's repair,
-which works to a 6 ps hold margin. With the weight at 0.5 the offsets were -66.8, -94.8, -71.9, -66.3, -72.1 and
--71.4 ps, SRAM 1 at the edge of the tolerance on a tap 25 um away.
+which works to a 6 ps hold margin. A third session ran the committed script itself on the same copy, with the same
+taps and offsets as the second, then ``repair_timing -hold -hold_margin 0`` and ``detailed_placement``: ``Found 48
+endpoints with hold violations``, ``Inserted 48 hold buffers``, hold at FF 0.0 ps and setup at SS still -37.8 ps.
+The repair to the flow's 6 ps margin was not run. With the weight at 0.5 the offsets were -66.8, -94.8, -71.9,
+-66.3, -72.1 and -71.4 ps, SRAM 1 at the edge of the tolerance on a tap 25 um away.
 
 The search still takes one delay a buffer for every tap, and a far tap's wire adds up to 30 ps (the SRAM of stream 0
 took 92 ps from a tap 130 um away, against 45 to 60 ps from near taps). So the attempts still swing between near and
 far taps, and which tap is kept depends on the order tried.
 
-Not checked: the tree stage's repair on the changed hang, the routed offsets (T5 and T7 moved by up to 50 ps from
+Not checked: the tree stage's whole repair on the changed hang, the routed offsets (T5 and T7 moved by up to 50 ps from
 the tree stage's estimate, mostly in the loaded wire that the change shortens), and the routed ECO's retap
 (``macro_clock_retap.tcl``, used only with ``ECO_REROUTE = 1``), whose search radius now counts from the buffer at
 the memory.
