@@ -111,13 +111,18 @@ lane-eco-steps:
 # session of its own.
 lane-views: lane-eco
 	$(STAGE) $(LANE_STAMPS)/views "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/eco constraints/lane_func.sdc $(SCRIPTS)/strict_sdc.tcl $(SCRIPTS)/lane_views.tcl" \
+	  "$(LANE_STAMPS)/eco constraints/lane_func.sdc constraints/lane_shift.sdc $(SCRIPTS)/strict_sdc.tcl \
+	   $(SCRIPTS)/lane_views.tcl" \
 	  $(MAKE) --no-print-directory lane-view-sessions
 
 .PHONY: lane-view-sessions
 lane-view-sessions:
 	for view in lef slow fast; do \
 	  VIEW=$$view $(call orfs,lane) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=views_$$view; \
+	done
+	for view in slow fast; do \
+	  VIEW=$$view VIEW_MODE=shift $(call orfs,lane) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_views.tcl \
+	    RUN_LOG_NAME_STEM=views_shift_$$view; \
 	done
 
 # Tracker top
@@ -214,7 +219,9 @@ $(1)-final-steps:
 endef
 
 $(eval $(call back_end,lane,,))
-$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl clock_balance.tcl gate_vt.tcl),$(SCRIPTS)/final_top.tcl,$(SCRIPTS)/tracker_pre_grt.tcl))
+# The top's tree stage also reads the lane's shift-mode views, for the lanes' scan_clk pins alone
+LANE_SHIFT_VIEWS = $(addprefix $(BUILD)/lane/results/asap7/lane/base/,lane_shift_slow.lib lane_shift_fast.lib)
+$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl clock_balance.tcl gate_vt.tcl lane_scan_clock.tcl) $(LANE_SHIFT_VIEWS),$(SCRIPTS)/final_top.tcl,$(SCRIPTS)/tracker_pre_grt.tcl))
 
 # ECO on the routed top, on the final report's extracted parasitics (flow/scripts/routed_eco.tcl with ECO_REROUTE = 0):
 # threshold swaps alone, so no wire is routed again. With the flow's constraints of the routed database, setup by

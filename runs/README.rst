@@ -38,6 +38,8 @@ Other records:
 - `mutants.rst`: the sign-off tool's mutant runs at both levels and the tests added for the survivors.
 - `coverage.rst`: line and branch coverage at both levels and the tests added for it.
 - `scan_shift.rst`: the scan shift simulation's runs on the lane's netlists and its failing cases.
+- `lane_scan_clock.rst`: the lane's insertion from its scan_clk pin and the step that drives the lanes' scan_clk
+  pins at the top's tree stage, tried on the release's tree-stage database.
 - `figures.rst`: the hold-buffer, SLVT, utilization and flat timing scripts, their development runs and cases.
 - `tracker_t7.rst`: run T7, with the stronger clock root, hold repaired after global routing and the routed ECO,
   and the trial of the lanes hung on their own clock taps.

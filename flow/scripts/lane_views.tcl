@@ -1,7 +1,11 @@
 # Views of the routed lane for the top: the abstract LEF, or the Liberty model of one corner
 # Each corner has its own session, because with several corners loaded every model gets the slow clock-to-output.
+# VIEW_MODE=shift writes lane_shift_<corner>.lib from the shift constraints instead. The top reads only its clock
+# tree figures at the scan_clk pin (lane_scan_clock.tcl); its other arcs are not used.
 
 set view $::env(VIEW)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set name [expr {$mode eq "func" ? "lane_$view" : "lane_${mode}_$view"}]
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 if {$view eq "lef"} {
@@ -16,8 +20,8 @@ foreach library $::env([string toupper $view]_LIB_FILES) {
 
 # The model is written from the SDC less its drivers, since a driving cell on the clock port would be counted
 # into every arc of the model.
-set source [open $::env(PROJECT_ROOT)/constraints/lane_func.sdc]
-set constraints [open $::env(OBJECTS_DIR)/lane_view.sdc w]
+set source [open $::env(PROJECT_ROOT)/constraints/lane_$mode.sdc]
+set constraints [open $::env(OBJECTS_DIR)/${name}.sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" $line]} {
     puts $constraints $line
@@ -29,8 +33,7 @@ close $constraints
 # Arcs count from the clock pins through the built tree, on the extracted parasitics. The model keeps the tree's
 # insertion delay (min and max clock tree path), which the top's tree builder and timer add at each lane's pin.
 set ::clock_tree_built 1
-read_sdc $::env(OBJECTS_DIR)/lane_view.sdc
+read_sdc $::env(OBJECTS_DIR)/${name}.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
-set library $::env(RESULTS_DIR)/lane_$view.lib
-write_timing_model -library_name lane_$view -cell_name lane $library
+write_timing_model -library_name $name -cell_name lane $::env(RESULTS_DIR)/$name.lib

@@ -332,3 +332,8 @@ dict for {name entry} $memories {
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/macro_clocks.txt]
+
+# The lanes' scan_clk pins on chains of their own, timed in shift mode within that step
+if {[info exists ::env(LANE_SCAN_CLOCK_VIEW)]} {
+  source [file join [file dirname [info script]] lane_scan_clock.tcl]
+}

@@ -132,6 +132,18 @@ export LANE_CLOCK_VIEW = $(LANE_RESULTS)/lane_slow.lib
 # buffer for every LANE_CLOCK_STAGE_UM of that path, of the faster BUFx12 (BUFx12f)
 export LANE_CLOCK_STAGE_UM = 80
 export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# In shift mode the lanes' root multiplexers pass their scan_clk pins, so each pin hangs on a chain of its own from the
+# scan_clk port that puts the lane's registers at the mean scan_clk arrival of the top's registers at SS
+# (lane_scan_clock.tcl). The insertion comes from the lane's shift-mode views, which only this step reads. The
+# tolerance is about half the delay of one more buffer in a chain.
+export LANE_SCAN_CLOCK_PORT = scan_clk
+export LANE_SCAN_CLOCK_PIN = scan_clk
+export SCAN_MODE_PORT = scan_mode
+export LANE_SCAN_CLOCK_VIEW = $(LANE_RESULTS)/lane_shift_slow.lib
+export LANE_SCAN_CLOCK_FAST_VIEW = $(LANE_RESULTS)/lane_shift_fast.lib
+export LANE_SCAN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export LANE_SCAN_CLOCK_STAGE_UM = 80
+export LANE_SCAN_CLOCK_TOLERANCE_PS = 8
 
 # Routing, final report and GDS
 # In run T4 the repairs after global routing did not converge and were stopped; the tree stage's repairs stand,

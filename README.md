@@ -118,6 +118,10 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   which the top drives from the port through one placement buffer with no tree, so the lanes' registers are
   clocked about 80 ps after the top's and inputs from `scan_in` and `phy_data_k` miss hold by up to 38.9 ps at FF
   (407 endpoints, T7's routed netlists). Sign-off reads the lanes' func-mode views and does not time that wire.
+  The tree stage now hangs each lane's `scan_clk` pin on a buffer chain of its own from the port
+  (`flow/scripts/lane_scan_clock.tcl`, with the lane's shift-mode views). A trial on the release's tree-stage
+  database put the lanes' registers -4.1 to +12.0 ps from the top's mean at SS on placement estimates, 16.1 ps apart,
+  against 80 to 149 ps late before. No routed run or flat timing has used it yet (`runs/lane_scan_clock.rst`).
   The lanes' reset inputs no longer miss: since commit cfb99ec they are asynchronous in the top's shift-mode
   constraints as in func mode, and flat timing of T7 in shift gave setup +838.6 ps at SS against -2,842.8 ps in
   T5 (`runs/release.rst`);
