@@ -14,8 +14,8 @@ SS, 0.63 V, 100 C.
 
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
 and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared; `make signoff` on clean
-clones of commits 051482b and 13218d0 rebuilt it again, and both gave SIGNOFF PASS. The top is **not
-signed off**: run T5 (commit aa8e71d) is routed with no router violation, streamed to GDS, and its whole
+clones of commits 051482b and 13218d0 rebuilt it again, and both gave SIGNOFF PASS, as did `make signoff` on commit
+8b61ece from an empty build folder on a new machine (run L5). The top is **not signed off**: run T5 (commit aa8e71d) is routed with no router violation, streamed to GDS, and its whole
 `signoff run` in both modes gave SIGNOFF FAIL, with slack, electrical, clocks, drop and the RTL comparison among the
 failures (below and `runs/release.rst`); every failure stands in `signoff/pending`. Figures below come from the runs
 named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
@@ -102,10 +102,11 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   top's sign-off about 1 h 40 min), so it runs over two sittings, resumed by the stage hashes;
 - setup at the top: the capture output gates' enables from `cap_tready` were the only misses of the tree stage
   of `make signoff` on commit 01bd869 (-29.4 ps at SS), since the gates' clock pins sit a subtree ahead of their
-  registers and the flow's repairs may not touch clock gates; since commit 9664b17 that register loads through
-  multiplexers, which no tree stage has run on yet. The arbiter's slot entries to the tag match and the capture
-  formatter's word selection missed in earlier routed runs, and a routed run has still to show them on the
-  balanced tree;
+  registers and the flow's repairs may not touch clock gates. Since commit 9664b17 that register loads through
+  multiplexers. In run T8 (commit 8b61ece) `cap_tready` then reached 256 selects and missed by 128.1 ps before the
+  tree stage's repairs and 29.9 ps after them, no better than the gates. After T8's global route the worst paths
+  were the arbiter's slot entries from the state pipeline's clear count (-85.7 ps), stream 0's front-end queue
+  from its extractor's cursor (-72.2 ps) and stream 1's extractor (-58.3 ps), on global-route parasitics;
 - clock skew: the top's registers spread 186.6 ps in T5 after routing and 122.9 ps in the tree trial, 50.9 ps with
   the clock balance at the tree stage (not yet routed); sign-off's port skew 86.9 ps (T5) and 58.3 ps (T7) against
   47.1 ps;
