@@ -21,9 +21,10 @@ T5   tracker  GDS, SIGNOFF FAIL       -54.9     -1,669    -241.4     0          
 T6   tracker  global route (trial)    -34.5     -399      -40.9      0           n/a      58,099 of 98,247 um2 (59.1%)  `release.rst`
 T7   tracker  final report (routed)   -52.4     -837      -10.2      0           0        58,325 of 98,247 um2 (59.4%)  `tracker_t7.rst`
 L5   lane     GDS, ECO, SIGNOFF PASS  +144.5    0.0       +3.5       0           0        3,092 of 4,943 um2 (62.6%)    `release.rst`
+T9   tracker  clock tree (trial)      -23.9     -1,347    -2.2       not routed  n/a      58,411 of 98,247 um2 (59.5%)  `release.rst`
 ===  =======  ======================  ========  ========  =========  ==========  =======  ============================  =============================
 
-L5 ran within `make signoff` on a clean clone of commit 8b61ece in an empty build folder (`release.rst`). L3 ran on the trees that `lane_route.rst` names (8cb2537 to fab2c53), L4 and T5 on a clean clone of commit aa8e71d within
+T9 reran T8's tree stage on the tree of commit 3e384bc. L5 ran within `make signoff` on a clean clone of commit 8b61ece in an empty build folder (`release.rst`). L3 ran on the trees that `lane_route.rst` names (8cb2537 to fab2c53), L4 and T5 on a clean clone of commit aa8e71d within
 `make signoff`, T5 taken on to its GDS and a whole sign-off run in the following session (its figures are that run's, shift-mode output hold included), T6 on the tree of commit 7f8398c at a placement density
 of 0.45 on run L3's lane views, T7 on the trees of commits ac96f2a to 8b9361f that `tracker_t7.rst` gives, T4 on the tree of commit 7a676ac with the
 departures that `tracker_route.rst` gives. L1 and T2 ran on the tree of commit 99c99f7, L2 and T3 on the tree of commit 7ba8513 (the lane's relock flag fix,

@@ -416,3 +416,28 @@ After global routing the worst setup path is the arbiter's slot entries from the
 data register has seven of the 60 worst endpoints. The stage repairs slew and hold only, so setup there reads the
 global router's parasitics and the hold buffers. Detailed routing began at 14:40.
 
+
+Trial T9: the tree stage with the memory buffers at their pins and the lanes' scan clock chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two tree-stage changes of ``runs/memory_clock_buffers.rst`` and ``runs/lane_scan_clock.rst`` ran through the
+whole tree stage once, on a copy of this run's build up to the top's placement, on the tree of commit 3e384bc with
+the RTL of 8b61ece (``make lane-views``, which kept every lane stage but the views, then ``make tracker-cts
+LANE_VIEWS_TARGET= NUM_CORES=12``, beside T8's detailed route). The stage took 3,509 s.
+
+=============================  ==========================  ==========================
+After the tree stage           T8 (release)                T9 (trial)
+=============================  ==========================  ==========================
+setup at SS                    -37.8 ps, 226 endpoints     -23.9 ps, 166 endpoints
+hold at FF                     clean                       -2.2 ps, 1 endpoint
+hold buffers                   10,699                      10,089
+cells                          69,225                      68,687
+memory offsets at SS           -67.8 to -107.5 ps          -69.5 to -75.1 ps
+lanes' scan_clk registers      80 to 149 ps late           -5.0 to +11.2 ps from the top's mean
+=============================  ==========================  ==========================
+
+Figures are on placement parasitics, and the memory offsets rest on the memories' typical-only views (estimates).
+The worst path is now ``cap_tready`` into the capture data register's load multiplexers (58 of the 60 worst
+endpoints), then the arbiter's slot entries (-22.7 ps). The front-end queue paths of T8's tree stage are gone,
+which we put down to the placement of the new buffers, not checked path by path. The eight lanes' scan_clk chains
+took 73 buffers. Neither change has been routed.
