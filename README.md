@@ -85,21 +85,25 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   finished detailed routing when it was stopped, since the detailed router takes up the whole die again for any
   new cell (first pass 38 min 44 s, as long as the full route's). The routed ECO at the top is now threshold swaps
   alone, with no router: on T7's routed database it gave setup -48.2 ps and hold -7.3 ps in about 5 minutes;
-- flow changes that no routed run has used yet: the lanes hung on their own clock taps, the global-route layer
+- flow changes that no routed run has finished with yet (run T8 uses all of them): the lanes hung on their own
+  clock taps, the global-route layer
   adjustments for M2 and M3, the supply grid lined up with the bumps (drop 1.55% and 1.21% in an experiment on T5's
   placement against 5.70% and 4.50%), the clock balance after the tree and the clock gates' SLVT swap (on T7's
   placement: registers 475.5 to 526.4 ps against 395.7 to 518.6 ps, setup at the tree stage +1.6 ps;
   `runs/tracker_clock_balance.rst`), port buffers after the chains are stitched, slew repair with a 20% margin and
   hold to 12 ps after global routing, and the shift-mode hold of the lanes' scan outputs in the flow's
-  constraints;
-- `make signoff` from a clean checkout has not run to its end (`runs/release.rst`). On commit 051482b it rebuilt
-  the lane (67 min at twelve threads beside other runs; the lane's sign-off gave SIGNOFF PASS again) and stopped in
-  the top's global placement (EST-0104 at the port buffers). On commit 13218d0 it rebuilt the lane in 64 min
-  (SIGNOFF PASS) and the top to its placement, and stopped in the top's tree stage (EST-0104 after the clock gates'
-  swap); it was taken on in the same build on commit 01bd869, with the stages whose inputs were unchanged kept,
-  and the session ended during its top stages. A whole run takes longer than a session on this machine (lane about
-  1 h, the top's tree and global route about 2 h with the hold repair at 12 ps, its detailed route about 2 h, the
-  top's sign-off about 1 h 40 min), so it runs over two sittings, resumed by the stage hashes;
+  constraints. Two tree-stage changes came after T8 and have run only in the tree-stage trial T9: the memories'
+  clock buffers at their pin edges and the lanes' scan clock chains (`runs/release.rst`);
+- `make signoff` from a clean checkout has not run to its end (`runs/release.rst`). Earlier attempts on commits
+  051482b, 13218d0, 01bd869 and 950ec71 rebuilt the lane (SIGNOFF PASS each time) and stopped in the top's build,
+  the first two on faults since fixed and the others at the end of a session; the cache disk that held their
+  build folders was then lost with the machine. On commit 8b61ece it ran from an empty build folder: the lane to
+  its views in 3,613 s and its sign-off (SIGNOFF PASS, run L5), then the top's synthesis to global route in
+  2 h 20 min (run T8), and the top was in detailed routing when this README was written. The top's sign-off and
+  the project's scripts on it have not run. A whole run takes about 7 hours here (the lane 1 h, the top's tree
+  stage 42 min, its global route 70 min with the hold repair at 12 ps, its detailed route about 1 h 30 min, the
+  top's sign-off about 1 h), more than a session allows, so it runs over two sittings, resumed by the stage
+  hashes;
 - setup at the top: the capture output gates' enables from `cap_tready` were the only misses of the tree stage
   of `make signoff` on commit 01bd869 (-29.4 ps at SS), since the gates' clock pins sit a subtree ahead of their
   registers and the flow's repairs may not touch clock gates. Since commit 9664b17 that register loads through
