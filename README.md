@@ -35,7 +35,7 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Lane row channels | at most 12 um | 10.044 um | T5 |
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | 205.5 to 266.7 ps at SS (61.2 ps apart) | L4 |
 | `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top, flat over both levels' 31,539 flip-flops: insertion 716.2 ps at SS, skew 200.6 ps (missed); sign-off's port skew 86.9 ps at SS against 47.1 ps (T5), 58.3 ps (T7 before its ECO); T7 after the tree 402.4 to 607.6 ps at SS (placement parasitics); a tree trial with the lanes on their own taps 395.7 to 518.6 ps at the top's registers, 122.9 ps apart | L4, T5 flat timing, T7 |
-| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | T5 routed, flat: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2 and -50.9 ps at the two register files: four of eight clock pins miss (estimates on the memories' typical-only views) | T5 flat timing |
+| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | T5 routed, flat: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2 and -50.9 ps at the two register files: four of eight clock pins miss; after the tree stage (placement parasitics) T8 -67.8 to -90.2 ps at the SRAMs and -107.5 and -107.4 ps at the register files (miss), T9 -69.5 to -75.1 ps at all six (estimates on the memories' typical-only views) | T5 flat timing, T8, T9 (`runs/release.rst`) |
 | Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (T5, 8,381 cells), 7.41% (T7 before its ECO, 11,523 cells) | L4, T5, T7 |
 | SLVT share | at most 35% per level | lane 13.9%; top 7.54% (T5), 9.74% (T7 before its ECO) | L4, T5, T7 |
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top 5.70% on VDD and 4.50% on VSS at the register files, fed at the bumps' 36 points (sign-off; estimates on the memories' stated power) | L4, T5 |
