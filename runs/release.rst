@@ -353,8 +353,9 @@ placement buffer (BUFx5, 90 fF of wire) with no tree: the worst path's capture c
 register from which the ports' budgets count. The lane's timing views are written in func mode, where those
 registers are clocked from the ``core_clk`` and ``lane_rclk`` pins, so sign-off at the top, which reads the views,
 does not time the ``scan_clk`` pins' wire; only flat timing does. A balanced drive of the lanes' ``scan_clk``
-pins is not built yet. Whether the D-pin checks from ``phy_data_k`` stand in shift at all (``scan_en`` is 1, so
-each scan flop takes its scan input) is not settled; the ``scan_in`` misses stand.
+pins is not built yet (it has since run in the tree-stage trial T9 below). The D-pin checks from ``phy_data_k`` do
+not stand in shift, since with ``scan_en`` at 1 the scan flop's next state does not depend on D
+(``runs/lane_scan_clock.rst``); the ``scan_in`` misses stand.
 
 make signoff on a new machine (runs L5 and T8)
 ----------------------------------------------
