@@ -123,8 +123,9 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   which the top drives from the port through one placement buffer with no tree, so the lanes' registers are
   clocked about 80 ps after the top's and inputs from `scan_in` and `phy_data_k` miss hold by up to 38.9 ps at FF
   (407 endpoints, T7's routed netlists); those from `phy_data_k` are D-pin checks, which do not stand in shift,
-  since with `scan_en` at 1 a scan flop's next state does not depend on D. Sign-off reads the lanes' func-mode views
-  and does not time that wire.
+  since with `scan_en` at 1 a scan flop's next state does not depend on D. They would stand in a capture cycle
+  (`scan_en` at 0 under `scan_clk`), which is not among the specification's modes and which no constraint of the
+  project times. Sign-off reads the lanes' func-mode views and does not time that wire.
   The tree stage now hangs each lane's `scan_clk` pin on a buffer chain of its own from the port
   (`flow/scripts/lane_scan_clock.tcl`, with the lane's shift-mode views). A trial on the release's tree-stage
   database put the lanes' registers -4.1 to +12.0 ps from the top's mean at SS on placement estimates, 16.1 ps apart,
