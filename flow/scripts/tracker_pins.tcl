@@ -52,11 +52,17 @@ set middle [expr {$die_width / 2}]
 set centre [concat [bus_bits $block {scan_in\[9[6-9]\]}] [bus_bits $block {scan_in\[1[0-3][0-9]\]}] \
                    scan_clk scan_mode core_clk scan_en \
                    [bus_bits $block {scan_out\[9[6-9]\]}] [bus_bits $block {scan_out\[1[0-3][0-9]\]}]]
-set capture [concat [bus_bits $block {cap_tdata\[*}] [bus_bits $block {cap_tkeep\[*}] cap_tlast cap_tvalid cap_tready]
-set half [expr {[llength $capture] / 2}]
-place_row [lrange $capture 0 [expr {$half - 1}]] 5.0 [expr {$middle - 25.0}] $die_height
+# The capture stream's handshake pins stand next to the centre group, where the capture registers sit: cap_tready
+# selects the load of all 256 data registers, and from the east end of the row (as placed before) it crossed up to
+# 300 um to reach them, the worst setup path of the top's placement (-66.1 ps at SS). Data and keep bits run
+# outwards from the centre, the low half west and the high half east.
+set data [bus_bits $block {cap_tdata\[*}]
+set keep [bus_bits $block {cap_tkeep\[*}]
+set west [concat [lrange $data 0 127] [lrange $keep 0 15] cap_tlast cap_tvalid]
+set east [concat cap_tready [lrange $keep 16 31] [lrange $data 128 255]]
+place_row $west 5.0 [expr {$middle - 25.0}] $die_height
 place_row $centre [expr {$middle - 25.0}] [expr {$middle + 25.0}] $die_height
-place_row [lrange $capture $half end] [expr {$middle + 25.0}] [expr {$die_width - 5.0}] $die_height
+place_row $east [expr {$middle + 25.0}] [expr {$die_width - 5.0}] $die_height
 
 # East and west edges, along the band
 set band_bottom [expr {$::env(LANE_ROW_BASE) + $lane_height + 5.0}]
