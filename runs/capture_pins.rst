@@ -30,7 +30,8 @@ utilization            58.0%                                   58.0%
 
 T10 is the top's placement of ``make signoff`` on commit 5562556 (``runs/release.rst``) at twelve threads. T11 is
 the same tree with the pin change, from the top's synthesis on, with T10's lane views, at four threads beside T10's
-tree stage; thread counts change the placer's result a little, so the two differ in more than the pins, but the
-``cap_tready`` paths moved by 60 to 80 ps and no other group changed by more than a few picoseconds. The
-configuration response register (-54.1 ps, a read-back multiplexer of eight levels behind a request register) is
-the worst path of both placements and is left to the tree stage's repair.
+tree stage; thread counts change the placer's result a little, so the two differ in more than the pins. Each
+report lists the worst endpoints only: in T10 they are ``cap_tready`` paths but one, the configuration response
+register at -56.2 ps, so other groups below zero in T10 are not compared here. In T11 the configuration response
+register (-54.1 ps, a read-back multiplexer of eight levels behind a request register) is the worst path, then
+stream 0's extractor (-3.6 ps); both are left to the tree stage's repair.
