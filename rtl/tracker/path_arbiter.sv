@@ -32,36 +32,41 @@ module path_arbiter
 
   logic [1:0] last_stream;
   logic [STREAMS-1:0] request;
+  logic [STREAMS-1:0] choice;
   logic [STREAMS-1:0] grant;
   logic [1:0] grant_stream;
   logic header_grant;
   hdr_entry_t selected;
 
+  // The round robin and the entry multiplexer work on the requests without `enable`, which comes late from the
+  // state clear's counter through a wide buffer tree; `enable` gates only the grants, the pops and the slot's load.
+  // The slot loads only on a grant, so its next value is the same as with the requests gated first.
   assign config_grant = enable & config_request;
-  assign request = queue_valid & {STREAMS{enable & ~config_request}};
+  assign request = queue_valid & {STREAMS{~config_request}};
 
   // round robin from the stream after the last one served
   always_comb begin
     logic [1:0] candidate;
-    grant = '0;
+    choice = '0;
     grant_stream = last_stream;
     for (int offset = STREAMS; offset >= 1; offset--) begin
       candidate = last_stream + 2'(offset);
       if (request[candidate]) begin
-        grant = '0;
-        grant[candidate] = 1'b1;
+        choice = '0;
+        choice[candidate] = 1'b1;
         grant_stream = candidate;
       end
     end
   end
 
+  assign grant = choice & {STREAMS{enable}};
   assign header_grant = |grant;
   assign queue_pop = grant;
 
   always_comb begin
     selected = '0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      selected = selected | (queue_head[stream] & {$bits(hdr_entry_t){grant[stream]}});
+      selected = selected | (queue_head[stream] & {$bits(hdr_entry_t){choice[stream]}});
     end
   end
 
