@@ -35,3 +35,31 @@ report lists the worst endpoints only: in T10 they are ``cap_tready`` paths but 
 register at -56.2 ps, so other groups below zero in T10 are not compared here. In T11 the configuration response
 register (-54.1 ps, a read-back multiplexer of eight levels behind a request register) is the worst path, then
 stream 0's extractor (-3.6 ps); both are left to the tree stage's repair.
+
+Tree stage, at SS and FF on placement parasitics
+------------------------------------------------
+
+T11 went on through the tree stage (``make tracker-cts LANE_VIEWS_TARGET= NUM_CORES=4``, 2,870 s beside T10's
+global route). T10's column is the tree stage of the release run on commit 5562556, which gave the same figures as
+trial T9 (``runs/release.rst``).
+
+=============================  ==============================  ==============================
+After the tree stage           T10 (release, 5562556)          T11 (capture pins at centre)
+=============================  ==============================  ==============================
+setup at SS                    -23.9 ps, 166 endpoints         +0.1 ps, none below zero
+hold at FF                     -2.2 ps, 1 endpoint             clean
+hold at SS                     clean                           clean
+hold buffers                   10,089                          9,489 (7,253 of them ahead of an SI pin)
+cells                          68,687                          68,188
+utilization                    59.5%                           59.4%
+SLVT share                     7.7%                            7.4%
+memory offsets at SS           -69.5 to -75.1 ps               -64.7 to -84.1 ps
+lanes' core_clk registers      -9.1 to +6.0 ps from the mean   -8.4 to +14.8 ps from the mean
+lanes' scan_clk registers      -5.0 to +11.2 ps                -6.9 to +10.6 ps
+=============================  ==============================  ==============================
+
+T11's worst setup paths are now spread over ``cap_tready`` (+0.1 ps), stream 0's front-end queue from its
+extractor (+0.1 ps), the extractors' start registers from the mode bit (+2.9 ps), a reassembly clock gate's enable
+from the capture pick (+5.4 ps) and the configuration response register (+6.3 ps). The credit store's clock pin came
+to -64.7 ps, 15.3 ps from the -80 ps intent against a 15 ps tolerance: a miss by 0.3 ps, from the tap search
+(``runs/memory_clock_buffers.rst``). The memory offsets rest on the memories' typical-only views and are estimates.
