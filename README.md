@@ -65,7 +65,11 @@ Closed:
   gate (reason: run T5's tree-stage report, `cap_tready` to the single gate's enable -67.1 ps at SS); then it loads
   through multiplexers with no clock gate (reason: the tree stage of `make signoff` on commit 01bd869, whose only
   setup misses were `cap_tready` to six of the eight gates' enables, worst -29.4 ps at SS, since a gate's clock pin
-  sits a subtree ahead of its registers; `runs/release.rst`);
+  sits a subtree ahead of its registers; `runs/release.rst`); then the path arbiter's round robin and entry
+  multiplexer work on requests without the state-clear enable, which gates only grants, pops and the slot's load
+  (reason: the tree stage of `make signoff` on commit 5562556, run T10, `clear_count[6]` to `slot_entry[1]` -22.7 ps
+  at SS, and -85.7 ps after T8's global route; every register's next state is unchanged, which a Yosys equivalence
+  run of the two modules proves, commit b0fd9dd);
 - the reference model, the top-level bench (twelve runs, about 20 s) and the lane bench (five runs), with coverage
   in CI;
 - constraints for `func` and `shift` at both levels, and the flow from RTL to GDS (scan swap, chains stitched by
@@ -110,7 +114,11 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   multiplexers. In run T8 (commit 8b61ece) `cap_tready` then reached 256 selects and missed by 128.1 ps before the
   tree stage's repairs and 29.9 ps after them, no better than the gates. After T8's global route the worst paths
   were the arbiter's slot entries from the state pipeline's clear count (-85.7 ps), stream 0's front-end queue
-  from its extractor's cursor (-72.2 ps) and stream 1's extractor (-58.3 ps), on global-route parasitics;
+  from its extractor's cursor (-72.2 ps) and stream 1's extractor (-58.3 ps), on global-route parasitics.
+  `cap_tready` stood at the east end of the north row, up to 300 um from the data registers it selects; with the
+  capture handshake pins beside the north centre group (commit d98860c), trial T11 met setup after the tree stage
+  (+0.1 ps against -23.9 ps in T10) and hold at both corners, on placement parasitics and before the arbiter change
+  (`runs/capture_pins.rst`). No routed run has used either change;
 - clock skew: the top's registers spread 186.6 ps in T5 after routing and 122.9 ps in the tree trial, 50.9 ps with
   the clock balance at the tree stage (not yet routed); sign-off's port skew 86.9 ps (T5) and 58.3 ps (T7) against
   47.1 ps;
