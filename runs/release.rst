@@ -442,3 +442,44 @@ The worst path is now ``cap_tready`` into the capture data register's load multi
 endpoints), then the arbiter's slot entries (-22.7 ps). The front-end queue paths of T8's tree stage are gone,
 which we put down to the placement of the new buffers, not checked path by path. The eight lanes' scan_clk chains
 took 73 buffers. Neither change has been routed.
+
+
+make signoff on commit 5562556 (runs L6 and T10)
+-----------------------------------------------
+
+The machine was replaced again before this run, and its cache disk was empty, so T8's detailed route and T9's
+trial were lost. ``make signoff NUM_CORES=12`` started at 16:38:51 UTC on a clean clone of commit 5562556 in an
+empty build folder, with a copy of the specification's lock beside the clone from the start. A CI run shared the
+machine for its first 21 minutes, and trial T11 (``runs/capture_pins.rst``) ran beside it at four threads from the
+top's placement on.
+
+========================  ==========  =====================================================================
+Step                      Time        Result
+========================  ==========  =====================================================================
+lane to its views         3,752 s     the make step: synthesis to GDS, the routed ECO and the four views
+lane sign-off             1,332 s     SIGNOFF PASS, 27 passed with the lock compared (run L6); the record
+                                      check holds its figures within 2% of run L4's
+lane figures              1 s         hold buffers 5.48%, SLVT 13.90%, utilization 62.55% (as L5)
+lane scan shift           594 s       12 chains shift, and the script's failing cases fail
+top synthesis             about 2 min 54,427 cells
+top floorplan             about 2 min
+top placement             1,189 s     ``Scan stitch: 15689 flops in 40 chains``, ``Port buffers: 41
+                                      inserted``; setup -66.1 ps at SS (270 endpoints, ideal clocks),
+                                      54,828 cells, 58.0%, as T8
+top clock tree            3,239 s     ``Clock balance: 601 buffers``, 9 clock gates to SLVT; setup -23.9 ps
+                                      (166 endpoints), hold -2.2 ps at FF (1), 68,687 cells, 59.5%: the
+                                      figures of trial T9
+top global route          3,824 s     no overflow (16.5%); 20 slew repairs; 5,056 hold buffers for 5,812
+                                      endpoints (15,145 in all, 9,434 of them ahead of an SI pin); 73,763
+                                      cells, 59.8%, SLVT 7.2%; setup at SS -89.9 ps (198 endpoints), hold
+                                      clean at SS and FF, on global-route parasitics
+========================  ==========  =====================================================================
+
+This machine ran the top's placement in 20 minutes against T8's 25, and the rest at about T8's pace. Detailed
+routing began at 20:04.
+
+After global routing the worst paths are the arbiter's slot entries from the state clear's counter (-89.9 ps, 9
+levels; the RTL change of commit b0fd9dd takes the enable off the round robin), stream 1's extractor from its
+cursor word into ``frag_wr_valid`` and the cursor and start registers (-59.6 ps, 12 levels, with a BUFx2 driving
+26 loads at 168 ps slew in the middle), and stream 0's reassembly entry count into its entry data (-39.7 ps).
+``cap_tready`` is not among the 60 worst endpoints. The stage repairs slew and hold only.
