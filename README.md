@@ -15,7 +15,7 @@ SS, 0.63 V, 100 C.
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
 and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared; `make signoff` on clean
 clones of commits 051482b and 13218d0 rebuilt it again, and both gave SIGNOFF PASS, as did `make signoff` on commit
-8b61ece from an empty build folder on a new machine (run L5). The top is **not signed off**: run T5 (commit aa8e71d) is routed with no router violation, streamed to GDS, and its whole
+8b61ece and 5562556 from an empty build folder on new machines (runs L5 and L6). The top is **not signed off**: run T5 (commit aa8e71d) is routed with no router violation, streamed to GDS, and its whole
 `signoff run` in both modes gave SIGNOFF FAIL, with slack, electrical, clocks, drop and the RTL comparison among the
 failures (below and `runs/release.rst`); every failure stands in `signoff/pending`. Figures below come from the runs
 named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
@@ -96,25 +96,29 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   placement: registers 475.5 to 526.4 ps against 395.7 to 518.6 ps, setup at the tree stage +1.6 ps;
   `runs/tracker_clock_balance.rst`), port buffers after the chains are stitched, slew repair with a 20% margin and
   hold to 12 ps after global routing, and the shift-mode hold of the lanes' scan outputs in the flow's
-  constraints. Two tree-stage changes came after T8 and have run only in the tree-stage trial T9: the memories'
-  clock buffers at their pin edges and the lanes' scan clock chains (`runs/release.rst`);
+  constraints. Two tree-stage changes came after T8 and have run through global routing in T10 (and in the
+  tree-stage trial T9): the memories' clock buffers at their pin edges and the lanes' scan clock chains
+  (`runs/release.rst`);
 - `make signoff` from a clean checkout has not run to its end (`runs/release.rst`). Earlier attempts on commits
-  051482b, 13218d0, 01bd869 and 950ec71 rebuilt the lane (SIGNOFF PASS each time) and stopped in the top's build,
-  the first two on faults since fixed and the others at the end of a session; the cache disk that held their
-  build folders was then lost with the machine. On commit 8b61ece it ran from an empty build folder: the lane to
-  its views in 3,613 s and its sign-off (SIGNOFF PASS, run L5), then the top's synthesis to global route in
-  2 h 20 min (run T8), and the top was in detailed routing when this README was written. The top's sign-off and
-  the project's scripts on it have not run. A whole run takes about 7 hours here (the lane 1 h, the top's tree
-  stage 42 min, its global route 70 min with the hold repair at 12 ps, its detailed route about 1 h 30 min, the
-  top's sign-off about 1 h), more than a session allows, so it runs over two sittings, resumed by the stage
-  hashes;
+  051482b, 13218d0, 01bd869, 950ec71 and 8b61ece rebuilt the lane (SIGNOFF PASS each time) and stopped in the
+  top's build, the first two on faults since fixed and the others at the end of a session; the cache disks that
+  held their build folders were lost with their machines, the last one while run T8 was in the top's detailed
+  routing. On commit 5562556 it ran again from an empty build folder: the lane to its views in 3,752 s and its
+  sign-off with the lock compared (SIGNOFF PASS, run L6), then the top's synthesis to global route in 2 h 20 min
+  (run T10), and the top was in detailed routing when this README was written. The top's sign-off and the
+  project's scripts on it have not run. A whole run takes about 7 hours here (the lane 1 h, the top's tree stage
+  54 min, its global route 64 min with the hold repair at 12 ps, its detailed route about 2 h, the top's sign-off
+  about 1 h), more than a session allows, so it runs over two sittings, resumed by the stage hashes, and starts
+  again from the beginning whenever the machine and its cache disk are replaced;
 - setup at the top: the capture output gates' enables from `cap_tready` were the only misses of the tree stage
   of `make signoff` on commit 01bd869 (-29.4 ps at SS), since the gates' clock pins sit a subtree ahead of their
   registers and the flow's repairs may not touch clock gates. Since commit 9664b17 that register loads through
   multiplexers. In run T8 (commit 8b61ece) `cap_tready` then reached 256 selects and missed by 128.1 ps before the
   tree stage's repairs and 29.9 ps after them, no better than the gates. After T8's global route the worst paths
   were the arbiter's slot entries from the state pipeline's clear count (-85.7 ps), stream 0's front-end queue
-  from its extractor's cursor (-72.2 ps) and stream 1's extractor (-58.3 ps), on global-route parasitics.
+  from its extractor's cursor (-72.2 ps) and stream 1's extractor (-58.3 ps), on global-route parasitics; after
+  T10's global route (commit 5562556) the arbiter's slot entries (-89.9 ps), stream 1's extractor (-59.6 ps) and
+  stream 0's reassembly entry data (-39.7 ps), 198 endpoints below zero.
   `cap_tready` stood at the east end of the north row, up to 300 um from the data registers it selects; with the
   capture handshake pins beside the north centre group (commit d98860c), trial T11 met setup after the tree stage
   (+0.1 ps against -23.9 ps in T10) and hold at both corners, on placement parasitics and before the arbiter change
