@@ -63,3 +63,36 @@ extractor (+0.1 ps), the extractors' start registers from the mode bit (+2.9 ps)
 from the capture pick (+5.4 ps) and the configuration response register (+6.3 ps). The credit store's clock pin came
 to -64.7 ps, 15.3 ps from the -80 ps intent against a 15 ps tolerance: a miss by 0.3 ps, from the tap search
 (``runs/memory_clock_buffers.rst``). The memory offsets rest on the memories' typical-only views and are estimates.
+
+Global route, at SS and FF on global-route parasitics
+-----------------------------------------------------
+
+T11 went on through global routing (``make tracker-grt``, 4,717 s at four threads beside T10's detailed route).
+
+=============================  ==============================  ==============================
+After global routing           T10 (release, 5562556)          T11 (capture pins at centre)
+=============================  ==============================  ==============================
+setup at SS                    -89.9 ps, 198 endpoints         -83.3 ps, 262 endpoints
+total negative slack           -2,959.7 ps                     -3,468.0 ps
+hold at SS and FF              clean                           clean
+hold buffers                   15,145 (9,434 ahead of SI)      15,076 (9,028 ahead of SI)
+cells                          73,763                          73,785
+utilization                    59.8%                           59.8%
+overflow                       none (16.5% of the tracks)      none (16.7%)
+=============================  ==============================  ==============================
+
+The gain of the tree stage does not hold at global routing. T11's worst paths are other groups: the tag match's 48
+clock gates' enables from the configuration request buffer's read pointer (an unnamed flip-flop in the netlist,
+``_88872_``, -83.3 ps, 5 levels, the gates' clock pins a subtree ahead of their registers), stream 0's fragment
+slot gates from stream 3's reassembly decision (-30.2 ps), then ``cap_tready`` (-27.9 ps). In T10 neither the tag
+match gates nor ``cap_tready`` is among the 60 worst endpoints, and its worst are the arbiter (-89.9 ps), stream 1's
+extractor (-59.6 ps) and stream 0's reassembly entry data (-39.7 ps). The two runs differ in thread count and so
+in placement, and each group's slack moves by tens of picoseconds between them: one pair of runs cannot rank the
+pin change at this stage. It stays in the flow for what it did at placement and at the tree stage, where the same
+path was the worst of both T10 and T9.
+
+The read pointer of the two-entry request buffer in ``config_regs.sv`` selects every field of the request being
+served, about 60 bits, and the tag match's gate enables, the response register and the state slot all decode those
+fields in the execute cycle. It was -54 to -56 ps at placement in both runs. A register of the request loaded in
+the decode cycle, as the decode flags already are, would take the pointer and its multiplexer off those paths; it is
+not made yet.
