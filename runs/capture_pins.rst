@@ -82,8 +82,9 @@ overflow                       none (16.5% of the tracks)      none (16.7%)
 =============================  ==============================  ==============================
 
 The gain of the tree stage does not hold at global routing. T11's worst paths are other groups: the tag match's 48
-clock gates' enables from the configuration request buffer's read pointer (an unnamed flip-flop in the netlist,
-``_88872_``, -83.3 ps, 5 levels, the gates' clock pins a subtree ahead of their registers), stream 0's fragment
+clock gates' enables from ``_88872_`` (-83.3 ps, 5 levels, the gates' clock pins a subtree ahead of their
+registers), a flip-flop whose name synthesis lost; from its next state (an XNOR toggle under reset) and its fan-out
+into the request multiplexer we take it to be the configuration request buffer's read pointer, stream 0's fragment
 slot gates from stream 3's reassembly decision (-30.2 ps), then ``cap_tready`` (-27.9 ps). In T10 neither the tag
 match gates nor ``cap_tready`` is among the 60 worst endpoints, and its worst are the arbiter (-89.9 ps), stream 1's
 extractor (-59.6 ps) and stream 0's reassembly entry data (-39.7 ps). The two runs differ in thread count and so
