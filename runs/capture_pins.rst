@@ -95,5 +95,6 @@ path was the worst of both T10 and T9.
 The read pointer of the two-entry request buffer in ``config_regs.sv`` selects every field of the request being
 served, about 60 bits, and the tag match's gate enables, the response register and the state slot all decode those
 fields in the execute cycle. It was -54 to -56 ps at placement in both runs. A register of the request loaded in
-the decode cycle, as the decode flags already are, would take the pointer and its multiplexer off those paths; it is
-not made yet.
+the decode cycle, as the decode flags already are, would take the pointer and its multiplexer off the execute
+cycle's paths, but not off the tag read: the tag match registers its read data from the index in the decode cycle,
+so the gate enables would need a write index of their own. Neither is made yet.

@@ -124,7 +124,8 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   (+0.1 ps against -23.9 ps in T10) and hold at both corners, on placement parasitics and before the arbiter change;
   after its global route it read -83.3 ps (262 endpoints) against T10's -89.9 ps (198), its worst group being the
   tag match's clock gate enables from the configuration request buffer's read pointer (`runs/capture_pins.rst`).
-  A register of the request loaded in the decode cycle would take that pointer off those paths; it is not made yet.
+  A register of the request loaded in the decode cycle, with a write index of the tag match's own, would take
+  that pointer off those paths; it is not made yet.
   No routed run has used either change;
 - clock skew: the top's registers spread 186.6 ps in T5 after routing and 122.9 ps in the tree trial, 50.9 ps with
   the clock balance at the tree stage (not yet routed); sign-off's port skew 86.9 ps (T5) and 58.3 ps (T7) against
