@@ -26,7 +26,7 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +139.6 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L4, `runs/lane_route.rst` |
 | Core clock at SS, top | 941.18 ps, slack not negative | T5 as routed, sign-off: func setup -54.9 ps (93 endpoints), hold -38.7 ps at SS, -29.2 ps at FF (632); shift output hold -241.4 ps at the `scan_out` pins behind the lanes (48), hold -42.1 ps at SS (51). Its routed ECO stopped in detailed routing (DRT-1231), so no ECO is in these figures; T7 as routed, before its ECO (sign-off's slack check alone): setup -52.4 ps (54), hold -6.6 ps at FF (14), shift output hold -156.1 ps (48) | T5, `runs/release.rst`; T7, `runs/tracker_t7.rst` |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,339 placed after routing (sign-off's count) | L4 |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,290 synthesized (sign-off's size check passes), 54,617 placed, 66,080 after the tree | `runs/tracker_area.rst`, T5 |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,290 synthesized (sign-off's size check passes), 54,617 placed, 66,080 after the tree; on commit 840da46, 54,423 synthesized, of which sign-off's size check counts 49,636 (buffers and ties aside, lanes not counted) against at most 54,000 | `runs/tracker_area.rst`, T5; `signoff run --only size` on 840da46 |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
