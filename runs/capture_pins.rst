@@ -98,3 +98,29 @@ fields in the execute cycle. It was -54 to -56 ps at placement in both runs. A r
 the decode cycle, as the decode flags already are, would take the pointer and its multiplexer off the execute
 cycle's paths, but not off the tag read: the tag match registers its read data from the index in the decode cycle,
 so the gate enables would need a write index of their own. Neither is made yet.
+
+Setup repair after global routing (experiment on T11)
+-----------------------------------------------------
+
+The top's global-route stage repairs slew and hold only, since in run T4 the flow's repairs after global routing
+did not converge. One session on a copy of T11's global-route database, in the flow's environment at two threads,
+ran what the stage would run with a setup step added and wrote nothing back: the stage's layer adjustments, pin
+access and ``global_route`` again (58 s), global-route parasitics, then ``global_route -start_incremental``,
+``repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp``, ``detailed_placement`` and ``global_route
+-end_incremental``.
+
+==================================  ==============  ==============
+On global-route parasitics          before          after
+==================================  ==============  ==============
+setup at SS                         -89.6 ps        +0.4 ps
+total negative slack                -4,006.0 ps     0.0 ps
+worst hold (``report_worst_slack``)  -10.7 ps        -10.7 ps
+design area                         59,188 um2      59,190 um2
+==================================  ==============  ==============
+
+The repair took 69 s and the incremental route 10 s more: 285 endpoints below zero, 91 cells resized (16 up in
+drive, 75 threshold swaps), 23 buffers inserted, 2 removed, 3 pin swaps. The stage's own report had read -83.3 ps
+and hold clean per corner; the -89.6 ps and -10.7 ps here come from the new global route and from
+``report_worst_slack -min`` over both corners and modes of the flow's constraints, and the two readings were not
+reconciled. The step now follows the hold repair in ``post_global_route.tcl`` when ``GRT_SETUP_REPAIR`` is 1 (the
+top's configuration). No stage run has used it yet, and its effect after detailed routing is not known.

@@ -1,8 +1,9 @@
 # After global routing and its repairs: timing on global-route parasitics and the clock figures
 #
 # With GRT_HOLD_REPAIR = 1 (the top), hold is repaired here first, at SS and FF together on global-route parasitics,
-# so that the detailed router lays the hold buffers with the rest of the design. The top's other repairs after
-# global routing stay off (SKIP_INCREMENTAL_REPAIR): in run T4 they did not converge. Without this step, run T5's
+# so that the detailed router lays the hold buffers with the rest of the design. The flow's own repairs after
+# global routing stay off (SKIP_INCREMENTAL_REPAIR): in run T4 they did not converge. With GRT_SETUP_REPAIR = 1 one
+# setup repair follows the hold repair here. Without the hold step, run T5's
 # routed ECO put 1,727 hold buffers into the routed top, and its detailed routing of the changed nets ran over
 # 40 minutes before its first pass ended. The margin here is GRT_HOLD_MARGIN, above the tree stage's
 # HOLD_SLACK_MARGIN: run T7, repaired here to 6 ps, missed hold by 6.6 ps at FF on the extracted wires in sign-off
@@ -16,6 +17,11 @@ if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR) == 1} {
   # estimated wires
   repair_design_helper
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+  # Setup on the same parasitics, with the hold buffers in place (GRT_SETUP_REPAIR = 1, the top)
+  if {[info exists ::env(GRT_SETUP_REPAIR)] && $::env(GRT_SETUP_REPAIR) == 1} {
+    report_worst_slack -max -digits 1
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
   estimate_parasitics -global_routing

@@ -149,9 +149,14 @@ export LANE_SCAN_CLOCK_TOLERANCE_PS = 8
 # In run T4 the repairs after global routing did not converge and were stopped; the tree stage's repairs stand,
 # and the routed result is judged by sign-off
 export SKIP_INCREMENTAL_REPAIR = 1
-# Hold alone is repaired after global routing (post_global_route.tcl), to this margin in ps
+# Hold is repaired after global routing (post_global_route.tcl), to this margin in ps, and then setup, by one
+# repair_timing on the same parasitics (GRT_SETUP_REPAIR). On trial T11's global-route database that repair took
+# setup at SS from -89.6 ps (TNS -4,006 ps) to +0.4 ps in 69 s (91 cells resized, 75 of them threshold swaps, 23
+# buffers), and the worst hold slack read the same before and after (runs/capture_pins.rst); the ECO after routing
+# swaps thresholds only
 export GRT_HOLD_REPAIR = 1
 export GRT_HOLD_MARGIN = 12
+export GRT_SETUP_REPAIR = 1
 # Global-route layer adjustments for M2, M3 and M4 to M7 in place of the platform's flat 0.25 (tracker_pre_grt.tcl).
 # On run T7's tree, these took M2's global-route demand from 320,597 to 212,665 and M3's from 362,140 to 309,462,
 # with no overflow and the same wire length (845 against 846 mm).
