@@ -121,6 +121,6 @@ design area                         59,188 um2      59,190 um2
 The repair took 69 s and the incremental route 10 s more: 285 endpoints below zero, 91 cells resized (16 up in
 drive, 75 threshold swaps), 23 buffers inserted, 2 removed, 3 pin swaps. The stage's own report had read -83.3 ps
 and hold clean per corner; the -89.6 ps and -10.7 ps here come from the new global route and from
-``report_worst_slack -min`` over both corners and modes of the flow's constraints, and the two readings were not
+``report_worst_slack -min`` over both corners with the flow's constraints, and the two readings were not
 reconciled. The step now follows the hold repair in ``post_global_route.tcl`` when ``GRT_SETUP_REPAIR`` is 1 (the
 top's configuration). No stage run has used it yet, and its effect after detailed routing is not known.
