@@ -461,8 +461,8 @@ lane sign-off             1,332 s     SIGNOFF PASS, 27 passed with the lock comp
                                       check holds its figures within 2% of run L4's
 lane figures              1 s         hold buffers 5.48%, SLVT 13.90%, utilization 62.55% (as L5)
 lane scan shift           594 s       12 chains shift, and the script's failing cases fail
-top synthesis             about 2 min 54,427 cells
-top floorplan             about 2 min
+top synthesis             119 s       54,427 cells
+top floorplan             124 s
 top placement             1,189 s     ``Scan stitch: 15689 flops in 40 chains``, ``Port buffers: 41
                                       inserted``; setup -66.1 ps at SS (270 endpoints, ideal clocks),
                                       54,828 cells, 58.0%, as T8
@@ -473,10 +473,27 @@ top global route          3,824 s     no overflow (16.5%); 20 slew repairs; 5,05
                                       endpoints (15,145 in all, 9,434 of them ahead of an SI pin); 73,763
                                       cells, 59.8%, SLVT 7.2%; setup at SS -89.9 ps (198 endpoints), hold
                                       clean at SS and FF, on global-route parasitics
+top detailed route        4,699 s     no violation left after seven passes (22,418 after the first, 2,808,
+                                      1,599, 24, 1, 1, 0), peak memory 31.5 GB
+top final report          575 s       on extracted parasitics: setup at SS -73.9 ps (139 endpoints), hold at
+                                      FF -5.6 ps (8), at SS clean
+top routed ECO and GDS    658 s       ``Threshold swaps by flow/scripts/routed_eco.tcl: 199 to SLVT for
+                                      setup, 1 to a slower flavour for hold``; final report again: setup at SS
+                                      -24.3 ps (78 endpoints), hold at FF -3.8 ps (7), 73,763 cells, 59.8%,
+                                      SLVT 7.4%; GDS streamed
+top to its GDS            14,517 s    the make step, all of the top's stages above
+top figures               5 s         hold buffers 15,145 cells, 9.36% of standard-cell area (target under
+                                      10%); SLVT 7.42%; utilization 59.83%
+floorplan check           4 s         all items pass
+four-state check          2 s         ``XCHECK PASS``, 0 of 7 control outputs unknown
 ========================  ==========  =====================================================================
 
-This machine ran the top's placement in 20 minutes against T8's 25, and the rest at about T8's pace. Detailed
-routing began at 20:04.
+This machine ran the top's placement in 20 minutes against T8's 25, and the rest at about T8's pace. After the
+routed ECO every one of the 60 worst setup endpoints is ``cap_tready`` into the capture data register (-24.3 ps),
+the path that commit d98860c's pin order addresses (``runs/capture_pins.rst``); the arbiter's slot entries, which
+were the worst after global routing and in the final report before the ECO (-73.9 ps), are no longer among those
+60 (78 endpoints are below zero, and the report lists 60). The worst hold miss at FF is stream 3's front-end queue into the state pipeline's write
+time register (-3.8 ps). The routed layout is ``tracker_routed_t10.png``.
 
 After global routing the worst paths are the arbiter's slot entries from the state clear's counter (-89.9 ps, 9
 levels; the RTL change of commit b0fd9dd takes the enable off the round robin), stream 1's extractor from its
