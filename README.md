@@ -24,7 +24,7 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +139.6 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L4, `runs/lane_route.rst` |
-| Core clock at SS, top | 941.18 ps, slack not negative | T5 as routed, sign-off: func setup -54.9 ps (93 endpoints), hold -38.7 ps at SS, -29.2 ps at FF (632); shift output hold -241.4 ps at the `scan_out` pins behind the lanes (48), hold -42.1 ps at SS (51). Its routed ECO stopped in detailed routing (DRT-1231), so no ECO is in these figures; T7 as routed, before its ECO (sign-off's slack check alone): setup -52.4 ps (54), hold -6.6 ps at FF (14), shift output hold -156.1 ps (48) | T5, `runs/release.rst`; T7, `runs/tracker_t7.rst` |
+| Core clock at SS, top | 941.18 ps, slack not negative | T5 as routed, sign-off: func setup -54.9 ps (93 endpoints), hold -38.7 ps at SS, -29.2 ps at FF (632); shift output hold -241.4 ps at the `scan_out` pins behind the lanes (48), hold -42.1 ps at SS (51). Its routed ECO stopped in detailed routing (DRT-1231), so no ECO is in these figures; T7 as routed, before its ECO (sign-off's slack check alone): setup -52.4 ps (54), hold -6.6 ps at FF (14), shift output hold -156.1 ps (48); T10 (commit 5562556) after its routed ECO, the flow's final report on extracted parasitics: setup -24.3 ps (78 endpoints, the worst 60 all `cap_tready` into the capture data register), hold -3.8 ps at FF (7), clean at SS | T5, `runs/release.rst`; T7, `runs/tracker_t7.rst`; T10, `runs/release.rst` |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,339 placed after routing (sign-off's count) | L4 |
 | Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,290 synthesized (sign-off's size check passes), 54,617 placed, 66,080 after the tree; on commit 840da46, 54,423 synthesized, of which sign-off's size check counts 49,636 (buffers and ties aside, lanes not counted) against at most 54,000 | `runs/tracker_area.rst`, T5; `signoff run --only size` on 840da46 |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
@@ -36,8 +36,8 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | 205.5 to 266.7 ps at SS (61.2 ps apart) | L4 |
 | `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top, flat over both levels' 31,539 flip-flops: insertion 716.2 ps at SS, skew 200.6 ps (missed); sign-off's port skew 86.9 ps at SS against 47.1 ps (T5), 58.3 ps (T7 before its ECO); T7 after the tree 402.4 to 607.6 ps at SS (placement parasitics); a tree trial with the lanes on their own taps 395.7 to 518.6 ps at the top's registers, 122.9 ps apart | L4, T5 flat timing, T7 |
 | Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | T5 routed, flat: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2 and -50.9 ps at the two register files: four of eight clock pins miss; after the tree stage (placement parasitics) T8 -67.8 to -90.2 ps at the SRAMs and -107.5 and -107.4 ps at the register files (miss), T9 -69.5 to -75.1 ps at all six (estimates on the memories' typical-only views) | T5 flat timing, T8, T9 (`runs/release.rst`) |
-| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (T5, 8,381 cells), 7.41% (T7 before its ECO, 11,523 cells) | L4, T5, T7 |
-| SLVT share | at most 35% per level | lane 13.9%; top 7.54% (T5), 9.74% (T7 before its ECO) | L4, T5, T7 |
+| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (T5, 8,381 cells), 7.41% (T7 before its ECO, 11,523 cells), 9.36% (T10, 15,145 cells) | L4, T5, T7, T10 |
+| SLVT share | at most 35% per level | lane 13.9%; top 7.54% (T5), 9.74% (T7 before its ECO), 7.42% (T10) | L4, T5, T7, T10 |
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top 5.70% on VDD and 4.50% on VSS at the register files, fed at the bumps' 36 points (sign-off; estimates on the memories' stated power) | L4, T5 |
 | DRC and LVS, top | clean | sign-off drc passes on 203 of the die's 1,012 windows; lvs passes (metal and vias traced to the cells' pins, no device deck for the kit); the router left no violation | T5 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L4, T5 |
@@ -45,7 +45,7 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on 871f1fd, `runs/coverage.rst` |
 | Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, the same by the top bench alone | CI on 871f1fd, `runs/mutants.rst` |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on 871f1fd, `runs/mutants.rst` |
-| Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh` |
+| Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within `make signoff` on 5562556 |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
 Figures of the top rest in part on the memories' typical-only views and are estimates. Flat timing of T5 across
@@ -104,9 +104,11 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   top's build, the first two on faults since fixed and the others at the end of a session; the cache disks that
   held their build folders were lost with their machines, the last one while run T8 was in the top's detailed
   routing. On commit 5562556 it ran again from an empty build folder: the lane to its views in 3,752 s and its
-  sign-off with the lock compared (SIGNOFF PASS, run L6), then the top's synthesis to global route in 2 h 20 min
-  (run T10), and the top was in detailed routing when this README was written. The top's sign-off and the
-  project's scripts on it have not run. A whole run takes about 7 hours here (the lane 1 h, the top's tree stage
+  sign-off with the lock compared (SIGNOFF PASS, run L6), then the top to its GDS in 14,517 s (run T10: routed
+  with no violation, routed ECO by threshold swaps, setup -24.3 ps and hold -3.8 ps at FF in the flow's final
+  report), with the top's figures, the floorplan check and the four-state check passing. The top's `signoff run`,
+  flat timing and scan shift simulation were still running when this README was written, and their results are
+  not recorded. A whole run takes about 7 hours here (the lane 1 h, the top's tree stage
   54 min, its global route 64 min with the hold repair at 12 ps, its detailed route about 2 h, the top's sign-off
   about 1 h), more than a session allows, so it runs over two sittings, resumed by the stage hashes, and starts
   again from the beginning whenever the machine and its cache disk are replaced;
