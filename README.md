@@ -38,7 +38,7 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | T5 routed, flat: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2 and -50.9 ps at the two register files: four of eight clock pins miss; after the tree stage (placement parasitics) T8 -67.8 to -90.2 ps at the SRAMs and -107.5 and -107.4 ps at the register files (miss), T9 -69.5 to -75.1 ps at all six (estimates on the memories' typical-only views) | T5 flat timing, T8, T9 (`runs/release.rst`) |
 | Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (T5, 8,381 cells), 7.41% (T7 before its ECO, 11,523 cells), 9.36% (T10, 15,145 cells) | L4, T5, T7, T10 |
 | SLVT share | at most 35% per level | lane 13.9%; top 7.54% (T5), 9.74% (T7 before its ECO), 7.42% (T10) | L4, T5, T7, T10 |
-| Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top 5.70% on VDD and 4.50% on VSS at the register files, fed at the bumps' 36 points (sign-off; estimates on the memories' stated power) | L4, T5 |
+| Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top 5.70% on VDD and 4.50% on VSS at the register files in T5, 1.59% on VDD and 1.23% on VSS in T10 with the supply grid lined up with the bumps, fed at the bumps' 36 points (sign-off's ir check; estimates on the memories' stated power) | L4, T5, T10 |
 | DRC and LVS, top | clean | sign-off drc passes on 203 of the die's 1,012 windows; lvs passes (metal and vias traced to the cells' pins, no device deck for the kit); the router left no violation | T5 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L4, T5 |
 | Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on run L3's final netlist; top: 136 of 136 pass on T5's final netlist with L4's lanes, the four-state run's flops changing 10 ps after the edge | L3, T5, `runs/scan_shift.rst` |
