@@ -34,21 +34,25 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.6% after routing (tree, hold buffers, repairs) | L4 |
 | Lane row channels | at most 12 um | 10.044 um | T5 |
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | 205.5 to 266.7 ps at SS (61.2 ps apart) | L4 |
-| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top, flat over both levels' 31,539 flip-flops: insertion 716.2 ps at SS, skew 200.6 ps (missed); sign-off's port skew 86.9 ps at SS against 47.1 ps (T5), 58.3 ps (T7 before its ECO); T7 after the tree 402.4 to 607.6 ps at SS (placement parasitics); a tree trial with the lanes on their own taps 395.7 to 518.6 ps at the top's registers, 122.9 ps apart | L4, T5 flat timing, T7 |
-| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | T5 routed, flat: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2 and -50.9 ps at the two register files: four of eight clock pins miss; after the tree stage (placement parasitics) T8 -67.8 to -90.2 ps at the SRAMs and -107.5 and -107.4 ps at the register files (miss), T9 -69.5 to -75.1 ps at all six (estimates on the memories' typical-only views) | T5 flat timing, T8, T9 (`runs/release.rst`) |
+| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps; top, flat over both levels' 31,539 flip-flops: insertion 716.2 ps at SS, skew 200.6 ps (missed); sign-off's port skew 86.9 ps at SS against 47.1 ps (T5), 58.3 ps (T7 before its ECO); T7 after the tree 402.4 to 607.6 ps at SS (placement parasitics); a tree trial with the lanes on their own taps 395.7 to 518.6 ps at the top's registers, 122.9 ps apart; T10 routed, flat over 31,539 flip-flops: insertion 528.0 ps at SS, skew 79.8 ps (met), 73.5 ps at FF | L4, T5 flat timing, T7, T10 flat timing |
+| Scheduled offsets of the memory clocks | 80 ps early, within 15 ps of intent at SS | T5 routed, flat: -124.4, -87.9, -95.7 and -121.5 ps at the SRAMs, -83.2 and -50.9 ps at the two register files: four of eight clock pins miss; after the tree stage (placement parasitics) T8 -67.8 to -90.2 ps at the SRAMs and -107.5 and -107.4 ps at the register files (miss), T9 -69.5 to -75.1 ps at all six (estimates on the memories' typical-only views); T10 routed, flat: -87.8, -62.0, -66.8 and -97.5 ps at the SRAMs, -50.9/-51.9 and -73.9/-74.8 ps at the register files' read and write clocks: four of eight pins miss | T5 flat timing, T8, T9 (`runs/release.rst`), T10 flat timing |
 | Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48%; top 5.50% (T5, 8,381 cells), 7.41% (T7 before its ECO, 11,523 cells), 9.36% (T10, 15,145 cells) | L4, T5, T7, T10 |
 | SLVT share | at most 35% per level | lane 13.9%; top 7.54% (T5), 9.74% (T7 before its ECO), 7.42% (T10) | L4, T5, T7, T10 |
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top 5.70% on VDD and 4.50% on VSS at the register files in T5, 1.59% on VDD and 1.23% on VSS in T10 with the supply grid lined up with the bumps, fed at the bumps' 36 points (sign-off's ir check; estimates on the memories' stated power) | L4, T5, T10 |
 | DRC and LVS, top | clean | sign-off drc passes on 203 of the die's 1,012 windows; lvs passes (metal and vias traced to the cells' pins, no device deck for the kit); the router left no violation | T5 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L4, T5 |
-| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on run L3's final netlist; top: 136 of 136 pass on T5's final netlist with L4's lanes, the four-state run's flops changing 10 ps after the edge | L3, T5, `runs/scan_shift.rst` |
+| Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on run L3's final netlist; top: 136 of 136 pass on T5's final netlist with L4's lanes, the four-state run's flops changing 10 ps after the edge; top 136 of 136 pass on T10's final netlist with L6's lanes | L3, T5, `runs/scan_shift.rst`, T10 |
 | Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on 871f1fd, `runs/coverage.rst` |
 | Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, the same by the top bench alone | CI on 871f1fd, `runs/mutants.rst` |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on 871f1fd, `runs/mutants.rst` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within `make signoff` on 5562556 |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
-Figures of the top rest in part on the memories' typical-only views and are estimates. Flat timing of T5 across
+Figures of the top rest in part on the memories' typical-only views and are estimates. Flat timing of T10
+(`scripts/flat_timing.sh` within `make signoff` on commit 5562556, both routed netlists and SPEF) gave func setup
+-31.9 ps at SS (135 endpoints) and hold +11.6 ps at SS and -4.2 ps at FF (11), and in shift setup +838.6 ps and
+hold +4.4 ps at SS and -5.6 ps at FF (36, the worst a `phy_data_0` D-pin check into lane 0); 22 of its 26 targets
+pass, the four misses being memory clock offsets. Flat timing of T5 across
 the hierarchy (`scripts/flat_timing.sh`, both routed netlists and SPEF) gave func setup -54.9 ps at SS and hold -58.7 ps
 at SS and -42.6 ps at FF; its shift-mode figures include 2.8 ns misses on the lanes' reset inputs where the two
 levels' shift budgets for that asynchronous input add up (`runs/release.rst`).
@@ -106,8 +110,9 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   routing. On commit 5562556 it ran again from an empty build folder: the lane to its views in 3,752 s and its
   sign-off with the lock compared (SIGNOFF PASS, run L6), then the top to its GDS in 14,517 s (run T10: routed
   with no violation, routed ECO by threshold swaps, setup -24.3 ps and hold -3.8 ps at FF in the flow's final
-  report), with the top's figures, the floorplan check and the four-state check passing. The top's `signoff run`,
-  flat timing and scan shift simulation were still running when this README was written, and their results are
+  report), with the top's figures, the floorplan check and the four-state check passing, the scan shift
+  simulation passing 136 of 136 chains, and flat timing run (figures below the table). The top's `signoff run`
+  was still running when this README was written: its results so far are in `runs/release.rst`, and the rest are
   not recorded. A whole run takes about 7 hours here (the lane 1 h, the top's tree stage
   54 min, its global route 64 min with the hold repair at 12 ps, its detailed route about 2 h, the top's sign-off
   about 1 h), more than a session allows, so it runs over two sittings, resumed by the stage hashes, and starts
