@@ -500,3 +500,24 @@ levels; the RTL change of commit b0fd9dd takes the enable off the round robin), 
 cursor word into ``frag_wr_valid`` and the cursor and start registers (-59.6 ps, 12 levels, with a BUFx2 driving
 26 loads at 168 ps slew in the middle), and stream 0's reassembly entry count into its entry data (-39.7 ps).
 ``cap_tready`` is not among the 60 worst endpoints. The stage repairs slew and hold only.
+
+The top's parts of ``make signoff`` started once its GDS was written (21:43 UTC). Those that finished before this
+record was written:
+
+- flat timing (``scripts/flat_timing.sh``, exit 0): func setup -31.9 ps at SS (135 endpoints), hold +11.6 ps at
+  SS and -4.2 ps at FF (11, the worst ``scan_in[21]`` into lane 1's FIFO read register's SI pin); shift setup
+  +838.6 ps, hold +4.4 ps at SS and -5.6 ps at FF (36, the worst ``phy_data_0[50]`` into lane 0's PHY register, a
+  D-pin check, ``runs/lane_scan_clock.rst``). ``core_clk`` over both levels' 31,539 flip-flops: insertion 528.0 ps
+  and skew 79.8 ps at SS, 331.6 and 73.5 ps at FF (targets 600 and 100 ps, met); each ``lane_rclk`` 268.5 ps and
+  25.5 ps at SS. The lanes' ``scan_clk`` in shift: 104.5 ps of skew at SS, 73.5 ps at FF (no target). Memory clock
+  offsets at SS against -80 ps (estimates): -87.8, -62.0, -66.8 and -97.5 ps at the SRAMs, -50.9 and -51.9 ps at
+  the credit store's read and write clocks and -73.9 and -74.8 ps at the sequence store's; the stream 1 and 3
+  SRAMs and both credit store pins miss the 15 ps tolerance, so 22 of the script's 26 targets pass. The routed
+  offsets moved by up to 24 ps from the tree stage's estimates (-69.5 to -75.1 ps).
+- scan shift (``scripts/scan_shift.sh tracker``, exit 0): 136 chains, 15,689 scan flops, ``136 passed, 0 failed``;
+  Verilator build 241 s, four-state build and run 463 s.
+- ``signoff run signoff/tracker.toml -j 12``, first groups: lock, size, placement, structure, grid, equiv,
+  design, bench, coverage, parasitics, corners, crossings, gatesim, macros, power and lvs pass. ``ir`` passed its
+  two measured items (static drop 1.59% on VDD and 1.23% on VSS against 2%, fed at the bumps' 36 points, estimates
+  on the memories' stated power) and failed only because ``signoff/pending`` still held a row for it from T5; that
+  row is removed. Slack, clocks, electrical, drc, mutants, rtl, levels and the rest had not finished.
