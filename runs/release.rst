@@ -521,3 +521,12 @@ record was written:
   two measured items (static drop 1.59% on VDD and 1.23% on VSS against 2%, fed at the bumps' 36 points, estimates
   on the memories' stated power) and failed only because ``signoff/pending`` still held a row for it from T5; that
   row is removed. Slack, clocks, electrical, drc, mutants, rtl, levels and the rest had not finished.
+
+The top's sign-off then ran to its end (about 36 minutes at twelve jobs): SIGNOFF FAIL, 24 passed; failed ir and
+levels, each only with ``nothing fails under the pending row ...: remove the row``; open slack, clocks, electrical
+and record. ``rtl`` passed 7 of 7 within the whole run, so its ``tool:`` row is removed with the ir and levels rows.
+Slack: func setup -27.6 ps at SS (90 of 32,936 endpoints, ``cap_tready`` to ``u_capture.cap_tdata[190]``), hold
+-3.8 ps at FF in func (7) and shift (9), shift output hold -12.4 ps at FF at 48 ``scan_out`` pins. Electrical: cell
+slew over 320 ps at 5 pins at SS (worst 724.1 ps) and 3 at TT. Clocks: clock slew over 60 ps at TT at 31 of 15,691
+register clock pins (worst 87.6 ps); port skew passes. drc, lvs, routing, equiv, gatesim, crossings, mutants and
+coverage pass.

@@ -15,7 +15,7 @@ SS, 0.63 V, 100 C.
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
 and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared; `make signoff` on clean
 clones of commits 051482b and 13218d0 rebuilt it again, and both gave SIGNOFF PASS, as did `make signoff` on commit
-8b61ece and 5562556 from an empty build folder on new machines (runs L5 and L6). The top is **not signed off**: run T5 (commit aa8e71d) is routed with no router violation, streamed to GDS, and its whole
+8b61ece and 5562556 from an empty build folder on new machines (runs L5 and L6). The top is **not signed off**: in run T10 (`make signoff` on commit 5562556) it was routed with no router violation, ECO'd and streamed to GDS, and its whole `signoff run` gave SIGNOFF FAIL with 24 checks passed (rtl among them), slack, clocks, electrical and record open, and ir and levels failed only on rows of `signoff/pending` that nothing failed under any more (since removed). Before it, run T5 (commit aa8e71d) was routed with no router violation, streamed to GDS, and its whole
 `signoff run` in both modes gave SIGNOFF FAIL, with slack, electrical, clocks, drop and the RTL comparison among the
 failures (below and `runs/release.rst`); every failure stands in `signoff/pending`. Figures below come from the runs
 named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
@@ -112,8 +112,12 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   with no violation, routed ECO by threshold swaps, setup -24.3 ps and hold -3.8 ps at FF in the flow's final
   report), with the top's figures, the floorplan check and the four-state check passing, the scan shift
   simulation passing 136 of 136 chains, and flat timing run (figures below the table). The top's `signoff run`
-  was still running when this README was written: its results so far are in `runs/release.rst`, and the rest are
-  not recorded. A whole run takes about 7 hours here (the lane 1 h, the top's tree stage
+  ran to its end: SIGNOFF FAIL, 24 passed, with ir and levels failing only on stale pending rows (removed since),
+  so `make signoff` reported that part as failed. Its misses: func setup -27.6 ps at SS (90 endpoints, all behind
+  `cap_tready`), hold -3.8 ps at FF, shift output hold -12.4 ps at FF (48 `scan_out` pins), cell slew at 5 pins
+  and clock slew at TT at 31 pins (`signoff/pending`, `runs/release.rst`). The run's times: the lane 3,752 s, the
+  top to its GDS 14,517 s, the top's sign-off about 36 minutes. A sign-off run with the updated pending list has
+  not run yet. A whole run takes about 7 hours here (the lane 1 h, the top's tree stage
   54 min, its global route 64 min with the hold repair at 12 ps, its detailed route about 2 h, the top's sign-off
   about 1 h), more than a session allows, so it runs over two sittings, resumed by the stage hashes, and starts
   again from the beginning whenever the machine and its cache disk are replaced;
