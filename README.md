@@ -87,7 +87,7 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
 - the top is not signed off. Run T5 (commit aa8e71d), routed and streamed to GDS, failed its whole sign-off run in
   slack, electrical, clocks, ir, rtl, levels and record (`runs/release.rst`); its routed ECO stopped in detailed
   routing with DRT-1231. The `rtl` failure is a tool item: the same check passed 7 of 7 when run alone on the same
-  build (`signoff run --only rtl`), which stands in for it, and equiv and gatesim pass on that netlist;
+  build (`signoff run --only rtl`), which stood in for it, and equiv and gatesim pass on that netlist; in T10's whole run it passed 7 of 7, and its row is removed;
 - run T7 (`runs/tracker_t7.rst`), on the flow's newer tree, is routed with no router violation and its final
   report gives setup -52.4 ps (54 endpoints) and hold -10.2 ps at FF (20); its routed ECO with new cells had not
   finished detailed routing when it was stopped, since the detailed router takes up the whole die again for any
