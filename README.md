@@ -117,10 +117,9 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   `cap_tready`), hold -3.8 ps at FF, shift output hold -12.4 ps at FF (48 `scan_out` pins), cell slew at 5 pins
   and clock slew at TT at 31 pins (`signoff/pending`, `runs/release.rst`). The run's times: the lane 3,752 s, the
   top to its GDS 14,517 s, the top's sign-off about 36 minutes. A sign-off run with the updated pending list has
-  not run yet. A whole run takes about 7 hours here (the lane 1 h, the top's tree stage
-  54 min, its global route 64 min with the hold repair at 12 ps, its detailed route about 2 h, the top's sign-off
-  about 1 h), more than a session allows, so it runs over two sittings, resumed by the stage hashes, and starts
-  again from the beginning whenever the machine and its cache disk are replaced;
+  not run yet. This run took 5 h 41 min here (the lane 1 h, the top to its GDS 4 h 2 min, its sign-off about 36 min), close
+  to a session's working time, so a run that starts late goes on in a later sitting, resumed by the stage hashes,
+  and starts again from the beginning whenever the machine and its cache disk are replaced;
 - setup at the top: the capture output gates' enables from `cap_tready` were the only misses of the tree stage
   of `make signoff` on commit 01bd869 (-29.4 ps at SS), since the gates' clock pins sit a subtree ahead of their
   registers and the flow's repairs may not touch clock gates. Since commit 9664b17 that register loads through
