@@ -7,10 +7,22 @@
 # lane_rclk alone, so the flow gave them no hold delay, and run T7 as routed missed that output hold by 156 ps at SS
 # (48 pins). Here they also carry a hold requirement against the mean core_clk arrival at the registers, which in
 # shift is scan_clk's (the same root multiplexer and tree). It has no -max value, so it adds no setup check.
+#
+# That reference is core_clk's, which enters the root multiplexer straight from its port, while in shift scan_clk
+# reaches it through its input buffer and an AND gate: 37 ps later at FF in run T10's sign-off hold report (0.039 ns
+# against 0.002 ns at the multiplexer's inputs). T10, repaired to a 12 ps margin at global route against the
+# core_clk reference, missed this output hold by 12.4 ps at FF in sign-off (48 pins). The requirement is therefore
+# 40 ps beyond the reference (a minimum output delay of -40 ps), which covers that difference at FF.
 set lane_chain_out {}
 for {set index 0} {$index < 96} {incr index} {
   if {$index % 12 < 6} {
     lappend lane_chain_out {*}[get_ports "scan_out\[$index\]"]
   }
 }
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $lane_chain_out
+set_output_delay {*}[at_mean_arrival core_clk] -min -40 -add_delay $lane_chain_out
+
+# The lanes' views carry no transition limit at their input pins, while every cell behind those pins has the kit's
+# 320 ps, so no repair saw their nets: at run T10's global placement the lanes' scan_mode pins stood at up to 1.30 ns,
+# scan_clk at 0.94 ns and the configuration inputs (ctl_lock_count) at 0.57 ns. The same limit for every pin of the
+# design lets the repairs treat those nets as any other (on T10's placement: 38 buffers in 46 nets).
+set_max_transition 320 [current_design]

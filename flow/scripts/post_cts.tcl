@@ -1,7 +1,17 @@
 # After clock tree synthesis (SKIP_CTS_REPAIR_TIMING = 1): the port budgets follow the built tree, then timing
 # repair at SS and FF together and legal placement.
 
-# At the top, the register groups brought to one arrival first (clock_balance.tcl), then the lanes' and SRAMs' clock
+# At the top, clock wires longer than CLOCK_NET_MAX_WIRE_UM are split by buffers first, so that the balance below
+# counts them. The tree builder leaves a gated clock's last buffer driving sinks up to 50 um apart (run T10: seven
+# of stream 0's reassembly flip-flops 51 um from their leaf buffer), and the routed leaf wires broke sign-off's
+# 60 ps clock slew at TT at 31 pins (87.6 ps). On T10's tree, with the flow's M5 clock wire estimate, 45 um split 78
+# nets with 104 buffers and took the worst estimated clock slew at SS from 65.7 to 52.1 ps (60 um: 50 nets, 56
+# buffers, 59.4 ps). The routed wires ran longer than the estimate, so the limit is 40 um.
+if {[info exists ::env(CLOCK_NET_MAX_WIRE_UM)]} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(CLOCK_NET_MAX_WIRE_UM)
+}
+# Then the register groups brought to one arrival (clock_balance.tcl), then the lanes' and SRAMs' clock
 # pins back on their own buffers at the scheduled taps, against the balanced mean
 if {[info exists ::env(CLOCK_BALANCE_PERCENTILE)]} {
   source [file join [file dirname [info script]] clock_balance.tcl]

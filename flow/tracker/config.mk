@@ -109,6 +109,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # After the tree, each clock gate's flip-flops and each leaf buffer's free flip-flops are delayed by buffers ahead of
 # their driver to the arrival that this percentile of the flip-flops reach (clock_balance.tcl)
+# Clock wires longer than this are split by buffers ahead of the balance (post_cts.tcl)
+export CLOCK_NET_MAX_WIRE_UM = 40
 export CLOCK_BALANCE_PERCENTILE = 90
 export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_ROUNDS = 2
