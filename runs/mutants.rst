@@ -102,3 +102,53 @@ Two survivors remain, and no test through the top's ports reaches them:
   that the reset clears, so after a reset of two or more cycles it reads 0 as before. It differs only after a
   one-cycle reset at the lane in the cycle in which the low and middle segments read 0xFFFE and 0xFFFF, 2^32 - 2
   cycles (about 4 s) after the last reset. No short run gets there, and the count cannot be loaded from the ports.
+
+The two top survivors after the freeze
+--------------------------------------
+
+The whole sign-off run of T10 left two survivors at the top: the lane's core clock multiplexer with ``clk1``
+inverted (all, survivor 29) and the arbiter's ``slot_stream`` loaded in every cycle instead of on a header grant
+(control, survivor 111).
+
+``clk1`` is ``scan_clk``, which the multiplexer selects only with ``scan_mode`` at 1, and no bench run had set it.
+``tests/cases/scan_roots.svh`` now runs at the end of ``+test=directed``. It drives the pins itself, with the same
+reset, line words, configuration requests and ready patterns twice: first in functional mode with ``scan_clk``'s
+10 ns waveform on ``core_clk`` and on every ``lane_rclk``, then with ``scan_mode`` at 1, ``scan_en`` at 0 and
+``scan_clk`` as the only running clock. Since ``scan_mode`` selects the clock roots and nothing else, both passes
+must give the same outputs in every cycle after the reset. We compare the valid and ready pins always and the
+data pins under their valid. With lane 0's multiplexer inverted by hand, the case failed 309 cycles after the
+reset (a trigger record in the functional pass and none in the scan pass).
+
+Note that both passes run outside the specified clocks. The functional pass runs ``lane_rclk`` at the core rate,
+and the scan pass moves traffic with ``scan_en`` at 0, a capture cycle that the specification does not list
+among its modes. On one clock each lane delivers a block every two cycles and the bonder pops a pair every
+three, so the lanes overflow and much of the traffic is lost in both passes alike. Each pass moves 124
+configuration responses, 12 trigger records and 21 capture beats through the pins. ``+test=directed`` grows from
+42,851 to 53,365 cycles, against its watchdog of 60,000.
+
+Survivor 111 is equivalent at the ports. A valid header slot always follows a cycle with ``header_grant`` at 1,
+in which both versions load the same ``grant_stream``, so they differ only in idle and configuration slots. Every
+reader of ``slot_stream`` (tag match, state pipeline, reassembly decisions, trigger formatter) ignores it in those
+slots, which we read in the RTL and did not prove. ``formal/arbiter_stream.sh`` proves the arbiter part with
+SymbiYosys (``abc pdr``): from a reset, on the same inputs, the control outputs are equal, the header payload is
+equal in valid header slots and the configuration payload in valid configuration slots.
+
+=========================================  ==========================================
+``formal/arbiter_stream.sh`` argument      Result
+=========================================  ==========================================
+``stream`` (the mutant)                    ``DONE (PASS, rc=0)``, proved
+``stale_stream`` (a bad input)             ``DONE (FAIL, rc=2)``, ``slot_stream`` at step 2
+``round_robin`` (a bad input)              ``DONE (FAIL, rc=2)``, ``queue_pop`` at step 2
+=========================================  ==========================================
+
+=========  ========  ===============  ===============  ==================  ==================
+Level      Run       All (bar 26/30)  Control (14/20)  Lines               Branches
+=========  ========  ===============  ===============  ==================  ==================
+top        before    29 of 30         19 of 20         99.58% (1189/1194)  99.16% (472/476)
+top        after     30 of 30         19 of 20         99.58% (1189/1194)  99.37% (473/476)
+=========  ========  ===============  ===============  ==================  ==================
+
+"Before" is T10's whole sign-off run on commit 5562556; "after" is ``signoff run signoff/tracker.toml --only
+lock,design,bench,coverage,mutants -j 2`` on a working tree of commit d9bc4b3 with the case (bench 24 of 24,
+mutants 1,101 s). ``signoff run --only gatesim`` on T10's routed netlists with the case passed 24 of 24, and the
+case's two passes there moved the same traffic as in RTL. The lane level's mutants were not run again.

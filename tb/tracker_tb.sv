@@ -1527,6 +1527,9 @@ module tracker_tb;
   bit decode_lanes = 0;
   int resyncs;
   int misaligned;
+  // a case that drives the pins itself (tests/cases/scan_roots.svh) sets these
+  bit pins_direct = 0;
+  bit core_clk_held = 0;
 
   // failure reporting
   function automatic void fail_now(string text);
@@ -1544,7 +1547,8 @@ module tracker_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (!core_clk_held)
+        core_clk = ~core_clk;
     end
   end
 
@@ -1602,13 +1606,15 @@ module tracker_tb;
 
   // handshake inputs change at the falling edge
   always @(negedge core_clk) begin
-    cap_tready <= handshake_random.chance(cap_ready_percent);
-    trig_ready <= handshake_random.chance(trig_ready_percent);
-    cfg_rsp_ready <= handshake_random.chance(rsp_ready_percent);
-    if (driving == null && stim.op_queue.size() > 0)
-      driving = stim.op_queue.pop_front();
-    cfg_req_valid <= (driving != null);
-    cfg_req_data <= (driving != null) ? driving.request : 64'd0;
+    if (!pins_direct) begin
+      cap_tready <= handshake_random.chance(cap_ready_percent);
+      trig_ready <= handshake_random.chance(trig_ready_percent);
+      cfg_rsp_ready <= handshake_random.chance(rsp_ready_percent);
+      if (driving == null && stim.op_queue.size() > 0)
+        driving = stim.op_queue.pop_front();
+      cfg_req_valid <= (driving != null);
+      cfg_req_data <= (driving != null) ? driving.request : 64'd0;
+    end
   end
 
   // A netlist starts from any state, and the bench judges no output before the first reset has acted: core_rst_n
@@ -1621,25 +1627,27 @@ module tracker_tb;
   // configuration port
   always @(posedge core_clk) begin
     config_op op;
-    if (cfg_req_valid && cfg_req_ready) begin
-      driving.req_cycle = cycle;
-      driving.epoch = epoch;
-      outstanding.push_back(driving);
-      driving = null;
-    end
-    if (cfg_rsp_valid && cfg_rsp_ready && outputs_judged) begin
-      if (outstanding.size() == 0)
-        fail_now($sformatf("configuration response %016h with no request outstanding", cfg_rsp_data));
-      op = outstanding.pop_front();
-      op.response = cfg_rsp_data;
-      op.rsp_cycle = cycle;
-      op.done = 1;
-      if (cfg_rsp_data[63:62] != op.request[63:62] || cfg_rsp_data[60:56] != 5'd0 ||
-          cfg_rsp_data[55:32] != op.request[55:32])
-        fail_now($sformatf("configuration response out of order or malformed: %s", op.describe()));
-      if (!cfg_rsp_data[61] && (op.request[63:62] == OP_WRITE || op.request[63:62] == OP_STATE_WRITE) &&
-          cfg_rsp_data[31:0] != 32'd0)
-        fail_now($sformatf("write response carries read data: %s", op.describe()));
+    if (!pins_direct) begin
+      if (cfg_req_valid && cfg_req_ready) begin
+        driving.req_cycle = cycle;
+        driving.epoch = epoch;
+        outstanding.push_back(driving);
+        driving = null;
+      end
+      if (cfg_rsp_valid && cfg_rsp_ready && outputs_judged) begin
+        if (outstanding.size() == 0)
+          fail_now($sformatf("configuration response %016h with no request outstanding", cfg_rsp_data));
+        op = outstanding.pop_front();
+        op.response = cfg_rsp_data;
+        op.rsp_cycle = cycle;
+        op.done = 1;
+        if (cfg_rsp_data[63:62] != op.request[63:62] || cfg_rsp_data[60:56] != 5'd0 ||
+            cfg_rsp_data[55:32] != op.request[55:32])
+          fail_now($sformatf("configuration response out of order or malformed: %s", op.describe()));
+        if (!cfg_rsp_data[61] && (op.request[63:62] == OP_WRITE || op.request[63:62] == OP_STATE_WRITE) &&
+            cfg_rsp_data[31:0] != 32'd0)
+          fail_now($sformatf("write response carries read data: %s", op.describe()));
+      end
     end
   end
 
@@ -1655,65 +1663,67 @@ module tracker_tb;
 
   always @(posedge core_clk) begin
     observed_trigger trigger_seen;
-    if (lanes_ready && ($isunknown(cap_tvalid) || $isunknown(trig_valid) || $isunknown(cfg_rsp_valid) ||
-                        $isunknown(cfg_req_ready)))
-      fail_now("unknown value on a valid or ready output");
+    if (!pins_direct) begin
+      if (lanes_ready && ($isunknown(cap_tvalid) || $isunknown(trig_valid) || $isunknown(cfg_rsp_valid) ||
+                          $isunknown(cfg_req_ready)))
+        fail_now("unknown value on a valid or ready output");
 
-    // The reset reaches the units through a synchronizer, so the outputs get a few cycles to fall.
-    if (!ready_fell) begin
-      if (!cfg_req_ready)
-        ready_fell = 1;
-      else if (cycle >= reset_assert_cycle + 8)
-        fail_now("cfg_req_ready still high 8 cycles after core_rst_n fell");
+      // The reset reaches the units through a synchronizer, so the outputs get a few cycles to fall.
+      if (!ready_fell) begin
+        if (!cfg_req_ready)
+          ready_fell = 1;
+        else if (cycle >= reset_assert_cycle + 8)
+          fail_now("cfg_req_ready still high 8 cycles after core_rst_n fell");
+      end
+      if (cycle >= reset_assert_cycle + 8 && (core_reset_active || cycle < release_cycle[epoch] + 5) &&
+          (cap_tvalid || trig_valid || cfg_rsp_valid || cfg_req_ready))
+        fail_now("a valid or ready output is high while the core is in reset");
+      if (ready_fell && cfg_req_ready && ready_rise_cycle < 0 && outputs_judged) begin
+        ready_rise_cycle = cycle;
+        if (core_reset_active || cycle < release_cycle[epoch] + 64)
+          fail_now($sformatf("cfg_req_ready rose %0d cycles after the reset ended, inside the state clear",
+                             cycle - release_cycle[epoch]));
+      end
+
+      if (trig_stalled && (!trig_valid || trig_data != trig_held))
+        fail_now("trig_valid dropped or trig_data changed while trig_ready was low");
+      if (cap_stalled && (!cap_tvalid || cap_tdata != cap_held || cap_tkeep != cap_keep_held ||
+                          cap_tlast != cap_last_held))
+        fail_now("cap_tvalid dropped or the beat changed while cap_tready was low");
+      if (rsp_stalled && (!cfg_rsp_valid || cfg_rsp_data != rsp_held))
+        fail_now("cfg_rsp_valid dropped or cfg_rsp_data changed while cfg_rsp_ready was low");
+      // The outputs are judged only once the first reset has acted: a netlist starts from any state.
+      trig_stalled = trig_valid && !trig_ready && outputs_judged;
+      cap_stalled = cap_tvalid && !cap_tready && outputs_judged;
+      rsp_stalled = cfg_rsp_valid && !cfg_rsp_ready && outputs_judged;
+      trig_held = trig_data;
+      cap_held = cap_tdata;
+      cap_keep_held = cap_tkeep;
+      cap_last_held = cap_tlast;
+      rsp_held = cfg_rsp_data;
+
+      if (trig_valid && trig_ready && outputs_judged) begin
+        if (trig_data[127:126] != 2'b00 || trig_data[125:120] == 6'd0 || trig_data[63:48] != 16'd0)
+          fail_now($sformatf("malformed trigger record %s", trigger_text(trig_data)));
+        trigger_seen = new;
+        trigger_seen.data = trig_data;
+        trigger_seen.cycle = cycle;
+        trigger_seen.epoch = (cycle < reset_assert_cycle + EPOCH_GUARD) ? epoch - 1 : epoch;
+        if (core_reset_active && epoch == 0)
+          fail_now("trigger record before the first reset ended");
+        trig_seen.push_back(trigger_seen);
+        last_output_cycle = cycle;
+      end
+
+      if (cap_tvalid && cap_tready && outputs_judged) begin
+        take_beat();
+        last_output_cycle = cycle;
+      end
+
+      // a record cut by a core reset is dropped with the old epoch
+      if (epoch > 0 && cycle == reset_assert_cycle + EPOCH_GUARD)
+        capture_dwords.delete();
     end
-    if (cycle >= reset_assert_cycle + 8 && (core_reset_active || cycle < release_cycle[epoch] + 5) &&
-        (cap_tvalid || trig_valid || cfg_rsp_valid || cfg_req_ready))
-      fail_now("a valid or ready output is high while the core is in reset");
-    if (ready_fell && cfg_req_ready && ready_rise_cycle < 0 && outputs_judged) begin
-      ready_rise_cycle = cycle;
-      if (core_reset_active || cycle < release_cycle[epoch] + 64)
-        fail_now($sformatf("cfg_req_ready rose %0d cycles after the reset ended, inside the state clear",
-                           cycle - release_cycle[epoch]));
-    end
-
-    if (trig_stalled && (!trig_valid || trig_data != trig_held))
-      fail_now("trig_valid dropped or trig_data changed while trig_ready was low");
-    if (cap_stalled && (!cap_tvalid || cap_tdata != cap_held || cap_tkeep != cap_keep_held ||
-                        cap_tlast != cap_last_held))
-      fail_now("cap_tvalid dropped or the beat changed while cap_tready was low");
-    if (rsp_stalled && (!cfg_rsp_valid || cfg_rsp_data != rsp_held))
-      fail_now("cfg_rsp_valid dropped or cfg_rsp_data changed while cfg_rsp_ready was low");
-    // The outputs are judged only once the first reset has acted: a netlist starts from any state.
-    trig_stalled = trig_valid && !trig_ready && outputs_judged;
-    cap_stalled = cap_tvalid && !cap_tready && outputs_judged;
-    rsp_stalled = cfg_rsp_valid && !cfg_rsp_ready && outputs_judged;
-    trig_held = trig_data;
-    cap_held = cap_tdata;
-    cap_keep_held = cap_tkeep;
-    cap_last_held = cap_tlast;
-    rsp_held = cfg_rsp_data;
-
-    if (trig_valid && trig_ready && outputs_judged) begin
-      if (trig_data[127:126] != 2'b00 || trig_data[125:120] == 6'd0 || trig_data[63:48] != 16'd0)
-        fail_now($sformatf("malformed trigger record %s", trigger_text(trig_data)));
-      trigger_seen = new;
-      trigger_seen.data = trig_data;
-      trigger_seen.cycle = cycle;
-      trigger_seen.epoch = (cycle < reset_assert_cycle + EPOCH_GUARD) ? epoch - 1 : epoch;
-      if (core_reset_active && epoch == 0)
-        fail_now("trigger record before the first reset ended");
-      trig_seen.push_back(trigger_seen);
-      last_output_cycle = cycle;
-    end
-
-    if (cap_tvalid && cap_tready && outputs_judged) begin
-      take_beat();
-      last_output_cycle = cycle;
-    end
-
-    // a record cut by a core reset is dropped with the old epoch
-    if (epoch > 0 && cycle == reset_assert_cycle + EPOCH_GUARD)
-      capture_dwords.delete();
   end
 
   // capture beats: whole dwords from dword 0, full beats unless flushed
@@ -2102,6 +2112,7 @@ module tracker_tb;
 `include "tests/cases/model_grant_without_limit.svh"
 `include "tests/cases/model_sequence_reserved_bits.svh"
 `include "tests/cases/model_sequence_window.svh"
+`include "tests/cases/scan_roots.svh"
 
   task automatic directed_cases();
     case_credit_grants();
@@ -2775,6 +2786,8 @@ module tracker_tb;
       report_drops();
       score();
       conclude();
+      if (test_name == "directed")
+        case_scan_roots();
     end
 
     note($sformatf("run took %0d cycles", cycle));
