@@ -530,3 +530,28 @@ Slack: func setup -27.6 ps at SS (90 of 32,936 endpoints, ``cap_tready`` to ``u_
 slew over 320 ps at 5 pins at SS (worst 724.1 ps) and 3 at TT. Clocks: clock slew over 60 ps at TT at 31 of 15,691
 register clock pins (worst 87.6 ps); port skew passes. drc, lvs, routing, equiv, gatesim, crossings, mutants and
 coverage pass.
+
+The top's sign-off again, with the pending list updated
+-------------------------------------------------------
+
+With the ir, levels and rtl rows gone from ``signoff/pending``, the top's ``signoff run`` ran twice more on T10's
+build, in the same build folder and on commit 5562556 with main's pending list. The first, with ``--record`` and
+its output in a folder of its own (``build/signoff/rerun/tracker``, three jobs, 85 minutes), failed ``levels``:
+``lane: no run of its own has judged this GDS``. The lane's run is found only beside the top's output folder, and
+``signoff run --only levels`` passed once its output sat beside ``build/signoff/release/lane``. Without that run
+the power check counted no lane, so the figure it recorded, 72.96 mW, left out the eight lanes' 3.88 mW each.
+
+The second (``build/signoff/release/tracker_pending2``, eight jobs, 36 minutes) found the lane's run:
+
+==============  ===========================================================================================
+Verdict         SIGNOFF FAIL, 26 passed; failed record; open slack, clocks, electrical
+Record          ``power_mw: 104.01, recorded as 72.964``, the only one of 18 figures off
+Slack           as before: func setup -27.6 ps at SS (90 endpoints), hold -3.8 ps at FF (7 in func, 9 in
+                shift), shift output hold -12.4 ps at FF (48 ``scan_out`` pins)
+Electrical      slew at 5 pins at SS (724.1 ps at ``_88545_/A``), 3 at TT
+Clocks          clock slew at TT at 31 pins (87.6 ps)
+==============  ===========================================================================================
+
+``signoff run --only levels,power --record`` beside the lane's run then wrote ``power_mw`` as 104.014 mW into
+``runs/signoff.csv``, whose top rows come from these runs. No whole run has followed that record, so T10's last
+whole verdict is the FAIL above, on the record figure alone. The three open groups stand in ``signoff/pending``.

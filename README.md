@@ -15,7 +15,7 @@ SS, 0.63 V, 100 C.
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
 and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared; `make signoff` on clean
 clones of commits 051482b and 13218d0 rebuilt it again, and both gave SIGNOFF PASS, as did `make signoff` on commit
-8b61ece and 5562556 from an empty build folder on new machines (runs L5 and L6). The top is **not signed off**: in run T10 (`make signoff` on commit 5562556) it was routed with no router violation, ECO'd and streamed to GDS, and its whole `signoff run` gave SIGNOFF FAIL with 24 checks passed (rtl among them), slack, clocks, electrical and record open, and ir and levels failed only on rows of `signoff/pending` that nothing failed under any more (since removed). Before it, run T5 (commit aa8e71d) was routed with no router violation, streamed to GDS, and its whole
+8b61ece and 5562556 from an empty build folder on new machines (runs L5 and L6). The top is **not signed off**: in run T10 (`make signoff` on commit 5562556) it was routed with no router violation, ECO'd and streamed to GDS. Its last whole `signoff run`, with the pending list of this commit, gave SIGNOFF FAIL with 26 checks passed (drc, lvs, rtl, equiv, gatesim, ir and levels among them), slack, clocks and electrical open, and record failed on one figure (power 104.01 mW against 72.96 mW, written by an earlier run that had not found the lane's run); `power_mw` has since been recorded again from the lane's and top's runs together (`runs/release.rst`). Before it, run T5 (commit aa8e71d) was routed with no router violation, streamed to GDS, and its whole
 `signoff run` in both modes gave SIGNOFF FAIL, with slack, electrical, clocks, drop and the RTL comparison among the
 failures (below and `runs/release.rst`); every failure stands in `signoff/pending`. Figures below come from the runs
 named in the last column; each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit
@@ -44,7 +44,7 @@ named in the last column; each record in `runs/` names the commit whose tree it 
 | Scan shift through every chain | every chain shifts | lane: 12 of 12 pass on run L3's final netlist; top: 136 of 136 pass on T5's final netlist with L4's lanes, the four-state run's flops changing 10 ps after the edge; top 136 of 136 pass on T10's final netlist with L6's lanes | L3, T5, `runs/scan_shift.rst`, T10 |
 | Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on 871f1fd, `runs/coverage.rst` |
 | Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, the same by the top bench alone | CI on 871f1fd, `runs/mutants.rst` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI on 871f1fd, `runs/mutants.rst` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor proved equivalent at the arbiter) | `signoff run --only lock,design,bench,coverage,mutants` on d9bc4b3 with the scan roots case, `runs/mutants.rst` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within `make signoff` on 5562556 |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
@@ -116,8 +116,9 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   so `make signoff` reported that part as failed. Its misses: func setup -27.6 ps at SS (90 endpoints, all behind
   `cap_tready`), hold -3.8 ps at FF, shift output hold -12.4 ps at FF (48 `scan_out` pins), cell slew at 5 pins
   and clock slew at TT at 31 pins (`signoff/pending`, `runs/release.rst`). The run's times: the lane 3,752 s, the
-  top to its GDS 14,517 s, the top's sign-off about 36 minutes. A sign-off run with the updated pending list has
-  not run yet. This run took 5 h 41 min here (the lane 1 h, the top to its GDS 4 h 2 min, its sign-off about 36 min), close
+  top to its GDS 14,517 s, the top's sign-off about 36 minutes. Two later whole sign-off runs on the same build,
+  with the updated pending list, are in `runs/release.rst`; the last gave 26 passed, record failing on the power
+  figure alone, now recorded again. This run took 5 h 41 min here (the lane 1 h, the top to its GDS 4 h 2 min, its sign-off about 36 min), close
   to a session's working time, so a run that starts late goes on in a later sitting, resumed by the stage hashes,
   and starts again from the beginning whenever the machine and its cache disk are replaced;
 - setup at the top: the capture output gates' enables from `cap_tready` were the only misses of the tree stage
@@ -169,7 +170,10 @@ random states pass, and it waits 100 cycles after a relock before judging lane s
 configuration accesses fits those runs is not known (seeds 2, 4 and 5 failed on the bench's own order choice, now
 fixed; `runs/bench_integration.rst`); the lock sweep of `+test=relock` rests on the bench's fixed stimulus and
 could see a false lock at a wrong alignment (`runs/mutants.rst`); two lane mutants have no test through the top's
-ports (a FIFO write during a restart, and the timestamp's middle carry without reset); the scan shift simulation
+ports (a FIFO write during a restart, and the timestamp's middle carry without reset); the arbiter's `slot_stream`
+loaded in every cycle survives at the top, proved equivalent at the arbiter by `formal/arbiter_stream.sh` while its
+readers were only read; the scan roots case runs outside the specified clocks (`lane_rclk` at the core rate, and
+traffic with `scan_en` at 0 under `scan_clk`), and the lanes overflow in both of its passes; the scan shift simulation
 is zero-delay, with flops changing 10 ps after the clock edge in the four-state run (`runs/scan_shift.rst`); the
 flat timing script joins boundary parasitics by its own SPEF step: on T5's routed SPEF its first run gave
 coupling capacitances at lane pins to the wrong net (about 3,500 dropped nodes a session, with only a warning)
