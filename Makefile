@@ -170,8 +170,8 @@ tracker-place: tracker-gpl
 	$(call place_settings,tracker)
 	$(STAGE) $(TRACKER_STAMPS)/place "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/gpl $(TRACKER_STAMPS)/place.mk \
-	   $(addprefix $(SCRIPTS)/,post_detail_place.tcl supply_check.tcl supply_nets.tcl place_report.tcl \
-	   place_image.tcl)" \
+	   $(addprefix $(SCRIPTS)/,tracker_pre_resize.tcl post_detail_place.tcl supply_check.tcl supply_nets.tcl \
+	   place_report.tcl place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-place-steps
 
 .PHONY: tracker-place-steps

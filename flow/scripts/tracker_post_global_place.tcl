@@ -10,14 +10,4 @@ source [file join [file dirname [info script]] post_global_place.tcl]
 # on parasitics that no longer match the netlist (EST-0104, which stopped the first make signoff of this flow here)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] port_buffers.tcl]
-# scan_mode is a constant in both modes' constraints (set_case_analysis), so no repair sees its net, which runs from
-# its port buffer to the root clock multiplexer and the eight lanes. Run T10 as routed broke the cells' 320 ps slew
-# on it in sign-off (724.1 ps at SS at the multiplexer's inputs). Here the constant is lifted for one repair_design,
-# which buffers that net by the same limits as any other (the lanes' pins by the design's limit of
-# constraints/tracker_flow.sdc), and set again. On T10's placement it took the multiplexer's inputs from 782 to
-# 51 ps at SS.
-unset_case_analysis [get_ports scan_mode]
-estimate_parasitics -placement
-repair_design_helper
-set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] supply_nets.tcl]

@@ -70,6 +70,8 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 # for 6% more global-route wire; its router has not run yet (runs/release.rst).
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/tracker_post_global_place.tcl
+# scan_mode's net repaired by placement's repair_design (tracker_pre_resize.tcl)
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/tracker_pre_resize.tcl
 # After the chains are stitched, a buffer of this cell between each input port and the logic it meets
 # (tracker_post_global_place.tcl, port_buffers.tcl)
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
