@@ -87,8 +87,8 @@ Closed:
 Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
 - the top is not signed off. Run T12 (commit d9bc4b3, built on L6's lane views copied from T10's build folder,
   `runs/tracker_t12.rst`) meets setup in every mode and corner and the lanes' scan output hold in shift, which T10
-  missed. Its whole sign-off run: SIGNOFF OPEN, 27 passed, slack, clocks and electrical open. Still open in T12: hold at FF at the top's scan inputs (-0.4 ps in
-  func, -5.1 ps in shift, `scan_in[124]` into an SI pin), where the flow's reference register is not sign-off's,
+  missed. Its whole sign-off run: SIGNOFF OPEN, 27 passed, slack, clocks and electrical open. Still open in T12:
+  hold at FF at the top's scan inputs (-0.4 ps in func, -5.1 ps in shift, `scan_in[124]` into an SI pin), where the flow's reference register is not sign-off's,
   and cell slew on the `scan_mode` net (906.2 ps at SS at the root clock multiplexer), which T12's repair passed
   over, and port skew on `core_clk` (48.0 ps at SS against 47.1 ps, 2 of 581 port registers);
 - commit 74aa5d4 moves the `scan_mode` repair into placement's own repair_design, read from a fresh session; on
