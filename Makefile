@@ -112,7 +112,7 @@ lane-eco-steps:
 lane-views: lane-eco
 	$(STAGE) $(LANE_STAMPS)/views "$(SETTINGS)" \
 	  "$(LANE_STAMPS)/eco constraints/lane_func.sdc constraints/lane_shift.sdc $(SCRIPTS)/strict_sdc.tcl \
-	   $(SCRIPTS)/lane_views.tcl" \
+	   $(SCRIPTS)/lane_views.tcl $(SCRIPTS)/view_derate.tcl" \
 	  $(MAKE) --no-print-directory lane-view-sessions
 
 .PHONY: lane-view-sessions

@@ -56,7 +56,7 @@ test-xcheck:
 # A typical-corner view of the routed lane, for sign-off's typical corner only; the top's flow reads the slow and fast views
 lane-typical-view: lane-views
 	$(STAGE) $(LANE_STAMPS)/typical_view "$(SETTINGS)" \
-	  "$(LANE_STAMPS)/eco constraints/lane_func.sdc $(SCRIPTS)/lane_views.tcl" \
+	  "$(LANE_STAMPS)/eco constraints/lane_func.sdc $(SCRIPTS)/lane_views.tcl $(SCRIPTS)/view_derate.tcl" \
 	  env VIEW=typical $(call orfs,lane) run 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
 	  RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=views_typical
 

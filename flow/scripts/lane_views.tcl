@@ -37,3 +37,7 @@ read_sdc $::env(OBJECTS_DIR)/${name}.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 write_timing_model -library_name $name -cell_name lane $::env(RESULTS_DIR)/$name.lib
+
+# The derates into the model's setup and hold values
+source [file join [file dirname [info script]] view_derate.tcl]
+view_derate_apply $::env(RESULTS_DIR)/$name.lib
