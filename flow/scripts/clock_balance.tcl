@@ -153,3 +153,108 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   if {!$round_added} break
 }
 puts "Clock balance: $added buffers"
+
+# Port registers
+#
+# Sign-off holds every register on a port path to within 5% of the period (47.1 ps) of the clock's mean arrival at
+# every corner. The groups above are balanced as a whole, so a register on an early leaf of a large gated subtree
+# can stay far ahead of the mean: run T12 had u_capture.skid_data[124] 48.0 ps ahead at SS as routed. Here the
+# registers that a data port reaches, or that drive an output port, are taken by their leaf net, and each leaf
+# whose port registers lie more than CLOCK_PORT_TOLERANCE_PS ahead of the mean of all flip-flops gets buffers ahead
+# of its driver. scan_en and scan_mode hold constants in every mode that sign-off times, so they start no port path.
+if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
+  set tolerance $::env(CLOCK_PORT_TOLERANCE_PS)
+  set held_ports {}
+  foreach name {scan_en scan_mode} {
+    lappend held_ports {*}[get_ports -quiet $name]
+  }
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[lsearch -exact $held_ports $port] < 0} {
+      lappend data_inputs $port
+    }
+  }
+  set port_flops [dict create]
+  foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only] \
+                      [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    if {[catch {[sta::sta_to_db_pin $pin] getInst} db_inst] || $db_inst eq "NULL"} continue
+    if {![string match "*DF*" [[$db_inst getMaster] getName]]} continue
+    dict set port_flops [$db_inst getName] 1
+  }
+  if {![dict size $port_flops]} {
+    utl::error FLW 943 "no port register found for the port balance"
+  }
+
+  proc port_leaf_groups {block clock port_flops} {
+    clock_arrival_search
+    set groups [dict create]
+    foreach inst [dict keys $port_flops] {
+      set pin [sta::find_pin $inst/CLK]
+      set arrival [clock_arrival_ps $pin $clock slow max]
+      if {$arrival eq ""} continue
+      set net [[[$block findInst $inst] findITerm CLK] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} continue
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      dict lappend groups [list [$driver getName] $input] $arrival
+    }
+    return $groups
+  }
+
+  for {set round 1} {$round <= 2} {incr round} {
+    set groups [clock_balance_groups $block $clock]
+    set all {}
+    dict for {key arrivals} $groups {
+      lappend all {*}$arrivals
+    }
+    set reference [mean $all]
+    set port_groups [port_leaf_groups $block $clock $port_flops]
+    set port_all {}
+    dict for {key arrivals} $port_groups {
+      lappend port_all {*}$arrivals
+    }
+    set round_added 0
+    dict for {key arrivals} $port_groups {
+      set shortfall [expr {$reference - [mean $arrivals]}]
+      if {$shortfall <= $tolerance} continue
+      set count [expr {max(1, int(round($shortfall / $stage_delay)))}]
+      balance_chain $block {*}$key $count $balance_master
+      incr round_added $count
+    }
+    incr added $round_added
+    puts [format "Clock balance: port round %d, %d port registers on %d leaves, %.1f to %+.1f ps from the mean %.1f ps, %d buffers" \
+      $round [llength $port_all] [dict size $port_groups] [expr {[tcl::mathfunc::min {*}$port_all] - $reference}] \
+      [expr {[tcl::mathfunc::max {*}$port_all] - $reference}] $reference $round_added]
+    if {!$round_added} break
+    estimate_parasitics -placement
+  }
+  set groups [clock_balance_groups $block $clock]
+  set port_all {}
+  dict for {key arrivals} [port_leaf_groups $block $clock $port_flops] {
+    lappend port_all {*}$arrivals
+  }
+  set all {}
+  dict for {key arrivals} $groups {
+    lappend all {*}$arrivals
+  }
+  set reference [mean $all]
+  set extremes {}
+  foreach inst [dict keys $port_flops] {
+    set arrival [clock_arrival_ps [sta::find_pin $inst/CLK] $clock slow max]
+    if {$arrival ne ""} {
+      lappend extremes [list $inst [expr {$arrival - $reference}]]
+    }
+  }
+  set extremes [lsort -real -index 1 $extremes]
+  foreach entry [concat [lrange $extremes 0 2] [lrange $extremes end-2 end]] {
+    puts [format "Clock balance: port register %s %+.1f ps" {*}$entry]
+  }
+  puts [format "Clock balance: port registers %.1f to %+.1f ps from the mean %.1f ps at SS" \
+    [expr {[tcl::mathfunc::min {*}$port_all] - $reference}] [expr {[tcl::mathfunc::max {*}$port_all] - $reference}] $reference]
+  puts "Clock balance: $added buffers with the port rounds"
+}

@@ -1,13 +1,20 @@
-# Routed ECO at the top: each memory's clock buffer (macro_clock_attach.tcl) moves to another tap of the tree where
-# the memory's offset on extracted parasitics misses its intent by more than MACRO_CLOCK_TOLERANCE_PS.
+# Memory clock taps again on routed wires: each memory's clock buffer (macro_clock_attach.tcl) moves to another
+# tap of the tree where the memory's offset misses its intent by more than MACRO_CLOCK_TOLERANCE_PS.
 #
-# The attach step chooses taps on placement parasitics. On run T5's routed top the six offsets came out 39 ps
-# earlier to 17 ps later than that estimate (-124.4 to -50.9 ps against -80 ps), mostly in the long wire from each
-# buffer to its memory. Here the buffer and its wire to the memory stay as routed, so the delay from the buffer's
-# input to the memory's pin is known from the extracted wires. Only taps within MACRO_CLOCK_RETAP_UM of the buffer
-# are tried, so that the new input wire is short, and the one whose arrival plus that delay comes nearest the
-# intended pin arrival is taken, where it comes more than 3 ps nearer than the routed tap. The changed nets are returned in ::retap_nets, for the caller to route again.
-# Needs clock_arrival.tcl, extracted parasitics, propagated clocks, and an incremental global route open.
+# The attach step chooses taps on placement parasitics, whose clock wires are all at M5's resistance. On run T12
+# the routed wires were faster than that estimate where they were long, and the memories whose taps lay far away
+# came out early: stream 0's SRAM from -69.8 ps at the end of the tree stage to -94.6 ps as routed (its 114 um
+# input wire from 31.8 to 19.6 ps, its tap 18.3 ps earlier against 12.2 ps for the mean), stream 3's from -89.1 to
+# -104.4 ps (an 83 um wire), while the four near memories moved by 4 ps or less. At global route (post_global_route.tcl)
+# the wires have their layers, so the choice is made again there, and it is checked again after the changed nets
+# are routed.
+#
+# The buffer and its wire to the memory stay, so the delay from the buffer's input to the memory's pin is known.
+# A tap's predicted pin arrival is its own arrival, the input wire at MACRO_CLOCK_RETAP_PS_UM ps a micron of
+# distance to the buffer, and that delay; the tap nearest the intended arrival is taken, with the distance weighed
+# at a tenth of the wire's rate so that a near tap wins a tie, where it comes more than 3 ps nearer than the
+# current tap. The changed nets are returned in ::retap_nets. Needs propagated clocks, parasitics of the current
+# wires and an incremental global route open.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set block [ord::get_db_block]
@@ -15,8 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock $::env(MACRO_CLOCK_NAME)
 set intent $::env(MACRO_CLOCK_OFFSET_PS)
 set tolerance $::env(MACRO_CLOCK_TOLERANCE_PS)
-set radius [expr {$::env(MACRO_CLOCK_RETAP_UM) * $dbu}]
-# A tap is changed only for a gain of more than this, since the new input wire is not in the estimate
+set wire_ps_um $::env(MACRO_CLOCK_RETAP_PS_UM)
 set gain 3.0
 set ::retap_nets {}
 
@@ -75,7 +81,7 @@ foreach net [$block getNets] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    if {[string match *_clock_buffer [$inst getName]]} continue
+    if {[string match *_clock_buffer* [$inst getName]] || [string match *_balance_* [$inst getName]]} continue
     if {[retap_behind_gate $net]} continue
     set arrival [clock_arrival_ps [sta::find_pin [$inst getName]/Y] $clock slow max]
     if {$arrival eq ""} continue
@@ -84,41 +90,37 @@ foreach net [$block getNets] {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/macro_clocks_retap.txt w]
-puts $report "# Memory clock taps on extracted parasitics at SS: mean flip-flop arrival [format %.1f $mean] ps, intent $intent ps"
-puts $report "# predicted: the offset with the new tap, taking the same delay from the tap to the pin"
+set report [open $::env(REPORTS_DIR)/macro_clocks_retap.txt a]
+puts $report "# Memory clock taps at SS: mean flip-flop arrival [format %.1f $mean] ps, intent $intent ps"
+puts $report "# predicted: the offset with the new tap; delay: from the buffer's input to the memory's pin"
 puts $report [format "%-44s %9s %9s %-32s %9s %-32s" memory offset_ps delay_ps old_tap predicted new_tap]
 foreach entry $memory_buffers {
   lassign $entry buffer memory_pin
   set pin_arrival [required_clock_arrival_ps [sta::find_pin $memory_pin] $clock slow max]
   set old_net [[$buffer findITerm A] getNet]
-  set old_arrival ""
-  foreach tap $taps {
-    if {[lindex $tap 0] eq $old_net} {
-      set old_arrival [lindex $tap 3]
-    }
-  }
-  if {$old_arrival eq ""} {
-    utl::error FLW 942 "[$buffer getName] is on no tap of the $clock tree"
-  }
-  # From the tap's driver to the memory's pin: the input wire, the buffer and its routed wire to the memory
-  set delay [expr {$pin_arrival - $old_arrival}]
+  # From the buffer's input to the memory's pin, and the input wire as it stands
+  set buffer_arrival [required_clock_arrival_ps [sta::find_pin [$buffer getName]/A] $clock slow max]
+  set delay [expr {$pin_arrival - $buffer_arrival}]
   set offset [expr {$pin_arrival - $mean}]
+  lassign [$buffer getLocation] bx by
   set best $old_net
-  set best_arrival $old_arrival
+  set best_arrival [expr {$pin_arrival}]
   if {abs($pin_arrival - $target) > $tolerance} {
-    lassign [$buffer getLocation] bx by
     set found $old_net
-    set found_arrival $old_arrival
+    set found_arrival $pin_arrival
+    set found_cost [expr {abs($pin_arrival - $target)}]
     foreach tap $taps {
       lassign $tap net x y arrival
-      if {abs($x - $bx) + abs($y - $by) > $radius} continue
-      if {abs($arrival + $delay - $target) < abs($found_arrival + $delay - $target)} {
+      set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
+      set predicted [expr {$arrival + $wire_ps_um * $distance + $delay}]
+      set cost [expr {abs($predicted - $target) + 0.1 * $wire_ps_um * $distance}]
+      if {$cost < $found_cost} {
         set found $net
-        set found_arrival $arrival
+        set found_arrival $predicted
+        set found_cost $cost
       }
     }
-    if {abs($found_arrival + $delay - $target) < abs($pin_arrival - $target) - $gain} {
+    if {abs($found_arrival - $target) < abs($pin_arrival - $target) - $gain} {
       set best $found
       set best_arrival $found_arrival
     }
@@ -130,7 +132,7 @@ foreach entry $memory_buffers {
     lappend ::retap_nets $old_net $best
   }
   puts $report [format "%-44s %9.1f %9.1f %-32s %9.1f %-32s" [lindex [split $memory_pin /] 0] $offset $delay \
-    [$old_net getName] [expr {$best_arrival + $delay - $mean}] [$best getName]]
+    [$old_net getName] [expr {$best_arrival - $mean}] [$best getName]]
 }
 close $report
-puts [exec cat $::env(REPORTS_DIR)/macro_clocks_retap.txt]
+

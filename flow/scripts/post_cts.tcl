@@ -31,6 +31,11 @@ estimate_parasitics -placement
 # Scan chains in order of falling clock arrival, before hold repair
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
+
+# At the top, the port delays again against sign-off's reference registers and shift mode (port_references.tcl)
+if {[info exists ::env(PORT_REFERENCE_CLOCK)]} {
+  source [file join [file dirname [info script]] port_references.tcl]
+}
 if {[info exists ::env(CLOCK_GATE_SLVT)] && $::env(CLOCK_GATE_SLVT) == 1} {
   source [file join [file dirname [info script]] gate_vt.tcl]
 }

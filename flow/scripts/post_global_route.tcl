@@ -10,6 +10,24 @@
 # (14 endpoints), and the top's routed ECO mends only small misses, by threshold swaps.
 if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR) == 1} {
   estimate_parasitics -global_routing
+
+  # The memories' clock taps chosen again on the routed layers (macro_clock_retap.tcl), until no tap changes
+  if {[info exists ::env(MACRO_CLOCK_RETAP_PS_UM)]} {
+    for {set round 1} {$round <= 3} {incr round} {
+      global_route -start_incremental
+      source [file join [file dirname [info script]] macro_clock_retap.tcl]
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      puts "Memory clock retap: round $round, [expr {[llength $::retap_nets] / 2}] taps changed"
+      if {![llength $::retap_nets]} break
+    }
+    puts [exec cat $::env(REPORTS_DIR)/macro_clocks_retap.txt]
+  }
+
+  # Port delays against the reference registers that sign-off picks on this layout (port_references.tcl)
+  if {[info exists ::env(PORT_REFERENCE_CLOCK)]} {
+    source [file join [file dirname [info script]] port_references.tcl]
+  }
   report_worst_slack -min -digits 1
   global_route -start_incremental
   # Slew and capacitance first, on the same parasitics, with the flow's SLEW_MARGIN: run T7 as routed broke the

@@ -13,7 +13,7 @@
 # Top (make tracker-eco), with ECO_REROUTE = 0, by threshold swaps alone (below): ECO_SDC is the flow's constraints
 # of the routed database (functional, with scan_en free and the scan ports at their chain's clock); setup by swaps to
 # SLVT (vt_swap.tcl), then hold by swaps to slower flavours (vt_hold.tcl). The memory clock retap
-# (macro_clock_retap.tcl, MACRO_CLOCK_RETAP_UM) and the port buffers (port_buffers.tcl, PORT_BUFFER_CELL) need the
+# (macro_clock_retap.tcl, MACRO_CLOCK_RETAP_PS_UM) and the port buffers (port_buffers.tcl, PORT_BUFFER_CELL) need the
 # router, and serve only with ECO_REROUTE = 1; the top now places its port buffers after global placement.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The tree is built: port delays count from the mean clock arrival at the registers
@@ -70,7 +70,7 @@ global_route -start_incremental
 # At the top, the memories' clock buffers move to the taps that give their offsets on the extracted wires
 # ECO_HOLD_ONLY = 1 leaves these and the setup swaps out: a round that repairs hold alone
 set ::retap_nets {}
-if {!$hold_only && [info exists ::env(MACRO_CLOCK_RETAP_UM)]} {
+if {!$hold_only && [info exists ::env(MACRO_CLOCK_RETAP_PS_UM)] && [info exists ::env(ECO_RETAP)]} {
   source [file join [file dirname [info script]] macro_clock_retap.tcl]
 }
 # A buffer at each input port that meets logic directly (port_buffers.tcl, with PORT_BUFFER_CELL set)

@@ -1,19 +1,136 @@
 # Scan chain order after the clock tree
 #
-# Each chain keeps the flops that scan_stitch.tcl gave it, but is put in order of falling clock arrival at FF: the
-# flops are sorted into bins of SCAN_ORDER_BIN_PS by how much earlier than the chain's latest flop their clock
-# arrives, the bins run from the latest to the earliest, and inside a bin the chain runs along the strip, up and
-# down in turn. A hop then launches from a flop clocked no earlier than the next one, less at most one bin, so the
-# shift paths need few hold buffers. Stitched in placement order instead, the lane's chains needed a hold buffer on
-# about two hops in three. The chains are read from scan_chains_placed.txt and written to scan_chains.txt.
+# Each chain keeps the flops that scan_stitch.tcl gave it, and is put in a new order by one of two rules
+# (SCAN_ORDER). The chains are read from scan_chains_placed.txt and written to scan_chains.txt.
+#
+# arrival (the lane): order of falling clock arrival at FF. The flops are sorted into bins of SCAN_ORDER_BIN_PS by how
+# much earlier than the chain's latest flop their clock arrives, the bins run from the latest to the earliest, and
+# inside a bin the chain runs along the strip, up and down in turn. A hop then launches from a flop clocked no
+# earlier than the next one, less at most one bin. Stitched in placement order instead, the lane's chains needed a
+# hold buffer on about two hops in three.
+#
+# tree (the top): order of the clock tree. A hop's hold check carries the early and late derates over the part of
+# the two flops' clock paths that they do not share, and in arrival order consecutive flops came from anywhere in
+# the strip: run T12 put 13,290 hold buffers on the top's 15,692 scan hops, 83% of its hold buffers. Here the chain
+# walks the tree depth first, from the root to each flop, so that consecutive flops share all of their clock path
+# that the chain's membership allows. At each branch the subtree whose latest flop arrives latest comes first, so
+# that a hop between subtrees launches from the later one, and the flops behind one leaf net run along the strip,
+# up and down in turn.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 proc scan_reorder_error {message} {
   utl::error FLW 930 $message
 }
 
+# Falling arrival in bins, each bin along the strip
+proc scan_arrival_order {members domain bin_ps} {
+  set entries {}
+  set latest -1e9
+  foreach inst $members {
+    set arrival [required_clock_arrival_ps [sta::find_pin [$inst getName]/CLK] $domain fast max]
+    lappend entries [list $inst $arrival [lindex [$inst getLocation] 1]]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set binned {}
+  foreach entry $entries {
+    lassign $entry inst arrival y
+    lappend binned [list $inst [expr {int(($latest - $arrival) / $bin_ps)}] $y]
+  }
+  set order {}
+  set upward 1
+  foreach bin [lsort -integer -unique [lmap entry $binned { lindex $entry 1 }]] {
+    set members_of_bin [lsearch -all -inline -index 1 -integer $binned $bin]
+    set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lmap entry [lsort -integer $direction -index 2 $members_of_bin] { lindex $entry 0 }]
+    set upward [expr {!$upward}]
+  }
+  return $order
+}
+
+# The clock drivers from the root to the flop: back from CLK through buffers, inverters and clock gates
+proc scan_clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 80 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set path [linsert $path 0 [$driver getName]]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $path
+}
+
+# Depth first over the tree, the latest subtree first at each branch, each leaf net's flops along the strip
+proc scan_tree_order {members domain} {
+  set paths [dict create]
+  set latest [dict create]
+  foreach inst $members {
+    set arrival [required_clock_arrival_ps [sta::find_pin [$inst getName]/CLK] $domain fast max]
+    set path [scan_clock_path $inst]
+    if {![llength $path]} {
+      scan_reorder_error "no clock driver found for [$inst getName]"
+    }
+    dict set paths $inst $path
+    for {set depth 1} {$depth <= [llength $path]} {incr depth} {
+      set node [join [lrange $path 0 [expr {$depth - 1}]] /]
+      if {![dict exists $latest $node] || [dict get $latest $node] < $arrival} {
+        dict set latest $node $arrival
+      }
+    }
+  }
+  # One key a flop: for each driver from the root, the subtree's latest arrival (latest first) and its name
+  set keyed {}
+  foreach inst $members {
+    set path [dict get $paths $inst]
+    set key {}
+    for {set depth 1} {$depth <= [llength $path]} {incr depth} {
+      set node [join [lrange $path 0 [expr {$depth - 1}]] /]
+      lappend key [format "%012.3f:%s" [expr {1e6 - [dict get $latest $node]}] [lindex $path [expr {$depth - 1}]]]
+    }
+    lappend keyed [list $inst [join $key "\x01"] [lindex $path end] [lindex [$inst getLocation] 1]]
+  }
+  # Leaf nets in that order, each run along the strip, up and down in turn
+  set order {}
+  set upward 1
+  set group {}
+  set group_key ""
+  foreach entry [concat [lsort -index 1 $keyed] [list {{} {} {} 0}]] {
+    lassign $entry inst key leaf y
+    if {$key ne $group_key && [llength $group]} {
+      set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+      lappend order {*}[lmap item [lsort -integer $direction -index 3 $group] { lindex $item 0 }]
+      set upward [expr {!$upward}]
+      set group {}
+    }
+    set group_key $key
+    if {$inst ne ""} {
+      lappend group $entry
+    }
+  }
+  if {[llength $order] != [llength $members]} {
+    scan_reorder_error "tree order lost flops: [llength $order] of [llength $members]"
+  }
+  return $order
+}
+
 set block [ord::get_db_block]
 set bin_ps $::env(SCAN_ORDER_BIN_PS)
+set order_rule [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "arrival"}]
+if {$order_rule ni {arrival tree}} {
+  scan_reorder_error "SCAN_ORDER is $order_rule, not arrival or tree"
+}
 set chain_file $::env(REPORTS_DIR)/scan_chains_placed.txt
 
 # Chains as stitched: {in out domain {flops}}
@@ -40,32 +157,15 @@ if {![llength $chains]} {
 clock_arrival_search
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# Scan chains of [$block getName], stitched by flow/scripts/scan_stitch.tcl after global placement and put in"
-puts $report "# order of falling clock arrival by flow/scripts/scan_reorder.tcl after the clock tree"
+puts $report "# $order_rule order by flow/scripts/scan_reorder.tcl after the clock tree"
 puts $report "# chain SCAN_IN SCAN_OUT DOMAIN LENGTH, then the flops from scan_in to scan_out"
 set flops 0
 foreach chain $chains {
   lassign $chain in out domain members
-  # {inst bin y}
-  set entries {}
-  set latest -1e9
-  foreach inst $members {
-    set arrival [required_clock_arrival_ps [sta::find_pin [$inst getName]/CLK] $domain fast max]
-    lappend entries [list $inst $arrival [lindex [$inst getLocation] 1]]
-    set latest [expr {max($latest, $arrival)}]
-  }
-  set binned {}
-  foreach entry $entries {
-    lassign $entry inst arrival y
-    lappend binned [list $inst [expr {int(($latest - $arrival) / $bin_ps)}] $y]
-  }
-  set order {}
-  set bins [lsort -integer -unique [lmap entry $binned { lindex $entry 1 }]]
-  set upward 1
-  foreach bin $bins {
-    set members_of_bin [lsearch -all -inline -index 1 -integer $binned $bin]
-    set direction [expr {$upward ? "-increasing" : "-decreasing"}]
-    lappend order {*}[lsort -integer $direction -index 2 $members_of_bin]
-    set upward [expr {!$upward}]
+  if {$order_rule eq "tree"} {
+    set order [scan_tree_order $members $domain]
+  } else {
+    set order [scan_arrival_order $members $domain $bin_ps]
   }
   # Stitch again in the new order, from the net that feeds the chain's first flop now (behind the port's buffer)
   set previous [[[lindex $members 0] findITerm SI] getNet]
@@ -73,8 +173,7 @@ foreach chain $chains {
     scan_reorder_error "the first flop of $in has no SI net"
   }
   puts $report "chain $in $out $domain [llength $order]"
-  foreach entry $order {
-    set inst [lindex $entry 0]
+  foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
@@ -92,4 +191,4 @@ foreach chain $chains {
   $input connect $previous
 }
 close $report
-puts "Scan reorder: $flops flops in [llength $chains] chains, bins of $bin_ps ps"
+puts "Scan reorder: $flops flops in [llength $chains] chains, $order_rule order"

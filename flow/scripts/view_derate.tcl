@@ -54,6 +54,9 @@ proc view_derate_apply {liberty} {
   if {![llength $arcs]} {
     view_derate_error "no setup or hold value in $liberty"
   }
+  if {![llength [lsearch -all -index 2 $arcs hold]] || ![llength [lsearch -all -index 2 $arcs setup]]} {
+    view_derate_error "$liberty has no hold or no setup value"
+  }
 
   # The clock whose source is each related pin
   set clock_of [dict create]
@@ -97,6 +100,10 @@ proc view_derate_apply {liberty} {
     dict set deltas $arc [expr {([dict get $plain $measure] - [dict get $derated $measure]) * 1e12}]
   }
 
+  if {$missing} {
+    view_derate_error "$missing check values of $liberty have no timed path from their pin"
+  }
+
   # The values rewritten, one constraint at a time
   set output {}
   set pin ""
@@ -130,7 +137,7 @@ proc view_derate_apply {liberty} {
 
   set hold [lmap {arc delta} $deltas { expr {[lindex $arc 2] eq "hold" ? $delta : [continue]} }]
   set setup [lmap {arc delta} $deltas { expr {[lindex $arc 2] eq "setup" ? $delta : [continue]} }]
-  puts [format "View derate: %d of %d check values changed, %d without a timed path; hold %+.1f to %+.1f ps, setup %+.1f to %+.1f ps" \
-    $changed [llength $arcs] $missing [tcl::mathfunc::min {*}$hold 0] [tcl::mathfunc::max {*}$hold 0] \
-    [tcl::mathfunc::min {*}$setup 0] [tcl::mathfunc::max {*}$setup 0]]
+  puts [format "View derate: %d of %d check values changed; hold %+.1f to %+.1f ps, setup %+.1f to %+.1f ps" \
+    $changed [llength $arcs] [tcl::mathfunc::min {*}$hold] [tcl::mathfunc::max {*}$hold] \
+    [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::max {*}$setup]]
 }

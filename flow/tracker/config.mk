@@ -109,6 +109,16 @@ export CLOCK_ROOT_CELL = AO21x2_ASAP7_75t_L
 # clock gates alone.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_max_diameter 60
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# After the tree, each chain walks the clock tree depth first (scan_reorder.tcl); in run T12's arrival order 13,290
+# of the 15,692 scan hops took a hold buffer
+export SCAN_ORDER = tree
+# Port registers: leaves whose port registers lie more than this ahead of the mean arrival get buffers
+# (clock_balance.tcl); sign-off allows 47.1 ps
+export CLOCK_PORT_TOLERANCE_PS = 20
+# Port hold again against sign-off's reference register at each corner, and with the shift clock's extra spread
+# at the root multiplexer (port_references.tcl)
+export PORT_REFERENCE_CLOCK = core_clk
+export SHIFT_CLOCK_PORT = scan_clk
 # After the tree, each clock gate's flip-flops and each leaf buffer's free flip-flops are delayed by buffers ahead of
 # their driver to the arrival that this percentile of the flip-flops reach (clock_balance.tcl)
 # Clock wires longer than this are split by buffers ahead of the balance (post_cts.tcl)
@@ -160,6 +170,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # swaps thresholds only
 export GRT_HOLD_REPAIR = 1
 export GRT_HOLD_MARGIN = 12
+# The memories' clock taps chosen again at global route, with new input wires taken at this delay a micron
+# (macro_clock_retap.tcl); T12's routed input wires took 0.10 to 0.17 ps a micron at SS
+export MACRO_CLOCK_RETAP_PS_UM = 0.15
 export GRT_SETUP_REPAIR = 1
 # Global-route layer adjustments for M2, M3 and M4 to M7 in place of the platform's flat 0.25 (tracker_pre_grt.tcl).
 # On run T7's tree, these took M2's global-route demand from 320,597 to 212,665 and M3's from 362,140 to 309,462,
