@@ -251,4 +251,3 @@ clean-flow:
 # Test, CI and sign-off targets
 
 include test.mk
-include handoff.mk
