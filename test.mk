@@ -40,6 +40,8 @@ test-flow:
 	$(MAKE) --no-print-directory test-xcheck
 	sh tests/level_figures_fails.sh
 	sh tests/flat_timing_fails.sh
+	sh tests/offset_report_fails.sh
+	sh tests/hold_buffers_fails.sh
 	$(MAKE) --no-print-directory tracker-synth
 	signoff run signoff/tracker.toml --early $(TRACKER_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/tracker_early
 
@@ -72,7 +74,7 @@ lane-typical-view: lane-views
 RELEASE = build/signoff/release
 LANE_RELEASE_PARTS = release-lane-signoff release-lane-figures release-lane-scan
 TRACKER_RELEASE_PARTS = release-tracker-signoff release-tracker-figures release-tracker-scan release-flat-timing \
-  release-floorplan release-xcheck
+  release-floorplan release-xcheck release-offsets release-hold-buffers
 RELEASE_STEPS = release-lane-build release-tracker-build
 RELEASE_PARTS = $(LANE_RELEASE_PARTS) $(TRACKER_RELEASE_PARTS)
 
@@ -133,6 +135,14 @@ release-tracker-scan:
 
 release-flat-timing:
 	bash scripts/flat_timing.sh
+
+# The parts run side by side, so the offset report has functional flat timing sessions of its own
+release-offsets:
+	FLAT_OUT=$(RELEASE)/offsets/flat MODES=func JOBS=2 bash scripts/flat_timing.sh
+	FLAT_OUT=$(RELEASE)/offsets/flat OFFSET_OUT=$(RELEASE)/offsets tclsh scripts/offset_report.tcl
+
+release-hold-buffers:
+	HOLD_OUT=$(RELEASE)/hold_buffers openroad -exit -no_init scripts/hold_buffers.tcl
 
 # The floorplan targets are those of the placed design; the final netlist's chains are shifted by release-*-scan
 release-floorplan:

@@ -20,6 +20,7 @@
 #   boundary  setup|hold  SLACK_PS  CROSSING  STARTPOINT  ENDPOINT
 #   clock  NAME  SINKS  BALANCED  INSERTION_MAX_PS  INSERTION_MIN_PS  SKEW_PS  SKEW_OCV_PS  SKEW_TARGET  INSERTION_TARGET
 #   offset  PIN  ARRIVAL_PS  MEAN_PS  OFFSET_PS  INTENT_PS
+#   register  PIN  ARRIVAL_PS  MEAN_PS  OFFSET_PS
 #   exceptions  COUNT
 #   done
 # and exits 1 when it cannot judge: a missing input, a lane not linked as a netlist, an unannotated driver or one
@@ -47,6 +48,7 @@ proc read_records {file} {
     boundary   {6 {}}
     clock      {10 {2 3 4 5 6 7}}
     offset     {6 {2 3 4 5}}
+    register   {5 {2 3 4}}
     exceptions {2 {1}}
     done       {1 {}}
   }
@@ -570,6 +572,8 @@ set clock_targets {
 # Memory masters whose clock pins carry a scheduled offset, and their clock pins
 set memory_masters {fakeram_256x128 fakeregfile_64x64}
 set memory_clock_pins {clk rclk wclk}
+# Registers of the top whose clock pins carry a scheduled offset; scripts/offset_report.tcl judges them
+set scheduled_registers {^u_state_pipeline\.write_(credit|sequence)\[[0-9]+\]}
 
 foreach file [concat $::env(LIBS) [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(LANE_NETLIST) $::env(LANE_SPEF) \
                                      $::env(JOINED_SPEF) $::env(TOP_SDC) $::env(LANE_SDC)]] {
@@ -1064,6 +1068,12 @@ if {$mode eq "func"} {
   }
   if {!$memory_pins} {
     stop "no memory clock pin found"
+  }
+  foreach sink $top_flops {
+    lassign $sink name kind part late
+    if {[regexp $scheduled_registers $name]} {
+      figure register $name [format %.1f $late] [format %.1f $mean] [format %.1f [expr {$late - $mean}]]
+    }
   }
 }
 
