@@ -161,7 +161,8 @@ puts "Clock balance: $added buffers"
 # can stay far ahead of the mean: run T12 had u_capture.skid_data[124] 48.0 ps ahead at SS as routed. Here the
 # registers that a data port reaches, or that drive an output port, are taken by their leaf net, and each leaf
 # whose port registers lie more than CLOCK_PORT_TOLERANCE_PS ahead of the mean of all flip-flops gets buffers ahead
-# of its driver. scan_en and scan_mode hold constants in every mode that sign-off times, so they start no port path.
+# of its driver. Late port registers cannot be delayed less, so each moves to a nearby leaf of the same clock gate
+# whose flip-flops arrive nearer the mean (on T12's tree stage, u_config.request_data_pin[31] stood 66 ps late). scan_en and scan_mode hold constants in every mode that sign-off times, so they start no port path.
 if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
   set tolerance $::env(CLOCK_PORT_TOLERANCE_PS)
   set held_ports {}
@@ -184,6 +185,25 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
   if {![dict size $port_flops]} {
     utl::error FLW 943 "no port register found for the port balance"
   }
+  foreach inst [dict keys $port_flops] {
+    dict set port_flops $inst $tolerance
+  }
+  # Registers with a scheduled offset of 0 (the state pipeline's write data) join them, held to
+  # CLOCK_SCHEDULED_TOLERANCE_PS on both sides
+  if {[info exists ::env(CLOCK_SCHEDULED_REGISTERS)]} {
+    foreach pattern $::env(CLOCK_SCHEDULED_REGISTERS) {
+      set found 0
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match "*DF*" [[$inst getMaster] getName]]} {
+          dict set port_flops [$inst getName] $::env(CLOCK_SCHEDULED_TOLERANCE_PS)
+          incr found
+        }
+      }
+      if {!$found} {
+        utl::error FLW 944 "no flip-flop matches the scheduled register pattern $pattern"
+      }
+    }
+  }
 
   proc port_leaf_groups {block clock port_flops} {
     clock_arrival_search
@@ -201,10 +221,16 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
       }
       if {$driver eq ""} continue
       set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-      dict lappend groups [list [$driver getName] $input] $arrival
+      set key [list [$driver getName] $input]
+      dict lappend groups $key $arrival
+      set limit [dict get $port_flops $inst]
+      if {![dict exists $::port_leaf_tolerance $key] || [dict get $::port_leaf_tolerance $key] > $limit} {
+        dict set ::port_leaf_tolerance $key $limit
+      }
     }
     return $groups
   }
+  set ::port_leaf_tolerance [dict create]
 
   for {set round 1} {$round <= 2} {incr round} {
     set groups [clock_balance_groups $block $clock]
@@ -221,7 +247,7 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
     set round_added 0
     dict for {key arrivals} $port_groups {
       set shortfall [expr {$reference - [mean $arrivals]}]
-      if {$shortfall <= $tolerance} continue
+      if {$shortfall <= [dict get $::port_leaf_tolerance $key]} continue
       set count [expr {max(1, int(round($shortfall / $stage_delay)))}]
       balance_chain $block {*}$key $count $balance_master
       incr round_added $count
@@ -233,6 +259,80 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
     if {!$round_added} break
     estimate_parasitics -placement
   }
+  # Late port registers: each moves to a leaf net of its own clock gate (or of the free tree) within
+  # CLOCK_PORT_MOVE_UM whose flip-flops arrive nearest the mean, where that is nearer than its own
+  proc port_gate_of {net} {
+    for {set depth 0} {$depth < 80 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        return [$driver getName]
+      }
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        return ""
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+  clock_arrival_search
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match "*DF*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set arrival [clock_arrival_ps [sta::find_pin [$inst getName]/CLK] $clock slow max]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    if {$driver eq "" || ![llength $arrivals] || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lappend leaves [list $net [port_gate_of $net] {*}[$driver getLocation] [mean $arrivals]]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CLOCK_PORT_MOVE_UM) * $dbu}]
+  set moved 0
+  foreach inst [dict keys $port_flops] {
+    set arrival [clock_arrival_ps [sta::find_pin $inst/CLK] $clock slow max]
+    if {$arrival eq "" || $arrival - $reference <= [dict get $port_flops $inst]} continue
+    set flop [$block findInst $inst]
+    set clock_pin [$flop findITerm CLK]
+    set gate [port_gate_of [$clock_pin getNet]]
+    lassign [$flop getLocation] fx fy
+    set best ""
+    set best_off [expr {$arrival - $reference}]
+    foreach leaf $leaves {
+      lassign $leaf net leaf_gate x y leaf_mean
+      if {$leaf_gate ne $gate || $net eq [$clock_pin getNet]} continue
+      if {abs($x - $fx) + abs($y - $fy) > $reach} continue
+      if {abs($leaf_mean - $reference) < abs($best_off) - 5.0} {
+        set best $net
+        set best_off [expr {$leaf_mean - $reference}]
+      }
+    }
+    if {$best ne ""} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+    }
+  }
+  puts "Clock balance: $moved late port registers moved to earlier leaves"
+  estimate_parasitics -placement
+
   set groups [clock_balance_groups $block $clock]
   set port_all {}
   dict for {key arrivals} [port_leaf_groups $block $clock $port_flops] {
@@ -251,6 +351,13 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
     }
   }
   set extremes [lsort -real -index 1 $extremes]
+  set scheduled [lmap entry $extremes {
+    expr {[dict get $port_flops [lindex $entry 0]] != $tolerance ? [lindex $entry 1] : [continue]}
+  }]
+  if {[llength $scheduled]} {
+    puts [format "Clock balance: %d scheduled registers %+.1f to %+.1f ps from the mean" [llength $scheduled] \
+      [tcl::mathfunc::min {*}$scheduled] [tcl::mathfunc::max {*}$scheduled]]
+  }
   foreach entry [concat [lrange $extremes 0 2] [lrange $extremes end-2 end]] {
     puts [format "Clock balance: port register %s %+.1f ps" {*}$entry]
   }

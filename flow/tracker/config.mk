@@ -115,6 +115,11 @@ export SCAN_ORDER = tree
 # Port registers: leaves whose port registers lie more than this ahead of the mean arrival get buffers
 # (clock_balance.tcl); sign-off allows 47.1 ps
 export CLOCK_PORT_TOLERANCE_PS = 20
+export CLOCK_PORT_MOVE_UM = 40
+# The state pipeline's write-data registers, scheduled at 0 ps (constraints/tracker_func.sdc), are held the same way
+# to this much on either side; on T12 as routed 12 of their 61 flip-flops lay 15 to 18 ps from the mean at SS
+export CLOCK_SCHEDULED_REGISTERS = u_state_pipeline.write_credit* u_state_pipeline.write_sequence*
+export CLOCK_SCHEDULED_TOLERANCE_PS = 8
 # Port hold again against sign-off's reference register at each corner, and with the shift clock's extra spread
 # at the root multiplexer (port_references.tcl)
 export PORT_REFERENCE_CLOCK = core_clk
