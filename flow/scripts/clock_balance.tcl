@@ -283,55 +283,73 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
     }
     return ""
   }
-  clock_arrival_search
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set arrivals {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[string match "*DF*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set arrival [clock_arrival_ps [sta::find_pin [$inst getName]/CLK] $clock slow max]
-        if {$arrival ne ""} {
-          lappend arrivals $arrival
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    clock_arrival_search
+    set reference [mean [concat {*}[dict values [clock_balance_groups $block $clock]]]]
+    set leaves {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set arrivals {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {[string match "*DF*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set arrival [clock_arrival_ps [sta::find_pin [$inst getName]/CLK] $clock slow max]
+          if {$arrival ne ""} {
+            lappend arrivals $arrival
+          }
+        }
+      }
+      if {$driver eq "" || ![llength $arrivals] || ![string match BUF* [[$driver getMaster] getName]]} continue
+      lappend leaves [list $net [port_gate_of $net] {*}[$driver getLocation] [mean $arrivals]]
+      set taken([$net getName]) 0
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(CLOCK_PORT_MOVE_UM) * $dbu}]
+    # Every other flip-flop more than CLOCK_LATE_LIMIT_PS after the mean moves the same way, which takes the
+    # latest arrival, the tree's insertion delay, down (T12 as routed: 595.8 ps against 600 ps at SS)
+    set late_flops $port_flops
+    if {[info exists ::env(CLOCK_LATE_LIMIT_PS)]} {
+      foreach pin [sta::all_registers -clock_pins] {
+        set db_inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![string match "*DF*" [[$db_inst getMaster] getName]] || [dict exists $late_flops [$db_inst getName]]} continue
+        set arrival [clock_arrival_ps $pin $clock slow max]
+        if {$arrival ne "" && $arrival - $reference > $::env(CLOCK_LATE_LIMIT_PS)} {
+          dict set late_flops [$db_inst getName] $::env(CLOCK_LATE_LIMIT_PS)
         }
       }
     }
-    if {$driver eq "" || ![llength $arrivals] || ![string match BUF* [[$driver getMaster] getName]]} continue
-    lappend leaves [list $net [port_gate_of $net] {*}[$driver getLocation] [mean $arrivals]]
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {$::env(CLOCK_PORT_MOVE_UM) * $dbu}]
-  set moved 0
-  foreach inst [dict keys $port_flops] {
-    set arrival [clock_arrival_ps [sta::find_pin $inst/CLK] $clock slow max]
-    if {$arrival eq "" || $arrival - $reference <= [dict get $port_flops $inst]} continue
-    set flop [$block findInst $inst]
-    set clock_pin [$flop findITerm CLK]
-    set gate [port_gate_of [$clock_pin getNet]]
-    lassign [$flop getLocation] fx fy
-    set best ""
-    set best_off [expr {$arrival - $reference}]
-    foreach leaf $leaves {
-      lassign $leaf net leaf_gate x y leaf_mean
-      if {$leaf_gate ne $gate || $net eq [$clock_pin getNet]} continue
-      if {abs($x - $fx) + abs($y - $fy) > $reach} continue
-      if {abs($leaf_mean - $reference) < abs($best_off) - 5.0} {
-        set best $net
-        set best_off [expr {$leaf_mean - $reference}]
+    set moved 0
+    foreach inst [dict keys $late_flops] {
+      set arrival [clock_arrival_ps [sta::find_pin $inst/CLK] $clock slow max]
+      if {$arrival eq "" || $arrival - $reference <= [dict get $late_flops $inst]} continue
+      set flop [$block findInst $inst]
+      set clock_pin [$flop findITerm CLK]
+      set gate [port_gate_of [$clock_pin getNet]]
+      lassign [$flop getLocation] fx fy
+      set best ""
+      set best_off [expr {$arrival - $reference}]
+      foreach leaf $leaves {
+        lassign $leaf net leaf_gate x y leaf_mean
+        if {$leaf_gate ne $gate || $net eq [$clock_pin getNet] || $taken([$net getName]) >= 3} continue
+        if {abs($x - $fx) + abs($y - $fy) > $reach} continue
+        if {abs($leaf_mean - $reference) < abs($best_off) - 5.0} {
+          set best $net
+          set best_off [expr {$leaf_mean - $reference}]
+        }
+      }
+      if {$best ne ""} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr taken([$best getName])
+        incr moved
       }
     }
-    if {$best ne ""} {
-      $clock_pin disconnect
-      $clock_pin connect $best
-      incr moved
-    }
+    estimate_parasitics -placement
+    puts "Clock balance: late pass $pass, $moved of [dict size $late_flops] late or port registers moved to earlier leaves"
   }
-  puts "Clock balance: $moved late port registers moved to earlier leaves"
-  estimate_parasitics -placement
 
   set groups [clock_balance_groups $block $clock]
   set port_all {}
@@ -361,6 +379,8 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
   foreach entry [concat [lrange $extremes 0 2] [lrange $extremes end-2 end]] {
     puts [format "Clock balance: port register %s %+.1f ps" {*}$entry]
   }
+  puts [format "Clock balance: flip-flops %.1f to %.1f ps at SS, mean %.1f ps" [tcl::mathfunc::min {*}$all] \
+    [tcl::mathfunc::max {*}$all] $reference]
   puts [format "Clock balance: port registers %.1f to %+.1f ps from the mean %.1f ps at SS" \
     [expr {[tcl::mathfunc::min {*}$port_all] - $reference}] [expr {[tcl::mathfunc::max {*}$port_all] - $reference}] $reference]
   puts "Clock balance: $added buffers with the port rounds"

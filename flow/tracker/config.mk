@@ -112,14 +112,19 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # After the tree, each chain walks the clock tree depth first (scan_reorder.tcl); in run T12's arrival order 13,290
 # of the 15,692 scan hops took a hold buffer
 export SCAN_ORDER = tree
-# Port registers: leaves whose port registers lie more than this ahead of the mean arrival get buffers
-# (clock_balance.tcl); sign-off allows 47.1 ps
+# Port registers: leaves whose port registers lie more than this ahead of the mean arrival get buffers, and late
+# ones move to an earlier leaf of their own clock gate within CLOCK_PORT_MOVE_UM (clock_balance.tcl); sign-off
+# allows 47.1 ps. The reach stays under the 40 um clock wire limit above.
 export CLOCK_PORT_TOLERANCE_PS = 20
-export CLOCK_PORT_MOVE_UM = 40
+export CLOCK_PORT_MOVE_UM = 30
 # The state pipeline's write-data registers, scheduled at 0 ps (constraints/tracker_func.sdc), are held the same way
 # to this much on either side; on T12 as routed 12 of their 61 flip-flops lay 15 to 18 ps from the mean at SS
 export CLOCK_SCHEDULED_REGISTERS = u_state_pipeline.write_credit* u_state_pipeline.write_sequence*
 export CLOCK_SCHEDULED_TOLERANCE_PS = 8
+# Any flip-flop later than this after the mean moves the same way to an earlier leaf. On T12's tree-stage database
+# this and the port rounds took the flip-flops from 516.2..629.4 ps to 528.5..612.8 ps at SS (mean 562.0 ps), and
+# the port registers from -45.7..+67.4 ps to -20.0..+50.8 ps around it
+export CLOCK_LATE_LIMIT_PS = 35
 # Port hold again against sign-off's reference register at each corner, and with the shift clock's extra spread
 # at the root multiplexer (port_references.tcl)
 export PORT_REFERENCE_CLOCK = core_clk
