@@ -251,3 +251,4 @@ clean-flow:
 # Test, CI and sign-off targets
 
 include test.mk
+include handoff.mk

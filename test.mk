@@ -42,6 +42,7 @@ test-flow:
 	sh tests/flat_timing_fails.sh
 	sh tests/offset_report_fails.sh
 	sh tests/hold_buffers_fails.sh
+	bash tests/handoff_fails.sh
 	$(MAKE) --no-print-directory tracker-synth
 	signoff run signoff/tracker.toml --early $(TRACKER_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/tracker_early
 
