@@ -160,8 +160,9 @@ Results of the physical findings
   window around the mean ``core_clk`` arrival, passed 13 of 13 items.
 * B2 (run T4, ``runs/tracker_route.rst``): the memories' clock pins leave the tree and hang on their own buffers
   at chosen taps. After the tree the SRAMs' offsets are -96.6, -81.1, -84.7 and -76.1 ps and the register files'
-  -53.5 and -55.9 ps against -80 ps (SS, placement parasitics, estimates on the typical-only views). The hold at
-  their inputs at FF on extracted parasitics is not measured yet: the top is not routed.
+  -53.5 and -55.9 ps against -80 ps (SS, placement parasitics, estimates on the typical-only views). Routed, run
+  T12's flat timing found no hold miss at a memory input at FF, and its offset report (``runs/offsets.rst``) has
+  stream 3's SRAM at -104.4 ps, the one memory pin outside 15 ps of its intent.
 * A1 (``runs/tracker_area.rst``): a second area pass (ring header queues read through and-or multiplexers,
   one-hot reassembly read indices, the extractor reading its next word off the lane bus, no copies of lane data
   in the bonder) brought the top's synthesized netlist to 54,276 cells, which sign-off's size check passes.

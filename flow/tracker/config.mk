@@ -66,8 +66,8 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 
 # Placement
 # Run T5 at 0.60 packed the standard cells into the middle of the band (about 11,100 um2 of cells in 51,300 um2
-# free of macros), and its router left 28,838 violations after its first pass. Trial T6 at 0.45 spread them wider
-# for 6% more global-route wire; its router has not run yet (runs/release.rst).
+# free of macros), and its router left 28,838 violations after its first pass. At 0.45 they spread wider for 6%
+# more global-route wire (trial T6), and T7, T10 and T12 routed with no violation left (runs/release.rst).
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/tracker_post_global_place.tcl
 # scan_mode's net repaired by placement's repair_design (tracker_pre_resize.tcl)
