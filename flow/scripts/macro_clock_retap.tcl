@@ -9,12 +9,14 @@
 # the wires have their layers, so the choice is made again there, and it is checked again after the changed nets
 # are routed.
 #
-# The buffer and its wire to the memory stay, so the delay from the buffer's input to the memory's pin is known.
-# A tap's predicted pin arrival is its own arrival, the input wire at MACRO_CLOCK_RETAP_PS_UM ps a micron of
-# distance to the buffer, and that delay; the tap nearest the intended arrival is taken, with the distance weighed
-# at a tenth of the wire's rate so that a near tap wins a tie, where it comes more than 3 ps nearer than the
-# current tap. The changed nets are returned in ::retap_nets. Needs propagated clocks, parasitics of the current
-# wires and an incremental global route open.
+# The buffer and its wire to the memory stay, so the delay from the buffer's input to the memory's pin is known. A
+# tap's predicted pin arrival is its own arrival, the input wire at MACRO_CLOCK_RETAP_PS_UM ps a micron of distance to
+# the buffer, and that delay. Only taps within MACRO_CLOCK_RETAP_UM of the buffer are tried: a first version without
+# that bound took far taps at global route, where the new wire and the buffer's slower input missed the prediction by
+# up to 69 ps. The nearest prediction is taken where it is more than 3 ps nearer the intent than the tap as measured,
+# and a memory whose new tap measures worse than its best so far goes back to that one in the next round (with
+# ::retap_moves at 0, a round only does that). The changed nets are returned in ::retap_nets. Needs propagated clocks,
+# parasitics of the current wires and an incremental global route open.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set block [ord::get_db_block]
@@ -23,6 +25,7 @@ set clock $::env(MACRO_CLOCK_NAME)
 set intent $::env(MACRO_CLOCK_OFFSET_PS)
 set tolerance $::env(MACRO_CLOCK_TOLERANCE_PS)
 set wire_ps_um $::env(MACRO_CLOCK_RETAP_PS_UM)
+set radius $::env(MACRO_CLOCK_RETAP_UM)
 set gain 3.0
 set ::retap_nets {}
 
@@ -103,26 +106,29 @@ foreach entry $memory_buffers {
   set delay [expr {$pin_arrival - $buffer_arrival}]
   set offset [expr {$pin_arrival - $mean}]
   lassign [$buffer getLocation] bx by
+  # The best tap seen in earlier rounds comes back where this round's measure is worse
+  set key [$buffer getName]
+  set error [expr {abs($pin_arrival - $target)}]
   set best $old_net
-  set best_arrival [expr {$pin_arrival}]
-  if {abs($pin_arrival - $target) > $tolerance} {
-    set found $old_net
-    set found_arrival $pin_arrival
-    set found_cost [expr {abs($pin_arrival - $target)}]
-    foreach tap $taps {
-      lassign $tap net x y arrival
-      set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
-      set predicted [expr {$arrival + $wire_ps_um * $distance + $delay}]
-      set cost [expr {abs($predicted - $target) + 0.1 * $wire_ps_um * $distance}]
-      if {$cost < $found_cost} {
-        set found $net
-        set found_arrival $predicted
-        set found_cost $cost
+  set best_arrival $pin_arrival
+  if {[info exists ::retap_best($key)] && [lindex $::retap_best($key) 1] < $error} {
+    set best [lindex $::retap_best($key) 0]
+    set best_arrival [expr {$target + [lindex $::retap_best($key) 1]}]
+  } else {
+    set ::retap_best($key) [list $old_net $error]
+    if {$error > $tolerance && (![info exists ::retap_moves] || $::retap_moves)} {
+      set found_cost $error
+      foreach tap $taps {
+        lassign $tap net x y arrival
+        set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
+        if {$distance > $radius} continue
+        set predicted [expr {$arrival + $wire_ps_um * $distance + $delay}]
+        if {abs($predicted - $target) < $found_cost - $gain} {
+          set best $net
+          set best_arrival $predicted
+          set found_cost [expr {abs($predicted - $target)}]
+        }
       }
-    }
-    if {abs($found_arrival - $target) < abs($pin_arrival - $target) - $gain} {
-      set best $found
-      set best_arrival $found_arrival
     }
   }
   if {$best ne $old_net} {

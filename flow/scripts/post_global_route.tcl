@@ -11,9 +11,12 @@
 if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR) == 1} {
   estimate_parasitics -global_routing
 
-  # The memories' clock taps chosen again on the routed layers (macro_clock_retap.tcl), until no tap changes
+  # The memories' clock taps chosen again on the routed layers (macro_clock_retap.tcl), until no tap changes; the
+  # fourth round only takes back a change that measured worse
   if {[info exists ::env(MACRO_CLOCK_RETAP_PS_UM)]} {
-    for {set round 1} {$round <= 3} {incr round} {
+    array unset ::retap_best
+    for {set round 1} {$round <= 4} {incr round} {
+      set ::retap_moves [expr {$round < 4}]
       global_route -start_incremental
       source [file join [file dirname [info script]] macro_clock_retap.tcl]
       global_route -end_incremental
@@ -28,6 +31,8 @@ if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR) == 1} {
   if {[info exists ::env(PORT_REFERENCE_CLOCK)]} {
     source [file join [file dirname [info script]] port_references.tcl]
   }
+  # The repairs below refuse parasitics older than the last change to the netlist (EST-0104)
+  estimate_parasitics -global_routing
   report_worst_slack -min -digits 1
   global_route -start_incremental
   # Slew and capacitance first, on the same parasitics, with the flow's SLEW_MARGIN: run T7 as routed broke the

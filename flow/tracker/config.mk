@@ -183,6 +183,7 @@ export GRT_HOLD_MARGIN = 12
 # The memories' clock taps chosen again at global route, with new input wires taken at this delay a micron
 # (macro_clock_retap.tcl); T12's routed input wires took 0.10 to 0.17 ps a micron at SS
 export MACRO_CLOCK_RETAP_PS_UM = 0.15
+export MACRO_CLOCK_RETAP_UM = 40
 export GRT_SETUP_REPAIR = 1
 # Global-route layer adjustments for M2, M3 and M4 to M7 in place of the platform's flat 0.25 (tracker_pre_grt.tcl).
 # On run T7's tree, these took M2's global-route demand from 320,597 to 212,665 and M3's from 362,140 to 309,462,
