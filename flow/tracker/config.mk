@@ -180,10 +180,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # swaps thresholds only
 export GRT_HOLD_REPAIR = 1
 export GRT_HOLD_MARGIN = 12
-# The memories' clock taps chosen again at global route, with new input wires taken at this delay a micron
-# (macro_clock_retap.tcl); T12's routed input wires took 0.10 to 0.17 ps a micron at SS
-export MACRO_CLOCK_RETAP_PS_UM = 0.15
-export MACRO_CLOCK_RETAP_UM = 40
+# The memories' clock taps can be chosen again at global route (macro_clock_retap.tcl, with
+# MACRO_CLOCK_RETAP_PS_UM and MACRO_CLOCK_RETAP_UM set). It is off: in both tries on T13's tree, the repair that
+# follows stopped on EST-0104 (inconsistent parasitics state) after the retap's incremental routes, and the first
+# try's predictions missed the measured offsets by up to 69 ps.
 export GRT_SETUP_REPAIR = 1
 # Global-route layer adjustments for M2, M3 and M4 to M7 in place of the platform's flat 0.25 (tracker_pre_grt.tcl).
 # On run T7's tree, these took M2's global-route demand from 320,597 to 212,665 and M3's from 362,140 to 309,462,
