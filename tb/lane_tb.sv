@@ -116,6 +116,8 @@ module lane_tb;
   int            expected_losses;
   int            lock_effective;
   int            bad_effective;
+  // word of each header that loses lock after a slip, in line order
+  longint        loss_words[$];
 
   function automatic logic [31:0] draw();
     random_state ^= random_state << 13;
@@ -293,6 +295,7 @@ module lane_tb;
     new_start = old_start + BLOCK_BITS + d;
     first_new = last + 1;
     loss_position = old_start + longint'(BLOCK_BITS) * bad_effective;
+    loss_words.push_back(word_of(loss_position));
     relock = lock_effective - 1;
     while (word_of(new_start + longint'(BLOCK_BITS) * relock) < word_of(loss_position))
       relock++;
@@ -413,6 +416,7 @@ module lane_tb;
 
   task automatic lane_cycle();
     lane_rclk = 1'b1;
+    lane_rise(cycle);
     #0.3;
     drive_word();
     #(LANE_PERIOD / 2 - 0.3);
@@ -423,13 +427,17 @@ module lane_tb;
   task automatic stopped_clock(int length);
     @(negedge core_clk);
     lane_rclk = 1'b1;
+    lane_rise(cycle);
     gap_rise_cycle = cycle;
     gap_length = length;
+    if (length >= 33)
+      expect_fall(cycle + 37, cycle + 37, $sformatf("a %0d-cycle lane_rclk gap", length));
     #0.3;
     drive_word();
     lane_rclk = 1'b0;
     repeat (length) @(negedge core_clk);
     lane_rclk = 1'b1;
+    lane_rise(cycle);
     #0.3;
     drive_word();
     #(LANE_PERIOD / 2 - 0.3);
@@ -477,6 +485,7 @@ module lane_tb;
     if (restart_pulse_due) begin
       ctl_restart <= 1'b1;
       restart_pulse_due = 0;
+      expect_fall(cycle + 3, cycle + 3, "ctl_restart");
     end
     else if (restart_now) begin
       restart_now = 0;
@@ -519,6 +528,95 @@ module lane_tb;
     end
   end
 
+  // blk_locked, cycle by cycle
+  // The lock level falls at the lane_rclk edge that registers the word three after the losing header's word, then
+  // crosses two synchronizer flops and the output register: blk_locked falls at the third core edge after that lane
+  // edge, or at the fourth if the first flop just misses it. ctl_restart needs two core registers to raise the
+  // request, so blk_locked falls at the third edge after the pulse. A lost clock drops sts_clock_present 35 edges
+  // after the last rise, the restart is pending one edge later and blk_locked falls one edge after that.
+  // After a lock, blk_locked stays low until the first SYNC block of that lock has been written into the deskew
+  // buffer. It rises at that block's blk_time + 2 at the earliest and by the cycle in which the block is at the
+  // head, and then stays high until the next of these events.
+  typedef enum int {LOCK_HIGH, LOCK_FALLING, LOCK_LOW, LOCK_RISEN} lock_state_e;
+  lock_state_e lock_state = LOCK_LOW;
+  bit          lock_watch;
+  longint      fall_first[$];
+  longint      fall_last[$];
+  string       fall_cause[$];
+  longint      rise_time;
+  bit          sync_due = 1;
+  int          rises_checked;
+  longint      lane_rises;
+
+  function automatic void expect_fall(longint first, longint last, string cause);
+    fall_first.push_back(first);
+    fall_last.push_back(last);
+    fall_cause.push_back(cause);
+  endfunction
+
+  // A lane_rclk rise: the edge that registers the word of a losing header three words back starts a fall
+  function automatic void lane_rise(longint core_cycle);
+    if (loss_words.size() > 0 && lane_rises == loss_words[0] + 4) begin
+      void'(loss_words.pop_front());
+      expect_fall(core_cycle + 3, core_cycle + 4, "a lock loss after a slip");
+    end
+    lane_rises++;
+  endfunction
+
+  function automatic void watch_lock();
+    if (!lock_watch)
+      return;
+    if (fall_first.size() > 0 && cycle >= fall_first[0] && (lock_state == LOCK_HIGH || lock_state == LOCK_RISEN))
+      lock_state = LOCK_FALLING;
+    case (lock_state)
+      LOCK_HIGH:
+        if (!blk_locked)
+          fail_now("blk_locked fell with no loss of lock, restart or lost clock due");
+      LOCK_FALLING: begin
+        if (!blk_locked) begin
+          lock_state = LOCK_LOW;
+          sync_due = 1;
+          void'(fall_first.pop_front());
+          void'(fall_last.pop_front());
+          void'(fall_cause.pop_front());
+        end
+        else if (cycle >= fall_last[0])
+          fail_now($sformatf("blk_locked still high %0d cycles after %s was due to drop it", cycle - fall_first[0] + 1,
+                             fall_cause[0]));
+      end
+      LOCK_LOW: begin
+        // a disturbance that finds the lane already low adds nothing
+        while (fall_first.size() > 0 && cycle >= fall_first[0]) begin
+          void'(fall_first.pop_front());
+          void'(fall_last.pop_front());
+          void'(fall_cause.pop_front());
+        end
+        if (blk_locked) begin
+          lock_state = LOCK_RISEN;
+          rise_time = now_time();
+        end
+      end
+      LOCK_RISEN:
+        if (!blk_locked)
+          fail_now("blk_locked fell again before the first SYNC block of the lock reached the head");
+    endcase
+  endfunction
+
+  // The first SYNC block of a lock at the head: blk_locked must have risen at blk_time + 2 or later, and by now
+  function automatic void check_lock_rise();
+    if (!lock_watch || !sync_due)
+      return;
+    sync_due = 0;
+    if (lock_state != LOCK_RISEN)
+      fail_now($sformatf("blk_locked low with the first SYNC block of the lock at the head (blk_time %0d, time %0d)",
+                         blk_time, now_time()));
+    if (rise_time < longint'(blk_time) + 2)
+      fail_now($sformatf("blk_locked rose at time %0d, before the first SYNC block of the lock (blk_time %0d) %s",
+                         rise_time, blk_time, "could reach the head"));
+    lock_state = LOCK_HIGH;
+    rises_checked++;
+  endfunction
+
   // Lane bus consumer
   // A head is fresh two cycles after a pop. pace 0 pops every fresh head (the fastest rate at which every block
   // is seen), pace 1 adds random pauses, pace 2 long pauses that fill the deskew buffer and then two pops in
@@ -553,6 +651,8 @@ module lane_tb;
                          entry_index, entry.block, entry.control, entry.ordered_set, entry.data,
                          describe_head()));
     end
+    if (entry.ordered_set)
+      check_lock_rise();
     if (entry.losses >= 0 && sts_lock_losses != 8'(entry.losses))
       fail_now($sformatf("sts_lock_losses %0d, expected %0d", sts_lock_losses, entry.losses));
     if (entry.locked_check && !blk_locked)
@@ -576,6 +676,8 @@ module lane_tb;
   always @(negedge core_clk) begin
     desk_pop <= 1'b0;
     if (timing_started) begin
+      watch_lock();
+
       // Exact time of a block that enters an empty buffer: written in cycle C2 and shown two cycles later
       if (blk_valid && !was_valid) begin
         if (longint'(blk_time) != now_time() - 2)
@@ -770,6 +872,9 @@ module lane_tb;
     entry_end = expected.size();
     wait (entry_index >= entry_end);
     repeat (20) @(posedge core_clk);
+    lock_watch = 0;
+    if (rises_checked == 0)
+      fail_now("no rise of blk_locked was checked");
   endtask
 
   task automatic start_clocks();
@@ -781,6 +886,7 @@ module lane_tb;
     core_rst_n = 1'b1;
     reset_edge = cycle + 1;
     timing_started = 1;
+    lock_watch = 1;
   endtask
 
   initial begin
@@ -885,8 +991,9 @@ module lane_tb;
     if (test_name == "clock" && present_falls != 2)
       fail_now($sformatf("sts_clock_present fell in %0d gaps, expected 2", present_falls));
 
-    $display("checked %0d blocks (%0d exact arrival times, %0d double pops), %0d lock losses, %0d cycles",
-             blocks_checked, exact_times, doubles, sts_lock_losses, cycle);
+    $display("checked %0d blocks (%0d exact arrival times, %0d double pops), %0d rises of blk_locked, %0d lock %s",
+             blocks_checked, exact_times, doubles, rises_checked, sts_lock_losses,
+             $sformatf("losses, %0d cycles", cycle));
     $display("BENCH PASS");
     $finish;
   end

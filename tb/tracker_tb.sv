@@ -14,11 +14,9 @@ module tracker_tb;
   localparam int PHASE_UNCHECKED = 3;
   localparam longint SETTLE_CYCLES = 300;
   localparam longint EPOCH_GUARD = 12;
+  // Only bounds the run time of an order search gone wrong, ten times the places that decide a run either way
+  localparam longint SEARCH_LIMIT = 20000;
   localparam int RELOCK_SLIPS = 4;
-
-  // After a fast relock blk_locked can read high again for a few cycles, until the first block of the new lock
-  // reaches the relock filter, so a lock is judged only after this wait.
-  localparam int RELOCK_SETTLE = 100;
 
   // Pseudo-random numbers of our own, so the stimulus does not move when a simulator reseeds $urandom
   class prng;
@@ -750,12 +748,15 @@ module tracker_tb;
     endfunction
   endclass
 
+  // One live access of the order search: the state after the headers before each place the access may take
   class search_frame;
-    tracker_model state;
+    int level;
     int cursor;
-    int next_k;
-    bit dead;
-    bit placed;
+    string key;
+    tracker_model base;
+    int places[$];
+    tracker_model states[$];
+    int next;
   endclass
 
   class path_entry;
@@ -924,6 +925,7 @@ module tracker_tb;
     longint offered_total;
     int deepest;
     string deepest_reason;
+    longint search_places;
     // path-state reads of the final read-back, which also fix the order of the last live accesses
     config_op final_state_reads[$];
     string error;
@@ -1034,100 +1036,168 @@ module tracker_tb;
       return 1;
     endfunction
 
-    // Places each live request of one stream among that stream's headers so that every output matches
+    // Paths whose words can differ between two orders of one stream's live accesses: those whose tag names the
+    // stream and those that an access addresses. No other path changes while the stream is searched.
+    function void search_paths(int s, tracker_model start, config_op ops[$], output int paths[$]);
+      bit listed[int];
+      int path;
+      for (int p = 0; p < PATHS; p++)
+        if (start.tag[p][12:11] == 2'(s))
+          listed[p] = 1;
+      foreach (ops[i]) begin
+        path = -1;
+        if (ops[i].request[63:62] >= OP_STATE_WRITE && start.state_decoded(ops[i].request[47:32]))
+          path = int'(ops[i].request[39:32]);
+        else if (ops[i].request[47:32] < 16'(PATHS))
+          path = int'(ops[i].request[47:32]);
+        if (path >= 0)
+          listed[path] = 1;
+      end
+      paths = {};
+      foreach (listed[p])
+        paths.push_back(p);
+    endfunction
+
+    // Everything of the model that the rest of the search, the final read-back and the counters can depend on
+    function string search_key(int s, int level, int cursor, tracker_model state, int paths[$]);
+      string key;
+      reassembly_state packet;
+      key = $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", level, cursor, state.trigger_count[s],
+                      state.capture_count[s], state.aborts[s], state.header_drops[s], state.unmatched,
+                      state.finished, state.records, state.trigger_drops);
+      foreach (paths[i])
+        key = {key, $sformatf(" %h %h %h", state.tag[paths[i]], state.credit[paths[i]],
+                              state.sequence_state[paths[i]])};
+      packet = state.open_packet[s];
+      if (packet.open) begin
+        key = {key, $sformatf(" open %0d %0d %0d", packet.path, packet.fragments, packet.first.index)};
+        foreach (packet.body[n])
+          key = {key, $sformatf(" %h", packet.body[n])};
+      end
+      return key;
+    endfunction
+
+    // The places that access `level` may take from `cursor` on, each with the state after the headers before it
+    function search_frame open_frame(int s, int level, int cursor, tracker_model state, string key,
+                                     header_record headers[$], config_op ops[$]);
+      search_frame frame;
+      tracker_model walk;
+      int first;
+      frame = new;
+      frame.level = level;
+      frame.cursor = cursor;
+      frame.key = key;
+      frame.base = state;
+      frame.next = 0;
+      search_places++;
+      if (level == ops.size())
+        return frame;
+      walk = state.copy();
+      board.failed = 0;
+      first = (cursor > ops[level].lo_header) ? cursor : ops[level].lo_header;
+      if (!advance(walk, headers, cursor, first)) begin
+        note_deepest(level, $sformatf("before %s: %s", ops[level].describe(), board.reason));
+        return frame;
+      end
+      for (int k = first; k <= ops[level].hi_header; k++) begin
+        if (walk.trigger_count[s] >= ops[level].lo_trigger) begin
+          frame.places.push_back(k);
+          frame.states.push_back(walk.copy());
+        end
+        if (k == ops[level].hi_header)
+          break;
+        board.failed = 0;
+        if (!advance(walk, headers, k, k + 1)) begin
+          note_deepest(level, $sformatf("before %s: %s", ops[level].describe(), board.reason));
+          break;
+        end
+      end
+      // A write is most often granted close to its response, so its last places are tried first.
+      if (changes_state(ops[level])) begin
+        frame.places.reverse();
+        frame.states.reverse();
+      end
+      return frame;
+    endfunction
+
+    function bit changes_state(config_op entry);
+      return !entry.request[62] && !entry.response[61];
+    endfunction
+
+    function void note_deepest(int level, string text);
+      if (level >= deepest) begin
+        deepest = level;
+        deepest_reason = text;
+      end
+    endfunction
+
+    // Places each live request of one stream among that stream's headers so that every output matches. The search
+    // goes depth first over the places of each access in request order. A place reached again with the same
+    // model state (same access, same header, same words and counts) has the same future, so a state that failed
+    // once is not searched again; this bounds the search by the number of distinct states, not of orders.
     function bit search(int s, tracker_model start, header_record headers[$], config_op ops[$],
-                                  output int chosen[$]);
+                        output int chosen[$]);
       search_frame frames[$];
       search_frame frame;
-      search_frame next;
       tracker_model trial;
+      bit failed[string];
+      int paths[$];
+      string key;
       int level;
       int k;
-      longint tries;
       deepest = -1;
+      deepest_reason = "";
+      search_places = 0;
       chosen = {};
       foreach (ops[i])
         chosen.push_back(0);
-      frame = new;
-      frame.state = start.copy();
-      frame.cursor = 0;
-      frame.next_k = 0;
-      frame.dead = 0;
-      frame.placed = 0;
-      frames.push_back(frame);
-      level = 0;
-      tries = 0;
+      search_paths(s, start, ops, paths);
       board.timed = 0;
-      while (1) begin
-        tries++;
-        // The steps needed grow with the latency from a header's arrival to its slot, which moves the fitting place
-        // of each access further from the first one tried: stream 0 of +test=config_traffic needs about 217,000
-        // steps with the extractor's next word left on the lane bus. The cap only bounds the run time of a mismatch.
-        if (tries > 2000000) begin
-          deepest_reason = {deepest_reason, " (search stopped after 2000000 steps)"};
+      frames.push_back(open_frame(s, 0, 0, start.copy(), search_key(s, 0, 0, start, paths), headers, ops));
+      while (frames.size() > 0) begin
+        frame = frames[$];
+        level = frame.level;
+        if (search_places > SEARCH_LIMIT) begin
+          deepest_reason = {deepest_reason, $sformatf(" (search stopped after %0d places)", SEARCH_LIMIT)};
           return 0;
         end
-        frame = frames[level];
+
+        // every access placed: the rest of the stream and its final words
         if (level == ops.size()) begin
-          trial = frame.state.copy();
+          void'(frames.pop_back());
+          trial = frame.base.copy();
           board.failed = 0;
           if (advance(trial, headers, frame.cursor, headers.size()) && board.stream_complete(s, trial) &&
               final_state_fits(s, start, trial))
             return 1;
-          if (level >= deepest) begin
-            deepest = level;
-            deepest_reason = $sformatf("after the last live access: %s", board.reason);
-          end
+          note_deepest(level, $sformatf("after the last live access: %s", board.reason));
+          failed[frame.key] = 1;
+          continue;
+        end
+
+        if (frame.next >= frame.places.size()) begin
+          if (frame.places.size() == 0)
+            note_deepest(level, $sformatf("%s fits no place from header %0d on", ops[level].describe(),
+                                          frame.cursor));
+          failed[frame.key] = 1;
           void'(frames.pop_back());
-          level--;
           continue;
         end
-        if (frame.next_k < ops[level].lo_header)
-          frame.next_k = ops[level].lo_header;
-        // A read changes no state, so a later place for it cannot help what follows: its earliest fit stays.
-        if (frame.placed && ops[level].request[62])
-          frame.dead = 1;
-        if (frame.dead || frame.next_k > ops[level].hi_header) begin
-          void'(frames.pop_back());
-          level--;
-          if (level < 0)
-            return 0;
-          continue;
-        end
-        k = frame.next_k;
-        frame.next_k++;
-        board.failed = 0;
-        if (frame.cursor < k) begin
-          if (!advance(frame.state, headers, frame.cursor, k)) begin
-            frame.dead = 1;
-            if (level >= deepest) begin
-              deepest = level;
-              deepest_reason = $sformatf("before %s: %s", ops[level].describe(), board.reason);
-            end
-            continue;
-          end
-          frame.cursor = k;
-        end
-        if (frame.state.trigger_count[s] < ops[level].lo_trigger)
-          continue;
-        trial = frame.state.copy();
+        k = frame.places[frame.next];
+        trial = frame.states[frame.next].copy();
+        frame.next++;
         if (!response_matches(trial, ops[level])) begin
-          if (level >= deepest) begin
-            deepest = level;
-            deepest_reason = $sformatf("%s fits no position from header %0d on", ops[level].describe(), k);
-          end
+          note_deepest(level, $sformatf("%s fits no place from header %0d on", ops[level].describe(), k));
           continue;
         end
+        // An access that changes no state fits best at its first place, since every later one leaves less.
+        if (!changes_state(ops[level]))
+          frame.next = frame.places.size();
+        key = search_key(s, level + 1, k, trial, paths);
+        if (failed.exists(key))
+          continue;
         chosen[level] = k;
-        frame.placed = 1;
-        next = new;
-        next.state = trial;
-        next.cursor = k;
-        next.next_k = k;
-        next.dead = 0;
-        next.placed = 0;
-        frames.push_back(next);
-        level++;
+        frames.push_back(open_frame(s, level + 1, k, trial, key, headers, ops));
       end
       return 0;
     endfunction
@@ -1304,8 +1374,8 @@ module tracker_tb;
         start = model.copy();
         if (live[s].size() > 0) begin
           if (!search(s, start, headers[s], live[s], chosen))
-            return fail($sformatf("epoch %0d stream %0d: no order of the %0d live accesses fits the outputs (%s)", e, s,
-                               live[s].size(), deepest_reason));
+            return fail({$sformatf("epoch %0d stream %0d: no order of the %0d live accesses fits the outputs (", e, s,
+                                   live[s].size()), deepest_reason, $sformatf("; %0d places searched)", search_places)});
           model = start.copy();
           if (!replay(s, model, headers[s], live[s], chosen))
             return fail($sformatf("epoch %0d stream %0d: %s", e, s, board.reason));
@@ -1325,6 +1395,8 @@ module tracker_tb;
         notes.push_back($sformatf("epoch %0d stream %0d: %0d headers, %0d dropped, %0d trigger and %0d capture %s",
                                   e, s, headers[s].size(), drops, board.trig_list[s].size(),
                                   board.cap_list[s].size(), $sformatf("records, %0d live accesses", live[s].size())));
+        if (live[s].size() > 0)
+          notes.push_back($sformatf("epoch %0d stream %0d: the order search opened %0d places", e, s, search_places));
       end
 
       if (!last)
@@ -1527,9 +1599,8 @@ module tracker_tb;
   bit decode_lanes = 0;
   int resyncs;
   int misaligned;
-  // a case that drives the pins itself (tests/cases/scan_roots.svh) sets these
+  // set by a case that drives the pins itself (tests/cases/scan_roots.svh)
   bit pins_direct = 0;
-  bit core_clk_held = 0;
 
   // failure reporting
   function automatic void fail_now(string text);
@@ -1547,8 +1618,7 @@ module tracker_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       #(core_period / 2.0);
-      if (!core_clk_held)
-        core_clk = ~core_clk;
+      core_clk = ~core_clk;
     end
   end
 
@@ -1850,6 +1920,89 @@ module tracker_tb;
         fail_now($sformatf("lane %0d still locked %0d cycles after the disturbance", lane, limit));
       wait_cycles(4);
     end
+  endtask
+
+  // A slip of one lane's line by `bits`, made just after its stream's SYNC slot so that the relock comes well before
+  // the next one. Gives the first slot that the slip cuts.
+  task automatic slip_lane(int lane, int bits, output int cut);
+    traffic_source line;
+    longint start;
+    line = source[lane / 2];
+    start = cycle;
+    while (transmitter[lane].next_slot % line.sync_interval != 1) begin
+      if (cycle - start > 100 * line.sync_interval)
+        fail_now($sformatf("lane %0d made no SYNC slot to slip behind", lane));
+      @(posedge core_clk);
+    end
+    cut = (transmitter[lane].pending_index.size() > 0) ? transmitter[lane].pending_index[0] :
+                                                           transmitter[lane].next_slot;
+    transmitter[lane].insert(bits);
+  endtask
+
+  function automatic longint slot_arrival(int lane, int slot);
+    traffic_source line;
+    line = source[lane / 2];
+    return (slot < line.slots.size()) ? line.slots[slot].arrival[lane % 2] : -1;
+  endfunction
+
+  // Lane status read back to back after a slip. The lane reads locked until it loses lock, then unlocked until the
+  // first SYNC block of its new lock has crossed, then locked in every read. The losing block is at least the bad
+  // limit of blocks past the cut, so that SYNC block is no earlier than the first SYNC slot there, and it is no
+  // later than the first SYNC slot two SYNC intervals past the cut. The lane writes a block into its deskew
+  // buffer at most 24 cycles after it reaches the pin, the bound that blk_time is checked against, and a read
+  // returns the status within 16 cycles.
+  task automatic watch_relock(int lane, int cut);
+    traffic_source line;
+    logic [31:0] status;
+    config_op entry;
+    int interval;
+    int bad_limit;
+    int earliest;
+    int latest;
+    int phase;
+    int locked_reads;
+    longint fell;
+    longint rose;
+    longint start;
+    line = source[lane / 2];
+    interval = line.sync_interval;
+    bad_limit = (lane_settings[7:4] == 4'd0) ? 16 : int'(lane_settings[7:4]);
+    earliest = (cut + bad_limit + interval - 1) / interval * interval;
+    latest = (cut + 2 * interval + interval - 1) / interval * interval;
+    phase = 0;
+    locked_reads = 0;
+    start = cycle;
+    while (phase < 2 || locked_reads < 8) begin
+      entry = cfg_post(OP_READ, REG_LANE_STATUS + 16'(lane), 32'd0, PHASE_UNCHECKED);
+      cfg_wait(entry);
+      status = entry.response[31:0];
+      if (slot_arrival(lane, latest) >= 0 && entry.req_cycle > slot_arrival(lane, latest) + 40 && !status[0])
+        fail_now($sformatf("lane %0d still unlocked at cycle %0d, %0d cycles after SYNC slot %0d reached the pin", lane,
+                           entry.req_cycle, entry.req_cycle - slot_arrival(lane, latest), latest));
+      case (phase)
+        0: if (!status[0]) begin
+          phase = 1;
+          fell = entry.rsp_cycle;
+        end
+        1: if (status[0]) begin
+          if (slot_arrival(lane, earliest) < 0 || entry.rsp_cycle < slot_arrival(lane, earliest) + 2)
+            fail_now($sformatf("lane %0d read locked at cycle %0d after its slip, before SYNC slot %0d %s", lane,
+                               entry.rsp_cycle, earliest, "could reach its deskew head"));
+          phase = 2;
+          rose = entry.rsp_cycle;
+        end
+        default: begin
+          if (!status[0])
+            fail_now($sformatf("lane %0d read unlocked again at cycle %0d, after it read locked at cycle %0d", lane,
+                               entry.rsp_cycle, rose));
+          locked_reads++;
+        end
+      endcase
+      if (cycle - start > 4000)
+        fail_now($sformatf("lane %0d did not lose and regain lock within 4000 cycles of its slip", lane));
+    end
+    note($sformatf("lane %0d slipped at slot %0d: unlocked from cycle %0d, locked from cycle %0d; SYNC slot %0d %s %0d",
+                   lane, cut, fell, rose, earliest, "reached the pin at cycle", slot_arrival(lane, earliest)));
   endtask
 
   // wait until every running stream has made this many more block slots
@@ -2467,6 +2620,8 @@ module tracker_tb;
 
   task automatic exercise_relock();
     int index;
+    int cut;
+    int watchers;
     logic [11:0] number;
     wait_cycles(1500);
 
@@ -2477,11 +2632,11 @@ module tracker_tb;
     number = policy[0].take_sequence(index);
     send_fragment(0, 4'b0010, stim.plan[0].key, 12, {20'h12345, number});
     wait_slots(16, 0);
-    transmitter[0].insert(5);
+    slip_lane(0, 5, cut);
     source[0].mark_next = 1;
     expected_bond_losses[0] = 1;
     relaxed[0] = 1;
-    wait_unlocked(0);
+    watch_relock(0, cut);
     wait_locked(0, 1);
     wait_slots(2 * source[0].sync_interval + 10, 0);
     send_fragment(0, 4'b0001, stim.plan[0].key, 8, 32'h0BAD_F00D);
@@ -2489,6 +2644,7 @@ module tracker_tb;
     wait_cycles(1000);
 
     // every lane slips once, the even lanes of all streams first, then the odd ones
+    watchers = 0;
     foreach (source[s]) begin
       source[s].active = 0;
       relaxed[s] = 1;
@@ -2496,12 +2652,21 @@ module tracker_tb;
     wait_slots(16);
     for (int h = 0; h < 2; h++) begin
       for (int s = 0; s < STREAMS; s++) begin
-        transmitter[2*s+h].insert(3 + 2 * s + h);
+        slip_lane(2*s+h, 3 + 2 * s + h, cut);
         source[s].mark_next = 1;
         expected_bond_losses[s]++;
-        wait_unlocked(2*s+h);
+        watchers++;
+        fork
+          automatic int lane = 2*s+h;
+          automatic int first = cut;
+          begin
+            watch_relock(lane, first);
+            watchers--;
+          end
+        join_none
       end
-      wait_cycles(RELOCK_SETTLE);
+      while (watchers > 0)
+        @(posedge core_clk);
       wait_locked(0, 7);
       for (int k = 0; k < LANES; k++)
         expect_lane_status(k, {16'd0, 8'(((k % 2 <= h) ? 1 : 0) + ((k == 0) ? 1 : 0)), 8'h05}, 32'hFFFF_FFFF,
@@ -2511,11 +2676,10 @@ module tracker_tb;
 
     // more relocks of lane 0 above alignment 44
     for (int n = 2; n < RELOCK_SLIPS; n++) begin
-      transmitter[0].insert(3);
+      slip_lane(0, 3, cut);
       source[0].mark_next = 1;
       expected_bond_losses[0]++;
-      wait_unlocked(0);
-      wait_cycles(RELOCK_SETTLE);
+      watch_relock(0, cut);
       wait_locked(0, 1);
       expect_lane_status(0, {16'd0, 8'(n + 1), 8'h05}, 32'hFFFF_FFFF, "after another slip");
       wait_slots(2 * source[0].sync_interval + 10, 0);
@@ -2745,9 +2909,9 @@ module tracker_tb;
   // watchdog
   initial begin
     longint limit;
-    limit = 60000;
-    void'($value$plusargs("watchdog=%d", limit));
     wait (lanes_ready);
+    limit = (test_name == "relock") ? 90000 : (test_name == "directed") ? 100000 : 60000;
+    void'($value$plusargs("watchdog=%d", limit));
     forever begin
       @(posedge core_clk);
       if (cycle > limit)

@@ -19,11 +19,43 @@
 // then that block is a SYNC block, so blk_locked can rise for a block time and stream 0 can bond and lose the
 // bond again: its bond losses are read as at least the expected count from here on.
 //
+// The counts above cannot tell at which alignment each lock was taken: a lock at a wrong alignment would read a
+// bad header at the next block just as well and add the same loss. So the sweep runs once more with a bad header
+// every 16 blocks, placed so that each run of 15 good headers reaches the lock count of 8 at the block right
+// before a SYNC slot. The first block written after the lock is then the SYNC block, so blk_locked rises
+// (interface, The lane bus), lane 1 shows its SYNC in the same slot and stream 0 bonds; the bad header that ends
+// the run drops blk_locked and counts one bond loss (interface, Streams). A lock at any other alignment, or one
+// block early or late, cuts no SYNC block before the next bad header, and the stream stays unbonded. Each of the
+// 132 alignments must therefore add exactly one bond loss, while the lock-loss count stays at 255.
+//
 // Lane 0's clean line then locks again, the lane settings are written back (a second restart of every lane), and
 // every lane must relock.
+
+// The next bad header of lane 0 on a slot of the given residue, then one every `period` slots with a slip at each
+// of the next `slips`. Until then the bad headers stay at most 8 slots apart, so no run reaches the lock count.
+task automatic steer_bad_headers(int residue, int period, int slips);
+  lane_transmitter line;
+  int upcoming;
+  int step;
+  line = transmitter[0];
+  forever begin
+    upcoming = line.next_slot + line.bad_period - 1 - line.bad_phase;
+    step = ((residue - upcoming) % period + period) % period;
+    if (step == 0) begin
+      line.next_period = period;
+      line.slips_left = slips;
+      return;
+    end
+    line.next_period = (step <= 8) ? step : 8;
+    while (line.next_slot <= upcoming)
+      @(posedge core_clk);
+  end
+endtask
+
 task automatic lock_sweep();
   localparam int ALIGNMENTS = 132;
   logic [31:0] status;
+  logic [31:0] bonds;
   int base [LANES];
   longint start;
 
@@ -97,6 +129,27 @@ task automatic lock_sweep();
   end
   wait_slots(20 * 10, 0);
   expect_lane_status(0, 32'h0000_FF04, 32'h0000_FF06, "after about 20 more lock losses at the count of 255");
+
+  // Runs of 15 whose lock falls right before a SYNC slot, at every alignment: one bond each
+  transmitter[0].next_period = 8;
+  wait_slots(3 * 10, 0);
+  cfg_access(OP_READ, REG_BOND_LOSSES, 32'd0, PHASE_UNCHECKED, -1, status);
+  bonds = status;
+  steer_bad_headers(source[0].sync_interval - 9, source[0].sync_interval, ALIGNMENTS);
+  start = cycle;
+  while (transmitter[0].slips_left > 0) begin
+    if (cycle - start > 20 * ALIGNMENTS * source[0].sync_interval)
+      fail_now("lane 0 line slips stopped advancing");
+    @(posedge core_clk);
+  end
+  transmitter[0].next_period = 8;
+  wait_slots(source[0].sync_interval + 30, 0);
+  cfg_access(OP_READ, REG_BOND_LOSSES, 32'd0, PHASE_UNCHECKED, -1, status);
+  if (status - bonds != ALIGNMENTS)
+    fail_now($sformatf("stream 0 bonded %0d times in runs that lock right before a SYNC slot at each of the %0d %s",
+                       status - bonds, ALIGNMENTS, "alignments, expected once at each"));
+  expect_lane_status(0, 32'h0000_FF04, 32'h0000_FF07, "after the runs that lock right before a SYNC slot");
+  expected_bond_losses[0] += ALIGNMENTS;
 
   // clean line, data blocks again, then the test's own settings back
   transmitter[0].next_period = 0;
