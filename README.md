@@ -118,19 +118,23 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   the specification).
 
 Known weaknesses of the checks: the top bench judges no output in the first 8 cycles, so that gate-level runs from
-random states pass, and it waits 100 cycles after a relock before judging lane status; with seeds 7, 9 and 10,
-`config_traffic` stops in the bench's order search at its 2,000,000-step cap, so whether an order of the live
-configuration accesses fits those runs is not known (seeds 2, 4 and 5 failed on the bench's own order choice, now
-fixed; `runs/bench_integration.rst`); the lock sweep of `+test=relock` rests on the bench's fixed stimulus and
-could see a false lock at a wrong alignment (`runs/mutants.rst`); two lane mutants have no test through the top's
-ports (a FIFO write during a restart, and the timestamp's middle carry without reset); the arbiter's `slot_stream`
-loaded in every cycle survives at the top, proved equivalent at the arbiter by `formal/arbiter_stream.sh` while its
-readers were only read; the scan roots case runs outside the specified clocks (`lane_rclk` at the core rate, and
-traffic with `scan_en` at 0 under `scan_clk`), and the lanes overflow in both of its passes; the scan shift simulation
-is zero-delay, with flops changing 10 ps after the clock edge in the four-state run (`runs/scan_shift.rst`); the
-flat timing script joins boundary parasitics by its own SPEF step: on T5's routed SPEF its first run gave
-coupling capacitances at lane pins to the wrong net (about 3,500 dropped nodes a session, with only a warning)
-until it was fixed, and it now stops on any SPEF node that OpenSTA cannot place (`runs/release.rst`).
+random states pass. It sees `blk_locked` only through lane status reads after each slip (about one read every 4 to
+25 cycles a lane), judged against the arrival of the SYNC slots at the pins; the lane bench checks it in every
+cycle. Two lane mutants have no test, and none can be written through the top's ports: a FIFO write during a
+restart lands in an entry that is written again before the read side, which loads its pointer from the cleared
+write pointer, can reach it, and the timestamp's middle carry without reset differs only after a one-cycle reset
+2^32 - 2 cycles after the previous one, which no run reaches and the ports cannot preset. The arbiter's
+`slot_stream` loaded in every cycle survives at the top, proved equivalent at the arbiter by
+`formal/arbiter_stream.sh` while its readers were only read. The scan roots case runs in shift mode within the
+specified clocks and compares the eight lanes with one another, so a fault shared by every lane's clock roots is
+not seen in the RTL; with chains present it checks only the output edges and that the lanes' chains shift alike.
+The scan shift simulation is zero-delay, with flops changing 10 ps after the clock edge in the four-state run
+(`runs/scan_shift.rst`). The flat timing script joins boundary parasitics by its own SPEF step: on T5's routed SPEF
+its first run gave coupling capacitances at lane pins to the wrong net (about 3,500 dropped nodes a session, with
+only a warning) until it was fixed, and it now stops on any SPEF node that OpenSTA cannot place
+(`runs/release.rst`). Flat timing counts the port budgets from the register nearest the mean over both levels'
+flip-flops, while sign-off counts them over the top's own (T12 at FF: a lane register at 277.3 ps early arrival
+against sign-off's 302.0 ps), so the two differ on port paths by that much.
 
 ## Building and testing
 
