@@ -141,3 +141,13 @@ there. The fault is not kept as a case: the top bench has no way to swap a desig
 Still open: seeds 7, 9 and 10 stop in the order search at its 2,000,000-step cap, before and after the change,
 so whether an order fits them is not known. A run of the same search capped at 40,000,000 steps was killed by
 signal 9 after 240 to 285 s on each of the three seeds, with no result.
+
+The order search was then rewritten (commit b21fea6). Writes try their latest places first and reads take their
+first fitting place, a state that has already failed at the same access and header is not searched again, and a
+limit of 20,000 places stays only as a guard on run time. Seeds 1 to 40 of ``config_traffic`` now all pass, in at
+most 763 places and 0.36 s a run; seeds 7, 9 and 10 need 209, 158 and 280 places. With the forward-path fault above
+made again in a copy, 13 of the 40 seeds fail, each after a search that ran to its end and found no fitting order
+(at most 1,910 places). The top bench also reads lane status back to back after each slip, in place of the wait of
+100 cycles, and requires one fall and one rise of ``blk_locked``, no locked read before the first SYNC slot that the
+new lock can use has reached the pin, and a lock within two SYNC intervals of the cut; the lane bench checks the
+specification's windows in every cycle. Restoring the relock flag fault of commit 8a32991 in a copy failed both.

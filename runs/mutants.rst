@@ -119,6 +119,14 @@ must give the same outputs in every cycle after the reset. We compare the valid 
 data pins under their valid. With lane 0's multiplexer inverted by hand, the case failed 309 cycles after the
 reset (a trigger record in the functional pass and none in the scan pass).
 
+The case was later moved within the specified clocks (commit b21fea6): it runs in shift mode, with ``scan_mode``
+and ``scan_en`` at 1 and ``scan_clk`` at 10 ns while ``core_clk`` and every ``lane_rclk`` run at their own periods.
+No output may change except just after a rising edge of ``scan_clk``, and in the RTL, which has no chains, the eight
+lanes are restarted together and must read alike in each of 32 consecutive cycles; where chains are present the
+lanes' ``scan_out`` bits must agree after a flush. Lane 2's clock roots inverted in a copy (each of the two, and the
+top's root) failed ``directed``, and gatesim passed 24 of 24 with the new case on T12's netlists. The paragraph
+below describes the first version.
+
 Note that both passes run outside the specified clocks. The functional pass runs ``lane_rclk`` at the core rate,
 and the scan pass moves traffic with ``scan_en`` at 0, a capture cycle that the specification does not list
 among its modes. On one clock each lane delivers a block every two cycles and the bonder pops a pair every
