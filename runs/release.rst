@@ -555,3 +555,70 @@ Clocks          clock slew at TT at 31 pins (87.6 ps)
 ``signoff run --only levels,power --record`` beside the lane's run then wrote ``power_mw`` as 104.014 mW into
 ``runs/signoff.csv``, whose top rows come from these runs. No whole run has followed that record, so T10's last
 whole verdict is the FAIL above, on the record figure alone. The three open groups stand in ``signoff/pending``.
+
+make signoff on commit 396953f (runs L7 and T14)
+================================================
+
+``make signoff NUM_CORES=12`` ran from 11:16 to 14:31 UTC on a clean clone of commit 396953f in an empty build
+folder on a new machine (lane L7, top T14). Every step and part of the release ran; the lane gave SIGNOFF PASS and
+the top SIGNOFF FAIL, the top's failures being two pending rows with nothing left under them (slack and
+electrical, which now pass) and the record's figures (cell area and wire length of the new layout). Commit
+a3b5018 removes those two rows; the sign-off runs at both levels with ``--record`` on that commit started on the
+same build and had not finished when this record was written.
+
+=========================  ========  =============================================================================
+Step or part               Time (s)  Result
+=========================  ========  =============================================================================
+lane build (L7)            2,232     views with the derates in their check values (360 of 360 changed)
+lane sign-off              1,081     SIGNOFF PASS, 28 passed, lock compared
+lane scan shift            245       12 of 12 chains
+top build (T14)            8,215     synthesis 73, floorplan 81, global placement 280, placement 410, tree 1,558,
+                                     global route 946, detailed route 3,898, final 454, routed ECO 515
+top sign-off               about     SIGNOFF FAIL, 26 passed: slack and electrical pass (rows to remove), clocks
+                           1,720     open (port skew), record off on cell area and wire length
+top figures                3         hold buffers 3,726 (2.46%), SLVT 7.88%, utilization 59.07%
+hold-buffer report         3         lane 5.48%, top 2.46% (``hold_buffers.rst``)
+offset report              306       8 of 8 memory clock pins pass, 19 of 61 write-data registers (``offsets.rst``)
+flat timing                425       25 of 26 targets: ``core_clk`` skew misses at SS
+top scan shift             466       136 of 136 chains, four-state run included
+floorplan and four-state   3 and 2   pass
+=========================  ========  =============================================================================
+
+Top sign-off, by check (T14): setup +4.8 ps and hold +0.4 ps over both modes and all corners (slack passes); no
+cell or clock slew over its limit (electrical passes, the ``scan_mode`` net buffered by placement's repair);
+drc, lvs, ir, gatesim, equiv, rtl, mutants, coverage, levels and goals pass. Open: port skew on ``core_clk``,
+56.8 ps at SS against 47.1 ps, 3 of 579 port registers, ``u_capture.skid_data[121]`` at 439.1 ps against a mean
+of 495.9 ps.
+
+The flow's routed ECO left setup +4.8 ps and hold -4.7 ps at FF on its own parasitics, with output slew over 320
+ps at ``scan_out[96]`` (519.6 ps), ``scan_out[133]`` and ``cap_tdata[253]``; sign-off, with its own port loads
+and extraction, passes both.
+
+Flat timing of T14 over both levels (``scripts/flat_timing.sh``): func setup +67.2 ps at the lane boundary and
++4.8 ps inside, hold +6.9 ps at FF at the boundary; in shift, hold -8.9 ps at SS and -8.6 ps at FF at lane 5's
+outputs into stream 2's extractor D pins, D-pin checks that do not stand in shift (see the README). ``core_clk``:
+insertion 584.0 ps at SS (met), skew of late arrivals 114.7 ps at SS against 100 ps (missed; 74.1 ps at FF),
+and 175.2 ps with OCV. The top's own flip-flops spread from 469.3 ps (``u_capture.skid_data[117]``)
+to 584.0 ps (``u_reset_fanout.lane_core_rst_n[0]``), mean 530.4 ps; the lanes' flip-flops lie within 511.3 to
+559.9 ps.
+
+The closure classes against T12:
+
+==================================  ============================  ============================================
+Class                               T12                           T14 (release)
+==================================  ============================  ============================================
+1. hold at FF at the scan inputs    -0.4 ps func, -5.1 ps shift   met: sign-off hold +0.4 ps
+2. ``scan_mode`` slew               906.2 ps                      met: electrical passes
+3. port skew on ``core_clk``        48.0 ps against 47.1 ps       open: 56.8 ps (3 of 579)
+4. memory clock offsets at SS       7 of 8, stream 3 -104.4 ps    met: 8 of 8, -91.9 to -70.6 ps (estimates)
+5. flat against sign-off at lane    flat -8.0 ps, sign-off +7.7   func hold at FF +6.9 ps flat at the boundary;
+   scan inputs                                                    views carry the derates
+6. hold buffers at the top          15,961, 9.76%                 met: 3,726, 2.46% (965 on scan hops)
+7. ``core_clk`` insertion and skew  595.8 ps and 97.5 ps          insertion met (584.0 ps); skew missed
+                                                                  (114.7 ps at SS)
+==================================  ============================  ============================================
+
+The write-data registers of the state pipeline, held to 8 ps of their intent at the tree stage, lie at -3.6 to
++31.5 ps after routing, and 42 of 61 miss the 15 ps of the offset report; the specification allows them to run up
+to 60 ps late. The cause of classes 3 and 7 after routing has not been traced; the moves of the tree stage
+(late limit of 35 ps, port registers within 20 ps) are judged on placement parasitics only.

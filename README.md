@@ -8,9 +8,11 @@ reassembles tunneled packets for the 256-bit capture port and sends event record
 Gen 2x2 runs on the same lanes at half rate. The process is ASAP7 and the core clock is 1.0625 GHz (941.18 ps) at
 SS, 0.63 V, 100 C.
 
-![Top placed (run T5): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above, the process monitor keep-out beside the register files](runs/tracker_placed.png)
+![Top routed (run T14, the release run on commit 396953f): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above](runs/tracker_routed_t14.png)
 
 ## Targets and results
+
+**Release run** (figures from commit 396953f, `runs/release.rst`): `make signoff` from an empty build folder on a clean clone of commit 396953f (runs L7 and T14, 3 h 15 min at 12 threads). The lane gave SIGNOFF PASS (28 passed, lock compared). The top gave SIGNOFF FAIL with 26 passed: slack passes (setup +4.8 ps, hold +0.4 ps over both modes and all corners) and electrical passes, so their pending rows are removed (commit a3b5018); the record was off on the new layout's cell area and wire length; port skew on `core_clk` is open at 56.8 ps at SS against 47.1 ps (3 of 579 port registers). Flat timing: 25 of 26 targets, `core_clk` skew 114.7 ps at SS against 100 ps missed, insertion 584.0 ps met; all eight memory clock pins within 15 ps of their intent (estimates); hold buffers 3,726 at the top (2.46%) and 5.48% in the lane; scan shift 136 of 136. The sign-off runs with `--record` on commit a3b5018 had not finished when this was written, so the top's verdict with the updated pending list (expected SIGNOFF OPEN on port skew alone) is not yet shown. The top is **not signed off**, and release 1.0 is not named. The table below still gives earlier runs' figures where the release run has not replaced them.
 
 The lane partition is **signed off**: `make signoff` rebuilt it from a clean checkout of commit aa8e71d (run L4),
 and `signoff run signoff/lane.toml` on that build gave SIGNOFF PASS with the lock compared; `make signoff` on clean
@@ -93,13 +95,7 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   over, and port skew on `core_clk` (48.0 ps at SS against 47.1 ps, 2 of 581 port registers);
 - commit 74aa5d4 moves the `scan_mode` repair into placement's own repair_design, read from a fresh session; on
   T12's placed database the same steps buffered the net (lanes' pins from 1.30 ns to 134 ps). No run has used it;
-- the release run is still T10: `make signoff` on a clean clone of commit 5562556 from an empty build folder, 5 h
-  41 min here (the lane 1 h, the top to its GDS 4 h 2 min, its sign-off about 36 min, `runs/release.rst`). Its
-  last whole top sign-off gave SIGNOFF FAIL with 26 passed, slack, clocks and electrical open and the record's
-  power figure off (now recorded again). `make signoff` has not run on the current tree, and T12 is not a clean
-  rebuild, since its lane views were copied in. A run that starts late in a session goes on in a later one,
-  resumed by the stage hashes, and starts again from the beginning whenever the machine and its cache disk are
-  replaced;
+- the release run (L7 and T14 on commit 396953f) leaves port skew on `core_clk` (56.8 ps against 47.1 ps) and flat timing's `core_clk` skew (114.7 ps against 100 ps at SS) open, and 42 of the state pipeline's 61 write-data registers miss their 0 ps intent by more than 15 ps after routing (-3.6 to +31.5 ps; the specification allows up to 60 ps late); the cause after routing is not traced. Its sign-off runs with `--record` and `signoff run --release` have not run to their end;
 - hold buffers stand at 9.76% of the top's cell area in T12, close to the 10% bound, 13,290 of them on scan hops
   into SI pins, so a larger hold margin is not free;
 - the memory clock offsets after routing: stream 3's SRAM reads -104.4 ps at SS in T12 against -80 ps (one of
