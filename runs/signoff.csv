@@ -7,14 +7,14 @@ lane,core_area_um2,4943.42
 lane,die_area_um2,5113.25
 lane,excepted_endpoints,323
 lane,exceptions,16
-lane,hold_slack_ns,0.003512
+lane,hold_slack_ns,0.00349
 lane,max_delays_ns,0.94
 lane,period_ns,0.94118
-lane,power_mw,3.88248
-lane,setup_slack_ns,0.13961
+lane,power_mw,3.88131
+lane,setup_slack_ns,0.144492
 lane,synth_cells,19374
 lane,timed_endpoints,20337
-lane,wire_length_um,89751.5
+lane,wire_length_um,89656.4
 tracker,bench_capture_beats_per_kcycle,803
 tracker,bench_line_rate_drops,0
 tracker,bench_packets_per_kcycle,1000
