@@ -65,7 +65,8 @@ lane-typical-view: lane-views
 
 # ---------------------------------------------------------------------------------------------------------------
 # Release: `make signoff` builds both levels to GDS from this checkout, then runs the sign-off command on the lane
-# and on the top (each in its own folder) and the project's own scripts. The lane's parts run beside the top's build
+# and on the top (each in its own folder, with --record, so that their figures go to runs/signoff.csv in this
+# checkout) and the project's own scripts. The lane's parts run beside the top's build
 # once the lane's views are written; the top's parts run side by side once the top's routed ECO has written its GDS.
 # Each part has its log and status under build/signoff/release, and the build's two steps theirs; the target fails
 # when a step or a part fails or cannot run. A sign-off verdict of SIGNOFF OPEN (every failure listed in
@@ -116,10 +117,10 @@ release-tracker-build:
 	$(MAKE) --no-print-directory tracker-eco LANE_VIEWS_TARGET=
 
 release-lane-signoff:
-	signoff run signoff/lane.toml -j 4 --out $(RELEASE)/lane
+	signoff run signoff/lane.toml -j 4 --record --out $(RELEASE)/lane
 
 release-tracker-signoff:
-	signoff run signoff/tracker.toml -j 12 --out $(RELEASE)/tracker
+	signoff run signoff/tracker.toml -j 12 --record --out $(RELEASE)/tracker
 
 release-lane-figures:
 	LEVEL=lane ODB=$(LANE_BASE)/6_final.odb openroad -exit -no_init scripts/level_figures.tcl

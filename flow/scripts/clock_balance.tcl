@@ -118,7 +118,10 @@ dict for {key arrivals} $groups {
 set target [percentile $all $fraction]
 puts [format "Clock balance: %d groups, %d flip-flops, arrivals %.1f to %.1f ps at SS, mean %.1f ps, target %.1f ps" \
   [dict size $groups] [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all] $target]
-for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+# A second pass at the end of the tree stage (post_cts.tcl, ::clock_balance_ports_only set) makes the port rounds
+# and the late passes alone
+set balance_rounds [expr {[info exists ::clock_balance_ports_only] ? 0 : $::env(CLOCK_BALANCE_ROUNDS)}]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
   set before [dict create]
   set round_added 0
   dict for {key arrivals} $groups {
@@ -188,6 +191,7 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
   foreach inst [dict keys $port_flops] {
     dict set port_flops $inst $tolerance
   }
+  set scheduled_flops [dict create]
   # Registers with a scheduled offset of 0 (the state pipeline's write data) join them, held to
   # CLOCK_SCHEDULED_TOLERANCE_PS on both sides
   if {[info exists ::env(CLOCK_SCHEDULED_REGISTERS)]} {
@@ -196,6 +200,7 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
       foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]] && [string match "*DF*" [[$inst getMaster] getName]]} {
           dict set port_flops [$inst getName] $::env(CLOCK_SCHEDULED_TOLERANCE_PS)
+          dict set scheduled_flops [$inst getName] 1
           incr found
         }
       }
@@ -231,6 +236,23 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
     return $groups
   }
   set ::port_leaf_tolerance [dict create]
+  # Any other flip-flop more than CLOCK_EARLY_LIMIT_PS before the mean is held the same way, which takes the earliest
+  # arrival up and with it flat timing's skew (T14: 114.7 ps at SS against 100 ps, from u_capture.skid_data[117] at
+  # 469.3 ps, on a leaf of the skid registers' clock gate that lay 49 ps before the mean after the balance above)
+  if {[info exists ::env(CLOCK_EARLY_LIMIT_PS)]} {
+    set early_reference [mean [concat {*}[dict values [clock_balance_groups $block $clock]]]]
+    set early_count 0
+    foreach pin [sta::all_registers -clock_pins] {
+      set db_inst [[sta::sta_to_db_pin $pin] getInst]
+      if {![string match "*DF*" [[$db_inst getMaster] getName]] || [dict exists $port_flops [$db_inst getName]]} continue
+      set arrival [clock_arrival_ps $pin $clock slow max]
+      if {$arrival ne "" && $early_reference - $arrival > $::env(CLOCK_EARLY_LIMIT_PS)} {
+        dict set port_flops [$db_inst getName] $::env(CLOCK_EARLY_LIMIT_PS)
+        incr early_count
+      }
+    }
+    puts "Clock balance: $early_count flip-flops more than $::env(CLOCK_EARLY_LIMIT_PS) ps before the mean join the port rounds"
+  }
 
   for {set round 1} {$round <= 2} {incr round} {
     set groups [clock_balance_groups $block $clock]
@@ -370,7 +392,7 @@ if {[info exists ::env(CLOCK_PORT_TOLERANCE_PS)]} {
   }
   set extremes [lsort -real -index 1 $extremes]
   set scheduled [lmap entry $extremes {
-    expr {[dict get $port_flops [lindex $entry 0]] != $tolerance ? [lindex $entry 1] : [continue]}
+    expr {[dict exists $scheduled_flops [lindex $entry 0]] ? [lindex $entry 1] : [continue]}
   }]
   if {[llength $scheduled]} {
     puts [format "Clock balance: %d scheduled registers %+.1f to %+.1f ps from the mean" [llength $scheduled] \

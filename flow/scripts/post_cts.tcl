@@ -39,6 +39,16 @@ if {[info exists ::env(PORT_REFERENCE_CLOCK)]} {
 if {[info exists ::env(CLOCK_GATE_SLVT)] && $::env(CLOCK_GATE_SLVT) == 1} {
   source [file join [file dirname [info script]] gate_vt.tcl]
 }
+# The port rounds again, now that the chains have their final ends and the lanes and memories hang on the tree
+# (clock_balance.tcl with ::clock_balance_ports_only, CLOCK_PORT_FINAL = 1). After the balance of run T14's tree
+# stage the port registers lay within 20 ps of the mean on placement parasitics, and at the stage's end within -55.5
+# to +69.2 ps, once the chains' ends had become port registers.
+if {[info exists ::env(CLOCK_PORT_FINAL)] && $::env(CLOCK_PORT_FINAL) == 1} {
+  set ::clock_balance_ports_only 1
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  unset ::clock_balance_ports_only
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/cts_violations.txt

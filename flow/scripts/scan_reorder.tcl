@@ -125,6 +125,52 @@ proc scan_tree_order {members domain} {
   return $order
 }
 
+# Chain ends near the mean arrival (SCAN_END_TOLERANCE_PS set)
+#
+# A chain's first flop is an endpoint of its scan_in port and its last flop drives its scan_out port, so both are
+# port registers, which sign-off holds to 5% of the period (47.1 ps) of the mean clock arrival. The tree order puts
+# each chain's latest flop first and its earliest last, and the port balance of the tree stage (clock_balance.tcl)
+# runs before this step, on the port registers of the chains as stitched. In run T14 the chains' last flops made
+# sign-off's port skew: u_capture.skid_data[121] 56.8 ps before the mean at SS, a skid register 49 ps before the
+# mean already after the balance of the tree stage, where it was no port register. Here the chain starts at the
+# first flop of the order that lies within SCAN_END_TOLERANCE_PS of the mean arrival of the level's flip-flops at
+# SS, followed by the flops ahead of it in the order, and ends at the last such flop, after the flops behind it. Only
+# the hop from the new first flop to the latest flops and the hop from the earliest flops to the new last flop
+# run against the clock.
+proc scan_ends_near_mean {order domain mean tolerance} {
+  set offsets {}
+  foreach inst $order {
+    lappend offsets [expr {[required_clock_arrival_ps [sta::find_pin [$inst getName]/CLK] $domain slow max] - $mean}]
+  }
+  set head -1
+  set tail -1
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    if {abs([lindex $offsets $index]) <= $tolerance} {
+      if {$head < 0} {
+        set head $index
+      }
+      set tail $index
+    }
+  }
+  # No flop or only one within the tolerance: the ends nearest the mean
+  if {$head < 0 || $head == $tail} {
+    set ranked [lsort -real -index 1 [lmap inst $order offset $offsets { list $inst [expr {abs($offset)}] }]]
+    set head [lsearch -exact $order [lindex $ranked 0 0]]
+    set tail [lsearch -exact $order [lindex $ranked 1 0]]
+    if {$head > $tail} {
+      lassign [list $tail $head] head tail
+    }
+    utl::warn FLW 931 [format "scan chain ends %.1f and %.1f ps from the mean, outside %s ps" \
+      [lindex $offsets $head] [lindex $offsets $tail] $tolerance]
+  }
+  set result [list [lindex $order $head]]
+  lappend result {*}[lrange $order 0 [expr {$head - 1}]]
+  lappend result {*}[lrange $order [expr {$head + 1}] [expr {$tail - 1}]]
+  lappend result {*}[lrange $order [expr {$tail + 1}] end]
+  lappend result [lindex $order $tail]
+  return [list $result [lindex $offsets $head] [lindex $offsets $tail]]
+}
+
 set block [ord::get_db_block]
 set bin_ps $::env(SCAN_ORDER_BIN_PS)
 set order_rule [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "arrival"}]
@@ -155,6 +201,11 @@ if {![llength $chains]} {
 }
 
 clock_arrival_search
+set end_tolerance ""
+if {[info exists ::env(SCAN_END_TOLERANCE_PS)]} {
+  set end_tolerance $::env(SCAN_END_TOLERANCE_PS)
+  set end_offsets {}
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# Scan chains of [$block getName], stitched by flow/scripts/scan_stitch.tcl after global placement and put in"
 puts $report "# $order_rule order by flow/scripts/scan_reorder.tcl after the clock tree"
@@ -166,6 +217,16 @@ foreach chain $chains {
     set order [scan_tree_order $members $domain]
   } else {
     set order [scan_arrival_order $members $domain $bin_ps]
+  }
+  if {$end_tolerance ne ""} {
+    if {![info exists end_mean($domain)]} {
+      set end_mean($domain) [mean_register_arrival_ps $domain slow]
+    }
+    lassign [scan_ends_near_mean $order $domain $end_mean($domain) $end_tolerance] order head_offset tail_offset
+    lappend end_offsets $head_offset $tail_offset
+    if {[llength $order] != [llength $members]} {
+      scan_reorder_error "chain ends lost flops: [llength $order] of [llength $members]"
+    }
   }
   # Stitch again in the new order, from the net that feeds the chain's first flop now (behind the port's buffer)
   set previous [[[lindex $members 0] findITerm SI] getNet]
@@ -192,3 +253,7 @@ foreach chain $chains {
 }
 close $report
 puts "Scan reorder: $flops flops in [llength $chains] chains, $order_rule order"
+if {$end_tolerance ne ""} {
+  puts [format "Scan reorder: chain ends %+.1f to %+.1f ps from the mean arrival at SS" \
+    [tcl::mathfunc::min {*}$end_offsets] [tcl::mathfunc::max {*}$end_offsets]]
+}

@@ -112,6 +112,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # After the tree, each chain walks the clock tree depth first (scan_reorder.tcl); in run T12's arrival order 13,290
 # of the 15,692 scan hops took a hold buffer
 export SCAN_ORDER = tree
+# and each chain starts and ends at a flip-flop within this much of the mean arrival at SS, since its ends are port
+# registers (scan_reorder.tcl); the port balance holds the other port registers to CLOCK_PORT_TOLERANCE_PS
+export SCAN_END_TOLERANCE_PS = 20
 # Port registers: leaves whose port registers lie more than this ahead of the mean arrival get buffers, and late
 # ones move to an earlier leaf of their own clock gate within CLOCK_PORT_MOVE_UM (clock_balance.tcl); sign-off
 # allows 47.1 ps. The reach stays under the 40 um clock wire limit above.
@@ -125,6 +128,11 @@ export CLOCK_SCHEDULED_TOLERANCE_PS = 8
 # this and the port rounds took the flip-flops from 516.2..629.4 ps to 528.5..612.8 ps at SS (mean 562.0 ps), and
 # the port registers from -45.7..+67.4 ps to -20.0..+50.8 ps around it
 export CLOCK_LATE_LIMIT_PS = 35
+# and any flip-flop more than this before the mean is delayed the same way (clock_balance.tcl)
+export CLOCK_EARLY_LIMIT_PS = 35
+# The port rounds and late passes again at the end of the tree stage, before its repair, on the chains' final ends
+# (post_cts.tcl)
+export CLOCK_PORT_FINAL = 1
 # Port hold again against sign-off's reference register at each corner, and with the shift clock's extra spread
 # at the root multiplexer (port_references.tcl)
 export PORT_REFERENCE_CLOCK = core_clk
