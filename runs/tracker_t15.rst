@@ -1,0 +1,115 @@
+Run T15: where port skew and flat skew come from
+=================================================
+
+T15 is ``make signoff NUM_CORES=12`` on a clean clone of commit cf2cf20 in an empty build folder, on a new machine
+(15 cores at 2.0 GHz). Commit cf2cf20 has the flow of commit 396953f, so T15 repeats the release run's top (T14)
+and its lane (L7): its tree stage printed the same figures as T13's and T14's, and its lane, L8, gave the same
+sign-off figures as L7. It was stopped in detailed routing, once the trace below had shown that the tree stage
+itself must change, so that its later stages could not serve a release. This record gives the trace, the fix and
+the probes that tried it. No routed or sign-off figure of the top comes from T15.
+
+Stages
+------
+
+==========================  ========  ================================================================================
+Stage                       Time (s)  Result
+==========================  ========  ================================================================================
+lane build (L8)             4,966     views with the derates, as L7 (the lane's routed ECO alone took 27 minutes)
+lane sign-off (L8)          2,375     SIGNOFF PASS, 28 passed, lock compared; setup +144.5 ps, hold +3.5 ps
+lane scan shift             880       12 of 12 chains; the check's own failing cases fail as they must
+top clock tree              4,420     setup and hold met at SS and FF on placement parasitics; 61,177 cells, 58.9%
+top global route            2,275     setup -0.2 ps at SS (1 endpoint), hold met; 62,820 cells, 59.1%
+top detailed route          stopped   after about 30 minutes
+==========================  ========  ================================================================================
+
+On this machine the top's tree stage took 2.8 times as long as T14's (1,558 s) and its global route 2.4 times
+(946 s), so ``make signoff`` from an empty build folder would take about eight hours here, against 3 h 15 min for
+T14.
+
+Port skew: the trace
+--------------------
+
+T14's sign-off found ``u_capture.skid_data[121]`` 56.8 ps before the mean arrival of ``core_clk`` at SS (47.1 ps
+allowed), and T13's tree stage had reported the port registers within -19.4 to +18.3 ps of the mean. The probes
+below read the latest ``core_clk`` arrival at SS at each of the top's 15,691 flip-flops, as the tree stage's balance
+reads it (``flow/scripts/clock_arrival.tcl``), on T15's databases.
+
+======================================================  ==========  ===============  ===============================
+Point                                                   Mean (ps)   Flip-flops (ps)  Port registers from the mean
+======================================================  ==========  ===============  ===============================
+after the balance of the tree stage (622 port           535.5       486.5 to 579.5   -19.4 to +18.3 ps
+registers)
+end of the tree stage, ``4_cts.odb``, placement         546.1       490.3 to 615.3   -55.5 to +69.2 ps (580 port
+parasitics                                                                           registers)
+the same database with global-route parasitics          565.2       504.6 to 637.0   offsets within 10 ps of the
+                                                                                     placement figures (2.7 ps rms)
+T14 as routed (sign-off, mean of early and late)        495.9       --               -56.8 ps at the earliest
+======================================================  ==========  ===============  ===============================
+
+Routing moved the offsets by 10 ps at most, so the miss was made inside the tree stage. The port registers
+are not the same set at the two ends of the stage: 622 after the balance, 580 at the end. A scan chain's first
+flop is an endpoint of its ``scan_in`` port and its last flop drives its ``scan_out`` port, so both are port
+registers, and ``flow/scripts/scan_reorder.tcl`` orders each chain after the balance, walking the tree with the
+latest subtree first. Each chain therefore starts at its latest flop and ends at its earliest. After the balance,
+``u_capture.skid_data[118]`` and ``[119]`` were the earliest flops of the top, 49 ps before the mean, on a leaf of
+the skid registers' clock gate; they were no port registers then, and became chain ends. The latest flops, such as
+``u_reset_fanout.lane_core_rst_n[0]`` (+69.2 ps at the stage's end), became chain heads.
+
+The same leaf makes flat timing's skew: T14's top flip-flops ran from 469.3 ps (``u_capture.skid_data[117]``) to
+584.0 ps, 114.7 ps against 100 ps. The balance delays groups to a percentile of the arrivals and moves late
+flip-flops to earlier leaves, but leaves an early leaf inside a group as it is.
+
+Fix
+---
+
+- ``flow/scripts/scan_reorder.tcl`` with ``SCAN_END_TOLERANCE_PS = 20``: each chain starts at the first flop of the
+  tree order within 20 ps of the mean arrival at SS and ends at the last such flop; the flops ahead of the new first
+  flop follow it, and those behind the new last flop come before it. Two hops a chain run against the clock.
+- ``flow/scripts/clock_balance.tcl`` with ``CLOCK_EARLY_LIMIT_PS = 35``: any flip-flop more than 35 ps before the
+  mean joins the port rounds, which put buffers ahead of its leaf's driver.
+- ``flow/scripts/post_cts.tcl`` with ``CLOCK_PORT_FINAL = 1``: the port rounds and the late passes run again after
+  the chains are reordered and the lanes and memories hang on the tree, ahead of the stage's repair, on the port
+  registers of the final chains.
+
+Probes of the fix
+-----------------
+
+Two probes on T15's placed database ran the tree stage of commit cbdf4f9 with the same settings and 12 threads,
+the second printing the arrivals between its steps (placement parasitics, latest arrival at SS, port registers as
+the flow finds them at each point; the figures below are that probe's). The stage's repair and legal placement had
+not ended when this record was written.
+
+==================================================  =========  ===============  ===================================
+Point in the tree stage                             Mean (ps)  Flip-flops (ps)  Port registers from the mean
+==================================================  =========  ===============  ===================================
+after the balance, with the early limit             535.5      500.5 to 579.5   -19.4 to +18.3 ps (T15: flip-flops
+                                                                                486.5 to 579.5 ps)
+after the lanes and memories are hung and the       546.8      502.9 to 615.2   -19.7 to +49.2 ps; chain ends -19.7
+chains reordered                                                                to +20.0 ps
+after the clock gates' swaps to SLVT                546.1      502.9 to 615.2   -31.4 to +49.9 ps
+after the port rounds again (13 buffers)            546.1      511.4 to 615.1   -19.1 to +41.4 ps
+T15 at the end of the stage, for comparison         546.1      490.3 to 615.3   -55.5 to +69.2 ps
+==================================================  =========  ===============  ===================================
+
+The chain ends now sit within 20 ps of the mean, and the early limit took the earliest flip-flop from 486.5 to
+500.5 ps. The probe shows two more moves after the balance. Hanging the lanes and memories on the tree loads its
+nets, which took the mean up by 11.3 ps and the latest flip-flops up by 35.7 ps. Among these are
+``u_reset_fanout.lane_core_rst_n[0]`` and ``[2]`` (+68.9 ps after the last round) and
+``u_config.request_data_pin[27]`` (+49.2 ps). The clock gates' swaps to SLVT took
+``u_tag_match.g_tag[37].value[8]`` from -19.0 to -31.4 ps. The final port round brings the port registers back to
+-19.1 to +41.4 ps. The late ``u_config.request_data_pin`` registers found no earlier leaf of their gate within 30
+um, so they stay at +41.4 ps, inside sign-off's 47.1 ps (about 49.5 ps on the late arrival) but with little margin.
+The latest flip-flops are no port registers, so nothing moves them. Flat skew at this point reads 103.7 ps on
+placement parasitics against T15's 125.0 ps; on the same flow as T15, T14's flat timing as routed read 114.7 ps.
+Class 7 therefore needs the lanes and memories hung before the balance, or the whole balance again after them, and
+neither is made.
+
+A routed ECO by threshold swaps of clock buffers was tried first, on T15's tree-stage database with placement
+parasitics, and is not in the flow. It slowed or sped one buffer or inverter a round on the clock path of each
+flip-flop outside a window around the mean (port registers -25 to +30 ps, the write-data registers -8 to +8 ps, the
+rest -40 to +45 ps), the one nearest the root whose flip-flops all stayed in their windows and kept 12 ps of setup
+and hold slack on the side that the change takes from them. Four rounds swapped 215 buffers and took the port
+registers from -55.5..+69.2 ps to -50.4..+29.3 ps, the earliest hardly at all, since the skid leaf's buffers also
+drive registers that the change would have pushed out; setup went from +0.8 ps to -29.7 ps and hold from +5.9 ps
+to -10.0 ps, because a swap near the root moves its subtree by more than the 12 ps counted (BUFx12 from LVT to RVT
+adds 17 ps at 92 fF and 27 ps at 184 fF at SS). The fix belongs where the chain ends are chosen.

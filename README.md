@@ -86,11 +86,19 @@ Closed:
 
 Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
 - the top is not signed off. In the release run (T14), port skew on `core_clk` is 56.8 ps at SS against 47.1 ps
-  (3 of 579 port registers, `u_capture.skid_data[121]` at 439.1 ps against a mean of 495.9 ps). The tree stage
-  held the port registers within 20 ps of the mean on placement parasitics (T13 read -19.4 to +18.3 ps), and
-  routing moved the capture skid registers earlier;
+  (3 of 579 port registers, `u_capture.skid_data[121]` at 439.1 ps against a mean of 495.9 ps). Run T15 traced
+  the cause to the tree stage, not to routing: the scan reorder after the port balance ends each chain at its
+  earliest flop and starts it at its latest, and a chain's ends are port registers (`runs/tracker_t15.rst`). The
+  fix (chain ends within 20 ps of the mean, flip-flops more than 35 ps early delayed, and the port rounds again at
+  the end of the tree stage, commit cbdf4f9) has run in a probe only, up to the stage's repair: the port registers
+  lie at -19.1 to +41.4 ps there on placement parasitics (T15: -55.5 to +69.2 ps), not yet through routing or
+  sign-off;
 - flat timing's `core_clk` skew: 114.7 ps at SS against 100 ps in T14, between the same capture skid registers
-  (469.3 ps) and `u_reset_fanout.lane_core_rst_n[0]` (584.0 ps);
+  (469.3 ps, on a leaf 49 ps before the mean after the balance) and `u_reset_fanout.lane_core_rst_n[0]` (584.0
+  ps). The fix raises the early end; the late end comes from hanging the lanes and memories on the tree after the
+  balance (+35.7 ps at the latest flip-flops in the probe), which no change addresses yet;
+- a release run takes about eight hours on a machine like T15's (its tree stage 2.8 times and its global route 2.4
+  times as long as T14's), longer than a session, so `make signoff` must be resumed by its stage hashes;
 - 42 of the state pipeline's 61 write-data registers lie more than 15 ps from their 0 ps intent after routing in
   T14 (-3.6 to +31.5 ps; the specification lets them run up to 60 ps late, and the constraints hold them at 0);
 - the top's rows in `runs/signoff.csv` are run T12's, and `signoff run --release` has not run at either level;
