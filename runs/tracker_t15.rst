@@ -76,8 +76,9 @@ Probes of the fix
 
 Two probes on T15's placed database ran the tree stage of commit cbdf4f9 with the same settings and 12 threads,
 the second printing the arrivals between its steps (placement parasitics, latest arrival at SS, port registers as
-the flow finds them at each point; the figures below are that probe's). The stage's repair and legal placement had
-not ended when this record was written.
+the flow finds them at each point; the figures below are that probe's). The probe's stage ended with setup and
+hold met at SS and FF on placement parasitics, 2,192 hold buffers (T15: 2,166), 61,214 cells and 58.9% (T15: 61,177
+and 58.9%).
 
 ==================================================  =========  ===============  ===================================
 Point in the tree stage                             Mean (ps)  Flip-flops (ps)  Port registers from the mean
@@ -88,6 +89,7 @@ after the lanes and memories are hung and the       546.8      502.9 to 615.2   
 chains reordered                                                                to +20.0 ps
 after the clock gates' swaps to SLVT                546.1      502.9 to 615.2   -31.4 to +49.9 ps
 after the port rounds again (13 buffers)            546.1      511.4 to 615.1   -19.1 to +41.4 ps
+after the stage's repair and legal placement        546.1      511.4 to 615.1   -19.1 to +41.4 ps
 T15 at the end of the stage, for comparison         546.1      490.3 to 615.3   -55.5 to +69.2 ps
 ==================================================  =========  ===============  ===================================
 

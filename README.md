@@ -90,8 +90,8 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   the cause to the tree stage, not to routing: the scan reorder after the port balance ends each chain at its
   earliest flop and starts it at its latest, and a chain's ends are port registers (`runs/tracker_t15.rst`). The
   fix (chain ends within 20 ps of the mean, flip-flops more than 35 ps early delayed, and the port rounds again at
-  the end of the tree stage, commit cbdf4f9) has run in a probe only, up to the stage's repair: the port registers
-  lie at -19.1 to +41.4 ps there on placement parasitics (T15: -55.5 to +69.2 ps), not yet through routing or
+  the end of the tree stage, commit cbdf4f9) has run in a probe of the tree stage only: the port registers lie at
+  -19.1 to +41.4 ps at its end on placement parasitics, with setup and hold met (T15: -55.5 to +69.2 ps), not yet through routing or
   sign-off;
 - flat timing's `core_clk` skew: 114.7 ps at SS against 100 ps in T14, between the same capture skid registers
   (469.3 ps, on a leaf 49 ps before the mean after the balance) and `u_reset_fanout.lane_core_rst_n[0]` (584.0
