@@ -74,9 +74,10 @@ Fix
 Probes of the fix
 -----------------
 
-Two probes on T15's placed database ran the tree stage of commit cbdf4f9 with the same settings and 12 threads,
-the second printing the arrivals between its steps (placement parasitics, latest arrival at SS, port registers as
-the flow finds them at each point; the figures below are that probe's). The probe's stage ended with setup and
+A probe on T15's placed database ran the tree stage of commit cbdf4f9 with the same settings and 12 threads,
+printing the arrivals between its steps (placement parasitics, latest arrival at SS, port registers as the flow
+finds them at each point). An earlier probe of the stage of commit cf2cf20 with the same prints was stopped while
+it hung the memories, and gave only the first point. The probe's stage ended with setup and
 hold met at SS and FF on placement parasitics, 2,192 hold buffers (T15: 2,166), 61,214 cells and 58.9% (T15: 61,177
 and 58.9%).
 
@@ -96,14 +97,14 @@ T15 at the end of the stage, for comparison         546.1      490.3 to 615.3   
 The chain ends now sit within 20 ps of the mean, and the early limit took the earliest flip-flop from 486.5 to
 500.5 ps. The probe shows two more moves after the balance. Hanging the lanes and memories on the tree loads its
 nets, which took the mean up by 11.3 ps and the latest flip-flops up by 35.7 ps. Among these are
-``u_reset_fanout.lane_core_rst_n[0]`` and ``[2]`` (+68.9 ps after the last round) and
-``u_config.request_data_pin[27]`` (+49.2 ps). The clock gates' swaps to SLVT took
+``u_reset_fanout.lane_core_rst_n[2]`` (+68.9 ps after the last round) and ``u_config.request_data_pin[27]``
+(+49.2 ps). The clock gates' swaps to SLVT took
 ``u_tag_match.g_tag[37].value[8]`` from -19.0 to -31.4 ps. The final port round brings the port registers back to
 -19.1 to +41.4 ps. The late ``u_config.request_data_pin`` registers found no earlier leaf of their gate within 30
 um, so they stay at +41.4 ps, inside sign-off's 47.1 ps (about 49.5 ps on the late arrival) but with little margin.
 The latest flip-flops are no port registers, so nothing moves them. Flat skew at this point reads 103.7 ps on
 placement parasitics against T15's 125.0 ps; on the same flow as T15, T14's flat timing as routed read 114.7 ps.
-Class 7 therefore needs the lanes and memories hung before the balance, or the whole balance again after them, and
+Flat skew therefore needs the lanes and memories hung before the balance, or the whole balance again after them, and
 neither is made.
 
 A routed ECO by threshold swaps of clock buffers was tried first, on T15's tree-stage database with placement
