@@ -18,7 +18,8 @@
 # With one buffer at the tap, the wire to the far lanes alone took more than the whole budget.
 #
 # Memories: MACRO_CLOCK_OFFSET_PS is the intent (the plan: 80 ps early, to cover the memories' input hold and give
-# their read paths time). Each hangs on one MACRO_CLOCK_BUFFER that stands just outside the memory's pin edge, so
+# their read paths time). Each hangs on a MACRO_CLOCK_BUFFER that stands just outside the memory's pin edge (and,
+# far from its tap, on a second one beside the tap, below), so
 # that the wire from the tap carries only the buffer's input (1.2 fF) and the buffer drives the clock pins (25 fF
 # each, two on a register file) over a few microns. With the buffer beside the tap, that load at the far end of the
 # wire cost about 1 ps a micron at SS, so the delay measured at one tap did not hold at the next one tried. On the
@@ -28,13 +29,25 @@
 # the mean is measured again before the memories, since the lanes' buffers load their taps.
 #
 # Taps are the outputs of the tree's buffers that no clock gate lies ahead of, and the root cell's output; the
-# buffers made here and by clock_balance.tcl are no taps. A tap is chosen by its arrival plus the chain's delay,
-# taken as a delay per buffer, and for the memories a weight of 0.2 ps a micron on the distance to the clock pin,
-# which keeps the wire added to the tap's net short. With the buffer at the memory a far tap costs little delay,
-# and at 0.5 ps a micron the search left an SRAM 15 ps early on a tap 25 um away when one 41 um away fitted. A
-# lane's first buffer stands beside the tap's driver, so that the tap's own net stays as the tree built it. The
-# delay per buffer is measured at each tap tried, and the choice is made again with it until the arrival is within
-# MACRO_CLOCK_TOLERANCE_PS of the target, at most four times. The tap that came nearest is kept.
+# buffers made here and by clock_balance.tcl are no taps. Where MACRO_CLOCK_TAP_DRIVERS is set, a tap's driver must
+# match one of its patterns (the root cell always counts). A chain's first buffer loads its tap, and with it every
+# register below the tap. On the tree stage of commit cbdf4f9 (run T15's placement) a lane's first buffer moved up
+# to 2,384 to 6,302 registers by at most 2.2 to 2.4 ps where the tap's driver was a BUFx12, and by 4.8 to 5.6 ps
+# where it was one of the BUFx3 and BUFx4f that split long clock wires.
+#
+# A memory whose pins lie more than MACRO_CLOCK_ISOLATE_UM from its tap hangs on two buffers: one beside the tap's
+# driver, which is all that the tap sees of it, and one at the memory's pins. With the single buffer at the memory,
+# the wire from the tap loaded the tap's whole subtree: on the same tree stage, stream 0's SRAM, 114.5 um from its
+# tap, delayed 892 registers by up to 24.8 ps, and these were the latest registers of the tree (the latest 615.1 ps
+# at SS, 590.3 ps without that wire). Stream 3's SRAM, 71.5 um from its tap, delayed 144 registers by up to 12.3 ps.
+#
+# A tap is chosen by its arrival plus the chain's delay, taken as a delay per buffer, and for the memories a weight
+# of 0.2 ps a micron on the distance to the clock pin, which keeps the wire added to the tap's net short. With the
+# buffer at the memory a far tap costs little delay, and at 0.5 ps a micron the search left an SRAM 15 ps early on a
+# tap 25 um away when one 41 um away fitted. A lane's first buffer stands beside the tap's driver, so that the tap's
+# own net stays as the tree built it. The delay per buffer is measured at each tap tried, and the choice is made
+# again with it until the arrival is within MACRO_CLOCK_TOLERANCE_PS of the target, at most four times. The tap
+# that came nearest is kept.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set block [ord::get_db_block]
@@ -118,6 +131,15 @@ proc clock_taps {block clock} {
       set inst [$iterm getInst]
       if {![string match BUF* [[$inst getMaster] getName]] && [$inst getName] ni $roots} continue
       if {[string match *_clock_buffer [$inst getName]] || [string match *_balance_* [$inst getName]]} continue
+      if {[info exists ::env(MACRO_CLOCK_TAP_DRIVERS)] && [$inst getName] ni $roots} {
+        set strong 0
+        foreach pattern $::env(MACRO_CLOCK_TAP_DRIVERS) {
+          if {[string match $pattern [[$inst getMaster] getName]]} {
+            set strong 1
+          }
+        }
+        if {!$strong} continue
+      }
       if {[behind_gate $net]} continue
       set output [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       set arrival [clock_arrival_ps $output $clock slow max]
@@ -134,8 +156,8 @@ proc clock_taps {block clock} {
 
 # Builds a chain of COUNT buffers from TAP_NET at (TX, TY) to the PINS of instance NAME at (PX, PY), at even steps
 # along the path that runs down to the pins' row and then along it, so that each buffer drives an even share of the
-# wire. With AT_PINS 0 the first buffer stands beside the tap's driver, with 1 the last one stands at the pins.
-# Returns the chain's buffers.
+# wire. With AT_PINS 0 the first buffer stands beside the tap's driver, with 1 the last one stands at the pins, and
+# with 2 both (a chain of one then stands at the pins). Returns the chain's buffers.
 proc build_chain {block name pins tap_net tx ty px py count master at_pins} {
   set inst [$block findInst $name]
   regsub -all {[^A-Za-z0-9_]} $name _ plain
@@ -151,7 +173,11 @@ proc build_chain {block name pins tap_net tx ty px py count master at_pins} {
     set buffer [odb::dbInst_create $block $master ${label}_clock_buffer]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
-    set step [expr {($stage - 1 + $at_pins) * $length / double($count)}]
+    if {$at_pins == 2} {
+      set step [expr {$count == 1 ? $length : ($stage - 1) * $length / double($count - 1)}]
+    } else {
+      set step [expr {($stage - 1 + $at_pins) * $length / double($count)}]
+    }
     if {$step <= $down} {
       set x $tx
       set y [expr {$ty + ($py > $ty ? $step : -$step)}]
@@ -187,10 +213,11 @@ proc remove_chain {block name pins buffers} {
 # Hangs the PINS of instance NAME on a chain of buffers of MASTER at the tap of TAPS that brings the first pin
 # nearest TARGET (ps at SS). (PX, PY) is where the distance to the pins is measured from. With STAGE_UM 0 the chain
 # is one buffer; otherwise it has a buffer for every STAGE_UM of path from the tap to the pins, or part of it. A tap
-# is chosen by its arrival plus the chain's delay, taken as a delay per buffer, with a weight of WEIGHT ps a micron
-# on the distance; the delay per buffer is measured at each tap tried. AT_PINS places the chain as build_chain
-# does. Returns {tap_net tap_ps pin_ps buffers}.
-proc hang_on_tap {block name pins target px py taps master stage_um weight at_pins} {
+# more than ISOLATE_UM from the pins gets two buffers at least (ISOLATE_UM empty: no such rule). A tap is chosen by
+# its arrival plus the chain's delay, taken as a delay per buffer, with a weight of WEIGHT ps a micron on the
+# distance; the delay per buffer is measured at each tap tried. AT_PINS places the chain as build_chain does.
+# Returns {tap_net tap_ps pin_ps buffers}.
+proc hang_on_tap {block name pins target px py taps master stage_um weight at_pins {isolate_um ""}} {
   set clock $::env(MACRO_CLOCK_NAME)
   set dbu [$block getDbUnitsPerMicron]
   set sta_pin [sta::find_pin $name/[lindex $pins 0]]
@@ -206,6 +233,9 @@ proc hang_on_tap {block name pins target px py taps master stage_um weight at_pi
       lassign $tap tap_net x y arrival
       set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
       set count [expr {$stage_um > 0 ? max(1, int(ceil($distance / $stage_um))) : 1}]
+      if {$isolate_um ne "" && $distance > $isolate_um} {
+        set count [expr {max($count, 2)}]
+      }
       set cost [expr {abs($arrival + $count * $stage_delay - $target) + $weight * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -285,6 +315,7 @@ if {[info exists ::lane_clock_pins] && [llength $::lane_clock_pins]} {
 set mean [mean_register_arrival_ps $clock slow]
 set target [expr {$mean + $intent}]
 set taps [clock_taps $block $clock]
+set isolate [expr {[info exists ::env(MACRO_CLOCK_ISOLATE_UM)] ? $::env(MACRO_CLOCK_ISOLATE_UM) : ""}]
 set memories [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry name pin net
@@ -303,7 +334,7 @@ dict for {name pins} $memories {
     set bx [expr {[$box xMax] + 1 * $dbu}]
   }
   dict set memories $name [list $pins {*}[hang_on_tap $block $name $pins $target $bx $py $taps $buffer_master \
-    0 0.2 1]]
+    0 0.2 [expr {$isolate eq "" ? 1 : 2}] $isolate]]
 }
 
 # The report, against the mean once every buffer is in

@@ -152,6 +152,11 @@ export MACRO_CLOCK_OFFSET_PS = -80
 export MACRO_CLOCK_TOLERANCE_PS = 5
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_TAPS = memories
+# A memory more than this far from its tap hangs on a buffer beside the tap and one at its pins, so that the wire
+# between them does not load the tap's subtree; and the lanes and memories hang only on taps driven by the tree's
+# strong buffers, where a chain's first buffer moves the registers below least (macro_clock_attach.tcl)
+export MACRO_CLOCK_ISOLATE_UM = 10
+export MACRO_CLOCK_TAP_DRIVERS = BUFx12* BUFx16* BUFx24*
 # The lanes' core_clk pins go back at the taps that put each lane's registers at the mean arrival of the top's
 # registers: the lane pin at that mean less the lane's insertion delay, the max_clock_tree_path figure of the
 # core_clk pin in the lane's slow view. On the builder's net, the lane pins made the builder delay the whole
