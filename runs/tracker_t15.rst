@@ -116,3 +116,70 @@ registers from -55.5..+69.2 ps to -50.4..+29.3 ps, the earliest hardly at all, s
 drive registers that the change would have pushed out; setup went from +0.8 ps to -29.7 ps and hold from +5.9 ps
 to -10.0 ps, because a swap near the root moves its subtree by more than the 12 ps counted (BUFx12 from LVT to RVT
 adds 17 ps at 92 fF and 27 ps at 184 fF at SS). The fix belongs where the chain ends are chosen.
+
+The late end: what the lanes and memories load
+----------------------------------------------
+
+A probe read the final tree-stage database of the probe of commit cbdf4f9 above and took each chain's first buffer
+off its tap in turn (placement parasitics, latest arrival at SS), to see how far each chain moves the registers
+below its tap: the count of registers that came more than 0.5 ps earlier, and the largest change. The chain was put
+back before the next one was taken off.
+
+===============================  ===================  =============  ===============  =================
+Chain's first buffer             Tap's driver         Distance (um)  Registers moved  Largest move (ps)
+===============================  ===================  =============  ===============  =================
+stream 0's SRAM                  BUFx12               114.5          892              24.8
+stream 3's SRAM                  BUFx12               71.5           144              12.3
+stream 2's SRAM                  BUFx12               41.9           359              8.3
+stream 1's SRAM                  BUFx12               26.9           464              5.6
+credit, sequence register files  BUFx12               16.4, 21.8     528, 332         2.4, 4.3
+lanes 2 and 4 (one tap)          BUFx3, a wire split  0.7, 1.0       2,116 each       5.5, 5.6
+lane 0, lane 5                   BUFx4f, BUFx3        0.5, 0.9       5,785, 2,014     4.8, 5.2
+lanes 1, 3, 6 and 7              BUFx12               0.3, 0.4       1,511 to 6,302   2.2 to 2.4
+===============================  ===================  =============  ===============  =================
+
+An SRAM's single buffer stands at the SRAM, so the wire from the tap to it hangs on the tap's net and delays the
+whole subtree below. Stream 0's SRAM made the latest registers of the tree: ``u_reset_fanout.lane_core_rst_n[2]``
+and the ``g_stream[0].u_front.u_extractor.start`` registers lie below its tap (``clknet_2_0_0_clk_regs``). With
+both far SRAMs' buffers off their taps, the probe read the flip-flops at 511.4 to 590.3 ps (mean 545.0 ps) against
+511.4 to 615.1 ps (mean 546.1 ps), and the port registers at -17.9 to +24.3 ps against -19.1 to +41.4 ps: the late
+``u_config.request_data_pin`` registers lie below the same tap. A lane's first buffer stands beside its tap's
+driver and moves the registers below by 2 to 3 ps where that driver is a BUFx12, and twice as much where it is one
+of the small buffers that split long clock wires.
+
+Commit 3e8fa39 therefore hangs a memory more than 10 um from its tap (``MACRO_CLOCK_ISOLATE_UM``) on two buffers,
+one beside the tap's driver and one at the memory's pins, and lets the lanes and memories hang only on taps
+driven by BUFx12 or stronger (``MACRO_CLOCK_TAP_DRIVERS``), in ``flow/scripts/macro_clock_attach.tcl``.
+
+Probe of commit 3e8fa39
+-----------------------
+
+A probe ran the tree stage of commit 3e8fa39 on T15's placed database with the flow's own scripts and settings, at
+4 threads beside other runs (``do-4_1_cts``, 4,090 s). Figures are from the stage's log and reports, on placement
+parasitics at SS, and the earlier probe's figures are those of commit cbdf4f9 on the same database.
+
+=================================================  ==================  ==================
+Figure                                             cbdf4f9             3e8fa39
+=================================================  ==================  ==================
+after the balance: mean, flip-flops (ps)           535.5, 500.5-579.5  535.5, 500.5-579.5
+mean once the lanes and memories hang (ps)         543.3               538.6
+lanes' registers from that mean (ps)               -13.5 to +15.2      -1.8 to +6.3
+memory clock pins from that mean, intent -80 ps    -93.7 to -73.6      -91.8 to -76.3
+end of the stage: mean (ps)                        546.1               541.3
+end of the stage: flip-flops (ps)                  511.4 to 615.1      506.3 to 584.1
+end of the stage: spread of the flip-flops (ps)    103.7               77.8
+end of the stage: port registers from the mean     -19.1 to +41.4      -19.2 to +20.5
+end of the stage: write-data registers (ps)        -8.4 to +23.6       -7.6 to +10.3
+hold buffers, cells                                2,192, 61,214       2,034, 61,047
+setup at SS, hold at SS and FF                     met                 met
+=================================================  ==================  ==================
+
+The memories now hang on two buffers each, all six more than 10 um from their taps, and the taps are the tree's own
+BUFx12 outputs. The final port round had 703 port and early registers on 172 leaves and put 18 buffers in (cbdf4f9:
+13); its late passes moved 86 registers (cbdf4f9: 435). Stream 2's SRAM is the farthest from its intent, 11.8 ps
+early: four taps were tried and their two-buffer chains gave 70.3 to 88.8 ps, since the delay of the first buffer's
+wire grows with the distance while the search takes one delay per buffer. Routing moved a memory pin by up to 24 ps
+in run T12, so that pin has the least margin of the eight.
+
+The release run (``make signoff`` on commit 3e8fa39, runs L9 and T16) started its top's tree stage on the same
+placed database at 12 threads.

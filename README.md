@@ -88,19 +88,23 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
 - the top is not signed off. In the release run (T14), port skew on `core_clk` is 56.8 ps at SS against 47.1 ps
   (3 of 579 port registers, `u_capture.skid_data[121]` at 439.1 ps against a mean of 495.9 ps). Run T15 traced
   the cause to the tree stage, not to routing: the scan reorder after the port balance ends each chain at its
-  earliest flop and starts it at its latest, and a chain's ends are port registers (`runs/tracker_t15.rst`). The
-  fix (chain ends within 20 ps of the mean, flip-flops more than 35 ps early delayed, and the port rounds again at
-  the end of the tree stage, commit cbdf4f9) has run in a probe of the tree stage only: the port registers lie at
-  -19.1 to +41.4 ps at its end on placement parasitics, with setup and hold met (T15: -55.5 to +69.2 ps), not yet through routing or
-  sign-off;
+  earliest flop and starts it at its latest, and a chain's ends are port registers; and the far SRAMs' clock wires,
+  hung on the tree after the balance, delayed the registers below their taps by up to 24.8 ps
+  (`runs/tracker_t15.rst`). The fixes (chain ends within 20 ps of the mean, flip-flops more than 35 ps early
+  delayed, the port rounds again at the end of the tree stage, commit cbdf4f9; a far memory on a buffer beside its
+  tap and one at its pins, and taps only on the tree's BUFx12 outputs, commit 3e8fa39) have run through the tree
+  stage in a probe only: at its end the port registers lie at -19.2 to +20.5 ps on placement parasitics, with
+  setup and hold met (T15: -55.5 to +69.2 ps), not yet through routing or sign-off;
 - flat timing's `core_clk` skew: 114.7 ps at SS against 100 ps in T14, between the same capture skid registers
   (469.3 ps, on a leaf 49 ps before the mean after the balance) and `u_reset_fanout.lane_core_rst_n[0]` (584.0
-  ps). The fix raises the early end; the late end comes from hanging the lanes and memories on the tree after the
-  balance (+35.7 ps at the latest flip-flops in the probe), which no change addresses yet;
+  ps), below stream 0's SRAM tap. In the probe of commit 3e8fa39 the top's flip-flops spread 77.8 ps at the end of
+  the tree stage on placement parasitics (T15: 125.0 ps); flat timing has not run on a routed database of it;
 - a release run takes about eight hours on a machine like T15's (its tree stage 2.8 times and its global route 2.4
   times as long as T14's), longer than a session, so `make signoff` must be resumed by its stage hashes;
 - 42 of the state pipeline's 61 write-data registers lie more than 15 ps from their 0 ps intent after routing in
-  T14 (-3.6 to +31.5 ps; the specification lets them run up to 60 ps late, and the constraints hold them at 0);
+  T14 (-3.6 to +31.5 ps; the specification lets them run up to 60 ps late, and the constraints hold them at 0).
+  In the probe of commit 3e8fa39 they lie at -7.6 to +10.3 ps at the end of the tree stage (cbdf4f9: -8.4 to
+  +23.6 ps), on placement parasitics;
 - the top's rows in `runs/signoff.csv` are run T12's, and `signoff run --release` has not run at either level;
 - the configuration request buffer's read pointer drives the tag match's clock gate enables and the response
   value through a wide fan-out; in T12 the setup repair at global route closed those paths (+1.1 ps). A register
