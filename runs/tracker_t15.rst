@@ -181,5 +181,24 @@ early: four taps were tried and their two-buffer chains gave 70.3 to 88.8 ps, si
 wire grows with the distance while the search takes one delay per buffer. Routing moved a memory pin by up to 24 ps
 in run T12, so that pin has the least margin of the eight.
 
+A last probe took stream 2's and stream 0's chains off the probe's final database and hung each SRAM again on two
+buffers at taps spread over distance, with the taps 50 to 110 ps ahead of the target (placement parasitics, SS).
+The chain's delay grows with the distance from the tap to the SRAM, almost all of it in the second buffer, which
+the wire's slew slows:
+
+=======================  ===================  ==============================================
+SRAM                     Distance (um)        Chain delay (ps), first and second buffer
+=======================  ===================  ==============================================
+stream 2                 22.1, 43.6           70.5 (27.2 + 41.9), 77.0 (28.6 + 47.2)
+stream 2                 83.3, 109.2          95.8 (32.9 + 61.2), 107.0 (32.3 + 73.4)
+stream 2                 129.1, 156.2         119.2 (34.8 + 82.8), 133.1 (34.1 + 97.6)
+stream 0                 115.5, 167.1, 223.6  114.7, 140.4, 181.4
+=======================  ===================  ==============================================
+
+That is about 62 ps plus 0.45 ps a micron up to 160 um, steeper beyond. The search takes one delay per buffer, the
+same at every distance, and so misses by up to 0.45 ps for each micron by which a tap's distance differs from the
+last one tried; a delay of a fixed part plus a part per micron would aim better. The flow keeps the search as it
+is, since the release run's tree stage was already under way on it.
+
 The release run (``make signoff`` on commit 3e8fa39, runs L9 and T16) started its top's tree stage on the same
 placed database at 12 threads.
