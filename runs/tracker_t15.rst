@@ -197,8 +197,10 @@ stream 0                 115.5, 167.1, 223.6  114.7, 140.4, 181.4
 
 That is about 62 ps plus 0.45 ps a micron up to 160 um, steeper beyond. The search takes one delay per buffer, the
 same at every distance, and so misses by up to 0.45 ps for each micron by which a tap's distance differs from the
-last one tried; a delay of a fixed part plus a part per micron would aim better. The flow keeps the search as it
-is, since the release run's tree stage was already under way on it.
+last one tried. A trial of the search with 0.45 ps a micron added to its prediction, on the same database with all
+six memories hung again, left them at -87.1 to -69.4 ps from the mean (the flow's search: -91.8 to -76.3 ps), no
+nearer the intent at the worst pin: its first guess of 50 ps a buffer was too long, and the second tap of each
+memory still missed by 3.5 to 12.0 ps. The flow keeps its search.
 
 The release run (``make signoff`` on commit 3e8fa39, runs L9 and T16) started its top's tree stage on the same
 placed database at 12 threads.

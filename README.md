@@ -107,7 +107,8 @@ Open (each miss of a sign-off check stands in `signoff/pending` with its figure)
   +23.6 ps), on placement parasitics;
 - the memories' tap search takes one delay for each buffer of a chain, while a two-buffer chain's delay grows by
   about 0.45 ps a micron of the distance to its tap (`runs/tracker_t15.rst`); in the probe of commit 3e8fa39
-  stream 2's SRAM is 11.8 ps early at the end of the tree stage, inside the 15 ps of the offset report;
+  stream 2's SRAM is 11.8 ps early at the end of the tree stage, inside the 15 ps of the offset report, and a
+  trial search with that figure in its prediction came no nearer at the worst pin;
 - the top's rows in `runs/signoff.csv` are run T12's, and `signoff run --release` has not run at either level;
 - the configuration request buffer's read pointer drives the tag match's clock gate enables and the response
   value through a wide fan-out; in T12 the setup repair at global route closed those paths (+1.1 ps). A register
