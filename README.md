@@ -24,6 +24,12 @@ is **not signed off**, and release 1.0 is not named. Figures below come from the
 each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit 7a676ac; the changes
 since carry their reasons (below).
 
+**Release run under way** (`runs/release.rst`): `make signoff` on commit 3e8fa39 (runs L9 and T16), resumed by
+stage hashes in run T15's build folder. The lane gave SIGNOFF PASS (27 passed, lock compared, the same figures as
+L7 and L8). The top met setup and hold at SS and FF at the end of its tree stage and at global route, with its
+port registers at -19.2 to +20.5 ps from the mean on placement parasitics, and was in detailed routing when this
+README was written; it has no routed or sign-off figure yet, so the table below still gives T14's.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +144.5 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L7, `runs/release.rst` |
