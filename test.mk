@@ -43,6 +43,7 @@ test-flow:
 	sh tests/offset_report_fails.sh
 	sh tests/hold_buffers_fails.sh
 	bash tests/handoff_fails.sh
+	sh tests/integration_figures_fails.sh
 	$(MAKE) --no-print-directory tracker-synth
 	signoff run signoff/tracker.toml --early $(TRACKER_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/tracker_early
 
@@ -76,7 +77,7 @@ lane-typical-view: lane-views
 RELEASE = build/signoff/release
 LANE_RELEASE_PARTS = release-lane-signoff release-lane-figures release-lane-scan
 TRACKER_RELEASE_PARTS = release-tracker-signoff release-tracker-figures release-tracker-scan release-flat-timing \
-  release-floorplan release-xcheck release-offsets release-hold-buffers
+  release-floorplan release-xcheck release-offsets release-hold-buffers release-integration-figures
 RELEASE_STEPS = release-lane-build release-tracker-build
 RELEASE_PARTS = $(LANE_RELEASE_PARTS) $(TRACKER_RELEASE_PARTS)
 
@@ -137,6 +138,11 @@ release-tracker-scan:
 
 release-flat-timing:
 	bash scripts/flat_timing.sh
+
+# The routed top's figures for doc/integration.rst: outline, wire by layer, pins, supply straps and the keep-out
+release-integration-figures:
+	ODB=$(TRACKER_BASE)/6_final.odb KEEPOUT=obstructions OUT=$(RELEASE)/integration_figures.txt \
+	  openroad -python -exit scripts/integration_figures.py > /dev/null
 
 # The parts run side by side, so the offset report has functional flat timing sessions of its own
 release-offsets:

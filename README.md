@@ -159,7 +159,7 @@ model` only, Rumur (Debian package `rumur`). `build/` holds every product; it ma
 | `make test` | the test command run by CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with `signoff run --early`, the floorplan and scan check, the four-state reset check, the failing cases of the figure and flat timing scripts, the top's synthesis and `signoff run --early` on its netlist |
 | `make lane-synth` ... `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages to GDS, the routed ECO and the views for the top |
 | `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final`, `tracker-eco` | the top's stages to GDS on the lane's views, and the routed ECO by threshold swaps (setup, then hold), which writes the final report and the GDS again |
-| `make signoff` | both levels to GDS (the top through its routed ECO), `signoff run --record` at both levels (figures to `runs/signoff.csv` in the checkout), the figure scripts, the scan shift simulations, flat timing, the offset and hold-buffer reports, the floorplan check and the four-state check, each with its log and time under `build/signoff/release`; the lane's parts run beside the top's build. `NUM_CORES=N` on the command line sets every stage's threads |
+| `make signoff` | both levels to GDS (the top through its routed ECO), `signoff run --record` at both levels (figures to `runs/signoff.csv` in the checkout), the figure scripts, the scan shift simulations, flat timing, the offset and hold-buffer reports, the integration figures, the floorplan check and the four-state check, each with its log and time under `build/signoff/release`; the lane's parts run beside the top's build. `NUM_CORES=N` on the command line sets every stage's threads |
 | `make handoff`, `make handoff-check` | the hand-off views of both routed levels in `build/handoff/lane` and `build/handoff/tracker` (database, GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of both modes, and a manifest with sizes, checksums, run and commit), and their read-back in KLayout, OpenROAD and OpenSTA |
 | `make model` | both Murphi models (outside CI) |
 
@@ -169,7 +169,9 @@ Each stage keeps a hash of its inputs' contents and reruns only when they change
 `scripts/flat_timing.sh` (flat timing, clock skew and insertion, memory clock offsets), `scripts/offset_report.tcl`
 (every scheduled clock pin against its intent, `runs/offsets.rst`), `scripts/hold_buffers.tcl` (hold buffers by
 class at both levels, `runs/hold_buffers.rst`), `scripts/handoff_check.sh` (read-back of the hand-off views),
-`scripts/bump_sources.tcl` (the supply feed points under the bumps, generating `signoff/tracker_power.toml`).
+`scripts/bump_sources.tcl` (the supply feed points under the bumps, generating `signoff/tracker_power.toml`),
+`scripts/integration_figures.py` (outline, wire by layer, pins, supply straps and keep-out of a routed level, for
+`doc/integration.rst`; a part of `make signoff` that the run on commit 3e8fa39 does not have).
 
 ## Layout
 
