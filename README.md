@@ -27,8 +27,9 @@ since carry their reasons (below).
 **Release run under way** (`runs/release.rst`): `make signoff` on commit 3e8fa39 (runs L9 and T16), resumed by
 stage hashes in run T15's build folder. The lane gave SIGNOFF PASS (27 passed, lock compared, the same figures as
 L7 and L8). The top met setup and hold at SS and FF at the end of its tree stage and at global route, with its
-port registers at -19.2 to +20.5 ps from the mean on placement parasitics, and was in detailed routing when this
-README was written; it has no routed or sign-off figure yet, so the table below still gives T14's.
+port registers at -19.2 to +20.5 ps from the mean on placement parasitics. It routed with no violation left, and
+its final report read setup -10.2 ps at one endpoint and hold -2.2 ps at FF at two, ahead of the routed ECO, which
+was running when this README was written. It has no sign-off figure yet, so the table below still gives T14's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
