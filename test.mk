@@ -69,6 +69,9 @@ lane-typical-view: lane-views
 # and on the top (each in its own folder, with --record, so that their figures go to runs/signoff.csv in this
 # checkout) and the project's own scripts. The lane's parts run beside the top's build
 # once the lane's views are written; the top's parts run side by side once the top's routed ECO has written its GDS.
+# The top's sign-off waits for the lane's to end, since its levels check reads the lane run's report: in the run on
+# commit 3e8fa39, resumed at the routed ECO, the top's sign-off began while the lane's was still running, and levels
+# failed with 'no run of its own has judged this GDS'.
 # Each part has its log and status under build/signoff/release, and the build's two steps theirs; the target fails
 # when a step or a part fails or cannot run. A sign-off verdict of SIGNOFF OPEN (every failure listed in
 # signoff/pending) counts as run; SIGNOFF FAIL does not. NUM_CORES on make's command line sets the threads of each
@@ -95,7 +98,11 @@ signoff:
 	  ( for part in $(LANE_RELEASE_PARTS); do $(call release_part,$$part); done ) & \
 	  $(call release_part,release-tracker-build); \
 	  if [ "$$(cat $(RELEASE)/release-tracker-build.status)" = 0 ]; then \
-	    for part in $(TRACKER_RELEASE_PARTS); do ( $(call release_part,$$part) ) & done; \
+	    for part in $(TRACKER_RELEASE_PARTS); do ( \
+	      if [ $$part = release-tracker-signoff ]; then \
+	        while [ ! -f $(RELEASE)/release-lane-signoff.status ]; do sleep 30; done; \
+	      fi; \
+	      $(call release_part,$$part) ) & done; \
 	  fi; \
 	  wait; \
 	fi; \
