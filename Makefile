@@ -224,7 +224,8 @@ LANE_SHIFT_VIEWS = $(addprefix $(BUILD)/lane/results/asap7/lane/base/,lane_shift
 $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl clock_balance.tcl gate_vt.tcl lane_scan_clock.tcl port_references.tcl) $(LANE_SHIFT_VIEWS) $(SIGNOFF_SDC),$(SCRIPTS)/final_top.tcl,$(addprefix $(SCRIPTS)/,tracker_pre_grt.tcl macro_clock_retap.tcl port_references.tcl clock_arrival.tcl) $(SIGNOFF_SDC)))
 
 # ECO on the routed top, on the final report's extracted parasitics (flow/scripts/routed_eco.tcl with ECO_REROUTE = 0):
-# threshold swaps alone, so no wire is routed again. With the flow's constraints of the routed database, setup by
+# threshold swaps alone, so no wire is routed again. With the flow's constraints of the routed database, the memories'
+# clock offsets by swaps on their own clock buffers (flow/scripts/macro_clock_vt.tcl, a session of its own), setup by
 # swaps to SLVT and then hold by swaps to slower flavours. There is no round in shift mode: a swap judged there
 # would see shift's 10 ns of setup slack and could slow the functional paths, and the flow's constraints carry the
 # shift-mode hold of the lanes' scan outputs (constraints/tracker_flow.sdc).
@@ -232,12 +233,14 @@ $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro
 tracker-eco: tracker-final
 	$(STAGE) $(TRACKER_STAMPS)/eco "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk $(BACK_END_SCRIPTS) \
-	   $(addprefix $(SCRIPTS)/,routed_eco.tcl vt_swap.tcl vt_hold.tcl final_top.tcl \
-	   post_final_report.tcl review_paths.tcl place_image.tcl)" \
+	   $(addprefix $(SCRIPTS)/,macro_clock_vt.tcl clock_arrival.tcl routed_eco.tcl vt_swap.tcl vt_hold.tcl \
+	   final_top.tcl post_final_report.tcl review_paths.tcl place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-eco-steps
 
 tracker-eco-steps:
 	$(call orfs,tracker) do-6_1_fill do-6_1_fill.sdc
+	ECO_SDC=6_1_fill.sdc $(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/macro_clock_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_0_memory_clock_eco
 	ECO_SDC=6_1_fill.sdc $(call orfs,tracker) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/routed_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_routed_eco
 	$(call orfs,tracker) do-6_report do-gds

@@ -18,44 +18,47 @@ Outline and layers
 ==========================  ========================================================================  =====
 Item                        Value                                                                     Run
 ==========================  ========================================================================  =====
-Die                         451.980 x 218.970 um (98,970 um2), origin at the lower left corner        T12
-Core                        0.540 um inside the die on every side                                     T12
-Lane row                    eight lanes of 45.198 x 113.130 um, all R0, y from 5.400 to 118.530 um,   T12
+Die                         451.980 x 218.970 um (98,970 um2), origin at the lower left corner        T16
+Core                        0.540 um inside the die on every side                                     T16
+Lane row                    eight lanes of 45.198 x 113.130 um, all R0, y from 5.400 to 118.530 um,   T16
                             lane 0 at x = 10.032 um and lane 7 at 396.720 um, 10.044 um channels
                             between them and at both ends
-Band                        y from 118.530 um to the north edge, SRAMs from y = 126.624 to 210.624    T12
+Band                        y from 118.530 um to the north edge, SRAMs from y = 126.624 to 210.624    T16
                             um
-Process monitor keep-out    x 179.832 to 199.832 um, y 158.750 to 178.750 um                          T12
+Process monitor keep-out    x 179.832 to 199.832 um, y 158.750 to 178.750 um                          T16
 ==========================  ========================================================================  =====
 
 The block uses every metal layer of the kit from M1 to M9. Only the kit's Pad layer above M9 is left to the chip,
 which reaches the block's supply through V9 onto the M9 straps. No chip wire may cross the block on M1 to M9.
-The lengths below were summed over the routed wires of T12's final database.
+The lengths below were summed over the routed wires of T16's final database (``scripts/integration_figures.py``,
+within ``make signoff``).
 
 =====  ==========  ==================================  ==============================================
-Layer  Direction   Signals (T12, mm of wire)           Supply
+Layer  Direction   Signals (T16, mm of wire)           Supply
 =====  ==========  ==================================  ==============================================
 M1     vertical    cell pins only                      rails
-M2     horizontal  120.5                               rails
-M3     vertical    185.7                               short pieces only (about 45 um2 a net)
-M4     horizontal  209.3, the east and west pins       the memories' own supply pins, met from M5
-M5     vertical    72.4, the north and south pins      straps, 5.4 um pitch (1.08 um over the
+M2     horizontal  122.6                               rails
+M3     vertical    214.5                               short pieces only (about 45 um2 a net)
+M4     horizontal  207.9, the east and west pins       the memories' own supply pins, met from M5
+M5     vertical    95.6, the north and south pins      straps, 5.4 um pitch (1.08 um over the
                                                        register files)
-M6     horizontal  124.9                               straps, 5.4 um pitch, the lanes' supply pins
-M7     vertical    1.5, over the lanes                 straps, 10.8 um pitch, meeting the lanes' M6
+M6     horizontal  122.2                               straps, 5.4 um pitch, the lanes' supply pins
+M7     vertical    3.0                                 straps, 10.8 um pitch, meeting the lanes' M6
 M8     horizontal  none                                mesh, 1.6 um straps, 5.556 um pitch per net
 M9     vertical    none                                mesh as M8, the block's supply pins
 =====  ==========  ==================================  ==============================================
 
-Signal routing runs from M2 to M7 (714.4 mm in all, T12), with clock wires on M4 and above. Inside each lane the
-lane's own routing stops at M6 (run L6), so the top's wires cross the lanes on M7 only.
+Signal routing runs from M2 to M7 (765.7 mm in all on 64,006 nets, T16). Of it, 68.7 mm are clock nets, which the global
+router lays from M4 up and which reach the cells' pins on M2 and M3: 13.2 mm on M2, 21.8 on M3, 21.7 on M4, 9.8 on
+M5, 2.0 on M6 and 0.2 on M7. Inside each lane the lane's own routing stops at
+M6 (runs L6 to L9), so the top's wires cross the lanes on M7 only.
 
 Pins
 ====
 
 Every signal pin is a 0.024 x 0.192 um rectangle on the die edge, on M5 along the north and south edges and on M4
 along the east and west edges, centred on a routing track. The block has 1,374 signal pins. Positions are the
-pin centres in T12's final database.
+pin centres in T16's final database, the same as in T12.
 
 =====  =====  ====================  ==============================================================================
 Edge   Layer  Stretch (um)          Ports, west to east or south to north
@@ -94,14 +97,14 @@ Lane  ``scan_in`` (um)    ``phy_data`` (um)   ``lane_rclk``  ``lane_rst_n``  ``s
 ====  ==================  ==================  =============  ==============  ==================
 
 The lanes do not repeat on an exact pitch, because the floorplan moved each lane by a few nanometres onto the
-routing tracks (55.248 um from lane 0 to lane 1 and 55.200 um from lane 5 to lane 6 in T12).
+routing tracks (55.248 um from lane 0 to lane 1 and 55.200 um from lane 5 to lane 6 in T16).
 
 Supply
 ======
 
 The block has two supply nets, ``VDD`` and ``VSS``, and its supply pins are the M9 straps of the mesh. Each net
 has straps of 1.6 um every 5.556 um (50/9 um), the two nets alternating 2.778 um apart, over the core's whole
-height (y from 0.531 to 218.439 um). T12 has 80 ``VDD`` straps from x = 8.334 to 447.258 um and 81 ``VSS`` straps
+height (y from 0.531 to 218.439 um). T16 has 80 ``VDD`` straps from x = 8.334 to 447.258 um and 81 ``VSS`` straps
 from x = 5.556 to 450.036 um. The M8 straps below run east to west on the same pitch.
 
 The mesh was laid out for the bumps that the specification assumes, 50 um apart on each rail (*Hartberg-TRK
@@ -142,12 +145,12 @@ die width and half the band's height), above lane 3 and just west of the registe
 cell, tap, end cap or rail stands in it. M1 to M4 are blocked over the keep-out itself, and the chip's monitor
 can use them.
 
-In T12 as routed, nothing of the block lies on M1 to M4 inside the keep-out. Above it the block has signal wires on
-M5 (99 nets, 3.0 mm) and M6 (74 nets, 4.2 mm), none on M7, and supply straps of both nets on M5 to M9 (three each on
-M5 and M6, two on M7, four on M8 and M9). The monitor's own supply is for the chip to bring in. The block offers
+In T16 as routed, no cell of the block stands in the keep-out and nothing of the block lies on M1 to M4 inside it.
+Above it the block has signal wires on M5 (98 nets, 1.86 mm inside the keep-out) and M6 (73 nets, 1.21 mm), none on
+M7, and supply straps of each net on M5 to M9 (three on M5, three on M6, two on M7, four on M8 and four on M9). The monitor's own supply is for the chip to bring in. The block offers
 no pin for it.
 
-Note that the flow's final report stage deletes routing obstructions before it writes the DEF. T12's final
+Note that the flow's final report stage deletes routing obstructions before it writes the DEF. T16's final
 database keeps the four M1 to M4 obstructions, but its final DEF has only the placement blockage, so a chip flow
 that reads the DEF must put the M1 to M4 blockage back over the keep-out.
 

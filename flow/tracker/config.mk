@@ -217,6 +217,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # detailed router takes up the whole die again for any new cell, and run T7's routed ECO spent 38 minutes on its
 # first pass, as long as the full route's.
 export ECO_REROUTE = 0
+# Each memory more than MACRO_CLOCK_TOLERANCE_PS from its clock offset intent at SS on the extracted wires takes
+# another flavour on its own clock buffers (macro_clock_vt.tcl). Run T16 as routed had streams 2 and 3 at -100.6 and
+# -95.2 ps in flat timing against the intent of -80 ps.
+export ECO_MACRO_VT = 1
 # Rounds of setup repair at SS by swaps to SLVT (vt_swap.tcl). On run T5's routed top, three rounds took setup from
 # -54.9 ps (93 endpoints) to -29.7 ps (9), with 595 cells to SLVT.
 export ECO_VT_ROUNDS = 5
