@@ -8,9 +8,10 @@ register files, the top's logic and a keep-out for the chip's process monitor. T
 pins on all four edges, two supply nets on M9 straps under its bumps, and three kinds of clock (``core_clk``,
 ``scan_clk`` and a recovered clock for each lane).
 
-The layout described here is run T12, the top of commit d9bc4b3 on run L6's lane views
-(``runs/tracker_t12.rst``). Every figure names the run it comes from. T12 is not signed off (*What is not signed
-off*, below), and figures that rest on the memories' typical-only views are marked as estimates.
+The layout described here is release 1.0: run T17, the top of commit a92d0d3 on the lane of run L9, both built by
+``make signoff`` (``runs/release.rst``). T17 is the routed top of run T16 after the routed ECO of that commit,
+which swaps cells' threshold flavours and leaves every wire and pin as it was. Every figure names the run it comes
+from, and figures that rest on the memories' typical-only views are marked as estimates.
 
 Outline and layers
 ==================
@@ -18,23 +19,23 @@ Outline and layers
 ==========================  ========================================================================  =====
 Item                        Value                                                                     Run
 ==========================  ========================================================================  =====
-Die                         451.980 x 218.970 um (98,970 um2), origin at the lower left corner        T16
-Core                        0.540 um inside the die on every side                                     T16
-Lane row                    eight lanes of 45.198 x 113.130 um, all R0, y from 5.400 to 118.530 um,   T16
+Die                         451.980 x 218.970 um (98,970 um2), origin at the lower left corner        T17
+Core                        0.540 um inside the die on every side                                     T17
+Lane row                    eight lanes of 45.198 x 113.130 um, all R0, y from 5.400 to 118.530 um,   T17
                             lane 0 at x = 10.032 um and lane 7 at 396.720 um, 10.044 um channels
                             between them and at both ends
-Band                        y from 118.530 um to the north edge, SRAMs from y = 126.624 to 210.624    T16
+Band                        y from 118.530 um to the north edge, SRAMs from y = 126.624 to 210.624    T17
                             um
-Process monitor keep-out    x 179.832 to 199.832 um, y 158.750 to 178.750 um                          T16
+Process monitor keep-out    x 179.832 to 199.832 um, y 158.750 to 178.750 um                          T17
 ==========================  ========================================================================  =====
 
 The block uses every metal layer of the kit from M1 to M9. Only the kit's Pad layer above M9 is left to the chip,
 which reaches the block's supply through V9 onto the M9 straps. No chip wire may cross the block on M1 to M9.
-The lengths below were summed over the routed wires of T16's final database (``scripts/integration_figures.py``,
+The lengths below were summed over the routed wires of T17's final database (``scripts/integration_figures.py``,
 within ``make signoff``).
 
 =====  ==========  ==================================  ==============================================
-Layer  Direction   Signals (T16, mm of wire)           Supply
+Layer  Direction   Signals (T17, mm of wire)           Supply
 =====  ==========  ==================================  ==============================================
 M1     vertical    cell pins only                      rails
 M2     horizontal  122.6                               rails
@@ -48,17 +49,17 @@ M8     horizontal  none                                mesh, 1.6 um straps, 5.55
 M9     vertical    none                                mesh as M8, the block's supply pins
 =====  ==========  ==================================  ==============================================
 
-Signal routing runs from M2 to M7 (765.7 mm in all on 64,006 nets, T16). Of it, 68.7 mm are clock nets, which the global
-router lays from M4 up and which reach the cells' pins on M2 and M3: 13.2 mm on M2, 21.8 on M3, 21.7 on M4, 9.8 on
-M5, 2.0 on M6 and 0.2 on M7. Inside each lane the lane's own routing stops at
-M6 (runs L6 to L9), so the top's wires cross the lanes on M7 only.
+Signal routing runs from M2 to M7 (765.7 mm in all on 64,006 nets, T17). Of it, 68.7 mm are clock nets, which the
+global router lays from M4 up and which reach the cells' pins on M2 and M3: 13.2 mm on M2, 21.8 on M3, 21.7 on M4,
+9.8 on M5, 2.0 on M6 and 0.2 on M7. Inside each lane the lane's own routing stops at M6 (runs L6 to L9), so the
+top's wires cross the lanes on M7 only.
 
 Pins
 ====
 
 Every signal pin is a 0.024 x 0.192 um rectangle on the die edge, on M5 along the north and south edges and on M4
 along the east and west edges, centred on a routing track. The block has 1,374 signal pins. Positions are the
-pin centres in T16's final database, the same as in T12.
+pin centres in T17's final database, the same as in T12.
 
 =====  =====  ====================  ==============================================================================
 Edge   Layer  Stretch (um)          Ports, west to east or south to north
@@ -97,14 +98,14 @@ Lane  ``scan_in`` (um)    ``phy_data`` (um)   ``lane_rclk``  ``lane_rst_n``  ``s
 ====  ==================  ==================  =============  ==============  ==================
 
 The lanes do not repeat on an exact pitch, because the floorplan moved each lane by a few nanometres onto the
-routing tracks (55.248 um from lane 0 to lane 1 and 55.200 um from lane 5 to lane 6 in T16).
+routing tracks (55.248 um from lane 0 to lane 1 and 55.200 um from lane 5 to lane 6 in T17).
 
 Supply
 ======
 
 The block has two supply nets, ``VDD`` and ``VSS``, and its supply pins are the M9 straps of the mesh. Each net
 has straps of 1.6 um every 5.556 um (50/9 um), the two nets alternating 2.778 um apart, over the core's whole
-height (y from 0.531 to 218.439 um). T16 has 80 ``VDD`` straps from x = 8.334 to 447.258 um and 81 ``VSS`` straps
+height (y from 0.531 to 218.439 um). T17 has 80 ``VDD`` straps from x = 8.334 to 447.258 um and 81 ``VSS`` straps
 from x = 5.556 to 450.036 um. The M8 straps below run east to west on the same pitch.
 
 The mesh was laid out for the bumps that the specification assumes, 50 um apart on each rail (*Hartberg-TRK
@@ -127,14 +128,15 @@ own bump map.
 ========================================  ====================================================  ======
 Figure                                    Value                                                 Run
 ========================================  ====================================================  ======
-Static drop in a lane                     0.225% (3.88 mW a lane)                               L4
-Static drop in the top                    1.59% on VDD, 1.23% on VSS (estimate)                 T10
-Power of the block, lanes included        105.19 mW (estimate)                                  T12
+Static drop in a lane                     0.216% on VDD, 0.224% on VSS (3.88 mW a lane)         L9
+Static drop in the top                    1.60% on VDD, 1.23% on VSS, at the sequence register  T17
+                                          file (estimate)
+Power of the block, lanes included        105.3 mW at TT on the workload run, 3.88 mW of it     T17
+                                          for each lane (estimate)
 ========================================  ====================================================  ======
 
-T12 has the same grid as T10 and passed the drop check within its whole sign-off run, but its record gives no
-drop figure. The drop and the power count the memories' stated power on top of their own (5 mW for each SRAM and
-2 mW for each register file), so both are estimates.
+The figures are sign-off's drop and power checks. The top's drop and power count the memories' stated power on
+top of their own (5 mW for each SRAM and 2 mW for each register file), so both are estimates.
 
 Process monitor keep-out
 ========================
@@ -145,12 +147,12 @@ die width and half the band's height), above lane 3 and just west of the registe
 cell, tap, end cap or rail stands in it. M1 to M4 are blocked over the keep-out itself, and the chip's monitor
 can use them.
 
-In T16 as routed, no cell of the block stands in the keep-out and nothing of the block lies on M1 to M4 inside it.
+In T17 as routed, no cell of the block stands in the keep-out and nothing of the block lies on M1 to M4 inside it.
 Above it the block has signal wires on M5 (98 nets, 1.86 mm inside the keep-out) and M6 (73 nets, 1.21 mm), none on
-M7, and supply straps of each net on M5 to M9 (three on M5, three on M6, two on M7, four on M8 and four on M9). The monitor's own supply is for the chip to bring in. The block offers
-no pin for it.
+M7, and supply straps of each net on M5 to M9 (three on M5, three on M6, two on M7, four on M8 and four on M9). The
+monitor's own supply is for the chip to bring in. The block offers no pin for it.
 
-Note that the flow's final report stage deletes routing obstructions before it writes the DEF. T16's final
+Note that the flow's final report stage deletes routing obstructions before it writes the DEF. T17's final
 database keeps the four M1 to M4 obstructions, but its final DEF has only the placement blockage, so a chip flow
 that reads the DEF must put the M1 to M4 blockage back over the keep-out.
 
@@ -161,27 +163,27 @@ Clocks
 Clock            Port              Frequency               Source                 Root                  Insertion, SS /
                                                                                                         FF (ps)
 ===============  ================  ======================  =====================  ====================  ================
-``core_clk``     north, x 226.284  1.0625 GHz (941.18 ps)  the chip's core clock  the top's clock       595.8 / 352.8
+``core_clk``     north, x 226.284  1.0625 GHz (941.18 ps)  the chip's core clock  the top's clock       566.9 / 336.3
                                                                                   multiplexer
-``lane_rclk_k``  south, under      303.03 MHz (151.5 MHz   PHY lane *k*'s         lane *k*'s clock      268.6 to 269.2 /
-                 lane *k*          in Gen 2x2 mode)        recovered clock        multiplexer           148.4 to 149.0
-``scan_clk``     north, x 225.084  100 MHz, shift only     the tester             the clock             681.1 / 392.3
+``lane_rclk_k``  south, under      303.03 MHz (151.5 MHz   PHY lane *k*'s         lane *k*'s clock      268.1 to 268.6 /
+                 lane *k*          in Gen 2x2 mode)        recovered clock        multiplexer           148.2 to 148.6
+``scan_clk``     north, x 225.084  100 MHz, shift only     the tester             the clock             657.9 / 380.5
                                                                                   multiplexers of both
                                                                                   levels
 ===============  ================  ======================  =====================  ====================  ================
 
 Insertion is the latest arrival at any flip-flop of either level from the clock's edge at the port, with the 5%
-late derate, from flat timing of T12 on L6's lanes (``scripts/flat_timing.sh`` on both routed netlists and their
-SPEF). ``scan_mode`` at 1 switches every root from its functional clock to ``scan_clk``.
+late derate, from flat timing of T17 on L9's lane (``scripts/flat_timing.sh`` on both routed netlists and their
+SPEF, within ``make signoff``). ``scan_mode`` at 1 switches every root from its functional clock to ``scan_clk``.
 
 ===============  ===============================  ==================  =================  =========================
 Clock            Sinks                            Skew, SS / FF (ps)  Target at SS (ps)  Run
 ===============  ===============================  ==================  =================  =========================
-``core_clk``     31,539 flip-flops, both levels   97.5 / 63.6         insertion 600,     T12, flat timing
+``core_clk``     31,539 flip-flops, both levels   80.7 / 54.9         insertion 600,     T17, flat timing
                                                                       skew 100
-``lane_rclk_k``  2,014 flip-flops of lane *k*     25.5 / 16.1         insertion 350,     T12 on L6's lanes, flat
+``lane_rclk_k``  2,014 flip-flops of lane *k*     25.5 / 16.1         insertion 350,     T17 on L9's lane, flat
                                                                       skew 80            timing
-``scan_clk``     47,651 flip-flops, both levels   113.9 / 71.3        none               T12, flat timing
+``scan_clk``     47,651 flip-flops, both levels   98.3 / 65.0         none               T17, flat timing
 ===============  ===============================  ==================  =================  =========================
 
 Skew schedule
@@ -189,39 +191,43 @@ Skew schedule
 
 ``core_clk`` is not balanced to one arrival. The memory clock pins are scheduled 80 ps ahead of the mean arrival
 at the top's flip-flops, each on a buffer of its own. Each lane's ``core_clk`` pin is hung where the clock reaches
-it at that mean less the lane's own insertion (221.3 ps at SS in L6's slow view), so that the lane's registers come
-at the mean. The state pipeline's write-data registers may be scheduled up to 60 ps late, which T12 does not use.
-The offsets below are from the mean late arrival at the top's 15,691 flip-flops (549.8 ps at SS and 322.0 ps at FF
-in T12's flat timing). The memory offsets are estimates.
+it at that mean less the lane's own insertion (221.3 ps at SS in L9's slow view), so that the lane's registers come
+at the mean. The state pipeline's write-data registers may be scheduled up to 60 ps late, which T17 does not use:
+their intent is 0. The offsets below are from the mean late arrival at the top's 15,691 flip-flops (525.8 ps at SS
+and 308.1 ps at FF in T17's flat timing). The memory offsets are estimates. ``runs/offsets.rst`` gives every pin,
+the 61 write-data registers among them.
 
 ===========================================  ======  ==============  ==============  ==============================
 Clock pins                                   Intent  SS (ps)         FF (ps)         Run
 ===========================================  ======  ==============  ==============  ==============================
-``clk`` of the SRAMs of streams 0 to 3       -80 ps  -94.6, -77.5,   -50.0, -47.5,   T12, flat timing (estimate)
-                                                     -86.2, -104.4   -50.7, -59.8
-``rclk`` / ``wclk``, credit register file    -80 ps  -84.9 / -85.8   -53.7 / -54.6   T12, flat timing (estimate)
-``rclk`` / ``wclk``, sequence register file  -80 ps  -84.5 / -85.5   -53.6 / -54.4   T12, flat timing (estimate)
-lanes' registers, by lane mean               0       -15.4 to +11.4  -13.0 to +7.2   T12 on L6's lanes, flat timing
+``clk`` of the SRAMs of streams 0 to 3       -80 ps  -78.3, -81.1,   -42.5, -46.0,   T17, flat timing (estimate)
+                                                     -81.4, -84.5    -54.5, -51.8
+``rclk`` / ``wclk``, credit register file    -80 ps  -84.0 / -84.9   -49.9 / -50.8   T17, flat timing (estimate)
+``rclk`` / ``wclk``, sequence register file  -80 ps  -82.0 / -83.0   -48.8 / -49.6   T17, flat timing (estimate)
+state pipeline write-data registers (61)     0       -5.1 to +15.0   +1.2 to +18.2   T17, flat timing
+lanes' registers, by lane mean               0       -0.8 to +15.8   -10.5 to +12.6  T17 on L9's lane, flat timing
 ===========================================  ======  ==============  ==============  ==============================
 
-Each memory pin is to come within 15 ps of its intent at SS, and the SRAM of stream 3 misses. The offsets shrink
-at FF while the memories' input hold stays 50 ps, so hold at the memory inputs is judged at FF on its own. No
-memory input is among the hold misses of T12's flat timing at FF (an estimate, like the offsets).
+Each memory pin and each write-data register is to come within 15 ps of its intent at SS, and all 69 do in T17,
+the latest write-data register (``u_state_pipeline.write_sequence[3]``) at +15.0 ps, on the bound. The routed ECO
+brought three SRAMs there by swapping their own clock buffers from LVT to RVT (``flow/scripts/macro_clock_vt.tcl``;
+without it, in T16, streams 2 and 3 read -100.6 and -95.2 ps). The offsets shrink at FF while the memories' input
+hold stays 50 ps, so hold at the memory inputs is judged at FF on its own. Flat timing of T17 at FF has no hold
+miss in ``func`` (worst +0.5 ps), the memory inputs among its endpoints (an estimate, like the offsets).
 
 The chip's tree at ``core_clk``
 -------------------------------
 
 The port budgets of ``cap_``, ``trig_`` and ``cfg_`` count from the mean ``core_clk`` arrival at the tracker's
-registers, not from the port (*Port budgets*, below). That reference comes 514.0 ps after the clock edge at the
-``core_clk`` port at SS and 302.0 ps after it at FF in T12. So the chip's tree must reach the tracker's
+registers, not from the port (*Port budgets*, below). That reference comes 491.8 ps after the clock edge at the
+``core_clk`` port at SS and 289.0 ps after it at FF in T17. So the chip's tree must reach the tracker's
 ``core_clk`` port that much earlier than the chip's own registers at the other ends of those ports. Any lead or
 lag of a chip register's clock against the reference comes out of the chip's share of that port's budget, the
-lead out of setup and the lag out of hold. The two corners differ by 212.0 ps, so the chip's branch to those
+lead out of setup and the lag out of hold. The two corners differ by 202.8 ps, so the chip's branch to those
 registers has to follow the block's insertion from SS to FF, which is easiest when the chip times the block flat.
 
-The reference was read for this document on T12 as routed, in OpenSTA with the flow's SPEF at SS and FF and
-``constraints/tracker_func.sdc``, by sign-off's ``mean_clock_arrival``. The register nearest the mean is
-``u_trigger.g_entry[11].value[63]``. T12's sign-off, which extracts its own parasitics, read 514.1 ps at SS.
+These are the mean arrivals that the clocks check of T17's sign-off reads, with its own extraction and
+``constraints/tracker_func.sdc`` (362.1 ps at TT).
 
 The constraints also bound the clock itself. The port is taken as driven by ``BUFx8_ASAP7_75t_R``, and the chip's
 clock must reach the pin with a slew no worse than that. Jitter and any other clock error must fit within the
@@ -263,22 +269,22 @@ other ``scan_in``, ``scan_out`` bits   both  func   ``core_clk``     470       0
 every other port                       both  shift  ``scan_clk``     3,000     0         mean ``scan_clk`` arrival
 =====================================  ====  =====  ===============  ========  ========  ============================
 
-In ``shift`` the mean ``scan_clk`` arrival comes 577.7 ps after the edge at the port at SS and 331.3 ps at FF (T12,
-read as for ``core_clk`` with ``constraints/tracker_shift.sdc``).
+In ``shift`` the mean ``scan_clk`` arrival comes 560.5 ps after the edge at the port at SS and 320.8 ps at FF (T17's
+sign-off, with ``constraints/tracker_shift.sdc``).
 
 For example, at SS ``cap_tdata`` reaches its pins no later than 441.2 ps after the reference edge (941.18 ps less
 30 ps of uncertainty and the 470 ps left to the chip), and changes no earlier than 8 ps after it. A chip register
 clocked 20 ps ahead of the reference then has 450 ps for its wire and setup, and one clocked 20 ps behind it needs
 at least 12 ps of delay on its own side beyond its hold time.
 
-The tracker's port registers are held within 5% of the period (47.1 ps) of the mean arrival. In T12's sign-off two
-of the 581 lie further out, the worst ``u_capture.skid_data[124]`` at 466.1 ps against the mean of 514.1 ps at SS
-(48.0 ps).
+The tracker's port registers are held within 5% of the period (47.1 ps) of the mean arrival. In T17's sign-off
+the farthest of the 580 lies 29.5 ps from it at SS (22.9 ps at TT, 22.6 ps at FF).
 
-Flat timing of T12, which reads the flip-flops of both levels, counts the same budgets from another reference
-register (``u_lane1/u_deskew.g_entry[0].entry[145]``, whose early arrival at FF is 277.3 ps). Against that reference it
-misses hold at FF by 4.2 ps from ``cfg_rsp_ready`` into ``u_config.cfg_rsp_valid``, a path that sign-off passes. A
-chip that drives ``cfg_rsp_ready`` should therefore keep a few picoseconds of hold margin beyond the minimum of 0.
+Flat timing of T17, which reads the flip-flops of both levels, counts the same budgets from the register nearest
+the mean over both levels' flip-flops, not over the top's own as sign-off does. Against that reference no port
+path misses hold (the worst hold at FF in ``func`` is +0.5 ps, between two registers of the top). Earlier layouts
+missed by up to 4.2 ps there (``cfg_rsp_ready`` into ``u_config.cfg_rsp_valid`` in T12), so a chip that drives
+the configuration ports should keep a few picoseconds of hold margin beyond the minimum of 0.
 
 Resets
 ======
@@ -313,7 +319,7 @@ Reset                    What the chip sees                                     
 At power-up, and after any scan test, the chip must run ``core_clk``, hold ``scan_mode`` at 0 and assert
 ``core_rst_n``. The testbench's bring-up holds ``core_rst_n`` and every ``lane_rst_n_k`` low together for 20 core
 cycles and releases them in one cycle. The gate-level runs of sign-off start the final netlist from random states
-with that sequence and pass, in T12's sign-off among others. A lane whose clock never starts keeps every output
+with that sequence and pass, in T17's sign-off among others. A lane whose clock never starts keeps every output
 known and low. In functional operation ``scan_mode`` and ``scan_en`` must both stay at 0, as the functional
 constraints hold them.
 
@@ -330,11 +336,11 @@ The functional clocks are not used while ``scan_mode`` is 1, and the scan shift 
 ===================  ============================  ============  =================================  =======
 Chains               Ports                         Count         Flip-flops a chain                 Run
 ===================  ============================  ============  =================================  =======
-Lane, ``lane_rclk``  ``scan_in[12k+5:12k]``,       6 a lane, 48  333 or 334 (16 of 333, 32 of 334)  T12, L6
+Lane, ``lane_rclk``  ``scan_in[12k+5:12k]``,       6 a lane, 48  333 or 334 (16 of 333, 32 of 334)  L9
                      ``scan_out[12k+5:12k]``
-Lane, ``core_clk``   ``scan_in[12k+11:12k+6]``,    6 a lane, 48  327 or 328 (40 of 327, 8 of 328)   T12, L6
+Lane, ``core_clk``   ``scan_in[12k+11:12k+6]``,    6 a lane, 48  327 or 328 (40 of 327, 8 of 328)   L9
                      ``scan_out[12k+11:12k+6]``
-Top, ``core_clk``    ``scan_in[135:96]``,          40            392 or 393 (31 of 392, 9 of 393)   T12
+Top, ``core_clk``    ``scan_in[135:96]``,          40            392 or 393 (31 of 392, 9 of 393)   T17
                      ``scan_out[135:96]``
 ===================  ============================  ============  =================================  =======
 
@@ -342,7 +348,7 @@ All 136 chains shift at once. The longest holds 393 flip-flops, so a load takes 
 100 MHz. The scan flops have only an inverted output, so every hop inverts, and a chain of odd length delivers its
 input inverted at ``scan_out``. The chains are stitched in layout and ordered by clock arrival after the tree, so
 their order and length come from the routed build of each level, not from the RTL, which ties ``scan_out`` low.
-The tester must take the chain order from the build it tests. T12's final netlist with L6's lanes passed the scan
+The tester must take the chain order from the build it tests. T17's final netlist with L9's lanes passed the scan
 shift simulation on all 136 chains (``runs/scan_shift.rst`` describes the check). That simulation is zero-delay,
 so it checks connection, order and polarity, and leaves shift timing to static timing.
 
@@ -360,47 +366,45 @@ figures. The kit's GDS of these cells are empty, and its Verilog for them does n
 project simulates them with its own models (``rtl/macros``). A chip must put real memories of the same footprint
 and pins in their place and time them again with their own views.
 
-What is not signed off
-======================
+Sign-off and what it leaves out
+===============================
 
-T12's whole sign-off run gave SIGNOFF OPEN, 27 passed, with slack, clocks and electrical open. Each open item stands
-in ``signoff/pending`` with its figure. The last clean rebuild, T10 (``make signoff`` on commit 5562556), gave
-SIGNOFF FAIL, and T12 is not a clean rebuild, since its lane views were copied from T10's build. ``make signoff`` has
-not run on the current tree.
+``make signoff`` on commit a92d0d3 signed off both levels: the lane (L9) with SIGNOFF PASS, 27 checks passed, and
+the top (T17) with SIGNOFF PASS, 29 checks passed, the lock compared at both (``runs/release.rst``). The build
+folder began empty on an earlier commit and was carried to a92d0d3 by the stages' content hashes, so that each
+stage ran on a92d0d3's inputs; no single run from an empty folder was made on a92d0d3 itself. Nothing stands in
+``signoff/pending``. What the checks leave out or hold with little margin:
 
 ======================================  ========================================================  ================
 Item                                    Figure                                                    Run
 ======================================  ========================================================  ================
-Hold at FF at the top's scan inputs     -0.4 ps in ``func`` (1 endpoint) and -5.1 ps in           T12, sign-off
-                                        ``shift`` (3), ``scan_in[124]`` into the SI pin of
-                                        stream 2's extractor register
-Slew on the ``scan_mode`` net           906.2 ps at the root clock multiplexer against 320 ps, 6  T12, sign-off
-                                        pins at SS, 3 at TT, 3 at FF. The flow's repair has
-                                        moved (commit 74aa5d4), and no run has used it
-Port skew on ``core_clk``               48.0 ps against 47.1 ps at SS, 2 of 581 port registers    T12, sign-off
-Memory clock offset, SRAM of stream 3   -104.4 ps at SS against -80 +/- 15 ps (estimate)          T12, flat timing
-Hold at FF in flat timing, ``func``     -8.0 ps at 9 endpoints, six of them ``scan_in`` into the  T12, flat timing
-                                        lanes' registers, two ``scan_in`` into the top's
-                                        extractors and ``cfg_rsp_ready`` into
-                                        ``u_config.cfg_rsp_valid`` (-4.2 ps). Sign-off reads the
-                                        lanes' views and does not time the lanes' wires
-Hold at FF in flat timing, ``shift``    -6.7 ps at 86 endpoints. Of the worst 20, 18 are D-pin    T12, flat timing
-                                        checks, which do not stand in shift, and two are
-                                        ``scan_in[21]`` and ``scan_in[9]`` into the lanes' FIFO
-                                        registers (-6.7 and -5.6 ps)
-Setup margin                            +2.0 ps worst at SS in ``func``, the configuration        T12, sign-off
-                                        request pointer's fan-out at +1.1 ps after the repair at
-                                        global route
-Hold buffers                            9.76% of the top's cell area against at most 10%          T12
-Capture cycle under ``scan_clk``        not timed                                                 none
-LVS                                     metal and vias traced to the cells' pins, since the kit   T5, T12
-                                        has no device deck
+Setup margin                            +9.9 ps worst at SS in ``func``, the capture output's     T17, sign-off
+                                        dword select into ``u_capture.g_dword[7].value[25]``
+Hold margin                             +0.5 ps worst at FF, stream 3's extractor into its        T17, sign-off
+                                        queue. The flow's own extraction reads -1.1 ps at
+                                        ``scan_in[97]`` into the SI pin of
+                                        ``g_stream[0].u_front.u_bonder.a_control``, which
+                                        sign-off passes
+Hold at FF in flat timing, ``shift``    -7.3 ps at 79 endpoints (-2.8 ps at SS, 6), lane 4's      T17, flat timing
+                                        and lane 5's outputs into stream 2's extractor D pins.
+                                        These are D-pin checks, which do not stand in shift,
+                                        since with ``scan_en`` at 1 a scan flop does not take D
+Capture cycle under ``scan_clk``        not timed: not among the specified modes                  none
+LVS                                     metal and vias traced to the cells' pins, since the kit   T17, sign-off
+                                        has no device deck; the memories taken as their LEF
+                                        pins
+DRC                                     the deck ran on 203 of the die's 1,012 windows, as        T17, sign-off
+                                        sign-off draws them; markers in 17 rules that stock
+                                        blocks break too are not judged
+Memory views                            typical only, read with a 10% derate: every figure on     all
+                                        a memory path is an estimate
 ======================================  ========================================================  ================
 
-Setup is met in every mode and corner at SS, TT and FF in T12's sign-off, the router left no violation, and the
-DRC, LVS, drop and crossing checks passed. The flow that built T12 writes no abstract or timing view of the top, so
-a chip flow takes T12's routed database and GDS (the lanes' GDS merged) and times the block flat, as
-``scripts/flat_timing.sh`` does.
+``make handoff`` writes the views that a chip flow reads: for each level the routed database and GDS, the LEF
+abstract, Liberty at SS, TT and FF (each corner in a session of its own), the netlists with and without supply
+pins, the SPEF and the SDC of both modes, with a manifest of sizes, checksums, run and commit. The top's Liberty
+counts from its pins, so a chip flow that wants the skew schedule and the lanes' insertion inside the block times
+it flat, as ``scripts/flat_timing.sh`` does.
 
 The function has limits of its own that the chip should know. Capture runs below line rate for some single-fragment
 packet sizes above 32 bytes, a tunneled packet of more than eight fragments is never captured, and a long run of

@@ -8,61 +8,59 @@ reassembles tunneled packets for the 256-bit capture port and sends event record
 Gen 2x2 runs on the same lanes at half rate. The process is ASAP7 and the core clock is 1.0625 GHz (941.18 ps) at
 SS, 0.63 V, 100 C.
 
-![Top routed (run T14, the release run on commit 396953f): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above](runs/tracker_routed_t14.png)
+![Top routed (run T17, release 1.0): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above](runs/tracker_routed_t16.png)
+
+## Release 1.0
+
+**Release 1.0** is the design of commit a92d0d3, signed off by `make signoff NUM_CORES=12` on that commit (runs
+L9 and T17, `runs/release.rst`): the lane gave SIGNOFF PASS (27 passed) and the top SIGNOFF PASS (29 passed), the
+lock compared at both, and every part of the run passed, flat timing with all 26 of its targets and the offset
+report with all 69 scheduled clock pins among them. Nothing stands in `signoff/pending`. The later commits of the
+release change records, the README and `doc/` only. The picture is the routed top of T16 (`runs/tracker_routed_t16.png`),
+whose wires and cells T17 keeps; T17's routed ECO changed only cells' threshold flavours.
+
+The build folder of that run began empty on commit cf2cf20 (run T15; on this kind of machine a run from an empty
+folder takes about eight hours) and was carried to a92d0d3 by the stages' content hashes: a stage runs again
+where the content of its inputs has changed, so each stage of L9 and T17 last ran on a commit whose inputs for
+that stage equal a92d0d3's. The stages up to placement of both levels ran on cf2cf20, the lane's tree stage to
+its views on 65885be, the top's tree stage to its final report on 3e8fa39, and the top's routed ECO and every
+sign-off part on a92d0d3. No single run from an empty build folder was made on a92d0d3 itself. Figures in the
+table come from L9 and T17 unless their row names another run. Figures of the top that rest on the memories'
+typical-only views are estimates.
 
 ## Targets and results
 
-**Release run** (figures from commit 396953f, `runs/release.rst`): `make signoff` from an empty build folder on a
-clean clone of commit 396953f (runs L7 and T14, 3 h 15 min at 12 threads). The lane gave SIGNOFF PASS (28 passed,
-lock compared) and is **signed off**, as it was in every release run before (L4 to L6). The top gave SIGNOFF FAIL
-with 26 passed: slack passes (setup +4.8 ps, hold +0.4 ps over both modes and all corners) and electrical
-passes, so their pending rows are removed (commit a3b5018); the record was off on the new layout's cell area and
-wire length; port skew on `core_clk` is open at 56.8 ps at SS against 47.1 ps (3 of 579 port registers). The
-lane's `signoff run --record` on commit a3b5018 gave SIGNOFF PASS (27 passed) and its rows are in
-`runs/signoff.csv`; the top's rows there are still run T12's, since the top's `--record` run did not end. The top
-is **not signed off**, and release 1.0 is not named. Figures below come from the runs named in the last column;
-each record in `runs/` names the commit whose tree it ran on. The RTL was frozen at commit 7a676ac; the changes
-since carry their reasons (below).
-
-**Release run under way** (`runs/release.rst`): `make signoff` on commit 3e8fa39 (runs L9 and T16), resumed by
-stage hashes in run T15's build folder. The lane gave SIGNOFF PASS (27 passed, lock compared, the same figures as
-L7 and L8). The top met setup and hold at SS and FF at the end of its tree stage and at global route, with its
-port registers at -19.2 to +20.5 ps from the mean on placement parasitics. It routed with no violation left, and
-its final report read setup -10.2 ps at one endpoint and hold -2.2 ps at FF at two, ahead of the routed ECO, which
-was running when this README was written. It has no sign-off figure yet, so the table below still gives T14's.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +144.5 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L7, `runs/release.rst` |
-| Core clock at SS, top | 941.18 ps, slack not negative | setup +4.8 ps, hold +0.4 ps over func and shift, SS, TT and FF (sign-off, extracted). Earlier runs are in `runs/release.rst`, `runs/tracker_t12.rst` and `runs/tracker_t7.rst` | T14, `runs/release.rst` |
-| Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized, 21,339 placed after routing (sign-off's count) | L4 |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,290 synthesized (sign-off's size check passes), 54,617 placed, 66,080 after the tree; on commit 840da46, 54,423 synthesized, of which sign-off's size check counts 49,636 (buffers and ties aside, lanes not counted) against at most 54,000 | `runs/tracker_area.rst`, T5; `signoff run --only size` on 840da46 |
+| Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +144.5 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L9 |
+| Core clock at SS, top | 941.18 ps, slack not negative | setup +9.9 ps, hold +0.5 ps over func and shift, SS, TT and FF (sign-off, extracted); flat timing over both levels: setup +9.9 ps at SS, hold +0.5 ps at FF in func. Earlier runs are in `runs/release.rst`, `runs/tracker_t12.rst` and `runs/tracker_t7.rst` | T17 |
+| Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized (L4); 21,339 standard cells after routing | L9 |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,423 synthesized, which sign-off's size check passes (it counts them with buffers and ties aside and the lanes not counted: 49,636 on commit 840da46); 62,348 standard cells after routing | T17; `runs/tracker_area.rst` |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
 | Capture at line rate, 28-byte packets | no reassembly abort | 0 aborts, 803 beats per 1,000 cycles | bench `+test=capture_rate` |
-| Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.6% after routing (tree, hold buffers, repairs) | L4 |
-| Lane row channels | at most 12 um | 10.044 um | T5 |
-| `lane_rclk` tree | skew 80 ps, insertion 350 ps | 205.5 to 266.7 ps at SS (61.2 ps apart) | L4 |
-| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | lane: 180.3 to 240.3 ps (L4); top, flat over both levels' flip-flops at SS: insertion 584.0 ps (met), skew 114.7 ps (**missed**; 74.1 ps at FF), the top's flip-flops from 469.3 ps (`u_capture.skid_data[117]`) to 584.0 ps, the lanes' within 511.3 to 559.9 ps. Sign-off's port skew: 56.8 ps at SS against 47.1 ps (**open**) | L4; T14 flat timing and sign-off |
-| Scheduled offsets | memory clocks 80 ps early, every pin within 15 ps of its intent at SS | all eight memory clock pins pass, -91.9 to -70.6 ps at SS (estimates on the memories' typical-only views); the state pipeline's write-data registers (intent 0 ps) -3.6 to +31.5 ps, 19 of 61 within 15 ps | T14, `runs/offsets.rst` |
-| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48% (2,324 cells); top 2.46% (3,726 cells, 965 of them on scan hops; T12 had 9.76%) | L7, T14, `runs/hold_buffers.rst` |
-| SLVT share | at most 35% per level | lane 13.90%; top 7.88% | L7, T14 |
-| Static IR drop | 1% in a lane, 2% at the top | lane 0.225% (sign-off, fed over its M6 pins, at 3.88 mW); top 5.70% on VDD and 4.50% on VSS at the register files in T5, 1.59% on VDD and 1.23% on VSS in T10 with the supply grid lined up with the bumps, fed at the bumps' 36 points (sign-off's ir check; estimates on the memories' stated power) T14: sign-off's ir check passes (its figures were in the run's report, lost with its machine) | L4, T5, T10, T14 |
-| DRC and LVS, top | clean | sign-off's drc and lvs pass (lvs traces metal and vias to the cells' pins; there is no device deck for the kit); the router left no violation. T5: drc passed on 203 of the die's 1,012 windows | T14, T5 |
-| Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L4, T5 |
-| Scan shift through every chain | every chain shifts | lane: 12 of 12; top: 136 of 136 on T14's final netlist with L7's lanes, the four-state run's flops changing 10 ps after the edge | L7, T14, `runs/scan_shift.rst` |
+| Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.55% after routing (tree, hold buffers, repairs) | L9 |
+| Lane row channels | at most 12 um | 10.044 um (the floorplan check: widest 10.05 um) | T17 |
+| `lane_rclk` tree | skew 80 ps, insertion 350 ps | flat at SS: insertion 268.1 to 268.6 ps, skew 25.5 ps in each lane (16.1 ps at FF) | T17 flat timing |
+| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | flat over both levels' 31,539 flip-flops at SS: insertion 566.9 ps, skew 80.7 ps (54.9 ps at FF), the top's flip-flops from 486.2 to 566.9 ps, the lanes' within 511.7 to 554.1 ps (T14: 584.0 and 114.7 ps, skew missed). Sign-off's port skew: 29.5 ps at SS against 47.1 ps, 0 of 580 port registers over (T14: 56.8 ps) | T17 flat timing and sign-off |
+| Scheduled offsets | memory clocks 80 ps early, every pin within 15 ps of its intent at SS | all 69 pins pass: the eight memory clock pins at -84.9 to -78.3 ps at SS (estimates on the memories' typical-only views), the state pipeline's 61 write-data registers (intent 0 ps) at -5.1 to +15.0 ps, the latest on the bound | T17, `runs/offsets.rst` |
+| Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48% (2,324 cells, 1,908 on scan hops); top 2.17% (3,282 cells, 1,045 on scan hops; T12 had 9.76%) | L9, T17, `runs/hold_buffers.rst` |
+| SLVT share | at most 35% per level | lane 13.90%; top 7.99% | L9, T17 |
+| Static IR drop | 1% in a lane, 2% at the top | lane 0.216% on VDD and 0.224% on VSS (sign-off, fed over its M6 pins, at 3.88 mW); top 1.60% on VDD and 1.23% on VSS, fed at the bumps' 36 points of each net (sign-off's ir check; estimates on the memories' stated power). T5 had 5.70% before the grid was lined up with the bumps | L9, T17 |
+| DRC and LVS, top | clean | sign-off's drc and lvs pass (lvs traces metal and vias to the cells' pins; there is no device deck for the kit; drc ran on 203 of the die's 1,012 windows); the router left no violation | T17 |
+| Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L9, T17 |
+| Scan shift through every chain | every chain shifts | lane: 12 of 12; top: 136 of 136 on T17's final netlist with L9's lanes, the four-state run's flops changing 10 ps after the edge | L9, T17, `runs/scan_shift.rst` |
 | Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on 871f1fd, `runs/coverage.rst` |
 | Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, the same by the top bench alone | CI on 871f1fd, `runs/mutants.rst` |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor proved equivalent at the arbiter) | `signoff run --only lock,design,bench,coverage,mutants` on d9bc4b3 with the scan roots case, `runs/mutants.rst` |
-| Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within `make signoff` on 396953f |
+| Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within `make signoff` on a92d0d3 |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
-Figures of the top rest in part on the memories' typical-only views and are estimates. Flat timing of T14
-(`scripts/flat_timing.sh` on T14's and L7's routed netlists and SPEF) gave func setup +4.8 ps at SS and hold +6.9
-ps at FF at the lane boundary; in shift, hold -8.9 ps at SS and -8.6 ps at FF at lane 5's outputs into stream 2's
-extractor D pins, D-pin checks that do not stand in shift (below). 25 of its 26 targets pass, the miss being
-`core_clk` skew (`runs/release.rst`).
+Flat timing of T17 (`scripts/flat_timing.sh` on T17's and L9's routed netlists and SPEF) passes all 26 of its
+targets. At the lane boundary it gives func setup +68.7 ps at SS and hold +4.7 ps at FF; in shift, hold -2.8 ps
+at SS and -7.3 ps at FF at lane 4's and lane 5's outputs into stream 2's extractor D pins, D-pin checks that do
+not stand in shift (below).
 
 ## Closed and open
 
@@ -86,46 +84,41 @@ Closed:
 - constraints for `func` and `shift` at both levels, and the flow from RTL to GDS (scan swap, chains stitched by
   placement and reordered by clock arrival after the tree, clock trees with the memory clocks on their own buffers,
   routing, scripted ECOs on both routed levels, final report and GDS);
-- the lane partition: rebuilt from an empty build folder, routed, ECO'd and signed off in every release run (SIGNOFF
-  PASS, runs L4 to L7);
+- the lane partition: routed, ECO'd and signed off in every release run (SIGNOFF PASS, runs L4 to L9);
+- the top: signed off in release 1.0 (SIGNOFF PASS, run T17), with setup and hold met over both modes and all
+  corners, port skew on `core_clk` at 29.5 ps against 47.1 ps, flat `core_clk` skew at 80.7 ps against 100 ps and
+  every scheduled clock pin within 15 ps of its intent;
+- the hand-off: `make handoff` (views of both routed levels with a manifest, read back by `make handoff-check`),
+  `doc/integration.rst` on release 1.0, `runs/offsets.rst` and `runs/hold_buffers.rst` from T17;
 - the project's own checks, each seen to fail on a bad input: the floorplan and scan check, the four-state reset
   check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing.
 
-Open (each miss of a sign-off check stands in `signoff/pending` with its figure):
-- the top is not signed off. In the release run (T14), port skew on `core_clk` is 56.8 ps at SS against 47.1 ps
-  (3 of 579 port registers, `u_capture.skid_data[121]` at 439.1 ps against a mean of 495.9 ps). Run T15 traced
-  the cause to the tree stage, not to routing: the scan reorder after the port balance ends each chain at its
-  earliest flop and starts it at its latest, and a chain's ends are port registers; and the far SRAMs' clock wires,
-  hung on the tree after the balance, delayed the registers below their taps by up to 24.8 ps
-  (`runs/tracker_t15.rst`). The fixes (chain ends within 20 ps of the mean, flip-flops more than 35 ps early
-  delayed, the port rounds again at the end of the tree stage, commit cbdf4f9; a far memory on a buffer beside its
-  tap and one at its pins, and taps only on the tree's BUFx12 outputs, commit 3e8fa39) have run through the tree
-  stage in a probe only: at its end the port registers lie at -19.2 to +20.5 ps on placement parasitics, with
-  setup and hold met (T15: -55.5 to +69.2 ps), not yet through routing or sign-off;
-- flat timing's `core_clk` skew: 114.7 ps at SS against 100 ps in T14, between the same capture skid registers
-  (469.3 ps, on a leaf 49 ps before the mean after the balance) and `u_reset_fanout.lane_core_rst_n[0]` (584.0
-  ps), below stream 0's SRAM tap. In the probe of commit 3e8fa39 the top's flip-flops spread 77.8 ps at the end of
-  the tree stage on placement parasitics (T15: 125.0 ps); flat timing has not run on a routed database of it;
-- a release run takes about eight hours on a machine like T15's (its tree stage 2.8 times and its global route 2.4
-  times as long as T14's), longer than a session, so `make signoff` must be resumed by its stage hashes;
-- 42 of the state pipeline's 61 write-data registers lie more than 15 ps from their 0 ps intent after routing in
-  T14 (-3.6 to +31.5 ps; the specification lets them run up to 60 ps late, and the constraints hold them at 0).
-  In the probe of commit 3e8fa39 they lie at -7.6 to +10.3 ps at the end of the tree stage (cbdf4f9: -8.4 to
-  +23.6 ps), on placement parasitics;
-- the memories' tap search takes one delay for each buffer of a chain, while a two-buffer chain's delay grows by
-  about 0.45 ps a micron of the distance to its tap (`runs/tracker_t15.rst`); in the probe of commit 3e8fa39
-  stream 2's SRAM is 11.8 ps early at the end of the tree stage, inside the 15 ps of the offset report, and a
-  trial search with that figure in its prediction came no nearer at the worst pin;
-- the top's rows in `runs/signoff.csv` are run T12's, and `signoff run --release` has not run at either level;
+Open (a miss of a sign-off check would stand in `signoff/pending` with its figure; nothing stands there):
+- no single `make signoff` from an empty build folder has run on commit a92d0d3: its build folder began empty on
+  cf2cf20 and was carried forward by the stages' content hashes (above). Such a run takes about eight hours on this
+  kind of machine, longer than a session, so it must be resumed by its stage hashes;
+- margins are thin: setup +9.9 ps at SS, hold +0.5 ps at FF (T17's sign-off), and one write-data register sits on
+  its 15 ps bound (`u_state_pipeline.write_sequence[3]`, +15.0 ps). The flow's own extraction reads hold -1.1 ps
+  at FF at `scan_in[97]` into the SI pin of `g_stream[0].u_front.u_bonder.a_control`, a path that sign-off
+  passes;
+- the routed ECO's own timer is not to be trusted after its swaps: it read a worst setup slack of -612.7 ps after
+  them in T16 and T17, where the final report's fresh extraction reads +9.9 ps, and so did a probe session that
+  made the same 15 swaps on T16's routed database without the stage's slew and hold reports ahead of them. The
+  cause is not traced; the ECO's second hold round rests on that timer, and the final report and sign-off are the
+  figures that count;
+- routing moves the far SRAMs' clock pins earlier than the tree stage places them (streams 2 and 3 by 9 to 11 ps
+  in T16); the routed ECO corrects them by threshold swaps on their own buffers, and the tree stage's tap search,
+  which takes one delay for each buffer of a chain while a chain's delay grows by about 0.45 ps a micron of its
+  distance to the tap (`runs/tracker_t15.rst`), is unchanged;
 - the configuration request buffer's read pointer drives the tag match's clock gate enables and the response
   value through a wide fan-out; in T12 the setup repair at global route closed those paths (+1.1 ps). A register
   of the request loaded in the decode cycle, with a write index of the tag match's own, would take the pointer off
   them; it is not made;
-- flat timing's hold in shift at lane 5's outputs into stream 2's extractor D pins: -8.9 ps at SS and -8.6 ps at
-  FF in T14 (func hold at the lane boundary passes, +6.9 ps at FF). These are D-pin checks, which do not stand in
-  shift, since with `scan_en` at 1 a scan flop's next state does not depend on D. They would stand in a capture
-  cycle (`scan_en` at 0 under `scan_clk`), which is not among the specification's modes and which no constraint of
-  the project times;
+- flat timing's hold in shift at lane 4's and lane 5's outputs into stream 2's extractor D pins: -2.8 ps at SS and
+  -7.3 ps at FF in T17 (func hold at the lane boundary passes, +4.7 ps at FF). These are D-pin checks, which do
+  not stand in shift, since with `scan_en` at 1 a scan flop's next state does not depend on D. They would stand in
+  a capture cycle (`scan_en` at 0 under `scan_clk`), which is not among the specification's modes and which no
+  constraint of the project times;
 - capture runs below line rate for some single-fragment packet sizes above 32 bytes, a tunneled packet of more
   than eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see
   the specification).
@@ -160,7 +153,7 @@ model` only, Rumur (Debian package `rumur`). `build/` holds every product; it ma
 | `make test` | the test command run by CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with `signoff run --early`, the floorplan and scan check, the four-state reset check, the failing cases of the figure and flat timing scripts, the top's synthesis and `signoff run --early` on its netlist |
 | `make lane-synth` ... `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages to GDS, the routed ECO and the views for the top |
 | `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final`, `tracker-eco` | the top's stages to GDS on the lane's views, and the routed ECO by threshold swaps (setup, then hold), which writes the final report and the GDS again |
-| `make signoff` | both levels to GDS (the top through its routed ECO), `signoff run --record` at both levels (figures to `runs/signoff.csv` in the checkout), the figure scripts, the scan shift simulations, flat timing, the offset and hold-buffer reports, the integration figures, the floorplan check and the four-state check, each with its log and time under `build/signoff/release`; the lane's parts run beside the top's build. `NUM_CORES=N` on the command line sets every stage's threads |
+| `make signoff` | both levels to GDS (the top through its routed ECO), `signoff run --record` at both levels (figures to `runs/signoff.csv` in the checkout), the figure scripts, the scan shift simulations, flat timing, the offset and hold-buffer reports, the integration figures, the floorplan check and the four-state check, each with its log and time under `build/signoff/release`; the lane's parts run beside the top's build, and the top's sign-off starts once the lane's has ended, since its levels check reads the lane's run. `NUM_CORES=N` on the command line sets every stage's threads |
 | `make handoff`, `make handoff-check` | the hand-off views of both routed levels in `build/handoff/lane` and `build/handoff/tracker` (database, GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of both modes, and a manifest with sizes, checksums, run and commit), and their read-back in KLayout, OpenROAD and OpenSTA |
 | `make model` | both Murphi models (outside CI) |
 
@@ -172,7 +165,7 @@ Each stage keeps a hash of its inputs' contents and reruns only when they change
 class at both levels, `runs/hold_buffers.rst`), `scripts/handoff_check.sh` (read-back of the hand-off views),
 `scripts/bump_sources.tcl` (the supply feed points under the bumps, generating `signoff/tracker_power.toml`),
 `scripts/integration_figures.py` (outline, wire by layer, pins, supply straps and keep-out of a routed level, for
-`doc/integration.rst`; a part of `make signoff` that the run on commit 3e8fa39 does not have).
+`doc/integration.rst`, a part of `make signoff`).
 
 ## Layout
 
