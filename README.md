@@ -15,7 +15,7 @@ SS, 0.63 V, 100 C.
 **Release 1.0** is the design of commit a92d0d3, signed off by `make signoff NUM_CORES=12` on that commit (runs
 L9 and T17, `runs/release.rst`): the lane gave SIGNOFF PASS (27 passed) and the top SIGNOFF PASS (29 passed), the
 lock compared at both, and every part of the run passed, flat timing with all 26 of its targets and the offset
-report with all 69 scheduled clock pins among them. Nothing stands in `signoff/pending`. The later commits of the
+report with all 69 scheduled clock pins among them. Nothing stands in `signoff/pending`. On that build, `signoff run --release` then gave SIGNOFF PASS at the lane (28 passed) and at the top (30 passed, the record compared with `runs/signoff.csv`), and `make handoff` with `make handoff-check` passed (18 read-back sessions). The later commits of the
 release change records, the README and `doc/` only. The picture is the routed top of T16 (`runs/tracker_routed_t16.png`),
 whose wires and cells T17 keeps; T17's routed ECO changed only cells' threshold flavours.
 
