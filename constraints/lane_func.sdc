@@ -76,10 +76,11 @@ set rclk_to_core [get_pins {u_fifo.u_write_pointer_sync.stage1*/D u_clock_detect
 set_max_delay -ignore_clock_latency 940 -from [get_clocks lane_rclk] -to $rclk_to_core
 # Synchronizer inputs, no hold relation between the clocks.
 set_false_path -hold -from [get_clocks lane_rclk] -to $rclk_to_core
-# FIFO storage into the core-side read register. An entry is written at least two lane cycles before the
-# synchronized write pointer lets the read side select it, so only the bound matters.
+# FIFO storage into the core-side read register. An entry and the write pointer that covers it change at the same
+# lane edge; the read side selects the entry only once that pointer has passed the two-flop core_clk synchronizer,
+# two core edges (1.88 ns) later, so a bound of 940 ps from the lane edge keeps the entry settled when it is read.
 set_max_delay -ignore_clock_latency 940 -from [get_clocks lane_rclk] -to [get_pins u_fifo.read_data*/D]
-# FIFO storage is stable while it is read, no hold relation.
+# The entry does not change until the read pointer has passed back through its synchronizer, no hold relation.
 set_false_path -hold -from [get_clocks lane_rclk] -to [get_pins u_fifo.read_data*/D]
 
 # Crossings from core_clk to lane_rclk
@@ -88,10 +89,13 @@ set core_to_rclk [get_pins {u_fifo.u_read_pointer_sync.stage1*/D u_restart.u_req
 set_max_delay -ignore_clock_latency 940 -from [get_clocks core_clk] -to $core_to_rclk
 # Synchronizer inputs, no hold relation between the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_rclk
-# Static lane settings. The lane side copies them only while the restart request holds it, long after the
-# core side last changed them.
+# Lane settings. The lane side copies them in every lane cycle while the restart request, synchronized into
+# lane_rclk, is up. A settings write changes them and raises ctl_restart at the same core edge; a cause seen during
+# a handshake runs one more full round, which copies them again once they are steady, and after a core reset the
+# second round comes from clock-present. A copy taken while they change is always taken again, so only the bound
+# matters.
 set_max_delay -ignore_clock_latency 940 -from [get_clocks core_clk] \
   -to [get_pins {u_lock.lock_count_copy*/D u_lock.bad_limit_copy*/D}]
-# Settings are static during the copy, no hold relation.
+# A copy torn by a change is replaced by the next round's, no hold relation.
 set_false_path -hold -from [get_clocks core_clk] \
   -to [get_pins {u_lock.lock_count_copy*/D u_lock.bad_limit_copy*/D}]

@@ -84,7 +84,7 @@ reason = "the PHY's lane reset, asynchronous, into one reset synchronizer in eac
 scheme = "qualified"
 from = ["lock_count", "bad_limit"]
 to = ["u_lock.lock_count_copy", "u_lock.bad_limit_copy"]
-reason = "static lane settings, copied into lane_rclk registers only while the restart request, synchronized into lane_rclk, is up; the core side holds them still for the whole handshake"
+reason = "lane settings, copied into lane_rclk registers only while the restart request, synchronized into lane_rclk, is up; a settings write also raises a restart cause, so a handshake during which they change runs one more round and copies them again once they are steady"
 
 [[crossing]]
 scheme = "qualified"

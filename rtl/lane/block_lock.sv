@@ -44,7 +44,8 @@ module block_lock (
   logic                 lose;
 
   // Settings copies
-  // The core-side settings registers hold still while a restart is in progress, which is the only time we load.
+  // Loaded only during a restart handshake. The core side may change the settings during one, but the same write
+  // raises a restart cause, so the handshake runs one more round and loads them again once they are steady.
   always_ff @(posedge clock)
     if (load_settings) begin
       lock_count_copy <= lock_count;
