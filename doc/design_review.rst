@@ -90,9 +90,10 @@ C2   A lane reset given while ``lane_rclk`` is     high      The core side sees 
      stopped never reached the synchronous                   its own synchronizer and holds a restart      reset with its clock stopped
      lane-side logic and was lost.                           pending until the lane side acknowledges it.  restarts unlocked
 C3   The lane settings, taken as static, could     medium    The lane side copies the settings only        ``+test=core_reset``,
-     change during a core reset while the lane               inside the restart handshake, while they are  ``+test=config_traffic``.
-     clock ran, and ``ctl_*`` had no                         held still. A settings write starts a         Sign-off crossings check of
-     synchronizer.                                           restart.                                      the lane
+     change during a core reset while the lane               inside the restart handshake. A settings      ``+test=config_traffic``.
+     clock ran, and ``ctl_*`` had no                         write starts a restart, and one seen during   Sign-off crossings check of
+     synchronizer.                                           a handshake runs one more full round, which   the lane
+                                                             copies them again once they are steady.
 C4   A transport packet dropped at a full queue    high      Every such cause sets ``abort_before`` on     ``+test=relock``,
      or a failed HEC left a corrupt or                       the stream's next queued header, which        ``+test=backpressure``,
      never-ending packet in reassembly.                      aborts the open packet in stream order.       ``+test=directed``

@@ -115,8 +115,8 @@ all-zero payload right after a SYNC is sent as p[127:0] = ``128'hED4E71E51D85EED
 ``8'hDC``), and the LFSR then holds ``23'h777395``.
 
 A SYNC ordered set is a control block whose 16 payload bytes are all ``8'h4B``. The transmitter sends SYNC on
-both lanes of a pair in the same block slot, at least once every 64 blocks. Other control blocks are passed
-with ``blk_control`` high and ``blk_ordered_set`` low.
+both lanes of a pair in the same block slot, at least 17 and at most 64 blocks after the previous SYNC. Other
+control blocks are passed with ``blk_control`` high and ``blk_ordered_set`` low.
 
 The lane bus
 ============
@@ -176,9 +176,9 @@ for up to 63 cycles (127 in Gen 2x2 mode) and pops its other blocks.
 Framing starts afresh at dword 0 of the first stream word of each bond, which is taken as the place of a header
 or an idle dword. Within a bond, framing runs on across the control blocks. Nothing of a packet cut by a bond
 loss is resumed after the next bond. The loss aborts the stream's open packet in stream order, on the first
-header after the stream bonds again. A fragment cut by the loss keeps its length, and its dwords that did not
-arrive read as zeros. A header whose first payload dword did not arrive carries a sequence number or limit of
-0, which is applied. A Gen 2x2 header packet cut this way fails its CRC and is counted.
+header after the stream bonds again. A fragment cut by the loss keeps its length, and each of its four-dword
+entries, counted from the header dword, that was not complete at the loss reads as zeros. A header whose first payload
+dword did not arrive carries a sequence number or limit of 0, which is applied. A Gen 2x2 header packet cut this way fails its CRC and is counted.
 
 USB4 transport packets
 ======================
@@ -359,7 +359,8 @@ A packet is aborted, its space freed, and later fragments ignored until the next
 Each reassembly unit lists up to 8 fragments and 8 complete records. A kept SOP finds no room when 8 fragments
 of complete records still wait to be read, and a joining fragment finds none when 8 fragments wait in all, so
 a tunneled packet of more than 8 fragments is never captured. An EOP finds no room when 8 complete records
-wait. A record waits from its completion until the capture formatter starts to send it.
+wait. A record waits from its completion until the capture formatter starts to send it. A fragment waits until
+its readout from the SRAM begins.
 
 Each decision of the state pipeline counts at most one abort (0x0118+\ *s*), and only when something is lost.
 It counts one when it ends an open packet early, or when a fragment that would open or join a packet cannot be

@@ -174,9 +174,10 @@ of the two clocks and is not bounded as tightly.
 The lane side's own synchronized ``lane_rst_n`` clears lock, the run counters, the bad count, the alignment
 phase, the handshake flops and the clock-present toggle. It does not move the write pointer or clear the
 overflow flag, because no reset moves one pointer alone. The pointer is cleared only in step 2, which the lane
-reset starts through the core side. The settings copies are loaded only in step 2, while the core-side settings
-registers are held still, so they need no synchronizer of their own. With ``lane_rclk`` never started the
-restart simply stays pending. Every output of the lane is then known from core reset on, because the core side
+reset starts through the core side. The settings copies are loaded only in step 2. A settings write can change
+the core-side settings during a handshake, but it also raises ``ctl_restart``, and a cause seen during a
+handshake runs one more full round, which copies them again once they are steady, so they need no synchronizer
+of their own. With ``lane_rclk`` never started the restart simply stays pending. Every output of the lane is then known from core reset on, because the core side
 never reads the FIFO and holds ``blk_locked`` low.
 
 Clock-present detector
@@ -741,7 +742,8 @@ lock settings, 8 bits                             ``core_clk``, ``lane_rclk``   
 
 The bound keeps each Gray pointer's bits within one destination period, so a sample sees at most one step. The
 storage path is shorter than the synchronized pointer that announces the entry, which needs two more
-destination edges. The settings are steady for the whole handshake.
+destination edges. The settings can change during a handshake, but the write that changes them is a restart
+cause, so the handshake runs one more full round and copies them again once they are steady.
 
 Resets
 ======
@@ -944,8 +946,8 @@ lane. That is natural for the bonder and for the extractor's word register, whic
 ``blk_time`` with no logic in front. The extractor also reads the next word on the bus through its four-dword
 window multiplexer into its beat register and its queue entry, a path of the same kind as the one from its word
 register, within the 318 ps that the output delay leaves the top beyond a plain capture. It
-also applies to the register that captures ``sts_*``, the register
-that drives ``ctl_*`` (a copy of the configuration registers, one cycle late) and the reset fan-out register
+also applies to the register that captures ``sts_*``, to the configuration unit's own registers that drive
+``ctl_lock_count``, ``ctl_bad_limit`` and ``ctl_restart`` of all eight lanes, and to the reset fan-out register
 that drives ``core_rst_n``. A route from the configuration unit at the west edge to lane 7 would take about 585
 ps at SS by itself, with a ``BUFx4`` every 40 um.
 
