@@ -151,9 +151,10 @@ release-integration-figures:
 	ODB=$(TRACKER_BASE)/6_final.odb KEEPOUT=obstructions OUT=$(RELEASE)/integration_figures.txt \
 	  openroad -python -exit scripts/integration_figures.py > /dev/null
 
-# The parts run side by side, so the offset report has functional flat timing sessions of its own
+# The parts run side by side, so the offset report has functional flat timing sessions of its own. Their missed
+# targets (status 1) are release-flat-timing's to judge; a run that cannot judge (status 2) fails this part.
 release-offsets:
-	FLAT_OUT=$(RELEASE)/offsets/flat MODES=func JOBS=2 bash scripts/flat_timing.sh
+	status=0; FLAT_OUT=$(RELEASE)/offsets/flat MODES=func JOBS=2 bash scripts/flat_timing.sh || status=$$?; test $$status -le 1
 	FLAT_OUT=$(RELEASE)/offsets/flat OFFSET_OUT=$(RELEASE)/offsets tclsh scripts/offset_report.tcl
 
 release-hold-buffers:

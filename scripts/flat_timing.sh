@@ -19,15 +19,16 @@
 #   OFFSET_INTENT_PS           intended offset of the memory clock pins, MACRO_CLOCK_OFFSET_PS of flow/tracker/config.mk
 #   FLOW_HOME                  OpenROAD-flow-scripts, /opt/orfs/flow
 #
-# Missed targets are reported (FAIL in the summary) and do not change the exit status. The script exits 1 when it
-# cannot run or cannot judge: a missing tool or input, a session that fails or times out, a driver without
-# parasitics, a clock without sinks, a figure it cannot parse.
+# The summary gives a verdict on the worst setup and hold slack of each session, on the skew and insertion delay
+# of each clock with a target and on each memory clock pin's offset at SS. The script exits 1 when a target is
+# missed, after the whole summary, and 2 when it cannot run or cannot judge: a missing tool or input, a session that
+# fails or times out, a driver without parasitics, a clock without sinks, a figure it cannot parse.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 fail() {
   echo "flat_timing: $*" >&2
-  exit 1
+  exit 2
 }
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -126,6 +127,12 @@ for session in $sessions; do
   fi
 done
 
+status=0
 STEP=summary OUT_DIR=$out MODES="$modes" CORNERS="$corners" \
-  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee "$out/summary.log"
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee "$out/summary.log" || status=$?
 grep -q "^Targets: " "$out/summary.txt" 2> /dev/null || fail "no summary"
+case $status in
+  0) ;;
+  1) echo "flat_timing: a target is missed (FAIL in $out/summary.txt)" >&2; exit 1 ;;
+  *) fail "the summary ended with status $status" ;;
+esac

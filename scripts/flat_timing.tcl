@@ -18,19 +18,21 @@
 #   annotation  NETS  PARTLY_ANNOTATED_AT_LANE_PINS  UNLOADED_WITHOUT_PARASITICS
 #   slack  setup|hold  WORST_PS  TNS_PS  VIOLATING_ENDPOINTS
 #   boundary  setup|hold  SLACK_PS  CROSSING  STARTPOINT  ENDPOINT
-#   clock  NAME  SINKS  BALANCED  INSERTION_MAX_PS  INSERTION_MIN_PS  SKEW_PS  SKEW_OCV_PS  SKEW_TARGET  INSERTION_TARGET
+#   clock  NAME  SINKS  BALANCED  INSERTION_MAX_PS  INSERTION_MIN_PS  LATE_SPREAD_PS  OCV_SPREAD_PS  SKEW_PS
+#          SKEW_TARGET  INSERTION_TARGET
 #   offset  PIN  ARRIVAL_PS  MEAN_PS  OFFSET_PS  INTENT_PS
 #   register  PIN  ARRIVAL_PS  MEAN_PS  OFFSET_PS
 #   exceptions  COUNT
 #   done
-# and exits 1 when it cannot judge: a missing input, a lane not linked as a netlist, an unannotated driver or one
+# and exits 2 when it cannot judge: a missing input, a lane not linked as a netlist, an unannotated driver or one
 # partly annotated other than at a lane pin, a clock without sinks, a sink it cannot classify, an exception of the
-# lane's constraints that matches nothing. The summary reads every session's records, stops on a missing session,
-# a record it cannot parse or a session without its last record, and writes OUT_DIR/summary.txt.
+# lane's constraints that matches nothing. The summary reads every session's records, stops (status 2) on a missing
+# session, a record it cannot parse or a session without its last record, writes OUT_DIR/summary.txt and exits 1
+# when a target is missed.
 
 proc stop {text} {
   puts "ERROR flat_timing: $text"
-  exit 1
+  exit 2
 }
 
 # ---------------------------------------------------------------------------------------------------------------
@@ -46,7 +48,7 @@ proc read_records {file} {
     annotation {4 {1 2 3}}
     slack      {5 {2 3 4}}
     boundary   {6 {}}
-    clock      {10 {2 3 4 5 6 7}}
+    clock      {11 {2 3 4 5 6 7}}
     offset     {6 {2 3 4 5}}
     register   {5 {2 3 4}}
     exceptions {2 {1}}
@@ -105,16 +107,27 @@ proc summary {} {
   lappend lines "Figures that involve the memories (their offsets, paths to or from their pins) rest on their"
   lappend lines "typical-only Liberty with a 10% derate and are estimates."
 
-  lappend lines "" "Slack (ps): worst slack, total negative slack, violating endpoints"
-  lappend lines [format "%-6s %-6s %10s %12s %6s %10s %12s %6s" mode corner setup_wns setup_tns count hold_wns hold_tns count]
+  lappend lines "" "Slack (ps): worst slack, total negative slack, violating endpoints; a negative worst slack fails"
+  lappend lines [format "%-6s %-6s %10s %12s %6s %-7s %10s %12s %6s %s" mode corner setup_wns setup_tns count verdict \
+    hold_wns hold_tns count verdict]
   foreach session $sessions {
     lassign $session mode corner records
     set row [list $mode $corner]
     foreach check {setup hold} {
       set record [lsearch -inline -index 1 [lsearch -all -inline -index 0 $records slack] $check]
-      lappend row {*}[lrange $record 2 4]
+      if {$record eq ""} {
+        stop "no $check slack in the session of $mode at $corner"
+      }
+      if {[lindex $record 2] >= 0} {
+        set verdict PASS
+        incr pass
+      } else {
+        set verdict FAIL
+        incr fail
+      }
+      lappend row {*}[lrange $record 2 4] $verdict
     }
-    lappend lines [format "%-6s %-6s %10s %12s %6s %10s %12s %6s" {*}$row]
+    lappend lines [format "%-6s %-6s %10s %12s %6s %-7s %10s %12s %6s %s" {*}$row]
   }
 
   lappend lines "" "Worst path through a lane pin (ps), per check; full lists in MODE_CORNER/boundary_CHECK.txt"
@@ -126,16 +139,22 @@ proc summary {} {
     }
   }
 
-  lappend lines "" "Clocks (ps): sinks, balanced sinks (flip-flops of both levels), insertion delay to any sink, skew of"
-  lappend lines "late arrivals over balanced sinks, and the same with OCV (latest late less earliest early arrival)"
-  lappend lines [format "%-6s %-6s %-12s %7s %7s %9s %6s %6s %8s %7s  %s" mode corner clock sinks balanced insertion \
-    target skew skew_ocv target verdict]
+  lappend lines "" "Clocks (ps): sinks, balanced sinks (flip-flops of both levels), insertion delay to any sink, the"
+  lappend lines "spread of late arrivals over balanced sinks, the latest late less the earliest early arrival, and the"
+  lappend lines "judged skew: with OCV (the constraints' derates) and common-path pessimism removed, over pairs of"
+  lappend lines "balanced sinks (MODE_CORNER/clocks.txt names the worst pair)"
+  lappend lines [format "%-6s %-6s %-12s %7s %7s %9s %6s %6s %8s %6s %6s  %s" mode corner clock sinks balanced \
+    insertion target late ocv skew target verdict]
   foreach session $sessions {
     lassign $session mode corner records
     foreach record [lsearch -all -inline -index 0 $records clock] {
-      lassign $record kind clock sinks balanced insertion insertion_min skew skew_ocv skew_target insertion_target
+      lassign $record kind clock sinks balanced insertion insertion_min spread spread_ocv skew skew_target \
+        insertion_target
       if {$skew_target eq "-"} {
         set verdict "no target"
+      } elseif {![string is double -strict $skew] || ![string is double -strict $skew_target] || \
+                  ![string is double -strict $insertion_target]} {
+        stop "unparsed clock record of $mode at $corner: '[join $record { }]'"
       } elseif {$skew <= $skew_target && $insertion <= $insertion_target} {
         set verdict PASS
         incr pass
@@ -143,8 +162,8 @@ proc summary {} {
         set verdict FAIL
         incr fail
       }
-      lappend lines [format "%-6s %-6s %-12s %7d %7d %9.1f %6s %6.1f %8.1f %7s  %s" $mode $corner $clock $sinks \
-        $balanced $insertion $insertion_target $skew $skew_ocv $skew_target $verdict]
+      lappend lines [format "%-6s %-6s %-12s %7d %7d %9.1f %6s %6.1f %8.1f %6s %6s  %s" $mode $corner $clock $sinks \
+        $balanced $insertion $insertion_target $spread $spread_ocv $skew $skew_target $verdict]
     }
   }
 
@@ -238,6 +257,7 @@ proc summary {} {
   puts $stream $text
   close $stream
   puts $text
+  return $fail
 }
 
 
@@ -521,8 +541,7 @@ if {![info exists ::env(STEP)] || $::env(STEP) ni {join session summary}} {
   stop "STEP is not join, session or summary"
 }
 if {$::env(STEP) eq "summary"} {
-  summary
-  exit 0
+  exit [expr {[summary] ? 1 : 0}]
 }
 if {$::env(STEP) eq "join"} {
   foreach name {TOP_NETLIST TOP_SPEF LANE_SPEF JOINED_SPEF LANE_COUNT} {
@@ -938,7 +957,8 @@ proc active_edge {pin} {
   return $edge
 }
 
-# {clock {late_ps early_ps}} at PIN for EDGE, latencies from the clock's edge; propagated clocks only
+# {clock {max LATE_PS min EARLY_PS max_pins PINS min_pins PINS}} at PIN for EDGE, latencies from the clock's edge
+# and the clock path's pins from the source, of propagated clocks only
 proc pin_arrivals {pin edge} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
@@ -948,14 +968,95 @@ proc pin_arrivals {pin edge} {
       set path [$paths next]
       if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
       set latency [expr {([$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e12}]
-      if {[dict exists $found $clock $side]} {
-        set latency [tcl::mathfunc::$side $latency [dict get $found $clock $side]]
+      if {[dict exists $found $clock $side] && $latency != [tcl::mathfunc::$side $latency [dict get $found $clock $side]]} {
+        continue
       }
       dict set found $clock $side $latency
+      dict set found $clock ${side}_pins [lreverse [$path pins]]
     }
     $paths finish
   }
   return $found
+}
+
+# Late less early arrival of CLOCK at a pin of its tree, the common-path credit of two sinks that part there. The
+# transition is not kept with a path's pins, so the smaller credit of the two is taken.
+proc common_credit {pin clock} {
+  set credit ""
+  foreach edge {rise fall} {
+    set arrivals [pin_arrivals $pin $edge]
+    if {![dict exists $arrivals $clock max] || ![dict exists $arrivals $clock min]} continue
+    set difference [expr {[dict get $arrivals $clock max] - [dict get $arrivals $clock min]}]
+    if {$credit eq "" || $difference < $credit} {
+      set credit $difference
+    }
+  }
+  if {$credit eq ""} {
+    stop "no propagated $clock arrival at [get_full_name $pin], a pin of its tree"
+  }
+  return $credit
+}
+
+# Skew among SINKS with OCV and common-path pessimism removed: the largest late arrival at one sink less the early
+# arrival at another, less the credit of the last pin their clock paths share. Each sink is {name late early pins}.
+# Returns {skew late_sink early_sink common_pin}.
+proc tree_skew {clock sinks} {
+  if {[llength $sinks] < 2} {
+    return [list 0.0 - - -]
+  }
+  # Latest late and earliest early arrival below each branch of each tree pin, under one root ("") above the
+  # clock's source pins, which shares no credit
+  set children [dict create]
+  foreach sink $sinks {
+    lassign $sink name late early pins
+    set pins [linsert $pins 0 ""]
+    for {set depth 0} {$depth < [llength $pins] - 1} {incr depth} {
+      set node [lindex $pins $depth]
+      set child [lindex $pins $depth+1]
+      if {![info exists latest($node,$child)]} {
+        dict lappend children $node $child
+        set latest($node,$child) [list $late $name]
+        set earliest($node,$child) [list $early $name]
+        continue
+      }
+      if {$late > [lindex $latest($node,$child) 0]} {
+        set latest($node,$child) [list $late $name]
+      }
+      if {$early < [lindex $earliest($node,$child) 0]} {
+        set earliest($node,$child) [list $early $name]
+      }
+    }
+  }
+  set worst [list -1e30 - - -]
+  dict for {node branches} $children {
+    if {[llength $branches] < 2} continue
+    set lates [lsort -real -decreasing -index 0 [lmap child $branches {list {*}$latest($node,$child) $child}]]
+    set earlies [lsort -real -increasing -index 0 [lmap child $branches {list {*}$earliest($node,$child) $child}]]
+    set spread -1e30
+    foreach late [lrange $lates 0 1] {
+      foreach early [lrange $earlies 0 1] {
+        if {[lindex $late 2] eq [lindex $early 2]} continue
+        set pair [expr {[lindex $late 0] - [lindex $early 0]}]
+        if {$pair > $spread} {
+          set spread $pair
+          set sinks_of_pair [list [lindex $late 1] [lindex $early 1]]
+        }
+      }
+    }
+    # The credit is looked up only where the spread could become the worst
+    if {$spread <= [lindex $worst 0]} continue
+    if {$node eq ""} {
+      set skew $spread
+      set common "no pin"
+    } else {
+      set skew [expr {$spread - [common_credit $node $clock]}]
+      set common [get_full_name $node]
+    }
+    if {$skew > [lindex $worst 0]} {
+      set worst [list $skew {*}$sinks_of_pair $common]
+    }
+  }
+  return $worst
 }
 
 sta::worst_slack_cmd max
@@ -981,7 +1082,8 @@ foreach pin [all_registers -clock_pins] {
   }
   dict for {clock sides} [pin_arrivals $pin $edge] {
     if {![dict exists $sides max] || ![dict exists $sides min]} continue
-    dict lappend sinks $clock [list $name $kind [partition $name] [dict get $sides max] [dict get $sides min]]
+    dict lappend sinks $clock [list $name $kind [partition $name] [dict get $sides max] [dict get $sides min] \
+      [dict get $sides max_pins] [dict get $sides min_pins]]
   }
 }
 
@@ -989,8 +1091,10 @@ note "clock arrivals of [dict size $sinks] clocks collected"
 set clock_table [open $session_dir/clocks.txt w]
 puts $clock_table "Clock arrivals at $corner in mode $mode, ps from the clock's edge at its source. Balanced sinks are"
 puts $clock_table "the flip-flops of both levels; memory clock pins carry scheduled offsets and count for insertion only."
-puts $clock_table "Skew is the spread of late arrivals over balanced sinks; with OCV, the latest late arrival less the"
-puts $clock_table "earliest early arrival."
+puts $clock_table "Skew, the judged figure, is the largest late arrival at one balanced sink less the early arrival at"
+puts $clock_table "another, with the constraints' derates and less the late less early arrival at the last pin that"
+puts $clock_table "their clock paths share. The spread of late arrivals and the latest late less the earliest early"
+puts $clock_table "arrival (no common-path credit) are given beside it."
 puts $clock_table ""
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   if {[[sta::find_clock $clock] is_virtual]} continue
@@ -1009,8 +1113,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set earliest [lindex [lsort -real -index 3 $balanced] 0]
   set insertion_max [tcl::mathfunc::max {*}$late]
   set insertion_min [tcl::mathfunc::min {*}$balanced_late]
-  set skew [expr {[tcl::mathfunc::max {*}$balanced_late] - $insertion_min}]
-  set skew_ocv [expr {[tcl::mathfunc::max {*}$balanced_late] - [tcl::mathfunc::min {*}$balanced_early]}]
+  set spread [expr {[tcl::mathfunc::max {*}$balanced_late] - $insertion_min}]
+  set spread_ocv [expr {[tcl::mathfunc::max {*}$balanced_late] - [tcl::mathfunc::min {*}$balanced_early]}]
   set skew_target -
   set insertion_target -
   dict for {pattern target} $clock_targets {
@@ -1020,12 +1124,28 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
       break
     }
   }
+
+  # Common-path credit needs one clock path a sink, the same for its late and early arrival
+  set split [lsearch -inline -not -exact [lmap sink $balanced {expr {[lindex $sink 5] eq [lindex $sink 6] ? "" : [lindex $sink 0]}}] ""]
+  if {$split ne "" && $skew_target ne "-"} {
+    stop "$clock reaches $split by different paths late and early, so the common path of two sinks is not one"
+  }
+  if {$split ne ""} {
+    set skew -
+    set pair "not found: $split has different late and early clock paths"
+  } else {
+    lassign [tree_skew $clock [lmap sink $balanced {list [lindex $sink 0] [lindex $sink 3] [lindex $sink 4] [lindex $sink 5]}]] \
+      skew late_sink early_sink common
+    set pair "late at $late_sink, early at $early_sink, common to $common"
+    set skew [format %.1f $skew]
+  }
   figure clock $clock [llength $all] [llength $balanced] [format %.1f $insertion_max] [format %.1f $insertion_min] \
-    [format %.1f $skew] [format %.1f $skew_ocv] $skew_target $insertion_target
+    [format %.1f $spread] [format %.1f $spread_ocv] $skew $skew_target $insertion_target
   puts $clock_table [format "%-12s sinks %6d  balanced %6d  insertion %7.1f (%s)" $clock [llength $all] \
     [llength $balanced] $insertion_max [lindex $latest 0]]
-  puts $clock_table [format "%-12s earliest balanced %7.1f (%s)  skew %6.1f  with OCV %6.1f" "" $insertion_min \
-    [lindex $earliest 0] $skew $skew_ocv]
+  puts $clock_table [format "%-12s earliest balanced %7.1f (%s)  late spread %6.1f  with OCV %6.1f" "" $insertion_min \
+    [lindex $earliest 0] $spread $spread_ocv]
+  puts $clock_table [format "%-12s skew %6s: %s" "" $skew $pair]
   # Spread by partition
   foreach part [lsort -unique [lmap sink $balanced {lindex $sink 2}]] {
     set part_late [lmap sink [lsearch -all -inline -index 2 $balanced $part] {lindex $sink 3}]

@@ -1,7 +1,8 @@
 # Hold buffers of the lane and the top by what they delay, from the routed databases
 # usage: [LANE_ODB=...] [TRACKER_ODB=...] [HOLD_OUT=build/reports/hold_buffers] [RUN_NAME=...] [RUN_COMMIT=...]
 #   [LANE_RUN_NAME=...] openroad -exit -no_init scripts/hold_buffers.tcl
-# A level above its share is marked FAIL and the script still exits 0. It exits 1 when it cannot judge.
+# A level at or above its share is marked FAIL, and the script exits 1 once the report is written. It stops with
+# ERROR and exits 1 when it cannot judge.
 
 proc stop {text} {
   puts "ERROR hold_buffers: $text"
@@ -288,6 +289,7 @@ lappend lines [join {
 
 lappend lines "" "Levels" "------" ""
 set rows {}
+set failed 0
 foreach level {lane tracker} {
   set figure [dict get $figures $level]
   set total [dict get $figure total]
@@ -296,6 +298,9 @@ foreach level {lane tracker} {
   set share [expr {100.0 * $area / $standard}]
   set limit [dict get $limits $level]
   set verdict [expr {$share < $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
   lappend rows [list $level [dict get $runs $level] [grouped $total] [grouped $area 2] [grouped $standard 1] \
     [format %.2f $share] "under [format %.0f $limit]" $verdict]
   puts [format "hold_buffers: %s (%s) %d buffers, %.2f um2, %.2f%% of %.1f um2 (under %.0f%%) %s" $level \
@@ -341,3 +346,7 @@ set stream [open $out/hold_buffers.rst w]
 puts $stream [join $lines "\n"]
 close $stream
 puts "hold_buffers: written to $out/hold_buffers.rst"
+if {$failed} {
+  puts "hold_buffers: $failed of 2 levels at or above their share"
+  exit 1
+}

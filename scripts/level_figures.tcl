@@ -16,9 +16,10 @@
 #   holds, and the script stops.
 # - The threshold voltage is the master's suffix: _ASAP7_75t_L, _R or _SL.
 #
-# Prints one line per figure. A figure that misses its target prints FAIL and the script still exits 0; it exits 1
-# only when it cannot judge (a missing setting or file, no rows and so no core area, no standard cell, an unplaced
-# cell, a master whose threshold voltage it cannot read, a hold-named instance that is no buffer).
+# Prints one line per figure. A figure that misses its target prints FAIL, and the script exits 1 once every figure
+# is printed. It stops with ERROR and exits 1 when it cannot judge (a missing setting or file, no rows and so no core
+# area, no standard cell, an unplaced cell, a master whose threshold voltage it cannot read, a hold-named instance
+# that is no buffer).
 
 proc stop {text} {
   puts "ERROR level_figures: $text"
@@ -194,4 +195,7 @@ if {[info exists ::env(OUT)] && $::env(OUT) ne ""} {
   set stream [open $::env(OUT) w]
   puts $stream $output
   close $stream
+}
+if {[llength [lsearch -all -regexp $lines {^FAIL }]]} {
+  exit 1
 }

@@ -1,7 +1,8 @@
 # Scheduled clock offsets of the top against the constraints' table, from flat timing's functional sessions
 # usage: [FLAT_OUT=build/reports/flat] [OFFSET_OUT=build/reports/offsets] [CONSTRAINTS=constraints] [RUN_NAME=...]
 #   [RUN_COMMIT=...] [LANE_RUN_NAME=...] tclsh scripts/offset_report.tcl
-# A pin that misses its intent is marked MISS and the script still exits 0. It exits 1 when it cannot judge.
+# A pin that misses its intent is marked MISS, and the script exits 1 once the report is written. It stops with
+# ERROR and exits 1 when it cannot judge.
 
 proc stop {text} {
   puts stderr "ERROR offset_report: $text"
@@ -264,3 +265,6 @@ set stream [open $out/offsets.rst w]
 puts $stream [join $lines "\n"]
 close $stream
 puts "offset_report: [llength $results] pins, $misses miss, written to $out/offsets.rst"
+if {$misses} {
+  exit 1
+}
