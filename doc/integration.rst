@@ -402,9 +402,17 @@ Memory views                            typical only, read with a 10% derate: ev
 
 ``make handoff`` writes the views that a chip flow reads: for each level the routed database and GDS, the LEF
 abstract, Liberty at SS, TT and FF (each corner in a session of its own), the netlists with and without supply
-pins, the SPEF and the SDC of both modes, with a manifest of sizes, checksums, run and commit. The top's Liberty
-counts from its pins, so a chip flow that wants the skew schedule and the lanes' insertion inside the block times
-it flat, as ``scripts/flat_timing.sh`` does.
+pins, the SPEF and the SDC of each mode at each corner, with a manifest of sizes, checksums, run and commit. The
+top's Liberty counts from its pins, so a chip flow that wants the skew schedule and the lanes' insertion inside the
+block times it flat, as ``scripts/flat_timing.sh`` does.
+
+The delivered SDC holds what sign-off timed on the routed level, and a plain OpenSTA or OpenROAD session reads it
+from the hand-off folder alone. Every clock is propagated, and the memory clock pins carry no latency, because the
+built tree holds their offsets. Each port delay counts from the register nearest the mean arrival of its clock,
+named in the file's ``mean_arrival`` lines. Sign-off chooses that register one corner at a time, and the choice
+differs between corners (in the routed lane, ``core_clk`` takes one register at SS and another at FF), so a chip
+flow reads the file of the corner it times. ``make handoff-check`` reads each file as delivered and fails unless
+``write_sdc`` gives the same constraints as for the project's SDC read as sign-off reads it after the tree.
 
 The function has limits of its own that the chip should know. Capture runs below line rate for some single-fragment
 packet sizes above 32 bytes, a tunneled packet of more than eight fragments is never captured, and a long run of

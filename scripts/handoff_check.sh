@@ -10,7 +10,12 @@ fail() {
 
 handoff=$(cd "${1:-build/handoff}" 2> /dev/null && pwd) || fail "cannot run: no folder ${1:-build/handoff}"
 manifest=$handoff/MANIFEST.tsv
-views="database gds lef netlist netlist_supply spef sdc_func sdc_shift liberty_SS liberty_TT liberty_FF"
+views="database gds lef netlist netlist_supply spef liberty_SS liberty_TT liberty_FF"
+for mode in func shift; do
+  for corner in SS TT FF; do
+    views="$views sdc_${mode}_$corner"
+  done
+done
 
 # Logs and summary
 out=$(realpath -m "${CHECK_OUT:-${handoff}_check}")
@@ -23,9 +28,11 @@ jobs=${JOBS:-2}
 session_timeout=${SESSION_TIMEOUT:-3600}
 
 # Any other warning fails the read-back. The layout sessions read no Liberty, so OpenROAD notes every master
-# without it.
+# without it. The constraints sessions read the memories' Liberty with every level, also where the database has
+# no memory master.
 allowed_openroad="ORD-2011"
 allowed_sta=""
+allowed_constraints="ORD-2056"
 
 for tool in openroad sta timeout sha256sum; do
   command -v $tool > /dev/null || fail "cannot run: no $tool"
@@ -44,6 +51,7 @@ mkdir -p "$out"
 header="level	view	file	bytes	sha256	run	commit	source"
 levels=""
 declare -A file_of
+declare -A source_of
 listed=" "
 line_number=0
 seen_header=0
@@ -68,10 +76,9 @@ while IFS= read -r line; do
     *" $level "*) ;;
     *) levels="$levels $level" ;;
   esac
-  if [ "$view" != sdc_source ]; then
-    [ -z "${file_of[$level/$view]:-}" ] || fail "two $view views of $level in the manifest"
-    file_of[$level/$view]=$path
-  fi
+  [ -z "${file_of[$level/$view]:-}" ] || fail "two $view views of $level in the manifest"
+  file_of[$level/$view]=$path
+  source_of[$level/$view]=$source
   listed="$listed$file "
 done < "$manifest"
 [ -n "$levels" ] || fail "no view in $manifest"
@@ -87,6 +94,10 @@ for level in $levels; do
   done
 done
 echo "manifest: $(($(grep -vc '^#' "$manifest") - 1)) files, every size and checksum matches"
+
+# The project's SDC of each delivered one is the first of its sources, read from the checkout of the build
+checkout=$(sed -n 's/^# Build from the checkout \(.*\), .*$/\1/p' "$manifest" | head -n 1)
+[ -d "$checkout" ] || fail "cannot run: the manifest names no checkout of this machine"
 
 # ---------------------------------------------------------------------------------------------------------------
 # Sessions
@@ -133,11 +144,26 @@ for level in $levels; do
   for mode in $modes; do
     for corner in $corners; do
       name=$level/${mode}_$corner
+      sdc=${file_of[$level/sdc_${mode}_$corner]}
+      libs="${kit_libs[$corner]} ${earlier_libs[$corner]:-}"
       start_session "$name" env STEP=timing LEVEL="$level" MODE="$mode" CORNER="$corner" \
-        LIBS="${kit_libs[$corner]} ${earlier_libs[$corner]:-}" MODEL="${file_of[$level/liberty_$corner]}" \
-        NETLIST="${file_of[$level/netlist]}" SPEF="${file_of[$level/spef]}" SDC="${file_of[$level/sdc_$mode]}" \
+        LIBS="$libs" MODEL="${file_of[$level/liberty_$corner]}" \
+        NETLIST="${file_of[$level/netlist]}" SPEF="${file_of[$level/spef]}" SDC="$sdc" \
         WORK_DIR="$out/$name" FIGURES="$out/$name/figures.txt" \
         sta -no_init -no_splash -threads 1 -exit scripts/handoff_check.tcl
+      for side in delivered project; do
+        name=$level/${mode}_${corner}_$side
+        if [ $side = delivered ]; then
+          from=$sdc
+        else
+          from=${source_of[$level/sdc_${mode}_$corner]%%,*}
+        fi
+        start_session "$name" env STEP=constraints SIDE=$side LEVEL="$level" LIBS="$libs" \
+          ODB="${file_of[$level/database]}" SPEF="${file_of[$level/spef]}" SDC="$from" \
+          HELPER="${SIGNOFF_SDC:-/opt/signoff/sdc.tcl}" CHECKOUT="$checkout" \
+          WORK_DIR="$out/$name" FIGURES="$out/$name/figures.txt" \
+          openroad -no_init -no_splash -threads 1 -exit scripts/handoff_check.tcl
+      done
     done
   done
   earlier_lefs="$earlier_lefs ${file_of[$level/lef]}"
@@ -180,6 +206,7 @@ for name in $sessions; do
   case $name in
     */gds) allowed="" ;;
     */netlist|*/netlist_supply) allowed=$allowed_openroad ;;
+    *_delivered|*_project) allowed=$allowed_constraints ;;
     *) allowed=$allowed_sta ;;
   esac
   warnings=$(grep -h "^Warning\|\[WARNING" "$log" || true)
@@ -191,11 +218,32 @@ for name in $sessions; do
   fi
 done
 
+# The delivered SDC means what the project's SDC gives after the tree: write_sdc writes the same constraints
+for level in $levels; do
+  for mode in $modes; do
+    for corner in $corners; do
+      name=$level/${mode}_$corner
+      delivered=$out/${name}_delivered/constraints.sdc
+      project=$out/${name}_project/constraints.sdc
+      [ -f "$delivered" ] && [ -f "$project" ] || continue
+      differ=$(diff "$delivered" "$project" | grep '^[<>] ' || true)
+      [ -n "$differ" ] || continue
+      first=$(grep -m 1 '^[<>] set_\(input\|output\)_delay' <<< "$differ" || sed -n 1p <<< "$differ")
+      case $first in
+        "<"*) side="delivered" ;;
+        *) side="project's after the tree" ;;
+      esac
+      problem "$level/sdc_${mode}_$corner" "write_sdc differs between the delivered SDC and the project's after \
+the tree in $(echo "$differ" | wc -l) lines, the first only in the $side: ${first#[<>] }"
+    done
+  done
+done
+
 # Every session of a level links the same instances
 for level in $levels; do
   counts=$(for name in $sessions; do
     case $name in
-      "$level"/gds) ;;
+      "$level"/gds|*_delivered|*_project) ;;
       "$level"/*) record "$name" instances ;;
     esac
   done | sort -u)
@@ -227,6 +275,24 @@ done
         hold=$(slack "$name" hold)
         printf '%-8s %-6s %-6s %10s %10s %12s %s\n' "$level" "$mode" "$corner" "${setup:--}" "${hold:--}" \
           "$(record "$name" annotation)" "$(record "$name" model | awk '{ print $1 " pins, " $2 " arc sets" }')"
+      done
+    done
+  done
+  echo
+  echo "Delivered SDC against the project's after the tree, and the registers its port delays count from"
+  printf '%-8s %-6s %-6s %-8s %s\n' level mode corner same references
+  for level in $levels; do
+    for mode in $modes; do
+      for corner in $corners; do
+        delivered=$out/$level/${mode}_${corner}_delivered/constraints.sdc
+        project=$out/$level/${mode}_${corner}_project/constraints.sdc
+        same=-
+        if [ -f "$delivered" ] && [ -f "$project" ]; then
+          same=$(cmp -s "$delivered" "$project" && echo yes || echo no)
+        fi
+        references=$(sed -n 's/.*-clock \[get_clocks {\([^}]*\)}\].*-reference_pin \[get_pins {\([^}]*\)}\].*/\1 \2/p' \
+          "$delivered" 2> /dev/null | sort -u | paste -sd, - | sed 's/,/, /g')
+        printf '%-8s %-6s %-6s %-8s %s\n' "$level" "$mode" "$corner" "$same" "${references:-none}"
       done
     done
   done

@@ -1,4 +1,4 @@
-# One read-back session of scripts/handoff_check.sh, layout in OpenROAD or timing in OpenSTA
+# One read-back session of scripts/handoff_check.sh: layout or constraints in OpenROAD, timing in OpenSTA
 
 proc stop {text} {
   puts "ERROR handoff_check: $text"
@@ -19,12 +19,27 @@ proc figure {args} {
   flush $figures
 }
 
-require {STEP LEVEL NETLIST FIGURES}
+# The delivered SDC as a chip flow reads it: in a folder of its own, with no variable set and nothing to source
+proc read_delivered {sdc} {
+  cd $::env(WORK_DIR)
+  namespace eval ::handoff_check [list variable delivered $sdc]
+  rename ::source ::checked_source
+  proc ::source {args} {
+    stop "$::handoff_check::delivered sources [lindex $args end], which a chip flow does not have"
+  }
+  if {[catch {read_sdc $sdc} message]} {
+    stop "cannot read $sdc: $message"
+  }
+  rename ::source {}
+  rename ::checked_source ::source
+}
+
+require {STEP LEVEL FIGURES}
 set level $::env(LEVEL)
 set figures [open $::env(FIGURES) w]
 
 if {$::env(STEP) eq "layout"} {
-  require {LEFS LEVEL_LEFS}
+  require {NETLIST LEFS LEVEL_LEFS}
   foreach file [concat $::env(LEFS) $::env(LEVEL_LEFS)] {
     if {[catch {read_lef $file} message]} {
       stop "cannot read $file: $message"
@@ -99,10 +114,64 @@ if {$::env(STEP) eq "layout"} {
   exit 0
 }
 
-if {$::env(STEP) ne "timing"} {
-  stop "STEP is neither layout nor timing"
+# The constraints on the routed database as write_sdc gives them: the delivered SDC, or the project's SDC as
+# sign-off reads it after the tree
+if {$::env(STEP) eq "constraints"} {
+  require {SIDE LIBS ODB SDC WORK_DIR}
+  suppress_msg 1212
+  foreach file $::env(LIBS) {
+    if {[catch {read_liberty $file} message]} {
+      stop "cannot read $file: $message"
+    }
+  }
+  read_db $::env(ODB)
+
+  if {$::env(SIDE) eq "delivered"} {
+    read_delivered $::env(SDC)
+  } elseif {$::env(SIDE) eq "project"} {
+    require {SPEF HELPER CHECKOUT}
+    read_spef $::env(SPEF)
+
+    # Sign-off leaves out a latency on a pin, puts no load on a supply port and propagates every clock
+    rename ::sta::set_clock_latency_cmd ::sta::checked_clock_latency_cmd
+    proc ::sta::set_clock_latency_cmd {clock pin args} {
+      if {$pin eq "NULL"} {
+        ::sta::checked_clock_latency_cmd $clock $pin {*}$args
+      }
+    }
+    foreach command {port_ext_pin_cap port_ext_wire_cap} {
+      rename ::sta::set_$command ::sta::checked_$command
+      proc ::sta::set_$command {port args} [format {
+        if {[port_direction $port] ni {power ground}} {
+          ::sta::checked_%s $port {*}$args
+        }
+      } $command]
+    }
+    source $::env(HELPER)
+    set ::clock_tree_built 1
+    cd $::env(CHECKOUT)
+    if {[catch {uplevel #0 [list source $::env(SDC)]} message]} {
+      stop "cannot read $::env(SDC) after the tree: $message"
+    }
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+      }
+    }
+  } else {
+    stop "SIDE is neither delivered nor project"
+  }
+  write_sdc -no_timestamp $::env(WORK_DIR)/constraints.sdc
+  figure clocks [llength [all_clocks]]
+  figure done
+  close $figures
+  exit 0
 }
-require {MODE CORNER LIBS MODEL SPEF SDC WORK_DIR}
+
+if {$::env(STEP) ne "timing"} {
+  stop "STEP is neither layout, constraints nor timing"
+}
+require {NETLIST MODE CORNER LIBS MODEL SPEF SDC WORK_DIR}
 set corner $::env(CORNER)
 
 # The kit's Liberty has timing groups on output ports, reported for every file
@@ -170,34 +239,7 @@ if {$partly} {
   stop "drivers partly annotated by $::env(SPEF): $partly"
 }
 
-# The SDC sources its helpers by their paths at sign-off; here each is read from the hand-off's own copy beside it
-set stream [open $::env(SDC)]
-set text [read $stream]
-close $stream
-set mapped {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*source\s} $line]} {
-    if {![regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
-      stop "unparsed line in $::env(SDC): '$line'"
-    }
-    set copy [file join [file dirname $::env(SDC)] [file tail $sourced]]
-    if {![file readable $copy]} {
-      stop "$::env(SDC) sources $sourced, and the hand-off has no [file tail $sourced]"
-    }
-    set line "source $copy"
-  }
-  lappend mapped $line
-}
-set sdc $::env(WORK_DIR)/[file tail $::env(SDC)]
-set stream [open $sdc w]
-puts -nonewline $stream [join $mapped "\n"]
-close $stream
-
-set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
-  stop "cannot read $::env(SDC): $message"
-}
-set_propagated_clock [all_clocks]
+read_delivered $::env(SDC)
 if {![llength [all_clocks]]} {
   stop "$::env(SDC) defines no clock"
 }

@@ -1,48 +1,27 @@
 #!/bin/bash
-# Copies a level's SDC of each mode and the files they source, unchanged, and lists the sourced files
-# usage: handoff_sdc.sh LEVEL CONSTRAINTS_DIR CHECKOUT OUT_DIR "MODES"
+# Writes a level's SDC of one mode and corner for the hand-off, from the project's SDC on the routed level
+# usage: handoff_sdc.sh LEVEL MODE CORNER PROJECT_SDC ODB SPEF OUT_SDC LOG [LIBERTY...]
 set -euo pipefail
 
+[ $# -ge 8 ] || { echo "usage: handoff_sdc.sh LEVEL MODE CORNER PROJECT_SDC ODB SPEF OUT_SDC LOG [LIBERTY...]" >&2; exit 1; }
 level=$1
-constraints=$2
-checkout=$3
-out=$4
-modes=$5
+mode=$2
+corner=$3
+sdc=$(realpath "$4")
+odb=$(realpath "$5")
+spef=$(realpath "$6")
+out=$(realpath -m "$7")
+log=$8
+shift 8
+here=$(cd "$(dirname "$0")/.." && pwd)
 
-fail() {
-  echo "handoff_sdc: $*" >&2
+# Sign-off reads the SDC from the checkout's root, with the kit's Liberty and the earlier level's model
+libs="$(bash "$here/scripts/handoff_kit.sh" libs "$corner" | tr '\n' ' ') $*"
+if ! env LEVEL="$level" MODE="$mode" CORNER="$corner" LIBS="$libs" ODB="$odb" SPEF="$spef" SDC="$sdc" \
+    HELPER="${SIGNOFF_SDC:-/opt/signoff/sdc.tcl}" CHECKOUT="${CHECKOUT:-$here}" OUT="$out" \
+    openroad -no_init -no_splash -threads 1 -exit "$here/scripts/handoff_sdc.tcl" > "$log" 2>&1; then
+  tail -n 20 "$log"
   exit 1
-}
-
-copy() {
-  cmp -s "$1" "$2" || cp "$1" "$2"
-}
-
-sourced=""
-for mode in $modes; do
-  sdc=$constraints/${level}_$mode.sdc
-  [ -r "$sdc" ] || fail "cannot read $sdc"
-  copy "$sdc" "$out/${level}_$mode.sdc"
-  while read -r line; do
-    file=$(echo "$line" | sed -n 's/^[[:space:]]*source[[:space:]][[:space:]]*\([^[:space:]]*\)[[:space:]]*$/\1/p')
-    [ -n "$file" ] || fail "unparsed line in $sdc: '$line'"
-    # Sign-off reads the SDC from the checkout's root
-    case $file in
-      /*) ;;
-      *) file=$checkout/$file ;;
-    esac
-    sourced="$sourced $file"
-  done < <(grep '^[[:space:]]*source[[:space:]]' "$sdc" || true)
-done
-
-names=" "
-for file in $(echo $sourced | tr ' ' '\n' | sort -u); do
-  [ -r "$file" ] || fail "cannot read $file, which the SDC of $level sources"
-  name=$(basename "$file")
-  case $names in
-    *" $name "*) fail "two files named $name are sourced by the SDC of $level" ;;
-  esac
-  names="$names$name "
-  copy "$file" "$out/$name"
-  printf '%s\t%s\n' "$name" "$file"
-done
+fi
+grep "^handoff_sdc: " "$log"
+test -s "$out"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# scripts/handoff_check.sh must pass a hand-off of the small design in tests/cases/handoff and stop on six damaged
+# scripts/handoff_check.sh must pass a hand-off of the small design in tests/cases/handoff and stop on nine damaged
 # copies of it
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -84,8 +84,20 @@ make --no-print-directory -j2 handoff "${settings[@]}" HANDOFF_OUT="$scratch/han
 grep -q "^lane	database	lane/lane.odb	[0-9]*	[0-9a-f]\{64\}	case	[0-9a-f]\{40\}	/" "$scratch/handoff/MANIFEST.tsv"
 CHECK_MODES="func shift" CHECK_CORNERS="SS TT FF" check handoff \
   || { cat "$scratch/handoff.log"; echo "the read-back failed on the good hand-off"; exit 1; }
-grep -q "^handoff check: PASS, 18 sessions" "$scratch/handoff.log"
+grep -q "^handoff check: PASS, 42 sessions" "$scratch/handoff.log"
 grep -q "^tracker  func   FF " "$scratch/handoff.log"
+
+# The delivered SDC needs nothing of this machine, counts the port delays from the register that sign-off chose,
+# has no latency before the tree and keeps the reasons of its exceptions
+delivered=$scratch/handoff/tracker/tracker_func_SS.sdc
+if grep -q "source\|clock_tree_built\|at_mean_arrival\|set_clock_latency" "$delivered"; then
+  echo "the delivered SDC still needs the sign-off helper or sets a latency before the tree:"
+  cat "$delivered"
+  exit 1
+fi
+grep -q "^set mean_arrival(clk) \[list -clock clk -reference_pin \[get_pins {r_top/CLK}\]\]$" "$delivered"
+grep -q "^# The chip holds din for two cycles, so setup has two periods" "$delivered"
+grep -q "^tracker  func   SS     yes      clk r_top/CLK$" "$scratch/handoff.log"
 
 flip() {
   sed -i '0,/0\.3$/s//0.4/' "$1"
@@ -123,8 +135,31 @@ expect_failure unlinked "FAIL lane/func_SS: .*lane.v does not link" "a netlist c
 stray_port() {
   echo "set_input_delay 0 -clock clk [get_ports no_such_port]" >> "$1"
 }
-damage stray lane/lane_func.sdc stray_port
+damage stray lane/lane_func_SS.sdc stray_port
 expect_failure stray "FAIL lane/func_SS: warnings: 1, the first: Warning .*no_such_port" \
   "an SDC name that matches nothing"
 
-echo "the hand-off read-back stops on all six damaged views"
+unresolved() {
+  cp tests/cases/handoff/tracker_func.sdc "$1"
+}
+damage unresolved tracker/tracker_func_SS.sdc unresolved
+expect_failure unresolved "FAIL tracker/func_SS: .*sources /opt/signoff/sdc.tcl, which a chip flow does not have" \
+  "an SDC that sources the sign-off helper"
+
+ideal_latency() {
+  echo "set_clock_latency -20 [get_pins r_top/CLK]" >> "$1"
+}
+damage ideal_latency tracker/tracker_func_SS.sdc ideal_latency
+expect_failure ideal_latency \
+  "FAIL tracker/sdc_func_SS: write_sdc differs .*, the first only in the delivered: set_clock_latency -20" \
+  "an SDC with the latency meant for the stages before the tree"
+
+ideal_edge() {
+  sed -i 's/^set mean_arrival(clk) .*$/set mean_arrival(clk) {-clock clk}/' "$1"
+}
+damage ideal_edge tracker/tracker_func_SS.sdc ideal_edge
+expect_failure ideal_edge \
+  "FAIL tracker/sdc_func_SS: write_sdc differs .*, the first only in the delivered: set_input_delay .*-clock \[get_clocks {clk}\] -min -add_delay \[get_ports {din}\]" \
+  "an SDC whose port delays count from the ideal clock edge"
+
+echo "the hand-off read-back stops on all nine damaged views"
