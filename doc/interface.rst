@@ -167,11 +167,13 @@ the stream word that holds its header dword (in Gen 2x2 mode, its framing dword)
 
 A bond starts when both lanes show a SYNC block at once. From then on the two lanes are paired block for block.
 Two data blocks make a stream word, and two control blocks (SYNC included) are consumed without entering the
-stream. A data block paired with a control block ends the bond, and so does ``blk_locked`` low on either lane.
-Either event counts one bond loss (0x011C+\ *s*) if the stream was bonded. The bond is regained at the next
-SYNC pair. A skew of 0 to 7 blocks between the two lanes is absorbed. A lane's ``blk_locked`` rises with its
-first SYNC block, so while only one lane of the pair is locked, the top keeps a SYNC block at that lane's head
-for up to 63 cycles (127 in Gen 2x2 mode) and pops its other blocks.
+stream. A data block paired with a control block ends the bond, and both are consumed. ``blk_locked`` low on
+either lane also ends the bond. Either event counts one bond loss (0x011C+\ *s*) if the stream was bonded. The
+bond is regained at the next SYNC pair. A skew of 0 to 7 blocks between the two lanes is absorbed. A lane's
+``blk_locked`` rises with its first SYNC block, so while only one lane of the pair is locked, the top keeps that
+lane's first SYNC block at its head for up to 63 cycles (127 in Gen 2x2 mode) and pops its other blocks. While
+both lanes are locked and the stream is not bonded, a SYNC block waits at its lane's head for at most seven of
+the other lane's blocks and is then consumed, because its partner has gone.
 
 Framing starts afresh at dword 0 of the first stream word of each bond, which is taken as the place of a header
 or an idle dword. Within a bond, framing runs on across the control blocks. Nothing of a packet cut by a bond
@@ -350,7 +352,9 @@ stream has at most one open tunneled packet.
 
 A packet is aborted, its space freed, and later fragments ignored until the next SOP, when:
 
-* a fragment that would open or join it was not stored because the SRAM lacked space,
+* a fragment that would open or join it was not stored because the SRAM had no free run of entries that could
+  hold it (*Reassembly* in the specification gives the few cases in which that happens with enough entries free
+  in total),
 * a fragment that would open or join it finds no room in the unit's queues (below),
 * a header of its stream was dropped at a full queue, or failed its HEC or CRC,
 * its stream lost the bond,

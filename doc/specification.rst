@@ -270,16 +270,32 @@ Bonder
 A bonder starts UNBONDED. It pops any valid head that is not a SYNC ordered set (both lanes if neither head
 is), and pops both lanes together once both heads are SYNC, which makes it BONDED. When BONDED it waits for
 both heads and pops both. Two data blocks make a stream word (dwords 0 to 3 from lane A, 4 to 7 from lane B,
-time from lane A), two control blocks are consumed, and one of each loses the bond, which is counted. A
+time from lane A), two control blocks are consumed, and one of each loses the bond, which is counted. Both heads
+of such a mix are popped, because they belong to one slot and a SYNC among them has lost its partner. A
 ``blk_locked`` low on either lane makes the bonder UNBONDED (counted if it was BONDED), and blocks of a locked
 lane whose partner is not locked are popped and discarded so that nothing backs up.
 
+While UNBONDED with both lanes locked, a SYNC head waits for the partner's SYNC of the same slot. The
+transmitter sends SYNC on both lanes in the same slot, at least 17 and at most 64 blocks after the previous
+one, and the skew is at most 7 blocks, so the partner's SYNC of that slot is at most seven of the partner's
+blocks away and the next one at least ten more. We count the partner's pops while one head is a SYNC. Once
+seven have gone by and the partner's next head is valid and no SYNC either, the SYNC has no partner left and is
+popped together with that block. The count is in blocks, so it holds at either lane rate and whatever control
+bit 0 reads. For example, when lane B locks six blocks behind lane A, its first SYNC has already passed on lane
+A. It waits for seven of lane A's blocks, is discarded, and the pair bonds at the next SYNC. The waiting lane
+takes in about eight blocks meanwhile, within the 16 blocks that its FIFO and deskew buffer hold.
+
 A lane's ``blk_locked`` rises in the cycle in which its first SYNC block reaches the head, so the two lanes of a
 pair can rise up to the pair's skew apart. While UNBONDED with exactly one lane locked, the bonder therefore
-keeps a SYNC block at that lane's head and pops only its other blocks. It holds the SYNC for at most 63 core
+keeps a SYNC block at that lane's head and pops only its other blocks, if the lane carries no backlog. That is
+the case for the lane's first SYNC since its lock, because the lock flushed its buffers, and for a SYNC that
+reached the head after the head had run empty since the lane's last pop. It holds the SYNC for at most 63 core
 cycles (127 at half rate), about nine block times, and then discards it as before. Without the hold the first
 SYNC of the earlier lane would be discarded before its partner locks, and the pair could bond only at a later
-SYNC. Nine block times stay within the 16 blocks that the lane's FIFO and deskew buffer hold.
+SYNC. Nine block times stay within the 16 blocks that the lane's FIFO and deskew buffer hold. The partner of a
+lane that is reset or whose clock stops can hold the pair's skew and the blocks that arrived while the bonder
+waited for the lost lane (up to 10 blocks at a stopped clock), so its SYNC blocks are popped like any other block
+until its head has run empty.
 
 A data pair is popped only in the cycle in which the extractor takes it into its word register, so ``desk_pop``
 is held back while the extractor still works on the word before it. Control pairs are popped regardless. The bonder
@@ -306,8 +322,12 @@ cycles that a lane delivers. The data and time are not copied. The lane holds it
 until a pop, and a word is emitted at least three cycles after the last pop, when the bus still shows the heads
 that the registered bits describe. The bonder tells the extractor when the bus shows a data pair of the bond
 (``next_valid``), and the extractor reads that next word on the bus and takes it into its word register from
-there. A lane that flushes (*Deskew buffer and the lane bus*) in the cycle of an emit shows zeros there, so that word
-reads as zeros, like the rest of a fragment cut by the bond loss that follows.
+there. A lane that flushes (*Deskew buffer and the lane bus*) in the cycle of an emit shows an empty bus there,
+so ``word_valid`` is also gated with both live ``blk_valid`` bits and that word is not emitted. Its pops still
+go out, and the bond is lost in the next cycle, because ``blk_locked`` falls with ``blk_valid`` at every flush.
+The extractor may have read the first dwords of that word ahead. Those dwords arrived and are kept, and the rest
+of the fragment reads as zeros like any fragment cut by the bond loss. In the cycle of the flush itself the bus
+reads zeros, which count as not arrived.
 
 Header extractor
 ----------------
@@ -320,12 +340,15 @@ fragment to reassembly SRAM *s*. The cursor rests for one cycle when it leaves a
 in that cycle if the bus shows it. A pop shows the word after it on the bus three cycles later, so a backlog
 drains at no more than one word every three cycles. The word register loads through a clock gate and keeps stale
 data while empty, which no step reads. A header is parsed and queued from its own word. It waits for the next
-word only when it sits at dword 7 with a Length of at least 4, because its value dword is then in the next word.
+word only when it sits at dword 7 with a Length of at least 4, where a value dword would lie in the next word,
+whether or not the header carries a value.
 Its ``frag_alloc`` goes with it, and its beats follow in stream order, the first in the cycle of the allocation
 and never before it. A data
 fragment that is not stored (queue full or no room) is walked at four dwords per cycle without writes, and grants
 and other payloads are skipped a word at a time. A Gen 2x2 header packet takes two cycles, one for the framing
-and one for the CRC-16, which is computed from a registered window. The next header is found from the
+and one for the CRC-16, which is computed from a registered window. That register holds through the CRC step, so
+the fragment stored is the four dwords whose CRC was checked, even if the lane bus has changed since the framing
+step. The next header is found from the
 current dword offset (offset + 1 + ceil(Length/4)). In USB4 mode a header that fails its HEC is counted and
 dropped, and the next dword is taken as a header. Only data fragments and credit grants are queued. Other
 headers are skipped without a count.
@@ -336,8 +359,9 @@ packet and resumes its search five dwords after the framing dword, whether the C
 counted whatever the packet's type, also for types that are skipped.
 
 Each queue entry carries the time of the word that holds its header dword (in Gen 2x2 mode the framing dword).
-Its ``value`` is 0 when ``has_value`` is 0. Its ``dwords`` field is filled for every data fragment, also for one
-that was not stored.
+Its ``has_value`` is 1 for a credit grant or a data fragment with SOP whose Length is at least 4, and for every
+Gen 2x2 header packet. Its ``value`` is 0 when ``has_value`` is 0. Its ``dwords`` field is filled for every data
+fragment, also for one that was not stored.
 
 For each data fragment the extractor writes the header dword and its payload dwords (HP0 to HP3 in Gen 2x2) into
 the SRAM, four dwords per entry. It stores a fragment only if ``ram_free``, less the previous cycle's allocation,
@@ -481,10 +505,44 @@ and ``cfg_req_ready`` stays low.
 Reassembly
 ----------
 
-Each reassembly unit keeps its SRAM as a ring of 256 entries with a write pointer, a read pointer and a free
-count (``ram_free``, registered and already reduced by every allocation). Fragments are written in stream order
-at consecutive entries. The state pipeline's decisions arrive in the same order, one per queued header. A
-decision to keep a fragment hands it to the open-packet rule, and any other decision frees its entries.
+Each reassembly unit stores fragments in its SRAM of 256 entries, four dwords to an entry. A fragment takes
+consecutive entries (modulo 256) from an allocation pointer that only moves forward, and fragments are written
+in stream order. The state pipeline's decisions arrive in the same order, one per queued header. A decision to
+keep a fragment hands it to the open-packet rule, and any other decision frees its entries at once.
+
+An entry is held while its fragment is undecided, listed in the fragment queue (below) or not yet read out.
+A kept fragment can stay held while any amount of other traffic passes, for example the first fragment of a
+packet whose EOP is late, or a record behind a stalled ``cap_`` port. Held fragments therefore lie anywhere in
+the ring, and the allocation pointer moves past them rather than stopping at the first one. Once it has passed
+one, fragments kept later can lie between that one and older held fragments, so the order of the fragment queue
+is not the order in the ring. For example, with records A and B waiting at a stall, the pointer passes A, record
+C is placed between A and B, and after passing B the next held entry ahead is A, not C.
+
+We therefore search for the held entry nearest ahead of an origin, one candidate per cycle in rounds of ten
+cycles: the oldest undecided entry first, then the eight fragment queue slots, and the fragment in readout last.
+A fragment only moves back along that order or is freed, and new fragments lie behind the oldest undecided entry
+as seen from the origin, so no entry held at the end of a round is nearer than the round found. With nothing
+undecided, the oldest undecided entry is the allocation pointer itself. ``ram_free`` (registered and already
+reduced by every allocation) offers the gap, the free run in front of the pointer. The rounds start at the end
+of the gap and move it on as entries are freed. Once two rounds in a row end at a listed fragment (or the one in
+readout) and the gap is less than 128 entries, the pointer is near. The rounds then start at the end of that
+fragment and find the free run behind it, and ``ram_free`` offers that run while it is the larger. The gap is
+not searched again until the run behind is used. Listed fragments less than 17 entries apart (the largest
+fragment) are passed as one, each joined in a round of its own. A fragment larger than the gap is placed behind
+the held fragments, and the few entries left in front are used on the pointer's next round. For example, with
+the open packet's first fragment in entry 10 and only unmatched traffic after it, the pointer comes round to
+entry 10 after 255 entries, the next fragment that does not fit in front goes to entry 11, and the ring is used
+as if entry 10 were not there.
+
+A skip is remembered until the decisions reach it, so that each kept fragment is listed with its true start,
+and only one skip can wait at a time. A fragment is refused only when the offered run cannot hold it. That
+happens with enough free entries in total in these cases:
+
+- the free space beyond the offered run lies in pieces of fewer than 17 entries left in front of held fragments,
+- the pointer is close to a held fragment while the decision of the previous skip is still outstanding,
+- the run behind the held fragment is not yet known, because each round takes twelve cycles and each joined
+  fragment one more round, or
+- entries were freed less than two rounds ago, or at the end of the gap while the pointer is near.
 
 One tunneled packet can be open per stream. A kept SOP fragment opens one, a kept fragment on the open packet's
 path joins it, and EOP completes it. The kept fragments are listed in a fragment queue of
@@ -507,12 +565,18 @@ fragment that was not stored. The aborts and how they are counted are in the int
 Committed fragments are read back one SRAM entry per free cycle. A record is read only once all its entries
 have been written, so the formatter never waits on a record that is still arriving and no entry is read before
 it is written. The SRAM has a single port and writes take priority, so the readout waits whenever the
-extractor writes. Two entry registers and the word held on the SRAM output act as a three-entry read-ahead.
+extractor writes. Three entry registers and the word held on the SRAM output act as a four-entry read-ahead,
+which the readout fills while the formatter serves the other streams. The formatter sees the two oldest entries
+and takes one or both in a cycle, the others move down as many places, and the word on the SRAM output fills the
+first free register. With the read-ahead full, a record of four entries therefore goes in two takes, and each
+further entry needs a take of its own, so the six entries of a 96-byte packet go in four takes while the
+extractor does not write.
 The simulation model of the SRAM holds its output during writes and idle cycles, which the Liberty view does
 not specify.
 
-Output stalls never stop the state pipeline. With ``cap_tready`` low the records wait, and once the record
-queue is full every packet that completes is aborted, long before the SRAM is full.
+Output stalls never stop the state pipeline. With ``cap_tready`` low the records wait and hold their entries,
+which the allocation pointer passes like any other held fragment. Once the record queue is full every packet
+that completes is aborted, long before the SRAM is full.
 
 Capture and trigger formatters
 ------------------------------
@@ -527,21 +591,20 @@ with a skid register, so ``cap_tready`` reaches only the registers at the pins.
 
 Capture holds line rate on all four streams (single-fragment packets, ``cap_tready`` high) for the packet sizes
 below. Below 20 bytes stores are lost, because the state pipeline decides one header per cycle while the four
-streams offer more, so the SRAM fills before the decisions free it. A 36-byte packet gives a 12-dword record,
-which needs two takes.
+streams offer more, so the SRAM fills before the decisions free it. From 148 bytes a record has ten entries or
+more. Every entry beyond the sixth takes a cycle of its own (*Reassembly*), and together with the cycles in which
+the extractors hold the SRAMs, the four streams' records no longer fit into a packet time. 160 bytes, the longest
+packet of ten entries, still fits. From 20 bytes up the table was measured in the top bench, the sizes that are
+met over 24 phases of the streams' clocks.
 
 ===================  ===============  ============
 Packet size (bytes)  Record (dwords)  Line rate
 ===================  ===============  ============
 8 to 16              5 to 7           not met
-20 to 32             8 to 11          met
-36                   12               not met
-40 to 48             13 to 15         met
-52 to 60             16 to 18         not met
-64                   19               met
-68 to 92             20 to 26         not met
-96                   27               met
-112 and above        31 and above     not met
+20 to 144            8 to 39          met
+148 to 156           40 to 42         not met
+160                  43               met
+164 and above        44 and above     not met
 ===================  ===============  ============
 
 With 28-byte packets at line rate and ``cap_tready`` low for *N* cycles in every 1,000, the unit bench found
@@ -606,7 +669,7 @@ Header queues, 4 x 8 x 86                  2,752        top, ``HDR_QUEUE_DEPTH``
 Extractor word registers, 4 x 304          1,216        top, the next word is read on the lane bus
 Event queue, 16 x 110                      1,760        top, the always-zero bits are not stored
 Tag registers, 48 x 19                     912          top, scales with ``TRACKED_PATHS``
-Reassembly units, 4 x 1,288                5,152        top, record queue of 8
+Reassembly units, 4 x 1,561                6,244        top, record queue of 8
 Capture formatter                          1,071        top, accumulator and output slice
 =========================================  ===========  ========================================
 

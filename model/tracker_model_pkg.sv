@@ -425,11 +425,11 @@ package tracker_model_pkg;
       current.pdf = dword[31:28];
       current.key = dword[26:16];
       current.length = dword[15:8];
-      current.has_value = (dword[15:8] >= 8'd4);
       current.is_data = (dword[31:30] == 2'b00);
       current.is_grant = (dword[31:30] == 2'b01);
       current.sop = current.is_data & dword[29];
       current.eop = current.is_data & dword[28];
+      current.has_value = (dword[15:8] >= 8'd4) && (current.sop || current.is_grant);
       skip_current = !(current.is_data || current.is_grant);
       if (skip_current)
         skipped++;

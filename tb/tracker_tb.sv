@@ -292,7 +292,7 @@ module tracker_tb;
       this.policy = policy;
       random = new(seed);
       active = 0;
-      sync_interval = 16;
+      sync_interval = 17;
       taken = 0;
       words = 0;
       mark_next = 0;
@@ -383,10 +383,15 @@ module tracker_tb;
     int next_period;
     int bad_phase;
     int slips_left;
+    // the SYNC block of this slot is sent with this sync header instead
+    int bad_sync_slot;
+    logic [3:0] bad_sync_header;
 
     function new(int lane, traffic_source source, int lag, int offset, longint unsigned seed);
       this.lane = lane;
       lookalikes = 0;
+      bad_sync_slot = -1;
+      bad_sync_header = HEADER_CONTROL;
       corrupt_next = 0;
       bad_period = 0;
       next_period = 0;
@@ -432,6 +437,8 @@ module tracker_tb;
           block[1] = ~block[1];
           corrupt_next = 0;
         end
+        if (slot.kind == SLOT_SYNC && next_slot == bad_sync_slot)
+          block[3:0] = bad_sync_header;
         slip = 0;
         if (bad_period > 0 && next_slot >= 0) begin
           bad_phase++;
@@ -2266,11 +2273,17 @@ module tracker_tb;
 `include "tests/cases/model_sequence_reserved_bits.svh"
 `include "tests/cases/model_sequence_window.svh"
 `include "tests/cases/scan_roots.svh"
+`include "tests/cases/bond_waits.svh"
+`include "tests/cases/capture_line_rate.svh"
+`include "tests/cases/gen2_packet_cuts.svh"
+`include "tests/cases/fragment_values.svh"
+`include "tests/cases/reassembly_space.svh"
 
   task automatic directed_cases();
     case_credit_grants();
     case_sequence_classes();
     case_fragments();
+    case_fragment_values();
     case_hec_hunt();
     case_tag_priority();
     case_stream_isolation();
@@ -2288,6 +2301,7 @@ module tracker_tb;
     case_long_payloads();
     case_restart_rounds();
     case_lane_settings();
+    case_reassembly_space();
   endtask
 
   // run set-up: path plan, lanes and traffic mix
@@ -2768,13 +2782,17 @@ module tracker_tb;
     beats = capture_beats - beats;
     $display("FIGURE capture_beats_per_kcycle %0d", beats * 1000 / (cycle - start));
     note($sformatf("%0d capture beats in %0d cycles", beats, cycle - start));
+    case_capture_line_rate();
   endtask
 
   task automatic exercise();
     case (test_name)
       "workload": exercise_workload();
       "line_rate": wait_cycles(16384);
-      "gen2x2": wait_cycles(7000);
+      "gen2x2": begin
+        wait_cycles(7000);
+        case_gen2_packet_cuts();
+      end
       "core_reset": exercise_core_reset();
       "lane_reset": exercise_lane_reset();
       "stopped_clocks": exercise_stopped_clocks();
@@ -2910,7 +2928,7 @@ module tracker_tb;
   initial begin
     longint limit;
     wait (lanes_ready);
-    limit = (test_name == "relock") ? 90000 : (test_name == "directed") ? 100000 : 60000;
+    limit = (test_name == "relock") ? 90000 : (test_name == "directed") ? 130000 : 60000;
     void'($value$plusargs("watchdog=%d", limit));
     forever begin
       @(posedge core_clk);
@@ -2950,8 +2968,10 @@ module tracker_tb;
       report_drops();
       score();
       conclude();
-      if (test_name == "directed")
+      if (test_name == "directed") begin
+        case_bond_waits();
         case_scan_roots();
+      end
     end
 
     note($sformatf("run took %0d cycles", cycle));

@@ -1,10 +1,10 @@
 // Bonds lane A (even) and lane B (odd) of a pair into one stream of 256-bit words.
 // Unbonded, we pop whichever lane has not yet reached a SYNC ordered set, and when both heads are SYNC we pop
-// them together and the pair is bonded. Bonded, both heads are popped together: two data blocks make a word,
-// two control blocks are dropped, and a mix of the two loses the bond. After every pop the bus is ignored
-// until the new head has come through the lane and our capture registers. Only the control bits of the lane
-// bus are captured. The lane holds its head in its output registers until a pop, so the extractor reads the word
-// from the bus itself while it waits there (next_valid) and takes it in the cycle that emits it.
+// them together and the pair is bonded. A SYNC head waits for its partner for at most seven of the partner's
+// blocks, and a lane's first SYNC after lock also waits a while for the partner to lock. Bonded, both heads are
+// popped together: two data blocks make a word, two control blocks are dropped, and a mix of the two loses the
+// bond. The decisions use registered copies of the control bits, and the extractor reads the word from the bus
+// itself while it waits there (next_valid) and takes it in the cycle that emits it.
 module bonder
   import tracker_pkg::*;
 #(
@@ -95,15 +95,54 @@ module bonder
   // The bus shows a data word of the bond, which is emitted when the extractor is ready for it.
   assign next_valid = bonded && a_locked && b_locked && settled && a_valid && b_valid && !a_control && !b_control;
 
+  // lanes without a backlog
+  // A lane is fresh from its lock until its first SYNC leaves the head, because its buffers were flushed at the
+  // lock, and it is drained once its head has run empty since its last pop. Only such a lane has room to wait for
+  // a partner that is not locked yet. A captured valid bit is never stale while low, as a pop needs it high.
+  logic a_fresh;
+  logic b_fresh;
+  logic a_drained;
+  logic b_drained;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !a_locked) begin
+      a_fresh <= 1'b1;
+    end else if (pop_a && a_sync) begin
+      a_fresh <= 1'b0;
+    end
+
+    if (!rst_n || !b_locked) begin
+      b_fresh <= 1'b1;
+    end else if (pop_b && b_sync) begin
+      b_fresh <= 1'b0;
+    end
+
+    if (!rst_n || pop_a) begin
+      a_drained <= 1'b0;
+    end else if (!a_valid) begin
+      a_drained <= 1'b1;
+    end
+
+    if (!rst_n || pop_b) begin
+      b_drained <= 1'b0;
+    end else if (!b_valid) begin
+      b_drained <= 1'b1;
+    end
+  end
+
   // lone SYNC wait
-  // The two lanes' blk_locked rise with their first SYNC heads, up to the pair skew apart, so a locked lane
-  // keeps its SYNC head while the partner is not locked, but only for about nine block times (63 cycles, 127
+  // The two lanes' blk_locked rise with their first SYNC heads, up to the pair skew apart, so a fresh or drained
+  // lane keeps its SYNC head while the partner is not locked, but only for about nine block times (63 cycles, 127
   // at half rate) so that it cannot back up into its 16 blocks of FIFO and deskew buffer.
+  logic       a_lone;
+  logic       b_lone;
   logic       lone_wait;
   logic [6:0] lone_cycles;
   logic       lone_expired;
 
-  assign lone_wait = !bonded && (a_locked != b_locked) && ((a_locked && a_sync) || (b_locked && b_sync));
+  assign a_lone = a_sync && (a_fresh || a_drained);
+  assign b_lone = b_sync && (b_fresh || b_drained);
+  assign lone_wait = !bonded && (a_locked != b_locked) && ((a_locked && a_lone) || (b_locked && b_lone));
   assign lone_expired = lone_cycles == (half_rate ? 7'd127 : 7'd63);
 
   always_ff @(posedge clk)
@@ -111,6 +150,20 @@ module bonder
       lone_cycles <= 7'd0;
     else if (!lone_expired)
       lone_cycles <= lone_cycles + 7'd1;
+
+  // SYNC wait with both lanes locked
+  // The partner's SYNC of the same slot is at most seven of its blocks away. We count the partner's pops while
+  // one head is a SYNC, and once seven have gone by and the next is no SYNC either, the SYNC is discarded with it.
+  logic [2:0] partner_blocks;
+  logic       partner_gone;
+
+  assign partner_gone = partner_blocks == 3'd7;
+
+  always_ff @(posedge clk)
+    if (!rst_n || bonded || !a_locked || !b_locked || a_sync == b_sync || (pop_a && pop_b))
+      partner_blocks <= 3'd0;
+    else if ((pop_a || pop_b) && !partner_gone)
+      partner_blocks <= partner_blocks + 3'd1;
 
   always_comb begin
     pop_a = 1'b0;
@@ -124,6 +177,9 @@ module bonder
         leave = 1'b1;
       end else if (settled && a_valid && b_valid) begin
         if (a_control != b_control) begin
+          // both heads belong to one slot, so a SYNC among them has lost its partner
+          pop_a = 1'b1;
+          pop_b = 1'b1;
           leave = 1'b1;
         end else if (a_control) begin
           pop_a = 1'b1;
@@ -141,13 +197,13 @@ module bonder
           pop_b = 1'b1;
           enter = 1'b1;
         end else begin
-          pop_a = a_valid && !a_sync;
-          pop_b = b_valid && !b_sync;
+          pop_a = a_valid && (!a_sync || (partner_gone && b_valid));
+          pop_b = b_valid && (!b_sync || (partner_gone && a_valid));
         end
       end else if (a_locked) begin
-        pop_a = a_valid && (!a_sync || lone_expired);
+        pop_a = a_valid && (!a_lone || lone_expired);
       end else if (b_locked) begin
-        pop_b = b_valid && (!b_sync || lone_expired);
+        pop_b = b_valid && (!b_lone || lone_expired);
       end
     end
   end
@@ -191,9 +247,10 @@ module bonder
   // outputs
   assign a_desk_pop = pop_a;
   assign b_desk_pop = pop_b;
-  assign word_valid = emit;
   // A word is emitted at least three cycles after the last pop, when the captured bits show the heads that are
-  // still on the bus. A lane that flushes in the cycle of the emit shows zeros here.
+  // still on the bus. A lane that flushes in the cycle of the emit shows an empty bus, so the live valid bits
+  // hold that word back. Its pops stay, and the bond is lost in the next cycle with blk_locked.
+  assign word_valid = emit && a_blk_valid && b_blk_valid;
   assign word.data = {b_blk_data, a_blk_data};
   assign word.time_stamp = a_blk_time;
   assign word_resync = resync_pending;

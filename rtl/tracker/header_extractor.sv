@@ -156,6 +156,7 @@ module header_extractor
   logic [3:0]  header_pdf;
   logic [7:0]  header_length;
   logic        hec_ok;
+  logic        whole_dword;
   logic        has_value;
   logic        is_data;
   logic [6:0]  fragment_end;
@@ -172,8 +173,11 @@ module header_extractor
 
   assign header_pdf = header[31:28];
   assign header_length = header[15:8];
-  assign has_value = |header_length[7:2];
+  // A header at dword 7 with a Length of 4 or more waits for the next word whether it carries a value or not,
+  // which keeps the PDF decode off the cursor step.
+  assign whole_dword = |header_length[7:2];
   assign is_data = header_pdf[3:2] == 2'b00;
+  assign has_value = whole_dword && (header_pdf[3:2] == 2'b01 || (is_data && header_pdf[1]));
 
   hec_check u_hec (
     .header (header),
@@ -187,6 +191,7 @@ module header_extractor
 
   // Gen 2x2 header packet, checked from the window registered in the step that found the framing
   logic [127:0] beat_data;
+  logic         beat_clk;
   logic         crc_ok;
   logic [4:0]   packet_type;
   logic         packet_data;
@@ -270,7 +275,7 @@ module header_extractor
             if (position <= 3'd3 || next_valid) begin
               next.mode = PACKET;
             end
-          end else if (position != 3'd7 || !has_value || next_valid) begin
+          end else if (position != 3'd7 || !whole_dword || next_valid) begin
             next.found = 1'b1;
             moved = 1'b1;
             if (!is_data) begin
@@ -473,10 +478,19 @@ module header_extractor
   // fragment beats
   // A beat leaves from the window register one cycle after its step, in the cycle of the alloc of its
   // fragment, never before it. The dwords past the fragment's end are masked on the way to the memory pins.
+  // The window register holds during a PACKET step, because the lane bus may change after the framing step,
+  // and the stored beat must be the four dwords whose CRC is checked.
   logic       beat_valid;
   logic [3:0] beat_mask;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (mode != PACKET),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= window;
   end
 

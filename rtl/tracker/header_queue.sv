@@ -110,7 +110,7 @@ module header_queue
   assign head.pdf = first.pdf;
   assign head.length = first.length;
   assign head.value = first.value;
-  assign head.has_value = |first.length[7:2];
+  assign head.has_value = |first.length[7:2] & (first.pdf[3:2] == 2'b01 | (first.pdf[3:2] == 2'b00 & first.pdf[1]));
   assign head.dwords = first.pdf[3:2] != 2'b00 ? 7'd0 : (first.packet ? 7'd4 : usb4_dwords);
   assign head.stored = first.stored;
   assign head.abort_before = first.abort_before;
