@@ -26,3 +26,19 @@ set_output_delay {*}[at_mean_arrival core_clk] -min -40 -add_delay $lane_chain_o
 # scan_clk at 0.94 ns and the configuration inputs (ctl_lock_count) at 0.57 ns. The same limit for every pin of the
 # design lets the repairs treat those nets as any other (on T10's placement: 38 buffers in 46 nets).
 set_max_transition 320 [current_design]
+
+# Shift-mode capture of the lane outputs
+# The flow times func only, where a lane's outputs launch from its core_clk pin. In a capture cycle of shift mode
+# (scan_en low under scan_clk) they launch from the lane's scan_clk pin, which hangs on a clock chain of its own, and
+# no timing view of the flow shows that launch against the top's registers. Run T17's flat timing read hold +4.7 ps
+# at FF in func and -7.3 ps in shift at lane 4's and lane 5's outputs into stream 2's extractor. The top's registers
+# behind the lane outputs therefore carry 15 ps more hold uncertainty than the clock's 8 ps, which the hold repairs
+# see in func. The constraint adds delay only, so it loosens nothing that sign-off reads.
+set lane_capture_clocks {}
+foreach register [get_fanout -flat -only_cells -endpoints_only -from [get_pins {u_lane*/blk_* u_lane*/sts_*}]] {
+  lappend lane_capture_clocks {*}[get_pins -of_objects $register -filter "is_register_clock == 1"]
+}
+if {![llength $lane_capture_clocks]} {
+  error "tracker_flow.sdc: no register captures a lane output"
+}
+set_clock_uncertainty -hold 23 $lane_capture_clocks
