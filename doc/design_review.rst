@@ -132,7 +132,7 @@ M5   A credit-state write leaves consumed half     medium    Covered by the cred
      is flagged, and the one after it is not
      (protocol model, 5 states).
 A1   The first synthesis of the top gave about     high      Reassembly queues of 8 fragments and 8        unit syntheses (ASAP7 map,
-     72,000 cells against the 18,000 estimate and            records, a read-ahead of two entry registers  before and after), the flow's
+     72,000 cells against the 18,000 estimate and            records, a read-ahead of three entry registers  before and after), the flow's
      the 36,000 ceiling. The estimate counted the            and the SRAM output word, the record header   top synthesis against the
      queues and tags, but each reassembly unit               built in the formatter, the time stored once  36,000-cell limit,
      held 16 fragment and 8 record descriptors               per record, and clock gates in place of load  ``runs/tracker_area.rst``

@@ -591,20 +591,25 @@ with a skid register, so ``cap_tready`` reaches only the registers at the pins.
 
 Capture holds line rate on all four streams (single-fragment packets, ``cap_tready`` high) for the packet sizes
 below. Below 20 bytes stores are lost, because the state pipeline decides one header per cycle while the four
-streams offer more, so the SRAM fills before the decisions free it. From 148 bytes a record has ten entries or
-more. Every entry beyond the sixth takes a cycle of its own (*Reassembly*), and together with the cycles in which
-the extractors hold the SRAMs, the four streams' records no longer fit into a packet time. 160 bytes, the longest
-packet of ten entries, still fits. From 20 bytes up the table was measured in the top bench, the sizes that are
-met over 24 phases of the streams' clocks.
+streams offer more, so the SRAM fills before the decisions free it. From 20 bytes up, a size holds line rate when
+the takes that its record needs from the four-entry read-ahead (*Reassembly*), with the cycles in which the
+extractors hold the SRAMs, fit into its packet time on all four streams. That depends on both the entry count and
+the packet rate, so the sizes that hold are not one range. The table comes from the top bench's capture case
+(``+test=capture_rate``, which runs 96 bytes in six phases) run at each size from 20 to 172 bytes in steps of 4,
+over 11 phases of the streams' clocks. Sizes above 172 bytes were not run.
 
 ===================  ===============  ============
 Packet size (bytes)  Record (dwords)  Line rate
 ===================  ===============  ============
 8 to 16              5 to 7           not met
-20 to 144            8 to 39          met
-148 to 156           40 to 42         not met
-160                  43               met
-164 and above        44 and above     not met
+20 to 80             8 to 23          met
+84 to 88             24 to 25         not met
+92 to 96             26 to 27         met
+100 to 108           28 to 30         not met
+112                  31               met
+116 to 124           32 to 34         not met
+128                  35               met
+132 to 172           36 to 46         not met
 ===================  ===============  ============
 
 With 28-byte packets at line rate and ``cap_tready`` low for *N* cycles in every 1,000, the unit bench found
@@ -669,7 +674,7 @@ Header queues, 4 x 8 x 86                  2,752        top, ``HDR_QUEUE_DEPTH``
 Extractor word registers, 4 x 304          1,216        top, the next word is read on the lane bus
 Event queue, 16 x 110                      1,760        top, the always-zero bits are not stored
 Tag registers, 48 x 19                     912          top, scales with ``TRACKED_PATHS``
-Reassembly units, 4 x 1,561                6,244        top, record queue of 8
+Reassembly units, 4 x 1,433                5,732        top, record queue of 8
 Capture formatter                          1,071        top, accumulator and output slice
 =========================================  ===========  ========================================
 

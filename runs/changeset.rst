@@ -1,0 +1,106 @@
+Change set after release 1.0 (runs L10 and T18)
+================================================
+
+The change set mends port-level defects of the bonder, the header extractor and reassembly, makes the project's
+target scripts able to fail, lets the hand-off constraints load as delivered, and corrects the documents. It
+runs from commit 0e18f65 to b5b0366. This record gives the bench evidence for each RTL mend, the size of the
+top, and the layout run as far as it has gone.
+
+Bench cases
+-----------
+
+Each case fails on the RTL of release 1.0 and passes on commit 3aec856. The lines are the bench's own.
+
+=============================  ==========================================================  ===========================
+Case                           Release 1.0 RTL                                             3aec856
+=============================  ==========================================================  ===========================
+``bond_waits.svh``, one bad    ``stream 3 counted 33 bond losses after one bad SYNC        lost its bond once and
+sync header on lane 6          header and two more SYNC intervals, expected 32``           bonded again in step
+``bond_waits.svh``, Gen 2x2    ``stream 2 counted 2 bond losses after a Gen 2x2            bonded and kept its bond
+bring-up, six blocks of skew   bring-up, expected 0``
+``bond_waits.svh``,            ``lane 5 reads sts_overflow after clock stop 0 of lane 4``  clear through three stops
+``lane_rclk_4`` stopped
+``bond_waits.svh``, lane       ``trigger record at cycle 43751 carries time 0``            5,907 trigger and 5,913
+resets during dense traffic                                                                capture records checked
+``gen2_packet_cuts.svh``, 24   ``capture record 7 dwords ... 7e2e009c b000a00b 00000000    resets 0 to 9 cut, 10 to
+lane resets across a Gen 2x2   00000000, the packet was 7e2e009c b000a00b fd60da6a         23 whole
+header packet                  c00a222d``
+``fragment_values.svh``        ``trigger record 1 of key 0x5D7 ... value 002 ..., expected  values 005, 000, 000
+                               value 000``
+``reassembly_space.svh``       ``reassembly space lost a kept packet: 256 entries 288       all five parts captured
+                               entries 400 entries stall``
+``capture_line_rate.svh``,     ``362 packets of 96 bytes aborted with cap_tready high``,    0 aborts, 626 to 627
+96-byte packets, six phases    552 to 597 beats per 1,000 cycles                            beats per 1,000 cycles
+=============================  ==========================================================  ===========================
+
+The bench's SYNC spacing went from 16 to 17 blocks, the interface's lower bound, and all twelve runs pass on
+3aec856 (about 18 s of simulation). The reference model's ``has_value`` had the extractor's fault, so the model
+was corrected with the RTL. Item by item, the causes are in the commit message of 3aec856.
+
+Size of the top
+---------------
+
+The first forms of the reassembly mends took the top past the 54,000 logic cells that its synthesized netlist may
+hold. Each figure is ``make tracker-synth`` followed by ``signoff run --only size`` (logic cells: cells less
+buffers and ties, the lanes not counted).
+
+===================================================================  ===========  =====
+Tree                                                                 Logic cells  Flops
+===================================================================  ===========  =====
+release 1.0 RTL                                                      49,636       15,691
+first allocation mend (11-way search), extractor mend, two entries   55,723
+first allocation mend, four entry registers, bonder mend             60,991       16,811
+allocation searching one candidate a cycle, four entry registers     57,354       16,832
+the same with three entry registers                                  54,593       16,300
+load multiplexers as and-or, three more clock gates (3aec856)        53,357       16,300
+===================================================================  ===========  =====
+
+Three entry registers hold 96-byte packets at line rate, and four would also hold 84 to 88 and 100 to 144 bytes.
+With four the top does not fit, so the design has three.
+
+Packet sizes
+------------
+
+A copy of the bench's capture case with the packet size, the phase step and the number of phases as plusargs
+ran on the RTL of 3aec856 at each size from 20 to 172 bytes in steps of 4 (``+phases=24 +gapstep=1``). The
+bench's watchdog ended every run after 11 phases (60,000 cycles), so each size has 11 phases of the streams'
+clocks. Aborts over those phases, with the peak of ``record_used`` on any stream:
+
+==========================  ======================  =====================
+Packet size (bytes)         Aborts                  Peak records waiting
+==========================  ======================  =====================
+20 to 80, 92, 96, 112, 128  0                       2 to 5
+84, 88                      550, 185                8
+100, 104, 108               674, 284, 22            8
+116, 120, 124               789, 455, 189           8
+132 to 172                  414 to 1,166 each       8
+==========================  ======================  =====================
+
+The specification's table of packet sizes gives these results. With four entry registers the same case (24
+phases) had shown no abort from 20 to 144 bytes and at 160.
+
+Lane (L10)
+----------
+
+``make release-lane-build NUM_CORES=12`` on commit 0e18f65 began in an empty build folder on this machine at
+02:20 UTC and wrote the lane's views at 03:08 (48 minutes). The lane's inputs are the same at b5b0366, so
+``make signoff`` on that commit kept every lane stage by its hash (1 s). The final report reads ``worst slack
+max 144.49``, as L9. A sign-off run of its own on the same build (``signoff run signoff/lane.toml -j 6``) gave
+SIGNOFF PASS with 27 passed, setup +0.14 ns, 3.88 mW, the mutants 96.7% and 95.0% by the lane's own bench.
+
+Top (T18)
+---------
+
+``make signoff NUM_CORES=12`` on commit b5b0366 started at 04:48 UTC in the lane's build folder. The flow's
+constraints now give 2,260 registers of the top behind the lane outputs 23 ps of hold uncertainty (the
+floorplan's SDC has one ``set_clock_uncertainty -hold 23`` line for each).
+
+Not run
+-------
+
+- The new verdicts of flat timing, the offset report and the hold-buffer report on release 1.0's databases (T17
+  and L9). Those databases were lost with the machine they were built on.
+- A sweep of SYNC spacing 17 to 64 against skew 0 to 7 in the bonder. The cases cover spacing 17 (every run),
+  64 with skew 6, and the skew run's 3, -5 and 7 blocks.
+- Timing of the new logic before placement: the allocation's search (770 ps in a unit synthesis on an ideal
+  clock), the live ``blk_valid`` into ``word_valid``, and the SRAM's read data into three entry registers.

@@ -10,7 +10,16 @@ SS, 0.63 V, 100 C.
 
 ![Top routed (run T17, release 1.0): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above](runs/tracker_routed_t16.png)
 
-## Release 1.0
+## Release 1.0 and the change set after it
+
+Main has moved on from release 1.0 by one change set of RTL, constraints, scripts and documents (commits
+0e18f65 to b5b0366, listed under *Closed and open*). Its layout has not been signed off yet. The run of `make
+signoff NUM_CORES=12` on commit b5b0366 (runs L10 and T18, `runs/changeset.rst`) rebuilt the lane from an empty
+build folder, and the lane's figures equal L9's (setup +144.5 ps, sign-off SIGNOFF PASS with 27 passed in a
+probe run of its own); the top is being built. Until that run ends, the layout figures below are release 1.0's.
+Release 1.0's databases were lost with the machine they were built on, so the stricter verdicts of the project's
+scripts (below) have not been run on them. From T17's recorded figures, flat timing's new slack verdict would
+fail release 1.0 at shift hold, and its skew with OCV and common-path pessimism removed was never measured.
 
 **Release 1.0** is the design of commit a92d0d3, signed off by `make signoff NUM_CORES=12` on that commit (runs
 L9 and T17, `runs/release.rst`): the lane gave SIGNOFF PASS (27 passed) and the top SIGNOFF PASS (29 passed), the
@@ -35,11 +44,12 @@ typical-only views are estimates.
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +144.5 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L9 |
 | Core clock at SS, top | 941.18 ps, slack not negative | setup +9.9 ps, hold +0.5 ps over func and shift, SS, TT and FF (sign-off, extracted); flat timing over both levels: setup +9.9 ps at SS, hold +0.5 ps at FF in func. Earlier runs are in `runs/release.rst`, `runs/tracker_t12.rst` and `runs/tracker_t7.rst` | T17 |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized (L4); 21,339 standard cells after routing | L9 |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,423 synthesized, which sign-off's size check passes (it counts them with buffers and ties aside and the lanes not counted: 49,636 on commit 840da46); 62,348 standard cells after routing | T17; `runs/tracker_area.rst` |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,423 synthesized, which sign-off's size check passes (it counts them with buffers and ties aside and the lanes not counted: 49,636 on commit 840da46); 62,348 standard cells after routing. On commit 3aec856: 58,359 synthesized, 53,357 by sign-off's count (`signoff run --only size`) | T17; 3aec856; `runs/tracker_area.rst` |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
 | Capture at line rate, 28-byte packets | no reassembly abort | 0 aborts, 803 beats per 1,000 cycles | bench `+test=capture_rate` |
+| Capture at line rate, 96-byte packets, six phases of the streams' clocks | no reassembly abort | 0 aborts, 626 to 627 beats per 1,000 cycles (362 aborts before the third entry register) | bench `+test=capture_rate` on 3aec856 |
 | Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.55% after routing (tree, hold buffers, repairs) | L9 |
 | Lane row channels | at most 12 um | 10.044 um (the floorplan check: widest 10.05 um) | T17 |
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | flat at SS: insertion 268.1 to 268.6 ps, skew 25.5 ps in each lane (16.1 ps at FF) | T17 flat timing |
@@ -58,9 +68,9 @@ typical-only views are estimates.
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
 Flat timing of T17 (`scripts/flat_timing.sh` on T17's and L9's routed netlists and SPEF) passes all 26 of its
-targets. At the lane boundary it gives func setup +68.7 ps at SS and hold +4.7 ps at FF; in shift, hold -2.8 ps
-at SS and -7.3 ps at FF at lane 4's and lane 5's outputs into stream 2's extractor D pins, D-pin checks that do
-not stand in shift (below).
+targets as they stood then. At the lane boundary it gives func setup +68.7 ps at SS and hold +4.7 ps at FF; in
+shift, hold -2.8 ps at SS and -7.3 ps at FF at lane 4's and lane 5's outputs into stream 2's extractor D pins.
+Flat timing now judges the worst slack of each mode, and these would fail it (below).
 
 ## Closed and open
 
@@ -91,9 +101,27 @@ Closed:
 - the hand-off: `make handoff` (views of both routed levels with a manifest, read back by `make handoff-check`),
   `doc/integration.rst` on release 1.0, `runs/offsets.rst` and `runs/hold_buffers.rst` from T17;
 - the project's own checks, each seen to fail on a bad input: the floorplan and scan check, the four-state reset
-  check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing.
+  check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, and flat timing. Each target
+  script prints its whole report and then exits 1 on any missed target and 2 when it cannot judge, and `make
+  signoff` fails on either. Flat timing judges the worst setup and hold slack of func and shift at SS and FF, and
+  each clock's skew with OCV and common-path pessimism removed (commit 5a3f522);
+- the change set after release 1.0, in RTL with a bench case for each defect that fails on the earlier RTL
+  (commit 3aec856): the bonder discards a SYNC after seven of the partner's blocks, holds a lone SYNC only in a lane
+  without a backlog, and emits no word from a lane that flushes; the Gen 2x2 beat register holds through the CRC
+  step; only SOP data fragments, grants and Gen 2x2 packets carry a value; reassembly's allocation moves past held
+  fragments; a third entry register lets capture hold line rate at 96 bytes. The bench's SYNC spacing is 17
+  blocks, the interface's lower bound. The crossing reasons name the mechanisms that make the FIFO storage and
+  the lane settings safe (0e18f65), and the documents were corrected (96f15ab);
+- hand-off constraints that load as delivered (commit 998f98a): one SDC for each level, mode and corner, with the
+  reference registers written out, read back by `make handoff-check` exactly as delivered.
 
-Open (a miss of a sign-off check would stand in `signoff/pending` with its figure; nothing stands there):
+Open (a miss stands in `signoff/pending` with its figure):
+- the layout and sign-off of the change set: `make signoff` on commit b5b0366 (runs L10 and T18) has rebuilt and
+  signed off the lane and is building the top (`runs/changeset.rst`);
+- `core_clk` and `lane_rclk` skew with OCV and common-path pessimism removed: never measured on a routed top. T17's
+  80.7 ps was the late-only spread, and T14's 175.2 ps with OCV had no common-path credit, so the judged figure of
+  T17 lies between them and may miss 100 ps. On the tree-stage database of L10, without parasitics, the lane's
+  `core_clk` reads 34.9 ps judged (11.8 ps late-only);
 - no single `make signoff` from an empty build folder has run on commit a92d0d3: its build folder began empty on
   cf2cf20 and was carried forward by the stages' content hashes (above). Such a run takes about eight hours on this
   kind of machine, longer than a session, so it must be resumed by its stage hashes;
@@ -115,13 +143,23 @@ Open (a miss of a sign-off check would stand in `signoff/pending` with its figur
   of the request loaded in the decode cycle, with a write index of the tag match's own, would take the pointer off
   them; it is not made;
 - flat timing's hold in shift at lane 4's and lane 5's outputs into stream 2's extractor D pins: -2.8 ps at SS and
-  -7.3 ps at FF in T17 (func hold at the lane boundary passes, +4.7 ps at FF). These are D-pin checks, which do
-  not stand in shift, since with `scan_en` at 1 a scan flop's next state does not depend on D. They would stand in
-  a capture cycle (`scan_en` at 0 under `scan_clk`), which is not among the specification's modes and which no
-  constraint of the project times;
-- capture runs below line rate for some single-fragment packet sizes above 32 bytes, a tunneled packet of more
-  than eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see
-  the specification).
+  -7.3 ps at FF in T17 (func hold at the lane boundary passes, +4.7 ps at FF), a miss under the slack verdict
+  (`signoff/pending`, `flat_timing_shift_hold`). The shift constraints leave `scan_en` free, so a capture cycle
+  (`scan_en` low under `scan_clk`) is part of the mode, and the kit's scan flops keep a hold check on D with no
+  condition on SE. Sign-off's top passes these paths because it reads the lanes' functional views in shift. The
+  flow now gives the top's registers behind the lane outputs 15 ps more hold uncertainty (commit b5b0366), which
+  T18 will show;
+- capture runs below line rate for single-fragment packets under 20 bytes and for some sizes from 84 bytes up
+  (the specification's table, measured with the bench's capture case at each size), a tunneled packet of more than
+  eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see the
+  specification);
+- reassembly can refuse a fragment while enough entries are free in total, in the few cases that the
+  specification lists (free space in pieces under 17 entries, a skip still waiting for its decision, a run behind
+  a held fragment not yet found); no test covers those cases;
+- the bonder, by reasoning and not simulated: near the 17-block SYNC spacing a pair may rebond one SYNC interval
+  later than it could, and a second lost SYNC within seven blocks of a bond loss at seven blocks of skew can fill
+  15 of the leading lane's 16 blocks. The case of a flush during an emit catches the previous RTL's fault only by
+  the phases it sweeps (3 to 5 hits a run at seed 1).
 
 Known weaknesses of the checks: the top bench judges no output in the first 8 cycles, so that gate-level runs from
 random states pass. It sees `blk_locked` only through lane status reads after each slip (about one read every 4 to
@@ -154,7 +192,7 @@ model` only, Rumur (Debian package `rumur`). `build/` holds every product; it ma
 | `make lane-synth` ... `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`, `lane-views` | the lane's stages to GDS, the routed ECO and the views for the top |
 | `make tracker-synth` ... `tracker-place`, `tracker-cts`, `tracker-grt`, `tracker-route`, `tracker-final`, `tracker-eco` | the top's stages to GDS on the lane's views, and the routed ECO by threshold swaps (setup, then hold), which writes the final report and the GDS again |
 | `make signoff` | both levels to GDS (the top through its routed ECO), `signoff run --record` at both levels (figures to `runs/signoff.csv` in the checkout), the figure scripts, the scan shift simulations, flat timing, the offset and hold-buffer reports, the integration figures, the floorplan check and the four-state check, each with its log and time under `build/signoff/release`; the lane's parts run beside the top's build, and the top's sign-off starts once the lane's has ended, since its levels check reads the lane's run. `NUM_CORES=N` on the command line sets every stage's threads |
-| `make handoff`, `make handoff-check` | the hand-off views of both routed levels in `build/handoff/lane` and `build/handoff/tracker` (database, GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of both modes, and a manifest with sizes, checksums, run and commit), and their read-back in KLayout, OpenROAD and OpenSTA |
+| `make handoff`, `make handoff-check` | the hand-off views of both routed levels in `build/handoff/lane` and `build/handoff/tracker` (database, GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode at each corner with the reference registers written out, and a manifest with sizes, checksums, run and commit), and their read-back in KLayout, OpenROAD and OpenSTA |
 | `make model` | both Murphi models (outside CI) |
 
 Each stage keeps a hash of its inputs' contents and reruns only when they change. The project's own scripts:
