@@ -132,20 +132,20 @@ M5   A credit-state write leaves consumed half     medium    Covered by the cred
      is flagged, and the one after it is not
      (protocol model, 5 states).
 A1   The first synthesis of the top gave about     high      Reassembly queues of 8 fragments and 8        unit syntheses (ASAP7 map,
-     72,000 cells against the 18,000 estimate and            records, a read-ahead of three entry registers  before and after), the flow's
-     the 36,000 ceiling. The estimate counted the            and the SRAM output word, the record header   top synthesis against the
-     queues and tags, but each reassembly unit               built in the formatter, the time stored once  36,000-cell limit,
-     held 16 fragment and 8 record descriptors               per record, and clock gates in place of load  ``runs/tracker_area.rst``
-     and an eight-slot output buffer, the capture            multiplexers. The stream front end holds two
-     formatter held six beats, and all of it                 input words and a header queue of 8 and
-     loaded through multiplexers (72,812 cells               parses each header from its own word. Unit
-     together). Each stream front end mapped to              syntheses give stream front 5,940 cells,
-     19,273 cells.                                           reassembly 2,622 (record queue of 4, more
-                                                             with 8) and formatter 5,813. The flow's
-                                                             synthesis of the top gives 75,127 cells at
-                                                             48 paths, the setting nearest the estimate.
-                                                             The top stayed above the ceiling until a
-                                                             second area pass (results below).
+     72,000 cells against the 18,000 estimate and            records, a read-ahead of three entry          before and after), the flow's
+     the 36,000 ceiling. The estimate counted the            registers and the SRAM output word, the       top synthesis against the
+     queues and tags, but each reassembly unit               record header built in the formatter, the     36,000-cell limit,
+     held 16 fragment and 8 record descriptors               time stored once per record, and clock gates  ``runs/tracker_area.rst``
+     and an eight-slot output buffer, the capture            in place of load multiplexers. The stream
+     formatter held six beats, and all of it                 front end holds two input words and a header
+     loaded through multiplexers (72,812 cells               queue of 8 and parses each header from its
+     together). Each stream front end mapped to              own word. Unit syntheses give stream front
+     19,273 cells.                                           5,940 cells, reassembly 2,622 (record queue
+                                                             of 4, more with 8) and formatter 5,813. The
+                                                             flow's synthesis of the top gives 75,127
+                                                             cells at 48 paths, the setting nearest the
+                                                             estimate. The top stayed above the ceiling
+                                                             until a second area pass (results below).
 ===  ============================================  ========  ============================================  ==============================
 
 Results of the physical findings
