@@ -2274,6 +2274,7 @@ module tracker_tb;
 `include "tests/cases/model_sequence_window.svh"
 `include "tests/cases/scan_roots.svh"
 `include "tests/cases/bond_waits.svh"
+`include "tests/cases/bond_lone_hold.svh"
 `include "tests/cases/capture_line_rate.svh"
 `include "tests/cases/gen2_packet_cuts.svh"
 `include "tests/cases/fragment_values.svh"
@@ -2969,6 +2970,7 @@ module tracker_tb;
       score();
       conclude();
       if (test_name == "directed") begin
+        case_bond_lone_hold();
         case_bond_waits();
         case_scan_roots();
       end

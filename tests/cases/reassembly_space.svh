@@ -21,6 +21,33 @@ task automatic drain_stream(int s);
     @(posedge core_clk);
 endtask
 
+// An open packet holds one entry while N entries of unmatched fragments pass. The SOP on path `next` aborts
+// the open packet and is captured (Interface, Reassembly and capture).
+task automatic pass_open_packet(int s, logic [10:0] open_key, logic [10:0] next_key, int next, int entries,
+                                logic [31:0] first, inout string misses);
+  logic [31:0] aborts_before;
+  logic [31:0] aborts_after;
+  int q_before;
+
+  settle();
+  read_aborts(s, aborts_before);
+  q_before = captured(s, next);
+  send_fragment(s, 4'b0010, open_key, 8, first);
+  repeat (entries)
+    send_fragment(s, 4'b0011, 11'h7EE, 12, 32'h7B00_0000);
+  send_fragment(s, 4'b0011, next_key, 8, 32'h7C00_0000 + first[23:0]);
+  drain_stream(s);
+  settle();
+  read_aborts(s, aborts_after);
+  if (captured(s, next) != q_before + 1 || aborts_after != aborts_before + 1) begin
+    note($sformatf("held entry and %0d entries on stream %0d: %0d records of path %0d (expected 1), %0d aborts %s",
+                   entries, s, captured(s, next) - q_before, next, aborts_after - aborts_before, "(expected 1)"));
+    misses = {misses, $sformatf(" %0d entries on stream %0d", entries, s)};
+  end else begin
+    note($sformatf("held entry and %0d entries on stream %0d: packet on path %0d captured", entries, s, next));
+  end
+endtask
+
 // Paths 7 and 8 capture on stream 0, and key 0x7EE matches no path. A 12-byte fragment takes one SRAM entry, so
 // the unmatched fragments leave no piece of the SRAM unused.
 task automatic case_reassembly_space();
@@ -34,27 +61,13 @@ task automatic case_reassembly_space();
   void'(live_write(0, 16'd7, {13'd0, 3'b001, 1'b1, CLASS_NONE, 2'd0, 11'h1A1}));
   void'(live_write(0, 16'd8, {13'd0, 3'b001, 1'b1, CLASS_NONE, 2'd0, 11'h1A2}));
 
-  // An open packet holds one entry while N entries of unmatched fragments pass. The SOP on path 8 aborts
-  // the open packet and is captured (Interface, Reassembly and capture).
-  foreach (entries[k]) begin
-    settle();
-    read_aborts(0, aborts_before);
-    q_before = captured(0, 8);
-    send_fragment(0, 4'b0010, 11'h1A1, 8, 32'h7A00_0001 + 32'(k));
-    repeat (entries[k])
-      send_fragment(0, 4'b0011, 11'h7EE, 12, 32'h7B00_0000);
-    send_fragment(0, 4'b0011, 11'h1A2, 8, 32'h7C00_0001 + 32'(k));
-    drain_stream(0);
-    settle();
-    read_aborts(0, aborts_after);
-    if (captured(0, 8) != q_before + 1 || aborts_after != aborts_before + 1) begin
-      note($sformatf("held entry and %0d entries: %0d records of path 8 (expected 1), %0d aborts (expected 1)",
-                     entries[k], captured(0, 8) - q_before, aborts_after - aborts_before));
-      misses = {misses, $sformatf(" %0d entries", entries[k])};
-    end else begin
-      note($sformatf("held entry and %0d entries: packet on path 8 captured", entries[k]));
-    end
-  end
+  foreach (entries[k])
+    pass_open_packet(0, 11'h1A1, 11'h1A2, 8, entries[k], 32'h7A00_0001 + 32'(k), misses);
+
+  // the same on stream 1, paths 19 and 20
+  void'(live_write(1, 16'd19, {13'd0, 3'b001, 1'b1, CLASS_NONE, 2'd1, 11'h1B1}));
+  void'(live_write(1, 16'd20, {13'd0, 3'b001, 1'b1, CLASS_NONE, 2'd1, 11'h1B2}));
+  pass_open_packet(1, 11'h1B1, 11'h1B2, 20, 288, 32'h7A01_0001, misses);
 
   // With cap_tready low, six records of four entries wait, most of them still in the SRAM, and 300 entries of
   // unmatched fragments pass. A seventh packet is kept, because aborts at a stall begin only when eight records wait (Interface, Backpressure). Streams 2
