@@ -88,12 +88,45 @@ Lane (L10)
 max 144.49``, as L9. A sign-off run of its own on the same build (``signoff run signoff/lane.toml -j 6``) gave
 SIGNOFF PASS with 27 passed, setup +0.14 ns, 3.88 mW, the mutants 96.7% and 95.0% by the lane's own bench.
 
+Within ``make signoff`` the lane's parts then ran beside the top's build:
+
+=======================  ========  ===========================================================================
+Part                     Time (s)  Result
+=======================  ========  ===========================================================================
+lane sign-off            2,109     SIGNOFF PASS, 26 passed; lock not applicable (no lock beside the release
+                                   clone), record written and not compared
+lane figures             1         exit 0 under the new verdicts: hold buffers 2,324 (5.48%), SLVT 13.90%,
+                                   utilization 62.55%
+lane scan shift          452       the shift simulation and its failing cases, 7 passed
+=======================  ========  ===========================================================================
+
 Top (T18)
 ---------
 
 ``make signoff NUM_CORES=12`` on commit b5b0366 started at 04:48 UTC in the lane's build folder. The flow's
 constraints now give 2,260 registers of the top behind the lane outputs 23 ps of hold uncertainty (the
 floorplan's SDC has one ``set_clock_uncertainty -hold 23`` line for each).
+
+==================  ==========================================================================================
+Stage               Result
+==================  ==========================================================================================
+synthesis to        58,359 cells synthesized (53,357 by sign-off's count); at placement with ideal clocks
+placement           setup -42.4 ps at SS (``u_config.response_value[11]``, the configuration read path known
+                    since T12), the new logic's worst endpoints positive: reassembly +10.4 ps, extractor
+                    +19.9 ps, bonder +106.9 ps (a probe session on ``3_place.odb``)
+tree stage          done at 06:02; setup and hold met at SS and FF after repair (setup -13.1 ps at
+                    ``g_stream[3].u_reassembly.read_final`` before it); 3,566 hold buffers (T16: 2,034);
+                    flip-flops 547.8 to 636.9 ps at SS, mean 577.9 ps (T16: 506.3 to 584.1, mean 541.3), port
+                    registers -17.8 to +19.9 ps, write-data registers -3.5 to +12.1 ps, lanes -10.3 to +2.6
+                    ps, memories -93.9 to -75.9 ps against the -80 ps intent; 67,776 cells, 59.8%
+==================  ==========================================================================================
+
+The tree stage's late end, 636.9 ps on the flow's placement parasitics, lies beyond the 600 ps insertion target,
+which flat timing judges on the routed levels (T17's flow figure of 584.1 ps became 566.9 ps flat after routing).
+A probe session on ``4_cts.odb`` with the platform's default wire values put the mean at 550.2 ps and the latest
+registers at the lanes' reset fan-out (``u_reset_fanout.lane_core_rst_n[3]``, 608.7 ps) and stream 0's extractor
+word register behind its clock gate (590 ps). Stream 0's SRAM sits at -93.9 ps, outside its 15 ps tolerance at
+this stage; the routed ECO's threshold swaps on the memories' own buffers are meant for that.
 
 Not run
 -------
