@@ -14,22 +14,22 @@ Each case fails on the RTL of release 1.0 and passes on commit 3aec856. The line
 =============================  ==========================================================  ===========================
 Case                           Release 1.0 RTL                                             3aec856
 =============================  ==========================================================  ===========================
-``bond_waits.svh``, one bad    ``stream 3 counted 33 bond losses after one bad SYNC        lost its bond once and
-sync header on lane 6          header and two more SYNC intervals, expected 32``           bonded again in step
-``bond_waits.svh``, Gen 2x2    ``stream 2 counted 2 bond losses after a Gen 2x2            bonded and kept its bond
-bring-up, six blocks of skew   bring-up, expected 0``
-``bond_waits.svh``,            ``lane 5 reads sts_overflow after clock stop 0 of lane 4``  clear through three stops
+``bond_waits.svh``, one bad    "stream 3 counted 33 bond losses after one bad SYNC         lost its bond once and
+sync header on lane 6          header and two more SYNC intervals, expected 32"            bonded again in step
+``bond_waits.svh``, Gen 2x2    "stream 2 counted 2 bond losses after a Gen 2x2             bonded and kept its bond
+bring-up, six blocks of skew   bring-up, expected 0"
+``bond_waits.svh``,            "lane 5 reads sts_overflow after clock stop 0 of lane 4"    clear through three stops
 ``lane_rclk_4`` stopped
-``bond_waits.svh``, lane       ``trigger record at cycle 43751 carries time 0``            5,907 trigger and 5,913
+``bond_waits.svh``, lane       "trigger record at cycle 43751 carries time 0"              5,907 trigger and 5,913
 resets during dense traffic                                                                capture records checked
-``gen2_packet_cuts.svh``, 24   ``capture record 7 dwords ... 7e2e009c b000a00b 00000000    resets 0 to 9 cut, 10 to
+``gen2_packet_cuts.svh``, 24   "capture record 7 dwords ... 7e2e009c b000a00b 00000000     resets 0 to 9 cut, 10 to
 lane resets across a Gen 2x2   00000000, the packet was 7e2e009c b000a00b fd60da6a         23 whole
-header packet                  c00a222d``
-``fragment_values.svh``        ``trigger record 1 of key 0x5D7 ... value 002 ..., expected  values 005, 000, 000
-                               value 000``
-``reassembly_space.svh``       ``reassembly space lost a kept packet: 256 entries 288       all five parts captured
-                               entries 400 entries stall``
-``capture_line_rate.svh``,     ``362 packets of 96 bytes aborted with cap_tready high``,    0 aborts, 626 to 627
+header packet                  c00a222d"
+``fragment_values.svh``        "trigger record 1 of key 0x5D7 ... value 002 ...,           values 005, 000, 000
+                               expected value 000"
+``reassembly_space.svh``       "reassembly space lost a kept packet: 256 entries 288        all five parts captured
+                               entries 400 entries stall"
+``capture_line_rate.svh``,     "362 packets of 96 bytes aborted with cap_tready high",      0 aborts, 626 to 627
 96-byte packets, six phases    552 to 597 beats per 1,000 cycles                            beats per 1,000 cycles
 =============================  ==========================================================  ===========================
 
