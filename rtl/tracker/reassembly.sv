@@ -686,6 +686,8 @@ module reassembly #(
   logic [8:0] seen_distance;
   logic [7:0] seen_end;
   logic       seen_listed;
+  logic [8:0] gap;
+  logic       near;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -746,7 +748,6 @@ module reassembly #(
   // pointer's next round. Allocation takes at most one entry per cycle after the first fragment,
   // so NEAR_RUN covers about eight rounds.
   logic [4:0] allocated;
-  logic [8:0] gap;
   logic [8:0] gap_kept;
   logic [8:0] gap_next;
   logic [7:0] beyond;
@@ -754,7 +755,6 @@ module reassembly #(
   logic       beyond_valid_next;
   logic       beyond_larger;
   logic       offered_next;
-  logic       near;
   logic       near_next;
   logic       grow;
   logic       still;
