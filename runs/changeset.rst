@@ -119,6 +119,9 @@ tree stage          done at 06:02; setup and hold met at SS and FF after repair 
                     flip-flops 547.8 to 636.9 ps at SS, mean 577.9 ps (T16: 506.3 to 584.1, mean 541.3), port
                     registers -17.8 to +19.9 ps, write-data registers -3.5 to +12.1 ps, lanes -10.3 to +2.6
                     ps, memories -93.9 to -75.9 ps against the -80 ps intent; 67,776 cells, 59.8%
+global route        done at 06:31 (2,095 s): no overflow, 945.4 mm; 2,577 more hold buffers, then setup repair
+                    from -52.5 ps (393 endpoints, ``u_capture.g_dword[5].value[1]``); setup and hold met at SS
+                    and FF at the end; 70,417 cells (15,647 buffers), SLVT 8.2%, 60.0%
 ==================  ==========================================================================================
 
 The tree stage's late end, 636.9 ps on the flow's placement parasitics, lies beyond the 600 ps insertion target,
@@ -127,6 +130,18 @@ A probe session on ``4_cts.odb`` with the platform's default wire values put the
 registers at the lanes' reset fan-out (``u_reset_fanout.lane_core_rst_n[3]``, 608.7 ps) and stream 0's extractor
 word register behind its clock gate (590 ps). Stream 0's SRAM sits at -93.9 ps, outside its 15 ps tolerance at
 this stage; the routed ECO's threshold swaps on the memories' own buffers are meant for that.
+
+T18 was stopped at 06:32 in detailed routing. CI on commit 8c59480 failed in the four-state reset check: Icarus
+stops on ``near`` and ``gap`` in ``reassembly.sv``, which were used before their declaration (Verilator and
+Yosys accept it). Commit 36c6b6f moves the two declarations and changes no logic, but the flow's synthesis of
+it differs from T18's netlist (53,439 logic cells by the same count, against 53,357), so T18 is not the layout of
+the final RTL. It stays a trial of commit b5b0366.
+
+Top (T19)
+---------
+
+``make signoff NUM_CORES=12`` on commit 36c6b6f started at 06:33 UTC in the same build folder, with the lock
+beside the clone. It kept the lane's stages and redid the top from synthesis.
 
 Not run
 -------

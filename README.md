@@ -13,10 +13,12 @@ SS, 0.63 V, 100 C.
 ## Release 1.0 and the change set after it
 
 Main has moved on from release 1.0 by one change set of RTL, constraints, scripts and documents (commits
-0e18f65 to b5b0366, listed under *Closed and open*). Its layout has not been signed off yet. The run of `make
-signoff NUM_CORES=12` on commit b5b0366 (runs L10 and T18, `runs/changeset.rst`) rebuilt the lane from an empty
-build folder, and the lane's figures equal L9's (setup +144.5 ps, sign-off SIGNOFF PASS with 27 passed in a
-probe run of its own); the top is being built. Until that run ends, the layout figures below are release 1.0's.
+0e18f65 to 36c6b6f, listed under *Closed and open*). Its layout has not been signed off yet. The lane was
+rebuilt from an empty build folder (run L10), and its figures equal L9's (setup +144.5 ps; sign-off SIGNOFF
+PASS). The top of commit b5b0366 (run T18, a trial) met setup and hold at SS and FF through global routing.
+Commit 36c6b6f then moved two declarations in `reassembly.sv` for Icarus, which changed the synthesized netlist,
+so `make signoff NUM_CORES=12` on 36c6b6f (run T19) is building the top again (`runs/changeset.rst`). Until a run
+of the final commit ends, the layout figures below are release 1.0's.
 Release 1.0's databases were lost with the machine they were built on, so the stricter verdicts of the project's
 scripts (below) have not been run on them. From T17's recorded figures, flat timing's new slack verdict would
 fail release 1.0 at shift hold, and its skew with OCV and common-path pessimism removed was never measured.
@@ -44,7 +46,7 @@ typical-only views are estimates.
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +144.5 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L9 |
 | Core clock at SS, top | 941.18 ps, slack not negative | setup +9.9 ps, hold +0.5 ps over func and shift, SS, TT and FF (sign-off, extracted); flat timing over both levels: setup +9.9 ps at SS, hold +0.5 ps at FF in func. Earlier runs are in `runs/release.rst`, `runs/tracker_t12.rst` and `runs/tracker_t7.rst` | T17 |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized (L4); 21,339 standard cells after routing | L9 |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,423 synthesized, which sign-off's size check passes (it counts them with buffers and ties aside and the lanes not counted: 49,636 on commit 840da46); 62,348 standard cells after routing. On commit 3aec856: 58,359 synthesized, 53,357 by sign-off's count (`signoff run --only size`) | T17; 3aec856; `runs/tracker_area.rst` |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,423 synthesized, which sign-off's size check passes (it counts them with buffers and ties aside and the lanes not counted: 49,636 on commit 840da46); 62,348 standard cells after routing. On commit 36c6b6f: 58,416 synthesized, 53,439 by sign-off's count (`signoff run --only size`) | T17; 36c6b6f; `runs/tracker_area.rst` |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
@@ -116,8 +118,12 @@ Closed:
   reference registers written out, read back by `make handoff-check` exactly as delivered.
 
 Open (a miss stands in `signoff/pending` with its figure):
-- the layout and sign-off of the change set: `make signoff` on commit b5b0366 (runs L10 and T18) has rebuilt and
-  signed off the lane and is building the top (`runs/changeset.rst`);
+- the layout and sign-off of the change set: `make signoff` on commit 36c6b6f (runs L10 and T19) has kept the
+  lane, signed off within the run on b5b0366, and is building the top (`runs/changeset.rst`). On T18, the trial
+  of b5b0366, the tree stage put the top's flip-flops at 547.8 to 636.9 ps at SS on placement parasitics, beyond
+  the 600 ps insertion target, and hold repair added 6,143 buffers through global routing (T16: 3,282 in all),
+  the repair at global routing starting at the extractors' registers behind the lane outputs, which now carry 15
+  ps more hold uncertainty;
 - `core_clk` and `lane_rclk` skew with OCV and common-path pessimism removed: never measured on a routed top. T17's
   80.7 ps was the late-only spread, and T14's 175.2 ps with OCV had no common-path credit, so the judged figure of
   T17 lies between them and may miss 100 ps. On the tree-stage database of L10, without parasitics, the lane's
@@ -148,7 +154,7 @@ Open (a miss stands in `signoff/pending` with its figure):
   (`scan_en` low under `scan_clk`) is part of the mode, and the kit's scan flops keep a hold check on D with no
   condition on SE. Sign-off's top passes these paths because it reads the lanes' functional views in shift. The
   flow now gives the top's registers behind the lane outputs 15 ps more hold uncertainty (commit b5b0366), which
-  T18 will show;
+  no routed run has shown yet;
 - capture runs below line rate for single-fragment packets under 20 bytes and for some sizes from 84 bytes up
   (the specification's table, measured with the bench's capture case at each size), a tunneled packet of more than
   eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see the
