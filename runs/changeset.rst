@@ -126,9 +126,12 @@ global route        done at 06:31 (2,095 s): no overflow, 945.4 mm; 2,577 more h
 
 The tree stage's late end, 636.9 ps on the flow's placement parasitics, lies beyond the 600 ps insertion target,
 which flat timing judges on the routed levels (T17's flow figure of 584.1 ps became 566.9 ps flat after routing).
-A probe session on ``4_cts.odb`` with the platform's default wire values put the mean at 550.2 ps and the latest
-registers at the lanes' reset fan-out (``u_reset_fanout.lane_core_rst_n[3]``, 608.7 ps) and stream 0's extractor
-word register behind its clock gate (590 ps). Stream 0's SRAM sits at -93.9 ps, outside its 15 ps tolerance at
+A probe session on ``4_cts.odb`` that takes each register's arrival midway between early and late, with the
+tree stage's clock wire values (``set_wire_rc -clock -layer M5``), put the mean at 541.2 ps and the latest
+registers at the lanes' reset fan-out (``u_reset_fanout.lane_core_rst_n[3]`` and ``[2]``, 598.1 and 594.0 ps),
+then stream 0's extractor word register behind its clock gate (573.5 ps). The flow's figures are late arrivals,
+which the 5% derate puts about 37 ps later. The whole tree sits about 37 ps later than T16's (mean 577.9 against
+541.3 ps), and the cause has not been traced. Stream 0's SRAM sits at -93.9 ps, outside its 15 ps tolerance at
 this stage; the routed ECO's threshold swaps on the memories' own buffers are meant for that.
 
 T18 was stopped at 06:32 in detailed routing. CI on commit 8c59480 failed in the four-state reset check: Icarus
@@ -142,6 +145,17 @@ Top (T19)
 
 ``make signoff NUM_CORES=12`` on commit 36c6b6f started at 06:33 UTC in the same build folder, with the lock
 beside the clone. It kept the lane's stages and redid the top from synthesis.
+
+CI
+--
+
+CI on a clean clone of 8c59480 failed in the four-state reset check (above). On 36c6b6f it passed, 3 parts of 3,
+in about 32 minutes beside T19's build: the lane's function checks (coverage 99.1% of lines and branches, mutants
+29 of 30 and 19 of 20, the two survivors those the README lists), the top's (coverage 99.8% and 99.6%, mutants 30
+of 30 and 20 of 20), and the flow part with every failing-case test. The mutant run on b5b0366 had left three
+survivors (``u_lane0.u_ordered_set_detector.control`` stuck at 1, the bonder's ``a_locked`` in the lone hold
+stuck at 0, reassembly's ``run_listed`` inverted in ``approach``); commit e858f50 added a bench check for each,
+seen to fail with its mutant on and pass without.
 
 Not run
 -------

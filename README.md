@@ -63,9 +63,9 @@ typical-only views are estimates.
 | DRC and LVS, top | clean | sign-off's drc and lvs pass (lvs traces metal and vias to the cells' pins; there is no device deck for the kit; drc ran on 203 of the die's 1,012 windows); the router left no violation | T17 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L9, T17 |
 | Scan shift through every chain | every chain shifts | lane: 12 of 12; top: 136 of 136 on T17's final netlist with L9's lanes, the four-state run's flops changing 10 ps after the edge | L9, T17, `runs/scan_shift.rst` |
-| Coverage | 90% of lines and branches per level | lane 99.1% and 98.1%, top 99.6% and 99.2% | CI on 871f1fd, `runs/coverage.rst` |
-| Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, the same by the top bench alone | CI on 871f1fd, `runs/mutants.rst` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor proved equivalent at the arbiter) | `signoff run --only lock,design,bench,coverage,mutants` on d9bc4b3 with the scan roots case, `runs/mutants.rst` |
+| Coverage | 90% of lines and branches per level | lane 99.1% and 99.1%, top 99.8% and 99.6% | CI on 36c6b6f; earlier runs in `runs/coverage.rst` |
+| Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors below) | CI on 36c6b6f; earlier runs in `runs/mutants.rst` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (on b5b0366, before the three checks of e858f50: 29 of 30, 18 of 20) | CI on 36c6b6f, `runs/changeset.rst` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within `make signoff` on a92d0d3 |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
