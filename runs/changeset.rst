@@ -134,6 +134,12 @@ which the 5% derate puts about 37 ps later. The whole tree sits about 37 ps late
 541.3 ps), and the cause has not been traced. Stream 0's SRAM sits at -93.9 ps, outside its 15 ps tolerance at
 this stage; the routed ECO's threshold swaps on the memories' own buffers are meant for that.
 
+A probe on T18's ``5_1_grt.odb`` (global-route parasitics, SS, the SDC's 5% derates) ran flat timing's own skew
+procedure over the top's 16,300 flip-flops: late-only spread 87.9 ps, latest late arrival 653.4 ps at
+``u_reset_fanout.lane_core_rst_n[3]``, and skew with OCV and common-path pessimism removed 149.6 ps against
+100 ps, between that register and ``g_stream[1].u_reassembly.g_record_slot[2].value[18]``, whose clock paths part
+at the root multiplexer's output (``_95614_/Y``). This miss stands in ``signoff/pending``.
+
 T18 was stopped at 06:32 in detailed routing. CI on commit 8c59480 failed in the four-state reset check: Icarus
 stops on ``near`` and ``gap`` in ``reassembly.sv``, which were used before their declaration (Verilator and
 Yosys accept it). Commit 36c6b6f moves the two declarations and changes no logic, but the flow's synthesis of

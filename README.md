@@ -55,7 +55,7 @@ typical-only views are estimates.
 | Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.55% after routing (tree, hold buffers, repairs) | L9 |
 | Lane row channels | at most 12 um | 10.044 um (the floorplan check: widest 10.05 um) | T17 |
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | flat at SS: insertion 268.1 to 268.6 ps, skew 25.5 ps in each lane (16.1 ps at FF) | T17 flat timing |
-| `core_clk` tree | skew 100 ps among balanced sinks, insertion 600 ps | flat over both levels' 31,539 flip-flops at SS: insertion 566.9 ps, skew 80.7 ps (54.9 ps at FF), the top's flip-flops from 486.2 to 566.9 ps, the lanes' within 511.7 to 554.1 ps (T14: 584.0 and 114.7 ps, skew missed). Sign-off's port skew: 29.5 ps at SS against 47.1 ps, 0 of 580 port registers over (T14: 56.8 ps) | T17 flat timing and sign-off |
+| `core_clk` tree | skew 100 ps among balanced sinks (SS with OCV), insertion 600 ps | flat over both levels' 31,539 flip-flops at SS: insertion 566.9 ps, skew 80.7 ps late-only (54.9 ps at FF); with OCV and common-path pessimism removed not measured on T17, and 149.6 ps on T18's global-route database among the top's flip-flops, a miss (`signoff/pending`), the top's flip-flops from 486.2 to 566.9 ps, the lanes' within 511.7 to 554.1 ps (T14: 584.0 and 114.7 ps, skew missed). Sign-off's port skew: 29.5 ps at SS against 47.1 ps, 0 of 580 port registers over (T14: 56.8 ps) | T17 flat timing and sign-off |
 | Scheduled offsets | memory clocks 80 ps early, every pin within 15 ps of its intent at SS | all 69 pins pass: the eight memory clock pins at -84.9 to -78.3 ps at SS (estimates on the memories' typical-only views), the state pipeline's 61 write-data registers (intent 0 ps) at -5.1 to +15.0 ps, the latest on the bound | T17, `runs/offsets.rst` |
 | Hold buffers | under 8% of cell area per lane, under 10% at the top | lane 5.48% (2,324 cells, 1,908 on scan hops); top 2.17% (3,282 cells, 1,045 on scan hops; T12 had 9.76%) | L9, T17, `runs/hold_buffers.rst` |
 | SLVT share | at most 35% per level | lane 13.90%; top 7.99% | L9, T17 |
@@ -124,10 +124,14 @@ Open (a miss stands in `signoff/pending` with its figure):
   the 600 ps insertion target, and hold repair added 6,143 buffers through global routing (T16: 3,282 in all),
   the repair at global routing starting at the extractors' registers behind the lane outputs, which now carry 15
   ps more hold uncertainty;
-- `core_clk` and `lane_rclk` skew with OCV and common-path pessimism removed: never measured on a routed top. T17's
-  80.7 ps was the late-only spread, and T14's 175.2 ps with OCV had no common-path credit, so the judged figure of
-  T17 lies between them and may miss 100 ps. On the tree-stage database of L10, without parasitics, the lane's
-  `core_clk` reads 34.9 ps judged (11.8 ps late-only);
+- `core_clk` skew with OCV and common-path pessimism removed, a miss (`signoff/pending`,
+  `flat_timing_core_clk_skew`): 149.6 ps at SS against 100 ps among the top's flip-flops on T18's global-route
+  database, from a probe with flat timing's own skew procedure (late-only spread 87.9 ps). The worst pair
+  (`u_reset_fanout.lane_core_rst_n[3]` late, a reassembly record register early) parts at the root
+  multiplexer's output, so the 5% derates act on nearly the whole insertion. The tree is not mended. No routed
+  top, release 1.0's included, has had this figure measured. `lane_rclk` skew judged this way has not been
+  measured either; on the tree-stage database of L10, without parasitics, the lane's `core_clk` reads 34.9 ps
+  (11.8 ps late-only);
 - no single `make signoff` from an empty build folder has run on commit a92d0d3: its build folder began empty on
   cf2cf20 and was carried forward by the stages' content hashes (above). Such a run takes about eight hours on this
   kind of machine, longer than a session, so it must be resumed by its stage hashes;
