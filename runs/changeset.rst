@@ -152,6 +152,23 @@ Top (T19)
 ``make signoff NUM_CORES=12`` on commit 36c6b6f started at 06:33 UTC in the same build folder, with the lock
 beside the clone. It kept the lane's stages and redid the top from synthesis.
 
+==================  ==========================================================================================
+Stage               Result
+==================  ==========================================================================================
+synthesis to        58,416 cells synthesized (53,439 by sign-off's count)
+placement
+tree stage          done at 07:37; setup and hold met at SS and FF after repair; 1,201 hold buffers (T18:
+                    3,566); flip-flops 518.4 to 585.8 ps at SS, mean 549.5 ps; port registers -18.5 to +19.2
+                    ps; write-data registers -3.6 to +11.7 ps; lanes -10.6 to +8.5 ps; memories -92.2 to -65.6
+                    ps against the -80 ps intent (streams 2 and 3 and both register files outside 15 ps at this
+                    stage); 66,428 cells, SLVT 7.8%, 59.6%
+global route        under way when this record was written (07:40)
+==================  ==========================================================================================
+
+T19's tree lies within the 600 ps insertion target on placement parasitics, where T18's reached 636.9 ps, and
+needed a third of T18's hold buffers. The two netlists differ only by the synthesis of the same logic, so the
+cause of T18's late tree remains untraced.
+
 CI
 --
 

@@ -17,8 +17,10 @@ Main has moved on from release 1.0 by one change set of RTL, constraints, script
 rebuilt from an empty build folder (run L10), and its figures equal L9's (setup +144.5 ps; sign-off SIGNOFF
 PASS). The top of commit b5b0366 (run T18, a trial) met setup and hold at SS and FF through global routing.
 Commit 36c6b6f then moved two declarations in `reassembly.sv` for Icarus, which changed the synthesized netlist,
-so `make signoff NUM_CORES=12` on 36c6b6f (run T19) is building the top again (`runs/changeset.rst`). Until a run
-of the final commit ends, the layout figures below are release 1.0's.
+so `make signoff NUM_CORES=12` on 36c6b6f (run T19) is building the top again (`runs/changeset.rst`). T19 met
+setup and hold at SS and FF at its tree stage, with flip-flops at 518.4 to 585.8 ps at SS, and was in global
+routing when this README was last written. Until a run of the final commit ends, the layout figures below are
+release 1.0's.
 Release 1.0's databases were lost with the machine they were built on, so the stricter verdicts of the project's
 scripts (below) have not been run on them. From T17's recorded figures, flat timing's new slack verdict would
 fail release 1.0 at shift hold, and its skew with OCV and common-path pessimism removed was never measured.
