@@ -125,7 +125,8 @@ Open (a miss stands in `signoff/pending` with its figure):
   of b5b0366, the tree stage put the top's flip-flops at 547.8 to 636.9 ps at SS on placement parasitics, beyond
   the 600 ps insertion target, and hold repair added 6,143 buffers through global routing (T16: 3,282 in all),
   the repair at global routing starting at the extractors' registers behind the lane outputs, which now carry 15
-  ps more hold uncertainty;
+  ps more hold uncertainty. T19's tree stage did not repeat either (518.4 to 585.8 ps, 1,201 hold buffers), and
+  the cause of T18's late tree is not traced;
 - `core_clk` skew with OCV and common-path pessimism removed, a miss (`signoff/pending`,
   `flat_timing_core_clk_skew`): 149.6 ps at SS against 100 ps among the top's flip-flops on T18's global-route
   database, from a probe with flat timing's own skew procedure (late-only spread 87.9 ps). The worst pair
