@@ -169,6 +169,68 @@ T19's tree lies within the 600 ps insertion target on placement parasitics, wher
 needed a third of T18's hold buffers. The two netlists differ only by the synthesis of the same logic, so the
 cause of T18's late tree remains untraced.
 
+T19 was in detailed routing when its machine was replaced; its build folder was lost with it, and it has no
+routed figures.
+
+Top (T20) and lane (L11)
+------------------------
+
+``make signoff NUM_CORES=12`` on commit 72e7b59 (whose stage inputs equal 36c6b6f's) started at 09:25 UTC in an
+empty build folder, with the lock beside the clone. The top's synthesis ran beside the lane's build.
+
+==================  ==========================================================================================
+Stage               Result
+==================  ==========================================================================================
+lane (L11)          built in 2,716 s; final report setup +144.5 ps, as L10; sign-off SIGNOFF PASS (27 passed,
+                    the lock compared, the record written and not compared); lane figures, scan shift (12 of
+                    12 chains) passed
+synthesis to        58,422 cells synthesized; at placement with ideal clocks setup -39.6 ps at SS (10 endpoints,
+placement           the configuration read path into ``u_config.response_value``), 59,207 cells, 58.6%
+tree stage          done at 11:07 (39.6 min): the same figures as T19's: setup and hold met at SS and FF, 1,201
+                    hold buffers, flip-flops 518.4 to 585.8 ps at SS, port registers -18.5 to +19.2 ps, 66,428
+                    cells, 59.6%
+global route        35.7 min: no overflow, 937.6 mm; 117 hold buffers, then setup repair; setup and hold met at
+                    SS and FF; 69,391 cells, SLVT 7.8%, 59.8%
+detailed route      87.3 min (5,240 s, 30.5 GB peak), 0 violations left by the router
+final report        setup met at SS; hold -7.8 ps at FF (30 endpoints) on the flow's extraction
+routed ECO          ended with setup -1.5 ps and hold -7.8 ps on its own timer; the top's build took 12,134 s
+==================  ==========================================================================================
+
+The parts of the release run on T20's GDS and L11's:
+
+=========================  ===============================================================================
+Part                       Result
+=========================  ===============================================================================
+top sign-off               slack fails: func setup -15.4 ps at SS (6 endpoints, ``_96041_/QN`` to
+                           ``u_config.response_value[15]``), hold -6.7 ps at FF in func and in shift (5
+                           endpoints, ``u_state_pipeline.match_config_data[11]`` to the SI pin of
+                           ``g_stream[0].u_reassembly.fragment_queue[53]``); electrical fails on one pin,
+                           ``scan_out_buffer_97/Y`` at 0.3372 ns against 0.32 ns; size, structure, crossings,
+                           equiv, lvs, power, ir, bench, gatesim, routing, clocks and sdc pass (the verdict
+                           is in ``signoff.csv`` and the README)
+flat timing                30 of 34 targets pass. Fail: func setup -15.4 ps at SS, func hold -6.7 ps at FF,
+                           shift hold -7.7 ps at FF (40 endpoints; 20 are ``phy_data_0``, ``_1`` and ``_6``
+                           ports into the lanes' PHY registers), ``core_clk`` skew with OCV and common-path
+                           pessimism removed 133.0 ps at SS against 100 ps (late-only 80.8 ps, insertion
+                           590.5 ps; 87.4 ps at FF). Pass: shift hold at the lane outputs into stream 2's
+                           extractor (+12.2 ps at SS), every ``lane_rclk`` at 51.9 to 52.0 ps with OCV at SS
+                           against 80 ps (insertion 268.1 to 268.6 ps), the eight memory clock pins at -91.7 to
+                           -76.6 ps at SS (estimates)
+offsets                    68 of 69 pins pass; ``u_state_pipeline.write_credit[29]`` at -15.2 ps at SS
+                           against 0 ps (estimate on the memories' typical-only views)
+hold buffers               top 5,862 cells, 3.62% of standard-cell area (1,983 on scan hops, 164 on the lane
+                           bus)
+top figures                SLVT 7.79%; utilization 59.85%; 69,377 standard cells and 14 macros
+top scan shift             136 of 136 chains
+floorplan, xcheck,         pass
+integration figures
+=========================  ===============================================================================
+
+The setup miss is the configuration read path that has been the top's worst since T12; the routed ECO's
+threshold swaps did not close it, and its own timer read -1.5 ps where sign-off reads -15.4 ps. The hold misses
+at FF lie on scan-hop SI pins in func and on PHY inputs into the lanes in shift. None of them was mended by a
+second routed ECO round, for want of time before this record was written.
+
 CI
 --
 
