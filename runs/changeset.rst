@@ -206,8 +206,9 @@ top sign-off               slack fails: func setup -15.4 ps at SS (6 endpoints, 
                            endpoints, ``u_state_pipeline.match_config_data[11]`` to the SI pin of
                            ``g_stream[0].u_reassembly.fragment_queue[53]``); electrical fails on one pin,
                            ``scan_out_buffer_97/Y`` at 0.3372 ns against 0.32 ns; size, structure, crossings,
-                           equiv, lvs, power, ir, bench, gatesim, routing, clocks and sdc pass (the verdict
-                           is in ``signoff.csv`` and the README)
+                           equiv, lvs, drc, power, ir, bench, coverage, mutants, gatesim, routing, clocks, sdc,
+                           levels and goals pass: SIGNOFF FAIL, 27 passed, failed slack and electrical (figures
+                           in ``signoff.csv``, written and not compared)
 flat timing                30 of 34 targets pass. Fail: func setup -15.4 ps at SS, func hold -6.7 ps at FF,
                            shift hold -7.7 ps at FF (40 endpoints; 20 are ``phy_data_0``, ``_1`` and ``_6``
                            ports into the lanes' PHY registers), ``core_clk`` skew with OCV and common-path
@@ -225,6 +226,9 @@ top scan shift             136 of 136 chains
 floorplan, xcheck,         pass
 integration figures
 =========================  ===============================================================================
+
+The release run ended after 16,707 s with 3 of its 14 steps and parts failed: the top's sign-off, flat timing
+and the offset report. ``make handoff`` on T20 and L11 then wrote 30 views in 22 minutes.
 
 The setup miss is the configuration read path that has been the top's worst since T12; the routed ECO's
 threshold swaps did not close it, and its own timer read -1.5 ps where sign-off reads -15.4 ps. The hold misses

@@ -18,16 +18,16 @@ lane,wire_length_um,89656.4
 tracker,bench_capture_beats_per_kcycle,803
 tracker,bench_line_rate_drops,0
 tracker,bench_packets_per_kcycle,1000
-tracker,cell_area_um2,11010.9
+tracker,cell_area_um2,11808.3
 tracker,core_area_um2,98246.6
 tracker,die_area_um2,98970.1
 tracker,excepted_endpoints,36
 tracker,exceptions,11
-tracker,hold_slack_ns,0.0005
+tracker,hold_slack_ns,-0.006691
 tracker,max_delays_ns,0.94
 tracker,period_ns,0.94118
-tracker,power_mw,105.348
-tracker,setup_slack_ns,0.00992
-tracker,synth_cells,54423
-tracker,timed_endpoints,82952
-tracker,wire_length_um,754407
+tracker,power_mw,105.421
+tracker,setup_slack_ns,-0.015387
+tracker,synth_cells,58408
+tracker,timed_endpoints,86057
+tracker,wire_length_um,793675
