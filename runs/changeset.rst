@@ -228,7 +228,9 @@ integration figures
 =========================  ===============================================================================
 
 The release run ended after 16,707 s with 3 of its 14 steps and parts failed: the top's sign-off, flat timing
-and the offset report. ``make handoff`` on T20 and L11 then wrote 30 views in 22 minutes.
+and the offset report. ``make handoff`` on T20 and L11 then wrote 30 views in 22 minutes, and ``make
+handoff-check`` read them back as delivered: PASS, 42 sessions, among them the tracker's hand-off SDC of each
+mode and corner, which no earlier routed top of this SDC form had.
 
 The setup miss is the configuration read path that has been the top's worst since T12; the routed ECO's
 threshold swaps did not close it, and its own timer read -1.5 ps where sign-off reads -15.4 ps. The hold misses

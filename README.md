@@ -131,8 +131,9 @@ Open (a miss stands in `signoff/pending` with its figure):
   not close them; its own timer read setup -1.5 ps and hold -7.8 ps. No second ECO round was made. Flat timing
   misses the same setup and func hold, and shift hold -7.7 ps at FF over 40 endpoints, 20 of them PHY data ports
   into lanes 0, 1 and 6 (`flat_timing_setup`, `flat_timing_hold`). The offset report misses
-  `u_state_pipeline.write_credit[29]`, -15.2 ps against 0 ps (`offset_write_credit`, an estimate). The
-  hand-off views and `make handoff-check` have not been run on T20. On T18, the trial of b5b0366, the tree stage
+  `u_state_pipeline.write_credit[29]`, -15.2 ps against 0 ps (`offset_write_credit`, an estimate).  `make
+  handoff` on T20 and L11 wrote 30 views, and `make handoff-check` read them back as delivered (PASS, 42
+  sessions, the tracker's SDC of each mode and corner among them). On T18, the trial of b5b0366, the tree stage
   put the top's flip-flops at 547.8 to 636.9 ps at SS, beyond the 600 ps insertion target, with 6,143 hold
   buffers through global routing; T19's and T20's tree stages did not repeat either (518.4 to 585.8 ps, 1,201
   hold buffers), and the cause of T18's late tree is not traced;
