@@ -30,7 +30,7 @@ fail release 1.0 at shift hold, and its skew with OCV and common-path pessimism 
 **Release 1.0** is the design of commit a92d0d3, signed off by `make signoff NUM_CORES=12` on that commit (runs
 L9 and T17, `runs/release.rst`): the lane gave SIGNOFF PASS (27 passed) and the top SIGNOFF PASS (29 passed), the
 lock compared at both, and every part of the run passed, flat timing with all 26 of its targets and the offset
-report with all 69 scheduled clock pins among them. Nothing stands in `signoff/pending`. On that build, `signoff run --release` then gave SIGNOFF PASS at the lane (28 passed) and at the top (30 passed, the record compared with `runs/signoff.csv`), and `make handoff` with `make handoff-check` passed (18 read-back sessions). The later commits of the
+report with all 69 scheduled clock pins among them. Nothing stood in `signoff/pending` at that commit. On that build, `signoff run --release` then gave SIGNOFF PASS at the lane (28 passed) and at the top (30 passed, the record compared with `runs/signoff.csv`), and `make handoff` with `make handoff-check` passed (18 read-back sessions). The later commits of the
 release change records, the README and `doc/` only. The picture is the routed top of T16 (`runs/tracker_routed_t16.png`),
 whose wires and cells T17 keeps; T17's routed ECO changed only cells' threshold flavours.
 
@@ -143,8 +143,8 @@ Open (a miss stands in `signoff/pending` with its figure):
   output, so the 5% derates act on nearly the whole insertion. The tree is not mended. `lane_rclk` skew judged
   this way passes in every lane (51.9 to 52.0 ps at SS against 80 ps, T20);
 - no single `make signoff` from an empty build folder has run on commit a92d0d3: its build folder began empty on
-  cf2cf20 and was carried forward by the stages' content hashes (above). Such a run takes about eight hours on this
-  kind of machine, longer than a session, so it must be resumed by its stage hashes;
+  cf2cf20 and was carried forward by the stages' content hashes (above). On the present machine such a run took
+  4.6 hours (L11 and T20, 16,707 s at NUM_CORES=12);
 - margins are thin: setup +9.9 ps at SS, hold +0.5 ps at FF (T17's sign-off), and one write-data register sits on
   its 15 ps bound (`u_state_pipeline.write_sequence[3]`, +15.0 ps). The flow's own extraction reads hold -1.1 ps
   at FF at `scan_in[97]` into the SI pin of `g_stream[0].u_front.u_bonder.a_control`, a path that sign-off
