@@ -419,7 +419,8 @@ differs between corners (in the routed lane, ``core_clk`` takes one register at 
 flow reads the file of the corner it times. ``make handoff-check`` reads each file as delivered and fails unless
 ``write_sdc`` gives the same constraints as for the project's SDC read as sign-off reads it after the tree.
 
-The function has limits of its own that the chip should know. Capture runs below line rate for some single-fragment
-packet sizes above 32 bytes, a tunneled packet of more than eight fragments is never captured, and a long run of
+The function has limits of its own that the chip should know. Capture runs below line rate for single-fragment
+packets under 20 bytes and for the sizes that the specification's table lists as not met (84 to 88 bytes and from
+100 bytes up), a tunneled packet of more than eight fragments is never captured, and a long run of
 packets under 8 bytes overflows the lane FIFOs (*Hartberg-TRK tracker specification*, *Capture and trigger
 formatters* and *Header queue depth*).

@@ -170,10 +170,13 @@ Two data blocks make a stream word, and two control blocks (SYNC included) are c
 stream. A data block paired with a control block ends the bond, and both are consumed. ``blk_locked`` low on
 either lane also ends the bond. Either event counts one bond loss (0x011C+\ *s*) if the stream was bonded. The
 bond is regained at the next SYNC pair. A skew of 0 to 7 blocks between the two lanes is absorbed. A lane's
-``blk_locked`` rises with its first SYNC block, so while only one lane of the pair is locked, the top keeps that
-lane's first SYNC block at its head for up to 63 cycles (127 in Gen 2x2 mode) and pops its other blocks. While
-both lanes are locked and the stream is not bonded, a SYNC block waits at its lane's head for at most seven of
-the other lane's blocks and is then consumed, because its partner has gone.
+``blk_locked`` rises with its first SYNC block, so while only one lane of the pair is locked, the top keeps a SYNC
+block at that lane's head and pops its other blocks, if the lane had no backlog when the SYNC reached the head:
+the lane's first SYNC block after its lock, or a SYNC block that reached a head that had run empty. Such a SYNC
+block is held until it has been at the head for 63 cycles (127 in Gen 2x2 mode), counted from the cycle it
+reached the head. While both lanes are locked and the stream is not bonded, a SYNC block waits at its lane's head
+until seven of the other lane's blocks written after it (by ``blk_time``) have been consumed, and is then
+consumed, because its partner has gone.
 
 Framing starts afresh at dword 0 of the first stream word of each bond, which is taken as the place of a header
 or an idle dword. Within a bond, framing runs on across the control blocks. Nothing of a packet cut by a bond

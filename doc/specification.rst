@@ -277,25 +277,34 @@ lane whose partner is not locked are popped and discarded so that nothing backs 
 
 While UNBONDED with both lanes locked, a SYNC head waits for the partner's SYNC of the same slot. The
 transmitter sends SYNC on both lanes in the same slot, at least 17 and at most 64 blocks after the previous
-one, and the skew is at most 7 blocks, so the partner's SYNC of that slot is at most seven of the partner's
-blocks away and the next one at least ten more. We count the partner's pops while one head is a SYNC. Once
-seven have gone by and the partner's next head is valid and no SYNC either, the SYNC has no partner left and is
-popped together with that block. The count is in blocks, so it holds at either lane rate and whatever control
-bit 0 reads. For example, when lane B locks six blocks behind lane A, its first SYNC has already passed on lane
-A. It waits for seven of lane A's blocks, is discarded, and the pair bonds at the next SYNC. The waiting lane
-takes in about eight blocks meanwhile, within the 16 blocks that its FIFO and deskew buffer hold.
+one, and the skew is at most 7 blocks, so the partner's SYNC of that slot comes at most seven blocks after the
+waiting SYNC in the line, and the next one at least ten blocks after it. The bonder compares the ``blk_time`` of
+the two heads, which every lane counts alike, and counts the partner's pops of blocks written later than the
+waiting SYNC. Blocks that were already waiting in the partner's FIFO and deskew buffer come earlier in the line
+and are popped without being counted. Once seven later blocks have gone by and the partner's next head is valid
+and no SYNC either, the SYNC has no partner left and is popped together with that block. The count is in
+blocks, so it holds at either lane rate and whatever control bit 0 reads. The timestamps may be off by a cycle or
+two between lanes, which is far less than the 7 cycles of a block. Ten bits of the two times are compared,
+because both heads lie within their lanes' last 16 blocks.
+
+For example, with SYNC every 17 blocks and lane B six blocks behind lane A, suppose lane B locks first. Its
+first SYNC is held alone (below) and discarded, and about nine blocks pile up behind it. Lane A then locks with
+its SYNC of the next slot. Lane B works off the nine older blocks without counting them, its SYNC of that slot
+reaches its head six blocks later, and the pair bonds there.
 
 A lane's ``blk_locked`` rises in the cycle in which its first SYNC block reaches the head, so the two lanes of a
 pair can rise up to the pair's skew apart. While UNBONDED with exactly one lane locked, the bonder therefore
-keeps a SYNC block at that lane's head and pops only its other blocks, if the lane carries no backlog. That is
-the case for the lane's first SYNC since its lock, because the lock flushed its buffers, and for a SYNC that
-reached the head after the head had run empty since the lane's last pop. It holds the SYNC for at most 63 core
-cycles (127 at half rate), about nine block times, and then discards it as before. Without the hold the first
-SYNC of the earlier lane would be discarded before its partner locks, and the pair could bond only at a later
-SYNC. Nine block times stay within the 16 blocks that the lane's FIFO and deskew buffer hold. The partner of a
-lane that is reset or whose clock stops can hold the pair's skew and the blocks that arrived while the bonder
-waited for the lost lane (up to 10 blocks at a stopped clock), so its SYNC blocks are popped like any other block
-until its head has run empty.
+keeps a SYNC block at that lane's head and pops only its other blocks, if the lane carried no backlog when the
+SYNC reached the head. That is the case for the lane's first SYNC since its lock, because the lock flushed its
+buffers, and for a SYNC that reached the head after the head had run empty since the lane's last pop. The hold
+ends once the SYNC has been at the head for 63 core cycles (127 at half rate), about nine block times, and the
+SYNC is then discarded as before. The time counts from the cycle in which the SYNC reached the head, including
+the time it waited while both lanes were locked, so a SYNC whose partner is reset or loses its clock during that
+wait is held only for what is left of the 63 cycles. Without the hold the first SYNC of the earlier lane would be
+discarded before its partner locks, and the pair could bond only at a later SYNC. Nine block times stay within
+the 16 blocks that the lane's FIFO and deskew buffer hold. A lane that carries the pair's skew as a backlog when
+its partner is reset or stops gets no hold, and its SYNC blocks are popped like any other block until its head
+has run empty.
 
 A data pair is popped only in the cycle in which the extractor takes it into its word register, so ``desk_pop``
 is held back while the extractor still works on the word before it. Control pairs are popped regardless. The bonder
@@ -596,7 +605,9 @@ the takes that its record needs from the four-entry read-ahead (*Reassembly*), w
 extractors hold the SRAMs, fit into its packet time on all four streams. That depends on both the entry count and
 the packet rate, so the sizes that hold are not one range. The table comes from the top bench's capture case
 (``+test=capture_rate``, which runs 96 bytes in six phases) run at each size from 20 to 172 bytes in steps of 4,
-over 11 phases of the streams' clocks. Sizes above 172 bytes were not run.
+over 11 phases of the streams' clocks. At 112 and 128 bytes no packet was lost in those phases, but the streams
+lose packets with all eight lanes in one phase, and in some other phases of the lanes' own clocks, so both sizes
+are listed as not met. Sizes above 172 bytes were not run.
 
 ===================  ===============  ============
 Packet size (bytes)  Record (dwords)  Line rate
@@ -605,11 +616,7 @@ Packet size (bytes)  Record (dwords)  Line rate
 20 to 80             8 to 23          met
 84 to 88             24 to 25         not met
 92 to 96             26 to 27         met
-100 to 108           28 to 30         not met
-112                  31               met
-116 to 124           32 to 34         not met
-128                  35               met
-132 to 172           36 to 46         not met
+100 to 172           28 to 46         not met
 ===================  ===============  ============
 
 With 28-byte packets at line rate and ``cap_tready`` low for *N* cycles in every 1,000, the unit bench found

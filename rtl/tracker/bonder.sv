@@ -1,10 +1,11 @@
 // Bonds lane A (even) and lane B (odd) of a pair into one stream of 256-bit words.
 // Unbonded, we pop whichever lane has not yet reached a SYNC ordered set, and when both heads are SYNC we pop
-// them together and the pair is bonded. A SYNC head waits for its partner for at most seven of the partner's
-// blocks, and a lane's first SYNC after lock also waits a while for the partner to lock. Bonded, both heads are
-// popped together: two data blocks make a word, two control blocks are dropped, and a mix of the two loses the
-// bond. The decisions use registered copies of the control bits, and the extractor reads the word from the bus
-// itself while it waits there (next_valid) and takes it in the cycle that emits it.
+// them together and the pair is bonded. A SYNC head waits for its partner until seven of the partner's blocks that
+// came after it in the line have gone by, judged by the heads' blk_time, and a SYNC at the head of a lane without a
+// backlog also waits a while for the partner to lock. Bonded, both heads are popped together: two data blocks make
+// a word, two control blocks are dropped, and a mix of the two loses the bond. The decisions use registered copies
+// of the control bits, and the extractor reads the word from the bus itself while it waits there (next_valid) and
+// takes it in the cycle that emits it.
 module bonder
   import tracker_pkg::*;
 #(
@@ -26,6 +27,7 @@ module bonder
 
   // lane B
   input  logic [127:0]         b_blk_data,
+  input  logic [TIME_BITS-1:0] b_blk_time,
   input  logic                 b_blk_valid,
   input  logic                 b_blk_control,
   input  logic                 b_blk_ordered_set,
@@ -76,6 +78,22 @@ module bonder
       b_sync <= b_blk_valid & b_blk_ordered_set;
       b_locked <= b_blk_locked;
     end
+  end
+
+  // head order
+  // Every lane's timestamp reads alike, so the two heads' blk_time show which of them came later in the line. Both
+  // heads lie within their lanes' last 16 blocks, so ten bits of the difference are enough.
+  localparam int ORDER_BITS = 10;
+
+  logic [ORDER_BITS-1:0] time_gap;
+  logic                  a_later;
+  logic                  b_later;
+
+  assign time_gap = b_blk_time[ORDER_BITS-1:0] - a_blk_time[ORDER_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    a_later <= time_gap[ORDER_BITS-1];
+    b_later <= !time_gap[ORDER_BITS-1] && time_gap != '0;
   end
 
   // bond state
@@ -130,30 +148,38 @@ module bonder
     end
   end
 
-  // lone SYNC wait
+  // lone SYNC hold
   // The two lanes' blk_locked rise with their first SYNC heads, up to the pair skew apart, so a fresh or drained
-  // lane keeps its SYNC head while the partner is not locked, but only for about nine block times (63 cycles, 127
-  // at half rate) so that it cannot back up into its 16 blocks of FIFO and deskew buffer.
+  // lane keeps its SYNC head while the partner is not locked. The hold ends once that SYNC has been at the head for
+  // 63 cycles (127 at half rate), about nine block times, counted also while both lanes were locked, so that the
+  // lane cannot back up into its 16 blocks of FIFO and deskew buffer.
+  logic [6:0] hold_limit;
+  logic [6:0] a_sync_cycles;
+  logic [6:0] b_sync_cycles;
   logic       a_lone;
   logic       b_lone;
-  logic       lone_wait;
-  logic [6:0] lone_cycles;
-  logic       lone_expired;
 
-  assign a_lone = a_sync && (a_fresh || a_drained);
-  assign b_lone = b_sync && (b_fresh || b_drained);
-  assign lone_wait = !bonded && (a_locked != b_locked) && ((a_locked && a_lone) || (b_locked && b_lone));
-  assign lone_expired = lone_cycles == (half_rate ? 7'd127 : 7'd63);
+  assign hold_limit = half_rate ? 7'd127 : 7'd63;
+  assign a_lone = a_sync && (a_fresh || a_drained) && a_sync_cycles < hold_limit;
+  assign b_lone = b_sync && (b_fresh || b_drained) && b_sync_cycles < hold_limit;
 
-  always_ff @(posedge clk)
-    if (!rst_n || !lone_wait)
-      lone_cycles <= 7'd0;
-    else if (!lone_expired)
-      lone_cycles <= lone_cycles + 7'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n || !a_locked || !a_sync || pop_a)
+      a_sync_cycles <= 7'd0;
+    else if (a_sync_cycles < hold_limit)
+      a_sync_cycles <= a_sync_cycles + 7'd1;
+
+    if (!rst_n || !b_locked || !b_sync || pop_b)
+      b_sync_cycles <= 7'd0;
+    else if (b_sync_cycles < hold_limit)
+      b_sync_cycles <= b_sync_cycles + 7'd1;
+  end
 
   // SYNC wait with both lanes locked
-  // The partner's SYNC of the same slot is at most seven of its blocks away. We count the partner's pops while
-  // one head is a SYNC, and once seven have gone by and the next is no SYNC either, the SYNC is discarded with it.
+  // The partner's SYNC of the same slot is at most seven of its blocks after the waiting SYNC in the line, so we
+  // count the partner's pops of blocks written later than the SYNC. Blocks that were already waiting in the
+  // partner's buffers come earlier and do not count. Once seven have gone by and the next is no SYNC either, the
+  // SYNC is discarded with it.
   logic [2:0] partner_blocks;
   logic       partner_gone;
 
@@ -162,7 +188,7 @@ module bonder
   always_ff @(posedge clk)
     if (!rst_n || bonded || !a_locked || !b_locked || a_sync == b_sync || (pop_a && pop_b))
       partner_blocks <= 3'd0;
-    else if ((pop_a || pop_b) && !partner_gone)
+    else if (!partner_gone && ((a_sync && pop_b && b_later) || (b_sync && pop_a && a_later)))
       partner_blocks <= partner_blocks + 3'd1;
 
   always_comb begin
@@ -201,9 +227,9 @@ module bonder
           pop_b = b_valid && (!b_sync || (partner_gone && a_valid));
         end
       end else if (a_locked) begin
-        pop_a = a_valid && (!a_lone || lone_expired);
+        pop_a = a_valid && !a_lone;
       end else if (b_locked) begin
-        pop_b = b_valid && (!b_lone || lone_expired);
+        pop_b = b_valid && !b_lone;
       end
     end
   end

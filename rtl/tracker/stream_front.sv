@@ -23,6 +23,7 @@ module stream_front
 
   // lane B
   input  logic [127:0]          b_blk_data,
+  input  logic [TIME_BITS-1:0]  b_blk_time,
   input  logic                  b_blk_valid,
   input  logic                  b_blk_control,
   input  logic                  b_blk_ordered_set,
@@ -72,6 +73,7 @@ module stream_front
     .a_blk_locked      (a_blk_locked),
     .a_desk_pop        (a_desk_pop),
     .b_blk_data        (b_blk_data),
+    .b_blk_time        (b_blk_time),
     .b_blk_valid       (b_blk_valid),
     .b_blk_control     (b_blk_control),
     .b_blk_ordered_set (b_blk_ordered_set),

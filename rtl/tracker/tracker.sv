@@ -373,6 +373,7 @@ module tracker
       .a_blk_locked       (blk_locked[2*stream]),
       .a_desk_pop         (desk_pop[2*stream]),
       .b_blk_data         (blk_data[2*stream+1]),
+      .b_blk_time         (blk_time[2*stream+1]),
       .b_blk_valid        (blk_valid[2*stream+1]),
       .b_blk_control      (blk_control[2*stream+1]),
       .b_blk_ordered_set  (blk_ordered_set[2*stream+1]),

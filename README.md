@@ -55,7 +55,7 @@ typical-only views are estimates.
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
 | Capture at line rate, 28-byte packets | no reassembly abort | 0 aborts, 803 beats per 1,000 cycles | bench `+test=capture_rate` |
-| Capture at line rate, 96-byte packets, six phases of the streams' clocks | no reassembly abort | 0 aborts, 626 to 627 beats per 1,000 cycles (362 aborts before the third entry register) | bench `+test=capture_rate` on 3aec856 |
+| Capture at line rate, 96-byte packets, six phases of the streams' clocks | no reassembly abort | 0 aborts, 626 to 627 beats per 1,000 cycles | bench `+test=capture_rate` on 3aec856 |
 | Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.55% after routing (tree, hold buffers, repairs) | L9 |
 | Lane row channels | at most 12 um | 10.044 um (the floorplan check: widest 10.05 um) | T17 |
 | `lane_rclk` tree | skew 80 ps, insertion 350 ps | flat at SS: insertion 268.1 to 268.6 ps, skew with OCV and common-path pessimism removed 51.9 to 52.0 ps in each lane (late-only 25.5 ps; 29.4 to 29.5 ps at FF) | T20 flat timing |
@@ -165,16 +165,19 @@ Open (a miss stands in `signoff/pending` with its figure):
 - release 1.0's flat hold in shift at lane 4's and lane 5's outputs into stream 2's extractor D pins (-7.3 ps at
   FF in T17) passes in T20 (+12.2 ps at SS; those paths are not among T20's shift misses at FF), with the 15 ps of
   hold uncertainty that the flow gives the top's registers behind the lane outputs (commit b5b0366);
-- capture runs below line rate for single-fragment packets under 20 bytes and for some sizes from 84 bytes up
-  (the specification's table, measured with the bench's capture case at each size), a tunneled packet of more than
-  eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs (see the
-  specification);
+- capture runs below line rate for single-fragment packets under 20 bytes, at 84 and 88 bytes and from 100 bytes
+  up (the specification's table, measured with the bench's capture case at each size). At 112 and 128 bytes no
+  packet was lost in the 11 phases measured, but packets are lost with all lanes in one phase and in some other
+  phases of the lanes' clocks (cases that the bench does not run), so both sizes are not met. A tunneled packet of
+  more than eight fragments is never captured, and a long run of packets under 8 bytes overflows the lane FIFOs
+  (see the specification);
 - reassembly can refuse a fragment while enough entries are free in total, in the few cases that the
   specification lists (free space in pieces under 17 entries, a skip still waiting for its decision, a run behind
   a held fragment not yet found); no test covers those cases;
-- the bonder, by reasoning and not simulated: near the 17-block SYNC spacing a pair may rebond one SYNC interval
-  later than it could, and a second lost SYNC within seven blocks of a bond loss at seven blocks of skew can fill
-  15 of the leading lane's 16 blocks. The case of a flush during an emit catches the previous RTL's fault only by
+- the bonder, by reasoning and not simulated: a second lost SYNC within seven blocks of a bond loss at seven
+  blocks of skew can fill 15 of the leading lane's 16 blocks, and so can a partner whose clock stops during the
+  seven-block wait just before its seventh later block (eight block times and the 35 cycles in which the stopped
+  lane still reads locked). The case of a flush during an emit catches the previous RTL's fault only by
   the phases it sweeps (3 to 5 hits a run at seed 1).
 
 Known weaknesses of the checks: the top bench judges no output in the first 8 cycles, so that gate-level runs from
