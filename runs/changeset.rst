@@ -76,8 +76,10 @@ Packet size (bytes)         Aborts                  Peak records waiting
 132 to 172                  414 to 1,166 each       8
 ==========================  ======================  =====================
 
-The specification's table of packet sizes gives these results. With four entry registers the same case (24
-phases) had shown no abort from 20 to 144 bytes and at 160.
+The specification's table of packet sizes gives these results, except at 112 and 128 bytes, which it lists as not
+met. With all eight lanes in one phase those sizes abort packets on every stream, and with each lane on its own
+clock they abort in some phases, neither of which the 11 phases here include. This copy of the case is not in the
+bench. With four entry registers the same case (24 phases) had shown no abort from 20 to 144 bytes and at 160.
 
 Lane (L10)
 ----------

@@ -2275,6 +2275,7 @@ module tracker_tb;
 `include "tests/cases/scan_roots.svh"
 `include "tests/cases/bond_waits.svh"
 `include "tests/cases/bond_lone_hold.svh"
+`include "tests/cases/bond_spacing.svh"
 `include "tests/cases/capture_line_rate.svh"
 `include "tests/cases/gen2_packet_cuts.svh"
 `include "tests/cases/fragment_values.svh"
@@ -2929,7 +2930,7 @@ module tracker_tb;
   initial begin
     longint limit;
     wait (lanes_ready);
-    limit = (test_name == "relock") ? 90000 : (test_name == "directed") ? 130000 : 60000;
+    limit = (test_name == "relock") ? 90000 : (test_name == "directed") ? 170000 : 60000;
     void'($value$plusargs("watchdog=%d", limit));
     forever begin
       @(posedge core_clk);
@@ -2972,6 +2973,7 @@ module tracker_tb;
       if (test_name == "directed") begin
         case_bond_lone_hold();
         case_bond_waits();
+        case_bond_spacing();
         case_scan_roots();
       end
     end
