@@ -233,8 +233,8 @@ $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro
 tracker-eco: tracker-final
 	$(STAGE) $(TRACKER_STAMPS)/eco "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk $(BACK_END_SCRIPTS) \
-	   $(addprefix $(SCRIPTS)/,macro_clock_vt.tcl clock_arrival.tcl routed_eco.tcl vt_swap.tcl vt_hold.tcl \
-	   final_top.tcl post_final_report.tcl review_paths.tcl place_image.tcl)" \
+	   $(addprefix $(SCRIPTS)/,macro_clock_vt.tcl clock_arrival.tcl routed_eco.tcl setup_uncertainty.tcl vt_slew.tcl \
+	   vt_swap.tcl vt_hold.tcl port_hold.tcl final_top.tcl post_final_report.tcl review_paths.tcl place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-eco-steps
 
 tracker-eco-steps:

@@ -30,6 +30,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+source [file join [file dirname [info script]] setup_uncertainty.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
 set mvt_report [open $::env(REPORTS_DIR)/routed_eco_memory.txt w]
 puts $mvt_report "# Memory clock offsets at SS before and after the swaps of flow/scripts/macro_clock_vt.tcl"

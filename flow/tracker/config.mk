@@ -227,3 +227,11 @@ export ECO_VT_ROUNDS = 5
 # Rounds of hold repair by swaps to slower flavours (vt_hold.tcl), each cell keeping this much setup slack in ps
 export ECO_HOLD_VT_ROUNDS = 5
 export ECO_HOLD_VT_SETUP_PS = 30
+# Endpoints within these margins (ps) of missing setup at SS or hold are repaired too. Once the ECO gives the lane
+# capture registers their setup uncertainty back (setup_uncertainty.tcl), its timer and sign-off read run T20's worst
+# setup and hold paths alike to 0.01 ps, so the margins cover what the ECO does not time: the TT corner, where
+# sign-off's worst hold on T20 lay 2.3 ps under its SS figure, and the shift-mode clocks.
+export ECO_VT_SETUP_MARGIN_PS = 5
+export ECO_HOLD_VT_MARGIN_PS = 3
+# Input buffers of these ports take hold delay for shift mode, which the flow does not time (port_hold.tcl)
+export ECO_PORT_HOLD_PORTS = phy_data_*
