@@ -239,6 +239,66 @@ threshold swaps did not close it, and its own timer read -1.5 ps where sign-off 
 at FF lie on scan-hop SI pins in func and on PHY inputs into the lanes in shift. None of them was mended by a
 second routed ECO round, for want of time before this record was written.
 
+Bonder and routed ECO after T20 (run T21 on L11)
+------------------------------------------------
+
+Two more bonder faults came to light after T20. The seven-block SYNC wait counted every pop of the partner, also
+of blocks that were already waiting in the partner's FIFO and deskew buffer, so a partner that worked off a
+backlog used up the wait before its SYNC of the slot reached its head. At 17 and 18-block SYNC spacing a pair
+could then discard every SYNC in turn. And the lone hold started afresh when the partner lost its lock during a
+wait with both lanes locked, so a SYNC could stay at the head for about 136 cycles and the lane overflowed.
+Commit b69a7dd counts only the partner's blocks written after the waiting SYNC, judged by the heads'
+``blk_time``, and counts the lone hold from the cycle in which the SYNC reached the head. Lane B's ``blk_time``
+now reaches the bonder, and the top grows by 102 cells to 58,524 synthesized.
+
+=============================  ==========================================================  ===========================
+Case (``bond_spacing.svh``)    RTL before b69a7dd (5e81f10)                                b69a7dd
+=============================  ==========================================================  ===========================
+24 lane settings restarts at   "8 of 24 restarts did not bond at the first SYNC pair,      0 of 24 missed the first
+SYNC every 17 (stream 3) and   first: stream 3 carried no packet one SYNC interval after   SYNC pair
+18 (stream 2), 0 to 6.4        both lanes locked (round 2, SYNC every 17, lane 7 35
+blocks of skew                 cycles behind)"
+10 partner clock stops of 300  "9 of 10 partner clock stops failed, first: lane 5 reads    0 of 10 failed
+cycles while a SYNC waits,     sts_overflow after a clock stop of lane 4 (stop 0)"
+SYNC every 20
+=============================  ==========================================================  ===========================
+
+All twelve bench runs pass on 98f4eb8 (Verilator, seeds 1 to 4 for the directed run, which now takes 142,000
+cycles). The cases run at full lane rate only, and spacings 19 to 64 are not swept.
+
+The routed ECO of T20 left its setup miss because the flow never timed it. ``constraints/tracker_flow.sdc``
+gives the 2,256 registers behind the lane outputs 23 ps of hold uncertainty on their clock pins, and in OpenSTA a
+pin's uncertainty replaces its clock's for both checks, so those registers had no setup uncertainty in any flow
+timer. On T20 the ECO read ``u_config.response_value[15]`` at +14.6 ps where sign-off reads -15.4 ps, on the same
+arrival (1,425.31 ps) and the same common-path credit (46.77 ps). The ECO's hold and setup swaps also looked cells
+up by the timer's name, which misses every instance with an escaped bus index, so no register was ever swapped,
+and without a reroute the stage repaired no slew. Commit eef18e7 puts the setup uncertainty back in the ECO,
+finds the cells from the timer's objects, swaps slew drivers to SLVT, repairs setup and hold to margins of 5 and 3
+ps, and gives the ``phy_data`` input buffers RVT. The flow SDC's own ``-setup`` line would change the top's
+floorplan stage, so it waits for the next full run; until then the tree and route repairs time those 2,256
+registers 30 ps optimistic in setup.
+
+The changed ECO on T20's routed database (``5_route.odb``, memory clock step and routed ECO at 4 threads), judged
+by ``signoff run --only slack,electrical``:
+
+==========================================  ===========================  ===========================
+Figure                                      T20 as signed off            T20 with eef18e7's ECO
+==========================================  ===========================  ===========================
+swaps                                       6 memory clock, 15 setup     6 memory clock, 10 slew, 165
+                                                                         setup, 65 hold, 528 port
+sign-off setup, func at SS                  -15.4 ps (6 endpoints)       +11.9 ps
+sign-off hold at FF, func and shift         -6.7 ps (5 endpoints)        +3.0 ps
+sign-off slew                               0.3372 ns at                 none over 0.32 ns (worst
+                                            ``scan_out_buffer_97/Y``     0.2987 ns)
+flat timing, shift hold at FF               -7.7 ps (40 endpoints)       -5.7 ps (21 endpoints,
+                                                                         ``phy_data_0[50]`` into lane 0;
+                                                                         a trial of the same swaps)
+==========================================  ===========================  ===========================
+
+Swapping buffers to the hold buffers of the same width (BUFx2 to HB2xp67) was also tried and dropped: the
+router's wire no longer reached the new, shorter output pin of ``hold15655``, and sign-off found 60 nets without
+parasitics.
+
 CI
 --
 
