@@ -112,8 +112,10 @@ Closed:
   signoff` fails on either. Flat timing judges the worst setup and hold slack of func and shift at SS and FF, and
   each clock's skew with OCV and common-path pessimism removed (commit 5a3f522);
 - the change set after release 1.0, in RTL with a bench case for each defect that fails on the earlier RTL
-  (commit 3aec856): the bonder discards a SYNC after seven of the partner's blocks, holds a lone SYNC only in a lane
-  without a backlog, and emits no word from a lane that flushes; the Gen 2x2 beat register holds through the CRC
+  (commit 3aec856, the bonder again in b69a7dd with the cases of 98f4eb8): the bonder discards a SYNC after seven
+  of the partner's blocks written after it (by `blk_time`), holds a lone SYNC only in a lane without a backlog and
+  for at most 63 cycles (127 in Gen 2x2 mode) from the cycle it reached the head, and emits no word from a lane
+  that flushes; the Gen 2x2 beat register holds through the CRC
   step; only SOP data fragments, grants and Gen 2x2 packets carry a value; reassembly's allocation moves past held
   fragments; a third entry register lets capture hold line rate at 96 bytes. The bench's SYNC spacing is 17
   blocks, the interface's lower bound. The crossing reasons name the mechanisms that make the FIFO storage and
