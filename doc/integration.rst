@@ -176,9 +176,10 @@ Insertion is the latest arrival at any flip-flop of either level from the clock'
 late derate, from flat timing of T17 on L9's lane (``scripts/flat_timing.sh`` on both routed netlists and their
 SPEF, within ``make signoff``). ``scan_mode`` at 1 switches every root from its functional clock to ``scan_clk``.
 Skew in the table is the spread of late arrivals. Judged as its target is, at SS with OCV and common-path
-pessimism removed, flat timing of run T20 (the routed change set after release 1.0, not signed off) reads
-``core_clk`` skew of 133.0 ps over both levels' 32,148 flip-flops, a miss that stands in ``signoff/pending``
-(87.4 ps at FF), and ``lane_rclk`` skew of 51.9 to 52.0 ps in each lane, which passes. T17 has not been judged
+pessimism removed, flat timing of run T21 (the routed change set after release 1.0, not signed off) reads
+``core_clk`` skew of 139.4 ps over both levels' 32,184 flip-flops with an insertion of 649.9 ps, both misses that
+stand in ``signoff/pending`` (93.3 ps at FF), and ``lane_rclk`` skew of 51.9 to 52.0 ps in each lane, which
+passes. T17 has not been judged
 that way.
 
 ===============  ===============================  ==================  =================  =========================

@@ -1,9 +1,9 @@
-Change set after release 1.0 (runs L10 and T18)
-================================================
+Change set after release 1.0 (runs L10 to L11, T18 to T21)
+===========================================================
 
 The change set mends port-level defects of the bonder, the header extractor and reassembly, makes the project's
 target scripts able to fail, lets the hand-off constraints load as delivered, and corrects the documents. It
-runs from commit 0e18f65 to b5b0366. This record gives the bench evidence for each RTL mend, the size of the
+runs from commit 0e18f65 to 8c6e56b. This record gives the bench evidence for each RTL mend, the size of the
 top, and the layout run as far as it has gone.
 
 Bench cases
@@ -298,6 +298,62 @@ flat timing, shift hold at FF               -7.7 ps (40 endpoints)       -5.7 ps
 Swapping buffers to the hold buffers of the same width (BUFx2 to HB2xp67) was also tried and dropped: the
 router's wire no longer reached the new, shorter output pin of ``hold15655``, and sign-off found 60 nets without
 parasitics.
+
+Run T21 went from ``make signoff NUM_CORES=12`` on a clean clone of b69a7dd, started at 16:53 UTC in the build
+folder of L11 and T20 with the lock beside the clone. The lane's stages were kept by their hashes (L11) and its
+sign-off ran again (SIGNOFF PASS, 27 passed, 3,350 s). Commit 98f4eb8 (bench only) was pulled into the clone
+during the top's tree stage, and eef18e7 with 8c6e56b during detailed routing, so the top's routed ECO and every
+sign-off part of the top ran on 8c6e56b. The ECO stage's stamp lists the scripts that the Makefile of b69a7dd
+named, so a later ``make`` in that folder runs the ECO stage once more.
+
+==================  ==========================================================================================
+Stage               Result
+==================  ==========================================================================================
+synthesis to        58,524 cells synthesized; at placement with ideal clocks setup -100.2 ps at SS (22
+placement           endpoints, ``u_config.ctl_gen2x2[3]`` into stream 3's extractor and header queue)
+tree stage          setup and hold met at SS and FF after repair; flip-flops 578.9 to 655.6 ps at SS after
+                    balancing, mean 613.5 ps (T20: 518.4 to 585.8 ps); 3,140 hold buffers (T20: 1,201);
+                    67,140 cells
+global route        no overflow, 941.5 mm; 1,123 hold buffers, then setup repair; setup met at SS, hold -4.4
+                    ps at FF (3 endpoints); SLVT 8.2%, 59.9%
+detailed route      94.2 min (30.5 GB peak, beside a CI run), 0 violations left by the router
+final report        setup -1.6 ps at SS (1 endpoint), hold -10.3 ps at FF (8 endpoints) on the flow's
+                    extraction, without the setup uncertainty of the lane capture registers
+routed ECO          6 memory clock buffers swapped; setup uncertainty put back on 2,265 clock pins, then setup
+                    -3.5 ps and hold -10.4 ps; 2 slew, 41 setup, 6 hold and 528 port buffer swaps; after them
+                    setup +5.8 ps and hold -2.6 ps on its own timer (4 endpoints no swap could reach); the
+                    top's build took 14,637 s
+==================  ==========================================================================================
+
+=========================  ===============================================================================
+Part                       Result
+=========================  ===============================================================================
+top sign-off               SIGNOFF PASS, 29 passed, the lock compared (2,600 s at -j 12): setup +6.0 ps at SS,
+                           hold +3.1 ps at FF, electrical, drc, lvs, equiv, crossings, bench, coverage, mutants,
+                           gatesim, ir, levels and goals among them (figures in ``signoff.csv``, written and not
+                           compared)
+flat timing                32 of 34 targets pass: func setup +6.0 ps at SS, func hold +3.1 ps at FF, shift
+                           hold +12.2 ps at SS. Fail: shift hold -10.8 ps at FF (93 endpoints, ``phy_data``
+                           ports into the lanes' PHY registers, the worst ``phy_data_0[50]``), ``core_clk``
+                           skew with OCV and common-path pessimism removed 139.4 ps at SS against 100 ps
+                           (late-only 88.1 ps, insertion 649.9 ps; 93.3 ps at FF). Every ``lane_rclk`` passes
+                           at 51.9 to 52.0 ps; the memory clock pins at -84.3 to -75.3 ps at SS (estimates)
+offsets                    38 of 69 pins pass; 31 of the 61 write-data registers at +15.5 to +17.8 ps at SS
+                           against 0 ps (all eight memory clock pins pass, estimates)
+hold buffers               top 6,439 cells, 3.94% of standard-cell area (2,114 on scan hops, 183 on the lane
+                           bus)
+top figures                SLVT 8.27%; utilization 59.95%; 70,027 standard cells and 14 macros
+top scan shift             136 of 136 chains
+floorplan, xcheck,         pass
+integration figures
+=========================  ===============================================================================
+
+The release run ended after 17,238 s with 2 of its 14 parts failed, flat timing and the offset report. Sign-off's
+slack and electrical pass on T21 as on the T20 probe. The late tree repeats T18's: the raw tree from
+the clock tree tool reached 479.9 to 660.8 ps before balancing, against T20's 430.7 to 618.7 ps, and the
+balancing added 667 buffers against 531. It raised the insertion past its 600 ps target, the hold buffers at the
+tree stage and the write-data registers' lag behind the mean. The two netlists differ by the bonder's new logic,
+so the placement and the tree differ as a whole, and the cause of the late raw tree is not traced.
 
 CI
 --

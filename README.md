@@ -13,16 +13,18 @@ SS, 0.63 V, 100 C.
 ## Release 1.0 and the change set after it
 
 Main has moved on from release 1.0 by one change set of RTL, constraints, scripts and documents (commits
-0e18f65 to 36c6b6f, listed under *Closed and open*). It has been laid out once, by `make signoff NUM_CORES=12` on
-a clean clone of commit 72e7b59 (whose stage inputs equal 36c6b6f's) in an empty build folder: runs L11 and T20
-(`runs/changeset.rst`). **It is not signed off.** The lane (L11, figures equal to L9's) gave SIGNOFF PASS (27
-passed, the lock compared). The top (T20) fails sign-off on slack, func setup -15.4 ps at SS on the configuration
-read path (6 endpoints) and hold -6.7 ps at FF at scan-hop SI pins (5 endpoints), and on one output slew
-(`scan_out_buffer_97/Y`, 0.3372 ns against 0.32 ns). Flat timing misses those slacks, shift hold at FF (-7.7 ps,
-PHY inputs into lanes 0, 1 and 6 among its 40 endpoints) and `core_clk` skew with OCV (133.0 ps against 100 ps),
-and the offset report misses one write-data register (-15.2 ps against 0 ps with a 15 ps tolerance). Each miss
-stands in `signoff/pending`. The table below gives T20's figures where they differ from release 1.0's; its
-other rows are release 1.0's. The picture of T20 is `runs/tracker_routed_t20.png`.
+0e18f65 to 8c6e56b, listed under *Closed and open*). Its last layout is run T21: `make signoff NUM_CORES=12` on a
+clean clone of commit b69a7dd in the build folder of L11 and T20, which kept the lane's stages (L11) by their
+hashes and built the top again from synthesis. The bench cases of 98f4eb8 and the routed ECO of eef18e7 were
+taken into that clone before the top's sign-off and routed ECO ran, so T21's stages and sign-off are those of
+commit 8c6e56b (`runs/changeset.rst`). Both levels give **SIGNOFF PASS** with the lock compared: the lane (L11)
+with 27 passed, the top (T21) with 29 passed, setup +6.0 ps at SS and hold +3.1 ps at FF. The release run is
+still not clean, because the project's own targets miss three items (2 of its 14 parts fail). Flat timing misses
+shift hold at FF (-10.8 ps, the PHY data inputs into the lanes' PHY registers) and `core_clk` skew with OCV
+(139.4 ps against 100 ps, insertion 649.9 ps against 600 ps), and the offset report misses 31 of the 61
+write-data registers, by at most 2.8 ps beyond the 15 ps tolerance. Each miss stands in `signoff/pending`. The
+table below gives T21's figures where they differ from release 1.0's; its other rows are release 1.0's. The
+picture of T21 is `runs/tracker_routed_t21.png`.
 Release 1.0's databases were lost with the machine they were built on, so the stricter verdicts of the project's
 scripts (below) have not been run on them. From T17's recorded figures, flat timing's new slack verdict would
 fail release 1.0 at shift hold, and its skew with OCV and common-path pessimism removed was never measured.
@@ -48,9 +50,9 @@ typical-only views are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +144.5 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L9 |
-| Core clock at SS, top | 941.18 ps, slack not negative | T20: setup -15.4 ps at SS (6 endpoints), hold -6.7 ps at FF (5 endpoints), a miss; flat timing: setup -15.4 ps at SS, hold -6.7 ps at FF in func and -7.7 ps at FF in shift. Release 1.0: setup +9.9 ps, hold +0.5 ps over func and shift, SS, TT and FF (sign-off, extracted); flat timing over both levels: setup +9.9 ps at SS, hold +0.5 ps at FF in func. Earlier runs are in `runs/release.rst`, `runs/tracker_t12.rst` and `runs/tracker_t7.rst` | T20, T17 |
+| Core clock at SS, top | 941.18 ps, slack not negative | T21: setup +6.0 ps, hold +3.1 ps over func and shift, SS, TT and FF (sign-off, extracted; T20 had -15.4 and -6.7 ps); flat timing: func setup +6.0 ps at SS, func hold +3.1 ps at FF, shift hold -10.8 ps at FF at the PHY data inputs into the lanes, a miss. Release 1.0: setup +9.9 ps, hold +0.5 ps over func and shift, SS, TT and FF (sign-off, extracted); flat timing over both levels: setup +9.9 ps at SS, hold +0.5 ps at FF in func. Earlier runs are in `runs/release.rst`, `runs/tracker_t12.rst` and `runs/tracker_t7.rst` | T21, T17 |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized (L4); 21,339 standard cells after routing | L9 |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,423 synthesized, which sign-off's size check passes (it counts them with buffers and ties aside and the lanes not counted: 49,636 on commit 840da46); 62,348 standard cells after routing. On commit 36c6b6f: 58,416 synthesized, 53,439 by sign-off's count (`signoff run --only size`) | T17; 36c6b6f; `runs/tracker_area.rst` |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 54,423 synthesized, which sign-off's size check passes (it counts them with buffers and ties aside and the lanes not counted: 49,636 on commit 840da46); 62,348 standard cells after routing. On commit 36c6b6f: 58,416 synthesized, 53,439 by sign-off's count (`signoff run --only size`). On b69a7dd: 58,524 synthesized, which sign-off's size check passes; 70,027 standard cells after routing (T21) | T17; 36c6b6f; T21; `runs/tracker_area.rst` |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
@@ -58,18 +60,18 @@ typical-only views are estimates.
 | Capture at line rate, 96-byte packets, six phases of the streams' clocks | no reassembly abort | 0 aborts, 626 to 627 beats per 1,000 cycles | bench `+test=capture_rate` on 3aec856 |
 | Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.55% after routing (tree, hold buffers, repairs) | L9 |
 | Lane row channels | at most 12 um | 10.044 um (the floorplan check: widest 10.05 um) | T17 |
-| `lane_rclk` tree | skew 80 ps, insertion 350 ps | flat at SS: insertion 268.1 to 268.6 ps, skew with OCV and common-path pessimism removed 51.9 to 52.0 ps in each lane (late-only 25.5 ps; 29.4 to 29.5 ps at FF) | T20 flat timing |
-| `core_clk` tree | skew 100 ps among balanced sinks (SS with OCV), insertion 600 ps | T20, flat over both levels' 32,148 flip-flops: skew with OCV and common-path pessimism removed 133.0 ps at SS, a miss (87.4 ps at FF), late-only 80.8 ps, insertion 590.5 ps. Release 1.0, flat over both levels' 31,539 flip-flops at SS: insertion 566.9 ps, skew 80.7 ps late-only (54.9 ps at FF); with OCV and common-path pessimism removed not measured on T17, and 149.6 ps on T18's global-route database among the top's flip-flops, a miss (`signoff/pending`), the top's flip-flops from 486.2 to 566.9 ps, the lanes' within 511.7 to 554.1 ps (T14: 584.0 and 114.7 ps, skew missed). Sign-off's port skew: 29.5 ps at SS against 47.1 ps, 0 of 580 port registers over (T14: 56.8 ps) | T20 and T17 flat timing, T17 sign-off |
-| Scheduled offsets | memory clocks 80 ps early, every pin within 15 ps of its intent at SS | T20: 68 of 69 pins pass, the memory clock pins at -91.7 to -76.6 ps at SS (estimates), `u_state_pipeline.write_credit[29]` at -15.2 ps against 0 ps, a miss. Release 1.0: all 69 pins pass: the eight memory clock pins at -84.9 to -78.3 ps at SS (estimates on the memories' typical-only views), the state pipeline's 61 write-data registers (intent 0 ps) at -5.1 to +15.0 ps, the latest on the bound | T20; T17, `runs/offsets.rst` |
-| Hold buffers | under 8% of cell area per lane, under 10% at the top | T20 top 3.62% (5,862 cells, 1,983 on scan hops); lane 5.48% (2,324 cells, 1,908 on scan hops); release 1.0 top 2.17% (3,282 cells, 1,045 on scan hops; T12 had 9.76%) | T20, L9, T17, `runs/hold_buffers.rst` |
-| SLVT share | at most 35% per level | lane 13.90%; top 7.99% (T20: 7.79%) | L9 and L11, T17, T20 |
+| `lane_rclk` tree | skew 80 ps, insertion 350 ps | flat at SS: insertion 268.1 to 268.6 ps, skew with OCV and common-path pessimism removed 51.9 to 52.0 ps in each lane (late-only 25.5 ps; 29.4 to 29.5 ps at FF) | T20 and T21 flat timing |
+| `core_clk` tree | skew 100 ps among balanced sinks (SS with OCV), insertion 600 ps | T21, flat over both levels' 32,184 flip-flops: skew with OCV and common-path pessimism removed 139.4 ps at SS, a miss (93.3 ps at FF), late-only 88.1 ps, insertion 649.9 ps, a miss (T20: 133.0 ps and 590.5 ps). Release 1.0, flat over both levels' 31,539 flip-flops at SS: insertion 566.9 ps, skew 80.7 ps late-only (54.9 ps at FF); with OCV and common-path pessimism removed not measured on T17, and 149.6 ps on T18's global-route database among the top's flip-flops, a miss (`signoff/pending`), the top's flip-flops from 486.2 to 566.9 ps, the lanes' within 511.7 to 554.1 ps (T14: 584.0 and 114.7 ps, skew missed). Sign-off's port skew: 29.5 ps at SS against 47.1 ps, 0 of 580 port registers over (T14: 56.8 ps) | T21 and T17 flat timing, T17 sign-off |
+| Scheduled offsets | memory clocks 80 ps early, every pin within 15 ps of its intent at SS | T21: 38 of 69 pins pass: the memory clock pins at -84.3 to -75.3 ps at SS (estimates), the write-data registers at +9.7 to +17.8 ps, 31 of 61 beyond 15 ps, a miss (T20: 68 of 69). Release 1.0: all 69 pins pass: the eight memory clock pins at -84.9 to -78.3 ps at SS (estimates on the memories' typical-only views), the state pipeline's 61 write-data registers (intent 0 ps) at -5.1 to +15.0 ps, the latest on the bound | T21; T17, `runs/offsets.rst` |
+| Hold buffers | under 8% of cell area per lane, under 10% at the top | T21 top 3.94% (6,439 cells, 2,114 on scan hops; T20 3.62%); lane 5.48% (2,324 cells, 1,908 on scan hops); release 1.0 top 2.17% (3,282 cells, 1,045 on scan hops; T12 had 9.76%) | T21, L9, T17, `runs/hold_buffers.rst` |
+| SLVT share | at most 35% per level | lane 13.90%; top 7.99% (T21: 8.27%) | L9 and L11, T17, T21 |
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.216% on VDD and 0.224% on VSS (sign-off, fed over its M6 pins, at 3.88 mW); top 1.60% on VDD and 1.23% on VSS, fed at the bumps' 36 points of each net (sign-off's ir check; estimates on the memories' stated power). T5 had 5.70% before the grid was lined up with the bumps | L9, T17 |
 | DRC and LVS, top | clean | sign-off's drc and lvs pass (lvs traces metal and vias to the cells' pins; there is no device deck for the kit; drc ran on 203 of the die's 1,012 windows); the router left no violation | T17 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 392 or 393 | L9, T17 |
-| Scan shift through every chain | every chain shifts | lane: 12 of 12; top: 136 of 136 on T17's final netlist with L9's lanes, and on T20's with L11's, the four-state run's flops changing 10 ps after the edge | L9, T17, T20, `runs/scan_shift.rst` |
-| Coverage | 90% of lines and branches per level | lane 99.1% and 99.1%, top 99.8% and 99.6% | CI on 36c6b6f; earlier runs in `runs/coverage.rst` |
-| Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors below) | CI on 36c6b6f; earlier runs in `runs/mutants.rst` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (on b5b0366, before the three checks of e858f50: 29 of 30, 18 of 20) | CI on 36c6b6f, `runs/changeset.rst` |
+| Scan shift through every chain | every chain shifts | lane: 12 of 12; top: 136 of 136 on T17's final netlist with L9's lanes, and on T20's and T21's with L11's, the four-state run's flops changing 10 ps after the edge | L9, T17, T21, `runs/scan_shift.rst` |
+| Coverage | 90% of lines and branches per level | lane 99.1% and 99.1%, top 99.8% and 99.2% | CI on b679852; earlier runs in `runs/coverage.rst` |
+| Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors below) | CI on b679852; earlier runs in `runs/mutants.rst` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (on b5b0366, before the three checks of e858f50: 29 of 30, 18 of 20) | CI on b679852, `runs/changeset.rst` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within `make signoff` on a92d0d3 |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
@@ -120,30 +122,35 @@ Closed:
   fragments; a third entry register lets capture hold line rate at 96 bytes. The bench's SYNC spacing is 17
   blocks, the interface's lower bound. The crossing reasons name the mechanisms that make the FIFO storage and
   the lane settings safe (0e18f65), and the documents were corrected (96f15ab);
+- the change set laid out and signed off at both levels: run T21 (the top of b69a7dd with the routed ECO of
+  eef18e7, SIGNOFF PASS with 29 passed) on L11 (SIGNOFF PASS with 27 passed), within `make signoff` (above). The
+  routed ECO gives the lane capture registers their setup uncertainty back, swaps registers as well, repairs slew
+  by SLVT swaps and leaves margins of 5 ps in setup and 3 ps in hold (commit eef18e7);
 - hand-off constraints that load as delivered (commit 998f98a): one SDC for each level, mode and corner, with the
   reference registers written out, read back by `make handoff-check` exactly as delivered.
 
 Open (a miss stands in `signoff/pending` with its figure):
-- the sign-off of the change set: in `make signoff` on commit 72e7b59 (runs L11 and T20, from an empty build
-  folder) the lane gave SIGNOFF PASS and the top fails. Sign-off's slack: func setup -15.4 ps at SS, six
-  endpoints of the configuration read path (`_96041_/QN` to `u_config.response_value[15]`), the top's worst
-  path since T12; hold -6.7 ps at FF in func and shift, five endpoints from `u_state_pipeline.match_config_data`
-  to SI pins of `g_stream[0].u_reassembly.fragment_queue` (`tracker:slack`). Sign-off's electrical: one output
-  slew, `scan_out_buffer_97/Y` 0.3372 ns against 0.32 ns (`tracker:electrical`). The routed ECO ran once and did
-  not close them; its own timer read setup -1.5 ps and hold -7.8 ps. No second ECO round was made. Flat timing
-  misses the same setup and func hold, and shift hold -7.7 ps at FF over 40 endpoints, 20 of them PHY data ports
-  into lanes 0, 1 and 6 (`flat_timing_setup`, `flat_timing_hold`). The offset report misses
-  `u_state_pipeline.write_credit[29]`, -15.2 ps against 0 ps (`offset_write_credit`, an estimate).  `make
-  handoff` on T20 and L11 wrote 30 views, and `make handoff-check` read them back as delivered (PASS, 42
-  sessions, the tracker's SDC of each mode and corner among them). On T18, the trial of b5b0366, the tree stage
-  put the top's flip-flops at 547.8 to 636.9 ps at SS, beyond the 600 ps insertion target, with 6,143 hold
-  buffers through global routing; T19's and T20's tree stages did not repeat either (518.4 to 585.8 ps, 1,201
-  hold buffers), and the cause of T18's late tree is not traced;
-- `core_clk` skew with OCV and common-path pessimism removed, a miss (`flat_timing_core_clk_skew`): 133.0 ps at
-  SS against 100 ps over both levels' 32,148 flip-flops in T20's flat timing (late-only 80.8 ps, 87.4 ps at FF).
-  On T18's global-route database the worst pair among the top's flip-flops parted at the root multiplexer's
-  output, so the 5% derates act on nearly the whole insertion. The tree is not mended. `lane_rclk` skew judged
-  this way passes in every lane (51.9 to 52.0 ps at SS against 80 ps, T20);
+- the sign-off of the change set: in `make signoff` on b69a7dd with the later commits' bench and routed ECO
+  (run T21 on L11, above) both levels give SIGNOFF PASS, and 2 of the run's 14 parts fail. Flat timing passes func setup and hold (+6.0 ps at SS, +3.1 ps at
+  FF) and misses shift hold at FF: -10.8 ps over 93 endpoints, the PHY data ports into the lanes' PHY registers,
+  whose shift clock comes down each lane's own `scan_clk` chain while the tester's inputs are timed against the
+  mean `scan_clk` arrival (`flat_timing_hold`; T20 -7.7 ps). The routed ECO's RVT swap of the port buffers gave
+  2 ps on T20 and does not close it; hold delay there needs new cells at the top's inputs or in the lane. The
+  offset report misses 31 of the 61 write-data registers at +15.5 to +17.8 ps against 0 ps with a 15 ps tolerance
+  (`offset_write_data`). T21's tree came out late, as T18's did: the top's flip-flops at 578.9 to 655.6 ps at SS
+  after balancing, with 3,140 hold buffers at the tree stage and 1,123 more at global routing (T20: 518.4 to
+  585.8 ps, 1,201 and 117). The cause is not traced. `make handoff` has not run on T21; the hand-off views of the
+  change set are T20's and L11's (30 views, `make handoff-check` PASS with 42 sessions);
+- the flow SDC gives the 2,256 registers behind the lane outputs a hold uncertainty of their own on the clock
+  pins, which in OpenSTA replaces `core_clk`'s 30 ps of setup uncertainty there, so the tree and route repairs
+  time their setup 30 ps optimistic. The routed ECO puts the uncertainty back (eef18e7); the SDC's own `-setup`
+  line changes the top's floorplan stage and waits for the next full run;
+- `core_clk` skew with OCV and common-path pessimism removed, a miss (`flat_timing_core_clk_skew`): 139.4 ps at
+  SS against 100 ps over both levels' 32,184 flip-flops in T21's flat timing (late-only 88.1 ps, 93.3 ps at FF;
+  T20 133.0 ps), with insertion 649.9 ps against 600 ps. On T18's global-route database the worst pair among the
+  top's flip-flops parted at the root multiplexer's output, so the 5% derates act on nearly the whole insertion.
+  The tree is not mended. `lane_rclk` skew judged this way passes in every lane (51.9 to 52.0 ps at SS against
+  80 ps, T20 and T21);
 - no single `make signoff` from an empty build folder has run on commit a92d0d3: its build folder began empty on
   cf2cf20 and was carried forward by the stages' content hashes (above). On the present machine such a run took
   4.6 hours (L11 and T20, 16,707 s at NUM_CORES=12);
