@@ -139,8 +139,8 @@ Open (a miss stands in `signoff/pending` with its figure):
   offset report misses 31 of the 61 write-data registers at +15.5 to +17.8 ps against 0 ps with a 15 ps tolerance
   (`offset_write_data`). T21's tree came out late, as T18's did: the top's flip-flops at 578.9 to 655.6 ps at SS
   after balancing, with 3,140 hold buffers at the tree stage and 1,123 more at global routing (T20: 518.4 to
-  585.8 ps, 1,201 and 117). The cause is not traced. `make handoff` has not run on T21; the hand-off views of the
-  change set are T20's and L11's (30 views, `make handoff-check` PASS with 42 sessions);
+  585.8 ps, 1,201 and 117). The cause is not traced. `make handoff` on T21 and L11 wrote 30 views, and `make
+  handoff-check` read them back as delivered (PASS, 42 sessions);
 - the flow SDC gives the 2,256 registers behind the lane outputs a hold uncertainty of their own on the clock
   pins, which in OpenSTA replaces `core_clk`'s 30 ps of setup uncertainty there, so the tree and route repairs
   time their setup 30 ps optimistic. The routed ECO puts the uncertainty back (eef18e7); the SDC's own `-setup`
