@@ -125,7 +125,12 @@ The head of the deskew buffer is on ``blk_data``, ``blk_time``, ``blk_control`` 
 ``blk_valid`` is high. With the buffer empty, every one of these fields reads 0. ``blk_data`` is the
 descrambled payload of a data block, or the payload of a control block as received. ``blk_time`` is the time at
 which the block was written into the deskew buffer. Because the block crosses from ``lane_rclk``, that time can
-be predicted only to within a cycle or two.
+be predicted only to within a cycle or two. While the deskew buffer holds eight blocks, as the early lane's does
+between each arrival and the bonder's pop at 7 blocks of skew, the next block waits in the FIFO and takes its time
+when it enters the buffer. It waits as long as the bonder holds the pop back: while bonded, until the header
+extractor takes the word, which at light traffic is a few cycles and after a burst of short packets can be up to
+the FIFO's eight blocks, about 56 cycles at full rate and 112 at half rate. A longer hold loses blocks at the full
+FIFO (``sts_overflow``).
 
 After each new lock the lane flushes its deskew buffer and presents no data block until the next SYNC block.
 Control blocks, the SYNC block among them, are presented meanwhile. ``blk_locked`` is high while the synchronized

@@ -280,12 +280,16 @@ transmitter sends SYNC on both lanes in the same slot, at least 17 and at most 6
 one, and the skew is at most 7 blocks, so the partner's SYNC of that slot comes at most seven blocks after the
 waiting SYNC in the line, and the next one at least ten blocks after it. The bonder compares the ``blk_time`` of
 the two heads, which every lane counts alike, and counts the partner's pops of blocks written later than the
-waiting SYNC. Blocks that were already waiting in the partner's FIFO and deskew buffer come earlier in the line
-and are popped without being counted. Once seven later blocks have gone by and the partner's next head is valid
+waiting SYNC. Blocks that were already in the partner's deskew buffer come earlier in the line and are popped
+without being counted. Once seven later blocks have gone by and the partner's next head is valid
 and no SYNC either, the SYNC has no partner left and is popped together with that block. The count is in
 blocks, so it holds at either lane rate and whatever control bit 0 reads. The timestamps may be off by a cycle or
 two between lanes, which is far less than the 7 cycles of a block. Ten bits of the two times are compared,
-because both heads lie within their lanes' last 16 blocks.
+because both heads lie within their lanes' last 16 blocks. A block that waits in its lane's FIFO while the deskew
+buffer holds eight blocks takes its ``blk_time`` when it enters the buffer, up to the FIFO's eight blocks (about
+56 cycles at full rate, 112 at half rate) after it arrived (Interface, The lane bus). The count goes by that time:
+a block of the partner counts when it entered the partner's deskew buffer after the waiting SYNC entered its own,
+also when it arrived before the SYNC and waited in the partner's FIFO.
 
 For example, with SYNC every 17 blocks and lane B six blocks behind lane A, suppose lane B locks first. Its
 first SYNC is held alone (below) and discarded, and about nine blocks pile up behind it. Lane A then locks with

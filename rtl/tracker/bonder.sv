@@ -177,9 +177,10 @@ module bonder
 
   // SYNC wait with both lanes locked
   // The partner's SYNC of the same slot is at most seven of its blocks after the waiting SYNC in the line, so we
-  // count the partner's pops of blocks written later than the SYNC. Blocks that were already waiting in the
-  // partner's buffers come earlier and do not count. Once seven have gone by and the next is no SYNC either, the
-  // SYNC is discarded with it.
+  // count the partner's pops of blocks written into its deskew buffer later than the SYNC into ours. Blocks that were
+  // already in the partner's deskew buffer come earlier and do not count; a block that waited in its FIFO counts by
+  // the time it entered the buffer. Once seven have gone by and the next is no SYNC either, the SYNC is discarded
+  // with it.
   logic [2:0] partner_blocks;
   logic       partner_gone;
 
