@@ -221,7 +221,7 @@ endef
 $(eval $(call back_end,lane,,))
 # The top's tree stage also reads the lane's shift-mode views, for the lanes' scan_clk pins alone
 LANE_SHIFT_VIEWS = $(addprefix $(BUILD)/lane/results/asap7/lane/base/,lane_shift_slow.lib lane_shift_fast.lib)
-$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl clock_balance.tcl gate_vt.tcl lane_scan_clock.tcl port_references.tcl) $(LANE_SHIFT_VIEWS) $(SIGNOFF_SDC),$(SCRIPTS)/final_top.tcl,$(addprefix $(SCRIPTS)/,tracker_pre_grt.tcl macro_clock_retap.tcl port_references.tcl clock_arrival.tcl) $(SIGNOFF_SDC)))
+$(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl clock_balance.tcl clock_sink_split.tcl gate_vt.tcl lane_scan_clock.tcl port_references.tcl) $(LANE_SHIFT_VIEWS) $(SIGNOFF_SDC),$(SCRIPTS)/final_top.tcl,$(addprefix $(SCRIPTS)/,tracker_pre_grt.tcl macro_clock_retap.tcl port_references.tcl clock_arrival.tcl) $(SIGNOFF_SDC)))
 
 # ECO on the routed top, on the final report's extracted parasitics (flow/scripts/routed_eco.tcl with ECO_REROUTE = 0):
 # threshold swaps alone, so no wire is routed again. With the flow's constraints of the routed database, the memories'
@@ -233,7 +233,7 @@ $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro
 tracker-eco: tracker-final
 	$(STAGE) $(TRACKER_STAMPS)/eco "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk $(BACK_END_SCRIPTS) \
-	   $(addprefix $(SCRIPTS)/,macro_clock_vt.tcl clock_arrival.tcl routed_eco.tcl setup_uncertainty.tcl vt_slew.tcl \
+	   $(addprefix $(SCRIPTS)/,macro_clock_vt.tcl register_clock_vt.tcl clock_arrival.tcl routed_eco.tcl vt_slew.tcl \
 	   vt_swap.tcl vt_hold.tcl port_hold.tcl final_top.tcl post_final_report.tcl review_paths.tcl place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-eco-steps
 

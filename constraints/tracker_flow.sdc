@@ -31,9 +31,11 @@ set_max_transition 320 [current_design]
 # The flow times func only, where a lane's outputs launch from its core_clk pin. In a capture cycle of shift mode
 # (scan_en low under scan_clk) they launch from the lane's scan_clk pin, which hangs on a clock chain of its own, and
 # no timing view of the flow shows that launch against the top's registers. Run T17's flat timing read hold +4.7 ps
-# at FF in func and -7.3 ps in shift at lane 4's and lane 5's outputs into stream 2's extractor. The top's registers
-# behind the lane outputs therefore carry 15 ps more hold uncertainty than the clock's 8 ps, which the hold repairs
-# see in func. The constraint adds delay only, so it loosens nothing that sign-off reads.
+# at FF in func and -7.3 ps in shift at lane 4's and lane 5's outputs into stream 2's extractor. The clock pins of
+# the top's registers behind the lane outputs therefore carry 23 ps of hold uncertainty, 15 ps more than core_clk's
+# 8 ps, which the hold repairs see in func. In OpenSTA a pin's uncertainty replaces its clock's for both checks, so
+# the same pins also carry core_clk's 30 ps of setup uncertainty (tracker_func.sdc); without that line every flow
+# timer would time their setup with none. The two lines add margin only, so they loosen nothing that sign-off reads.
 set lane_capture_clocks {}
 foreach register [get_fanout -flat -only_cells -endpoints_only -from [get_pins {u_lane*/blk_* u_lane*/sts_*}]] {
   lappend lane_capture_clocks {*}[get_pins -of_objects $register -filter "is_register_clock == 1"]
@@ -42,3 +44,18 @@ if {![llength $lane_capture_clocks]} {
   error "tracker_flow.sdc: no register captures a lane output"
 }
 set_clock_uncertainty -hold 23 $lane_capture_clocks
+set_clock_uncertainty -setup 30 $lane_capture_clocks
+
+# Shift-mode hold at the PHY inputs
+# In shift mode the tester drives phy_data against the mean scan_clk arrival at the top's registers (minimum delay
+# 0 ps, tracker_shift.sdc), and each lane's PHY registers take scan_clk down the lane's own chain from the scan_clk
+# port, through the lane's root multiplexer and its lane_rclk tree. The flow times func only, where the same ports
+# count from lane_rclk at the lane pin with a minimum delay of 150 ps, and no view of the flow shows the shift
+# capture. Run T21's flat timing at FF read these paths at 76.1 to 76.5 ps in func in every lane, and down to
+# -10.8 ps in shift (phy_data_0; -8.0 ps in lane 1, -5.7 ps in lanes 5 and 7), so the shift figure lay up to 87.3 ps
+# under the func one. The minimum delay is therefore taken 95 ps lower here, and the hold repairs, which keep 6 ps
+# (tree stage) and 12 ps (global route) of margin in func, leave at least about 20 ps in shift for the worst lane of
+# T21. The line has no -max value and tightens hold only.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_input_delay -clock lane_rclk_$lane -min 55 [get_ports phy_data_$lane*]
+}

@@ -27,6 +27,12 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Clock nets with a slow edge at a flip-flop or clock gate split first, so that the groups below count the buffers
+# (clock_sink_split.tcl, where CLOCK_SINK_SLEW_PS is set)
+if {![info exists ::clock_balance_ports_only]} {
+  source [file join [file dirname [info script]] clock_sink_split.tcl]
+}
+
 # The flip-flops' groups: {driver instance, its clock input, arrivals}. The walk from a flip-flop's clock pin goes up
 # through buffers and inverters to the first clock gate; a flip-flop with no gate on the way belongs to its leaf
 # buffer.

@@ -30,7 +30,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-source [file join [file dirname [info script]] setup_uncertainty.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
 set mvt_report [open $::env(REPORTS_DIR)/routed_eco_memory.txt w]
 puts $mvt_report "# Memory clock offsets at SS before and after the swaps of flow/scripts/macro_clock_vt.tcl"
@@ -135,6 +134,8 @@ if {!$mvt_memories} {
 puts "Memory clock swap: $macro_vt_swaps buffers of $mvt_memories memories to another flavour"
 puts $mvt_report "$macro_vt_swaps buffers of $mvt_memories memories to another flavour"
 close $mvt_report
+# Then the scheduled registers' leaves the same way (register_clock_vt.tcl)
+source [file join [file dirname [info script]] register_clock_vt.tcl]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -8,7 +8,6 @@
 # The hold buffers of a buffer's width (HB2xp67 for BUFx2) are no swap: their output pin is shorter on M1, and on
 # run T20 a BUFx2 that became HB2xp67 lost its output wire in the extraction although its preferred access point lay
 # on the new pin.
-source [file join [file dirname [info script]] setup_uncertainty.tcl]
 set hold_rounds $::env(ECO_HOLD_VT_ROUNDS)
 # get_property gives slack in the user's time unit (ps here), as the SDC counts it
 set setup_floor $::env(ECO_HOLD_VT_SETUP_PS)

@@ -1,14 +1,12 @@
 # Routed ECO: setup at SS repaired by threshold swaps alone, which keep each cell's footprint and pins, so the routed
 # wires stay as they are
 #
-# The setup uncertainty of the lane capture registers is put back first (setup_uncertainty.tcl), and the drivers of
-# pins over their slew limit go to SLVT (vt_slew.tcl). Then, in each of ECO_VT_ROUNDS rounds, every cell on the worst
-# path to each endpoint within ECO_VT_SETUP_MARGIN_PS of missing setup at SS takes the SLVT flavour of its master,
-# where that master exists and the cell is not on a clock net. A clock gate at the end of such a path takes it too:
+# The drivers of pins over their slew limit go to SLVT first (vt_slew.tcl). Then, in each of ECO_VT_ROUNDS rounds,
+# every cell on the worst path to each endpoint within ECO_VT_SETUP_MARGIN_PS of missing setup at SS takes the SLVT
+# flavour of its master, where that master exists and the cell is not on a clock net. A clock gate at the end of such a path takes it too:
 # its enable's setup time is 76 ps at SS as RVT against 43 ps as SLVT (run T7's tree stage, cap_tready to the
 # capture output gates). The repairs of the flow cannot do this, since the platform's don't-use list holds every
 # clock gate. Hold is repaired after this step.
-source [file join [file dirname [info script]] setup_uncertainty.tcl]
 source [file join [file dirname [info script]] vt_slew.tcl]
 
 set vt_rounds $::env(ECO_VT_ROUNDS)

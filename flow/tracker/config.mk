@@ -102,12 +102,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tracker_pre_cts.tcl
 # The root multiplexer of core_clk as a stronger cell (tracker_pre_cts.tcl)
 export CLOCK_ROOT_CELL = AO21x2_ASAP7_75t_L
-# The stock arguments, and macro-tree clusters of at most 60 um. The builder gathers the lanes' clock pins and the
-# clock gates into the macro tree; with its default clusters, reruns of T5's tree step gave 85 delay buffers ahead
-# of the register tree and lane pins 63 ps apart, and with 60 um 68 and 24 ps, for 46 ps less mean arrival at the
-# registers (30 um gave 23 ps). Those reruns had the lane pins on the tree; without them the macro tree holds the
-# clock gates alone.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_max_diameter 60
+# The stock arguments, and macro-tree clusters of at most 20 um. The lanes and memories leave the tree before it is
+# built, so the macro tree holds the clock gates alone, and its clusters set the wires to the gates. On run T21's
+# placement, the raw tree (before the balance, without the split of every clock wire over 40 um that the flow made
+# until then) reached the flip-flops at 441.0 to 564.1 ps at SS with clusters of 60 um and at 401.0 to 504.4 ps with
+# 20 um (10 um: 441.9 to 533.8 ps).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_max_diameter 20
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # After the tree, each chain walks the clock tree depth first (scan_reorder.tcl); in run T12's arrival order 13,290
 # of the 15,692 scan hops took a hold buffer
@@ -117,19 +117,21 @@ export SCAN_ORDER = tree
 export SCAN_END_TOLERANCE_PS = 20
 # Port registers: leaves whose port registers lie more than this ahead of the mean arrival get buffers, and late
 # ones move to an earlier leaf of their own clock gate within CLOCK_PORT_MOVE_UM (clock_balance.tcl); sign-off
-# allows 47.1 ps. The reach stays under the 40 um clock wire limit above.
+# allows 47.1 ps.
 export CLOCK_PORT_TOLERANCE_PS = 20
 export CLOCK_PORT_MOVE_UM = 30
 # The state pipeline's write-data registers, scheduled at 0 ps (constraints/tracker_func.sdc), are held the same way
 # to this much on either side; on T12 as routed 12 of their 61 flip-flops lay 15 to 18 ps from the mean at SS
 export CLOCK_SCHEDULED_REGISTERS = u_state_pipeline.write_credit* u_state_pipeline.write_sequence*
 export CLOCK_SCHEDULED_TOLERANCE_PS = 8
-# Any flip-flop later than this after the mean moves the same way to an earlier leaf. On T12's tree-stage database
-# this and the port rounds took the flip-flops from 516.2..629.4 ps to 528.5..612.8 ps at SS (mean 562.0 ps), and
-# the port registers from -45.7..+67.4 ps to -20.0..+50.8 ps around it
-export CLOCK_LATE_LIMIT_PS = 35
-# and any flip-flop more than this before the mean is delayed the same way (clock_balance.tcl)
-export CLOCK_EARLY_LIMIT_PS = 35
+# Any flip-flop later than this after the mean moves the same way to an earlier leaf, and any flip-flop more than
+# this before the mean is delayed the same way (clock_balance.tcl). Flat timing judges core_clk's skew at SS with
+# the 5% derates early and late on the paths below the root multiplexer, about 0.1 x 400 ps = 40 ps on a tree that
+# reaches its flip-flops at about 500 ps, so of the 100 ps target about 50 ps are left for the spread of late
+# arrivals: 25 ps either side of the mean. Run T21, with 35 ps either side, read 88.1 ps of spread and 139.4 ps of
+# skew.
+export CLOCK_LATE_LIMIT_PS = 25
+export CLOCK_EARLY_LIMIT_PS = 25
 # The port rounds and late passes again at the end of the tree stage, before its repair, on the chains' final ends
 # (post_cts.tcl)
 export CLOCK_PORT_FINAL = 1
@@ -138,12 +140,22 @@ export CLOCK_PORT_FINAL = 1
 export PORT_REFERENCE_CLOCK = core_clk
 export SHIFT_CLOCK_PORT = scan_clk
 # After the tree, each clock gate's flip-flops and each leaf buffer's free flip-flops are delayed by buffers ahead of
-# their driver to the arrival that this percentile of the flip-flops reach (clock_balance.tcl)
-# Clock wires longer than this are split by buffers ahead of the balance (post_cts.tcl)
-export CLOCK_NET_MAX_WIRE_UM = 40
-export CLOCK_BALANCE_PERCENTILE = 90
+# their driver to the arrival that this percentile of the flip-flops reach (clock_balance.tcl). Groups later than
+# that stay as they are, and a gate's late group has no earlier leaf to move to, so the late end of the raw tree sets
+# the spread. On T21's placement with the clusters and the split of this file, the raw tree reached the flip-flops
+# at 401.0 to 550.3 ps at SS, 90% of them by 472.2 ps, and about 1.3% (clock gates of the tag match and the
+# extractors' beat registers) at 520 to 550 ps. The 98th percentile keeps the balanced groups within about 30 ps of
+# that late end, at about 60 ps more mean arrival than the 90th, inside the 600 ps insertion target.
+export CLOCK_BALANCE_PERCENTILE = 98
 export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_ROUNDS = 2
+# Before the balance, each clock net with a flip-flop or clock-gate pin over this slew at SS (the flow's estimate)
+# takes a buffer of CLOCK_BALANCE_BUFFER beside each group of its sinks farther than CLOCK_SINK_REACH_UM from its
+# driver (clock_sink_split.tcl). Sign-off allows 60 ps at TT on the routed wires; run T21's tree stage had its pins
+# within 48.2 ps at SS on this estimate and passed. The top no longer sets CLOCK_NET_MAX_WIRE_UM, whose split of
+# every clock wire over 40 um (post_cts.tcl) made T21's raw tree late.
+export CLOCK_SINK_SLEW_PS = 42
+export CLOCK_SINK_REACH_UM = 20
 # Clock gates whose enable misses setup at SS take their SLVT flavour ahead of the tree stage's repair (gate_vt.tcl)
 export CLOCK_GATE_SLVT = 1
 export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
@@ -227,11 +239,17 @@ export ECO_VT_ROUNDS = 5
 # Rounds of hold repair by swaps to slower flavours (vt_hold.tcl), each cell keeping this much setup slack in ps
 export ECO_HOLD_VT_ROUNDS = 5
 export ECO_HOLD_VT_SETUP_PS = 30
-# Endpoints within these margins (ps) of missing setup at SS or hold are repaired too. Once the ECO gives the lane
-# capture registers their setup uncertainty back (setup_uncertainty.tcl), its timer and sign-off read run T20's worst
-# setup and hold paths alike to 0.01 ps, so the margins cover what the ECO does not time: the TT corner, where
+# Endpoints within these margins (ps) of missing setup at SS or hold are repaired too. With the lane capture
+# registers' setup uncertainty in the constraints, the ECO's timer and sign-off read run T20's worst setup and hold
+# paths alike to 0.01 ps, so the margins cover what the ECO does not time: the TT corner, where
 # sign-off's worst hold on T20 lay 2.3 ps under its SS figure, and the shift-mode clocks.
 export ECO_VT_SETUP_MARGIN_PS = 5
 export ECO_HOLD_VT_MARGIN_PS = 3
+# Each leaf of a scheduled register (CLOCK_SCHEDULED_REGISTERS) more than this from its intent at SS takes other
+# flavours on its buffers (register_clock_vt.tcl). Run T21 as routed had 31 of the 61 at +15.5 to +17.8 ps against the
+# 15 ps tolerance of the offset report, where its tree stage had them within +7.5 ps. The 5 ps left cover the offset
+# report's own extraction of both levels.
+export ECO_SCHEDULED_TOLERANCE_PS = 10
+export ECO_SCHEDULED_DEPTH = 3
 # Input buffers of these ports take hold delay for shift mode, which the flow does not time (port_hold.tcl)
 export ECO_PORT_HOLD_PORTS = phy_data_*

@@ -1,3 +1,7 @@
+# Retired: not part of the build. The routed ECO of run T21 sourced this script (commit 2d8165d, from
+# macro_clock_vt.tcl, vt_swap.tcl and vt_hold.tcl). constraints/tracker_flow.sdc now gives the same pins their setup
+# uncertainty from the floorplan on, so the flow no longer needs it. It reads the ECO's SDC from RESULTS_DIR.
+#
 # Setup uncertainty back on clock pins that carry a hold uncertainty of their own
 #
 # In OpenSTA a pin's clock uncertainty replaces its clock's for both checks, so a pin given only -hold has no setup
