@@ -13,7 +13,8 @@
 # wires) are split: the sinks that lie more than CLOCK_SINK_REACH_UM from the driver go in groups of sinks within
 # CLOCK_SINK_REACH_UM of each other, and each group gets a CLOCK_BALANCE_BUFFER at its centre. On T21's placement
 # that is four nets (worst pin 73.4 ps, a clock gate 110 um from its driver). Sourced by clock_balance.tcl before
-# the groups are measured, with the tree's parasitics estimated.
+# the groups are measured, with the tree's parasitics estimated; its procedures read no global variable, since the
+# flow may source it inside a procedure.
 if {![info exists ::env(CLOCK_SINK_SLEW_PS)]} {
   return
 }
@@ -38,10 +39,9 @@ proc css_sinks {net} {
 }
 
 proc css_worst {} {
-  global css_block
   set worst 0.0
   set where ""
-  foreach net [$css_block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set sinks [css_sinks $net]
     if {[llength $sinks] && [lindex $sinks 0 0] > $worst} {

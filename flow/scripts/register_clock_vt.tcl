@@ -55,7 +55,7 @@ foreach pattern $::env(CLOCK_SCHEDULED_REGISTERS) {
 
 # The offset farthest from the intent (0 ps) among REGISTERS, at SS against MEAN
 proc rvt_offset {registers mean} {
-  global rvt_clock
+  set rvt_clock $::env(MACRO_CLOCK_NAME)
   clock_arrival_search
   set worst ""
   foreach name $registers {
