@@ -144,9 +144,11 @@ export SHIFT_CLOCK_PORT = scan_clk
 # that stay as they are, and a gate's late group has no earlier leaf to move to, so the late end of the raw tree sets
 # the spread. On T21's placement with the clusters and the split of this file, the raw tree reached the flip-flops
 # at 401.0 to 550.3 ps at SS, 90% of them by 472.2 ps, and about 1.3% (clock gates of the tag match and the
-# extractors' beat registers) at 520 to 550 ps. The 98th percentile keeps the balanced groups within about 30 ps of
-# that late end, at about 60 ps more mean arrival than the 90th, inside the 600 ps insertion target.
-export CLOCK_BALANCE_PERCENTILE = 98
+# extractors' beat registers) at 520 to 550 ps. On T22's placement, balanced to the 98th percentile (506.9 ps),
+# the flip-flops ended at 486.3 to 547.1 ps, a spread of 60.8 ps that leaves too little of the skew target for the
+# derates. The target is therefore the latest group, which costs about 40 ps of mean arrival and stays inside the
+# 600 ps insertion target.
+export CLOCK_BALANCE_PERCENTILE = 100
 export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_ROUNDS = 2
 # Before the balance, each clock net with a flip-flop or clock-gate pin over this slew at SS (the flow's estimate)
