@@ -1,4 +1,5 @@
-# Routed ECO: the scheduled registers' clock offsets trimmed by threshold swaps on the buffers of their leaves
+# Routed ECO: the scheduled registers' clock offsets, and the leaves farthest from the mean, trimmed by threshold
+# swaps on the buffers of their leaves
 #
 # The tree stage holds the state pipeline's write-data registers (CLOCK_SCHEDULED_REGISTERS, intent 0 ps) within
 # CLOCK_SCHEDULED_TOLERANCE_PS of the mean arrival at the top's flip-flops on placement parasitics (clock_balance.tcl).
@@ -89,7 +90,10 @@ dict for {leaf registers} $rvt_leaves {
     if {abs($offset) <= $rvt_tolerance} break
     set master [[$buffer getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t)_(SL|L|R)$} $master -> base flavour]} continue
-    set next [dict get [expr {$offset < 0 ? $rvt_slower : $rvt_faster}] $flavour]
+    set order [expr {$offset < 0 ? $rvt_slower : $rvt_faster}]
+    # A buffer already at the end of the order (RVT when slower, SLVT when faster) has no next flavour
+    if {![dict exists $order $flavour]} continue
+    set next [dict get $order $flavour]
     set target ${base}_$next
     if {$next eq $flavour || [[ord::get_db] findMaster $target] eq "NULL"} continue
     replace_cell [$buffer getName] $target
@@ -118,4 +122,75 @@ set line "$rvt_swaps buffers on [dict size $rvt_leaves] leaves of $rvt_count sch
   $rvt_outside leaves still outside $rvt_tolerance ps"
 puts "Scheduled register swap: $line"
 puts $rvt_report $line
+
+# Then the other leaves the same way, towards the mean: each leaf net whose flip-flops reach more than
+# ECO_CLOCK_TRIM_PS past the mean at SS on the extracted wires (late or early). Flat timing judges core_clk's skew
+# over every pair of flip-flops, so its late spread is set by the few at either end: on T22's tree stage 8
+# flip-flops behind the buffers of clock_sink_split.tcl lay 35 to 37 ps after the mean and 29 of the tag match's
+# 20 to 23 ps before it, the rest within 20 ps.
+if {[info exists ::env(ECO_CLOCK_TRIM_PS)]} {
+  set trim $::env(ECO_CLOCK_TRIM_PS)
+  clock_arrival_search
+  set trim_leaves [dict create]
+  set trim_extreme [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set db_inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![string match "*DF*" [[$db_inst getMaster] getName]]} continue
+    set arrival [clock_arrival_ps $pin $rvt_clock slow max]
+    if {$arrival eq ""} continue
+    set leaf [[[$db_inst findITerm CLK] getNet] getName]
+    if {[dict exists $rvt_leaves $leaf]} continue
+    dict lappend trim_leaves $leaf [$db_inst getName]
+    set offset [expr {$arrival - $rvt_mean}]
+    if {![dict exists $trim_extreme $leaf] || abs($offset) > abs([dict get $trim_extreme $leaf])} {
+      dict set trim_extreme $leaf $offset
+    }
+  }
+  set trim_swaps 0
+  set trim_count 0
+  set trim_outside 0
+  dict for {leaf offset} $trim_extreme {
+    if {abs($offset) <= $trim} continue
+    incr trim_count
+    set registers [dict get $trim_leaves $leaf]
+    set before $offset
+    set buffers {}
+    set driver [rvt_driver [$rvt_block findNet $leaf]]
+    while {$driver ne "" && [llength $buffers] < $rvt_depth && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend buffers $driver
+      set up [[$driver findITerm A] getNet]
+      if {[llength [$up getITerms]] != 2} break
+      set driver [rvt_driver $up]
+    }
+    set swaps 0
+    foreach buffer $buffers {
+      if {abs($offset) <= $trim} break
+      set master [[$buffer getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)_(SL|L|R)$} $master -> base flavour]} continue
+      set order [expr {$offset < 0 ? $rvt_slower : $rvt_faster}]
+      # A buffer already at the end of the order (RVT when slower, SLVT when faster) has no next flavour
+      if {![dict exists $order $flavour]} continue
+      set next [dict get $order $flavour]
+      set target ${base}_$next
+      if {$next eq $flavour || [[ord::get_db] findMaster $target] eq "NULL"} continue
+      replace_cell [$buffer getName] $target
+      set moved [rvt_offset $registers $rvt_mean]
+      if {abs($moved) >= abs($offset)} {
+        replace_cell [$buffer getName] $master
+        continue
+      }
+      set offset $moved
+      incr swaps
+    }
+    incr trim_swaps $swaps
+    if {abs($offset) > $trim} {
+      incr trim_outside
+    }
+    puts $rvt_report [format "%s: %d flip-flops, farthest %+.1f ps to %+.1f ps at SS, %d of %d buffers swapped" \
+      $leaf [llength $registers] $before $offset $swaps [llength $buffers]]
+  }
+  set line "$trim_swaps buffers on $trim_count leaves beyond $trim ps to another flavour; $trim_outside leaves still beyond"
+  puts "Clock trim swap: $line"
+  puts $rvt_report $line
+}
 close $rvt_report

@@ -253,5 +253,10 @@ export ECO_HOLD_VT_MARGIN_PS = 3
 # report's own extraction of both levels.
 export ECO_SCHEDULED_TOLERANCE_PS = 10
 export ECO_SCHEDULED_DEPTH = 3
+# and then each other leaf whose flip-flops reach more than this past the mean at SS, late or early, the same way
+# (register_clock_vt.tcl). Flat timing's core_clk skew with OCV counts the late arrivals' whole spread besides the
+# derates, and on T22's tree stage that spread came from 8 flip-flops 35 to 37 ps late and 29 flip-flops 20 to 23 ps
+# early; every other lay within 20 ps of the mean.
+export ECO_CLOCK_TRIM_PS = 15
 # Input buffers of these ports take hold delay for shift mode, which the flow does not time (port_hold.tcl)
 export ECO_PORT_HOLD_PORTS = phy_data_*
