@@ -216,8 +216,11 @@ export GRT_SETUP_REPAIR = 1
 # On run T7's tree, these took M2's global-route demand from 320,597 to 212,665 and M3's from 362,140 to 309,462,
 # with no overflow and the same wire length (845 against 846 mm).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tracker_pre_grt.tcl
-export GRT_ADJUST_M2 = 0.55
-export GRT_ADJUST_M3 = 0.45
+# Run T22's global route had no overflow at 0.55 and 0.45 (18.75% of the resources used), and then ended congested
+# after the repairs put in 1,598 buffers, most of them hold buffers on the PHY inputs and the lanes' scan outputs in
+# the strip under the lane row; 0.45 and 0.40 leave the incremental routing of those buffers more room.
+export GRT_ADJUST_M2 = 0.45
+export GRT_ADJUST_M3 = 0.40
 export GRT_ADJUST_UPPER = 0.15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
