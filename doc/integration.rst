@@ -8,7 +8,7 @@ register files, the top's logic and a keep-out for the chip's process monitor. T
 pins on all four edges, two supply nets on M9 straps under its bumps, and three kinds of clock (``core_clk``,
 ``scan_clk`` and a recovered clock for each lane).
 
-The layout described here is the one whose views ``make handoff`` writes: run T22, the top of commit 82becbe, on
+The layout described here is the one whose views ``make handoff`` writes: run T22, the top of commit ec74b8d, on
 the lane of run L11, both within one ``make signoff`` (``runs/tracker_t22.rst``). {{INT_SIGNED}} Every figure
 names the run it comes from, and figures that rest on the memories' typical-only views are marked as estimates.
 

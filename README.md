@@ -13,7 +13,7 @@ SS, 0.63 V, 100 C.
 ## Status
 
 The design is main at the commit that this README belongs to. Its layout is run L11 (the lane) with run T22 (the
-top), built by `make signoff NUM_CORES=12` on commit 82becbe, whose stage inputs equal those of every later commit:
+top), built by `make signoff NUM_CORES=12` on commit ec74b8d, whose stage inputs equal those of every later commit:
 the commits after it change records, documents and `signoff/pending` only. That run kept the lane's stages of
 L11, which an empty build folder gave on commit 72e7b59, by their content hashes, and built the top again from
 synthesis (`runs/tracker_t22.rst`). `make handoff` writes the views of these two layouts, and the figures below
