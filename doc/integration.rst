@@ -130,7 +130,7 @@ own bump map.
 ========================================  ====================================================  ======
 Figure                                    Value                                                 Run
 ========================================  ====================================================  ======
-Static drop in a lane                     {{LANE_IR}}
+Static drop in a lane                     0.224%, the worse net (3.88 mW a lane)                L11
 Static drop in the top                    1.62% of the supply (estimate)                        T21
 Power of the block, lanes included        106.7 mW at TT on the workload run (estimate)         T21
 ========================================  ====================================================  ======

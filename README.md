@@ -51,7 +51,7 @@ project's present scripts have not judged it.
 | Scheduled offsets | memory clocks 80 ps early, every pin within 15 ps of its intent at SS | 38 of 69 pins pass: the eight memory clock pins at -84.3 to -75.3 ps at SS (estimates); the 61 write-data registers at +9.7 to +17.8 ps, 31 beyond 15 ps, a miss | T21 offset report |
 | Hold buffers | under 8% of cell area per lane, under 10% at the top | top 3.94% (6,439 cells, 2,114 on scan hops, 183 on the lane bus); lane 5.48% (2,324 cells, 1,908 on scan hops) | T21 and L11 hold-buffer report |
 | SLVT share | at most 35% per level | lane 13.90%; top 8.27% | L11, T21 |
-| Static IR drop | 1% in a lane, 2% at the top | {{LANE_IR_README}}; top 1.62% (sign-off's ir check, fed at the bumps' 36 points of each net; estimate on the memories' stated power) | L11 and T21 sign-off |
+| Static IR drop | 1% in a lane, 2% at the top | lane 0.224% (the worse net, fed over its M6 pins, at 3.88 mW); top 1.62% (sign-off's ir check, fed at the bumps' 36 points of each net; estimate on the memories' stated power) | L11 and T21 sign-off |
 | DRC and LVS, top | clean | sign-off's drc and lvs pass (lvs traces metal and vias to the cells' pins; there is no device deck for the kit; drc ran on 203 of the die's 1,012 windows); the router left no violation | T21 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 408 or 409 | L11, T21 |
 | Scan shift through every chain | every chain shifts | lane 12 of 12; top 136 of 136 on T21's final netlist with L11's lanes, the four-state run's flops changing 10 ps after the edge | L11, T21, `runs/scan_shift.rst` |
