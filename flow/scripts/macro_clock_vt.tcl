@@ -104,7 +104,10 @@ foreach inst [$mvt_block getInsts] {
     if {abs($offset - $mvt_intent) <= $mvt_tolerance} break
     set master [[$buffer getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t)_(SL|L|R)$} $master -> base flavour]} continue
-    set next [dict get [expr {$offset < $mvt_intent ? $mvt_slower : $mvt_faster}] $flavour]
+    set order [expr {$offset < $mvt_intent ? $mvt_slower : $mvt_faster}]
+    # A buffer already at the end of the order (RVT when slower, SLVT when faster) has no next flavour
+    if {![dict exists $order $flavour]} continue
+    set next [dict get $order $flavour]
     set target ${base}_$next
     if {$next eq $flavour || [[ord::get_db] findMaster $target] eq "NULL"} continue
     replace_cell [$buffer getName] $target
