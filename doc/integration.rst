@@ -12,7 +12,7 @@ The layout described here is the one whose views ``make handoff`` last wrote and
 back: run T21, the top of commit b69a7dd with the routed ECO of commit 8c6e56b, on the lane of run L11, both
 within one ``make signoff`` (``runs/changeset.rst``). T21 is not signed off: both levels give SIGNOFF PASS, and
 the project's own flat timing and offset report miss four targets (*Sign-off and what it leaves out*, below).
-The flow has changed since T21 to mend those misses; its first layout, run T22, had not reached its routed ECO
+The flow has changed since T21 to mend those misses; its first layout, run T22, had not finished its routed ECO
 when these notes were written (``runs/tracker_t22.rst``). Every figure names the run it comes from, and figures
 that rest on the memories' typical-only views are marked as estimates.
 

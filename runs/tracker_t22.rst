@@ -133,3 +133,21 @@ the tree stage kept by its hash.
 The second global route routed with no overflow (937.5 mm). Its hold repair put in 3,070 hold buffers against
 2,404 endpoints (worst -106.0 ps before it), and at its end setup was met at SS and hold at SS, with one endpoint
 at -1.5 ps at FF; 70,926 cells (15,929 buffers), SLVT 7.4%, 60.1% of the core. Detailed routing began at 03:12.
+
+Detailed route, final report and the memory and register swaps
+---------------------------------------------------------------
+
+Detailed routing took 93.2 minutes (30.7 GB peak) and left no violation (25,726 after its first pass, 3,241 after
+the second). The final report on the flow's extraction, before the routed ECO and without the ECO's margins, read
+setup -15.6 ps at SS (64 endpoints) and hold -5.9 ps at FF (16 endpoints). The first session of the routed ECO
+(``macro_clock_vt.tcl``, commit af3b9ac) then, on that extraction with a mean flip-flop arrival of 520.1 ps at
+SS:
+
+- swapped 6 of the memories' 12 clock buffers, which took the memories from -103.0 to -67.8 ps to -83.3 to
+  -75.5 ps against the -80 ps intent;
+- swapped 2 buffers on the 16 leaves of the 63 write-data registers, all within 10 ps of the mean afterwards;
+- swapped 159 buffers on 122 of the leaves that reached more than 15 ps from the mean, 9 of which stayed beyond.
+
+Its timer read setup -15.6 ps and hold -5.9 ps after these swaps, as before them. The setup and hold swaps of
+``routed_eco.tcl`` were running when this record was written, and the run was stopped there.
+Flat timing, the offset report and the top's sign-off of T22 have not run.

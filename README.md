@@ -21,10 +21,16 @@ handoff` wrote the views of T21 and L11, and `make handoff-check` read them back
 figures below are T21's and L11's unless a row names another source; figures that rest on the memories'
 typical-only views are estimates.
 
-The flow has changed since T21 to mend those four misses (commits 82becbe to 0f0f0f4, `runs/tracker_t22.rst`),
+The flow has changed since T21 to mend those four misses (commits 82becbe to af3b9ac, `runs/tracker_t22.rst`),
 and the present commit's RTL differs from b69a7dd's by comments only. The first layout of the present flow, run
-T22 (`make signoff NUM_CORES=12` on these commits in T21's build folder, L11 kept by its hashes), reached
-{{T22_STATE}}. Until a layout of the present commit gives SIGNOFF PASS at both levels with flat timing and the
+T22 (`make signoff NUM_CORES=12` on these commits in T21's build folder, L11 kept by its hashes), was in its routed
+ECO when this README was written: detailed routing left no violation, and the final report read setup -15.6 ps
+at SS and hold -5.9 ps at FF before the ECO's swaps (`runs/tracker_t22.rst`). Its tree stage put the top's flip-flops at 514.4 to 574.7 ps
+at SS on the flow's estimate (T21: 578.9 to 655.6 ps), and its global route routed with no overflow once M2 and M3
+had more room. The end of its routed ECO, flat timing, the offset report and the top's sign-off have not run. The lane's sign-off
+ran again within it on the present lane inputs: SIGNOFF PASS, 27 passed, with L11's figures. T22 runs in T21's
+build folder, so T21's databases there give way to T22's stage by stage, and T21's hand-off views stay in
+`build/handoff`. Until a layout of the present commit gives SIGNOFF PASS at both levels with flat timing and the
 offset report passing, the design is not signed off.
 
 Release 1.0 (commit a92d0d3, runs L9 and T17) is an earlier layout of the design before the change set, signed off
@@ -55,9 +61,9 @@ project's present scripts have not judged it.
 | DRC and LVS, top | clean | sign-off's drc and lvs pass (lvs traces metal and vias to the cells' pins; there is no device deck for the kit; drc ran on 203 of the die's 1,012 windows); the router left no violation | T21 |
 | Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 408 or 409 | L11, T21 |
 | Scan shift through every chain | every chain shifts | lane 12 of 12; top 136 of 136 on T21's final netlist with L11's lanes, the four-state run's flops changing 10 ps after the edge | L11, T21, `runs/scan_shift.rst` |
-| Coverage | 90% of lines and branches per level | lane 99.1% and 99.1%, top 99.8% and 99.2% | CI on 0f0f0f4; earlier runs in `runs/coverage.rst` |
-| Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors below) | CI on 0f0f0f4; earlier runs in `runs/mutants.rst` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI on 0f0f0f4 |
+| Coverage | 90% of lines and branches per level | lane 99.1% and 99.1%, top 99.8% and 99.2% | CI on f441ff3; earlier runs in `runs/coverage.rst` |
+| Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors below) | CI on f441ff3; earlier runs in `runs/mutants.rst` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI on f441ff3 |
 | Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within T21's run |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
