@@ -225,7 +225,8 @@ $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro
 
 # ECO on the routed top, on the final report's extracted parasitics (flow/scripts/routed_eco.tcl with ECO_REROUTE = 0):
 # threshold swaps alone, so no wire is routed again. With the flow's constraints of the routed database, the memories'
-# clock offsets by swaps on their own clock buffers (flow/scripts/macro_clock_vt.tcl, a session of its own), setup by
+# clock offsets and the lanes' core_clk pins by swaps on their own clock buffers (flow/scripts/macro_clock_vt.tcl and
+# lane_clock_vt.tcl, a session of their own), setup by
 # swaps to SLVT and then hold by swaps to slower flavours. There is no round in shift mode: a swap judged there
 # would see shift's 10 ns of setup slack and could slow the functional paths, and the flow's constraints carry the
 # shift-mode hold of the lanes' scan outputs (constraints/tracker_flow.sdc).
@@ -233,7 +234,7 @@ $(eval $(call back_end,tracker,$(addprefix $(SCRIPTS)/,tracker_pre_cts.tcl macro
 tracker-eco: tracker-final
 	$(STAGE) $(TRACKER_STAMPS)/eco "$(SETTINGS)" \
 	  "$(TRACKER_STAMPS)/final flow/tracker/config.mk $(BACK_END_SCRIPTS) \
-	   $(addprefix $(SCRIPTS)/,macro_clock_vt.tcl register_clock_vt.tcl clock_arrival.tcl routed_eco.tcl vt_slew.tcl \
+	   $(addprefix $(SCRIPTS)/,macro_clock_vt.tcl lane_clock_vt.tcl register_clock_vt.tcl clock_arrival.tcl routed_eco.tcl vt_slew.tcl \
 	   vt_swap.tcl vt_hold.tcl port_hold.tcl final_top.tcl post_final_report.tcl review_paths.tcl place_image.tcl)" \
 	  $(MAKE) --no-print-directory tracker-eco-steps
 

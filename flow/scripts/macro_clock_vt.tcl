@@ -16,8 +16,9 @@
 #
 # A session of its own ahead of routed_eco.tcl (make tracker-eco), with ECO_MACRO_VT = 1: it loads 6_1_fill.odb with
 # the constraints that ECO_SDC names and the final report's extracted parasitics at both corners, as routed_eco.tcl
-# does, and writes the database back, so that the setup and hold swaps that follow see the memories' paths at their
-# new clock. The figures go to reports/routed_eco_memory.txt.
+# does, swaps the lanes' clock buffers (lane_clock_vt.tcl), then the memories', then the scheduled registers' leaves
+# (register_clock_vt.tcl), and writes the database back, so that the setup and hold swaps that follow see the
+# interface paths at their new clock. The memories' figures go to reports/routed_eco_memory.txt.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {![info exists ::env(ECO_MACRO_VT)] || $::env(ECO_MACRO_VT) != 1} {
   puts "Memory clock swap: off (ECO_MACRO_VT is not 1)"
@@ -86,6 +87,9 @@ proc mvt_offset {pins mean} {
   }
   return $worst
 }
+
+# The lanes' core_clk pins first (lane_clock_vt.tcl), since the memories' intent counts from the top's mean alone
+source [file join [file dirname [info script]] lane_clock_vt.tcl]
 
 set mvt_mean [mean_register_arrival_ps $mvt_clock slow]
 set mvt_memories 0
