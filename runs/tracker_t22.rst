@@ -149,5 +149,34 @@ SS:
 - swapped 159 buffers on 122 of the leaves that reached more than 15 ps from the mean, 9 of which stayed beyond.
 
 Its timer read setup -15.6 ps and hold -5.9 ps after these swaps, as before them. The setup and hold swaps of
-``routed_eco.tcl`` were running when this record was written, and the run was stopped there.
-Flat timing, the offset report and the top's sign-off of T22 have not run.
+``routed_eco.tcl`` were running when the record above was written, and the run was stopped there.
+
+The routed ECO to its end, flat timing and the offset report
+-------------------------------------------------------------
+
+``RUN_NAME=T22 LANE_RUN_NAME=L11 make signoff NUM_CORES=12`` on commit 439b748, whose stage inputs equal those of
+af3b9ac, took T22 up again in the same build folder, with every stage before the routed ECO kept by its hash. The
+routed ECO ended, and the GDS, the four-state check, the floorplan check, the hold-buffer report, the figure
+scripts, the integration figures, the scan shift simulation of the top and the offset report's own flat timing
+sessions (``func`` at SS and FF) exited 0. The machine was then replaced while the sign-off runs of both levels
+and the flat timing part were running, and T22's databases and reports were lost with it; the figures below were
+read off those reports before that, and the sign-off verdicts of T22 do not exist.
+
+- Flat timing in ``func`` over both routed levels: setup +2.1 ps at SS, hold +12.2 ps at SS and +4.4 ps at FF.
+- ``core_clk`` at SS: insertion 552.2 ps (target 600 ps, met); skew with OCV and common-path pessimism removed
+  113.3 ps against 100 ps, the one missed target of the 30 that the session judged; late-only spread 52.4 ps;
+  72.8 ps at FF. The ``lane_rclk`` trees: 51.9 ps.
+- The offset report: 69 pins, none outside the 15 ps tolerance; the memory clock pins at -83.3 to -75.6 ps at SS
+  (estimates), the write-data registers within about +9 ps.
+
+The worst pair of the skew was a late flip-flop of lane 1 (``u_lane1/u_deskew.g_entry[4].entry[13]``) and an early
+one of lane 7 (``u_lane7/u_deskew.head[98]``), whose clock paths part at the root's first buffer (7.8 ps of
+common-path pessimism removed). The lanes' flip-flops had mean late arrivals of 539.2, 539.7, 531.1, 538.6, 536.4,
+516.4, 531.8 and 513.1 ps (lanes 0 to 7), and the top's 16,336 flip-flops 500.1 to 545.7 ps (mean 520.2 ps). Each
+lane's own flip-flops spread over 25.8 ps, and the early derate put lane 7's earliest flip-flop 68.7 ps ahead of
+its late arrival. The tree stage had left the lanes' registers at -13.2 to +11.6 ps from its mean, on chains of
+one to four ``BUFx12f`` (lane 7 on three, lanes 2 to 5 on one), where ``MACRO_CLOCK_TOLERANCE_PS`` asks for 5 ps:
+the tap search keeps the nearest of its four tries. By these figures the lanes keep the skew under 100 ps when
+their means lie within about 13 ps of one another, and the lanes' mean (530.8 ps) lies in the middle of the range
+that the top's flip-flops allow. The routed ECO of run T23 (``tracker_t23.rst``) therefore brings each lane's
+``core_clk`` pin within 2 ps of the lanes' mean at SS, where its swaps allow, by swaps on its own chain (``lane_clock_vt.tcl``).

@@ -253,8 +253,9 @@ export ECO_HOLD_VT_MARGIN_PS = 3
 # Each lane whose core_clk pin lies more than this from the lanes' mean pin arrival at SS on the extracted wires
 # takes other flavours on its chain's buffers (lane_clock_vt.tcl, ahead of the memories). In run T22's flat timing
 # the lanes' mean flip-flop arrivals spread over 26.6 ps, and core_clk's skew with OCV was 113.3 ps against 100 ps,
-# where about 13 ps of spread keeps it under; 4 ps each side leaves the rest to the flat timing's own extraction.
-export ECO_LANE_CLOCK_TOLERANCE_PS = 4
+# where about 13 ps of spread keeps it under. On T23's tree-stage database a swap moved a lane's pin by 4.4 to 5.5 ps
+# (LVT to SLVT) or 7.4 to 8.4 ps (LVT to RVT), so with 2 ps a lane takes each swap that brings it nearer the mean.
+export ECO_LANE_CLOCK_TOLERANCE_PS = 2
 # Each leaf of a scheduled register (CLOCK_SCHEDULED_REGISTERS) more than this from its intent at SS takes other
 # flavours on its buffers (register_clock_vt.tcl). Run T21 as routed had 31 of the 61 at +15.5 to +17.8 ps against the
 # 15 ps tolerance of the offset report, where its tree stage had them within +7.5 ps. The 5 ps left cover the offset
