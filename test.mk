@@ -85,8 +85,11 @@ RELEASE_STEPS = release-lane-build release-tracker-build
 RELEASE_PARTS = $(LANE_RELEASE_PARTS) $(TRACKER_RELEASE_PARTS)
 
 # One part or step: its log and exit status in $(RELEASE), with its time in seconds
-release_part = part_start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(RELEASE)/$(1).log 2>&1; \
-  echo $$? > $(RELEASE)/$(1).status; echo "$(1) $$(( $$(date +%s) - part_start )) s" >> $(RELEASE)/times.txt
+# The recipe shell stops at the first failing command, so a part's status is caught before it is written: without
+# that, a failing part left no status and was listed as not run, and a failing lane part ended the lane's loop.
+release_part = part_start=$$(date +%s); part_status=0; \
+  $(MAKE) --no-print-directory $(1) > $(RELEASE)/$(1).log 2>&1 || part_status=$$?; \
+  echo $$part_status > $(RELEASE)/$(1).status; echo "$(1) $$(( $$(date +%s) - part_start )) s" >> $(RELEASE)/times.txt
 
 .PHONY: signoff release-lane-build release-tracker-build $(RELEASE_PARTS)
 signoff:
