@@ -40,10 +40,11 @@ T19  tracker  detailed route (lost)   0.0       0.0       0.0        not routed 
 L11  lane     GDS, ECO, SIGNOFF PASS  +144.5    0.0       +3.5       0           0        3,092 of 4,943 um2 (62.6%)    `changeset.rst`
 T20  tracker  GDS, ECO, SIGNOFF FAIL  -15.4     -40.2     -6.7       0           0        58,800 of 98,247 um2 (59.9%)  `changeset.rst`
 T21  tracker  GDS, ECO, SIGNOFF PASS  +6.0      0.0       +3.1       0           0        58,899 of 98,247 um2 (59.9%)  `changeset.rst`
-T22  tracker  routed ECO (stopped)    -15.6     -523.5    -5.9       0           0        not read                      `tracker_t22.rst`
+T22  tracker  GDS, ECO (lost)         -15.6     -523.5    -5.9       0           0        not read                      `tracker_t22.rst`
+T23  tracker  GDS, ECO, SIGNOFF FAIL  +9.1      0.0       +4.4       0           0        59,015 of 98,247 um2 (60.1%)  `tracker_t23.rst`
 ===  =======  ======================  ========  ========  =========  ==========  =======  ============================  =============================
 
-T22 is the top of commit 0f0f0f4 (its stages up to the tree on the equal inputs of ec74b8d), whose flow builds a new ``core_clk`` tree and gives the PHY inputs their shift-mode hold, within ``make signoff NUM_CORES=12`` on that commit in the build folder of L11, T20 and T21, which kept L11 by its hashes; its figures are the flow's final report before the routed ECO, which was still running when this table was written (`tracker_t22.rst`). L10 is the lane of the change set after release 1.0, built from an empty build folder on commit 0e18f65 and kept by its stage hashes within `make signoff` on commits b5b0366 and 36c6b6f (`changeset.rst`); its figures are a sign-off run of its own on the same build. T18 is the top of commit b5b0366 within that run, stopped in detailed routing once commit 36c6b6f had changed the synthesized netlist; its figures are the flow's at global route. T19, the top of 36c6b6f, was lost in detailed routing with its machine; its figures are the flow's after the tree stage's repair. L11 and T20 ran within `make signoff NUM_CORES=12` on a clean clone of commit 72e7b59 (the stage inputs of 36c6b6f) in an empty build folder, the run of the change set; L11's figures are its sign-off run's within that run, and T20's are the top's sign-off run's, which fails on slack and on one output slew (`changeset.rst`). T21, the top of the bonder's second mend, ran within `make signoff NUM_CORES=12` on a clean clone of commit b69a7dd in the build folder of L11 and T20, which kept L11 by its hashes; the bench and the routed ECO of the later commits were pulled into the clone before the top's sign-off and routed ECO ran, and its figures are the top's sign-off run's on commit 8c6e56b (`changeset.rst`). T17, release 1.0, is T16's routed database after the routed ECO of commit a92d0d3, within `make signoff` on that commit in the same build folder, which kept every other stage of L9 and T16 by its hash; with it L9 was signed off again and both levels gave SIGNOFF PASS (`release.rst`). L9 and T16 ran within `make signoff` on commit 3e8fa39 in T15's build folder, resumed by stage hashes (the routed ECO and the parts on f6dd2ad, which changes no stage input); T16's verdict is FAIL only on a pending row with nothing left under it (port skew, now met) and on the levels check, which read the lane's run folder while the lane's sign-off was running again (`release.rst`). L8 and T15 ran within `make signoff` on a clean clone of commit cf2cf20 (the flow of 396953f) in an empty build folder on a slower machine; T15 was stopped in detailed routing once its tree stage had shown the cause of T14's port skew, and its figures are the flow's at global route (`tracker_t15.rst`). T9 reran T8's tree stage on the tree of commit 3e384bc. L6 and T10 ran within `make signoff` on a clean clone of commit 5562556 in an empty build folder; T10's figures are its last whole sign-off run's (`release.rst`). L7 and T14 ran within `make signoff` on a clean clone of commit 396953f in an empty build folder, the release run (`release.rst`); T14's verdict is FAIL only on two pending rows with nothing left under them and on its record figures, and port skew is its one open check. T13 is the top of commit 21f8d8e on L6's lane views written again, from T12's build folder; it was lost in detailed routing with its machine, and its figures are the flow's at global route (`tracker_t13.rst`). T12 is the top of commit d9bc4b3 built on L6's lane views, copied from T10's build folder, with its whole sign-off run's figures (`tracker_t12.rst`). T11 is T10's tree with the capture pins of commit d98860c, from the top's synthesis on, at four threads (`capture_pins.rst`). L5 ran within `make signoff` on a clean clone of commit 8b61ece in an empty build folder (`release.rst`). L3 ran on the trees that `lane_route.rst` names (8cb2537 to fab2c53), L4 and T5 on a clean clone of commit aa8e71d within
+T23 is the top of commit 0454e00 with the routed ECO setting of cd050ce, built with the lane (L11's inputs, rebuilt to L11's sign-off figures) from an empty build folder by `make signoff NUM_CORES=12` on a clean clone, its stages through detailed routing equal to T22's; its figures are its sign-off run's (`tracker_t23.rst`). T22 is the top of commit 0f0f0f4 (its stages up to the tree on the equal inputs of ec74b8d), whose flow builds a new ``core_clk`` tree and gives the PHY inputs their shift-mode hold, within ``make signoff NUM_CORES=12`` on that commit in the build folder of L11, T20 and T21, which kept L11 by its hashes; its figures are the flow's final report before the routed ECO; the routed ECO, the GDS and flat timing then ran, and the build was lost with its machine while the sign-off runs were running (`tracker_t22.rst`). L10 is the lane of the change set after release 1.0, built from an empty build folder on commit 0e18f65 and kept by its stage hashes within `make signoff` on commits b5b0366 and 36c6b6f (`changeset.rst`); its figures are a sign-off run of its own on the same build. T18 is the top of commit b5b0366 within that run, stopped in detailed routing once commit 36c6b6f had changed the synthesized netlist; its figures are the flow's at global route. T19, the top of 36c6b6f, was lost in detailed routing with its machine; its figures are the flow's after the tree stage's repair. L11 and T20 ran within `make signoff NUM_CORES=12` on a clean clone of commit 72e7b59 (the stage inputs of 36c6b6f) in an empty build folder, the run of the change set; L11's figures are its sign-off run's within that run, and T20's are the top's sign-off run's, which fails on slack and on one output slew (`changeset.rst`). T21, the top of the bonder's second mend, ran within `make signoff NUM_CORES=12` on a clean clone of commit b69a7dd in the build folder of L11 and T20, which kept L11 by its hashes; the bench and the routed ECO of the later commits were pulled into the clone before the top's sign-off and routed ECO ran, and its figures are the top's sign-off run's on commit 8c6e56b (`changeset.rst`). T17, release 1.0, is T16's routed database after the routed ECO of commit a92d0d3, within `make signoff` on that commit in the same build folder, which kept every other stage of L9 and T16 by its hash; with it L9 was signed off again and both levels gave SIGNOFF PASS (`release.rst`). L9 and T16 ran within `make signoff` on commit 3e8fa39 in T15's build folder, resumed by stage hashes (the routed ECO and the parts on f6dd2ad, which changes no stage input); T16's verdict is FAIL only on a pending row with nothing left under it (port skew, now met) and on the levels check, which read the lane's run folder while the lane's sign-off was running again (`release.rst`). L8 and T15 ran within `make signoff` on a clean clone of commit cf2cf20 (the flow of 396953f) in an empty build folder on a slower machine; T15 was stopped in detailed routing once its tree stage had shown the cause of T14's port skew, and its figures are the flow's at global route (`tracker_t15.rst`). T9 reran T8's tree stage on the tree of commit 3e384bc. L6 and T10 ran within `make signoff` on a clean clone of commit 5562556 in an empty build folder; T10's figures are its last whole sign-off run's (`release.rst`). L7 and T14 ran within `make signoff` on a clean clone of commit 396953f in an empty build folder, the release run (`release.rst`); T14's verdict is FAIL only on two pending rows with nothing left under them and on its record figures, and port skew is its one open check. T13 is the top of commit 21f8d8e on L6's lane views written again, from T12's build folder; it was lost in detailed routing with its machine, and its figures are the flow's at global route (`tracker_t13.rst`). T12 is the top of commit d9bc4b3 built on L6's lane views, copied from T10's build folder, with its whole sign-off run's figures (`tracker_t12.rst`). T11 is T10's tree with the capture pins of commit d98860c, from the top's synthesis on, at four threads (`capture_pins.rst`). L5 ran within `make signoff` on a clean clone of commit 8b61ece in an empty build folder (`release.rst`). L3 ran on the trees that `lane_route.rst` names (8cb2537 to fab2c53), L4 and T5 on a clean clone of commit aa8e71d within
 `make signoff`, T5 taken on to its GDS and a whole sign-off run in the following session (its figures are that run's, shift-mode output hold included), T6 on the tree of commit 7f8398c at a placement density
 of 0.45 on run L3's lane views, T7 on the trees of commits ac96f2a to 8b9361f that `tracker_t7.rst` gives, T4 on the tree of commit 7a676ac with the
 departures that `tracker_route.rst` gives. L1 and T2 ran on the tree of commit 99c99f7, L2 and T3 on the tree of commit 7ba8513 (the lane's relock flag fix,

@@ -8,30 +8,26 @@ reassembles tunneled packets for the 256-bit capture port and sends event record
 Gen 2x2 runs on the same lanes at half rate. The process is ASAP7 and the core clock is 1.0625 GHz (941.18 ps) at
 SS, 0.63 V, 100 C.
 
-![Top routed (run T21): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above](runs/tracker_routed_t21.png)
+![Top routed (run T23): eight lanes along the south edge, the four reassembly SRAMs and the two register files in the band above](runs/tracker_routed_t23.png)
 
 ## Status
 
-**The design is not signed off.** Its last complete layout is run T21 (the top) on run L11 (the lane), built by
-`make signoff NUM_CORES=12` on commit b69a7dd, with the top's routed ECO and every sign-off part on commit
-8c6e56b (`runs/changeset.rst`). Both levels give SIGNOFF PASS with the lock compared (the lane 27 passed, the top
-29), and the project's own targets miss four items, each in `signoff/pending`: `core_clk` skew with OCV and
-insertion, hold in shift at FF at the PHY data inputs, and 31 of the 61 write-data registers' offsets. `make
-handoff` wrote the views of T21 and L11, and `make handoff-check` read them back as delivered (42 sessions). The
-figures below are T21's and L11's unless a row names another source; figures that rest on the memories'
-typical-only views are estimates.
+**The design is not signed off.** Its layout is run T23 (the top) on run L11 (the lane), built by `RUN_NAME=T23
+LANE_RUN_NAME=L11 make signoff NUM_CORES=12` on commit 0454e00 from an empty build folder, with the routed ECO's
+lane clock tolerance of commit cd050ce taken into the clone before the ECO began (`runs/tracker_t23.rst`). The
+lane gives SIGNOFF PASS with the lock compared (27 passed). The top gives SIGNOFF FAIL with the lock compared: 28
+checks pass, and `clocks` fails on the clock slew at TT, 62.8 ps against 60 ps at 2 of its 16,336 flip-flop clock pins, on
+one leaf of the tag match. The offset report passes (all 69 pins within 15 ps at SS), and flat timing passes every
+target but one: `core_clk`'s skew with OCV and common-path pessimism removed is 102.8 ps at SS against 100 ps. Both
+misses stand in `signoff/pending` with their cause; the skew has been missed by the attempts recorded in
+`runs/tracker_t22.rst` and `runs/tracker_t23.rst`. `make handoff` wrote the views of T23 and L11, and `make
+handoff-check` read them back as delivered (42 sessions). The figures below are T23's and L11's unless
+a row names another source; figures that rest on the memories' typical-only views are estimates.
 
-The flow has changed since T21 to mend those four misses (commits 82becbe to af3b9ac, `runs/tracker_t22.rst`),
-and the present commit's RTL differs from b69a7dd's by comments only. The first layout of the present flow, run
-T22 (`make signoff NUM_CORES=12` on these commits in T21's build folder, L11 kept by its hashes), was in its routed
-ECO when this README was written: detailed routing left no violation, and the final report read setup -15.6 ps
-at SS and hold -5.9 ps at FF before the ECO's swaps (`runs/tracker_t22.rst`). Its tree stage put the top's flip-flops at 514.4 to 574.7 ps
-at SS on the flow's estimate (T21: 578.9 to 655.6 ps), and its global route routed with no overflow once M2 and M3
-had more room. The end of its routed ECO, flat timing, the offset report and the top's sign-off have not run. The lane's sign-off
-ran again within it on the present lane inputs: SIGNOFF PASS, 27 passed, with L11's figures. T22 runs in T21's
-build folder, so T21's databases there give way to T22's stage by stage, and T21's hand-off views stay in
-`build/handoff`. Until a layout of the present commit gives SIGNOFF PASS at both levels with flat timing and the
-offset report passing, the design is not signed off.
+The lane was built again from the same inputs and gave L11's sign-off figures to the last digit, so it keeps its
+name. The top's stages through detailed routing repeat those of run T22 (`runs/tracker_t22.rst`), whose build was
+lost with its machine; T23 differs from it by the routed ECO's swaps on the lanes' clock chains
+(`flow/scripts/lane_clock_vt.tcl`), which brought the lanes' mean flip-flop arrivals from 26.6 ps apart to 10.8 ps.
 
 Release 1.0 (commit a92d0d3, runs L9 and T17) is an earlier layout of the design before the change set, signed off
 on its own build (`runs/release.rst`). Its databases were lost with the machine they were built on, so the
@@ -42,29 +38,29 @@ project's present scripts have not judged it.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, lane | 941.18 ps, slack not negative in every mode and corner | setup +144.5 ps, hold +3.5 ps over func and shift, SS, TT and FF (sign-off, extracted) | L11 sign-off |
-| Core clock at SS, top | 941.18 ps, slack not negative | setup +6.0 ps, hold +3.1 ps over func and shift, SS, TT and FF (sign-off, extracted); flat timing: func setup +6.0 ps at SS, func hold +3.1 ps at FF, shift hold -10.8 ps at FF at the PHY data inputs into the lanes, a miss | T21 sign-off, T21 flat timing |
+| Core clock at SS, top | 941.18 ps, slack not negative | setup +9.1 ps, hold +4.4 ps over func and shift, SS, TT and FF (sign-off, extracted); flat timing: func setup +5.5 ps at SS, hold +4.4 ps at FF in func and +3.4 ps in shift | T23 sign-off, T23 flat timing |
 | Lane cells | 22,000 planned, 44,000 ceiling | 19,374 synthesized; 21,339 standard cells after routing | L11 |
-| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 58,510 synthesized, which sign-off's size check passes (53,559 logic cells by its count); 70,027 standard cells after routing | T21 sign-off; `runs/tracker_area.rst` |
+| Top cells | 18,000 planned, 36,000 ceiling (54,000 in the synthesized netlist) | 58,510 synthesized, which sign-off's size check passes (53,559 logic cells by its count); 70,912 standard cells after routing | T23 sign-off; `runs/tracker_area.rst` |
 | TRACKED_PATHS | 48 to 128, nearest 18,000 cells | 48 | `runs/tracker_area.rst` |
 | Packets finished per 1,000 cycles, 16-byte packets | 1000 | 1000 | bench `+test=workload` |
 | Header drops at line rate, 8 to 32-byte packets | 0 | 0 | bench `+test=line_rate` |
 | Capture at line rate, 28-byte packets | no reassembly abort | 0 aborts, 803 beats per 1,000 cycles | bench `+test=capture_rate` |
 | Capture at line rate, 96-byte packets, six phases of the streams' clocks | no reassembly abort | 0 aborts, 626 to 627 beats per 1,000 cycles | bench `+test=capture_rate` on 3aec856 |
 | Lane outline | 58% utilization, 1:2.5 | 45.198 x 113.130 um, 62.55% after routing (tree, hold buffers, repairs) | L11 |
-| Lane row channels | at most 12 um | 10.044 um (the floorplan check: widest 10.05 um) | T21 |
-| `lane_rclk` tree | skew 80 ps, insertion 350 ps | insertion 268.1 to 268.6 ps, skew with OCV and common-path pessimism removed 51.9 ps in each lane at SS (late-only 25.5 ps; 29.4 to 29.5 ps at FF) | T21 flat timing on L11 |
-| `core_clk` tree | skew 100 ps among balanced sinks (SS with OCV), insertion 600 ps | over both levels' 32,184 flip-flops at SS: skew with OCV and common-path pessimism removed 139.4 ps, a miss (93.3 ps at FF), late-only 88.1 ps, insertion 649.9 ps, a miss. Sign-off's port skew: 46.1 ps against 47.1 ps | T21 flat timing on L11, T21 sign-off |
-| Scheduled offsets | memory clocks 80 ps early, every pin within 15 ps of its intent at SS | 38 of 69 pins pass: the eight memory clock pins at -84.3 to -75.3 ps at SS (estimates); the 61 write-data registers at +9.7 to +17.8 ps, 31 beyond 15 ps, a miss | T21 offset report |
-| Hold buffers | under 8% of cell area per lane, under 10% at the top | top 3.94% (6,439 cells, 2,114 on scan hops, 183 on the lane bus); lane 5.48% (2,324 cells, 1,908 on scan hops) | T21 and L11 hold-buffer report |
-| SLVT share | at most 35% per level | lane 13.90%; top 8.27% | L11, T21 |
-| Static IR drop | 1% in a lane, 2% at the top | lane 0.224% (the worse net, fed over its M6 pins, at 3.88 mW); top 1.62% (sign-off's ir check, fed at the bumps' 36 points of each net; estimate on the memories' stated power) | L11 and T21 sign-off |
-| DRC and LVS, top | clean | sign-off's drc and lvs pass (lvs traces metal and vias to the cells' pins; there is no device deck for the kit; drc ran on 203 of the die's 1,012 windows); the router left no violation | T21 |
-| Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 408 or 409 | L11, T21 |
-| Scan shift through every chain | every chain shifts | lane 12 of 12; top 136 of 136 on T21's final netlist with L11's lanes, the four-state run's flops changing 10 ps after the edge | L11, T21, `runs/scan_shift.rst` |
+| Lane row channels | at most 12 um | 10.044 um (the floorplan check: widest 10.05 um) | T23 |
+| `lane_rclk` tree | skew 80 ps, insertion 350 ps | insertion 268.1 to 268.6 ps, skew with OCV and common-path pessimism removed 51.9 ps in each lane at SS (late-only 25.5 ps; 29.4 to 29.5 ps at FF) | T23 flat timing on L11 |
+| `core_clk` tree | skew 100 ps among balanced sinks (SS with OCV), insertion 600 ps | over both levels' 32,184 flip-flops at SS: skew with OCV and common-path pessimism removed 102.8 ps, a miss (72.4 ps at FF), late-only 46.5 ps, insertion 546.6 ps (331.2 ps at FF). Sign-off's port skew: 22.3 ps against 47.1 ps | T23 flat timing on L11, T23 sign-off |
+| Scheduled offsets | memory clocks 80 ps early, every pin within 15 ps of its intent at SS | 69 of 69 pins pass: the eight memory clock pins at -83.3 to -75.6 ps at SS (estimates); the 61 write-data registers at -2.9 to +9.0 ps | T23 offset report |
+| Hold buffers | under 8% of cell area per lane, under 10% at the top | top 4.29% (7,074 cells, 2,066 on scan hops, 686 on the PHY inputs, 669 on the lane bus); lane 5.48% (2,324 cells, 1,908 on scan hops) | T23 and L11 hold-buffer report |
+| SLVT share | at most 35% per level | lane 13.90%; top 8.06% | L11, T23 |
+| Static IR drop | 1% in a lane, 2% at the top | lane 0.224% (the worse net, fed over its M6 pins, at 3.88 mW); top 1.64% (sign-off's ir check, fed at the bumps' 36 points of each net; estimate on the memories' stated power) | L11 and T23 sign-off |
+| DRC and LVS, top | clean | sign-off's drc and lvs pass (lvs traces metal and vias to the cells' pins; there is no device deck for the kit; drc ran on 203 of the die's 1,012 windows); the router left no violation | T23 |
+| Scan chains | one domain, at most 500 flops a chain | lane 12 chains of 327 to 334; top 40 chains of 408 or 409 | L11, T23 |
+| Scan shift through every chain | every chain shifts | lane 12 of 12; top 136 of 136 on T23's final netlist with L11's lanes, the four-state run's flops changing 10 ps after the edge | L11, T23, `runs/scan_shift.rst` |
 | Coverage | 90% of lines and branches per level | lane 99.1% and 99.1%, top 99.8% and 99.2% | CI on f441ff3; earlier runs in `runs/coverage.rst` |
 | Mutants caught, lane (its own bench is the top bench) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors below) | CI on f441ff3; earlier runs in `runs/mutants.rst` |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | CI on f441ff3 |
-| Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within T21's run |
+| Control outputs known after reset (Icarus) | none unknown | none unknown, lanes 4 to 7 never clocked | `scripts/xcheck.sh`, within T23's run |
 | Protocol models | no error, under 5 minutes each | no error, 1.1 M and 3.3 M states, under 2 minutes each | `make model` |
 
 ## Closed and open
@@ -100,13 +96,17 @@ Closed:
   (`constraints/tracker_flow.sdc`) adds margin only: hold and setup uncertainty on the registers behind the lane
   outputs, the lanes' scan-output hold in shift, and the PHY inputs' shift-mode hold;
 - the lane partition: routed, ECO'd and signed off (SIGNOFF PASS in every release run since L4);
-- the top's layout to sign-off's verdict: T21 gives SIGNOFF PASS with the lock compared (29 passed), its
-  routed ECO giving the lane capture registers their setup uncertainty back, swapping registers as well,
-  repairing slew by SLVT swaps and leaving margins of 5 ps in setup and 3 ps in hold (commit eef18e7). The
-  project's own targets are open (below);
+- the top's layout to sign-off's verdict: T23 passes 28 of sign-off's checks with the lock compared, slack,
+  electrical, drc, lvs, ir and power among them, and fails one (`clocks`, below). Its routed ECO brings the
+  lanes' `core_clk` pins together and trims the memories', the write-data registers' and the farthest leaves'
+  clocks by threshold swaps, then repairs slew, setup and hold by swaps, leaving margins of 5 ps in setup and
+  3 ps in hold on its own timer;
+- every target of flat timing and the offset report of T23 but `core_clk`'s skew (below): `core_clk` insertion
+  546.6 ps at SS against 600 ps, hold at FF in both modes (`shift` +3.4 ps at the PHY data inputs' worst), and all
+  69 scheduled clock pins within 15 ps of their intent at SS;
 - the hand-off: `make handoff` (views of both routed levels with a manifest, one SDC for each level, mode and
   corner with the reference registers written out, read back by `make handoff-check` exactly as delivered),
-  `doc/integration.rst`, `runs/offsets.rst` and `runs/hold_buffers.rst`, all of T21 and L11;
+  `doc/integration.rst`, `runs/offsets.rst` and `runs/hold_buffers.rst`, all of T23 and L11;
 - the project's own checks, each seen to fail on a bad input: the floorplan and scan check, the four-state reset
   check, the scan shift simulation, the hold-buffer, SLVT and utilization figures, flat timing and the offset
   report. Each target script prints its whole report and then exits 1 on any missed target and 2 when it cannot
@@ -114,26 +114,19 @@ Closed:
   at SS and FF, and each clock's skew with OCV and common-path pessimism removed.
 
 Open:
-- the sign-off of the present commit. Its flow mends T21's four misses, each of which stands in `signoff/pending`
-  with T21's figure; no layout of the present flow has been judged yet (T22, above);
-- `core_clk` insertion (T21: 649.9 ps at SS against 600 ps) and skew with OCV and common-path pessimism removed
-  (T21: 139.4 ps against 100 ps, late-only 88.1 ps). The cause of T21's late tree is traced: the split of every
-  clock wire over 40 um put buffers of BUFx2 to BUFx6f into the tree, up to six on one path. The present flow
-  drops that split, builds the clock gates' tree with clusters of 20 um, splits only the nets with a slow clock
-  pin, balances every group to the latest and trims the leaves beyond 15 ps in the routed ECO. On T22's
-  placement the tree stage put the top's flip-flops at 514.4 to 574.7 ps at SS on the flow's estimate (T21:
-  578.9 to 655.6 ps). Three tree variants, the leaf-group balance and the ECO trim are the attempts recorded in
-  `runs/tracker_t22.rst`; the skew with OCV of the routed result is not measured;
-- hold in shift at FF at the PHY data inputs (T21: -10.8 ps over 93 endpoints). The flow now times these ports in
-  func with a minimum delay 95 ps lower, so that the hold repairs give them the shift-mode margin. That put about
-  1,600 hold buffers into the strip under the lane row, and T22's first global route ended congested; with more of
-  M2 and M3 left to the global router it routed, with 3,070 hold buffers at global route. The result is not
-  measured;
-- the write-data registers' offsets (T21: 31 of 61 at +15.5 to +17.8 ps). The routed ECO now trims their leaves
-  to within 10 ps on the flow's extraction (all 63 on T21's routed database); the offset report of a routed
-  layout of the present flow has not run;
-- margins are thin in T21: setup +6.0 ps at SS, hold +3.1 ps at FF (sign-off), and sign-off's port skew 46.1 ps
-  against 47.1 ps;
+- `core_clk`'s skew with OCV and common-path pessimism removed: 102.8 ps at SS against 100 ps in T23 (72.4 ps
+  at FF), so the design is not signed off. The worst pair is lane 3's latest flip-flop (546.6 ps) against the
+  tag match's `g_tag[42]` flip-flops (500.1 ps, 20.1 ps before the top's mean). Their two leaf buffers are
+  already RVT and share the BUFx12 above them, which the routed ECO's leaf trim does not swap since it drives more
+  than one leaf; lane 3 hangs on one clock buffer, already SLVT. A swap of a shared buffer whose every leaf lies
+  early is not made. The attempts and their figures are in `runs/tracker_t22.rst` and `runs/tracker_t23.rst`, and
+  the row stays in `signoff/pending`;
+- sign-off's `clocks` check of the top: the clock slew at TT is 62.8 ps against 60 ps at 2 of the 16,336
+  flip-flop clock pins, on one leaf of the tag match (`g_tag[36]`) whose driver the routed ECO has already taken
+  to SLVT. The flow no longer splits every clock wire over 40 um, since that split made T21's tree late, and
+  `clock_sink_split.tcl` splits only nets with a pin over 42 ps at SS on the placement estimate, which this leaf
+  stayed under; a split of the leaf needs the router. Listed in `signoff/pending`;
+- margins are thin in T23: setup +9.1 ps at SS and hold +4.4 ps at FF (sign-off);
 - the flow's tree stage no longer sets `CLOCK_NET_MAX_WIRE_UM`, so the split of every clock wire over 40 um in
   `flow/scripts/post_cts.tcl` runs at neither level; that script, which the lane's tree stage reads too, keeps the
   branch and its comment from run T10, since any edit to it runs the lane's stages again from the tree;
