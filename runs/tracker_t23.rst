@@ -120,6 +120,21 @@ miss being flat timing's to judge and its report passing. Every other part exite
 four-state check, the hold-buffer report (top 4.29%, lane 5.48%), the figure scripts (SLVT 8.06% at the top),
 the integration figures and the scan shift simulation of both levels (136 of 136 chains at the top).
 
+Probes of the next swaps
+------------------------
+
+A probe that is not part of the project loaded T23's final database with ``6_final.sdc`` and the final SPEF at
+both corners, as the routed ECO does, and made two swaps, reading the arrivals and slews at SS after each:
+
+- the BUFx12 above both leaves of ``g_tag[42]`` (``clkbuf_0_u_tag_match.g_tag[42].tag_clk``) from LVT to RVT:
+  ``g_tag[42].value[7]`` from 500.1 to 508.4 ps, the mean flip-flop arrival unchanged (520.2 ps);
+- the BUFx12 above the slow leaf of ``g_tag[36]`` from LVT to SLVT: ``g_tag[36].value[2]`` 4.1 ps earlier, its
+  slew unchanged at 66.6 ps at SS, so that slew is the leaf net's own.
+
+The timer's worst setup and hold slack stayed at +10.3 ps and -6.0 ps (the flow's constraints). The first swap
+would lift the top's earliest flip-flops by 8.3 ps; flat timing of it has not run, so its skew is not known. The
+second shows that the clock slew needs the leaf split, which needs the router.
+
 Hand-off
 --------
 

@@ -119,7 +119,8 @@ Open:
   tag match's `g_tag[42]` flip-flops (500.1 ps, 20.1 ps before the top's mean). Their two leaf buffers are
   already RVT and share the BUFx12 above them, which the routed ECO's leaf trim does not swap since it drives more
   than one leaf; lane 3 hangs on one clock buffer, already SLVT. A swap of a shared buffer whose every leaf lies
-  early is not made. The attempts and their figures are in `runs/tracker_t22.rst` and `runs/tracker_t23.rst`, and
+  early is not made in the flow (a probe on T23's routed database moved `g_tag[42]` by +8.3 ps at SS with that
+  BUFx12 at RVT; its flat timing has not run). The attempts and their figures are in `runs/tracker_t22.rst` and `runs/tracker_t23.rst`, and
   the row stays in `signoff/pending`;
 - sign-off's `clocks` check of the top: the clock slew at TT is 62.8 ps against 60 ps at 2 of the 16,336
   flip-flop clock pins, on one leaf of the tag match (`g_tag[36]`) whose driver the routed ECO has already taken
