@@ -16,8 +16,8 @@ SS, 0.63 V, 100 C.
 LANE_RUN_NAME=L11 make signoff NUM_CORES=12` on commit 0454e00 from an empty build folder, with the routed ECO's
 lane clock tolerance of commit cd050ce taken into the clone before the ECO began (`runs/tracker_t23.rst`). The
 lane gives SIGNOFF PASS with the lock compared (27 passed). The top gives SIGNOFF FAIL with the lock compared: 28
-checks pass, and `clocks` fails on the clock slew at TT, 62.8 ps against 60 ps at 2 of its 16,336 flip-flop clock pins, on
-one leaf of the tag match. The offset report passes (all 69 pins within 15 ps at SS), and flat timing passes every
+checks pass, and `clocks` fails on the clock slew at TT, 62.8 ps against 60 ps at 2 of its 16,336 flip-flop clock
+pins, on one leaf of the tag match. The offset report passes (all 69 pins within 15 ps at SS), and flat timing passes every
 target but one: `core_clk`'s skew with OCV and common-path pessimism removed is 102.8 ps at SS against 100 ps. Both
 misses stand in `signoff/pending` with their cause; the skew has been missed by the attempts recorded in
 `runs/tracker_t22.rst` and `runs/tracker_t23.rst`. `make handoff` wrote the views of T23 and L11, and `make
@@ -28,6 +28,8 @@ The lane was built again from the same inputs and gave L11's sign-off figures to
 name. The top's stages through detailed routing repeat those of run T22 (`runs/tracker_t22.rst`), whose build was
 lost with its machine; T23 differs from it by the routed ECO's swaps on the lanes' clock chains
 (`flow/scripts/lane_clock_vt.tcl`), which brought the lanes' mean flip-flop arrivals from 26.6 ps apart to 10.8 ps.
+The commits after cd050ce change the release target's status lines (`test.mk`) and the documents only, so the
+present commit's stage inputs are T23's.
 
 Release 1.0 (commit a92d0d3, runs L9 and T17) is an earlier layout of the design before the change set, signed off
 on its own build (`runs/release.rst`). Its databases were lost with the machine they were built on, so the
